@@ -6,22 +6,20 @@ seed=${SEED:-1}
 router=${ROUTER:-router1}
 placer=${PLACER:-static}
 netlist=${NETLIST:-build/fpga/lm_fpga_top.json}
-# extra nextpnr options, e.g. PNR_OPTS="--threads 4 --router2-alt-weights"
+# extra nextpnr options for trial runs, e.g. PNR_OPTS="--timing-allow-fail"
+# to keep a routed result that misses a clock; a release run takes none
 opts=${PNR_OPTS:-}
 out=${PNR_DIR:-build/fpga/seed$seed}
 mkdir -p "$out"
 
 python3 fpga/constraints/check_pins.py --planted
 
-# --timing-allow-fail lets the routed result and its report be written when
-# a clock misses; summary.py then fails on the miss.
 # --freq only sets the target of a clock the constraints leave out, and
 # check_pins.py has already required a FREQUENCY for every clock.
 nextpnr-ecp5 -q --85k --package CABGA756 --speed 8 \
   --json "$netlist" \
   --lpf fpga/constraints/lm.lpf \
   --placer "$placer" --router "$router" $opts --seed "$seed" --freq 50 \
-  --timing-allow-fail \
   --report "$out/report.json" \
   --textcfg "$out/lm_fpga_top.config" \
   --log "$out/pnr.log" > /dev/null 2>&1 || { tail -25 "$out/pnr.log"; exit 1; }
