@@ -128,27 +128,7 @@ module lm_sdram_tb_top #(
   assign {p3_wr_ready, p2_wr_ready, p1_wr_ready, p0_wr_ready} = wr_ready;
   assign {p3_rd_valid, p2_rd_valid, p1_rd_valid, p0_rd_valid} = rd_valid;
 
-  // i/o cell registers of the fpga top, not reset but configured to power up idle
-  initial begin
-    a_cmd = 4'b1111;
-    b_cmd = 4'b1111;
-    a_dq_oe = 1'b0;
-    b_dq_oe = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    a_cmd <= ctrl_a_cmd;
-    a_addr <= ctrl_a_addr;
-    a_ba <= ctrl_a_ba;
-    a_dq_out <= ctrl_a_dq_out;
-    a_dq_oe <= ctrl_a_dq_oe;
-    io_a_dq_in <= a_dq_in;
-    b_cmd <= ctrl_b_cmd;
-    b_addr <= ctrl_b_addr;
-    b_ba <= ctrl_b_ba;
-    b_dq_out <= ctrl_b_dq_out;
-    b_dq_oe <= ctrl_b_dq_oe;
-    io_b_dq_in <= b_dq_in;
-  end
+  // i/o cell registers of the fpga top
+  sdram_io_registers io_registers (.*);
 
 endmodule

@@ -11,6 +11,6 @@ verilator --cc --exe --build -j 0 -Wall -Wno-fatal \
   --top-module lm_sdram_tb_top --Mdir "$out/obj" -o ../store_harness \
   -CFLAGS "-O2 -std=c++17 -I$root/tb/sdram" "$@" \
   "$root/rtl/mem/lm_sdram_ctrl.sv" "$root/rtl/mem/lm_mem_arbiter.sv" "$root/rtl/mem/lm_mem_store.sv" \
-  "$root/tb/sdram/lm_sdram_tb_top.sv" \
+  "$root/tb/sdram/sdram_io_registers.sv" "$root/tb/sdram/lm_sdram_tb_top.sv" \
   "$root/tb/sdram/store_harness.cpp" "$root/tb/sdram/sdram_device.cpp" > "$out/verilate.log"
 echo "$out/store_harness"

@@ -6,7 +6,8 @@ ASSERT ?= --assert
 
 # packages first, every other module found by name in the rtl folders
 packages := $(RTL)/link/lm_link_pkg.sv $(wildcard $(RTL)/mem/*_pkg.sv)
-sources := $(packages) $(CURDIR)/tb_store_top.sv
+io_registers := $(ROOT)/tb/sdram/sdram_io_registers.sv
+sources := $(packages) $(io_registers) $(CURDIR)/tb_store_top.sv
 libraries := -y $(RTL)/mem -y $(RTL)/link -y $(RTL)/wrap -y $(RTL)/common
 depends := $(wildcard $(RTL)/mem/*.sv $(RTL)/link/*.sv $(RTL)/wrap/*.sv)
 bench := $(BUILD)/Vtb_store_top
@@ -53,7 +54,7 @@ planted: $(bench)
 
 build: $(bench)
 
-$(bench): $(depends) tb_store_top.sv tb_store.cpp $(ROOT)/tb/sdram/sdram_device.cpp $(ROOT)/tb/sdram/sdram_device.hpp
+$(bench): $(depends) $(io_registers) tb_store_top.sv tb_store.cpp $(ROOT)/tb/sdram/sdram_device.cpp $(ROOT)/tb/sdram/sdram_device.hpp
 	@mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 0 $(ASSERT) -Wno-fatal -CFLAGS "-std=c++17 -O2 -I$(ROOT)/tb/sdram" \
 		--top-module tb_store_top -Mdir $(BUILD) $(libraries) $(sources) $(CURDIR)/tb_store.cpp $(ROOT)/tb/sdram/sdram_device.cpp
