@@ -13,7 +13,7 @@ verilator --cc --exe --build -j 0 --assert -Wall -Wno-fatal \
   "$root/rtl/wrap/lm_async_fifo.sv" "$root/rtl/link/lm_link_header_parse.sv" \
   "$root/rtl/mem/lm_record_writer.sv" "$root/rtl/mem/lm_replay_reader.sv" "$root/rtl/mem/lm_packet_store.sv" \
   "$root/rtl/mem/lm_sdram_ctrl.sv" "$root/rtl/mem/lm_mem_arbiter.sv" "$root/rtl/mem/lm_mem_store.sv" \
-  "$root/tb/store_smoke/store_smoke_top.sv" \
+  "$root/tb/sdram/sdram_io_registers.sv" "$root/tb/store_smoke/store_smoke_top.sv" \
   "$root/tb/store_smoke/store_smoke.cpp" "$root/tb/sdram/sdram_device.cpp" > "$out/verilate.log" 2>&1 \
   || { tail -40 "$out/verilate.log"; exit 1; }
 

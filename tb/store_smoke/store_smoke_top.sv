@@ -128,27 +128,7 @@ module store_smoke_top (
     .read_valid(replay_valid), .read_ready(replay_ready), .read_data(replay_read_entry), .read_flush()
   );
 
-  // i/o cell registers, configured to power up idle
-  initial begin
-    a_cmd = 4'b1111;
-    b_cmd = 4'b1111;
-    a_dq_oe = 1'b0;
-    b_dq_oe = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    a_cmd <= ctrl_a_cmd;
-    a_addr <= ctrl_a_addr;
-    a_ba <= ctrl_a_ba;
-    a_dq_out <= ctrl_a_dq_out;
-    a_dq_oe <= ctrl_a_dq_oe;
-    io_a_dq_in <= a_dq_in;
-    b_cmd <= ctrl_b_cmd;
-    b_addr <= ctrl_b_addr;
-    b_ba <= ctrl_b_ba;
-    b_dq_out <= ctrl_b_dq_out;
-    b_dq_oe <= ctrl_b_dq_oe;
-    io_b_dq_in <= b_dq_in;
-  end
+  // i/o cell registers of the fpga top
+  sdram_io_registers io_registers (.*);
 
 endmodule
