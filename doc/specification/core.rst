@@ -129,8 +129,8 @@ slot k + 1 has opened. These rules keep each slot's data its own:
 * the re-encoder writes one half of its buffer per slot and a half is
   written again only after the tone pipeline has read its last tone (the
   tone pipeline returns the half with a release);
-* the store writes y_k into the buffer that held y_(k-2), which slot k - 1
-  has finished reading before slot k + 1 opens, because the ring has three
+* the store writes y_k into the buffer that held y_(k-3), which slot k - 2
+  has finished reading before slot k opens, because the ring has three
   buffers;
 * every slot value lives in the descriptor that travels with the tones;
 * a tone's channel estimate is read and written once per slot, and the
@@ -148,9 +148,10 @@ lanes. When the last tone of slot k has passed the tracker, it finishes the
 means and the smoothing, then the step exponent and sigma = isqrt(P_e) for
 slot k + 1, which processes symbol k and so uses the values finished with
 symbol k - 1. Slot k + 1 needs the step exponent at its first LMS update and
-sigma at its first weight-engine tone. At the shortest slot its first tone is
-issued six cycles after the last tone of slot k, so the slot controller holds
-the tone issue of slot k + 1 until the step exponent is ready. The stall is
-the tracker latency plus the power unit's finishing time less the cycles
-between issue and the first update, and the RTL reports it. The slot must
-stay within 400 cycles, the slot of 8 million tone updates a second.
+sigma at its first weight-engine tone. At the shortest slot the step exponent
+is not ready six cycles after the last tone of slot k, so the slot controller
+holds the tone issue of slot k + 1 and its first tone follows that last tone
+by 11 cycles, a stall of 5 cycles. The stall is the tracker latency plus the
+power unit's finishing time less the cycles between issue and the first
+update, and the RTL reports it. The slot must stay within 400 cycles, the
+slot of 8 million tone updates a second.
