@@ -5,6 +5,8 @@ MODEL_BUILD ?= $(ROOT)/build/tb_units/model
 SEED ?= 1
 
 library := $(MODEL_BUILD)/liblm.a
+helpers := $(ROOT)/tb/common/unit_bench.hpp
+cflags := -std=c++17 -O2 -I$(ROOT)/model/include -I$(ROOT)/tb/common
 sources := $(RTL)/common/lm_fixed_pkg.sv $(RTL)/wrap/lm_sram_dp.sv $(RTL)/core/lms/lm_lms_lane.sv \
 	$(RTL)/core/power/isqrt.sv $(RTL)/core/power/lm_power.sv $(CURDIR)/tb_lms_top.sv
 bench := $(BUILD)/Vtb_lms_top
@@ -30,9 +32,9 @@ build: $(bench)
 $(library): $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/lm/*.hpp)
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(library)
 
-$(bench): $(sources) tb_lms.cpp $(library)
+$(bench): $(sources) tb_lms.cpp $(helpers) $(library)
 	@mkdir -p $(dir $@)
-	verilator --cc --exe --build -j 0 --assert -Wno-fatal -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include" \
+	verilator --cc --exe --build -j 0 --assert -Wno-fatal -CFLAGS "$(cflags)" \
 		--top-module tb_lms_top -Mdir $(dir $@) $(sources) $(CURDIR)/tb_lms.cpp $(library)
 
 clean:

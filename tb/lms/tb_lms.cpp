@@ -14,7 +14,7 @@
 #include "lm/core.hpp"
 #include "lm/loss.hpp"
 #include "lm/receiver.hpp"
-#include "verilated.h"
+#include "unit_bench.hpp"
 
 using lm::cplx;
 
@@ -24,21 +24,15 @@ constexpr int mode_accumulate = 0;
 constexpr int mode_pass = 1;
 constexpr int mode_update = 2;
 
-struct options {
-    uint64_t seed = 1;
+struct options : unit::run_options {
     int symbols = 6;
     int stall = 5;
-    bool gaps = false;
     bool extended = false;
-    std::string plant;
 };
 
 [[noreturn]] void usage(const std::string &message)
 {
-    std::fprintf(stderr, "tb_lms: %s\n", message.c_str());
-    std::fprintf(stderr, "usage: tb_lms [--seed S] [--symbols N] [--stall C] [--gaps] [--long] "
-                         "[--plant expected|step]\n");
-    std::exit(2);
+    unit::usage("tb_lms", "[--seed S] [--symbols N] [--stall C] [--gaps] [--long] [--plant expected|step]", message);
 }
 
 // one packet as the model processed it: slot 0 is the fourth HT-LTF record, slot k data record k
@@ -183,43 +177,17 @@ struct start_event {
 
 uint32_t pack16(int64_t high, int64_t low) { return uint32_t((uint64_t(high) & 0xFFFF) << 16 | (uint64_t(low) & 0xFFFF)); }
 
-template <size_t words>
-void put_bits(VlWide<words> &wide, int lsb, int width, int64_t value)
-{
-    for (int b = 0; b < width; ++b) {
-        const int bit = lsb + b;
-        const uint32_t mask = 1u << (bit % 32);
-        if ((uint64_t(value) >> b) & 1) wide[size_t(bit / 32)] |= mask;
-        else wide[size_t(bit / 32)] &= ~mask;
-    }
-}
+using unit::get_bits;
+using unit::put_bits;
 
-template <size_t words>
-int64_t get_bits(const VlWide<words> &wide, int lsb, int width)
-{
-    uint64_t value = 0;
-    for (int b = 0; b < width; ++b) value |= uint64_t((wide[size_t((lsb + b) / 32)] >> ((lsb + b) % 32)) & 1) << b;
-    return lm::wrap(int64_t(value), width);
-}
-
-class bench {
+class bench : unit::clocked_bench<Vtb_lms_top> {
 public:
     explicit bench(const options &settings) : settings_(settings), rng_(settings.seed ^ 0x5eed)
     {
-        context_ = std::make_unique<VerilatedContext>();
-        context_->errorLimit(1 << 30);
-        top_ = std::make_unique<Vtb_lms_top>(context_.get());
-        top_->clk = 0;
-        top_->rst_n = 0;
         idle_inputs();
-        top_->eval();
-        for (int n = 0; n < 4; ++n) tick();
-        top_->rst_n = 1;
-        tick();
+        reset();
         cursor_ = cycle_ + 4;
     }
-
-    ~bench() { top_->final(); }
 
     // the slots of one packet as the slot controller issues them, with the model's values
     void schedule(const packet_case &packet)
@@ -333,7 +301,6 @@ public:
 
     int report()
     {
-        const int assertions = context_->errorCount();
         std::printf("packets %zu, tones %zu, words compared %ld (estimates %ld, errors %ld, power %ld), cycles %ld\n",
                     packets_.size(), tones_.size(), long(words_), long(h_words_), long(error_words_),
                     long(power_words_), long(cycle_));
@@ -342,24 +309,19 @@ public:
         std::printf("\n");
         bool steps_covered = true;
         for (int m = 1; m <= 5; ++m) steps_covered = steps_covered && steps_seen_[m] > 0;
-        std::printf("%s every step exponent 1 to 5 driven\n", steps_covered ? "PASS" : "FAIL");
+        bool ok = verdict(steps_covered, "every step exponent 1 to 5 driven");
         std::printf("saturated in the model: %d error words, %d stored estimate words, %d error means\n",
                     saturated_errors_, saturated_estimates_, saturated_means_);
-        const bool saturation = saturated_errors_ && saturated_estimates_ && saturated_means_;
-        std::printf("%s saturating inputs reach the error, estimate and mean limits\n", saturation ? "PASS" : "FAIL");
-        std::printf("%s lane outputs against the model: %ld mismatches, %zu missing\n",
-                    lane_mismatches_ || missing() ? "FAIL" : "PASS", long(lane_mismatches_), missing());
-        std::printf("%s power unit against the model: %ld mismatches, %zu results missing\n",
-                    power_mismatches_ || power_.size() ? "FAIL" : "PASS", long(power_mismatches_), power_.size());
-        std::printf("%s step ready in time with a stall of %d cycles: smallest margin %ld cycles\n",
-                    late_steps_ ? "FAIL" : "PASS", settings_.stall, long(smallest_margin_));
-        std::printf("%s unit assertions: %d fired\n", assertions ? "FAIL" : "PASS", assertions);
-        if (!first_failure_.empty()) std::printf("first mismatch: %s\n", first_failure_.c_str());
-        if (words_ == 0) std::printf("FAIL nothing was compared\n");
-        const bool ok = steps_covered && saturation && !lane_mismatches_ && !missing() && !power_mismatches_ &&
-                        power_.empty() && !late_steps_ && !assertions && !other_ && words_ > 0;
-        std::printf("%s tb_lms\n", ok ? "PASS" : "FAIL");
-        return ok ? 0 : 1;
+        ok &= verdict(saturated_errors_ && saturated_estimates_ && saturated_means_,
+                      "saturating inputs reach the error, estimate and mean limits");
+        ok &= verdict(!lane_mismatches_ && !missing(), "lane outputs against the model: %ld mismatches, %zu missing",
+                      long(lane_mismatches_), missing());
+        ok &= verdict(!power_mismatches_ && power_.empty(),
+                      "power unit against the model: %ld mismatches, %zu results missing", long(power_mismatches_),
+                      power_.size());
+        ok &= verdict(!late_steps_, "step ready in time with a stall of %d cycles: smallest margin %ld cycles",
+                      settings_.stall, long(smallest_margin_));
+        return conclude("tb_lms", ok);
     }
 
     void count_saturation(const packet_case &packet)
@@ -451,16 +413,6 @@ private:
         top_->start_valid = 0;
     }
 
-    void tick()
-    {
-        top_->clk = 0;
-        top_->eval();
-        top_->clk = 1;
-        context_->timeInc(1);
-        top_->eval();
-        ++cycle_;
-    }
-
     template <typename Y, typename X>
     void fill(const tone_event &tone, Y &y, X &x)
     {
@@ -498,47 +450,37 @@ private:
                std::to_string(expect.slot);
     }
 
-    void compare(bool lane_field, int64_t expected, int64_t actual, const std::string &text)
-    {
-        ++words_;
-        if (expected == actual) return;
-        if (lane_field) ++lane_mismatches_;
-        else ++power_mismatches_;
-        if (first_failure_.empty())
-            first_failure_ = text + ": rtl " + std::to_string(actual) + " model " + std::to_string(expected);
-    }
-
     template <typename H, typename E>
     void check_lane(int lane, int index, int mode, int record, bool last, const H &h, const E &error)
     {
         if (lane_expected_[lane].empty()) {
             ++lane_mismatches_;
-            if (first_failure_.empty()) first_failure_ = "lane " + std::to_string(lane) + " gave an extra tone";
+            note("lane " + std::to_string(lane) + " gave an extra tone");
             return;
         }
         const lane_expect expect = lane_expected_[lane].front();
         lane_expected_[lane].pop_front();
         const std::string at = where(expect) + " index " + std::to_string(expect.index);
-        compare(true, expect.index, index, at + " lane " + std::to_string(lane) + " out_index");
-        compare(true, expect.mode, mode, at + " out_mode");
-        compare(true, expect.record, record, at + " out_record");
-        compare(true, expect.last, last, at + " out_last");
+        compare(lane_mismatches_, expect.index, index, at + " lane " + std::to_string(lane) + " out_index");
+        compare(lane_mismatches_, expect.mode, mode, at + " out_mode");
+        compare(lane_mismatches_, expect.record, record, at + " out_record");
+        compare(lane_mismatches_, expect.last, last, at + " out_last");
         if (expect.check_h)
             for (int r = 0; r < lm::rx_chains; ++r)
                 for (int s = 0; s < lm::max_streams; ++s) {
                     const int element = 4 * r + s;
                     const std::string name = at + " " + expect.h_tag + " " + std::to_string(expect.h_symbol) +
                                              " chain " + std::to_string(r) + " stream " + std::to_string(s);
-                    compare(true, expect.h[r][s].re, get_bits(h, 36 * element + 18, 18), name + " re");
-                    compare(true, expect.h[r][s].im, get_bits(h, 36 * element, 18), name + " im");
+                    compare(lane_mismatches_, expect.h[r][s].re, get_bits(h, 36 * element + 18, 18), name + " re");
+                    compare(lane_mismatches_, expect.h[r][s].im, get_bits(h, 36 * element, 18), name + " im");
                     h_words_ += 2;
                 }
         if (expect.check_error)
             for (int r = 0; r < lm::rx_chains; ++r) {
                 const std::string name = at + " lms_e " + std::to_string(expect.slot - 1) + " chain " +
                                          std::to_string(r);
-                compare(true, expect.error[r].re, get_bits(error, 32 * r + 16, 16), name + " re");
-                compare(true, expect.error[r].im, get_bits(error, 32 * r, 16), name + " im");
+                compare(lane_mismatches_, expect.error[r].re, get_bits(error, 32 * r + 16, 16), name + " re");
+                compare(lane_mismatches_, expect.error[r].im, get_bits(error, 32 * r, 16), name + " im");
                 error_words_ += 2;
             }
     }
@@ -556,17 +498,17 @@ private:
         if (top_->step_valid) {
             if (step_index_ >= power_.size()) {
                 ++power_mismatches_;
-                if (first_failure_.empty()) first_failure_ = "step_valid without a finished slot";
+                note("step_valid without a finished slot");
             } else {
                 power_expect &expect = power_[step_index_++];
                 const std::string at = "packet " + std::to_string(expect.packet) +
                                        (expect.start ? " start" : expect.seed ? " seed" : " slot " + std::to_string(expect.slot));
                 if (!expect.start) {
-                    compare(false, expect.step, top_->step, at + " lms_step");
-                    compare(false, expect.error_mean, top_->error_mean, at + " track_power Ebar");
-                    compare(false, expect.signal_mean, top_->signal_mean, at + " track_power Sbar");
-                    compare(false, expect.error_power, top_->error_power, at + " track_power P_e");
-                    compare(false, expect.signal_power, top_->signal_power, at + " track_power P_s");
+                    compare(power_mismatches_, expect.step, top_->step, at + " lms_step");
+                    compare(power_mismatches_, expect.error_mean, top_->error_mean, at + " track_power Ebar");
+                    compare(power_mismatches_, expect.signal_mean, top_->signal_mean, at + " track_power Sbar");
+                    compare(power_mismatches_, expect.error_power, top_->error_power, at + " track_power P_e");
+                    compare(power_mismatches_, expect.signal_power, top_->signal_power, at + " track_power P_s");
                     power_words_ += 5;
                 }
                 if (expect.needed_by >= 0) {
@@ -574,9 +516,7 @@ private:
                     smallest_margin_ = std::min(smallest_margin_, margin);
                     if (margin < 0) {
                         ++late_steps_;
-                        if (first_failure_.empty())
-                            first_failure_ = at + " finish: the next slot's step is " + std::to_string(-margin) +
-                                             " cycles late";
+                        note(at + " finish: the next slot's step is " + std::to_string(-margin) + " cycles late");
                     }
                 }
             }
@@ -584,12 +524,12 @@ private:
         if (top_->sigma_valid) {
             if (sigma_index_ >= power_.size()) {
                 ++power_mismatches_;
-                if (first_failure_.empty()) first_failure_ = "sigma_valid without a finished slot";
+                note("sigma_valid without a finished slot");
             } else {
                 const power_expect &expect = power_[sigma_index_++];
                 const std::string at = "packet " + std::to_string(expect.packet) +
                                        (expect.start ? " start" : expect.seed ? " seed" : " slot " + std::to_string(expect.slot));
-                compare(false, expect.sigma, top_->sigma, at + " weight_sigma");
+                compare(power_mismatches_, expect.sigma, top_->sigma, at + " weight_sigma");
                 ++power_words_;
             }
         }
@@ -602,8 +542,6 @@ private:
 
     options settings_;
     std::mt19937_64 rng_;
-    std::unique_ptr<VerilatedContext> context_;
-    std::unique_ptr<Vtb_lms_top> top_;
     std::vector<const packet_case *> packets_;
     std::vector<tone_event> tones_;
     std::vector<start_event> starts_;
@@ -613,13 +551,11 @@ private:
     size_t sigma_index_ = 0;
     std::map<int64_t, int> step_at_[2];
     int held_step_[2] = {0, 0};
-    int64_t cycle_ = 0;
     int64_t cursor_ = 0;
     int steps_seen_[8] = {};
     int saturated_errors_ = 0;
     int saturated_estimates_ = 0;
     int saturated_means_ = 0;
-    int64_t words_ = 0;
     int64_t h_words_ = 0;
     int64_t error_words_ = 0;
     int64_t power_words_ = 0;
@@ -627,8 +563,6 @@ private:
     int64_t power_mismatches_ = 0;
     int late_steps_ = 0;
     int64_t smallest_margin_ = 1 << 30;
-    int other_ = 0;
-    std::string first_failure_;
 };
 
 }
@@ -636,21 +570,16 @@ private:
 int main(int argc, char **argv)
 {
     options settings;
-    for (int i = 1; i < argc; ++i) {
-        const std::string option = argv[i];
-        auto value = [&]() -> std::string {
-            if (i + 1 >= argc) usage("missing value for " + option);
-            return argv[++i];
-        };
-        if (option == "--seed") settings.seed = std::strtoull(value().c_str(), nullptr, 0);
-        else if (option == "--symbols") settings.symbols = std::stoi(value());
-        else if (option == "--stall") settings.stall = std::stoi(value());
-        else if (option == "--gaps") settings.gaps = true;
+    unit::command_line arguments(argc, argv, usage);
+    while (arguments.next()) {
+        const std::string &option = arguments.option();
+        if (arguments.common(settings)) continue;
+        if (option == "--symbols") settings.symbols = std::stoi(arguments.value());
+        else if (option == "--stall") settings.stall = std::stoi(arguments.value());
         else if (option == "--long") {
             settings.extended = true;
             settings.symbols = 16;
-        } else if (option == "--plant") settings.plant = value();
-        else usage("unknown option " + option);
+        } else usage("unknown option " + option);
     }
     if (settings.symbols < 4 || settings.symbols > 200 || settings.stall < 0) usage("symbols or stall out of range");
 

@@ -5,6 +5,8 @@ MODEL_BUILD ?= $(ROOT)/build/tb_units/model
 SEED ?= 1
 
 library := $(MODEL_BUILD)/liblm.a
+helpers := $(ROOT)/tb/common/unit_bench.hpp
+cflags := -std=c++17 -O2 -I$(ROOT)/model/include -I$(ROOT)/tb/common
 table := $(RTL)/core/pilot/lm_pilot_table.hex
 sources := $(RTL)/common/lm_fixed_pkg.sv $(RTL)/wrap/lm_rom.sv $(RTL)/core/qr/add_subtract.sv \
 	$(wildcard $(RTL)/core/pilot/*.sv)
@@ -31,9 +33,9 @@ build: $(bench)
 $(library): $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/lm/*.hpp)
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(library)
 
-$(bench): $(sources) $(table) tb_pilot.cpp $(library)
+$(bench): $(sources) $(table) tb_pilot.cpp $(helpers) $(library)
 	@mkdir -p $(dir $@)
-	verilator --cc --exe --build -j 0 --assert -Wno-fatal -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include" \
+	verilator --cc --exe --build -j 0 --assert -Wno-fatal -CFLAGS "$(cflags)" \
 		-GTABLE_FILE='"$(table)"' --top-module lm_pilot -Mdir $(dir $@) $(sources) $(CURDIR)/tb_pilot.cpp $(library)
 
 clean:

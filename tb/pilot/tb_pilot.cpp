@@ -13,7 +13,7 @@
 #include "lm/core.hpp"
 #include "lm/loss.hpp"
 #include "lm/receiver.hpp"
-#include "verilated.h"
+#include "unit_bench.hpp"
 
 using lm::cplx;
 
@@ -29,22 +29,18 @@ constexpr int kind_data = 6;
 constexpr int tracker_latency = 23;
 constexpr int copy_time = 16;
 
-struct options {
-    uint64_t seed = 1;
+struct options : unit::run_options {
     int symbols = 8;
     int period = 352;
     int spacing = 6;
-    bool gaps = false;
     bool extended = false;
-    std::string plant;
 };
 
 [[noreturn]] void usage(const std::string &message)
 {
-    std::fprintf(stderr, "tb_pilot: %s\n", message.c_str());
-    std::fprintf(stderr, "usage: tb_pilot [--seed S] [--symbols N] [--period C] [--spacing C] [--gaps] [--long] "
-                         "[--plant expected|snoop]\n");
-    std::exit(2);
+    unit::usage("tb_pilot",
+                "[--seed S] [--symbols N] [--period C] [--spacing C] [--gaps] [--long] [--plant expected|snoop]",
+                message);
 }
 
 // one packet as the model processed it: slot 0 is the fourth HT-LTF record, slot k data record k
@@ -162,24 +158,8 @@ struct corrected_expect {
     cplx y[lm::rx_chains];
 };
 
-template <size_t words>
-void put_bits(VlWide<words> &wide, int lsb, int width, int64_t value)
-{
-    for (int b = 0; b < width; ++b) {
-        const int bit = lsb + b;
-        const uint32_t mask = 1u << (bit % 32);
-        if ((uint64_t(value) >> b) & 1) wide[size_t(bit / 32)] |= mask;
-        else wide[size_t(bit / 32)] &= ~mask;
-    }
-}
-
-template <size_t words>
-int64_t get_bits(const VlWide<words> &wide, int lsb, int width)
-{
-    uint64_t value = 0;
-    for (int b = 0; b < width; ++b) value |= uint64_t((wide[size_t((lsb + b) / 32)] >> ((lsb + b) % 32)) & 1) << b;
-    return lm::wrap(int64_t(value), width);
-}
+using unit::get_bits;
+using unit::put_bits;
 
 template <size_t words>
 void put_chains(VlWide<words> &wide, const cplx y[lm::rx_chains])
@@ -190,23 +170,13 @@ void put_chains(VlWide<words> &wide, const cplx y[lm::rx_chains])
     }
 }
 
-class bench {
+class bench : unit::clocked_bench<Vlm_pilot> {
 public:
     explicit bench(const options &settings) : settings_(settings), rng_(settings.seed ^ 0x9170)
     {
-        context_ = std::make_unique<VerilatedContext>();
-        context_->errorLimit(1 << 30);
-        top_ = std::make_unique<Vlm_pilot>(context_.get());
-        top_->clk = 0;
-        top_->rst_n = 0;
         idle_inputs();
-        top_->eval();
-        for (int n = 0; n < 4; ++n) tick();
-        top_->rst_n = 1;
-        tick();
+        reset();
     }
-
-    ~bench() { top_->final(); }
 
     // header, four HT-LTF records, the data-first record and the data records of one packet
     void schedule(const packet_case &packet)
@@ -289,8 +259,7 @@ public:
             tick();
             check();
             if (cycle_ > limit) {
-                ++other_;
-                if (first_failure_.empty()) first_failure_ = "timeout after " + std::to_string(limit) + " cycles";
+                fail("timeout after " + std::to_string(limit) + " cycles");
                 break;
             }
         }
@@ -303,7 +272,6 @@ public:
 
     int report()
     {
-        const int assertions = context_->errorCount();
         std::printf("packets %zu, data slots %d, corrected tones %d, words compared %ld (loop state %ld, corrected y "
                     "%ld), cycles %ld\n",
                     packets_.size(), data_slots_, corrected_count_, long(words_), long(loop_words_),
@@ -312,23 +280,16 @@ public:
                     long(latest_loop_));
         std::printf("in the model: %d phase wraps, %d nonzero slopes, %d saturated corrected words\n", wraps_, slopes_,
                     saturated_);
-        const bool coverage = wraps_ > 0 && slopes_ > 0 && saturated_ > 0;
-        std::printf("%s phase wraps, slope ramps and saturated corrections are driven\n", coverage ? "PASS" : "FAIL");
-        std::printf("%s slot overlap: %d tones corrected during the next slot's loop update\n",
-                    overlapped_tones_ ? "PASS" : "FAIL", overlapped_tones_);
-        std::printf("%s loop state against the model: %ld mismatches, %zu updates missing\n",
-                    loop_mismatches_ || !loops_.empty() ? "FAIL" : "PASS", long(loop_mismatches_), loops_.size());
-        std::printf("%s corrected y against the model: %ld mismatches, %zu tones missing\n",
-                    corrected_mismatches_ || !corrected_.empty() ? "FAIL" : "PASS", long(corrected_mismatches_),
-                    corrected_.size());
-        std::printf("%s loop update done by cycle 48 of every data slot: %d late\n", late_ ? "FAIL" : "PASS", late_);
-        std::printf("%s unit assertions: %d fired\n", assertions ? "FAIL" : "PASS", assertions);
-        if (!first_failure_.empty()) std::printf("first mismatch: %s\n", first_failure_.c_str());
-        if (words_ == 0) std::printf("FAIL nothing was compared\n");
-        const bool ok = coverage && overlapped_tones_ && !loop_mismatches_ && loops_.empty() && !corrected_mismatches_ &&
-                        corrected_.empty() && !late_ && !assertions && !other_ && words_ > 0;
-        std::printf("%s tb_pilot\n", ok ? "PASS" : "FAIL");
-        return ok ? 0 : 1;
+        bool ok = verdict(wraps_ > 0 && slopes_ > 0 && saturated_ > 0,
+                          "phase wraps, slope ramps and saturated corrections are driven");
+        ok &= verdict(overlapped_tones_, "slot overlap: %d tones corrected during the next slot's loop update",
+                      overlapped_tones_);
+        ok &= verdict(!loop_mismatches_ && loops_.empty(), "loop state against the model: %ld mismatches, "
+                      "%zu updates missing", long(loop_mismatches_), loops_.size());
+        ok &= verdict(!corrected_mismatches_ && corrected_.empty(), "corrected y against the model: %ld mismatches, "
+                      "%zu tones missing", long(corrected_mismatches_), corrected_.size());
+        ok &= verdict(!late_, "loop update done by cycle 48 of every data slot: %d late", late_);
+        return conclude("tb_pilot", ok);
     }
 
 private:
@@ -347,16 +308,6 @@ private:
         top_->tone_valid = 0;
         top_->tone_half = 0;
         top_->tone_index = 0;
-    }
-
-    void tick()
-    {
-        top_->clk = 0;
-        top_->eval();
-        top_->clk = 1;
-        context_->timeInc(1);
-        top_->eval();
-        ++cycle_;
     }
 
     const lm::slot_fixed &slot_of(const slot_job &job) const { return *packets_[size_t(job.packet)]->slots[size_t(job.k)]; }
@@ -480,15 +431,6 @@ private:
         }
     }
 
-    void compare(int64_t &mismatches, int64_t expected, int64_t actual, const std::string &text)
-    {
-        ++words_;
-        if (expected == actual) return;
-        ++mismatches;
-        if (first_failure_.empty())
-            first_failure_ = text + ": rtl " + std::to_string(actual) + " model " + std::to_string(expected);
-    }
-
     void check()
     {
         if (top_->pilot_read_enable)
@@ -498,7 +440,7 @@ private:
         if (top_->loop_valid) {
             if (loops_.empty()) {
                 ++loop_mismatches_;
-                if (first_failure_.empty()) first_failure_ = "loop_valid without a data slot";
+                note("loop_valid without a data slot");
             } else {
                 const auto [packet, k] = loops_.front();
                 loops_.pop_front();
@@ -524,9 +466,8 @@ private:
                         latest_loop_ = std::max(latest_loop_, cycle_ - job.start);
                         if (cycle_ - job.start > 48) {
                             ++late_;
-                            if (first_failure_.empty())
-                                first_failure_ = at.substr(0, at.find(" loop_state")) + ": loop update done at cycle " +
-                                                 std::to_string(cycle_ - job.start);
+                            note(at.substr(0, at.find(" loop_state")) + ": loop update done at cycle " +
+                                 std::to_string(cycle_ - job.start));
                         }
                     }
             }
@@ -536,7 +477,7 @@ private:
             ++corrected_count_;
             if (corrected_.empty()) {
                 ++corrected_mismatches_;
-                if (first_failure_.empty()) first_failure_ = "corrected_valid without a tone";
+                note("corrected_valid without a tone");
             } else {
                 const corrected_expect expect = corrected_.front();
                 corrected_.pop_front();
@@ -557,8 +498,6 @@ private:
 
     options settings_;
     std::mt19937_64 rng_;
-    std::unique_ptr<VerilatedContext> context_;
-    std::unique_ptr<Vlm_pilot> top_;
     std::vector<const packet_case *> packets_;
     std::deque<slot_job> jobs_;
     std::deque<slot_job *> active_;
@@ -568,13 +507,11 @@ private:
     std::deque<store_read> reads_;
     std::array<lm::received_fixed, 3> store_{};
     size_t next_job_ = 0;
-    int64_t cycle_ = 0;
     int64_t earliest_start_ = 0;
     int64_t last_tone_ = -1000;
     int data_slots_ = 0;
     int corrected_count_ = 0;
     int overlapped_tones_ = 0;
-    int64_t words_ = 0;
     int64_t loop_words_ = 0;
     int64_t corrected_words_ = 0;
     int64_t loop_mismatches_ = 0;
@@ -584,9 +521,7 @@ private:
     int wraps_ = 0;
     int slopes_ = 0;
     int saturated_ = 0;
-    int other_ = 0;
     bool planted_snoop_ = false;
-    std::string first_failure_;
 };
 
 }
@@ -594,22 +529,17 @@ private:
 int main(int argc, char **argv)
 {
     options settings;
-    for (int i = 1; i < argc; ++i) {
-        const std::string option = argv[i];
-        auto value = [&]() -> std::string {
-            if (i + 1 >= argc) usage("missing value for " + option);
-            return argv[++i];
-        };
-        if (option == "--seed") settings.seed = std::strtoull(value().c_str(), nullptr, 0);
-        else if (option == "--symbols") settings.symbols = std::stoi(value());
-        else if (option == "--period") settings.period = std::stoi(value());
-        else if (option == "--spacing") settings.spacing = std::stoi(value());
-        else if (option == "--gaps") settings.gaps = true;
+    unit::command_line arguments(argc, argv, usage);
+    while (arguments.next()) {
+        const std::string &option = arguments.option();
+        if (arguments.common(settings)) continue;
+        if (option == "--symbols") settings.symbols = std::stoi(arguments.value());
+        else if (option == "--period") settings.period = std::stoi(arguments.value());
+        else if (option == "--spacing") settings.spacing = std::stoi(arguments.value());
         else if (option == "--long") {
             settings.extended = true;
             settings.symbols = 24;
-        } else if (option == "--plant") settings.plant = value();
-        else usage("unknown option " + option);
+        } else usage("unknown option " + option);
     }
     if (settings.symbols < 4 || settings.symbols > 400 || settings.spacing < 4 ||
         settings.period < 16 + lm::processed_tones * settings.spacing)

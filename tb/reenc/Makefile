@@ -5,11 +5,12 @@ MODEL_BUILD ?= $(ROOT)/build/tb_units/model
 SEED ?= 1
 
 library := $(MODEL_BUILD)/liblm.a
+helpers := $(ROOT)/tb/common/unit_bench.hpp
 reenc_sources := $(RTL)/core/reenc/lm_reenc_tables_pkg.sv $(RTL)/wrap/lm_sram_dp.sv \
 	$(filter-out %_pkg.sv,$(wildcard $(RTL)/core/reenc/*.sv))
 store_sources := $(RTL)/wrap/lm_sram_dp.sv $(RTL)/core/store/lm_symbol_store.sv
 verilate := verilator --cc --exe --build -j 0 --assert -Wno-fatal \
-	-CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include"
+	-CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -I$(ROOT)/tb/common"
 
 reenc_bench := $(BUILD)/reenc/Vlm_reenc
 store_bench := $(BUILD)/store/Vlm_symbol_store
@@ -39,11 +40,11 @@ build: $(reenc_bench) $(store_bench)
 $(library): $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/lm/*.hpp)
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(library)
 
-$(reenc_bench): $(reenc_sources) tb_reenc.cpp $(library)
+$(reenc_bench): $(reenc_sources) tb_reenc.cpp $(helpers) $(library)
 	@mkdir -p $(dir $@)
 	$(verilate) --top-module lm_reenc -Mdir $(dir $@) $(reenc_sources) $(CURDIR)/tb_reenc.cpp $(library)
 
-$(store_bench): $(store_sources) tb_store.cpp $(library)
+$(store_bench): $(store_sources) tb_store.cpp $(helpers) $(library)
 	@mkdir -p $(dir $@)
 	$(verilate) --top-module lm_symbol_store -Mdir $(dir $@) $(store_sources) $(CURDIR)/tb_store.cpp $(library)
 

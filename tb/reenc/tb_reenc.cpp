@@ -12,26 +12,21 @@
 #include "lm/link.hpp"
 #include "lm/modes.hpp"
 #include "lm/reenc.hpp"
-#include "verilated.h"
+#include "unit_bench.hpp"
 
 namespace {
 
-struct options {
-    uint64_t seed = 1;
+struct options : unit::run_options {
     int packets = 2;
     int symbols = 4;
     int period = 352;
-    bool gaps = false;
     bool extended = false;
-    std::string plant;
 };
 
 [[noreturn]] void usage(const std::string &message)
 {
-    std::fprintf(stderr, "tb_reenc: %s\n", message.c_str());
-    std::fprintf(stderr, "usage: tb_reenc [--seed S] [--packets P] [--symbols N] [--period C] [--gaps] [--long]\n"
-                         "                [--plant expected|stimulus|overwrite]\n");
-    std::exit(2);
+    unit::usage("tb_reenc", "[--seed S] [--packets P] [--symbols N] [--period C] [--gaps] [--long]\n"
+                            "                [--plant expected|stimulus|overwrite]", message);
 }
 
 // one re-encoded symbol as the core hands it over: mode, decision beats and the model's x
@@ -71,30 +66,13 @@ void set_wide(VlWide<4> &wide, const lm::replay_beat &beat)
     wide[3] = uint32_t(beat.high >> 32);
 }
 
-int64_t field(const VlWide<4> &wide, int lsb, int width)
-{
-    uint64_t value = 0;
-    for (int b = 0; b < width; ++b) value |= uint64_t((wide[(lsb + b) / 32] >> ((lsb + b) % 32)) & 1) << b;
-    return lm::wrap(int64_t(value), width);
-}
-
-class bench {
+class bench : unit::clocked_bench<Vlm_reenc> {
 public:
     explicit bench(const options &settings) : settings_(settings), rng_(settings.seed)
     {
-        context_ = std::make_unique<VerilatedContext>();
-        context_->errorLimit(1 << 30);
-        top_ = std::make_unique<Vlm_reenc>(context_.get());
-        top_->clk = 0;
-        top_->rst_n = 0;
         idle_inputs();
-        top_->eval();
-        for (int n = 0; n < 4; ++n) tick();
-        top_->rst_n = 1;
-        tick();
+        reset();
     }
-
-    ~bench() { top_->final(); }
 
     void add_packets(const lm::mode_params &mode, int packets, int symbols)
     {
@@ -182,7 +160,7 @@ public:
             tick();
             check();
             if (cycle_ > limit) {
-                fail("timeout", "the run did not finish within " + std::to_string(limit) + " cycles");
+                fail("timeout: the run did not finish within " + std::to_string(limit) + " cycles");
                 break;
             }
         }
@@ -192,25 +170,20 @@ public:
 
     int report()
     {
-        const int assertions = context_->errorCount();
         std::printf("slots %zu, packets %d, reads %d, words compared %ld, cycles %ld\n", jobs_.size(), packet_count_,
                     reads_, long(words_), long(cycle_));
         std::printf("x complete at cycle %d of the slot at the latest, counted from beat 15 at cycle 15 (mode %d)\n",
                     worst_complete_, worst_complete_mode_);
-        std::printf("%s slot overlap: %d decision beats written while the other half was being read\n",
-                    overlapped_beats_ ? "PASS" : "FAIL", overlapped_beats_);
-        std::printf("%s slot_mode_error on the %d unused or disabled mode indices and on no other: %d wrong\n",
-                    mode_errors_ || !refused_ ? "FAIL" : "PASS", refused_, mode_errors_);
-        std::printf("%s x against the model: %ld mismatches\n", mismatches_ ? "FAIL" : "PASS", long(mismatches_));
-        std::printf("%s read_ready on every read, the first at cycle 48 of the slot: %d not ready\n",
-                    not_ready_ ? "FAIL" : "PASS", not_ready_);
-        std::printf("%s unit assertions: %d fired\n", assertions ? "FAIL" : "PASS", assertions);
-        if (!first_failure_.empty()) std::printf("first mismatch: %s\n", first_failure_.c_str());
-        if (!first_not_ready_.empty()) std::printf("first read not ready: %s\n", first_not_ready_.c_str());
-        const bool ok = overlapped_beats_ && refused_ && !mode_errors_ && !mismatches_ && !not_ready_ && !assertions && !other_ && words_ > 0;
-        if (words_ == 0) std::printf("FAIL nothing was compared\n");
-        std::printf("%s tb_reenc\n", ok ? "PASS" : "FAIL");
-        return ok ? 0 : 1;
+        bool ok = verdict(overlapped_beats_,
+                          "slot overlap: %d decision beats written while the other half was being read",
+                          overlapped_beats_);
+        ok &= verdict(!mode_errors_ && refused_,
+                      "slot_mode_error on the %d unused or disabled mode indices and on no other: %d wrong", refused_,
+                      mode_errors_);
+        ok &= verdict(!mismatches_, "x against the model: %ld mismatches", long(mismatches_));
+        ok &= verdict(!not_ready_, "read_ready on every read, the first at cycle 48 of the slot: %d not ready",
+                      not_ready_);
+        return conclude("tb_reenc", ok, first_not_ready_.empty() ? "" : "first read not ready: " + first_not_ready_);
     }
 
 private:
@@ -232,23 +205,7 @@ private:
         top_->release_half = 0;
     }
 
-    void tick()
-    {
-        top_->clk = 0;
-        top_->eval();
-        top_->clk = 1;
-        context_->timeInc(1);
-        top_->eval();
-        ++cycle_;
-    }
-
     int gap(int most) { return settings_.gaps ? int(rng_() % uint64_t(most + 1)) : 0; }
-
-    void fail(const std::string &what, const std::string &detail)
-    {
-        ++other_;
-        if (first_failure_.empty()) first_failure_ = what + ": " + detail;
-    }
 
     // inputs for the coming clock edge, as the slot controller and tone pipeline would drive them
     void drive()
@@ -339,10 +296,8 @@ private:
             const slot_job &job = jobs_[next_start_ - 1];
             if (bool(top_->slot_mode_error) != job.refused) {
                 ++mode_errors_;
-                if (first_failure_.empty())
-                    first_failure_ = "slot " + std::to_string(next_start_ - 1) + " mode " +
-                                     std::to_string(job.mode_index) + ": slot_mode_error " +
-                                     std::to_string(top_->slot_mode_error);
+                note("slot " + std::to_string(next_start_ - 1) + " mode " + std::to_string(job.mode_index) +
+                     ": slot_mode_error " + std::to_string(top_->slot_mode_error));
             }
         }
 
@@ -372,7 +327,7 @@ private:
             }
             for (int s = 0; s < lm::max_streams; ++s)
                 for (int part = 0; part < 2; ++part) {
-                    const int64_t actual = field(top_->read_x, 28 * s + (part ? 0 : 14), 14);
+                    const int64_t actual = unit::get_bits(top_->read_x, 28 * s + (part ? 0 : 14), 14);
                     const int64_t expected = job.expected[read.index][s][part];
                     ++words_;
                     if (actual != expected) {
@@ -393,15 +348,12 @@ private:
 
     options settings_;
     std::mt19937_64 rng_;
-    std::unique_ptr<VerilatedContext> context_;
-    std::unique_ptr<Vlm_reenc> top_;
     std::vector<slot_job> jobs_;
     std::deque<pending_read> pending_;
     size_t next_start_ = 0;
     size_t next_read_ = 0;
     size_t first_held_ = 0;
     size_t released_ = 0;
-    int64_t cycle_ = 0;
     int64_t earliest_start_ = 0;
     int64_t previous_last_read_ = -1000;
     int packet_count_ = 0;
@@ -409,13 +361,10 @@ private:
     int overlapped_beats_ = 0;
     int refused_ = 0;
     int mode_errors_ = 0;
-    int64_t words_ = 0;
     int64_t mismatches_ = 0;
     int not_ready_ = 0;
-    int other_ = 0;
     int worst_complete_ = 0;
     int worst_complete_mode_ = -1;
-    std::string first_failure_;
     std::string first_not_ready_;
 };
 
@@ -424,23 +373,18 @@ private:
 int main(int argc, char **argv)
 {
     options settings;
-    for (int i = 1; i < argc; ++i) {
-        const std::string option = argv[i];
-        auto value = [&]() -> std::string {
-            if (i + 1 >= argc) usage("missing value for " + option);
-            return argv[++i];
-        };
-        if (option == "--seed") settings.seed = std::strtoull(value().c_str(), nullptr, 0);
-        else if (option == "--packets") settings.packets = std::stoi(value());
-        else if (option == "--symbols") settings.symbols = std::stoi(value());
-        else if (option == "--period") settings.period = std::stoi(value());
-        else if (option == "--gaps") settings.gaps = true;
+    unit::command_line arguments(argc, argv, usage);
+    while (arguments.next()) {
+        const std::string &option = arguments.option();
+        if (arguments.common(settings)) continue;
+        if (option == "--packets") settings.packets = std::stoi(arguments.value());
+        else if (option == "--symbols") settings.symbols = std::stoi(arguments.value());
+        else if (option == "--period") settings.period = std::stoi(arguments.value());
         else if (option == "--long") {
             settings.packets = 3;
             settings.symbols = 12;
             settings.extended = true;
-        } else if (option == "--plant") settings.plant = value();
-        else if (option.rfind("+verilator", 0) == 0) continue;
+        } else if (option.rfind("+verilator", 0) == 0) continue;
         else usage("unknown option " + option);
     }
     if (settings.packets < 1 || settings.symbols < 1 || settings.symbols > 4094 || settings.period < 100)

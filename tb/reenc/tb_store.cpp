@@ -9,26 +9,21 @@
 
 #include "Vlm_symbol_store.h"
 #include "lm/modes.hpp"
-#include "verilated.h"
+#include "unit_bench.hpp"
 
 namespace {
 
 using word = std::array<uint32_t, 4>;
 
-struct options {
-    uint64_t seed = 1;
+struct options : unit::run_options {
     int records = 24;
     int period = 352;
-    bool gaps = false;
-    std::string plant;
 };
 
 [[noreturn]] void usage(const std::string &message)
 {
-    std::fprintf(stderr, "tb_store: %s\n", message.c_str());
-    std::fprintf(stderr, "usage: tb_store [--seed S] [--records N] [--period C] [--gaps] [--long] "
-                         "[--plant expected|overwrite]\n");
-    std::exit(2);
+    unit::usage("tb_store", "[--seed S] [--records N] [--period C] [--gaps] [--long] [--plant expected|overwrite]",
+                message);
 }
 
 const int pilot_positions[4] = {11, 25, 39, 53};
@@ -57,20 +52,12 @@ struct pending_read {
     std::string what;
 };
 
-class bench {
+class bench : unit::clocked_bench<Vlm_symbol_store> {
 public:
     explicit bench(const options &settings) : settings_(settings), rng_(settings.seed)
     {
-        context_ = std::make_unique<VerilatedContext>();
-        context_->errorLimit(1 << 30);
-        top_ = std::make_unique<Vlm_symbol_store>(context_.get());
-        top_->clk = 0;
-        top_->rst_n = 0;
         idle_inputs();
-        top_->eval();
-        for (int n = 0; n < 4; ++n) tick();
-        top_->rst_n = 1;
-        tick();
+        reset();
 
         for (int k = 1; k <= settings_.records; ++k) {
             record_job job;
@@ -82,8 +69,6 @@ public:
         }
     }
 
-    ~bench() { top_->final(); }
-
     void run()
     {
         const int64_t limit = int64_t(jobs_.size()) * (settings_.period + 100) * 4 + 10000;
@@ -92,8 +77,7 @@ public:
             tick();
             check();
             if (cycle_ > limit) {
-                note("timeout after " + std::to_string(limit) + " cycles");
-                ++other_;
+                fail("timeout after " + std::to_string(limit) + " cycles");
                 break;
             }
         }
@@ -103,19 +87,12 @@ public:
 
     int report()
     {
-        const int assertions = context_->errorCount();
         std::printf("records %zu, tone reads %d, pilot reads %d (%d beside a tone read), words compared %ld, "
                     "cycles %ld\n",
                     jobs_.size(), tone_reads_, pilot_reads_, paired_reads_, long(words_), long(cycle_));
-        std::printf("%s read data against the written records: %ld mismatches\n", mismatches_ ? "FAIL" : "PASS",
-                    long(mismatches_));
-        std::printf("%s buffer_held follows the writes and releases\n", held_errors_ ? "FAIL" : "PASS");
-        std::printf("%s unit assertions: %d fired\n", assertions ? "FAIL" : "PASS", assertions);
-        if (!first_failure_.empty()) std::printf("first mismatch: %s\n", first_failure_.c_str());
-        if (words_ == 0) std::printf("FAIL nothing was compared\n");
-        const bool ok = !mismatches_ && !held_errors_ && !assertions && !other_ && words_ > 0;
-        std::printf("%s tb_store\n", ok ? "PASS" : "FAIL");
-        return ok ? 0 : 1;
+        bool ok = verdict(!mismatches_, "read data against the written records: %ld mismatches", long(mismatches_));
+        ok &= verdict(!held_errors_, "buffer_held follows the writes and releases");
+        return conclude("tb_store", ok);
     }
 
 private:
@@ -137,22 +114,7 @@ private:
         top_->release_buffer = 0;
     }
 
-    void tick()
-    {
-        top_->clk = 0;
-        top_->eval();
-        top_->clk = 1;
-        context_->timeInc(1);
-        top_->eval();
-        ++cycle_;
-    }
-
     int gap(int most) { return settings_.gaps ? int(rng_() % uint64_t(most + 1)) : 0; }
-
-    void note(const std::string &text)
-    {
-        if (first_failure_.empty()) first_failure_ = text;
-    }
 
     void expect_read(bool pilot, int buffer, int position, const std::string &what)
     {
@@ -343,8 +305,6 @@ private:
 
     options settings_;
     std::mt19937_64 rng_;
-    std::unique_ptr<VerilatedContext> context_;
-    std::unique_ptr<Vlm_symbol_store> top_;
     std::deque<record_job> jobs_;
     std::deque<pending_read> pending_;
     std::array<std::array<word, lm::tone_positions>, 3> contents_{};
@@ -353,19 +313,15 @@ private:
     int held_ignored_ = -1;
     size_t next_start_ = 0;
     size_t next_tone_job_ = 0;
-    int64_t cycle_ = 0;
     int64_t earliest_start_ = 0;
     int64_t last_tone_ = -1000;
     int released_count_ = 0;
     int tone_reads_ = 0;
     int pilot_reads_ = 0;
     int paired_reads_ = 0;
-    int64_t words_ = 0;
     int64_t mismatches_ = 0;
     int held_errors_ = 0;
-    int other_ = 0;
     bool planted_ = false;
-    std::string first_failure_;
 };
 
 }
@@ -373,18 +329,13 @@ private:
 int main(int argc, char **argv)
 {
     options settings;
-    for (int i = 1; i < argc; ++i) {
-        const std::string option = argv[i];
-        auto value = [&]() -> std::string {
-            if (i + 1 >= argc) usage("missing value for " + option);
-            return argv[++i];
-        };
-        if (option == "--seed") settings.seed = std::strtoull(value().c_str(), nullptr, 0);
-        else if (option == "--records") settings.records = std::stoi(value());
-        else if (option == "--period") settings.period = std::stoi(value());
-        else if (option == "--gaps") settings.gaps = true;
+    unit::command_line arguments(argc, argv, usage);
+    while (arguments.next()) {
+        const std::string &option = arguments.option();
+        if (arguments.common(settings)) continue;
+        if (option == "--records") settings.records = std::stoi(arguments.value());
+        else if (option == "--period") settings.period = std::stoi(arguments.value());
         else if (option == "--long") settings.records = 400;
-        else if (option == "--plant") settings.plant = value();
         else usage("unknown option " + option);
     }
     if (settings.records < 6 || settings.period < 352) usage("records or period out of range");
