@@ -30,8 +30,8 @@ module sdram_io_registers (
   input  logic [31:0] b_dq_in
 );
 
-  // the fpga top's i/o cell registers have no reset but are configured to power up idle,
-  // so the devices see an inhibit command and an undriven bus until the first clock
+  // unlike the fpga top's i/o cells these registers take no mem reset. They power up idle
+  // and take the controller's idle outputs one clock into a reset.
   initial begin
     a_cmd = 4'b1111;
     b_cmd = 4'b1111;
