@@ -218,7 +218,9 @@ Where requests meet
      - a host read or write and the hardware's update in the same cycle
      - Host chapter, register map: the outcome is stated per register
    * - ring size register
-     - a host write and the store's use
-     - the store takes the size at the end of a mem reset; the register is
-       itself reset by a mem reset, so only its reset value (39,321 records)
-       reaches the store at present
+     - a host write and the store's admissions
+     - the store takes a written size only while its ring is empty and idle,
+       and every pointer then starts again at record 0; a packet that
+       arrives while the ring holds packets is admitted or refused by the old
+       size (Packet store chapter, Ring size). A mem reset returns the
+       register and the store to 39,321 records

@@ -375,9 +375,13 @@ update fall in the same target cycle.
      - RW
      - 39,321
      - ring size in records (``ring_records``); a larger value is stored as
-       39,321, the whole 48 MB record region
-     - the packet store sees a write from the next mem cycle on; an
-       admission in the cycle of the write uses the old size
+       39,321, the whole 48 MB record region, and a value below 6 is stored
+       as written and used as 6. A read returns the value written, not the
+       size in use
+     - the packet store takes a written value only while its ring is empty
+       and idle, and uses it at the earliest from the third mem cycle after
+       the cycle of the write (Packet store chapter, Ring size); until then
+       every admission uses the old size
    * - 0x03 to 0x08
      - R
      - 0

@@ -21,7 +21,8 @@ Ring and pointers
      - Meaning
    * - ``ring_size``
      - 16
-     - register, records in the ring, 6 to 39,321, reset value 39,321
+     - records in the ring, 6 to 39,321, reset value 39,321, taken from the
+       ring size register (below)
    * - ``write_pointer``
      - 17
      - next record the writer fills
@@ -74,8 +75,37 @@ of the ring is then owned by exactly one party:
    * - ``write_pointer`` to ``free_pointer`` + ``ring_size``
      - free
 
-``ring_size`` may only be written while the store is held in reset by the
-mem reset. A write at any other time takes effect at the next mem reset.
+Ring size
+~~~~~~~~~
+
+``ring_size`` comes from the ring size register, mem register 0x02 of the
+Host chapter, which reaches ``lm_packet_store`` on its ``ring_records``
+input. The store clamps the value to 6 to 39,321 records and takes it only
+while the ring is empty and idle, which means all of the following:
+
+* ``free_pointer``, ``replay_pointer``, ``commit_pointer`` and
+  ``write_pointer`` are equal, so every committed packet has been freed;
+* the writer holds no packet: it is in the no-packet state and no header,
+  HT-LTF or data record of an admitted packet is open;
+* the write buffer holds no run and no commit is pending;
+* the reader has no read run outstanding, no packet end in ``end_queue``
+  and no core reset in progress.
+
+In the cycle in which the store takes the new size, every pointer returns to
+record 0 (index 0, lap bit 0). A pointer of the old ring can lie beyond a
+smaller ring, and equal pointers at record 0 describe the same empty ring.
+When ``ring_records`` shows a new value from mem cycle c on and the ring is
+empty and idle in cycle c + 1, the new size is in use from cycle c + 2.
+Otherwise it is taken at the end of the first later cycle in which the ring
+is empty and idle, and until then every admission uses the old size. A
+header whose SYNC the writer acts on in cycle c + 1 or later is therefore
+admitted by the new size if the ring was empty and idle in cycle c + 1.
+
+A ring that never empties, as at full offered load with the core behind,
+never takes a new size, so the host writes the register while no packet
+arrives, for example after the mem reset and before the link comes up. The
+size in use is the ``ring_size`` output of ``lm_packet_store``. The register
+itself reads back the value written. A mem reset returns both to 39,321.
 With the register at its minimum of 6 the ring holds one shortest packet,
 which is how the store-full tests reach a full store in a few records.
 
@@ -418,7 +448,11 @@ for the N + 5 of a packet, and the record type check inside a packet
 The record FIFO cannot overflow in either model, because the board waits
 when it is full. Counters are checked as events (each packet counted once),
 not as values, and the gap limit of 15 and the saturation are not modelled.
-``ring_size`` is fixed for a run.
+``ring_size`` is fixed for a run. A new size is taken only in a state in
+which every pointer is equal and nothing is in flight, and every pointer
+then moves to record 0. That is the state after a mem reset except for the
+expected sequence number, the epoch and the counters, none of which depends
+on the size, so the models' runs from their initial state cover a change.
 
 The cycle model was cut down to finish in time. An earlier version with a
 record FIFO of two entries, four sequence numbers and a replay FIFO between
@@ -519,6 +553,9 @@ what the case shows and the expected outcome. Every other line is one of:
      - Meaning
    * - ``ring_size R``
      - value of ``ring_size`` for the case, written under mem reset
+   * - ``ring_write R``
+     - once the writer has taken every entry before the line, the ring size
+       register changes to R without a mem reset
    * - ``packet seq=S n=N``
      - a whole good packet: header, four HT-LTF and N data records
    * - ``record TYPE [seq=S n=N] [bad]``
@@ -553,6 +590,8 @@ what the case shows and the expected outcome. Every other line is one of:
      - a counter's value at the end of the case
    * - ``expect empty``
      - all pointers equal at the end of the case
+   * - ``expect ring_size R``
+     - the size in use at the end of the case
 
 .. list-table:: Store cases
    :header-rows: 1
@@ -582,4 +621,9 @@ what the case shows and the expected outcome. Every other line is one of:
    * - ``core_reset_with_read_in_flight``
      - read data of a run in flight is discarded after a core reset
 
-No testbench runs these cases yet.
+The store testbench (``tb/store``) runs every case. Its own cases add the
+ring size rule: ``ring_size_taken_when_empty`` (a size written while
+packets are stored is taken once they are freed, with the pointers beyond
+the new ring), ``ring_size_with_header_open`` (an empty ring with an
+admitted packet in its header record does not take it) and
+``ring_size_clamped`` (a value below 6 is used as 6).

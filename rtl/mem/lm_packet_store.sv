@@ -38,8 +38,9 @@ module lm_packet_store
   output logic [143:0] replay_entry,
   input  logic [9:0]   replay_space,
 
-  // ring size in records, at most the 48 MB record region
+  // ring size register, records, and the size in use
   input  logic [15:0]  ring_records,
+  output logic [15:0]  ring_size,
 
   output logic [15:0]  store_full_drops,
   output logic [15:0]  link_drops,
@@ -49,40 +50,49 @@ module lm_packet_store
   output logic [15:0]  records_in_store
 );
 
-  // ring size, taken once after the mem reset
-  logic [15:0] ring_size, ring_last;
-  logic        ring_loaded, store_ready;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      ring_size <= RING_RECORDS_MAX;
-      ring_last <= RING_RECORDS_MAX - 16'd1;
-      ring_loaded <= 1'b0;
-      store_ready <= 1'b0;
-    end else begin
-      if (!ring_loaded) begin
-        if (ring_records > RING_RECORDS_MAX) begin
-          ring_size <= RING_RECORDS_MAX;
-          ring_last <= RING_RECORDS_MAX - 16'd1;
-        end else if (ring_records < RING_RECORDS_MIN) begin
-          ring_size <= RING_RECORDS_MIN;
-          ring_last <= RING_RECORDS_MIN - 16'd1;
-        end else begin
-          ring_size <= ring_records;
-          ring_last <= ring_records - 16'd1;
-        end
-      end
-      ring_loaded <= 1'b1;
-      store_ready <= ring_loaded;
-    end
-
   pointer_t write_pointer, start_pointer, commit_pointer, write_cmd_record;
   pointer_t free_pointer, replay_pointer;
   limits_t  free_limits;
   logic     replay_held, store_protocol_error, sequence_restart;
 
+  // ring size
+  // The register's value is clamped to the record region and taken only while the ring is empty
+  // and nothing of a packet is held by the writer or the reader. Every pointer then returns to
+  // record 0, so no pointer can lie beyond a smaller ring.
+  logic [15:0] ring_target, ring_last;
+  logic        ring_loaded, store_ready;
+  logic        writer_quiet, reader_quiet, ring_empty, ring_restart;
+
+  assign ring_empty = write_pointer == free_pointer && commit_pointer == free_pointer &&
+                      replay_pointer == free_pointer;
+  assign ring_restart = ring_target != ring_size && ring_empty && writer_quiet && reader_quiet;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ring_target <= RING_RECORDS_MAX;
+      ring_size <= RING_RECORDS_MAX;
+      ring_last <= RING_RECORDS_MAX - 16'd1;
+      ring_loaded <= 1'b0;
+      store_ready <= 1'b0;
+    end else begin
+      if (ring_records > RING_RECORDS_MAX)
+        ring_target <= RING_RECORDS_MAX;
+      else if (ring_records < RING_RECORDS_MIN)
+        ring_target <= RING_RECORDS_MIN;
+      else
+        ring_target <= ring_records;
+
+      if (ring_restart) begin
+        ring_size <= ring_target;
+        ring_last <= ring_target - 16'd1;
+      end
+
+      ring_loaded <= 1'b1;
+      store_ready <= ring_loaded;
+    end
+
   lm_record_writer writer (
-    .clk, .rst_n, .store_ready, .ring_last,
+    .clk, .rst_n, .store_ready, .ring_last, .ring_restart,
     .record_valid, .record_ready, .record_data,
     .link_fault, .record_drained,
     .free_pointer, .free_limits,
@@ -90,11 +100,12 @@ module lm_packet_store
     .write_data_ready, .write_data,
     .write_pointer, .start_pointer, .commit_pointer, .write_cmd_record,
     .store_full_drops, .link_drops, .committed_packets,
-    .store_protocol_error, .sequence_restart
+    .store_protocol_error, .sequence_restart, .ring_quiet(writer_quiet)
   );
 
   lm_replay_reader reader (
-    .clk, .rst_n, .store_ready, .ring_size, .ring_last,
+    .clk, .rst_n, .store_ready, .ring_size, .ring_last, .ring_restart, .ring_target,
+    .ring_quiet(reader_quiet),
     .commit_pointer, .core_in_reset,
     .read_cmd_valid, .read_cmd_ready, .read_cmd_addr, .read_cmd_bursts,
     .read_data_valid, .read_data,

@@ -11,6 +11,7 @@ module lm_record_writer
   input  logic        rst_n,
   input  logic        store_ready,
   input  logic [15:0] ring_last,
+  input  logic        ring_restart,
 
   // record fifo read side; an entry is acted on in the cycle after record_ready takes it
   input  logic        record_valid,
@@ -41,7 +42,8 @@ module lm_record_writer
   output logic [15:0] link_drops,
   output logic [15:0] committed_packets,
   output logic        store_protocol_error,
-  output logic        sequence_restart
+  output logic        sequence_restart,
+  output logic        ring_quiet
 );
 
   typedef enum logic [1:0] {NO_PACKET, ADMITTED, AWAIT_SYNC} packet_state_t;
@@ -87,9 +89,7 @@ module lm_record_writer
   logic          expected_valid;
   logic [22:0]   write_address;
   logic [22:0]   start_address;
-  logic          restore;
-
-  logic act, stale;
+  logic          restore, act, stale;
   logic [1:0] entry_type, due_type;
 
   assign stale = entry_stale;
@@ -547,7 +547,22 @@ module lm_record_writer
         commit_pending <= 1'b0;
       else if (commit_pending && write_cmd_ready)
         commit_wait <= commit_wait - 2'd1;
+
+      // a new ring size restarts the empty ring at record 0
+      if (ring_restart) begin
+        write_pointer <= '0;
+        write_address <= '0;
+        start_pointer <= '0;
+        start_address <= '0;
+        commit_pointer <= '0;
+        commit_target <= '0;
+      end
     end
+
+  // no packet, no write run and no commit held, so the ring size may change
+  assign ring_quiet = packet_state == NO_PACKET && !restore && !commit_pending && slot_held == 2'b00 &&
+                      !(in_record && (disposition == HEADER_RECORD || disposition == ADMISSION ||
+                                      disposition == WRITE_RECORD));
 
   // write data from a register, two words ahead of the port
   // The block ram output is too late for the controllers' pin registers, so the port is fed
@@ -613,6 +628,8 @@ module lm_record_writer
         else $error("lm_record_writer: a header arrives with a packet in flight");
       assert (!(write_cmd_ready && !write_cmd_valid))
         else $error("lm_record_writer: write run accepted without a request");
+      assert (!(ring_restart && (store_word || commit || abort || restore || slot_held != 2'b00)))
+        else $error("lm_record_writer: ring restarted with a packet or a write run held");
     end
 `endif
 

@@ -10,6 +10,11 @@ module lm_replay_reader
   input  logic [15:0]  ring_size,
   input  logic [15:0]  ring_last,
 
+  // a new ring size, taken while ring_quiet is high and the ring is empty
+  input  logic         ring_restart,
+  input  logic [15:0]  ring_target,
+  output logic         ring_quiet,
+
   input  pointer_t     commit_pointer,
   input  logic         core_in_reset,
 
@@ -208,6 +213,12 @@ module lm_replay_reader
       // the ring wraps after this record; replay_pointer has been stable for a cycle at every use
       replay_wraps <= replay_pointer.index == ring_last;
 
+      if (ring_restart) begin
+        replay_pointer <= '0;
+        replay_address <= '0;
+        replay_half <= 1'b0;
+      end
+
       runs_out <= runs_out + 4'(read_cmd_ready) - 4'(run_done);
       discard_runs <= discard_next;
       discarding <= discard_next != 4'd0;
@@ -282,6 +293,8 @@ module lm_replay_reader
           position <= position == last_position ? 13'd0 : position + 13'd1;
         end
       end
+      if (ring_restart)
+        return_pointer <= '0;
     end
 
   always_ff @(posedge clk)
@@ -355,6 +368,10 @@ module lm_replay_reader
   assign pushed_end.last_beat = end4_last;
   assign pushed_end.limits = limits_of(end4_finish.index, ring_size);
 
+  // no packet end known, no read outstanding and no core reset in progress
+  assign ring_quiet = end_count == 2'd0 && !end1_valid && !end2_valid && !end3_valid && !end4_valid &&
+                      runs_out == 4'd0 && !read_cmd_valid && !committed_ahead && !rewind && !reset_event;
+
   // free, and the core reset: free completed packets, drop a started one, rewind
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -370,46 +387,55 @@ module lm_replay_reader
       read_delta <= '0;
       core_reset_drops <= '0;
       replayed_packets <= '0;
-    end else if (!store_ready) begin
-      free_limits <= limits_of(16'd0, ring_size);
-    end else if (reset_event) begin
-      read_delta <= '0;
-    end else if (rewind) begin
-      if (drop) begin
-        free_pointer <= drop_end.finish;
-        free_address <= drop_end.address;
-        free_limits <= drop_end.limits;
-        core_reset_drops <= saturating_add(core_reset_drops, 5'd1);
-      end else if (rewind_done) begin
-        free_pointer <= front.finish;
-        free_address <= front.address;
-        free_limits <= front.limits;
-      end
-      if (rewind_done)
-        replayed_packets <= saturating_add(replayed_packets, 5'd1);
-      end_count <= '0;
-      taken_total <= '0;
-      taken_seen <= '0;
-      taken_over <= '0;
-      free_beat <= '0;
-      read_previous <= '0;
-      read_delta <= '0;
     end else begin
-      if (pop) begin
-        free_beat <= front.last_beat;
-        free_pointer <= front.finish;
-        free_address <= front.address;
-        free_limits <= front.limits;
-        replayed_packets <= saturating_add(replayed_packets, 5'd1);
+      if (!store_ready) begin
+        free_limits <= limits_of(16'd0, ring_size);
+      end else if (reset_event) begin
+        read_delta <= '0;
+      end else if (rewind) begin
+        if (drop) begin
+          free_pointer <= drop_end.finish;
+          free_address <= drop_end.address;
+          free_limits <= drop_end.limits;
+          core_reset_drops <= saturating_add(core_reset_drops, 5'd1);
+        end else if (rewind_done) begin
+          free_pointer <= front.finish;
+          free_address <= front.address;
+          free_limits <= front.limits;
+        end
+        if (rewind_done)
+          replayed_packets <= saturating_add(replayed_packets, 5'd1);
+        end_count <= '0;
+        taken_total <= '0;
+        taken_seen <= '0;
+        taken_over <= '0;
+        free_beat <= '0;
+        read_previous <= '0;
+        read_delta <= '0;
+      end else begin
+        if (pop) begin
+          free_beat <= front.last_beat;
+          free_pointer <= front.finish;
+          free_address <= front.address;
+          free_limits <= front.limits;
+          replayed_packets <= saturating_add(replayed_packets, 5'd1);
+        end
+        end_count <= end_count + 2'(push) - 2'(pop);
+        taken_total <= taken_total + 24'(read_delta);
+        taken_seen <= taken_total;
+        taken_over <= pop ? over_after : over_kept;
+        read_delta <= '0;
+        if (!replay_held && view_valid) begin
+          read_delta <= read_seen - read_previous;
+          read_previous <= read_seen;
+        end
       end
-      end_count <= end_count + 2'(push) - 2'(pop);
-      taken_total <= taken_total + 24'(read_delta);
-      taken_seen <= taken_total;
-      taken_over <= pop ? over_after : over_kept;
-      read_delta <= '0;
-      if (!replay_held && view_valid) begin
-        read_delta <= read_seen - read_previous;
-        read_previous <= read_seen;
+
+      // a new ring size restarts the empty ring at record 0
+      if (ring_restart) begin
+        free_pointer <= '0;
+        free_address <= '0;
+        free_limits <= limits_of(16'd0, ring_target);
       end
     end
 

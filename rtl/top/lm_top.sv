@@ -155,7 +155,7 @@ module lm_top (
     .read_data_valid(store_rd_valid[1]), .read_data(store_rd_data),
     .replay_write, .replay_entry,
     .replay_space(replay_write_flush ? 10'd0 : 10'd512 - replay_used),
-    .ring_records,
+    .ring_records, .ring_size(),
     .store_full_drops, .link_drops, .core_reset_drops,
     .committed_packets, .replayed_packets, .records_in_store
   );

@@ -447,6 +447,7 @@ struct Expectations {
   std::vector<unsigned> replayed;
   std::map<std::string, long> counters;
   bool empty = false;
+  int ring_size = -1;
 };
 
 class Bench {
@@ -474,6 +475,12 @@ class Bench {
   int64_t now = 0;
   bool use_sdram = false;
   int ring = 0;
+
+  // ring size register, the size the store uses, and the record at which its ring starts
+  int ring_register = 0;
+  int dut_ring = 0;
+  int64_t ring_base = 0;
+  int64_t slot(int64_t record) const { return (record - ring_base) % ring; }
   uint64_t errors = 0;
   int64_t first_error_cycle = -1;
   std::string first_error;
@@ -640,6 +647,7 @@ class Bench {
   void on_read_data(uint64_t data);
   void on_replay_write();
   void on_drained();
+  void on_ring_size(int size);
   void core_pop();
   void supervisor_step();
   void memory_step();
@@ -691,6 +699,8 @@ void Bench::trace(const char* format, ...) {
 
 void Bench::reset_all(int ring_size, bool sdram) {
   ring = ring_size;
+  ring_register = ring_size;
+  ring_base = 0;
   use_sdram = sdram;
   errors = 0;
   first_error_cycle = -1;
@@ -814,6 +824,7 @@ void Bench::reset_all(int ring_size, bool sdram) {
   top->clk = 0;
   top->rst_n = 1;
   top->eval();
+  dut_ring = top->ring_size;
 }
 
 int64_t Bench::visible(int64_t at) const {
@@ -950,6 +961,8 @@ void Bench::cycle() {
 }
 
 void Bench::sample() {
+  if (top->ring_size != unsigned(dut_ring)) on_ring_size(top->ring_size);
+
   // record fifo; the rules act on an entry entry_latency cycles after the writer takes it
   if (top->record_valid && top->record_ready) {
     Entry e = record_fifo.front().entry;
@@ -1081,6 +1094,28 @@ void Bench::sample() {
   }
 }
 
+void Bench::on_ring_size(int size) {
+  // a new size only with every committed packet freed, no packet in the writer past its SYNC and no
+  // run of either port in flight; the ring then starts again at record 0
+  const int want = std::min(std::max(ring_register, 6), 39321);
+  if (size != want) fail("ring size %d taken, the register gives %d", size, want);
+  const bool empty = ref.write_abs == ref.free_abs && ref.free_index == ref.committed.size() &&
+                     ref.state == Reference::NO_PACKET;
+  const bool opened = ref.in_record && (ref.disposition == Reference::WRITE_RECORD ||
+                                        (ref.disposition == Reference::HEADER_RECORD && ref.words > 0));
+  if (!empty || opened || !active_writes.empty() || !active_reads.empty()) {
+    fail("ring size changed from %d to %d with %" PRId64 " records held, %zu of %zu packets freed, "
+         "%zu write and %zu read runs in flight", dut_ring, size, ref.write_abs - ref.free_abs, ref.free_index,
+         ref.committed.size(), active_writes.size(), active_reads.size());
+  }
+  trace("ring size %d taken at record %" PRId64, size, ref.write_abs);
+  dut_ring = size;
+  ring = size;
+  ref.ring = size;
+  ring_base = ref.write_abs;
+  if (memory.size() < size_t(ring) * record_words) memory.resize(size_t(ring) * record_words, 0xDEADBEEFDEADBEEFull);
+}
+
 void Bench::on_record(const Entry& e) {
   if (options.trace && (e.kind != WORD)) {
     trace("writer takes %s%s", e.kind == SYNC ? "SYNC " : e.kind == END ? "END " : "BADSYNC",
@@ -1104,7 +1139,7 @@ void Bench::on_write_accept() {
   w.addr = addr;
   while (!ref.halves.empty()) {
     const Reference::Half& h = ref.halves.front();
-    if (h.record % ring == record && h.half == half) {
+    if (slot(h.record) == record && h.half == half) {
       w.half = h;
       w.matched = true;
       ref.halves.pop_front();
@@ -1116,7 +1151,7 @@ void Bench::on_write_accept() {
       continue;
     }
     fail("write run to record %" PRId64 " half %d, expected record %" PRId64 " half %d", record, half,
-         h.record % ring, h.half);
+         slot(h.record), h.half);
     break;
   }
   if (!w.matched && ref.halves.empty()) fail("write run to record %" PRId64 " half %d with no record written", record, half);
@@ -1154,7 +1189,7 @@ void Bench::on_write_pull() {
   uint64_t data = top->write_data;
   if (w.matched && data != w.half.words[w.pulled]) {
     fail("write run to record %" PRId64 " half %d word %d: 0x%016" PRIx64 ", written 0x%016" PRIx64,
-         w.half.record % ring, w.half.half, w.pulled, data, w.half.words[w.pulled]);
+         slot(w.half.record), w.half.half, w.pulled, data, w.half.words[w.pulled]);
   }
   if (!use_sdram && w.addr + size_t(w.pulled) < memory.size()) memory[w.addr + size_t(w.pulled)] = data;
   if (++w.pulled == half_words) active_writes.pop_front();
@@ -1174,19 +1209,19 @@ void Bench::on_read_request(int64_t start) {
   }
   if (reset_seq.active && start >= reset_seq.flag_from) return;
   if (bursts != run_bursts) fail("read run of %d bursts, expected %d", bursts, run_bursts);
-  uint32_t expected = uint32_t((ref.read_abs % ring) * record_words + ref.read_half * half_words);
+  uint32_t expected = uint32_t(slot(ref.read_abs) * record_words + ref.read_half * half_words);
   if (addr != expected) {
     fail("read run at word 0x%06x (record %u half %u), expected record %" PRId64 " half %d", addr,
-         addr / record_words, (addr % record_words) / half_words, ref.read_abs % ring, ref.read_half);
+         addr / record_words, (addr % record_words) / half_words, slot(ref.read_abs), ref.read_half);
     return;
   }
   if (ref.read_abs >= ref.committed_end()) {
-    fail("read of record %" PRId64 ", which is not committed", ref.read_abs % ring);
+    fail("read of record %" PRId64 ", which is not committed", slot(ref.read_abs));
     return;
   }
   auto it = ref.last_half.find({ref.read_abs, ref.read_half});
   if (it == ref.last_half.end() || !it->second.second) {
-    fail("read of record %" PRId64 " half %d requested before its write run was accepted", ref.read_abs % ring,
+    fail("read of record %" PRId64 " half %d requested before its write run was accepted", slot(ref.read_abs),
          ref.read_half);
   }
 }
@@ -1604,6 +1639,9 @@ void Bench::check_counters(const Expectations& expect) {
       fail("unknown counter %s in the case", kv.first.c_str());
     }
   }
+  if (expect.ring_size >= 0 && int(top->ring_size) != expect.ring_size) {
+    fail("ring size in use is %u, the case expects %d", unsigned(top->ring_size), expect.ring_size);
+  }
   if (expect.replayed_given) {
     if (delivered != expect.replayed) {
       std::string got, want;
@@ -1811,11 +1849,23 @@ bool Bench::run_case(const std::string& path) {
       board.push_back(e);
       word_index = 0;
     } else if (op == "words") {
+      // the first word of a header after 'sync header' carries the seq= and n= of the line
       int count = l.words.size() > 1 ? std::atoi(l.words[1].c_str()) : 0;
+      bool header = partial_type == HEADER && word_index == 0;
+      if (header) {
+        parse_kv(l.words, seq, n);
+        ++salt;
+        record = 0;
+      }
       for (int k = 0; k < count; ++k, ++word_index) {
         Entry e;
         e.kind = WORD;
         e.data = content(salt, record, word_index);
+        if (header && k == 0) {
+          e.data = (uint64_t(header_marker) << 48) | (uint64_t(seq & 0xFFFF) << 32) | (uint64_t(n & 0xFFFF) << 16) |
+                   (salt & 0x3F);
+          e.header_first = true;
+        }
         board.push_back(e);
       }
     } else if (op == "end") {
@@ -1892,6 +1942,11 @@ bool Bench::run_case(const std::string& path) {
       // the store's own delay from replay_space to the free is not the subject of an untimed take
       bool timed = visible_cap >= 0 || cap_on_header;
       for (int k = 0; k < (timed ? options.space_latency : settle_cycles); ++k) cycle();
+    } else if (op == "ring_write") {
+      // the register changes once the writer has taken every entry before the line
+      if (!wait_until([this]() { return entries_done(); }, 400000, "the writer to take the entries")) break;
+      ring_register = l.words.size() > 1 ? std::atoi(l.words[1].c_str()) : 0;
+      top->ring_records = uint16_t(ring_register);
     } else if (op == "free_with_next_header") {
       free_ahead = 0;
     } else if (op == "free_before_next_header") {
@@ -1941,6 +1996,8 @@ bool Bench::run_case(const std::string& path) {
         for (size_t k = 2; k < l.words.size(); ++k) expect.replayed.push_back(unsigned(std::atoi(l.words[k].c_str())));
       } else if (l.words.size() == 2 && l.words[1] == "empty") {
         expect.empty = true;
+      } else if (l.words.size() == 3 && l.words[1] == "ring_size") {
+        expect.ring_size = std::atoi(l.words[2].c_str());
       } else if (l.words.size() == 3) {
         expect.counters[l.words[1]] = std::atol(l.words[2].c_str());
       } else {

@@ -21,6 +21,7 @@ module tb_store_top (
   input  logic [9:0]   replay_space,
 
   input  logic [15:0]  ring_records,
+  output logic [15:0]  ring_size,
 
   output logic [15:0]  store_full_drops,
   output logic [15:0]  link_drops,
@@ -83,7 +84,7 @@ module tb_store_top (
     .read_cmd_valid, .read_cmd_ready, .read_cmd_addr, .read_cmd_bursts,
     .read_data_valid, .read_data,
     .replay_write, .replay_entry, .replay_space,
-    .ring_records,
+    .ring_records, .ring_size,
     .store_full_drops, .link_drops, .core_reset_drops,
     .committed_packets, .replayed_packets, .records_in_store
   );

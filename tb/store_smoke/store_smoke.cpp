@@ -63,7 +63,7 @@ struct Entry {
 
 // one record period of the companion board, or a control step between periods
 struct Period {
-  enum Kind { record, core_allow, core_reset } kind = record;
+  enum Kind { record, core_allow, core_reset, ring_write } kind = record;
   std::vector<std::pair<int, Entry>> entries;  // offset in the period, entry
   int cut = -1;                                // the link fails before this entry
   int64_t outage = 0;
@@ -131,6 +131,14 @@ class Script {
     periods.push_back(period);
   }
 
+  // the ring size register changes here, without a mem reset
+  void ring_write(int records) {
+    Period period;
+    period.kind = Period::ring_write;
+    period.count = records;
+    periods.push_back(period);
+  }
+
  private:
   int fault_ahead = -1;
   int hold_ahead = -1;
@@ -170,6 +178,7 @@ struct Expect {
   int core_reset_drops = 0;
   bool check_starvation = false;
   size_t min_fifo_peak = 0;
+  int ring_size = -1;
 };
 
 struct Options {
@@ -420,6 +429,7 @@ void Bench::board_step() {
       reset_beats = period.beats;
       reset_cycles = period.cycles;
     }
+    if (period.kind == Period::ring_write) top->ring_records = uint16_t(period.count);
     ++period_index;
   }
   if (period_index == periods->size()) {
@@ -616,6 +626,7 @@ bool Bench::run(Script& script, const Expect& expect, uint16_t ring_records) {
         int(received.size()) + expect.core_reset_drops);
   check("replayed_packets", top->replayed_packets, int(received.size()));
   check("records_in_store", top->records_in_store, 0);
+  if (expect.ring_size >= 0) check("ring size in use", top->ring_size, expect.ring_size);
   if (beats_checked == 0) {
     std::printf("FAIL no replay beat checked\n");
     pass = false;
@@ -732,6 +743,34 @@ bool scenario_faults(Bench& bench) {
   return bench.run(s, e, 39321);
 }
 
+// a ring size written while packets are stored is taken once the ring is empty: packet 3 still
+// finds the old size, packet 5 is refused by the new one, and packet 6 fills it exactly
+bool scenario_resize(Bench& bench) {
+  Script s;
+  s.core_allow(0);
+  s.idle(1);
+  s.packet(1, 1);
+  s.packet(2, 1);
+  s.idle(1);
+  s.ring_write(13);
+  s.packet(3, 4);
+  s.idle(1);
+  s.core_allow(3);
+  s.idle(12);
+  s.packet(4, 3);
+  s.packet(5, 1);
+  s.idle(1);
+  s.core_allow(1000);
+  s.idle(6);
+  s.packet(6, 8);
+  s.idle(1);
+  Expect e;
+  e.replayed = {1, 2, 3, 4, 6};
+  e.store_full_drops = 1;
+  e.ring_size = 13;
+  return bench.run(s, e, 39321);
+}
+
 // full offered load for 300 records with the core at the shortest slot, so a backlog builds
 bool scenario_rate(Bench& bench) {
   Script s;
@@ -752,7 +791,7 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Options options;
   if (argc < 2) {
-    std::fprintf(stderr, "usage: store_smoke basic|full|wrap|faults|rate [--plant word|order]\n");
+    std::fprintf(stderr, "usage: store_smoke basic|full|wrap|faults|rate|resize [--plant word|order]\n");
     return 2;
   }
   options.scenario = argv[1];
@@ -769,6 +808,7 @@ int main(int argc, char** argv) {
   else if (options.scenario == "wrap") pass = scenario_wrap(bench);
   else if (options.scenario == "faults") pass = scenario_faults(bench);
   else if (options.scenario == "rate") pass = scenario_rate(bench);
+  else if (options.scenario == "resize") pass = scenario_resize(bench);
   else {
     std::fprintf(stderr, "unknown scenario %s\n", options.scenario.c_str());
     return 2;

@@ -10,6 +10,7 @@ module store_smoke_top (
   input  logic         link_fault,
   output logic         record_drained,
   input  logic [15:0]  ring_records,
+  output logic [15:0]  ring_size,
   input  logic         hold_write_grant,
 
   // core side of the replay fifo
@@ -85,7 +86,7 @@ module store_smoke_top (
     .read_data_valid(rd_valid[1]), .read_data(rd_data),
     .replay_write, .replay_entry,
     .replay_space(replay_write_flush ? 10'd0 : 10'd512 - replay_used),
-    .ring_records,
+    .ring_records, .ring_size,
     .store_full_drops, .link_drops, .core_reset_drops,
     .committed_packets, .replayed_packets, .records_in_store
   );

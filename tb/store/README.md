@@ -12,7 +12,7 @@ The bench drives `lm_packet_store` on its ports in Verilator. A C++ harness (`tb
 | core reset | the FIFO flushes at once and `core_in_reset` follows 2 cycles later; on release the flag falls first and `replay_space` returns a few cycles after it |
 | memory model | one run in service and one waiting, grants after random delays, write words pulled from 6 cycles after the grant, read words returned without back-pressure, runs served in order of acceptance |
 
-Directed runs take the cases of `tests/cases/store/` and of `cases/` here, in the case language of the Packet store chapter. Each case starts from a mem reset with its ring size. A `core_take` starts once the writer has taken every entry before it and ends when mem has seen the reads. Unless a timed line follows, the bench then waits 32 cycles, so that the case does not depend on the store's internal delays. `cases/` adds one line to the language: `free_before_next_header K` makes the free of the next `core_take` visible on `replay_space` K cycles before the writer takes the next header's first WORD.
+Directed runs take the cases of `tests/cases/store/` and of `cases/` here, in the case language of the Packet store chapter. Each case starts from a mem reset with its ring size. A `core_take` starts once the writer has taken every entry before it and ends when mem has seen the reads. Unless a timed line follows, the bench then waits 32 cycles, so that the case does not depend on the store's internal delays. `cases/` adds to the language: `free_before_next_header K` makes the free of the next `core_take` visible on `replay_space` K cycles before the writer takes the next header's first WORD, and `words K seq=S n=N` after `sync header` starts the header with a first word that carries S and N. The cases `ring_size_*` write the ring size register during the case with `ring_write`.
 
 Random runs mix packets of 1 to 40 data records and longer than the ring, idle records, bad ENDs, BADSYNCs, link faults that lose up to 25 record periods, core resets, core stalls that fill the ring and a starved write port. They end with a good packet, idle records and a drained store.
 
@@ -28,6 +28,7 @@ Random runs mix packets of 1 to 40 data records and longer than the ring, idle r
 | counters | `store_full_drops`, `link_drops` and `core_reset_drops` within 32 cycles of the rules, and at the end of a case as the case expects |
 | accounting | in random runs every packet sent after the first good header is replayed or counted once |
 | empty ring | after `expect empty`, and after each random run, packets of exactly `ring_size` records in all are admitted and replayed |
+| ring size | a change of the store's `ring_size` output only to the clamped register value, with every committed packet freed, no admitted packet in the writer and no run in flight; the bench's ring then starts again at record 0, and `expect ring_size` gives the size at the end |
 | handshakes | requests held with their fields until accepted, no ready without a request, no replay FIFO overflow, no SDRAM timing violation |
 
 In random runs an admission whose outcome would change with a free up to 8 cycles before the header's first WORD, or before the writer takes the next entry, is judged from the store-full count at the header's END. The core stops reading 11 cycles before each core reset, so the drop does not depend on the store's capture delays.
