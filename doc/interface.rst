@@ -210,7 +210,10 @@ Where requests meet
        written before the fault is committed or aborted by the normal rules
    * - replay FIFO
      - the core's reads and a core reset
-     - the reset wins; the packet in replay is dropped and counted once
+     - the reset wins; the packet of which the core has taken at least one
+       beat is dropped and counted once, and a packet whose first beat only
+       waits in the FIFO's output register is replayed whole and not counted
+       (Packet store chapter, Core reset)
    * - weight FIFO and tx ring
      - the core's frames and a core reset
      - the reset wins; the frame in progress is poisoned

@@ -291,6 +291,14 @@ when the count reaches the packet's last beat (80 per record):
 the end leaves ``end_queue``. A packet is therefore freed only when the
 core has read all of it out of the replay FIFO.
 
+A beat counts as read when the core takes it from the FIFO's output
+register, in a core cycle with ``read_valid`` and ``read_ready`` both high,
+and not when the FIFO fetches it from its memory into that register. The
+FIFO keeps two read pointers for this: one that fetches, and one that
+counts the beats taken, which is the one synchronized into mem. A beat
+waiting in the output register is therefore still part of the write-side
+occupancy, and the taken count never runs ahead of the core.
+
 Core reset
 ~~~~~~~~~~
 
@@ -316,8 +324,12 @@ last word of every run accepted before the reset has returned. It then
 resumes at ``free_pointer``, the next committed packet.
 
 The taken count is the core's read pointer as seen through the
-synchronizer, a few mem cycles late. A packet of which the core took its
-first beats just before the reset is replayed whole after it. A packet of
+synchronizer, a few mem cycles late. A core that has taken the last beat of
+a packet and not yet the first beat of the next, which may already wait in
+the FIFO's output register, has taken none of the next packet, so a reset
+then drops nothing and the next packet is replayed whole. A packet of which
+the core took its first beats just before the reset is replayed whole after
+it. A packet of
 which the core took its last beats just before the reset is counted as a
 drop although the core saw all of it, because the core's own pipeline loses
 it with the reset. No packet is ever replayed twice in full, because a

@@ -68,11 +68,11 @@ module lm_async_fifo #(
 
   // write half
   logic [ADDRESS_WIDTH:0] write_binary, write_gray;
-  logic [ADDRESS_WIDTH:0] read_gray, read_gray_seen;
+  logic [ADDRESS_WIDTH:0] read_gray, taken_gray, read_gray_seen;
   logic                   write_full, push;
 
   lm_sync2 #(.WIDTH(ADDRESS_WIDTH + 1)) read_pointer_sync (
-    .clk(write_clk), .arst_n(flush_arst_n), .async_in(read_gray), .sync_out(read_gray_seen)
+    .clk(write_clk), .arst_n(flush_arst_n), .async_in(taken_gray), .sync_out(read_gray_seen)
   );
 
   assign write_full = write_gray == {~read_gray_seen[ADDRESS_WIDTH -: 2],
@@ -111,8 +111,8 @@ module lm_async_fifo #(
   );
 
   // read half
-  // The block ram output latch is the only output stage. A word leaves the
-  // array when it is fetched into the latch, so read_gray counts fetched words.
+  // The block ram output latch is the only output stage. read_gray counts words
+  // fetched into it, and taken_gray, which the write side sees, words taken out.
   logic [ADDRESS_WIDTH:0] write_gray_seen;
   logic                   read_empty, held;
 
@@ -142,6 +142,22 @@ module lm_async_fifo #(
         held <= 1'b1;
       else if (read_ready)
         held <= 1'b0;
+    end
+
+  // A word waiting in the latch still counts as used on the write side, so
+  // write_used and the fullness cover every word the reader has not taken.
+  logic [ADDRESS_WIDTH:0] taken_binary;
+
+  always_ff @(posedge read_clk or negedge flush_arst_n)
+    if (!flush_arst_n) begin
+      taken_binary <= '0;
+      taken_gray <= '0;
+    end else if (!read_open) begin
+      taken_binary <= '0;
+      taken_gray <= '0;
+    end else if (read_valid && read_ready) begin
+      taken_binary <= taken_binary + 1'b1;
+      taken_gray <= to_gray(taken_binary + 1'b1);
     end
 
 endmodule

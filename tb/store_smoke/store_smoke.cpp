@@ -63,7 +63,7 @@ struct Entry {
 
 // one record period of the companion board, or a control step between periods
 struct Period {
-  enum Kind { record, core_allow, core_reset, ring_write } kind = record;
+  enum Kind { record, core_allow, core_reset, core_reset_waiting, ring_write } kind = record;
   std::vector<std::pair<int, Entry>> entries;  // offset in the period, entry
   int cut = -1;                                // the link fails before this entry
   int64_t outage = 0;
@@ -127,6 +127,15 @@ class Script {
     period.kind = Period::core_reset;
     period.seq = seq;
     period.beats = beats;
+    period.cycles = cycles;
+    periods.push_back(period);
+  }
+
+  // the core, stopped between packets, resets here with a beat waiting in the replay fifo's
+  // output register
+  void core_reset_waiting(int64_t cycles) {
+    Period period;
+    period.kind = Period::core_reset_waiting;
     period.cycles = cycles;
     periods.push_back(period);
   }
@@ -428,6 +437,12 @@ void Bench::board_step() {
       reset_seq = period.seq;
       reset_beats = period.beats;
       reset_cycles = period.cycles;
+    }
+    if (period.kind == Period::core_reset_waiting) {
+      if (in_packet || !top->replay_valid) error("no beat waiting in the replay fifo's output register at the reset");
+      core_reset = true;
+      core_release_at = core_cycles + period.cycles;
+      ++resets;
     }
     if (period.kind == Period::ring_write) top->ring_records = uint16_t(period.count);
     ++period_index;
@@ -771,6 +786,25 @@ bool scenario_resize(Bench& bench) {
   return bench.run(s, e, 39321);
 }
 
+// the core stops after packet 1 with the first beat of packet 2 in the replay fifo's output
+// register and is reset there; packet 2 has not been taken, so it is replayed whole and not counted
+bool scenario_waiting(Bench& bench) {
+  Script s;
+  s.core_allow(1);
+  s.idle(1);
+  s.packet(1, 1);
+  s.packet(2, 2);
+  s.idle(4);
+  s.core_reset_waiting(60);
+  s.idle(1);
+  s.core_allow(1000);
+  s.packet(3, 1);
+  s.idle(1);
+  Expect e;
+  e.replayed = {1, 2, 3};
+  return bench.run(s, e, 39321);
+}
+
 // full offered load for 300 records with the core at the shortest slot, so a backlog builds
 bool scenario_rate(Bench& bench) {
   Script s;
@@ -791,7 +825,7 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Options options;
   if (argc < 2) {
-    std::fprintf(stderr, "usage: store_smoke basic|full|wrap|faults|rate|resize [--plant word|order]\n");
+    std::fprintf(stderr, "usage: store_smoke basic|full|wrap|faults|rate|resize|waiting [--plant word|order]\n");
     return 2;
   }
   options.scenario = argv[1];
@@ -809,6 +843,7 @@ int main(int argc, char** argv) {
   else if (options.scenario == "faults") pass = scenario_faults(bench);
   else if (options.scenario == "rate") pass = scenario_rate(bench);
   else if (options.scenario == "resize") pass = scenario_resize(bench);
+  else if (options.scenario == "waiting") pass = scenario_waiting(bench);
   else {
     std::fprintf(stderr, "unknown scenario %s\n", options.scenario.c_str());
     return 2;
