@@ -63,7 +63,7 @@ $(beats): $(BUILD)/replay_beats $(model_dump)
 
 $(trace_bench): $(core_sources) $(wrap_sources) $(trace_sources) $(CURDIR)/tb_trace_top.sv $(CURDIR)/tb_trace.cpp
 	@mkdir -p $(BUILD)/trace/obj
-	verilator --cc --exe --build -j 0 -Wno-fatal --assert -O2 --top-module tb_trace_top \
+	verilator --cc --exe --build -j 4 -Wno-fatal --assert -O2 --top-module tb_trace_top \
 		-Mdir $(BUILD)/trace/obj -o $(trace_bench) $(core_sources) $(wrap_sources) $(trace_sources) \
 		$(CURDIR)/tb_trace_top.sv $(CURDIR)/tb_trace.cpp
 

@@ -56,7 +56,7 @@ build: $(bench)
 
 $(bench): $(depends) $(io_registers) tb_store_top.sv tb_store.cpp $(ROOT)/tb/sdram/sdram_device.cpp $(ROOT)/tb/sdram/sdram_device.hpp
 	@mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 0 $(ASSERT) -Wno-fatal -CFLAGS "-std=c++17 -O2 -I$(ROOT)/tb/sdram" \
+	verilator --cc --exe --build -j 4 $(ASSERT) -Wno-fatal -CFLAGS "-std=c++17 -O2 -I$(ROOT)/tb/sdram" \
 		--top-module tb_store_top -Mdir $(BUILD) $(libraries) $(sources) $(CURDIR)/tb_store.cpp $(ROOT)/tb/sdram/sdram_device.cpp
 
 clean:
