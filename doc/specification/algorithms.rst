@@ -456,9 +456,13 @@ packet files chapter, in addition to the re-encoder records. Records that
 belong to the processing of a symbol carry that symbol's index (slot k
 writes symbol k - 1), and the weight records carry their tag in the symbol
 field. A complex value is written real then imaginary, and four chains or
-four streams make eight words. Probe 1 carries ``corr_y`` and
-``loop_state``, probe 2 ``lms_e``, ``lms_step``, ``track_power`` and
-``lms_h``, and probe 3 the weight records.
+four streams make eight words. Probe 0 carries ``remod_x``, probe 1
+``corr_y`` and ``loop_state``, probe 2 ``lms_e``, ``lms_step``,
+``track_power`` and the updated H as ``weight_h`` of tag k + 1 from slot k,
+and probe 3 the weight records. Probe 2 takes H in the operand form that
+the weight engine takes (s18.14), because the stored form (s24.20) would
+add 192 bits to every record of the probe's bus, buffer and spill. The
+stored form is written as ``lms_h`` for the tracker's unit boundary only.
 
 .. list-table::
    :header-rows: 1

@@ -155,3 +155,41 @@ by 11 cycles, a stall of 5 cycles. The stall is the tracker latency plus the
 power unit's finishing time less the cycles between issue and the first
 update, and the RTL reports it. The slot must stay within 400 cycles, the
 slot of 8 million tone updates a second.
+
+Probes
+------
+
+``lm_core`` gives four probe buses to trace capture, at most one record per
+probe and core cycle. The record formats, kinds and dump records are those
+of the Host bridge and trace capture chapter. Each probe also gives the
+packet sequence number of the slot whose record is on the bus in that cycle.
+
+.. list-table:: Probe outputs
+   :header-rows: 1
+
+   * - Port
+     - Record
+     - Sequence number from
+   * - ``probe0_valid``, ``probe0_data``, ``probe0_sequence``
+     - re-modulated x of a tone
+     - the slot of the tone
+   * - ``probe1_valid``, ``probe1_kind``, ``probe1_data``,
+       ``probe1_sequence``
+     - corrected y of a tone (kind 0), loop state of a symbol (kind 1)
+     - the slot of the tone, or the slot whose loop update made the state
+   * - ``probe2_valid``, ``probe2_kind``, ``probe2_data``,
+       ``probe2_sequence``
+     - error and H of a tracked tone (kind 0), step and powers of a symbol
+       (kind 1)
+     - the slot of the tone in the tracker lane, or the slot whose last tone
+       finished the powers
+   * - ``probe3_valid``, ``probe3_kind``, ``probe3_data``,
+       ``probe3_sequence``
+     - weights of a tone (kind 0), weight set (kind 1)
+     - the sequence number that the weight writer holds with the tone, which
+       is also the one of its weight frame, or the slot of the weight set
+
+The sequence number is the one of the packet's header record, held in the
+slot descriptor. A record that waits for a cycle without a tone record
+(kind 1 of probes 1 to 3) keeps the sequence number it was made with.
+

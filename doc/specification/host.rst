@@ -755,7 +755,8 @@ Ports
      - the probe buses of ``lm_core``
    * - ``probeN_sequence[15:0]``
      - core
-     - packet sequence number of the slot that wrote the record
+     - ``probeN_sequence`` of ``lm_core``, the packet sequence number of
+       the slot that made the record (Core chapter, Probes)
    * - ``core_reg_*``
      - core
      - trace register port, from ``lm_host``
@@ -846,8 +847,14 @@ faulty copy fails its bench.
      - ``lm_core`` and ``lm_trace`` on four model packets, one window per
        probe, the region converted by the reader and compared with the
        model's dump on ten tags; one flipped bit must fail the comparison
+   * - ``trace-packets``
+     - the same with one-symbol windows in repeat mode, so that every probe
+       closes its window at the next packet's first record and opens one
+       for that packet; the records of all four packets must read back
+       under their own packet lines
    * - ``trace-drops``
-     - the same with a store granting one run in up to 3,000 cycles; drops
+     - windows of 20 symbols on probes 2 and 3 in one model packet of 24
+       symbols, with a store granting one run in up to 500 cycles; drops
        must be counted, the reader must fail on the gaps and pass with
        ``--allow-gaps``
 
@@ -958,11 +965,16 @@ boundary registers of the probe buses (2,060) and the tail registers.
 Limitations
 -----------
 
-``lm_core`` gives no packet sequence number with its probe records yet. With
-the sequence inputs tied to one value, a window closes only on a symbol
-beyond it, so a window whose end is not passed in its packet continues into
-the next packet, and the reader puts every record under one packet line. The
-TXE# hold of three cycles is an assumed chip figure. Everything here was run in simulation of the RTL only. The path from the
-core's probes through the USB pins and the platform's I/O cells is left to
-the top-level testbench, and the ``trace`` bench reads the region from the
-store model rather than through the bridge.
+Records dropped at the end of a window leave no gap bit in the region,
+because no later record of that window is captured. Only the probe's drop
+count (core register 0x42 + 4p) shows them.
+
+The packet store's sticky ``store_protocol_error`` and ``sequence_restart``
+bits are outputs of ``lm_packet_store`` that no register reads yet. Bits 2
+and 3 of mem register 0x09 are free for them.
+
+The TXE# hold of three cycles is an assumed chip figure. Everything here was
+run in simulation of the RTL only. The path from the core's probes through
+the USB pins and the platform's I/O cells is left to the top-level
+testbench, and the ``trace`` bench reads the region from the store model
+rather than through the bridge.

@@ -361,7 +361,9 @@ Counters and status
      - a header gap above 15 was seen, sticky
 
 The counters saturate and are cleared by the mem reset. They are read
-under the register handshake of the host bridge.
+under the register handshake of the host bridge. The counters, the two
+status bits and the ring size in use (``ring_size``) are outputs of
+``lm_packet_store``.
 
 Cycle timing
 ------------

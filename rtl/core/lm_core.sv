@@ -39,9 +39,12 @@ module lm_core (
   output logic [12:0]        tone_done_tag,
   output logic [5:0]         tone_done_index,
 
+  // probeN_sequence is the packet sequence number of the slot that made the record
+
   // probe 0, re-modulated x: {symbol 12, index 6, stream s x in bits 28s+27 to 28s}
   output logic               probe0_valid,
   output logic [12+6+112-1:0] probe0_data,
+  output logic [15:0]        probe0_sequence,
 
   // probe 1, kind 0 a corrected tone {symbol, index, y chain c in bits 32c+31 to 32c},
   // kind 1 the loop state {symbol, theta, omega, sigma, nu, phase error, slope
@@ -49,18 +52,21 @@ module lm_core (
   output logic               probe1_valid,
   output logic               probe1_kind,
   output logic [12+6+576-1:0] probe1_data,
+  output logic [15:0]        probe1_sequence,
 
   // probe 2, kind 0 a tracked tone {symbol, index, error 4 x 32, H 16 x 36 operand
   // form}, kind 1 the powers of a symbol {symbol, step, Ebar, Sbar, P_e, P_s}
   output logic               probe2_valid,
   output logic               probe2_kind,
   output logic [12+6+128+576-1:0] probe2_data,
+  output logic [15:0]        probe2_sequence,
 
   // probe 3, kind 0 the weights of a tone {tag 13, index, W 16 x 32}, kind 1 a weight
   // set {tag, noise power word, sigma}
   output logic               probe3_valid,
   output logic               probe3_kind,
-  output logic [13+6+512-1:0] probe3_data
+  output logic [13+6+512-1:0] probe3_data,
+  output logic [15:0]        probe3_sequence
 );
 
   // slot controller
@@ -168,15 +174,20 @@ module lm_core (
   logic                x_probe_valid;
   logic [11:0]         x_probe_symbol;
   logic [5:0]          x_probe_index;
+  logic [15:0]         x_probe_sequence;
   logic                loop_probe_valid;
   logic [11:0]         loop_probe_symbol;
+  logic [15:0]         loop_probe_sequence;
   logic [1:0]          lane_probe_valid;
   logic [1:0][11:0]    lane_probe_symbol;
+  logic [1:0][15:0]    lane_probe_sequence;
   logic                power_probe_valid;
   logic [11:0]         power_probe_symbol;
+  logic [15:0]         power_probe_sequence;
   logic [2:0]          power_probe_step;
   logic                set_probe_valid;
   logic [12:0]         set_probe_tag;
+  logic [15:0]         set_probe_sequence;
   logic [31:0]         set_probe_noise;
   logic [15:0]         set_probe_sigma;
 
@@ -263,15 +274,20 @@ module lm_core (
     .x_probe_valid,
     .x_probe_symbol,
     .x_probe_index,
+    .x_probe_sequence,
     .loop_probe_valid,
     .loop_probe_symbol,
+    .loop_probe_sequence,
     .lane_probe_valid,
     .lane_probe_symbol,
+    .lane_probe_sequence,
     .power_probe_valid,
     .power_probe_symbol,
+    .power_probe_sequence,
     .power_probe_step,
     .set_probe_valid,
     .set_probe_tag,
+    .set_probe_sequence,
     .set_probe_noise,
     .set_probe_sigma,
     .slot_count,
@@ -440,6 +456,7 @@ module lm_core (
   logic          weight_probe_valid;
   logic [12:0]   weight_probe_tag;
   logic [5:0]    weight_probe_index;
+  logic [15:0]   weight_probe_sequence;
   logic [511:0]  weight_probe_w;
 
   lm_weight_writer writer (
@@ -463,6 +480,7 @@ module lm_core (
     .probe_valid(weight_probe_valid),
     .probe_tag(weight_probe_tag),
     .probe_index(weight_probe_index),
+    .probe_sequence(weight_probe_sequence),
     .probe_w(weight_probe_w),
     .overflow(weight_overflow),
     .overflow_count(weight_overflow_count)
@@ -471,9 +489,11 @@ module lm_core (
   // probes; a slot record waits for a cycle without a tone record
   assign probe0_valid = x_probe_valid;
   assign probe0_data = {x_probe_symbol, x_probe_index, reenc_read_x};
+  assign probe0_sequence = x_probe_sequence;
 
   logic         loop_held;
   logic [587:0] loop_record;
+  logic [15:0]  loop_sequence;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) loop_held <= 1'b0;
@@ -481,17 +501,21 @@ module lm_core (
     else if (!x_probe_valid) loop_held <= 1'b0;
 
   always_ff @(posedge clk)
-    if (loop_probe_valid)
+    if (loop_probe_valid) begin
       loop_record <= {loop_probe_symbol, loop_slope_difference, loop_phase_error, loop_nu, loop_sigma,
                       loop_omega, loop_theta};
+      loop_sequence <= loop_probe_sequence;
+    end
 
   assign probe1_valid = x_probe_valid || loop_held;
   assign probe1_kind = !x_probe_valid;
   assign probe1_data = x_probe_valid ? {x_probe_symbol, x_probe_index, 448'd0, corrected_y}
                                      : {loop_record[587:576], 6'd0, loop_record[575:0]};
+  assign probe1_sequence = x_probe_valid ? x_probe_sequence : loop_sequence;
 
   logic         power_held;
   logic [142:0] power_record;
+  logic [15:0]  power_sequence;
   logic         lane_probe;
   logic         lane_probe_lane;
 
@@ -504,18 +528,22 @@ module lm_core (
     else if (!lane_probe) power_held <= 1'b0;
 
   always_ff @(posedge clk)
-    if (power_probe_valid)
+    if (power_probe_valid) begin
       power_record <= {power_probe_symbol, power_probe_step, power_error_mean, power_signal_mean,
                        power_error_power, power_signal_power};
+      power_sequence <= power_probe_sequence;
+    end
 
   assign probe2_valid = lane_probe || power_held;
   assign probe2_kind = !lane_probe;
   assign probe2_data = lane_probe ? {lane_probe_symbol[lane_probe_lane], lane_out_index[lane_probe_lane],
                                      lane_out_error[lane_probe_lane], lane_out_h[lane_probe_lane]}
                                   : {power_record[142:131], 3'd0, power_record[130:0], 576'd0};
+  assign probe2_sequence = lane_probe ? lane_probe_sequence[lane_probe_lane] : power_sequence;
 
   logic         set_held;
   logic [60:0]  set_record;
+  logic [15:0]  set_sequence;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) set_held <= 1'b0;
@@ -523,12 +551,16 @@ module lm_core (
     else if (!weight_probe_valid) set_held <= 1'b0;
 
   always_ff @(posedge clk)
-    if (set_probe_valid) set_record <= {set_probe_tag, set_probe_noise, set_probe_sigma};
+    if (set_probe_valid) begin
+      set_record <= {set_probe_tag, set_probe_noise, set_probe_sigma};
+      set_sequence <= set_probe_sequence;
+    end
 
   assign probe3_valid = weight_probe_valid || set_held;
   assign probe3_kind = !weight_probe_valid;
   assign probe3_data = weight_probe_valid ? {weight_probe_tag, weight_probe_index, weight_probe_w}
                                           : {set_record[60:48], 6'd0, set_record[47:0], 464'd0};
+  assign probe3_sequence = weight_probe_valid ? weight_probe_sequence : set_sequence;
 
 `ifndef SYNTHESIS
   // checks

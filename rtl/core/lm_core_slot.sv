@@ -106,15 +106,20 @@ module lm_core_slot #(
   output logic                x_probe_valid,
   output logic [11:0]         x_probe_symbol,
   output logic [5:0]          x_probe_index,
+  output logic [15:0]         x_probe_sequence,
   output logic                loop_probe_valid,
   output logic [11:0]         loop_probe_symbol,
+  output logic [15:0]         loop_probe_sequence,
   output logic [1:0]          lane_probe_valid,
   output logic [1:0][11:0]    lane_probe_symbol,
+  output logic [1:0][15:0]    lane_probe_sequence,
   output logic                power_probe_valid,
   output logic [11:0]         power_probe_symbol,
+  output logic [15:0]         power_probe_sequence,
   output logic [2:0]          power_probe_step,
   output logic                set_probe_valid,
   output logic [12:0]         set_probe_tag,
+  output logic [15:0]         set_probe_sequence,
   output logic [31:0]         set_probe_noise,
   output logic [15:0]         set_probe_sigma,
 
@@ -613,6 +618,7 @@ module lm_core_slot #(
   assign x_probe_valid = corrected_in;
   assign x_probe_symbol = slot_symbol[lane_tone.slot] - 12'd1;
   assign x_probe_index = lane_tone.index;
+  assign x_probe_sequence = slot_sequence[lane_tone.slot];
 
   // slot of the tone in each lane, from its input to its output
   logic [1:0][1:0] lane_slot;
@@ -656,6 +662,7 @@ module lm_core_slot #(
     assign lane_retire[l] = lane_out_valid[l] && !weights;
     assign lane_probe_valid[l] = lane_out_valid[l] && slot_kind[lane_slot[l]] == KIND_DATA;
     assign lane_probe_symbol[l] = slot_symbol[lane_slot[l]] - 12'd1;
+    assign lane_probe_sequence[l] = slot_sequence[lane_slot[l]];
   end
 
   // slot of each weight lane output
@@ -742,6 +749,7 @@ module lm_core_slot #(
 
   assign loop_probe_valid = pilot_loop_valid;
   assign loop_probe_symbol = slot_symbol[pilot_running_slot] - 12'd1;
+  assign loop_probe_sequence = slot_sequence[pilot_running_slot];
 
   // slot counts: opened and not yet issuing, opened and not yet seen by the pilot walk
   always_ff @(posedge clk or negedge rst_n)
@@ -861,6 +869,7 @@ module lm_core_slot #(
     end
 
   assign set_probe_tag = slot_tag[set_slot];
+  assign set_probe_sequence = slot_sequence[set_slot];
   assign set_probe_noise = slot_noise[set_slot];
   assign set_probe_sigma = slot_sigma[set_slot];
 
@@ -885,6 +894,7 @@ module lm_core_slot #(
 
   assign power_probe_valid = power_step_valid && !header_answer && finish_is_data;
   assign power_probe_symbol = slot_symbol[finish_slot] - 12'd1;
+  assign power_probe_sequence = slot_sequence[finish_slot];
   assign power_probe_step = slot_step[finish_slot];
 
   // mode errors from the re-encoder

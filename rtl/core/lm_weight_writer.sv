@@ -28,6 +28,7 @@ module lm_weight_writer
   output logic                probe_valid,
   output logic [12:0]         probe_tag,
   output logic [5:0]          probe_index,
+  output logic [15:0]         probe_sequence,
   output logic [511:0]        probe_w,
 
   output logic                overflow,
@@ -152,6 +153,7 @@ module lm_weight_writer
     if (element_write && !writing) begin
       probe_tag <= held_tag[lane];
       probe_index <= held_index[lane];
+      probe_sequence <= held_sequence[lane];
       probe_w <= held_w[lane];
     end
   end

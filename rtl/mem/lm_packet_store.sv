@@ -47,13 +47,15 @@ module lm_packet_store
   output logic [15:0]  core_reset_drops,
   output logic [15:0]  committed_packets,
   output logic [15:0]  replayed_packets,
-  output logic [15:0]  records_in_store
+  output logic [15:0]  records_in_store,
+  output logic         store_protocol_error,
+  output logic         sequence_restart
 );
 
   pointer_t write_pointer, start_pointer, commit_pointer, write_cmd_record;
   pointer_t free_pointer, replay_pointer;
   limits_t  free_limits;
-  logic     replay_held, store_protocol_error, sequence_restart;
+  logic     replay_held;
 
   // ring size
   // The register's value is clamped to the record region and taken only while the ring is empty

@@ -157,7 +157,8 @@ module lm_top (
     .replay_space(replay_write_flush ? 10'd0 : 10'd512 - replay_used),
     .ring_records, .ring_size(),
     .store_full_drops, .link_drops, .core_reset_drops,
-    .committed_packets, .replayed_packets, .records_in_store
+    .committed_packets, .replayed_packets, .records_in_store,
+    .store_protocol_error(), .sequence_restart()
   );
 
   assign store_cmd_write[0] = 1'b1;
@@ -204,6 +205,7 @@ module lm_top (
   logic [12+6+576-1:0]   probe1_data;
   logic [12+6+128+576-1:0] probe2_data;
   logic [13+6+512-1:0]   probe3_data;
+  logic [15:0]           probe0_sequence, probe1_sequence, probe2_sequence, probe3_sequence;
   logic [3:0]     weight_valid;
   logic [135:0]   weight_data;
   logic           weight_full;
@@ -223,10 +225,10 @@ module lm_top (
     .slot_count, .step_stall_max, .weight_overflow, .weight_overflow_count, .packet_drop_count, .mode_error,
     .tone_issue_valid(), .tone_issue_tag(), .tone_issue_index(),
     .tone_done_valid(), .tone_done_tag(), .tone_done_index(),
-    .probe0_valid, .probe0_data,
-    .probe1_valid, .probe1_kind, .probe1_data,
-    .probe2_valid, .probe2_kind, .probe2_data,
-    .probe3_valid, .probe3_kind, .probe3_data
+    .probe0_valid, .probe0_data, .probe0_sequence,
+    .probe1_valid, .probe1_kind, .probe1_data, .probe1_sequence,
+    .probe2_valid, .probe2_kind, .probe2_data, .probe2_sequence,
+    .probe3_valid, .probe3_kind, .probe3_data, .probe3_sequence
   );
 
   // trace capture: probe buffers on core, spill to the trace region through store port 2
@@ -237,14 +239,12 @@ module lm_top (
   logic [7:0]  mem_trace_reg_address;
   logic [31:0] mem_trace_reg_write_data, mem_trace_reg_read_data;
 
-  // the core gives no packet sequence with its probe records yet, so a trace
-  // window closes on the symbol count alone and every record reads back under packet 0
   lm_trace trace (
     .core_clk, .core_rst_n,
-    .probe0_valid, .probe0_data, .probe0_sequence(16'd0),
-    .probe1_valid, .probe1_kind, .probe1_data, .probe1_sequence(16'd0),
-    .probe2_valid, .probe2_kind, .probe2_data, .probe2_sequence(16'd0),
-    .probe3_valid, .probe3_kind, .probe3_data, .probe3_sequence(16'd0),
+    .probe0_valid, .probe0_data, .probe0_sequence,
+    .probe1_valid, .probe1_kind, .probe1_data, .probe1_sequence,
+    .probe2_valid, .probe2_kind, .probe2_data, .probe2_sequence,
+    .probe3_valid, .probe3_kind, .probe3_data, .probe3_sequence,
     .core_reg_request(core_trace_reg_request), .core_reg_write(core_trace_reg_write),
     .core_reg_address(core_trace_reg_address), .core_reg_write_data(core_trace_reg_write_data),
     .core_reg_ack(core_trace_reg_ack), .core_reg_read_data(core_trace_reg_read_data),

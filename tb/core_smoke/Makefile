@@ -18,9 +18,12 @@ beats := $(BUILD)/beats.txt
 expected := $(BUILD)/gen/model.dump
 
 .PHONY: test gaps overflow reset planted long build clean
+# probe records grouped by the sequence number the core gives with them, and the weights of
+# probe 3 against the model's weight records
 test: $(bench) $(beats)
-	cd $(ROOT) && $(bench) $(beats) $(BUILD)/core.dump
+	cd $(ROOT) && $(bench) $(beats) $(BUILD)/core.dump --probe3 $(BUILD)/probe3.dump
 	$(MODEL)/bin/dump_compare $(expected) $(BUILD)/core.dump $(tags)
+	$(MODEL)/bin/dump_compare $(expected) $(BUILD)/probe3.dump weight_w
 
 # replay with random gaps, the same results
 gaps: $(bench) $(beats)
@@ -51,7 +54,7 @@ $(beats): $(BUILD)/replay_beats $(expected)
 
 $(bench): $(sources) $(CURDIR)/tb_core_smoke.cpp
 	@mkdir -p $(BUILD)/obj
-	verilator --cc --exe --build -j 0 -Wno-fatal --assert -O2 --top-module lm_core \
+	verilator --cc --exe --build -j 4 -Wno-fatal --assert -O2 --top-module lm_core \
 		-Mdir $(BUILD)/obj -o $(bench) $(sources) $(CURDIR)/tb_core_smoke.cpp
 
 clean:

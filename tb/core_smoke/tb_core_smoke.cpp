@@ -27,6 +27,7 @@ struct record {
 struct options {
     const char *beats = nullptr;
     const char *dump = nullptr;
+    const char *probe3 = nullptr;
     int gaps = 0;
     long full_at = -1;
     long reset_at = -1;
@@ -108,8 +109,9 @@ std::string hex(int64_t value, int width)
     return text;
 }
 
-// records are kept per tag and written by packet at the end, each packet taking as many
-// records of a tag as its data records give
+// records are kept per tag and packet sequence number, the weight records by their frame's
+// and the probe records by the sequence number the core gives with each record, and written by
+// packet at the end
 struct packet_info {
     int sequence = 0;
     int records = 0;
@@ -123,15 +125,15 @@ public:
         tags_.push_back(tag);
     }
 
-    void write(const std::string &tag, int symbol, int index, int channel, const std::vector<uint64_t> &words,
-               int width)
+    void write(int sequence, const std::string &tag, int symbol, int index, int channel,
+               const std::vector<uint64_t> &words, int width)
     {
         std::string line = tag;
         line += " " + std::to_string(symbol);
         line += index < 0 ? " -" : " " + std::to_string(index);
         line += channel < 0 ? " -" : " " + std::to_string(channel);
         for (uint64_t w : words) line += " " + hex(int64_t(w), width);
-        lines_[tag].push_back(line);
+        lines_[tag][sequence].push_back(line);
     }
 
     // weight records go with the sequence number of their frame
@@ -150,41 +152,34 @@ public:
 
     void frame_lost() { frame_lines_.clear(); }
 
-    void drop(int sequence) { weights_.erase(sequence); }
-
-    static long per_packet(const std::string &tag, int n)
+    void drop(int sequence)
     {
-        const long tracked = n - 1;
-        if (tag == "remod_x") return tracked * 56 * 4;
-        if (tag == "corr_y" || tag == "lms_e") return tracked * 56;
-        if (tag == "loop_state") return tracked * 4;
-        if (tag == "lms_step" || tag == "track_power") return tracked;
-        if (tag == "weight_noise" || tag == "weight_sigma") return n + 1;
-        return 0;
+        weights_.erase(sequence);
+        for (auto &tag : lines_) tag.second.erase(sequence);
     }
 
+    // records under a sequence number that no packet of the list has go under their own packet
+    // lines at the end, where the comparison with the model fails on them
     bool save(const char *path, const std::vector<packet_info> &packets)
     {
         std::FILE *file = std::fopen(path, "w");
         if (!file) return false;
         for (const std::string &d : definitions_) std::fprintf(file, "%s\n", d.c_str());
-        std::map<std::string, size_t> next;
+        std::set<int> sequences;
+        for (auto &left : weights_) sequences.insert(left.first);
+        for (auto &tag : lines_)
+            for (auto &left : tag.second) sequences.insert(left.first);
+        std::vector<int> order;
         for (const packet_info &p : packets) {
-            std::fprintf(file, "packet %d\n", p.sequence);
-            if (weights_.count(p.sequence))
-                for (const std::string &line : weights_[p.sequence]) std::fprintf(file, "%s\n", line.c_str());
-            weights_.erase(p.sequence);
-            for (const std::string &tag : tags_) {
-                const std::vector<std::string> &list = lines_[tag];
-                for (long k = 0; k < per_packet(tag, p.records) && next[tag] < list.size(); ++k)
-                    std::fprintf(file, "%s\n", list[next[tag]++].c_str());
-            }
+            order.push_back(p.sequence);
+            sequences.erase(p.sequence);
         }
-        for (const std::string &tag : tags_)
-            for (size_t k = next[tag]; k < lines_[tag].size(); ++k) std::fprintf(file, "%s\n", lines_[tag][k].c_str());
-        for (auto &left : weights_) {
-            std::fprintf(file, "packet %d\n", left.first);
-            for (const std::string &line : left.second) std::fprintf(file, "%s\n", line.c_str());
+        order.insert(order.end(), sequences.begin(), sequences.end());
+        for (int sequence : order) {
+            std::fprintf(file, "packet %d\n", sequence);
+            for (const std::string &line : weights_[sequence]) std::fprintf(file, "%s\n", line.c_str());
+            for (const std::string &tag : tags_)
+                for (const std::string &line : lines_[tag][sequence]) std::fprintf(file, "%s\n", line.c_str());
         }
         std::fclose(file);
         return true;
@@ -193,15 +188,15 @@ public:
 private:
     std::vector<std::string> definitions_;
     std::vector<std::string> tags_;
-    std::map<std::string, std::vector<std::string>> lines_;
+    std::map<std::string, std::map<int, std::vector<std::string>>> lines_;
     std::vector<std::string> frame_lines_;
     std::map<int, std::vector<std::string>> weights_;
 };
 
 class bench {
 public:
-    bench(const options &o, dump_out &dump, const std::vector<packet_info> &packets)
-        : options_(o), dump_(dump), top_(new Vlm_core)
+    bench(const options &o, dump_out &dump, dump_out &probe3, const std::vector<packet_info> &packets)
+        : options_(o), dump_(dump), probe3_(probe3), top_(new Vlm_core)
     {
         packets_ = packets;
         for (const packet_info &p : packets)
@@ -218,6 +213,7 @@ private:
 
     options options_;
     dump_out &dump_;
+    dump_out &probe3_;
     std::unique_ptr<Vlm_core> top_;
     std::mt19937 rng_{1};
     std::set<int> fed_;
@@ -352,13 +348,15 @@ void bench::sample()
 
     // probes as dump records
     if (top_->probe0_valid) {
+        const int sequence = top_->probe0_sequence;
         const int symbol = int(bits(top_->probe0_data, 118, 12));
         const int index = int(bits(top_->probe0_data, 112, 6));
         for (int s = 0; s < 4; ++s)
-            dump_.write("remod_x", symbol, index, s,
+            dump_.write(sequence, "remod_x", symbol, index, s,
                         {bits(top_->probe0_data, 28 * s + 14, 14), bits(top_->probe0_data, 28 * s, 14)}, 14);
     }
     if (top_->probe1_valid) {
+        const int sequence = top_->probe1_sequence;
         const int symbol = int(bits(top_->probe1_data, 582, 12));
         if (!top_->probe1_kind) {
             std::vector<uint64_t> words;
@@ -366,16 +364,17 @@ void bench::sample()
                 words.push_back(bits(top_->probe1_data, 32 * c + 16, 16));
                 words.push_back(bits(top_->probe1_data, 32 * c, 16));
             }
-            dump_.write("corr_y", symbol, int(bits(top_->probe1_data, 576, 6)), -1, words, 16);
+            dump_.write(sequence, "corr_y", symbol, int(bits(top_->probe1_data, 576, 6)), -1, words, 16);
         } else {
             for (int r = 0; r < 4; ++r) {
                 std::vector<uint64_t> words;
                 for (int w = 0; w < 6; ++w) words.push_back(bits(top_->probe1_data, 96 * w + 24 * r, 24));
-                dump_.write("loop_state", symbol, -1, r, words, 24);
+                dump_.write(sequence, "loop_state", symbol, -1, r, words, 24);
             }
         }
     }
     if (top_->probe2_valid) {
+        const int sequence = top_->probe2_sequence;
         const int symbol = int(bits(top_->probe2_data, 710, 12));
         if (!top_->probe2_kind) {
             std::vector<uint64_t> words;
@@ -383,18 +382,31 @@ void bench::sample()
                 words.push_back(bits(top_->probe2_data, 576 + 32 * c + 16, 16));
                 words.push_back(bits(top_->probe2_data, 576 + 32 * c, 16));
             }
-            dump_.write("lms_e", symbol, int(bits(top_->probe2_data, 704, 6)), -1, words, 16);
+            dump_.write(sequence, "lms_e", symbol, int(bits(top_->probe2_data, 704, 6)), -1, words, 16);
         } else {
-            dump_.write("lms_step", symbol, -1, -1, {bits(top_->probe2_data, 704, 3)}, 8);
+            dump_.write(sequence, "lms_step", symbol, -1, -1, {bits(top_->probe2_data, 704, 3)}, 8);
             std::vector<uint64_t> words;
             for (int w = 3; w >= 0; --w) words.push_back(bits(top_->probe2_data, 576 + 32 * w, 32));
-            dump_.write("track_power", symbol, -1, -1, words, 32);
+            dump_.write(sequence, "track_power", symbol, -1, -1, words, 32);
         }
     }
     if (top_->probe3_valid && top_->probe3_kind) {
+        const int sequence = top_->probe3_sequence;
         const int tag = int(bits(top_->probe3_data, 518, 13));
-        dump_.write("weight_noise", tag, -1, -1, {bits(top_->probe3_data, 480, 32)}, 32);
-        dump_.write("weight_sigma", tag, -1, -1, {bits(top_->probe3_data, 464, 16)}, 16);
+        dump_.write(sequence, "weight_noise", tag, -1, -1, {bits(top_->probe3_data, 480, 32)}, 32);
+        dump_.write(sequence, "weight_sigma", tag, -1, -1, {bits(top_->probe3_data, 464, 16)}, 16);
+    }
+    if (top_->probe3_valid && !top_->probe3_kind) {
+        const int tag = int(bits(top_->probe3_data, 518, 13));
+        const int index = int(bits(top_->probe3_data, 512, 6));
+        for (int s = 0; s < 4; ++s) {
+            std::vector<uint64_t> words;
+            for (int r = 0; r < 4; ++r) {
+                words.push_back(bits(top_->probe3_data, 32 * (4 * s + r) + 16, 16));
+                words.push_back(bits(top_->probe3_data, 32 * (4 * s + r), 16));
+            }
+            probe3_.write(top_->probe3_sequence, "weight_w", tag, index, s, words, 16);
+        }
     }
 }
 
@@ -440,7 +452,10 @@ int bench::run(const std::vector<record> &records)
                 }
                 ++r;
             }
-            for (int sequence : dropped_) dump_.drop(sequence);
+            for (int sequence : dropped_) {
+                dump_.drop(sequence);
+                probe3_.drop(sequence);
+            }
             in_frame_ = false;
             elements_.clear();
             dump_.frame_lost();
@@ -504,6 +519,7 @@ int main(int argc, char **argv)
         else if (!std::strcmp(argv[k], "--full-at") && k + 1 < argc) o.full_at = std::atol(argv[++k]);
         else if (!std::strcmp(argv[k], "--budget") && k + 1 < argc) o.budget = std::atoi(argv[++k]);
         else if (!std::strcmp(argv[k], "--reset-at") && k + 1 < argc) o.reset_at = std::atol(argv[++k]);
+        else if (!std::strcmp(argv[k], "--probe3") && k + 1 < argc) o.probe3 = argv[++k];
         else if (argv[k][0] == '+') continue;
         else if (!o.beats) o.beats = argv[k];
         else if (!o.dump) o.dump = argv[k];
@@ -524,10 +540,12 @@ int main(int argc, char **argv)
     dump.define("weight_noise", "u32", 1);
     dump.define("weight_sigma", "u16", 1);
     dump.define("weight_w", "s16", 8);
+    dump_out probe3;
+    probe3.define("weight_w", "s16", 8);
     std::vector<packet_info> packets;
     for (const record &r : records)
         if (r.type == 1) packets.push_back({int(r.beats[0][1] >> 0 & 0xFFFF), int(r.beats[0][0] >> 16 & 0xFFF)});
-    bench b(o, dump, packets);
+    bench b(o, dump, probe3, packets);
     const int status = b.run(records);
     if (o.reset_at >= 0) {
         if (b.dropped().empty()) {
@@ -544,6 +562,10 @@ int main(int argc, char **argv)
     }
     if (!dump.save(o.dump, packets)) {
         std::printf("FAIL cannot write %s\n", o.dump);
+        return 1;
+    }
+    if (o.probe3 && !probe3.save(o.probe3, packets)) {
+        std::printf("FAIL cannot write %s\n", o.probe3);
         return 1;
     }
     return status;

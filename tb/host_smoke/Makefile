@@ -6,6 +6,7 @@ SEED ?= 1
 packets := --packet "mode=1,3 symbols=5 snr=30" --packet "mode=2,3 symbols=5 snr=30" \
 	--packet "mode=3,5 symbols=5 snr=30" --packet "mode=4,8 symbols=5 snr=35"
 windows := --window 0:2:1 --window 1:1:2 --window 2:1:2 --window 3:2:3
+repeated := --window 0:2:1 --window 1:1:1 --window 2:3:1 --window 3:2:1
 tags := remod_x corr_y loop_state lms_step lms_e track_power weight_h weight_noise weight_sigma weight_w
 
 core_sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(ROOT)/rtl/link/lm_link_pkg.sv \
@@ -23,8 +24,8 @@ host_bench := $(BUILD)/host/tb_host
 beats := $(BUILD)/beats.txt
 model_dump := $(BUILD)/gen/model.dump
 
-.PHONY: test trace trace-drops unit readout host planted clean
-test: host unit readout trace trace-drops
+.PHONY: test trace trace-packets trace-drops unit readout host planted clean
+test: host unit readout trace trace-packets trace-drops
 
 # a window on each probe of the first packet, read back from the store and compared bit for bit
 trace: $(trace_bench) $(beats) $(model_dump)
@@ -38,10 +39,28 @@ trace: $(trace_bench) $(beats) $(model_dump)
 	! $(MODEL)/bin/dump_compare $(BUILD)/trace/expected.dump $(BUILD)/trace/flipped.dump $(tags) > /dev/null
 	@echo "PASS one flipped bit in the trace is caught by the comparison"
 
-# a slow store fills the buffers; the dropped records must be counted and shown as gaps
-trace-drops: $(trace_bench) $(beats)
-	cd $(ROOT) && $(trace_bench) $(beats) $(BUILD)/trace/drops.txt --window 2:1:4 --window 3:1:6 \
-		--grant-delay 3000 --expect-drops
+# one-symbol windows in repeat mode, so each probe closes its window at the next packet's first
+# record and opens one for that packet; every record must read back under its own packet's line
+trace-packets: $(trace_bench) $(beats) $(model_dump)
+	cd $(ROOT) && $(trace_bench) $(beats) $(BUILD)/trace/packets.txt $(repeated) --repeat
+	python3 $(ROOT)/rtl/trace/trace_to_dump.py --text $(BUILD)/trace/packets.txt $(BUILD)/trace/packets.dump
+	python3 $(CURDIR)/window_filter.py --all-packets $(model_dump) $(BUILD)/trace/packets_expected.dump $(repeated)
+	$(MODEL)/bin/dump_compare $(BUILD)/trace/packets_expected.dump $(BUILD)/trace/packets.dump $(tags)
+
+# a slow store fills the buffers in the middle of long windows; the dropped records must be
+# counted and shown as gaps in the records captured after them. The windows lie in one long
+# packet, because a window closes at the next packet's first record.
+drops_packets := --packet "mode=4,8 symbols=24 snr=35"
+
+$(BUILD)/drops/packets.txt: $(MODEL)/bin/lm_gen
+	$(MODEL)/bin/lm_gen --out $(BUILD)/drops --seed $(SEED) $(drops_packets)
+
+$(BUILD)/drops/beats.txt: $(BUILD)/replay_beats $(BUILD)/drops/packets.txt
+	$(BUILD)/replay_beats $(BUILD)/drops/packets.txt $@
+
+trace-drops: $(trace_bench) $(BUILD)/drops/beats.txt
+	cd $(ROOT) && $(trace_bench) $(BUILD)/drops/beats.txt $(BUILD)/trace/drops.txt --window 2:1:20 \
+		--window 3:1:20 --grant-delay 500 --expect-drops
 	! python3 $(ROOT)/rtl/trace/trace_to_dump.py --text $(BUILD)/trace/drops.txt $(BUILD)/trace/drops.dump
 	python3 $(ROOT)/rtl/trace/trace_to_dump.py --text --allow-gaps $(BUILD)/trace/drops.txt $(BUILD)/trace/drops.dump
 

@@ -35,6 +35,7 @@ struct options {
     int grant_delay = 20;
     unsigned seed = 1;
     long expect_drops = 0;
+    bool repeat = false;
 };
 
 bool read_beats(const char *path, std::vector<record> &records)
@@ -249,7 +250,7 @@ int bench::run(const std::vector<record> &records)
     for (const window &w : options_.windows) {
         const int base = 0x40 + 4 * w.probe;
         core_access(true, base, uint32_t(w.start) | uint32_t(w.length) << 16);
-        core_access(true, base + 1, 1);
+        core_access(true, base + 1, options_.repeat ? 3 : 1);
         const uint32_t back = core_access(false, base, 0);
         if (back != (uint32_t(w.start) | uint32_t(w.length) << 16)) fail("window register reads back wrong");
     }
@@ -334,12 +335,13 @@ int main(int argc, char **argv)
         } else if (!std::strcmp(argv[k], "--grant-delay") && k + 1 < argc) o.grant_delay = std::atoi(argv[++k]);
         else if (!std::strcmp(argv[k], "--seed") && k + 1 < argc) o.seed = unsigned(std::atoi(argv[++k]));
         else if (!std::strcmp(argv[k], "--expect-drops")) o.expect_drops = 1;
+        else if (!std::strcmp(argv[k], "--repeat")) o.repeat = true;
         else if (argv[k][0] == '+') continue;
         else if (!o.beats) o.beats = argv[k];
         else if (!o.words) o.words = argv[k];
     }
     if (!o.beats || !o.words || o.windows.empty()) {
-        std::printf("FAIL usage: tb_trace <beats> <words out> --window probe:start:length ... [--grant-delay n]\n");
+        std::printf("FAIL usage: tb_trace <beats> <words out> --window probe:start:length ... [--grant-delay n] [--repeat]\n");
         return 1;
     }
     std::vector<record> records;

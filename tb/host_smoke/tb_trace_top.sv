@@ -41,6 +41,7 @@ module tb_trace_top (
   logic [593:0]        probe1_data;
   logic [721:0]        probe2_data;
   logic [530:0]        probe3_data;
+  logic [15:0]         probe0_sequence, probe1_sequence, probe2_sequence, probe3_sequence;
 
   lm_core core (
     .clk(core_clk), .rst_n(core_rst_n),
@@ -50,17 +51,17 @@ module tb_trace_top (
     .mode_error(),
     .tone_issue_valid(), .tone_issue_tag(), .tone_issue_index(),
     .tone_done_valid(), .tone_done_tag(), .tone_done_index(),
-    .probe0_valid, .probe0_data, .probe1_valid, .probe1_kind, .probe1_data,
-    .probe2_valid, .probe2_kind, .probe2_data, .probe3_valid, .probe3_kind, .probe3_data
+    .probe0_valid, .probe0_data, .probe0_sequence, .probe1_valid, .probe1_kind, .probe1_data, .probe1_sequence,
+    .probe2_valid, .probe2_kind, .probe2_data, .probe2_sequence, .probe3_valid, .probe3_kind, .probe3_data,
+    .probe3_sequence
   );
 
-  // the core gives no packet sequence with its probe records yet
   lm_trace trace (
     .core_clk, .core_rst_n,
-    .probe0_valid, .probe0_data, .probe0_sequence(16'd0),
-    .probe1_valid, .probe1_kind, .probe1_data, .probe1_sequence(16'd0),
-    .probe2_valid, .probe2_kind, .probe2_data, .probe2_sequence(16'd0),
-    .probe3_valid, .probe3_kind, .probe3_data, .probe3_sequence(16'd0),
+    .probe0_valid, .probe0_data, .probe0_sequence,
+    .probe1_valid, .probe1_kind, .probe1_data, .probe1_sequence,
+    .probe2_valid, .probe2_kind, .probe2_data, .probe2_sequence,
+    .probe3_valid, .probe3_kind, .probe3_data, .probe3_sequence,
     .core_reg_request, .core_reg_write, .core_reg_address, .core_reg_write_data, .core_reg_ack,
     .core_reg_read_data,
     .mem_clk, .mem_rst_n,

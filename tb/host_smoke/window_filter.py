@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Keeps the model's probe records that fall in the trace windows of one packet."""
+"""Keeps the model's probe records that fall in the trace windows of one packet, or of every packet."""
 import argparse
 import sys
 
@@ -16,6 +16,7 @@ def main():
     parser.add_argument("model_dump")
     parser.add_argument("out")
     parser.add_argument("--packet", type=int, default=0)
+    parser.add_argument("--all-packets", action="store_true", help="windows repeated in every packet")
     parser.add_argument("--window", action="append", default=[], help="probe:start:length")
     args = parser.parse_args()
 
@@ -40,10 +41,11 @@ def main():
                 continue
             if fields[0] == "packet":
                 packet = int(fields[1])
-                if packet == args.packet:
+                if args.all_packets or packet == args.packet:
                     out.write(line)
                 continue
-            if packet == args.packet and fields[0] in ranges and int(fields[1]) in ranges[fields[0]]:
+            kept_packet = args.all_packets or packet == args.packet
+            if kept_packet and fields[0] in ranges and int(fields[1]) in ranges[fields[0]]:
                 out.write(line)
                 kept[fields[0]] += 1
     print("expected records: " + ", ".join(f"{tag} {count}" for tag, count in kept.items()))

@@ -1639,6 +1639,12 @@ void Bench::check_counters(const Expectations& expect) {
       fail("unknown counter %s in the case", kv.first.c_str());
     }
   }
+  if (bool(top->store_protocol_error) != ref.protocol_error) {
+    fail("store_protocol_error is %d, the rules give %d", int(top->store_protocol_error), int(ref.protocol_error));
+  }
+  if (bool(top->sequence_restart) != ref.sequence_restart) {
+    fail("sequence_restart is %d, the rules give %d", int(top->sequence_restart), int(ref.sequence_restart));
+  }
   if (expect.ring_size >= 0 && int(top->ring_size) != expect.ring_size) {
     fail("ring size in use is %u, the case expects %d", unsigned(top->ring_size), expect.ring_size);
   }

@@ -29,6 +29,8 @@ module tb_store_top (
   output logic [15:0]  committed_packets,
   output logic [15:0]  replayed_packets,
   output logic [15:0]  records_in_store,
+  output logic         store_protocol_error,
+  output logic         sequence_restart,
 
   // store side of ports 0 and 1, as the packet store drives and sees them
   output logic         write_cmd_valid,
@@ -86,7 +88,8 @@ module tb_store_top (
     .replay_write, .replay_entry, .replay_space,
     .ring_records, .ring_size,
     .store_full_drops, .link_drops, .core_reset_drops,
-    .committed_packets, .replayed_packets, .records_in_store
+    .committed_packets, .replayed_packets, .records_in_store,
+    .store_protocol_error, .sequence_restart
   );
 
   // sdram store, ports 2 and 3 idle

@@ -88,7 +88,8 @@ module store_smoke_top (
     .replay_space(replay_write_flush ? 10'd0 : 10'd512 - replay_used),
     .ring_records, .ring_size,
     .store_full_drops, .link_drops, .core_reset_drops,
-    .committed_packets, .replayed_packets, .records_in_store
+    .committed_packets, .replayed_packets, .records_in_store,
+    .store_protocol_error(), .sequence_restart()
   );
 
   // a held grant hides the writer's request from the arbiter
