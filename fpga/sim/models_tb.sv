@@ -73,6 +73,10 @@ module models_tb;
   IFS1P3DX capture_d (.SCLK(mem_clk), .SP(1'b1), .CD(register_reset), .D(pad_in), .Q(captured_d));
   IFS1P3BX capture_b (.SCLK(mem_clk), .SP(1'b1), .PD(register_reset), .D(pad_in), .Q(captured_b));
 
+  // global buffer
+  logic buffer_in = 1'b0, buffer_enable = 1'b1, buffer_out;
+  DCCA global_buffer (.CLKI(buffer_in), .CE(buffer_enable), .CLKO(buffer_out));
+
   // measurements
   real last_ref, last_mem, mem_period, last_core, core_period, last_tx, tx_period, tx90_after;
   always @(posedge ref_clk) last_ref = $realtime;
@@ -246,6 +250,14 @@ module models_tb;
     #1;
     expect_bit("pad driven", pad, 1'b1);
     expect_bit("input register", captured_d, 1'b1);
+
+    // global buffer passes its input while enabled
+    buffer_in = 1'b1;
+    #1;
+    expect_bit("global buffer follows its input", buffer_out, 1'b1);
+    buffer_enable = 1'b0;
+    #1;
+    expect_bit("global buffer held low when disabled", buffer_out, 1'b0);
 
     // lock lost when the reference stops
     stopped_at = $realtime;

@@ -21,6 +21,7 @@ PLANTED = [
      "vco_period = period * CLKI_DIV / (CLKFB_DIV * feedback_divider + 1);"),
     ("DELAYF.v", "if (!DIRECTION && count < 127)", "if (!DIRECTION && count < 126)"),
     ("ECLKSYNCB.v", "assign ECLKO = ECLKI & !stop_sync[1];", "assign ECLKO = ECLKI & !STOP;"),
+    ("DCCA.v", "assign CLKO = CLKI & CE;", "assign CLKO = CLKI;"),
 ]
 
 

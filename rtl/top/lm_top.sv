@@ -61,10 +61,10 @@ module lm_top (
   // domain resets
   logic mem_rst_n, core_rst_n, usb_rst_n, tx_rst_n;
 
-  lm_reset_sync mem_reset (.clk(mem_clk), .arst_n(mem_arst_n), .rst_n(mem_rst_n));
-  lm_reset_sync core_reset (.clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n));
-  lm_reset_sync usb_reset (.clk(usb_clk), .arst_n(usb_arst_n), .rst_n(usb_rst_n));
-  lm_reset_sync tx_reset (.clk(tx_sclk), .arst_n(tx_arst_n), .rst_n(tx_rst_n));
+  lm_reset_sync #(.GLOBAL(1'b1)) mem_reset (.clk(mem_clk), .arst_n(mem_arst_n), .rst_n(mem_rst_n));
+  lm_reset_sync #(.GLOBAL(1'b1)) core_reset (.clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n));
+  lm_reset_sync #(.GLOBAL(1'b1)) usb_reset (.clk(usb_clk), .arst_n(usb_arst_n), .rst_n(usb_rst_n));
+  lm_reset_sync #(.GLOBAL(1'b1)) tx_reset (.clk(tx_sclk), .arst_n(tx_arst_n), .rst_n(tx_rst_n));
 
   // core in-reset flag to mem and tx
   logic core_in_reset, core_in_reset_mem, core_in_reset_tx;
