@@ -37,6 +37,7 @@ module lm_host_readout #(
   logic [17:0] fetch_burst;
   logic [13:0] bursts_left;
   logic [2:0]  skip;
+  logic        skip_done, pending;
   logic [3:0]  tag;
   logic [3:0]  run_bursts;
   logic [6:0]  run_words_left;
@@ -49,22 +50,28 @@ module lm_host_readout #(
   logic [15:0] queued_count;
 
   // The run ends at the next 64-word boundary, so it stays inside the region.
-  // Its length and the room for it are registered, and a run is asked for only
-  // after two cycles in idle, when both have caught up with the last run.
+  // Its length, the fifo count and the room for the run are registered, and a
+  // run is asked for only after two cycles in idle, when all three have caught
+  // up with the last run. The count is taken a cycle late to keep the gray
+  // decode of the fifo off the compare; the last word of a run reaches it in
+  // time, and words read out since only make it err high.
   logic [3:0] to_boundary;
   logic [1:0] settle;
   logic       begin_block;
   logic       room;
+  logic [USED_WIDTH-1:0] used;
   assign to_boundary = 4'd8 - {1'b0, fetch_burst[2:0]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       run_bursts <= '0;
+      used <= '0;
       room <= 1'b0;
       settle <= '0;
     end else begin
       run_bursts <= {4'd0, bursts_left} < 18'(to_boundary) ? bursts_left[3:0] : to_boundary;
-      room <= {1'b0, fifo_used} + (USED_WIDTH+1)'({run_bursts, 3'd0}) <= (USED_WIDTH+1)'(FIFO_DEPTH);
+      used <= fifo_used;
+      room <= {1'b0, used} + (USED_WIDTH+1)'({run_bursts, 3'd0}) <= (USED_WIDTH+1)'(FIFO_DEPTH);
       settle <= readout_state != READOUT_IDLE || begin_block ? 2'd0 : settle == 2'd2 ? settle : settle + 1'b1;
     end
 
@@ -74,8 +81,10 @@ module lm_host_readout #(
   assign cmd_addr = REGION_BASE | {2'b00, fetch_burst, 3'd0};
   assign busy = readout_state != READOUT_IDLE || queued;
 
+  // skip_done and pending follow skip == 0 and words_left != 0, to keep the
+  // wide compare off the fifo's write enable
   logic deliver;
-  assign deliver = readout_state == READOUT_RECEIVE && rd_valid && !aborted && skip == '0 && words_left != '0;
+  assign deliver = readout_state == READOUT_RECEIVE && rd_valid && !aborted && skip_done && pending;
   assign fifo_valid = deliver && !fifo_flush;
   assign fifo_data = {tag, rd_data};
 
@@ -95,8 +104,10 @@ module lm_host_readout #(
       fetch_burst <= '0;
       bursts_left <= '0;
       skip <= '0;
+      skip_done <= 1'b1;
       tag <= '0;
       words_left <= '0;
+      pending <= 1'b0;
       run_words_left <= '0;
       aborted <= 1'b0;
       queued <= 1'b0;
@@ -109,13 +120,16 @@ module lm_host_readout #(
           if (fifo_flush) begin
             bursts_left <= '0;
             words_left <= '0;
+            pending <= 1'b0;
             queued <= 1'b0;
           end else if (begin_block) begin
             queued <= 1'b0;
             tag <= start ? start_tag : queued_tag;
             fetch_burst <= begin_address[20:3];
             skip <= begin_address[2:0];
+            skip_done <= begin_address[2:0] == '0;
             words_left <= {1'b0, begin_count} + 17'd1;
+            pending <= 1'b1;
             bursts_left <= 14'(span >> 3);
           end else if (bursts_left != '0 && room && settle == 2'd2)
             readout_state <= READOUT_REQUEST;
@@ -138,14 +152,20 @@ module lm_host_readout #(
         default: begin
           if (rd_valid) begin
             run_words_left <= run_words_left - 1'b1;
-            if (skip != '0)
+            if (!skip_done) begin
               skip <= skip - 1'b1;
-            else if (deliver)
+              skip_done <= skip == 3'd1;
+            end else if (deliver) begin
               words_left <= words_left - 1'b1;
+              pending <= words_left != 17'd1;
+            end
             if (run_words_left == 7'd1) begin
               fetch_burst <= fetch_burst + 18'(run_bursts);
               bursts_left <= aborted || start || fifo_flush ? 14'd0 : bursts_left - 14'(run_bursts);
-              if (aborted || start || fifo_flush) words_left <= '0;
+              if (aborted || start || fifo_flush) begin
+                words_left <= '0;
+                pending <= 1'b0;
+              end
               aborted <= 1'b0;
               readout_state <= READOUT_IDLE;
             end
