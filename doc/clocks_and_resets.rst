@@ -176,6 +176,16 @@ edges after its sources clear.
      - the link supervisor
      - rx_sclk
 
+The mem, core, usb and tx resets of ``lm_top`` are distributed on the
+clock network. Their synchronizers are built with ``GLOBAL`` set, so the
+last stage drives an active-high reset through ``lm_global_buffer``, which
+synthesis maps to a DCCA (``fpga/flow/global_buffer_map.v``). Each reset
+then reaches its 300 to 3,000 flops without a fabric tree, and the flops
+take it on their reset input with no LUT behind the buffer. The buffer adds
+about 2 ns of insertion delay to the release, which is timed like any other
+path of the domain. With the five clocks the design uses nine of the
+sixteen primary clock lines.
+
 The platform's own cells follow these resets. The SDRAM I/O registers are
 reset with mem, the USB I/O registers with usb, the tx DDR cells by the tx
 restart and the rx DDR cells by ``rx_div_rst``.
