@@ -181,8 +181,8 @@ clock network. Their synchronizers are built with ``GLOBAL`` set, so the
 last stage drives an active-high reset through ``lm_global_buffer``, which
 synthesis maps to a DCCA (``fpga/flow/global_buffer_map.v``). Each reset
 then reaches its 300 to 3,000 flops without a fabric tree, and the flops
-take it on their reset input with no LUT behind the buffer. The buffer adds
-about 2 ns of insertion delay to the release, which is timed like any other
+take it on their reset input with no LUT behind the buffer. The buffer's
+insertion delay lies in the release path, which is timed like any other
 path of the domain. With the five clocks the design uses nine of the
 sixteen primary clock lines.
 
