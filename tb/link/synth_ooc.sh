@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 seed=${1:-1}
-out=build/link/ooc
+out=build/link/ooc/seed$seed
 mkdir -p "$out"
 
 wraps="rtl/wrap/lm_sync2.sv rtl/wrap/lm_reset_sync.sv rtl/wrap/lm_sram_dp.sv"
