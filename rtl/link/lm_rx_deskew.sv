@@ -37,31 +37,54 @@ module lm_rx_deskew
   logic [LANES-1:0] head_empty;
   logic [LANES-1:0] head_first;
   lane_word_t       head [LANES];
-  logic [LANES-1:0] overflow;
   logic             settled;
+
+  // the column-wide flags are registered beside the heads
+  logic [LANES-1:0] empty_now;
+  logic             heads_full;
+  logic             heads_any_first;
+  logic             heads_all_first;
+  logic             heads_to_drop;
+  logic             skew_overflow;
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      empty_now[l] = write_pointer[l] == read_pointer[l];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      head_empty <= '1;
-      head_first <= '0;
-      overflow   <= '0;
+      head_empty      <= '1;
+      head_first      <= '0;
+      heads_full      <= 1'b0;
+      heads_any_first <= 1'b0;
+      heads_all_first <= 1'b0;
+      heads_to_drop   <= 1'b0;
+      skew_overflow   <= 1'b0;
       for (int l = 0; l < LANES; l++)
         head[l] <= '0;
-    end else
-      for (int l = 0; l < LANES; l++) begin
-        head_empty[l] <= write_pointer[l] == read_pointer[l];
-        head[l]       <= read_word[l];
-        head_first[l] <= read_first[l];
-        overflow[l]   <= full[l] && lane_valid[l];
-      end
+    end else begin
+      head_empty      <= empty_now;
+      head_first      <= read_first;
+      heads_full      <= empty_now == '0;
+      heads_any_first <= read_first != '0;
+      heads_all_first <= read_first == '1;
+      heads_to_drop   <= (~empty_now & ~read_first) != '0;
+      skew_overflow   <= (full & lane_valid) != '0;
+      for (int l = 0; l < LANES; l++)
+        head[l] <= read_word[l];
+    end
 
   logic column_ready;
   logic column_mismatch;
-  logic skew_overflow;
 
-  assign column_ready    = settled && head_empty == '0;
-  assign column_mismatch = head_first != '0 && head_first != '1;
-  assign skew_overflow   = overflow != '0;
+  assign column_ready    = settled && heads_full;
+  assign column_mismatch = heads_any_first && !heads_all_first;
+
+  logic column_pop;
+  logic any_pop;
+
+  assign column_pop = state == RUN && column_ready && !column_mismatch;
+  assign any_pop    = (settled && state == ALIGN && heads_to_drop) || column_pop;
 
   always_comb begin
     pop = '0;
@@ -69,7 +92,7 @@ module lm_rx_deskew
       pop = '0;
     else if (settled && state == ALIGN)
       pop = ~head_empty & ~head_first;
-    else if (state == RUN && column_ready && !column_mismatch)
+    else if (column_pop)
       pop = '1;
   end
 
@@ -102,7 +125,7 @@ module lm_rx_deskew
         read_pointer[l]  <= '0;
       end
     end else begin
-      settled <= pop == '0 && !flush;
+      settled <= !any_pop && !flush;
       for (int l = 0; l < LANES; l++) begin
         if (flush) begin
           write_pointer[l] <= '0;
@@ -135,7 +158,7 @@ module lm_rx_deskew
           ALIGN:
             if (skew_overflow)
               fault <= 1'b1;
-            else if (settled && head_first == '1 && head_empty == '0)
+            else if (settled && heads_all_first && heads_full)
               state <= RUN;
           RUN:
             if (skew_overflow || (column_ready && column_mismatch)) begin

@@ -66,18 +66,26 @@ module lm_rx_framer
   logic             first_q;
   logic [15:0]      data_q [LANES];
   logic [LANES-1:0] lane_fail;
+  logic [2:0]       fail_group;
   logic [3:0]       reference_code;
   logic [LANES-1:0] column_checks;
   logic [LANES-1:0] column_check_good;
 
   // sync verdict against the decision lane
+  logic [LANES-1:0] fails;
+
   assign reference_code = in_data[DECISION_LANE][3:0];
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      fails[l] = !in_sync_ok[l] || (in_sync_ok[DECISION_LANE] && in_data[l][3:0] != reference_code);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       column_q_valid    <= 1'b0;
       first_q           <= 1'b0;
       lane_fail         <= '0;
+      fail_group        <= '0;
       column_checks     <= '0;
       column_check_good <= '0;
       for (int l = 0; l < LANES; l++)
@@ -88,11 +96,10 @@ module lm_rx_framer
         first_q           <= in_first[0];
         column_checks     <= in_check;
         column_check_good <= in_check_good;
-        for (int l = 0; l < LANES; l++) begin
-          data_q[l]    <= in_data[l];
-          lane_fail[l] <= !in_sync_ok[l] ||
-                          (in_sync_ok[DECISION_LANE] && in_data[l][3:0] != reference_code);
-        end
+        lane_fail         <= fails;
+        fail_group        <= {fails[8:6] != '0, fails[5:3] != '0, fails[2:0] != '0};
+        for (int l = 0; l < LANES; l++)
+          data_q[l] <= in_data[l];
       end
     end
 
@@ -155,11 +162,13 @@ module lm_rx_framer
 
   logic        closes_open_record;
   logic        opens;
+  logic        any_fail;
   logic        all_checks;
   logic [LANES-1:0] checks_seen_next;
   logic [LANES-1:0] checks_good_next;
 
   assign opens              = column_q_valid && first_q;
+  assign any_fail           = fail_group != '0;
   assign closes_open_record = column_valid && in_first[0] && in_record;
 
   always_comb begin
@@ -194,7 +203,7 @@ module lm_rx_framer
       close_value.good           <= 1'b0;
       close_value.lanes          <= ~checks_seen;
 
-      badsync_push               <= opens && lane_fail != '0 && enable;
+      badsync_push               <= opens && any_fail && enable;
       badsync_value              <= '0;
       badsync_value.badsync      <= 1'b1;
       badsync_value.lanes        <= lane_fail;
@@ -279,7 +288,7 @@ module lm_rx_framer
       if (opens) begin
         index            <= '0;
         sync_event       <= 1'b1;
-        sync_good        <= lane_fail == '0;
+        sync_good        <= !any_fail;
         sync_record_type <= reference_type;
         sync_lane_fail   <= lane_fail;
         armed            <= enable;
@@ -289,7 +298,7 @@ module lm_rx_framer
         samples_left     <= 1'b1;
         decisions_left   <= 1'b1;
         words_here       <= reference_type != RECORD_IDLE && !fill_busy;
-        if (lane_fail == '0) begin
+        if (!any_fail) begin
           in_record     <= 1'b1;
           record_type   <= reference_type;
           record_armed  <= enable;

@@ -11,6 +11,7 @@ module lm_rx_lane
   input  logic [3:0] nibble,
   input  logic       hunt_enable,
   input  logic [9:0] period_count,
+  input  logic [8:0] tail_limit,
 
   output logic       idle_match,
   output logic       locked,
@@ -18,6 +19,7 @@ module lm_rx_lane
 
   output logic       word_strobe,
   output logic [7:0] tail_words,
+  output logic       tail_fits,
   output logic       period_start,
 
   output logic       word_valid,
@@ -92,6 +94,7 @@ module lm_rx_lane
   logic        past_check;
   logic        after_check;
   logic [7:0]  check_before;
+  logic        word_sync;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -102,11 +105,13 @@ module lm_rx_lane
       at_check     <= 1'b0;
       after_check  <= 1'b0;
       past_check   <= 1'b0;
+      word_sync    <= 1'b0;
     end else begin
       word_q_valid <= boundary;
       // position flags
       if (boundary) begin
         word_q      <= word_now;
+        word_sync   <= sync_valid(word_now);
         index_q     <= next_index;
         at_sync     <= index == 8'(PERIOD_WORDS - 1);
         at_check    <= index == check_before;
@@ -119,7 +124,7 @@ module lm_rx_lane
   logic sync_seen;
 
   assign sync_here = word_q_valid && at_sync;
-  assign sync_seen = sync_valid(word_q);
+  assign sync_seen = word_sync;
 
   // alignment and lock
   always_ff @(posedge clk or negedge rst_n)
@@ -252,17 +257,23 @@ module lm_rx_lane
       word_strobe   <= 1'b0;
       period_start  <= 1'b0;
       tail_words    <= '0;
+      tail_fits     <= 1'b0;
       sync_position <= '0;
     end else begin
       word_strobe  <= word_q_valid && state == LOCKED;
       period_start <= sync_here && state == LOCKED;
+      // tail_fits: the tail holds a probe of the length that tail_limit gives
       if (word_q_valid) begin
-        if (state != LOCKED || at_sync)
+        if (state != LOCKED || at_sync) begin
           tail_words <= '0;
-        else if (period_synced && !record_open && past_check)
+          tail_fits  <= 1'b0;
+        end else if (period_synced && !record_open && past_check) begin
           tail_words <= 8'(PERIOD_WORDS - 1) - index_q;
-        else
+          tail_fits  <= !tail_limit[8] && index_q <= tail_limit[7:0];
+        end else begin
           tail_words <= '0;
+          tail_fits  <= 1'b0;
+        end
       end
       if (sync_here && state == LOCKED)
         sync_position <= period_count;

@@ -32,14 +32,27 @@ module lm_rx_link
 );
 
   // resets
+  logic domain_rst_n;
+  logic domain_reset;
   logic rst_n;
   logic keep_rst_n;
 
-  lm_reset_sync domain_reset (
+  lm_reset_sync domain_reset_sync (
     .clk    (rx_sclk),
     .arst_n (rx_arst_n),
-    .rst_n  (rst_n)
+    .rst_n  (domain_rst_n)
   );
+
+  // The flops take an active-high reset, so the synchronized reset is inverted in a register that
+  // drives all of them directly instead of through one inverter of the whole fan-out. The domain
+  // leaves reset one edge after the synchronizer.
+  always_ff @(posedge rx_sclk or negedge rx_arst_n)
+    if (!rx_arst_n)
+      domain_reset <= 1'b1;
+    else
+      domain_reset <= !domain_rst_n;
+
+  assign rst_n = !domain_reset;
 
   lm_reset_sync keep_reset (
     .clk    (rx_sclk),
@@ -93,7 +106,8 @@ module lm_rx_link
   logic [LANES-1:0] failed;
   logic [LANES-1:0] narrow;
   logic [LANES-1:0] limit;
-  logic [7:0]       tail_words [LANES];
+  logic [LANES-1:0] tail_fits;
+  logic [8:0]       tail_limit;
   logic [9:0]       sync_position [LANES];
   logic [6:0]       tap [LANES];
   logic [6:0]       width [LANES];
@@ -108,11 +122,13 @@ module lm_rx_link
       .nibble        (rx_nibbles[4*l +: 4]),
       .hunt_enable   (taps_ready),
       .period_count  (period_count),
+      .tail_limit    (tail_limit),
       .idle_match    (idle_match[l]),
       .locked        (locked[l]),
       .sync_position (sync_position[l]),
       .word_strobe   (word_strobe[l]),
-      .tail_words    (tail_words[l]),
+      .tail_words    (),
+      .tail_fits     (tail_fits[l]),
       .period_start  (period_start[l]),
       .word_valid    (lane_valid[l]),
       .word_out      (lane_word[l])
@@ -131,7 +147,8 @@ module lm_rx_link
     .locked          (locked),
     .word_strobe     (word_strobe),
     .period_start    (period_start),
-    .tail_words      (tail_words),
+    .tail_fits       (tail_fits),
+    .tail_limit      (tail_limit),
     .delay_loadn     (rx_delay_loadn),
     .delay_move      (rx_delay_move),
     .delay_direction (rx_delay_direction),
@@ -206,11 +223,26 @@ module lm_rx_link
   logic                               pending_deskew_fault;
   logic [$clog2(STATUS_INTERVAL)-1:0] status_timer;
   logic [3:0]                         detail_lane;
+  logic [LANES-1:0]                   detail_select;
   logic                               refresh;
 
-  assign refresh = status_timer == '1;
 
-  // lane details
+  // lane details, picked by a one-hot lane select
+  logic [6:0] tap_pick;
+  logic [6:0] width_pick;
+  logic [9:0] position_pick;
+
+  always_comb begin
+    tap_pick      = '0;
+    width_pick    = '0;
+    position_pick = '0;
+    for (int l = 0; l < LANES; l++) begin
+      tap_pick      = tap_pick | (tap[l] & {7{detail_select[l]}});
+      width_pick    = width_pick | (width[l] & {7{detail_select[l]}});
+      position_pick = position_pick | (sync_position[l] & {10{detail_select[l]}});
+    end
+  end
+
   logic [6:0] detail_tap;
   logic [6:0] detail_width;
   logic [9:0] detail_position;
@@ -223,10 +255,11 @@ module lm_rx_link
       detail_position <= '0;
       detail_flags    <= '0;
     end else begin
-      detail_tap      <= tap[detail_lane];
-      detail_width    <= width[detail_lane];
-      detail_position <= sync_position[detail_lane];
-      detail_flags    <= {narrow[detail_lane], failed[detail_lane], limit[detail_lane]};
+      detail_tap      <= tap_pick;
+      detail_width    <= width_pick;
+      detail_position <= position_pick;
+      detail_flags    <= {(narrow & detail_select) != '0, (failed & detail_select) != '0,
+                          (limit & detail_select) != '0};
     end
 
   always_ff @(posedge rx_sclk or negedge rst_n)
@@ -243,13 +276,17 @@ module lm_rx_link
       status               <= '0;
       status_toggle        <= 1'b0;
       status_timer         <= '0;
+      refresh              <= 1'b0;
       detail_lane          <= '0;
+      detail_select        <= LANES'(1);
     end else begin
       status_timer <= status_timer + 1'b1;
+      refresh      <= status_timer == $clog2(STATUS_INTERVAL)'(STATUS_INTERVAL - 2);
 
       if (refresh) begin
         status_toggle <= !status_toggle;
         detail_lane   <= detail_lane == 4'(LANES - 1) ? 4'd0 : detail_lane + 4'd1;
+        detail_select <= {detail_select[LANES-2:0], detail_select[LANES-1]};
 
         status.taps_ready       <= taps_ready;
         status.searching        <= searching;

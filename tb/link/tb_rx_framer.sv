@@ -47,11 +47,13 @@ module tb_rx_framer;
       .nibble        (nibble[l]),
       .hunt_enable   (1'b1),
       .period_count  (period_count),
+      .tail_limit    (9'd0),
       .idle_match    (idle_match[l]),
       .locked        (locked[l]),
       .sync_position (sync_position[l]),
       .word_strobe   (word_strobe[l]),
       .tail_words    (tail_words[l]),
+      .tail_fits     (),
       .period_start  (period_start[l]),
       .word_valid    (lane_valid[l]),
       .word_out      (lane_word[l])

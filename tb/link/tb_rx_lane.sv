@@ -15,9 +15,13 @@ module tb_rx_lane;
   logic [9:0] sync_position [2];
   logic       word_strobe [2];
   logic [7:0] tail_words [2];
+  logic       tail_fits [2];
   logic       period_start [2];
   logic       word_valid [2];
   lane_word_t word_out [2];
+
+  // a probe needing 30 idle words
+  localparam int TAIL_NEEDED = 30;
 
   always #3333 clk = !clk;
 
@@ -28,11 +32,13 @@ module tb_rx_lane;
       .nibble        (nibble[i]),
       .hunt_enable   (hunt_enable),
       .period_count  (period_count),
+      .tail_limit    (9'(PERIOD_WORDS - 1 - TAIL_NEEDED)),
       .idle_match    (idle_match[i]),
       .locked        (locked[i]),
       .sync_position (sync_position[i]),
       .word_strobe   (word_strobe[i]),
       .tail_words    (tail_words[i]),
+      .tail_fits     (tail_fits[i]),
       .period_start  (period_start[i]),
       .word_valid    (word_valid[i]),
       .word_out      (word_out[i])
@@ -143,17 +149,29 @@ module tb_rx_lane;
     check(locked[0], "lane locked again after the slip");
     check(bad_checks[0] == 0 && good_checks[0] >= 1, "records good after relock");
 
-    // idle tail length on the sample lane after a data record
+    // idle tail length on the sample lane after a data record, and the fit flag beside it
     begin
       int longest;
-      longest = 0;
+      int fits_seen;
+      int fit_errors;
+      longest    = 0;
+      fits_seen  = 0;
+      fit_errors = 0;
       channel.schedule = {3, 3, 3, 3};
       repeat (2400) begin
         @(posedge clk);
         if (word_strobe[0] && int'(tail_words[0]) > longest)
           longest = tail_words[0];
+        for (int i = 0; i < 2; i++) begin
+          if (tail_fits[i] != (int'(tail_words[i]) >= TAIL_NEEDED))
+            fit_errors++;
+          if (tail_fits[i])
+            fits_seen++;
+        end
       end
       check(longest >= 82, $sformatf("longest tail seen %0d words", longest));
+      check(fit_errors == 0 && fits_seen > 0,
+            $sformatf("tail fit flag agrees with the tail length (%0d cycles fit, %0d disagree)", fits_seen, fit_errors));
     end
 
     if (errors == 0)

@@ -19,6 +19,8 @@ module tb_rx_tap_control;
   logic [9:0]       sync_position [N];
   logic [N-1:0]     word_strobe;
   logic [7:0]       tail_words [N];
+  logic [N-1:0]     tail_fits;
+  logic [8:0]       tail_limit;
   logic [N-1:0]     period_start;
   logic [N-1:0]     word_valid;
   lane_word_t       word_out [N];
@@ -45,11 +47,13 @@ module tb_rx_tap_control;
       .nibble        (nibble[i]),
       .hunt_enable   (ready),
       .period_count  (period_count),
+      .tail_limit    (tail_limit),
       .idle_match    (idle_match[i]),
       .locked        (locked[i]),
       .sync_position (sync_position[i]),
       .word_strobe   (word_strobe[i]),
       .tail_words    (tail_words[i]),
+      .tail_fits     (tail_fits[i]),
       .period_start  (period_start[i]),
       .word_valid    (word_valid[i]),
       .word_out      (word_out[i])
@@ -66,7 +70,8 @@ module tb_rx_tap_control;
     .locked          (locked),
     .word_strobe     (word_strobe),
     .period_start    (period_start),
-    .tail_words      (tail_words),
+    .tail_fits       (tail_fits),
+    .tail_limit      (tail_limit),
     .delay_loadn     (loadn),
     .delay_move      (move),
     .delay_direction (direction),
