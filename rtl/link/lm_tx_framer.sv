@@ -186,12 +186,10 @@ module lm_tx_framer
   logic [3:0]  step1_element;
   logic        step1_blank;
   logic [31:0] capture;
-  logic        step2_valid;
-  logic [3:0]  step2_element;
+  logic        step2_shift;
   logic        step2_blank;
   logic [5:0]  next_tone;
   logic [15:0] crc [TX_LANES];
-  logic [15:0] crc_final [TX_LANES];
   logic [15:0] word [TX_LANES];
 
   logic decide;
@@ -240,6 +238,17 @@ module lm_tx_framer
   assign tones_waiting  = at_least_two || (at_least_one && !removed_q);
   assign prefill_reached = above_prefill || (at_prefill && !removed_q);
 
+  // a threshold of the next count is compared on the registered count, so no adder is in the way
+  function automatic logic reaches(input logic [5:0] count, input logic up, input logic down,
+                                   input int threshold);
+    if (up && !down)
+      return count >= 6'(threshold - 1);
+    else if (down && !up)
+      return count >= 6'(threshold + 1);
+    else
+      return count >= 6'(threshold);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       tone_done_q     <= 1'b0;
@@ -254,10 +263,10 @@ module lm_tx_framer
     end else begin
       tone_done_q     <= tone_done && !flush;
       removed_q       <= (take || discard) && !flush;
-      at_least_one    <= !flush && available_next >= 6'd1;
-      at_least_two    <= !flush && available_next >= 6'd2;
-      at_prefill      <= !flush && available_next >= 6'(PREFILL_TONES);
-      above_prefill   <= !flush && available_next >= 6'(PREFILL_TONES + 1);
+      at_least_one    <= !flush && reaches(available, tone_done_q, removed_q, 1);
+      at_least_two    <= !flush && reaches(available, tone_done_q, removed_q, 2);
+      at_prefill      <= !flush && reaches(available, tone_done_q, removed_q, PREFILL_TONES);
+      above_prefill   <= !flush && reaches(available, tone_done_q, removed_q, PREFILL_TONES + 1);
       frame_can_start <= mode == IDLE && !begin_pending && start_count != 2'd0 && owed == '0 &&
                          prefill_reached && !decide;
       load_slot       <= mode == FRAME && slot >= 8'd2 && slot[1:0] == 2'd2 && slot <= 8'd222 && !decide;
@@ -327,15 +336,13 @@ module lm_tx_framer
       step1_valid     <= 1'b0;
       step1_element   <= '0;
       step1_blank     <= 1'b1;
-      step2_valid     <= 1'b0;
-      step2_element   <= '0;
+      step2_shift     <= 1'b0;
       step2_blank     <= 1'b1;
     end else begin
       step1_valid   <= stage_now || staging_active;
       step1_element <= stage_now ? 4'd0 : staging_element;
       step1_blank   <= stage_now ? !take : staging_blank;
-      step2_valid   <= step1_valid;
-      step2_element <= step1_element;
+      step2_shift   <= step1_valid && step1_element != 4'd15;
       step2_blank   <= step1_blank;
       if (stage_now) begin
         staging_active  <= 1'b1;
@@ -349,10 +356,14 @@ module lm_tx_framer
       end
     end
 
+  // elements 0 to 14 shift through staging, so that capture has few loads and sits by the ram
   always_ff @(posedge clk) begin
     capture <= ring_read_data;
-    if (step2_valid && step2_element != 4'd15)
-      staging[step2_element] <= step2_blank ? 32'd0 : capture;
+    if (step2_shift) begin
+      for (int e = 0; e < 14; e++)
+        staging[e] <= staging[e + 1];
+      staging[14] <= step2_blank ? 32'd0 : capture;
+    end
   end
 
   // slot sequencer
@@ -444,26 +455,11 @@ module lm_tx_framer
         kind <= W_PAYLOAD;
     end
 
-  always_comb
-    for (int l = 0; l < TX_LANES; l++)
-      case (kind)
-        W_IDLE:     word[l] = IDLE_WORD;
-        W_SYNC:     word[l] = TX_SYNC_WORD;
-        W_TAG:      word[l] = tag;
-        W_SEQUENCE: word[l] = sequence_number;
-        W_CRC:      word[l] = poisoned ? ~crc_final[l] : crc_final[l];
-        default:
-          case (within_tone)
-            2'd0:    word[l] = staging[2*l][31:16];
-            2'd1:    word[l] = current[2*l][15:0];
-            2'd2:    word[l] = current[2*l + 1][31:16];
-            default: word[l] = current[2*l + 1][15:0];
-          endcase
-      endcase
-
-  // lane words and crc
+  // crc, a nibble a cycle
   logic [15:0] lane_word [TX_LANES];
+  logic [15:0] crc_bits [TX_LANES];
   logic        lane_word_counts;
+  logic        crc_seed;
 
   function automatic logic [15:0] crc16_nibble(input logic [15:0] value, input logic [3:0] bits);
     logic [15:0] result;
@@ -473,29 +469,79 @@ module lm_tx_framer
     return result;
   endfunction
 
-  // the last nibble of the last payload word is folded in as the crc word is chosen
-  always_comb
-    for (int l = 0; l < TX_LANES; l++)
-      crc_final[l] = crc16_nibble(crc[l], lane_word[l][3:0]);
-
+  // crc_bits holds the lane word shifted a nibble a cycle, so the nibble due is always on top.
+  // crc_seed marks the first cycle of a frame's tag word
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       lane_word_counts <= 1'b0;
+      crc_seed         <= 1'b0;
       for (int l = 0; l < TX_LANES; l++) begin
-        lane_word[l] <= IDLE_WORD;
-        crc[l]       <= '1;
+        crc_bits[l] <= IDLE_WORD;
+        crc[l]      <= '1;
       end
     end else begin
-      if (decide) begin
+      crc_seed <= decide && mode == PREPARE;
+      if (decide)
         lane_word_counts <= mode == PREPARE || (mode == FRAME && slot < 8'(TX_FRAME_WORDS - 2));
-        for (int l = 0; l < TX_LANES; l++)
-          lane_word[l] <= word[l];
+      for (int l = 0; l < TX_LANES; l++) begin
+        crc_bits[l] <= decide ? word[l] : {crc_bits[l][11:0], 4'h0};
+        if (lane_word_counts)
+          crc[l] <= crc16_nibble(crc_seed ? 16'hFFFF : crc[l], crc_bits[l][15:12]);
       end
-      if (lane_word_counts)
-        for (int l = 0; l < TX_LANES; l++)
-          crc[l] <= crc16_nibble(phase == 2'd0 && mode == FRAME && slot == 8'd0 ? 16'hFFFF : crc[l],
-                                 lane_word[l][12 - 4*phase +: 4]);
     end
+
+  // Every word but a tone's first is prepared in phase 2 and taken at the decision, where only the
+  // poisoned inversion of the crc is applied. The crc word folds in the last two nibbles of the last
+  // payload word, which are on top of crc_bits in phase 2.
+  logic [15:0] prepared [TX_LANES];
+  logic [15:0] crc_word [TX_LANES];
+  logic        prepared_crc;
+  logic        tone_first;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      prepared_crc <= 1'b0;
+      tone_first   <= 1'b0;
+      for (int l = 0; l < TX_LANES; l++) begin
+        prepared[l] <= IDLE_WORD;
+        crc_word[l] <= '0;
+      end
+    end else if (stage_phase) begin
+      prepared_crc <= kind == W_CRC;
+      tone_first   <= kind == W_PAYLOAD && within_tone == 2'd0;
+      for (int l = 0; l < TX_LANES; l++) begin
+        crc_word[l] <= crc16_nibble(crc16_nibble(crc[l], crc_bits[l][15:12]), crc_bits[l][11:8]);
+        case (kind)
+          W_SYNC:     prepared[l] <= TX_SYNC_WORD;
+          W_TAG:      prepared[l] <= tag;
+          W_SEQUENCE: prepared[l] <= sequence_number;
+          W_PAYLOAD:
+            case (within_tone)
+              2'd1:    prepared[l] <= current[2*l][15:0];
+              2'd2:    prepared[l] <= current[2*l + 1][31:16];
+              default: prepared[l] <= current[2*l + 1][15:0];
+            endcase
+          default:    prepared[l] <= IDLE_WORD;
+        endcase
+      end
+    end
+
+  always_comb
+    for (int l = 0; l < TX_LANES; l++)
+      if (tone_first)
+        word[l] = staging[2*l][31:16];
+      else if (prepared_crc)
+        word[l] = poisoned ? ~crc_word[l] : crc_word[l];
+      else
+        word[l] = prepared[l];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int l = 0; l < TX_LANES; l++)
+        lane_word[l] <= IDLE_WORD;
+    end else if (decide)
+      for (int l = 0; l < TX_LANES; l++)
+        lane_word[l] <= word[l];
 
   always_comb
     for (int l = 0; l < TX_LANES; l++)
