@@ -52,7 +52,22 @@ module lm_link_supervisor
     S_RELEASE, S_ALIGN, S_FIRST_GOOD, S_UP, S_FAULT, S_DRAIN, S_FLUSH
   } state_t;
 
-  state_t state;
+  localparam int STATES = 14;
+
+  function automatic logic [STATES-1:0] state_code(input state_t index);
+    return STATES'(1) << index;
+  endfunction
+
+  // the sequencer keeps one flop per state; state is its number, for the status register
+  logic [STATES-1:0] at;
+  state_t            state;
+
+  always_comb begin
+    state = S_COLD;
+    for (int i = 0; i < STATES; i++)
+      if (at[i])
+        state = state_t'(i);
+  end
 
   // heartbeat watch
   logic        heartbeat_sync;
@@ -145,31 +160,58 @@ module lm_link_supervisor
   logic        started;
   logic        record_is_idle;
 
-  // time-outs and limits are compared a cycle ahead of use. a flag set before a timer restart is
-  // masked by timer_zero
+  // Time-outs, step ends and limits are compared a cycle ahead of use. A flag set before a timer
+  // restart is masked by timer_zero, which is set with every restart.
   logic timer_zero;
   logic silence_expired;
   logic first_good_expired;
   logic align_expired;
   logic drain_expired;
   logic badsync_limit_next;
+  logic edge_step_near;
+  logic check_near;
+  logic quiet_near;
+  logic flush_near;
+  logic edge_step_done;
+  logic check_done;
+  logic quiet_done;
+  logic flush_done;
+  logic retrain_over_max;
+  logic retrain_over_budget;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      silence_expired    <= 1'b0;
-      first_good_expired <= 1'b0;
-      align_expired      <= 1'b0;
-      drain_expired      <= 1'b0;
-      badsync_limit_next <= 1'b0;
+      silence_expired     <= 1'b0;
+      first_good_expired  <= 1'b0;
+      align_expired       <= 1'b0;
+      drain_expired       <= 1'b0;
+      badsync_limit_next  <= 1'b0;
+      edge_step_near      <= 1'b0;
+      check_near          <= 1'b0;
+      quiet_near          <= 1'b0;
+      flush_near          <= 1'b0;
+      retrain_over_max    <= 1'b0;
+      retrain_over_budget <= 1'b0;
     end else begin
-      silence_expired    <= timer >= 19'(SILENCE_TIMEOUT - 1);
-      first_good_expired <= timer >= 19'(FIRST_GOOD_TIMEOUT - 1);
-      align_expired      <= timer >= (searched ? 19'(SEARCH_TIMEOUT - 1) : 19'(RELOAD_TIMEOUT - 1));
-      drain_expired      <= timer >= {3'b000, drain_timeout} - 19'd1;
-      badsync_limit_next <= badsync_run + 4'd1 >= badsync_limit;
+      silence_expired     <= timer >= 19'(SILENCE_TIMEOUT - 1);
+      first_good_expired  <= timer >= 19'(FIRST_GOOD_TIMEOUT - 1);
+      align_expired       <= timer >= (searched ? 19'(SEARCH_TIMEOUT - 1) : 19'(RELOAD_TIMEOUT - 1));
+      drain_expired       <= timer >= {3'b000, drain_timeout} - 19'd1;
+      badsync_limit_next  <= badsync_run + 4'd1 >= badsync_limit;
+      edge_step_near      <= timer == 19'(EDGE_STEP_CYCLES - 2);
+      check_near          <= timer == 19'(CHECK_CYCLES - 2);
+      quiet_near          <= timer == 19'(QUIET_CYCLES - 2);
+      flush_near          <= timer == 19'(FLUSH_CYCLES - 2);
+      // the retrain timer moves on by one before a first good record can use these
+      retrain_over_max    <= clear_request || retrain_timer >= max_retrain;
+      retrain_over_budget <= retrain_timer >= 24'(BUDGET_CYCLES);
     end
 
-  assign timer_zero = timer == '0;
+  // the timer equals N - 1 when it equalled N - 2 a cycle before and has not restarted since
+  assign edge_step_done = edge_step_near && !timer_zero;
+  assign check_done     = check_near && !timer_zero;
+  assign quiet_done     = quiet_near && !timer_zero;
+  assign flush_done     = flush_near && !timer_zero;
 
   function automatic logic [15:0] bump16(input logic [15:0] value);
     return value == '1 ? value : value + 16'd1;
@@ -181,7 +223,7 @@ module lm_link_supervisor
   always_comb begin
     fault_now      = 1'b0;
     fault_is_clock = 1'b0;
-    if (state == S_FIRST_GOOD || state == S_UP) begin
+    if (at[S_FIRST_GOOD] || at[S_UP]) begin
       if (clock_lost) begin
         fault_now      = 1'b1;
         fault_is_clock = 1'b1;
@@ -191,17 +233,18 @@ module lm_link_supervisor
         fault_now = 1'b1;
       else if (status_valid && status.sync_seen && !status.sync_good && badsync_limit_next)
         fault_now = 1'b1;
-      else if (state == S_UP && silence_expired && !timer_zero)
+      else if (at[S_UP] && silence_expired && !timer_zero)
         fault_now = 1'b1;
-      else if (state == S_FIRST_GOOD && first_good_expired && !timer_zero)
+      else if (at[S_FIRST_GOOD] && first_good_expired && !timer_zero)
         fault_now = 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state             <= S_COLD;
+      at                <= state_code(S_COLD);
       timer             <= '0;
+      timer_zero        <= 1'b1;
       edges             <= '0;
       rx_arst_n         <= 1'b0;
       rx_keep_arst_n    <= 1'b0;
@@ -238,6 +281,7 @@ module lm_link_supervisor
       end
     end else begin
       timer          <= timer == '1 ? timer : timer + 19'd1;
+      timer_zero     <= 1'b0;
       rx_keep_arst_n <= 1'b1;
       if (retrain_timer != '1)
         retrain_timer <= retrain_timer + 24'd1;
@@ -296,175 +340,188 @@ module lm_link_supervisor
           lane_crc_errors[l] <= '0;
       end
 
-      case (state)
-        S_COLD: begin
-          retrain_timer <= '0;
-          state         <= S_FLUSH;
-          timer         <= '0;
-        end
+      if (at[S_COLD]) begin
+        retrain_timer <= '0;
+        timer         <= '0;
+        timer_zero    <= 1'b1;
+        at            <= state_code(S_FLUSH);
+      end
 
-        // the divider runs free here, so the heartbeat shows whether the forwarded clock is back
-        S_WAIT_CLOCK: begin
-          rx_eclk_stop <= 1'b0;
-          rx_div_rst   <= 1'b0;
-          if (clock_lost)
+      // the divider runs free here, so the heartbeat shows whether the forwarded clock is back
+      if (at[S_WAIT_CLOCK]) begin
+        rx_eclk_stop <= 1'b0;
+        rx_div_rst   <= 1'b0;
+        if (clock_lost)
+          edges <= '0;
+        else if (heartbeat_edge && edges != '1)
+          edges <= edges + 5'd1;
+        if (edges >= 5'(CLOCK_GOOD_EDGES)) begin
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          at         <= state_code(S_STOP);
+        end
+      end
+
+      // edge clock restart
+      if (at[S_STOP]) begin
+        rx_eclk_stop <= 1'b1;
+        if (edge_step_done) begin
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          at         <= state_code(S_DIV_RESET);
+        end
+      end
+
+      if (at[S_DIV_RESET]) begin
+        rx_div_rst <= 1'b1;
+        if (edge_step_done) begin
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          at         <= state_code(S_DIV_RELEASE);
+        end
+      end
+
+      if (at[S_DIV_RELEASE]) begin
+        rx_div_rst <= 1'b0;
+        if (edge_step_done) begin
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          at         <= state_code(S_START_CLOCK);
+        end
+      end
+
+      if (at[S_START_CLOCK]) begin
+        rx_eclk_stop <= 1'b0;
+        if (edge_step_done) begin
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          edges      <= '0;
+          at         <= state_code(S_CHECK_CLOCK);
+        end
+      end
+
+      if (at[S_CHECK_CLOCK]) begin
+        if (heartbeat_edge && edges != '1)
+          edges <= edges + 5'd1;
+        if (check_done) begin
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          if (edges >= 5'(CHECK_EDGES) && !clock_lost) begin
+            rx_full_search <= need_search;
+            searched       <= need_search;
+            at             <= state_code(S_RELEASE);
+          end else begin
             edges <= '0;
-          else if (heartbeat_edge && edges != '1)
-            edges <= edges + 5'd1;
-          if (edges >= 5'(CLOCK_GOOD_EDGES)) begin
-            timer <= '0;
-            state <= S_STOP;
+            at    <= state_code(S_WAIT_CLOCK);
           end
         end
+      end
 
-        // edge clock restart
-        S_STOP: begin
-          rx_eclk_stop <= 1'b1;
-          if (timer == 19'(EDGE_STEP_CYCLES - 1)) begin
-            timer <= '0;
-            state <= S_DIV_RESET;
-          end
+      if (at[S_RELEASE]) begin
+        rx_arst_n  <= 1'b1;
+        timer      <= '0;
+        timer_zero <= 1'b1;
+        at         <= state_code(S_ALIGN);
+      end
+
+      // alignment on rx_sclk
+      if (at[S_ALIGN])
+        if (clock_lost || (status_valid && status.search_failed) || (align_expired && !timer_zero)) begin
+          if (!clock_lost)
+            need_search <= 1'b1;
+          rx_arst_n  <= 1'b0;
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          edges      <= '0;
+          at         <= state_code(S_WAIT_CLOCK);
+        end else if (status_valid && status.aligned && status.taps_ready) begin
+          if (searched)
+            need_search <= 1'b0;
+          rx_enable   <= 1'b1;
+          link_fault  <= 1'b0;
+          badsync_run <= '0;
+          timer       <= '0;
+          timer_zero  <= 1'b1;
+          at          <= state_code(S_FIRST_GOOD);
         end
 
-        S_DIV_RESET: begin
-          rx_div_rst <= 1'b1;
-          if (timer == 19'(EDGE_STEP_CYCLES - 1)) begin
-            timer <= '0;
-            state <= S_DIV_RELEASE;
-          end
+      // A retrain that reaches no good record is repeated with a full search
+      if (at[S_FIRST_GOOD])
+        if (fault_now) begin
+          if (!fault_is_clock)
+            need_search <= 1'b1;
+          link_fault <= 1'b1;
+          rx_enable  <= 1'b0;
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          at         <= state_code(S_FAULT);
+        end else if (status_valid && status.end_seen && status.end_good && status.armed) begin
+          if (started) begin
+            last_retrain <= retrain_timer;
+            if (retrain_over_max)
+              max_retrain <= retrain_timer;
+            if (retrain_over_budget)
+              budget_miss_count <= bump16(budget_miss_count);
+          end else
+            startup_cycles <= retrain_timer;
+          started    <= 1'b1;
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          at         <= state_code(S_UP);
         end
 
-        S_DIV_RELEASE: begin
-          rx_div_rst <= 1'b0;
-          if (timer == 19'(EDGE_STEP_CYCLES - 1)) begin
-            timer <= '0;
-            state <= S_START_CLOCK;
+      if (at[S_UP]) begin
+        if (status_valid && status.sync_seen) begin
+          timer      <= '0;
+          timer_zero <= 1'b1;
+        end
+        if (fault_now) begin
+          retrain_count <= bump16(retrain_count);
+          if (fault_is_clock) begin
+            clock_loss_count <= bump16(clock_loss_count);
+            retrain_timer    <= 24'(quiet);
+          end else begin
+            framing_loss_count <= bump16(framing_loss_count);
+            retrain_timer      <= badsync_run != '0 ? bad_since : '0;
           end
+          link_fault <= 1'b1;
+          rx_enable  <= 1'b0;
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          at         <= state_code(S_FAULT);
+        end
+      end
+
+      // the framer stops at an entry boundary before the domain reset cuts in
+      if (at[S_FAULT])
+        if (quiet_done) begin
+          rx_arst_n  <= 1'b0;
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          at         <= state_code(S_DRAIN);
         end
 
-        S_START_CLOCK: begin
-          rx_eclk_stop <= 1'b0;
-          if (timer == 19'(EDGE_STEP_CYCLES - 1)) begin
-            timer <= '0;
-            edges <= '0;
-            state <= S_CHECK_CLOCK;
-          end
+      if (at[S_DRAIN])
+        if (record_drained || (drain_expired && !timer_zero)) begin
+          if (!record_drained)
+            drain_timeout_count <= bump16(drain_timeout_count);
+          timer      <= '0;
+          timer_zero <= 1'b1;
+          at         <= state_code(S_FLUSH);
         end
 
-        S_CHECK_CLOCK: begin
-          if (heartbeat_edge && edges != '1)
-            edges <= edges + 5'd1;
-          if (timer == 19'(CHECK_CYCLES - 1)) begin
-            timer <= '0;
-            if (edges >= 5'(CHECK_EDGES) && !clock_lost) begin
-              rx_full_search <= need_search;
-              searched       <= need_search;
-              state          <= S_RELEASE;
-            end else begin
-              edges <= '0;
-              state <= S_WAIT_CLOCK;
-            end
-          end
+      if (at[S_FLUSH]) begin
+        record_fifo_flush <= 1'b1;
+        if (flush_done) begin
+          record_fifo_flush <= 1'b0;
+          rx_epoch          <= !rx_epoch;
+          record_epoch      <= !rx_epoch;
+          edges             <= '0;
+          timer             <= '0;
+          timer_zero        <= 1'b1;
+          at                <= state_code(S_WAIT_CLOCK);
         end
-
-        S_RELEASE: begin
-          rx_arst_n <= 1'b1;
-          timer     <= '0;
-          state     <= S_ALIGN;
-        end
-
-        // alignment on rx_sclk
-        S_ALIGN:
-          if (clock_lost || (status_valid && status.search_failed) || (align_expired && !timer_zero)) begin
-            if (!clock_lost)
-              need_search <= 1'b1;
-            rx_arst_n <= 1'b0;
-            timer     <= '0;
-            edges     <= '0;
-            state     <= S_WAIT_CLOCK;
-          end else if (status_valid && status.aligned && status.taps_ready) begin
-            if (searched)
-              need_search <= 1'b0;
-            rx_enable   <= 1'b1;
-            link_fault  <= 1'b0;
-            badsync_run <= '0;
-            timer       <= '0;
-            state       <= S_FIRST_GOOD;
-          end
-
-        // A retrain that reaches no good record is repeated with a full search
-        S_FIRST_GOOD:
-          if (fault_now) begin
-            if (!fault_is_clock)
-              need_search <= 1'b1;
-            link_fault    <= 1'b1;
-            rx_enable     <= 1'b0;
-            timer         <= '0;
-            state         <= S_FAULT;
-          end else if (status_valid && status.end_seen && status.end_good && status.armed) begin
-            if (started) begin
-              last_retrain <= retrain_timer;
-              if (retrain_timer > max_retrain)
-                max_retrain <= retrain_timer;
-              if (retrain_timer > 24'(BUDGET_CYCLES))
-                budget_miss_count <= bump16(budget_miss_count);
-            end else
-              startup_cycles <= retrain_timer;
-            started <= 1'b1;
-            timer   <= '0;
-            state   <= S_UP;
-          end
-
-        S_UP: begin
-          if (status_valid && status.sync_seen)
-            timer <= '0;
-          if (fault_now) begin
-            retrain_count <= bump16(retrain_count);
-            if (fault_is_clock) begin
-              clock_loss_count <= bump16(clock_loss_count);
-              retrain_timer    <= 24'(quiet);
-            end else begin
-              framing_loss_count <= bump16(framing_loss_count);
-              retrain_timer      <= badsync_run != '0 ? bad_since : '0;
-            end
-            link_fault    <= 1'b1;
-            rx_enable     <= 1'b0;
-            timer         <= '0;
-            state         <= S_FAULT;
-          end
-        end
-
-        // the framer stops at an entry boundary before the domain reset cuts in
-        S_FAULT:
-          if (timer == 19'(QUIET_CYCLES - 1)) begin
-            rx_arst_n <= 1'b0;
-            timer     <= '0;
-            state     <= S_DRAIN;
-          end
-
-        S_DRAIN:
-          if (record_drained || (drain_expired && !timer_zero)) begin
-            if (!record_drained)
-              drain_timeout_count <= bump16(drain_timeout_count);
-            timer <= '0;
-            state <= S_FLUSH;
-          end
-
-        S_FLUSH: begin
-          record_fifo_flush <= 1'b1;
-          if (timer == 19'(FLUSH_CYCLES - 1)) begin
-            record_fifo_flush <= 1'b0;
-            rx_epoch          <= !rx_epoch;
-            record_epoch      <= !rx_epoch;
-            edges             <= '0;
-            timer             <= '0;
-            state             <= S_WAIT_CLOCK;
-          end
-        end
-
-        default:
-          state <= S_COLD;
-      endcase
+      end
 
       if (search_request)
         need_search <= 1'b1;
@@ -480,7 +537,7 @@ module lm_link_supervisor
     else
       status_word <= {10'd0, !clock_lost, link_fault, status.locked, need_search,
                       status.taps_ready, status.aligned, status.search_failed,
-                      status.searching, !rx_arst_n, state == S_UP, state};
+                      status.searching, !rx_arst_n, at[S_UP], state};
 
   always_comb begin
     read_value = '0;
