@@ -96,7 +96,12 @@ its sync word is valid and the CRC word matches.
 Each lane reports its sync position, the value of a free-running 0 to 599
 rx_sclk counter when its sync word was registered, and ``tail_words``, the
 number of idle words left in the period after the current one, from the
-second word after the CRC word onwards.
+second word after the CRC word onwards. With ``tail_words`` it registers
+``tail_fits``, which is set when that tail holds a tracking probe. The tap
+controller gives the probe's length as ``tail_limit``, the last word index
+at which the rest of the period still holds it (negative when no index
+does), so each lane compares its own word index and the controller never
+compares a lane's tail.
 
 Lane alignment
 --------------
@@ -359,7 +364,11 @@ Resets and crossings
 --------------------
 
 The rx domain has two resets, both from supervisor flops and both released
-through ``lm_reset_sync`` on rx_sclk. ``rx_keep_arst_n`` is low only while
+through ``lm_reset_sync`` on rx_sclk. The retrain reset then passes one
+reset register, which drives the reset input of every rx unit directly
+rather than through an inverter of the whole fan-out, so the units leave
+reset one rx_sclk edge after the synchronizer, three edges after
+``rx_arst_n`` rises. ``rx_keep_arst_n`` is low only while
 mem is in reset. It clears the kept taps and eye widths, the heartbeat and
 the level synchronizers. ``rx_arst_n`` is the retrain reset. It clears lane
 alignment and CRC state, the deskew FIFOs, the record buffer control, the
@@ -591,6 +600,22 @@ is taken. An ELEMENT outside a frame is dropped and counted.
      - frames sent with an inverted CRC
    * - ``format_errors``
      - mid-frame STARTs and elements outside a frame
+
+Timing
+------
+
+The rx and tx logic is built for 200 MHz out of context, a third above
+rx_sclk and tx_sclk. The sequencers of the tap controller and the supervisor
+keep one flop per state and act on events and thresholds registered a cycle
+ahead, such as a timer's end, a lane's tail fit or a window comparison, and
+a lane checks for a sync word as the word is registered. Apart from the rx
+reset register, none of this moves the behaviour above by a cycle.
+
+The record buffer and the tone ring are read through ``lm_sram_dp``, whose
+block RAM has no output register. Its clock-to-output time (4.26 ns in the
+speed grade 8 model) and the route from some output pins to the nearest
+flop (0.85 ns) keep both links near 195 MHz out of context. The block RAM
+output register would remove this path.
 
 Ports
 -----
