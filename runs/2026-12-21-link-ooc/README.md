@@ -88,9 +88,11 @@ every seed and in both links:
     routing   0.87  5.13 Net framer.ring_read_data[20] (64,46) -> (64,48)
     ERROR: Max frequency for clock 'tx_sclk': 194.93 MHz (FAIL at 200.00 MHz)
 
-Splitting the record buffer into four and the ring into two 16-bit block RAMs
-was tried on seed 1 and did not help (195.69 and 191.20 MHz), so it was
-taken back. The block RAM's output register (0.72 ns clock-to-output in the
+On seed 1 the routes from port B's output pins to their flops take 0.56 to
+0.87 ns and those from port A's 0.18 to 0.75 ns, so even a read on port A
+alone would sit at the 5.0 ns limit. Splitting the record buffer into four
+and the ring into two 16-bit block RAMs was tried on seed 1 and did not help
+(195.69 and 191.20 MHz), so it was taken back. The block RAM's output register (0.72 ns clock-to-output in the
 same model) would replace the framer's `out_word` and the ring's `capture`
 flops at the same latency. It needs an option in `lm_sram_dp`, which this
 work does not own, and it has been asked for. With the block RAM paths set
