@@ -324,16 +324,16 @@ last word of every run accepted before the reset has returned. It then
 resumes at ``free_pointer``, the next committed packet.
 
 The taken count is the core's read pointer as seen through the
-synchronizer, a few mem cycles late. A core that has taken the last beat of
-a packet and not yet the first beat of the next, which may already wait in
-the FIFO's output register, has taken none of the next packet, so a reset
-then drops nothing and the next packet is replayed whole. A packet of which
+synchronizer, a few mem cycles late. A core that took the last beat of a
+packet at least 16 mem cycles before the reset, and has not taken the first
+beat of the next packet, which may already wait in the FIFO's output
+register, loses nothing: the finished packet has been freed, no core-reset
+drop is counted and the next packet is replayed whole. A packet of which
 the core took its first beats just before the reset is replayed whole after
-it. A packet of
-which the core took its last beats just before the reset is counted as a
-drop although the core saw all of it, because the core's own pipeline loses
-it with the reset. No packet is ever replayed twice in full, because a
-packet is far longer than the synchronizer delay.
+it. A packet of which the core took its last beats just before the reset is
+counted as a drop although the core saw all of it, because the core's own
+pipeline loses it with the reset. No packet is ever replayed twice in full,
+because a packet is far longer than the synchronizer delay.
 
 Counters and status
 -------------------

@@ -17,7 +17,7 @@ verilator --cc --exe --build -j 4 --assert -Wall -Wno-fatal \
   "$root/tb/store_smoke/store_smoke.cpp" "$root/tb/sdram/sdram_device.cpp" > "$out/verilate.log" 2>&1 \
   || { tail -40 "$out/verilate.log"; exit 1; }
 
-scenarios=${*:-basic full wrap faults rate resize waiting}
+scenarios=${*:-basic full wrap faults rate resize waiting waiting-soon}
 status=0
 for scenario in $scenarios; do
   "$out/store_smoke" "$scenario" > "$out/$scenario.log" 2>&1 || status=1

@@ -72,6 +72,7 @@ struct Period {
   int seq = 0;
   int beats = 0;
   int64_t cycles = 0;
+  int64_t after = 0;
 };
 
 class Script {
@@ -127,6 +128,18 @@ class Script {
     period.kind = Period::core_reset;
     period.seq = seq;
     period.beats = beats;
+    period.cycles = cycles;
+    periods.push_back(period);
+  }
+
+  // the core, stopped after packet `seq`, resets `after` core cycles after its last beat with the
+  // first beat of the next packet waiting in the replay fifo's output register
+  void core_reset_after(int seq, int64_t after, int64_t cycles) {
+    Period period;
+    period.kind = Period::core_reset;
+    period.seq = seq;
+    period.beats = -1;
+    period.after = after;
     period.cycles = cycles;
     periods.push_back(period);
   }
@@ -246,6 +259,8 @@ class Bench {
   int reset_seq = -1;
   int reset_beats = 0;
   int64_t reset_cycles = 0;
+  int64_t reset_after = 0;
+  int64_t reset_at = -1;
   int64_t record_pace = 0;
   int64_t record_started = -1000000;
   int resets = 0;
@@ -361,6 +376,15 @@ void Bench::core_edge(bool rising) {
     return;
   }
 
+  // a reset a set number of cycles after a packet's last beat, with the next one waiting
+  if (reset_at >= 0 && core_cycles >= reset_at) {
+    reset_at = -1;
+    if (in_packet || !top->replay_valid) error("no beat waiting in the replay fifo's output register at the reset");
+    core_reset = true;
+    core_release_at = core_cycles + reset_cycles;
+    ++resets;
+  }
+
   // the core wants a beat when its pace and allowance let it start or continue a record
   bool wants = !core_reset;
   if (wants && !in_packet && core_allowance == 0) wants = false;
@@ -381,6 +405,10 @@ void Bench::core_edge(bool rising) {
       core_release_at = core_cycles + reset_cycles;
       in_packet = false;
       ++resets;
+    }
+    if (reset_seq >= 0 && reset_beats < 0 && !in_packet && !received.empty() && received.back() == reset_seq) {
+      reset_seq = -1;
+      reset_at = core_cycles + reset_after;
     }
   }
   top->core_clk = 1;
@@ -437,6 +465,7 @@ void Bench::board_step() {
       reset_seq = period.seq;
       reset_beats = period.beats;
       reset_cycles = period.cycles;
+      reset_after = period.after;
     }
     if (period.kind == Period::core_reset_waiting) {
       if (in_packet || !top->replay_valid) error("no beat waiting in the replay fifo's output register at the reset");
@@ -805,6 +834,26 @@ bool scenario_waiting(Bench& bench) {
   return bench.run(s, e, 39321);
 }
 
+// the same with the reset 7 core cycles (17.5 mem cycles) after the last beat of packet 1, the
+// shortest wait for which the Packet store chapter promises that nothing is dropped
+bool scenario_waiting_soon(Bench& bench) {
+  Script s;
+  s.core_allow(0);
+  s.idle(1);
+  s.packet(1, 1);
+  s.packet(2, 2);
+  s.idle(2);
+  s.core_reset_after(1, 7, 60);
+  s.core_allow(1);
+  s.idle(4);
+  s.core_allow(1000);
+  s.packet(3, 1);
+  s.idle(1);
+  Expect e;
+  e.replayed = {1, 2, 3};
+  return bench.run(s, e, 39321);
+}
+
 // full offered load for 300 records with the core at the shortest slot, so a backlog builds
 bool scenario_rate(Bench& bench) {
   Script s;
@@ -825,7 +874,7 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Options options;
   if (argc < 2) {
-    std::fprintf(stderr, "usage: store_smoke basic|full|wrap|faults|rate|resize|waiting [--plant word|order]\n");
+    std::fprintf(stderr, "usage: store_smoke basic|full|wrap|faults|rate|resize|waiting|waiting-soon [--plant word|order]\n");
     return 2;
   }
   options.scenario = argv[1];
@@ -844,6 +893,7 @@ int main(int argc, char** argv) {
   else if (options.scenario == "rate") pass = scenario_rate(bench);
   else if (options.scenario == "resize") pass = scenario_resize(bench);
   else if (options.scenario == "waiting") pass = scenario_waiting(bench);
+  else if (options.scenario == "waiting-soon") pass = scenario_waiting_soon(bench);
   else {
     std::fprintf(stderr, "unknown scenario %s\n", options.scenario.c_str());
     return 2;

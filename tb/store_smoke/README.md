@@ -13,5 +13,6 @@ The board sends one record per 500 mem cycles (2.56 Gb/s): a SYNC, 160 WORD entr
 | rate | 12 packets of 25 records back to back, core paced at the shortest slot | all replayed, the core never waiting while a packet committed 2,000 cycles before is unread |
 | resize | core held, packets 1 and 2 stored, the ring size register written to 13, packet 3 of 9 records, the core takes three packets, then packets of 8 and 6 records with the core held, and one of 13 records | packets 1, 2, 3, 4, 6 replayed, one store-full drop, 13 records in use at the end |
 | waiting | the core stops after packet 1 with the first beat of packet 2 in the replay FIFO's output register and is reset there | packets 1, 2, 3 replayed, no core-reset drop |
+| waiting-soon | the same with both packets stored first and the reset 7 core cycles (17.5 mem cycles) after the last beat of packet 1 | packets 1, 2, 3 replayed, no core-reset drop |
 
-Every run also fails on a design assertion, a device timing violation, a write word from an undriven bus, a counter or `records_in_store` off at the end, or no beat checked. `tb/store_smoke/run.sh` builds into `build/store/smoke`, runs the seven scenarios and then the basic one twice with a planted fault in the expectation (a flipped bit, two packets swapped), each of which must fail.
+Every run also fails on a design assertion, a device timing violation, a write word from an undriven bus, a counter or `records_in_store` off at the end, or no beat checked. `tb/store_smoke/run.sh` builds into `build/store/smoke`, runs the eight scenarios and then the basic one twice with a planted fault in the expectation (a flipped bit, two packets swapped), each of which must fail.
