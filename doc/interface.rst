@@ -211,9 +211,11 @@ Where requests meet
    * - replay FIFO
      - the core's reads and a core reset
      - the reset wins; the packet of which the core has taken at least one
-       beat is dropped and counted once, and a packet whose first beat only
-       waits in the FIFO's output register is replayed whole and not counted
-       (Packet store chapter, Core reset)
+       beat is dropped and counted once. A packet whose first beat only
+       waits in the FIFO's output register is replayed whole and not
+       counted, and so is the packet before it, if its last beat was taken
+       at least 16 mem cycles before the reset (Packet store chapter, Core
+       reset)
    * - weight FIFO and tx ring
      - the core's frames and a core reset
      - the reset wins; the frame in progress is poisoned
