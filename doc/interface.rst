@@ -212,9 +212,9 @@ Where requests meet
      - the core's reads and a core reset
      - the reset wins; the packet of which the core has taken at least one
        beat is dropped and counted once. A packet whose first beat only
-       waits in the FIFO's output register is replayed whole and not
-       counted, and so is the packet before it, if its last beat was taken
-       at least 16 mem cycles before the reset (Packet store chapter, Core
+       waits in the FIFO's output register is replayed whole, and no drop is
+       counted when the core took the last beat of the packet before it at
+       least 16 mem cycles before the reset (Packet store chapter, Core
        reset)
    * - weight FIFO and tx ring
      - the core's frames and a core reset
