@@ -28,12 +28,30 @@ module lm_host_core_registers (
 
   logic        trace_range;
   logic        local_ack;
-  logic [31:0] local_data, scratch;
+  logic [31:0] local_data, scratch, read_value;
 
   assign trace_range = reg_address[7:6] == 2'b01;
   assign trace_request = reg_request && trace_range;
   assign reg_ack = local_ack || trace_ack;
   assign reg_read_data = trace_ack ? trace_read_data : local_data;
+
+  // lm_host_target holds the address from the cycle before reg_request, so it is decoded a cycle early
+  logic [2:0] select;
+
+  always_ff @(posedge clk)
+    select <= reg_address[7:3] == '0 ? reg_address[2:0] : 3'h7;
+
+  always_comb
+    case (select)
+      3'd0: read_value = IDENTITY;
+      3'd1: read_value = scratch;
+      3'd2: read_value = slot_count;
+      3'd3: read_value = {16'd0, step_stall_max};
+      3'd4: read_value = {weight_overflow, 15'd0, weight_overflow_count};
+      3'd5: read_value = {16'd0, packet_drop_count};
+      3'd6: read_value = {31'd0, mode_error};
+      default: read_value = '0;
+    endcase
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -43,17 +61,8 @@ module lm_host_core_registers (
     end else begin
       local_ack <= reg_request && !trace_range;
       if (reg_request && !trace_range) begin
-        case (reg_address)
-          8'h00: local_data <= IDENTITY;
-          8'h01: local_data <= scratch;
-          8'h02: local_data <= slot_count;
-          8'h03: local_data <= {16'd0, step_stall_max};
-          8'h04: local_data <= {weight_overflow, 15'd0, weight_overflow_count};
-          8'h05: local_data <= {16'd0, packet_drop_count};
-          8'h06: local_data <= {31'd0, mode_error};
-          default: local_data <= '0;
-        endcase
-        if (reg_write && reg_address == 8'h01)
+        local_data <= read_value;
+        if (reg_write && select == 3'd1)
           scratch <= reg_write_data;
       end
     end

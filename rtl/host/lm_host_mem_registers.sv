@@ -41,7 +41,7 @@ module lm_host_mem_registers #(
 
   logic        trace_range, local_access;
   logic        local_ack;
-  logic [31:0] local_data, scratch;
+  logic [31:0] local_data, scratch, read_value;
 
   assign trace_range = reg_address[7:6] == 2'b01;
   assign supervisor_request = reg_request && reg_select;
@@ -49,6 +49,28 @@ module lm_host_mem_registers #(
   assign local_access = reg_request && !reg_select && !trace_range;
   assign reg_ack = local_ack || trace_ack || supervisor_ack;
   assign reg_read_data = supervisor_ack ? supervisor_read_data : trace_ack ? trace_read_data : local_data;
+
+  // lm_host_target holds the address from the cycle before reg_request, so it is decoded a cycle early
+  logic [3:0] select;
+
+  always_ff @(posedge clk)
+    select <= reg_address[7:4] == '0 ? reg_address[3:0] : 4'hF;
+
+  always_comb
+    case (select)
+      4'h0: read_value = IDENTITY;
+      4'h1: read_value = scratch;
+      4'h2: read_value = {16'd0, ring_records};
+      4'h3: read_value = {16'd0, store_full_drops};
+      4'h4: read_value = {16'd0, link_drops};
+      4'h5: read_value = {16'd0, core_reset_drops};
+      4'h6: read_value = {16'd0, committed_packets};
+      4'h7: read_value = {16'd0, replayed_packets};
+      4'h8: read_value = {16'd0, records_in_store};
+      4'h9: read_value = {30'd0, sdram_lockstep_fault, sdram_init_done};
+      4'hA: read_value = {readout_busy, 14'd0, readout_words_left};
+      default: read_value = '0;
+    endcase
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -59,23 +81,10 @@ module lm_host_mem_registers #(
     end else begin
       local_ack <= local_access;
       if (local_access) begin
-        case (reg_address)
-          8'h00: local_data <= IDENTITY;
-          8'h01: local_data <= scratch;
-          8'h02: local_data <= {16'd0, ring_records};
-          8'h03: local_data <= {16'd0, store_full_drops};
-          8'h04: local_data <= {16'd0, link_drops};
-          8'h05: local_data <= {16'd0, core_reset_drops};
-          8'h06: local_data <= {16'd0, committed_packets};
-          8'h07: local_data <= {16'd0, replayed_packets};
-          8'h08: local_data <= {16'd0, records_in_store};
-          8'h09: local_data <= {30'd0, sdram_lockstep_fault, sdram_init_done};
-          8'h0A: local_data <= {readout_busy, 14'd0, readout_words_left};
-          default: local_data <= '0;
-        endcase
-        if (reg_write && reg_address == 8'h01)
+        local_data <= read_value;
+        if (reg_write && select == 4'h1)
           scratch <= reg_write_data;
-        if (reg_write && reg_address == 8'h02)
+        if (reg_write && select == 4'h2)
           ring_records <= reg_write_data[15:0] > RING_RECORDS_MAX ? RING_RECORDS_MAX : reg_write_data[15:0];
       end
     end

@@ -31,7 +31,8 @@ module lm_host_target (
 
   logic waiting;
 
-  // request fields are held by lm_req_ack for the whole access
+  // lm_req_ack holds the request fields for the whole access, from the cycle
+  // before reg_request, so the register files decode the address a cycle early
   assign reg_write = target_request[63:62] == KIND_WRITE;
   assign reg_select = target_request[61];
   assign reg_address = target_request[39:32];
@@ -52,9 +53,9 @@ module lm_host_target (
       block_start <= 1'b0;
       target_response_valid <= 1'b0;
       if (target_access) begin
+        // a block start is answered at once, and its answer carries no data
         if (target_request[63:62] == KIND_BLOCK) begin
           block_start <= 1'b1;
-          target_response <= '0;
           target_response_valid <= 1'b1;
         end else begin
           reg_request <= 1'b1;
@@ -67,5 +68,18 @@ module lm_host_target (
         target_response_valid <= 1'b1;
       end
     end
+
+`ifndef SYNTHESIS
+  logic [63:0] request_before;
+
+  always_ff @(posedge clk)
+    request_before <= target_request;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n) begin
+      assert (!reg_request || target_request == request_before)
+        else $error("lm_host_target: request fields changed in the cycle before reg_request");
+    end
+`endif
 
 endmodule

@@ -18,7 +18,22 @@ module lm_host_tx_registers (
 
   localparam logic [31:0] IDENTITY = 32'h4C4D0004;
 
-  logic [31:0] scratch;
+  // lm_host_target holds the address from the cycle before reg_request, so it is decoded a cycle early
+  logic [2:0]  select;
+  logic [31:0] scratch, read_value;
+
+  always_ff @(posedge clk)
+    select <= reg_address[7:3] == '0 ? reg_address[2:0] : 3'h7;
+
+  always_comb
+    case (select)
+      3'd0: read_value = IDENTITY;
+      3'd1: read_value = scratch;
+      3'd2: read_value = {16'd0, frames_sent};
+      3'd3: read_value = {16'd0, frames_poisoned};
+      3'd4: read_value = {16'd0, format_errors};
+      default: read_value = '0;
+    endcase
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -28,15 +43,8 @@ module lm_host_tx_registers (
     end else begin
       reg_ack <= reg_request;
       if (reg_request) begin
-        case (reg_address)
-          8'h00: reg_read_data <= IDENTITY;
-          8'h01: reg_read_data <= scratch;
-          8'h02: reg_read_data <= {16'd0, frames_sent};
-          8'h03: reg_read_data <= {16'd0, frames_poisoned};
-          8'h04: reg_read_data <= {16'd0, format_errors};
-          default: reg_read_data <= '0;
-        endcase
-        if (reg_write && reg_address == 8'h01)
+        reg_read_data <= read_value;
+        if (reg_write && select == 3'd1)
           scratch <= reg_write_data;
       end
     end
