@@ -146,7 +146,8 @@ Resets
 ``board_reset_n`` and the PLL lock outputs are the only reset sources of
 the platform. Every domain reset passes an ``lm_reset_sync`` on its own
 clock, so it is asserted at once, even without a clock, and released two
-edges after its sources clear.
+edges after its sources clear. The rx domain leaves reset one edge later,
+because its reset passes one more register before it fans out.
 
 .. list-table::
    :header-rows: 1
@@ -176,15 +177,16 @@ edges after its sources clear.
      - the link supervisor
      - rx_sclk
 
-The mem, core, usb and tx resets of ``lm_top`` are distributed on the
-clock network. Their synchronizers are built with ``GLOBAL`` set, so the
-last stage drives an active-high reset through ``lm_global_buffer``, which
-synthesis maps to a DCCA (``fpga/flow/global_buffer_map.v``). Each reset
-then reaches its 300 to 3,000 flops without a fabric tree, and the flops
-take it on their reset input with no LUT behind the buffer. The buffer's
-insertion delay lies in the release path, which is timed like any other
-path of the domain. With the five clocks the design uses nine of the
-sixteen primary clock lines.
+The mem, core, usb and tx resets of ``lm_top``, the tx link's reset and the
+rx link's reset register are distributed on the clock network. Each drives
+an active-high reset through ``lm_global_buffer``, which synthesis maps to
+a DCCA (``fpga/flow/global_buffer_map.v``). A synchronizer does so when it
+is built with ``GLOBAL`` set, and the rx link places the buffer behind its
+reset register. Each reset then reaches its 300 to 3,000 flops without a
+fabric tree, and the flops take it on their reset input with no LUT behind
+the buffer. The buffer's insertion delay lies in the release path, which is
+timed like any other path of the domain. With the five clocks the design
+uses eleven of the sixteen primary clock lines.
 
 The platform's own cells follow these resets. The SDRAM I/O registers are
 reset with mem, the USB I/O registers with usb, the tx DDR cells by the tx

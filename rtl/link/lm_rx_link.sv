@@ -44,15 +44,19 @@ module lm_rx_link
   );
 
   // The flops take an active-high reset, so the synchronized reset is inverted in a register that
-  // drives all of them directly instead of through one inverter of the whole fan-out. The domain
-  // leaves reset one edge after the synchronizer.
+  // drives all of them directly, on the clock network on the device, instead of through one
+  // inverter of the whole fan-out. The domain leaves reset one edge after the synchronizer.
+  logic domain_reset_tree;
+
   always_ff @(posedge rx_sclk or negedge rx_arst_n)
     if (!rx_arst_n)
       domain_reset <= 1'b1;
     else
       domain_reset <= !domain_rst_n;
 
-  assign rst_n = !domain_reset;
+  lm_global_buffer reset_tree (.signal_in(domain_reset), .signal_out(domain_reset_tree));
+
+  assign rst_n = !domain_reset_tree;
 
   lm_reset_sync keep_reset (
     .clk    (rx_sclk),

@@ -21,7 +21,7 @@ module lm_tx_link
   logic rst_n;
   logic core_in_reset_sync;
 
-  lm_reset_sync domain_reset (
+  lm_reset_sync #(.GLOBAL(1'b1)) domain_reset (
     .clk    (tx_sclk),
     .arst_n (tx_arst_n),
     .rst_n  (rst_n)
