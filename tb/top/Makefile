@@ -1,5 +1,6 @@
 ROOT := $(abspath ../..)
-BUILD ?= $(ROOT)/build/tb_top
+AREA ?= tb_top
+BUILD ?= $(ROOT)/build/$(AREA)
 MODEL := $(BUILD)/model
 SEED ?= 1
 
@@ -32,13 +33,58 @@ faults_packets := --packet "mode=2,3 symbols=3 snr=30" --packet "mode=4,5 symbol
 faults_gaps := 1,2,30,2,30,30,0,0,3
 faults_args := +clock_loss=1,7,60,2000/4,-1,40,2000 +slip=3,8,70,3 +core_reset=5,3,1000
 
-# full store: seven packets of 11 records back to back into a ring of 24 records
+# full store: seven packets of 11 records back to back into a ring of 24 records, the size written
+# over usb before the first packet
 full_packets := --packet "mode=1,3 symbols=6 snr=30" --packet "mode=2,4 symbols=6 snr=30" \
 	--packet "mode=4,5 symbols=6 snr=32" --packet "mode=3,2 symbols=6 snr=28" \
 	--packet "mode=4,8 symbols=6 snr=35" --packet "mode=2,1 symbols=6 snr=25" \
 	--packet "mode=1,7 symbols=6 snr=32"
 full_gaps := 1,0,0,0,0,0,0,3
-full_args := +ring_records=24
+full_args := +ring_register=24
+
+# trace readout: four packets, a window on every probe of every packet, read back over usb
+trace_packets := --packet "mode=1,3 symbols=5 snr=30" --packet "mode=2,3 symbols=5 snr=30" \
+	--packet "mode=3,5 symbols=5 snr=30" --packet "mode=4,8 symbols=5 snr=35"
+trace_gaps := 1,2,0,0,3
+trace_windows := 0:2:1/1:1:1/2:1:1/3:2:1
+trace_tags := remod_x corr_y loop_state lms_step lms_e track_power weight_h weight_noise weight_sigma weight_w
+trace_args := +trace_windows=$(trace_windows) +trace_out=$(BUILD)/trace/words.txt
+
+# core, tx and usb domain resets alone in mid-traffic, with register accesses in and after each
+resets_packets := --packet "mode=2,3 symbols=3 snr=30" --packet "mode=4,5 symbols=4 snr=32" \
+	--packet "mode=1,3 symbols=3 snr=30" --packet "mode=3,5 symbols=4 snr=32" \
+	--packet "mode=2,4 symbols=4 snr=30" --packet "mode=4,8 symbols=3 snr=35" \
+	--packet "mode=1,1 symbols=3 snr=30" --packet "mode=3,2 symbols=2 snr=28"
+resets_gaps := 1,2,10,10,10,2,0,0,3
+resets_args := +trace_windows=3:2:1 +domain_reset=core,1,2,1000/tx,3,2,1000/usb,4,2,2000
+
+# mem domain reset alone in mid-traffic; the next packets wait for the link and the store
+reset_mem_packets := --packet "mode=2,3 symbols=3 snr=30" --packet "mode=4,5 symbols=4 snr=32" \
+	--packet "mode=3,5 symbols=3 snr=32" --packet "mode=1,3 symbols=3 snr=30" \
+	--packet "mode=4,8 symbols=3 snr=35" --packet "mode=2,4 symbols=2 snr=30"
+reset_mem_gaps := 1,0,0,0,8,0,3
+reset_mem_args := +domain_reset=mem,1,2,1000
+
+# the same mem reset one cycle after the core has taken the first beat of data record 3 of packet 1
+reset_mem_record_packets := $(reset_mem_packets)
+reset_mem_record_gaps := $(reset_mem_gaps)
+reset_mem_record_args := +domain_reset=mem,1,-3,1000
+
+# core reset while the next packet's header beat waits in the replay fifo's output register
+replay_reset_packets := --packet "mode=2,3 symbols=3 snr=30" --packet "mode=4,5 symbols=3 snr=32" \
+	--packet "mode=3,5 symbols=3 snr=32" --packet "mode=1,3 symbols=2 snr=30"
+replay_reset_gaps := 1,0,0,0,3
+replay_reset_args := +replay_reset=2,40,1000
+
+# The forwarded clock stops 4 us into packet 1 for 61 us. Packets 1 to 5 are the shortest, 24 us
+# each, back to back, and the link retrains 24 to 30 us after the clock returns, so it is back after
+# the header of packet 4 (72 us) and before that of packet 5 (96 us): packets 1 to 4 are lost.
+outage_packets := --packet "mode=2,3 symbols=2 snr=30" --packet "mode=1,3 symbols=1 snr=30" \
+	--packet "mode=4,5 symbols=1 snr=32" --packet "mode=3,5 symbols=1 snr=32" \
+	--packet "mode=2,4 symbols=1 snr=30" --packet "mode=4,8 symbols=1 snr=35" \
+	--packet "mode=1,1 symbols=3 snr=30"
+outage_gaps := 1,0,0,0,0,0,3,3
+outage_args := +clock_loss=1,1,0,61000,4 +rx_poll
 
 rtl_sources := $(shell sed -n 's|^\([^/ ].*\.sv\)$$|$(ROOT)/\1|p' $(ROOT)/fpga/flow/files.f | grep -v ecp5_cells.sv)
 models := $(filter-out %_tb.sv,$(wildcard $(ROOT)/fpga/sim/*.v))
@@ -48,7 +94,8 @@ bench_cpp := $(CURDIR)/tb_top.cpp $(ROOT)/tb/sdram/sdram_device.cpp
 sim := $(BUILD)/obj/tb_top
 DEFINES ?=
 
-.PHONY: test long faults full planted build clean
+.PHONY: test long faults full planted trace ring resets reset-mem reset-mem-record replay-reset outage planted-cases \
+	build clean
 short_args := +packets=$(BUILD)/short/packets.txt +dump=$(BUILD)/short/model.dump
 
 test: $(sim) $(BUILD)/short/packets.txt
@@ -82,15 +129,86 @@ faults: $(sim) $(BUILD)/faults/packets.txt
 	grep -q "^PASS top" $(BUILD)/faults/run.log
 
 full: $(sim) $(BUILD)/full/packets.txt
-	cd $(ROOT) && $(sim) +packets=$(BUILD)/full/packets.txt +dump=$(BUILD)/full/model.dump $(full_args) \
-		| tee $(BUILD)/full/run.log
+	$(call run,full)
 	grep -q "^PASS top" $(BUILD)/full/run.log
+
+run = cd $(ROOT) && $(sim) +packets=$(BUILD)/$(1)/packets.txt +dump=$(BUILD)/$(1)/model.dump $($(1)_args) \
+	| tee $(BUILD)/$(1)/run.log
+
+# every record read back over usb equals the model's, packet by packet; one flipped bit must fail
+trace: $(sim) $(BUILD)/trace/packets.txt $(MODEL)/bin/dump_compare
+	$(call run,trace)
+	grep -q "^PASS top" $(BUILD)/trace/run.log
+	python3 $(ROOT)/rtl/trace/trace_to_dump.py --text $(BUILD)/trace/words.txt $(BUILD)/trace/trace.dump
+	python3 $(CURDIR)/trace_expect.py $(BUILD)/trace/model.dump $(BUILD)/trace/expected.dump \
+		--windows $(trace_windows) --counts $(BUILD)/trace/words.txt.counts --actual $(BUILD)/trace/trace.dump
+	$(MODEL)/bin/dump_compare $(BUILD)/trace/expected.dump $(BUILD)/trace/trace.dump $(trace_tags)
+	python3 -c "import sys; w = open(sys.argv[1]).read().split(); w[1] = '%016x' % (int(w[1], 16) ^ (1 << 40)); \
+		open(sys.argv[2], 'w').write('\n'.join(w) + '\n')" $(BUILD)/trace/words.txt $(BUILD)/trace/flipped.txt
+	python3 $(ROOT)/rtl/trace/trace_to_dump.py --text $(BUILD)/trace/flipped.txt $(BUILD)/trace/flipped.dump
+	! $(MODEL)/bin/dump_compare $(BUILD)/trace/expected.dump $(BUILD)/trace/flipped.dump $(trace_tags) > /dev/null
+	@echo "PASS trace: the records read over usb match the model, and one flipped bit is caught"
+
+# the full-store run under its second name, after the ring size register that it writes
+ring: full
+
+resets: $(sim) $(BUILD)/resets/packets.txt
+	$(call run,resets)
+	grep -q "^PASS top" $(BUILD)/resets/run.log
+
+reset-mem: $(sim) $(BUILD)/reset_mem/packets.txt
+	$(call run,reset_mem)
+	grep -q "^PASS top" $(BUILD)/reset_mem/run.log
+
+reset-mem-record: $(sim) $(BUILD)/reset_mem_record/packets.txt
+	$(call run,reset_mem_record)
+	grep -q "^PASS top" $(BUILD)/reset_mem_record/run.log
+
+replay-reset: $(sim) $(BUILD)/replay_reset/packets.txt
+	$(call run,replay_reset)
+	grep -q "^PASS top" $(BUILD)/replay_reset/run.log
+
+outage: $(sim) $(BUILD)/outage/packets.txt
+	$(call run,outage)
+	grep -q "^PASS top" $(BUILD)/outage/run.log
+
+# every check of the new cases given a wrong expectation or a bench fault, three runs; each listed
+# message must appear and each run must fail
+resets_caught := "read 0:0x00: reply complete" "tx identification" "in-reset flags" \
+	"scratch read at the end gives" "probe 3 window after the core reset reads" \
+	"a strobe or the bus driven while the usb domain is in reset" "register 0x04 reads 0 after the usb reset" \
+	"block read after the usb reset differs" "tx edges carried a one while tx was in reset" \
+	"frame tagged [0-9]* of packet 3 " "tx frames sent reads" "replies with status 1 counted" \
+	"the fpga drives the bus while the chip"
+reset_mem_caught := "a command while the mem domain is in reset" "SDRAM initialized bit 0 right after the mem reset" \
+	"ring size after the mem reset reads" "committed packets: [0-9]*, expected" "refresh gaps, " \
+	"in-reset flags" "scratch read at the end gives"
+outage_caught := "link drops: 4, expected 3" \
+	"rx status never showed" "rx retrain count reads" "more than 10000" \
+	"ring size after a write of 65,535 reads" "the store never ran full" "header of packet 9 never waited"
+planted_resets_args := $(resets_args)
+planted_reset_mem_args := $(reset_mem_args)
+planted_outage_args := $(outage_args) +ring_register=20000 +replay_reset=9,40,1000
+
+planted-cases: $(sim) $(BUILD)/resets/packets.txt $(BUILD)/reset_mem/packets.txt $(BUILD)/outage/packets.txt
+	set -e; cd $(ROOT); for run in resets reset_mem outage; do \
+		log=$(BUILD)/$$run/planted.log; \
+		case $$run in resets) args="$(planted_resets_args)"; caught='$(resets_caught)';; \
+			reset_mem) args="$(planted_reset_mem_args)"; caught='$(reset_mem_caught)';; \
+			outage) args="$(planted_outage_args)"; caught='$(outage_caught)';; esac; \
+		if $(sim) +packets=$(BUILD)/$$run/packets.txt +dump=$(BUILD)/$$run/model.dump $$args +plant > $$log; then \
+			echo "FAIL planted-cases: the planted $$run run passed"; exit 1; fi; \
+		eval "set -- $$caught"; for message in "$$@"; do \
+			if grep -q "^ERROR.*$$message" $$log; then echo "caught in $$run: $$message"; \
+			else echo "FAIL planted-cases: $$run never reported: $$message"; exit 1; fi; done; \
+	done
+	@echo "PASS planted-cases: every planted fault of the new cases was caught"
 
 build: $(sim)
 
-$(MODEL)/bin/lm_gen: $(wildcard $(ROOT)/model/src/*.cpp) $(wildcard $(ROOT)/model/include/lm/*.hpp) \
-		$(ROOT)/model/tools/lm_gen.cpp
-	$(MAKE) -C $(ROOT)/model MAKEOVERRIDES= BUILD=$(MODEL) $(MODEL)/bin/lm_gen
+$(MODEL)/bin/lm_gen $(MODEL)/bin/dump_compare: $(wildcard $(ROOT)/model/src/*.cpp) \
+		$(wildcard $(ROOT)/model/include/lm/*.hpp) $(wildcard $(ROOT)/model/tools/*.cpp)
+	$(MAKE) -C $(ROOT)/model MAKEOVERRIDES= BUILD=$(MODEL) $(MODEL)/bin/lm_gen $(MODEL)/bin/dump_compare
 
 $(MODEL)/liblm.a: $(MODEL)/bin/lm_gen
 
@@ -102,7 +220,7 @@ $(BUILD)/%/packets.txt: $(MODEL)/bin/lm_gen $(CURDIR)/idle_gaps.py $(CURDIR)/Mak
 
 $(sim): $(rtl_sources) $(models) $(bench_sv) $(bench_cpp) $(CURDIR)/tb_paths.svh $(MODEL)/liblm.a
 	@mkdir -p $(BUILD)/obj
-	verilator --binary --timing --assert -O2 -j 0 -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style -Wno-ZERODLY \
+	verilator --binary --timing --assert -O2 -j 4 -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style -Wno-ZERODLY \
 		-Wno-MULTIDRIVEN --top-module tb_top -Mdir $(BUILD)/obj -o tb_top $(DEFINES) \
 		-I$(CURDIR) -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/sdram" \
 		-LDFLAGS "$(MODEL)/liblm.a" \

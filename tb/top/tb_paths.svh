@@ -13,5 +13,18 @@
 // input of the core domain's reset synchronizer on the platform
 `define TB_CORE_RESET dut.core_reset.arst_n
 
-// ring size in records at the packet store
-`define TB_RING_RECORDS dut.core.packet_store.ring_records
+// inputs of the other domains' reset synchronizers on the platform
+`define TB_MEM_RESET dut.mem_reset.arst_n
+`define TB_TX_RESET dut.tx_reset.arst_n
+`define TB_USB_RESET dut.usb_reset.arst_n
+
+// the fpga drives the usb data bus, from its i/o cells
+`define TB_USB_DRIVES !dut.usb_pins.data_bit[0].tristate
+
+// the core's replay port, with the fields of a record's first beat
+`define TB_REPLAY_VALID `TB_CORE.replay_valid
+`define TB_REPLAY_READY `TB_CORE.replay_ready
+`define TB_REPLAY_FIRST `TB_CORE.replay_first
+`define TB_REPLAY_TYPE `TB_CORE.replay_type
+`define TB_REPLAY_INDEX `TB_CORE.replay_index
+`define TB_REPLAY_DATA `TB_CORE.replay_data

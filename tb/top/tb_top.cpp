@@ -51,12 +51,13 @@ const char* const check_names[checks] = {"frames", "n+2 deadline", "slots", "sdr
 std::array<int, checks> failed{};
 int failures = 0;
 int messages = 0;
+bool planting = false;
 
 void fail(Check check, const char* format, ...) __attribute__((format(printf, 2, 3)));
 void fail(Check check, const char* format, ...) {
   ++failures;
   ++failed[check];
-  if (++messages > 40) return;
+  if (++messages > (planting ? 400 : 40)) return;
   std::va_list args;
   va_start(args, format);
   std::printf("ERROR ");
@@ -74,13 +75,18 @@ class Source {
     path_ = path;
   }
 
-  // -1 once the file is exhausted, then the period holds an idle record
+  // -1 once the file is exhausted, then the period holds an idle record; a pause holds the next
+  // header back and sends idle records in its place
   int next(bool from_file) {
-    if (from_file && file_ && read_line()) {
-      ++file_periods_;
-      return type_;
-    }
-    if (from_file && file_) {
+    if (from_file && file_ && (held_ || read_line())) {
+      held_ = paused_ && line_[0] == 'H';
+      if (!held_) {
+        if (line_[0] == 'H') ++packets_;
+        parse_line();
+        ++file_periods_;
+        return type_;
+      }
+    } else if (from_file && file_) {
       std::fclose(file_);
       file_ = nullptr;
       finished_ = true;
@@ -95,6 +101,7 @@ class Source {
   int packet() const { return packets_ - 1; }
   int record() const { return type_ == 0 ? -1 : record_; }
   int file_periods() const { return file_periods_; }
+  void pause(bool paused) { paused_ = paused; }
   int packets() const { return packets_; }
   bool finished() const { return finished_; }
 
@@ -118,9 +125,13 @@ class Source {
       throw std::runtime_error(path_ + ":" + std::to_string(line_number_) + ": line of " +
                                std::to_string(length) + " characters");
     }
+    return true;
+  }
+
+  void parse_line() {
     switch (line_[0]) {
       case 'I': type_ = 0; break;
-      case 'H': type_ = 1; ++packets_; record_ = 0; break;
+      case 'H': type_ = 1; record_ = 0; break;
       case 'L': type_ = 2; ++record_; break;
       case 'D': type_ = 3; ++record_; break;
       default:
@@ -137,7 +148,6 @@ class Source {
         text += 5;
       }
     }
-    return true;
   }
 
   std::FILE* file_ = nullptr;
@@ -149,6 +159,8 @@ class Source {
   int file_periods_ = 0;
   int packets_ = 0;
   bool finished_ = false;
+  bool paused_ = false;
+  bool held_ = false;
   std::array<std::array<uint16_t, period_words>, rx_lanes> words_{};
 };
 
@@ -159,6 +171,7 @@ struct Fault {
   int record;
   int word;
   int value;
+  int covered;
   bool done;
 };
 
@@ -168,11 +181,13 @@ std::vector<Fault> parse_faults(int kind, const std::string& text) {
   while (start < text.size()) {
     size_t end = text.find('/', start);
     if (end == std::string::npos) end = text.size();
-    Fault f{kind, 0, 0, 0, 0, false};
+    Fault f{kind, 0, 0, 0, 0, 1, false};
     const std::string item = text.substr(start, end - start);
     char extra = 0;
-    if (std::sscanf(item.c_str(), "%d,%d,%d,%d%c", &f.packet, &f.record, &f.word, &f.value, &extra) != 4 ||
-        f.word < 0 || f.word >= period_words || (kind == 2 && (f.value < 0 || f.value >= rx_lanes))) {
+    const int fields = std::sscanf(item.c_str(), "%d,%d,%d,%d,%d%c", &f.packet, &f.record, &f.word, &f.value,
+                                   &f.covered, &extra);
+    if ((fields != 4 && !(fields == 5 && kind == 1 && f.covered >= 1)) || f.word < 0 || f.word >= period_words ||
+        (kind == 2 && (f.value < 0 || f.value >= rx_lanes))) {
       throw std::runtime_error("bad fault " + item);
     }
     list.push_back(f);
@@ -198,8 +213,10 @@ class TxLane {
   void bit(int value, int64_t time, std::deque<LaneFrame>& done) {
     shift_ = static_cast<uint16_t>((shift_ << 1) | value);
     ++count_;
+    if (shift_ == idle_word) idle_seen_ = true;
     if (!in_frame_) {
       if (count_ >= 16 && shift_ == tx_sync) {
+        if (!idle_seen_) ++frames_without_idle_;
         in_frame_ = true;
         current_.words[0] = tx_sync;
         current_.last_bit[0] = time;
@@ -218,7 +235,16 @@ class TxLane {
     }
   }
 
+  // the frame in progress is cut, and the next must follow idle words
+  void reset() {
+    in_frame_ = false;
+    idle_seen_ = false;
+  }
+  int frames_without_idle() const { return frames_without_idle_; }
+
  private:
+  bool idle_seen_ = true;
+  int frames_without_idle_ = 0;
   uint16_t shift_ = 0;
   int count_ = 0;
   bool in_frame_ = false;
@@ -274,9 +300,10 @@ class Checker {
     core_period_ = period;
   }
 
-  void link_fault(int sequence) {
+  void link_fault(int sequence, int covered) {
     ++link_faults_;
-    if (sequence >= 0) link_dropped_.insert(sequence);
+    if (planting && covered > 1) --covered;
+    for (int i = 0; sequence >= 0 && i < covered; ++i) link_dropped_.insert(sequence + i);
   }
   void allow_store_drops() { store_drops_allowed_ = true; }
 
@@ -287,7 +314,55 @@ class Checker {
     for (Issue& issue : issues_) issue.voidable = true;
   }
 
+  // a core reset after the core has taken every beat of the packet in process: the Packet store
+  // chapter frees that packet as delivered, so its lost frames are not counted as a drop
+  void core_reset_uncounted(int64_t void_until) {
+    ++core_resets_;
+    if (next_ < expected_.size()) uncounted_.insert(expected_[next_].sequence);
+    void_issues(void_until);
+  }
+
+  // a tx reset loses the frame on the lanes and those whose START the flushed weight fifo held
+  void tx_reset(int64_t void_until) {
+    ++tx_resets_;
+    const size_t frames = planting ? 0 : tx_loss_frames;
+    for (size_t i = next_; i < next_ + frames && i < expected_.size(); ++i) tx_loss_.insert(i);
+    for (TxLane& lane : lanes_) lane.reset();
+    for (auto& queue : done_) queue.clear();
+    void_issues(void_until);
+  }
+  void tx_quiet(int64_t from, int64_t to) {
+    quiet_from_ = from;
+    quiet_to_ = to;
+  }
+
+  // a mem reset loses the store and restarts the link; every packet from the one in process up to
+  // the first sent after the link is back may be lost, and none of them is counted
+  void mem_reset(int64_t void_until) {
+    ++mem_resets_;
+    mem_reset_from_ = next_ < expected_.size() ? expected_[next_].sequence : -1;
+    for (TxLane& lane : lanes_) lane.reset();
+    for (auto& queue : done_) queue.clear();
+    void_issues(void_until);
+  }
+  void resume(int first_packet) {
+    for (int sequence = mem_reset_from_; mem_reset_from_ >= 0 && sequence < first_packet; ++sequence) {
+      uncounted_.insert(sequence);
+    }
+    resumed_from_ = first_packet;
+  }
+  int packets_from(int first) const {
+    std::set<int> sequences;
+    for (const Frame& frame : expected_) {
+      if (frame.sequence >= first) sequences.insert(frame.sequence);
+    }
+    return static_cast<int>(sequences.size());
+  }
+
+  static constexpr size_t tx_loss_frames = 3;
+
   void edge(int bits, int64_t time) {
+    if (time >= quiet_from_ && time < quiet_to_ && bits != 0) ++quiet_bits_;
     for (int lane = 0; lane < tx_lanes; ++lane) lanes_[lane].bit((bits >> lane) & 1, time, done_[lane]);
     if (last_edge_ >= 0) half_bit_ = (time - last_edge_) / 2;
     last_edge_ = time;
@@ -302,7 +377,7 @@ class Checker {
   }
 
   void issue(int tag, int index, int64_t time, int64_t cycle) {
-    issues_.push_back({tag, index, time, false});
+    issues_.push_back({tag, index, time, time < void_until_});
     if (index != 0) return;
     if (last_first_cycle_ >= 0 && tag >= 3 && tag == last_first_tag_ + 1) {
       int64_t length = cycle - last_first_cycle_;
@@ -322,7 +397,10 @@ class Checker {
   // every frame that can still come has come
   bool complete() const {
     for (size_t i = next_; i < expected_.size(); ++i) {
-      if (!link_dropped_.count(expected_[i].sequence)) return false;
+      if (!link_dropped_.count(expected_[i].sequence) && !uncounted_.count(expected_[i].sequence) &&
+          !tx_loss_.count(i)) {
+        return false;
+      }
     }
     return true;
   }
@@ -362,12 +440,20 @@ class Checker {
       }
       in_reset_run = false;
       if (lost == 0) continue;
+      if (uncounted_.count(sequence)) {
+        ++uncounted_lost_;
+        continue;
+      }
       if (store_drops_allowed_ && good == 0 && !packet_poisoned(sequence)) {
         ++store_drops_;
         continue;
       }
       for (size_t i = 0; i < expected_.size(); ++i) {
         if (expected_[i].sequence != sequence || status_[i] == compared) continue;
+        if (tx_loss_.count(i)) {
+          ++tx_lost_;
+          continue;
+        }
         if (status_[i] == poisoned) {
           fail(frames_check, "frame tagged %d of packet %d came with a bad crc", expected_[i].tag, sequence);
         } else {
@@ -376,7 +462,15 @@ class Checker {
         }
       }
     }
-    if (poisoned_ > core_resets_) fail(frames_check, "%d frames with a bad crc after %d core resets", poisoned_, core_resets_);
+    const int resets = core_resets_ + tx_resets_ + mem_resets_;
+    if (poisoned_ > resets) fail(frames_check, "%d frames with a bad crc after %d resets", poisoned_, resets);
+    for (int lane = 0; lane < tx_lanes; ++lane) {
+      if (lanes_[lane].frames_without_idle() != 0) {
+        fail(frames_check, "tx lane %d began %d frames without idle words after a reset", lane,
+             lanes_[lane].frames_without_idle());
+      }
+    }
+    if (quiet_bits_ != 0) fail(frames_check, "%d tx edges carried a one while tx was in reset", quiet_bits_);
 
     size_t stale = 0;
     for (const Issue& issue : issues_) {
@@ -394,6 +488,10 @@ class Checker {
                 expected_.size(), received_, compared_, missing_, unexpected_, poisoned_);
     std::printf("packets dropped: %d by link faults (%d faults), %d by %d core resets, %d whole by a full store\n",
                 link_drops_, link_faults_, reset_drops_, core_resets_, store_drops_);
+    if (tx_resets_ + mem_resets_ + static_cast<int>(uncounted_.size()) > 0) {
+      std::printf("resets: %d tx, %d mem; %d frames lost to tx resets, %d packets cut without a count\n", tx_resets_,
+                  mem_resets_, tx_lost_, uncounted_lost_);
+    }
     std::printf("weight elements: %" PRIu64 " compared bit for bit, %" PRIu64 " differ\n", elements_, mismatches_);
     if (tones_checked_ > 0) {
       std::printf("n+2 deadline: %" PRIu64 " tones checked against %d core cycles, smallest margin %.2f cycles "
@@ -418,6 +516,7 @@ class Checker {
   int received_frames() const { return received_; }
   uint64_t slots_measured() const { return slots_; }
   int link_drops() const { return link_drops_; }
+  int mem_resets() const { return mem_resets_; }
   int store_drops() const { return store_drops_; }
   int reset_drops() const { return reset_drops_; }
 
@@ -546,6 +645,11 @@ class Checker {
     }
   }
 
+  void void_issues(int64_t until) {
+    for (Issue& issue : issues_) issue.voidable = true;
+    void_until_ = std::max(void_until_, until);
+  }
+
   bool packet_poisoned(int sequence) const {
     for (size_t i = 0; i < expected_.size(); ++i) {
       if (expected_[i].sequence == sequence && status_[i] == poisoned) return true;
@@ -561,6 +665,14 @@ class Checker {
   int link_faults_ = 0;
   int core_resets_ = 0;
   int reset_from_ = -1;
+  int tx_resets_ = 0, mem_resets_ = 0;
+  int mem_reset_from_ = -1, resumed_from_ = -1;
+  std::set<int> uncounted_;
+  std::set<size_t> tx_loss_;
+  int uncounted_lost_ = 0, tx_lost_ = 0;
+  int64_t void_until_ = -1;
+  int64_t quiet_from_ = INT64_MAX, quiet_to_ = INT64_MAX;
+  int quiet_bits_ = 0;
 
   std::array<TxLane, tx_lanes> lanes_;
   std::array<std::deque<LaneFrame>, tx_lanes> done_;
@@ -681,18 +793,42 @@ int tb_source_fault(int word, int* value) {
     const std::string where = in_packet ? "record " + std::to_string(f.record) + " of packet " + std::to_string(f.packet)
                                         : "the idle period after packet " + std::to_string(f.packet);
     if (f.kind == 1) {
-      std::printf("link fault: forwarded clock stopped for %d ns at word %d of %s\n", f.value, f.word, where.c_str());
+      std::printf("link fault: forwarded clock stopped for %d ns at word %d of %s", f.value, f.word, where.c_str());
+      if (f.covered > 1) std::printf(", packets %d to %d in the outage", f.packet, f.packet + f.covered - 1);
+      std::printf("\n");
     } else {
       std::printf("link fault: lane %d slipped one bit at word %d of %s\n", f.value, f.word, where.c_str());
     }
     // a fault in a packet drops it; one in the idle period after it must leave it committed
-    bench->checker.link_fault(in_packet ? f.packet : -1);
+    bench->checker.link_fault(in_packet ? f.packet : -1, f.covered);
     return f.kind;
   }
   return 0;
 }
 
 void tb_core_reset() { bench->checker.core_reset(); }
+
+void tb_plant() {
+  planting = true;
+  std::printf("planted: every check of the new cases is given a wrong expectation or a bench fault\n");
+}
+
+void tb_core_reset_uncounted(long long void_until_ps) { bench->checker.core_reset_uncounted(void_until_ps); }
+
+void tb_tx_reset(long long void_until_ps) { bench->checker.tx_reset(void_until_ps); }
+
+void tb_tx_quiet(long long from_ps, long long to_ps) { bench->checker.tx_quiet(from_ps, to_ps); }
+
+void tb_mem_reset(long long void_until_ps) { bench->checker.mem_reset(void_until_ps); }
+
+void tb_source_pause(int paused) { bench->source.pause(paused != 0); }
+
+// the first packet sent after a pause, from the next header of the file
+void tb_source_resumed() { bench->checker.resume(bench->source.packets()); }
+
+int tb_packets_from(int first) { return bench->checker.packets_from(first); }
+
+int tb_source_packets() { return bench->source.packets(); }
 
 int tb_frame_seen(int sequence, int tag) { return bench->checker.frame_seen(sequence, tag); }
 
@@ -723,8 +859,23 @@ void tb_close(int timed_out) {
   for (int i = 0; i < 2; ++i) {
     lm::SdramDevice& d = *bench->sdram[i];
     d.finish();
-    if (d.total_violations() != 0) fail(memory_check, "sdram %c: %" PRIu64 " timing violations", 'a' + i, d.total_violations());
-    if (d.undriven_words() != 0) {
+    // a mem reset stops refresh for the 200 us of the new initialization and may cut one write
+    // burst, whose remaining words come from an undriven bus (SDRAM chapter, Reset)
+    const uint64_t resets = static_cast<uint64_t>(c.mem_resets());
+    if (resets != 0) {
+      std::printf("sdram %c: %" PRIu64 " write words from an undriven bus after %" PRIu64 " mem resets\n", 'a' + i,
+                  d.undriven_words(), resets);
+    }
+    const uint64_t gaps = d.violations(lm::Violation::t_refi);
+    if (d.total_violations() != gaps) {
+      fail(memory_check, "sdram %c: %" PRIu64 " timing violations", 'a' + i, d.total_violations() - gaps);
+    }
+    const uint64_t expected_gaps = resets + (planting && resets != 0 ? 1 : 0);
+    if (gaps != expected_gaps) {
+      fail(memory_check, "sdram %c: %" PRIu64 " refresh gaps, %" PRIu64 " expected from the mem resets", 'a' + i, gaps,
+           expected_gaps);
+    }
+    if (d.undriven_words() > (planting ? 0 : 8 * resets)) {
       fail(memory_check, "sdram %c: %" PRIu64 " write words from an undriven bus", 'a' + i, d.undriven_words());
     }
     if (bench->unwritten_reads[i] != 0) {

@@ -21,6 +21,22 @@ module tb_top;
   import "DPI-C" function int tb_store_drops();
   import "DPI-C" function void tb_allow_store_drops();
   import "DPI-C" function void tb_progress(input longint time_ps, input int leds, input longint periods);
+  import "DPI-C" function void tb_core_reset_uncounted(input longint void_until_ps);
+  import "DPI-C" function void tb_tx_reset(input longint void_until_ps);
+  import "DPI-C" function void tb_tx_quiet(input longint from_ps, input longint to_ps);
+  import "DPI-C" function void tb_mem_reset(input longint void_until_ps);
+  import "DPI-C" function void tb_source_pause(input int paused);
+  import "DPI-C" function void tb_source_resumed();
+  import "DPI-C" function int tb_packets_from(input int first);
+  import "DPI-C" function int tb_source_packets();
+  import "DPI-C" function void tb_plant();
+
+  // +plant makes every check of the new cases fail once on a wrong expectation or a bench fault
+  bit plant;
+  initial begin
+    plant = $test$plusargs("plant");
+    if (plant) tb_plant();
+  end
 
   localparam longint CORE_PERIOD_PS = 20000;
 
@@ -88,10 +104,24 @@ module tb_top;
     .ba(sdram_b_ba), .addr(sdram_b_addr), .dq(sdram_b_dq), .fpga_drives(`TB_SDRAM_B_DRIVES)
   );
 
+  logic usb_reset_forced = 1'b0;
+  bit   mem_reset_forced = 1'b0;
+
   usb_host host (
     .clk(usb_clk), .data(usb_data), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),
-    .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n)
+    .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n),
+    .fpga_drives(`TB_USB_DRIVES), .in_reset(usb_reset_forced)
   );
+
+  // the SDRAMs see COMMAND INHIBIT from the moment a mem reset is asserted
+  int commands_in_reset = 0;
+
+  always @(posedge sdram_a_clk)
+    if (mem_reset_forced && (!sdram_a_cs_n || !sdram_b_cs_n)) begin
+      if (commands_in_reset == 0)
+        tb_fail("sdram: a command while the mem domain is in reset");
+      commands_in_reset++;
+    end
 
   // tone issue times and core cycles
   longint core_cycles = 0;
@@ -113,24 +143,30 @@ module tb_top;
       tb_fail($sformatf("%s: %0d, expected %0d", name, value, expected));
   endtask
 
+  // a tx or mem reset makes the core drop weight writes and the tx framer drop elements before the
+  // next START; the Interface chapter does not say whether either is counted, so neither is judged
   task automatic counters();
+    bit other_resets;
+    other_resets = tx_resets + mem_resets > 0;
     counter("store full drops", longint'(`TB_TOP.store_full_drops), tb_store_drops());
-    if (ring_records > 0 && `TB_TOP.store_full_drops == 0)
-      tb_fail($sformatf("the store never ran full with a ring of %0d records", ring_records));
+    if (ring_limited && `TB_TOP.store_full_drops == 0)
+      tb_fail("the store never ran full with the ring limited");
     counter("link drops", longint'(`TB_TOP.link_drops), tb_link_drops());
     counter("core reset drops", longint'(`TB_TOP.core_reset_drops), tb_reset_drops());
-    counter("committed packets", longint'(`TB_TOP.committed_packets));
-    counter("replayed packets", longint'(`TB_TOP.replayed_packets));
-    counter("core packet drops", longint'(`TB_TOP.packet_drop_count), 0);
-    counter("weight fifo overflows", longint'(`TB_TOP.weight_overflow_count), 0);
+    counter("committed packets", longint'(`TB_TOP.committed_packets),
+            mem_resets > 0 ? tb_packets_from(resumed_from) + longint'(plant) : -1);
+    counter("replayed packets", longint'(`TB_TOP.replayed_packets), mem_resets > 0 ? tb_packets_from(resumed_from) : -1);
+    counter("core packet drops", longint'(`TB_TOP.packet_drop_count), mem_resets > 0 ? -1 : 0);
+    counter("weight fifo overflows", longint'(`TB_TOP.weight_overflow_count), other_resets ? -1 : 0);
     counter("core mode errors", longint'(`TB_TOP.mode_error), 0);
     counter("core step stall, most cycles", longint'(`TB_TOP.step_stall_max));
     counter("core slots", longint'(`TB_TOP.slot_count));
     counter("tx frames sent", longint'(`TB_TOP.frames_sent));
     counter("tx frames poisoned", longint'(`TB_TOP.frames_poisoned));
-    if (`TB_TOP.frames_poisoned > core_resets)
-      tb_fail($sformatf("%0d tx frames poisoned after %0d core resets", `TB_TOP.frames_poisoned, core_resets));
-    counter("tx frame format errors", longint'(`TB_TOP.frame_format_errors), 0);
+    if (`TB_TOP.frames_poisoned > core_resets + tx_resets + mem_resets)
+      tb_fail($sformatf("%0d tx frames poisoned after %0d resets", `TB_TOP.frames_poisoned,
+                        core_resets + tx_resets + mem_resets));
+    counter("tx frame format errors", longint'(`TB_TOP.frame_format_errors), other_resets ? -1 : 0);
     counter("sdram lockstep fault", longint'(`TB_TOP.sdram_lockstep_fault), 0);
     counter("link retrains", longint'(`TB_TOP.supervisor.retrain_count), faults);
     counter("link retrain budget misses", longint'(`TB_TOP.supervisor.budget_miss_count), 0);
@@ -208,24 +244,598 @@ module tb_top;
       $display("%10.3f us  supervisor state %0d", $time / 1.0e6, supervisor_state);
     end
 
-  // ring size below the record region, so that a short run fills the store; the register that
-  // sets it is stood in for by forcing the packet store's input
-  int ring_records = 0;
+  // ring size below the record region, written over usb, so that a short run fills the store
+  int ring_register = 0;
+  bit ring_limited = 1'b0;
+
+  // register map
+  localparam int USB = 0, CORE = 1, MEM = 2, RX = 3, TX = 4;
+  localparam int RING_RECORDS_MAX = 39321;
+
+  function automatic string domain_name(input int domain);
+    case (domain)
+      USB: return "usb";
+      CORE: return "core";
+      MEM: return "mem";
+      RX: return "rx";
+      default: return "tx";
+    endcase
+  endfunction
+
+  function automatic int scratch_address(input int domain);
+    return domain == USB ? 8'h02 : 8'h01;
+  endfunction
+
+  // identification of every domain but rx, which has none
+  task automatic identify();
+    logic [31:0] value;
+    logic [31:0] expected [5] = '{32'h4C4D4842, 32'h4C4D0001, 32'h4C4D0002, 32'h0, 32'h4C4D0004};
+    foreach (expected[d]) begin
+      if (d == RX) continue;
+      if (plant && d == USB) host.plant_bound = 1'b1;
+      host.read_ok(d, 8'h00, value);
+      if (plant && d == TX) expected[d] ^= 32'h1;
+      if (value !== expected[d])
+        tb_fail($sformatf("usb: %s identification 0x%08x, expected 0x%08x", domain_name(d), value, expected[d]));
+    end
+  endtask
+
+  task automatic expect_register(input int domain, input int address, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] value;
+    host.read_ok(domain, address, value);
+    tb_note($sformatf("usb read of %s", what), longint'(value));
+    if (value !== expected)
+      tb_fail($sformatf("usb: %s reads %0d, expected %0d", what, value, expected));
+  endtask
+
+  // ring size written by the host: a value above the record region is stored as the whole region
+  task automatic ring_size_register();
+    host.write_ok(MEM, 8'h02, 32'd65535);
+    expect_register(MEM, 8'h02, plant ? 32'd65535 : RING_RECORDS_MAX, "ring size after a write of 65,535");
+    host.write_ok(MEM, 8'h02, ring_register);
+    expect_register(MEM, 8'h02, ring_register, "ring size");
+    $display("%10.3f us  ring size %0d written over usb", $time / 1.0e6, ring_register);
+    ring_limited = 1'b1;
+    tb_allow_store_drops();
+  endtask
+
+  // trace windows: probe, start symbol (tag for probe 3), length, all in repeat mode
+  string trace_argument, trace_out;
+  int    trace_probe [$], trace_start [$], trace_length [$];
+
+  function automatic void parse_windows(input string text);
+    int from, probe, start, length;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == "/") begin
+        if ($sscanf(text.substr(from, i - 1), "%d:%d:%d", probe, start, length) != 3 || probe < 0 || probe > 3)
+          tb_fail($sformatf("bad trace window %s", text.substr(from, i - 1)));
+        trace_probe.push_back(probe);
+        trace_start.push_back(start);
+        trace_length.push_back(length);
+        from = i + 1;
+      end
+  endfunction
+
+  task automatic arm_windows();
+    logic [31:0] value;
+    foreach (trace_probe[i]) begin
+      host.write_ok(CORE, 8'h40 + 4 * trace_probe[i], {3'd0, 13'(trace_length[i]), 3'd0, 13'(trace_start[i])});
+      host.write_ok(CORE, 8'h41 + 4 * trace_probe[i], 32'h13);
+      host.read_ok(CORE, 8'h41 + 4 * trace_probe[i], value);
+      if (value[3:0] != 4'b0111)
+        tb_fail($sformatf("trace probe %0d control reads 0x%08x after arming, expected enabled, repeat, armed",
+                          trace_probe[i], value));
+    end
+    $display("%10.3f us  %0d trace windows armed over usb", $time / 1.0e6, trace_probe.size());
+  endtask
+
+  // wait until every record is in the trace region, then read the region back in blocks
+  task automatic read_trace();
+    logic [31:0] value, words, last_words;
+    byte unsigned bytes [$];
+    int status, file, quiet, block;
+    longint deadline;
+
+    deadline = $time + 2000 * 1000000;
+    quiet = 0;
+    last_words = '1;
+    while (quiet < 2 && $time < deadline) begin
+      #(10 * 1000000);
+      host.read_ok(CORE, 8'h50, value);
+      if (!value[9]) begin
+        quiet = 0;
+        continue;
+      end
+      host.read_ok(MEM, 8'h41, value);
+      host.read_ok(MEM, 8'h42, words);
+      quiet = value[5:1] == 0 && words == last_words ? quiet + 1 : 0;
+      last_words = words;
+    end
+    if (quiet < 2)
+      tb_fail("trace: the spill never went idle");
+
+    file = $fopen({trace_out, ".counts"}, "w");
+    for (int p = 0; p < 4; p++) begin
+      host.read_ok(CORE, 8'h42 + 4 * p, value);
+      $fwrite(file, "probe %0d captured %0d dropped %0d\n", p, value[15:0], value[31:16]);
+    end
+    host.read_ok(MEM, 8'h44, value);
+    $fwrite(file, "cut %0d\n", value);
+    $fwrite(file, "words %0d\n", words);
+    $fclose(file);
+
+    file = $fopen(trace_out, "w");
+    for (int start = 0; start < int'(words); start += block) begin
+      block = int'(words) - start < 2048 ? int'(words) - start : 2048;
+      host.block_read(start, block, bytes, status);
+      if (status != 0)
+        tb_fail($sformatf("trace: block read of %0d words at %0d ended with status %0d", block, start, status));
+      for (int w = 0; w < bytes.size() / 8; w++) begin
+        logic [63:0] word;
+        for (int b = 0; b < 8; b++) word = {word[55:0], bytes[8 * w + b]};
+        $fwrite(file, "%016x\n", word);
+      end
+    end
+    $fclose(file);
+    $display("%10.3f us  trace region read over usb: %0d words", $time / 1.0e6, words);
+    tb_note("trace words read over usb", longint'(words));
+  endtask
+
+  // counters read over usb against the same counters in the design, with traffic at rest
+  task automatic same_counter(input int domain, input int address, input longint actual, input string name);
+    logic [31:0] value;
+    host.read_ok(domain, address, value);
+    if (longint'(value) != actual)
+      tb_fail($sformatf("usb: %s reads %0d over usb, %0d in the design", name, value, actual));
+  endtask
+
+  task automatic usb_counters();
+    logic [31:0] value;
+    same_counter(MEM, 8'h03, longint'(`TB_TOP.store_full_drops), "store full drops");
+    same_counter(MEM, 8'h04, longint'(`TB_TOP.link_drops), "link drops");
+    same_counter(MEM, 8'h05, longint'(`TB_TOP.core_reset_drops), "core reset drops");
+    same_counter(MEM, 8'h06, longint'(`TB_TOP.committed_packets), "committed packets");
+    same_counter(MEM, 8'h07, longint'(`TB_TOP.replayed_packets), "replayed packets");
+    same_counter(CORE, 8'h02, longint'(`TB_TOP.slot_count), "core slots");
+    same_counter(CORE, 8'h05, longint'(`TB_TOP.packet_drop_count), "core packet drops");
+    same_counter(TX, 8'h02, longint'(`TB_TOP.frames_sent) + longint'(plant), "tx frames sent");
+    same_counter(TX, 8'h03, longint'(`TB_TOP.frames_poisoned), "tx frames poisoned");
+    same_counter(RX, 8'h04, longint'(`TB_TOP.supervisor.retrain_count), "link retrains");
+
+    // the bridge's own counts of replies by status, and of bytes taken after a refused one
+    for (int status = 1; status <= 3; status++) begin
+      int address, seen;
+      address = status == 1 ? 8'h05 : status == 2 ? 8'h04 : 8'h06;
+      seen = host.status_count[status] + (plant && status == 1 ? 1 : 0);
+      host.read_ok(USB, address, value);
+      if (value != 32'(seen))
+        tb_fail($sformatf("usb: %0d replies with status %0d counted, %0d seen by the host", value, status, seen));
+    end
+    if (plant) host.plant_hold = 1'b1;
+    host.read_ok(USB, 8'h07, value);
+    if (value != 0)
+      tb_fail($sformatf("usb: %0d bytes taken by the chip after a refused byte", value));
+    tb_note("usb bytes to the fpga", host.bytes_in);
+    tb_note("usb bytes to the host", host.bytes_out);
+    tb_note("usb bytes refused by the chip", host.refusals);
+  endtask
+
+  // domain reset alone, with register accesses during it and in its first cycles after
+  string  reset_argument;
+  int     tx_resets = 0, mem_resets = 0, resumed_from = -1;
+  bit     scenario_done = 1'b1;
+  longint reset_start_ps;
+
+  task automatic assert_reset(input int domain, input int hold_ns);
+    reset_start_ps = $time;
+    case (domain)
+      CORE: begin
+        tb_core_reset();
+        core_resets++;
+        force `TB_CORE_RESET = 1'b0;
+      end
+      TX: begin
+        tb_tx_reset($time + longint'(hold_ns) * 1000 + 20 * 1000000);
+        tb_tx_quiet(plant ? $time - 2000000 : $time + 200000, 64'h7FFFFFFFFFFFFFFF);
+        tx_resets++;
+        force `TB_TX_RESET = 1'b0;
+      end
+      MEM: begin
+        tb_mem_reset($time + 40 * 1000000);
+        tb_source_pause(1);
+        mem_resets++;
+        force `TB_MEM_RESET = 1'b0;
+        mem_reset_forced = 1'b1;
+      end
+      default: begin
+        usb_reset_forced = 1'b1;
+        force `TB_USB_RESET = 1'b0;
+      end
+    endcase
+    $display("%10.3f us  %s reset asserted", $time / 1.0e6, domain_name(domain));
+  endtask
+
+  task automatic release_reset(input int domain);
+    case (domain)
+      CORE: release `TB_CORE_RESET;
+      TX: begin
+        release `TB_TX_RESET;
+        tb_tx_quiet(plant ? reset_start_ps - 2000000 : reset_start_ps + 200000, $time);
+      end
+      MEM: begin
+        release `TB_MEM_RESET;
+        mem_reset_forced = 1'b0;
+      end
+      default: begin
+        release `TB_USB_RESET;
+        usb_reset_forced = 1'b0;
+        host.usb_reset_seen();
+      end
+    endcase
+    $display("%10.3f us  %s reset released after %0.2f us", $time / 1.0e6, domain_name(domain),
+             ($time - reset_start_ps) / 1.0e6);
+  endtask
+
+  // A write raised after the reset began either ends with status 1 and has no effect, or with
+  // status 0 and has it, and a read returns the value of the last effective write since the reset
+  // (or the reset value), or status 1 and zero bytes. The Host chapter gives status 1 for an access
+  // to a domain in reset; the Interface chapter gives a time-out for mem, so a mem access in reset
+  // is only required to fail.
+  logic [31:0] scratch_model;
+
+  task automatic judge_write(input int domain, input logic [31:0] value, input int status, input string when);
+    $display("%10.3f us  %s scratch write %s: status %0d", $time / 1.0e6, domain_name(domain), when, status);
+    if (status == 0) scratch_model = value;
+    else if (!(status == 1 || (domain == MEM && status == 2)))
+      tb_fail($sformatf("usb: %s scratch write %s ended with status %0d", domain_name(domain), when, status));
+  endtask
+
+  task automatic judge_read(input int domain, input logic [31:0] value, input int status, input string when);
+    $display("%10.3f us  %s scratch read %s: status %0d, 0x%08x", $time / 1.0e6, domain_name(domain), when,
+             status, value);
+    if (status == 0 && value !== scratch_model)
+      tb_fail($sformatf("usb: %s scratch read %s gives 0x%08x, expected 0x%08x", domain_name(domain), when, value,
+                        scratch_model));
+    else if (status != 0 && value !== 32'h0)
+      tb_fail($sformatf("usb: %s scratch read %s ended with status %0d and data 0x%08x", domain_name(domain), when,
+                        status, value));
+    else if (status != 0 && !(status == 1 || (domain == MEM && status == 2)))
+      tb_fail($sformatf("usb: %s scratch read %s ended with status %0d", domain_name(domain), when, status));
+  endtask
+
+  // Four commands wait in the chip when the reset ends: write, read, write, read of the scratch
+  // register. The reset is released in the usb cycle in which the bridge takes the first command's
+  // last byte, so that access starts in the first cycle after the reset; the last two must succeed.
+  task automatic accesses_at_release(input int domain, input int hold_ns);
+    logic [31:0] first_value, second_value, value;
+    byte unsigned bytes [$];
+    longint sent, done, released;
+    int address, status;
+
+    address = scratch_address(domain);
+    first_value = 32'h5EED0000 | (domain << 8) | 8'h11;
+    second_value = 32'h5EED0000 | (domain << 8) | 8'h22;
+    while ($time - reset_start_ps < longint'(hold_ns) * 1000)
+      @(posedge usb_clk);
+
+    host.send(7, {8'h57, 8'(domain), 8'(address), first_value});
+    host.send(3, {8'h52, 8'(domain), 8'(address)});
+    host.send(7, {8'h57, 8'(domain), 8'(address), second_value});
+    host.send(3, {8'h52, 8'(domain), 8'(address)});
+    if (domain == USB) begin
+      // the bridge itself is in reset and takes nothing until it ends
+      repeat (20) @(posedge usb_clk);
+      if (host.to_device.size() != 20)
+        tb_fail("usb: the bridge took bytes while the usb domain was in reset");
+      release_reset(domain);
+    end else begin
+      while (host.to_device.size() > 13)
+        @(posedge usb_clk);
+      release_reset(domain);
+    end
+    released = host.cycle;
+
+    host.receive(2, 2 * 1024 + 200, bytes, done);
+    host.command_done("write at the end of the reset", 8'h57, bytes, 2, -1, done, 0);
+    judge_write(domain, first_value, bytes.size() == 2 ? int'(bytes[1]) : -1, "as the reset ends");
+    host.receive(6, 2 * 1024 + 200, bytes, done);
+    host.command_done("read at the end of the reset", 8'h52, bytes, 6, -1, done, 0);
+    judge_read(domain, bytes.size() == 6 ? {bytes[1], bytes[2], bytes[3], bytes[4]} : 'x,
+               bytes.size() == 6 ? int'(bytes[5]) : -1, "after the reset");
+    host.receive(2, 2 * 1024 + 200, bytes, done);
+    host.command_done("second write after the reset", 8'h57, bytes, 2, -1, done, 0);
+    status = bytes.size() == 2 ? int'(bytes[1]) : -1;
+    judge_write(domain, second_value, status, "after the reset");
+    if (status != 0)
+      tb_fail($sformatf("usb: the second %s write after the reset ended with status %0d", domain_name(domain),
+                        status));
+    host.receive(6, 2 * 1024 + 200, bytes, done);
+    host.command_done("second read after the reset", 8'h52, bytes, 6, -1, done, 0);
+    value = bytes.size() == 6 ? {bytes[1], bytes[2], bytes[3], bytes[4]} : 'x;
+    status = bytes.size() == 6 ? int'(bytes[5]) : -1;
+    if (plant) scratch_model ^= 32'h1;
+    judge_read(domain, value, status, "at the end");
+    if (status != 0)
+      tb_fail($sformatf("usb: the last %s read after the reset ended with status %0d", domain_name(domain), status));
+    tb_note($sformatf("usb cycles from the %s reset release to the last reply", domain_name(domain)),
+            done - released);
+  endtask
+
+  // while the domain is in reset: its in-reset bit is set, and a write and a read of it fail
+  task automatic accesses_in_reset(input int domain);
+    logic [31:0] value;
+    int status;
+    #(300 * 1000);
+    host.read_ok(USB, 8'h03, value);
+    $display("%10.3f us  in-reset flags 0x%02x", $time / 1.0e6, value[4:0]);
+    if (!value[plant ? 0 : domain])
+      tb_fail($sformatf("usb: in-reset flags 0x%02x during the %s reset", value[4:0], domain_name(domain)));
+    if (domain == MEM && value[3] != value[2])
+      tb_fail($sformatf("usb: in-reset flags 0x%02x, rx must read as mem", value[4:0]));
+    host.write_register(domain, scratch_address(domain), 32'hDEAD0000 | domain, status);
+    judge_write(domain, 32'hDEAD0000 | domain, status, "in reset");
+    if (status == 0)
+      tb_fail($sformatf("usb: a %s write in reset ended with status 0", domain_name(domain)));
+    host.read_register(domain, scratch_address(domain), value, status);
+    judge_read(domain, value, status, "in reset");
+    if (status == 0)
+      tb_fail($sformatf("usb: a %s read in reset ended with status 0", domain_name(domain)));
+  endtask
+
+  // each reset alone in mid-traffic, once frame T of packet P has left
+  // the packet of the last header the core took, and the data record whose first beat it took last
+  int header_taken = -1, data_packet = -1, data_record = -1;
+
+  always @(posedge `TB_CORE.clk)
+    if (`TB_REPLAY_VALID && `TB_REPLAY_READY && `TB_REPLAY_FIRST) begin
+      if (`TB_REPLAY_TYPE == 1)
+        header_taken = int'(`TB_REPLAY_DATA[47:32]);
+      data_packet = `TB_REPLAY_TYPE == 3 ? header_taken : -1;
+      data_record = int'(`TB_REPLAY_INDEX);
+    end
+
+  // a trigger T above 0 waits for frame T of packet P to leave, below 0 for the core to take the first
+  // beat of data record -T of packet P, so that the reset cuts that record after its first beat
+  task automatic domain_reset(input int domain, input int packet, input int tag, input int hold_ns);
+    logic [31:0] value;
+    byte unsigned reference [$], bytes [$];
+    int status, words;
+
+    // scratch before the reset
+    scratch_model = 32'hA5A50000 | domain;
+    host.write_ok(domain, scratch_address(domain), scratch_model);
+    host.read_ok(domain, scratch_address(domain), value);
+    if (value !== scratch_model)
+      tb_fail($sformatf("usb: %s scratch reads 0x%08x before the reset", domain_name(domain), value));
+    if (tag > 0) begin
+      while (tb_frame_seen(packet, tag) == 0)
+        #100000;
+    end else begin
+      while (!(data_packet == packet && data_record == -tag) && !file_done)
+        @(posedge `TB_CORE.clk);
+      if (data_packet == packet && data_record == -tag)
+        $display("%10.3f us  the core has taken the first beat of data record %0d of packet %0d", $time / 1.0e6,
+                 -tag, packet);
+      else
+        tb_fail($sformatf("the core never took data record %0d of packet %0d", -tag, packet));
+    end
+
+    // for usb a block read of the trace region as a reference, and the same read cut by the reset
+    if (domain == USB) begin
+      host.read_ok(MEM, 8'h42, value);
+      words = int'(value);
+      if (words < 256)
+        tb_fail($sformatf("usb: only %0d words in the trace region for the cut block read", words));
+      if (plant) usb_reset_forced = 1'b1;
+      host.block_read(0, words, reference, status);
+      usb_reset_forced = 1'b0;
+      if (status != 0)
+        tb_fail($sformatf("usb: reference block read ended with status %0d", status));
+      host.send(6, {8'h42, 24'd0, 16'(words)});
+      while (host.to_host.size() < 4 * words)
+        @(posedge usb_clk);
+    end
+
+    if (plant && domain == MEM) begin
+      mem_reset_forced = 1'b1;
+      #(2 * 1000000);
+    end
+    assert_reset(domain, hold_ns);
+    scratch_model = 32'h0;
+    if (domain == USB) begin
+      // the cut reply drains from the chip; the host drops it and finds the boundary with echoes
+      host.flush_replies();
+    end else begin
+      accesses_in_reset(domain);
+    end
+    accesses_at_release(domain, hold_ns);
+
+    case (domain)
+      CORE: begin
+        // trace capture is back to its reset values
+        expect_register(CORE, 8'h4C, plant ? 32'h00010002 : 32'h00010001, "probe 3 window after the core reset");
+        expect_register(CORE, 8'h4D, 32'h0, "probe 3 control after the core reset");
+      end
+      USB: begin
+        int echo_status;
+        host.echo(echo_status);
+        if (echo_status != 0)
+          tb_fail($sformatf("usb: echo after the usb reset ended with status %0d", echo_status));
+        for (int address = 8'h04; address <= 8'h07; address++) begin
+          host.read_ok(USB, address, value);
+          if (value != (plant && address == 8'h04 ? 1 : 0))
+            tb_fail($sformatf("usb: register 0x%02x reads %0d after the usb reset", address, value));
+        end
+
+        // the block in mem ended with the flush; a new block reads the same words
+        host.read_ok(MEM, 8'h0A, value);
+        if (value[31])
+          tb_fail($sformatf("usb: trace readout still busy after the usb reset (0x%08x)", value));
+        host.block_read(0, words, bytes, status);
+        if (plant) reference[0] ^= 8'h01;
+        if (status != 0 || bytes != reference)
+          tb_fail($sformatf("usb: block read after the usb reset differs from the one before (status %0d)",
+                            status));
+      end
+      MEM: begin
+        // the SDRAMs start their initialization again, the store and its counters are empty
+        host.read_ok(MEM, 8'h09, value);
+        if (value[0] != plant)
+          tb_fail($sformatf("usb: SDRAM initialized bit %0d right after the mem reset", value[0]));
+        expect_register(MEM, 8'h02, plant ? 32'd24 : RING_RECORDS_MAX, "ring size after the mem reset");
+        expect_register(MEM, 8'h06, 0, "committed packets after the mem reset");
+      end
+      default: ;
+    endcase
+  endtask
+
+  string scenario_list [$];
 
   initial
-    if ($value$plusargs("ring_records=%d", ring_records)) begin
-      force `TB_RING_RECORDS = 16'(ring_records);
-      #1;
-      $display("ring limited to %0d records", `TB_RING_RECORDS);
+    if ($value$plusargs("domain_reset=%s", reset_argument)) begin
+      int from;
+      scenario_done = 1'b0;
+      from = 0;
+      for (int i = 0; i <= reset_argument.len(); i++)
+        if (i == reset_argument.len() || reset_argument[i] == "/") begin
+          scenario_list.push_back(reset_argument.substr(from, i - 1));
+          from = i + 1;
+        end
       wait (start_packets);
-      tb_allow_store_drops();
+      foreach (scenario_list[i]) begin
+        string name;
+        int domain, packet, tag, hold_ns, fields;
+        domain = -1;
+        for (int c = 0; c < scenario_list[i].len(); c++)
+          if (scenario_list[i][c] == ",") begin
+            name = scenario_list[i].substr(0, c - 1);
+            fields = $sscanf(scenario_list[i].substr(c + 1, scenario_list[i].len() - 1), "%d,%d,%d", packet, tag,
+                             hold_ns);
+            if (fields == 3)
+              domain = name == "core" ? CORE : name == "mem" ? MEM : name == "tx" ? TX : name == "usb" ? USB : -1;
+            break;
+          end
+        if (domain < 0) begin
+          tb_fail($sformatf("bad domain reset %s", scenario_list[i]));
+          break;
+        end
+        domain_reset(domain, packet, tag, hold_ns);
+
+        // after a mem reset the link and the store start again; packets wait until they are ready
+        if (domain == MEM) begin
+          int ready;
+          ready = 0;
+          while (ready < 3 && $time - reset_start_ps < 3000 * 1000000) begin
+            #4000000;
+            ready = `TB_READY ? ready + 1 : 0;
+          end
+          if (ready < 3)
+            tb_fail("link or store not ready 3 ms after the mem reset");
+          tb_note("link and store ready again, us after the mem reset", ($time - reset_start_ps) / 1000000);
+          expect_register(MEM, 8'h09, 32'h1, "sdram status after the mem reset");
+          tb_source_resumed();
+          resumed_from = tb_source_packets();
+          tb_source_pause(0);
+        end
+      end
+      scenario_done = 1'b1;
     end
+
+  // A core reset while the first beat of packet S waits in the replay fifo's output register: the
+  // core has taken every beat of the packet before it, so by the Packet store chapter that packet
+  // is freed, nothing is counted, and packet S is replayed whole.
+  string  replay_argument;
+  int     replay_packet, replay_wait, replay_hold_ns, waiting_cycles = 0;
+  bit     replay_armed = 1'b0, replay_fired = 1'b0;
+  longint replay_give_up_ps = 0;
+
+  always @(posedge `TB_CORE.clk)
+    if (replay_armed && !replay_fired) begin
+      if (`TB_REPLAY_VALID && !`TB_REPLAY_READY && `TB_REPLAY_FIRST && `TB_REPLAY_TYPE == 1 &&
+          int'(`TB_REPLAY_DATA[47:32]) == replay_packet)
+        waiting_cycles++;
+      else
+        waiting_cycles = 0;
+      if (waiting_cycles >= replay_wait)
+        replay_fired = 1'b1;
+    end
+
+  initial
+    if ($value$plusargs("replay_reset=%s", replay_argument)) begin
+      if ($sscanf(replay_argument, "%d,%d,%d", replay_packet, replay_wait, replay_hold_ns) != 3)
+        tb_fail($sformatf("bad replay reset %s", replay_argument));
+      scenario_done = 1'b0;
+      wait (start_packets);
+      replay_armed = 1'b1;
+      while (!replay_fired && !(file_done && $time - replay_give_up_ps > 400 * 1000000)) begin
+        if (!file_done) replay_give_up_ps = $time;
+        #1000000;
+      end
+      if (!replay_fired) begin
+        tb_fail($sformatf("the header of packet %0d never waited %0d cycles at the core's replay port",
+                          replay_packet, replay_wait));
+      end else begin
+        $display("%10.3f us  core reset for %0d ns with the header of packet %0d waiting %0d cycles at the replay port",
+                 $time / 1.0e6, replay_hold_ns, replay_packet, waiting_cycles);
+        tb_core_reset_uncounted($time + longint'(replay_hold_ns) * 1000 + 20 * 1000000);
+        core_resets++;
+        force `TB_CORE_RESET = 1'b0;
+        #(longint'(replay_hold_ns) * 1000);
+        release `TB_CORE_RESET;
+      end
+      scenario_done = 1'b1;
+    end
+
+  // rx registers during a retrain: the supervisor answers on mem throughout
+  bit rx_poll;
+  int rx_polls = 0, rx_fault_seen = 0, rx_reset_seen = 0;
+
+  initial begin
+    rx_poll = $test$plusargs("rx_poll");
+    if (rx_poll) begin
+      scenario_done = 1'b0;
+      wait (faults != 0);
+      while (`TB_LINK_UP && $time - fault_ps < 5 * 1000000)
+        #100000;
+      while (!(`TB_LINK_UP) || rx_polls < 4) begin
+        logic [31:0] value;
+        int status;
+        host.read_register(RX, 8'h00, value, status);
+        rx_polls++;
+        if (status != 0)
+          tb_fail($sformatf("usb: rx status read during the retrain ended with status %0d", status));
+        if (value[20]) rx_fault_seen++;
+        if (value[5]) rx_reset_seen++;
+        #(2 * 1000000);
+      end
+      tb_note("rx status reads during the retrain", rx_polls);
+      tb_note("rx status reads with the link fault set", rx_fault_seen);
+      tb_note("rx status reads with rx in reset", rx_reset_seen);
+      if (rx_fault_seen == 0 || rx_reset_seen == 0 || (plant && rx_fault_seen <= rx_polls))
+        tb_fail("usb: the rx status never showed the link fault and rx in reset during the retrain");
+      scenario_done = 1'b1;
+    end
+  end
+
+  task automatic retrain_registers();
+    logic [31:0] value;
+    expect_register(RX, 8'h04, 32'(faults + int'(plant)), "rx retrain count");
+    expect_register(RX, 8'h08, 32'(faults), "rx clock loss count");
+    expect_register(RX, 8'h0A, 32'h0, "rx budget miss count");
+    host.read_ok(RX, 8'h06, value);
+    tb_note("rx longest retrain, mem cycles, over usb", longint'(value));
+    if (value > (plant ? 10000 : 12500))
+      tb_fail($sformatf("usb: longest retrain %0d mem cycles, more than %0d", value, plant ? 10000 : 12500));
+  endtask
 
   // run
   string  packets, dump, clock_losses, slips;
   int     flip_frame, bound_cycles, timed_out, ready_periods;
   real    startup_limit_us;
   longint start_ps, file_done_ps, drain_limit_ps, start_periods;
+  bit     use_host, trace_readout;
 
   initial begin
     if (!$value$plusargs("packets=%s", packets)) packets = "build/tb_top/short/packets.txt";
@@ -235,6 +845,11 @@ module tb_top;
     if (!$value$plusargs("startup_limit_us=%f", startup_limit_us)) startup_limit_us = 2000.0;
     if (!$value$plusargs("clock_loss=%s", clock_losses)) clock_losses = "";
     if (!$value$plusargs("slip=%s", slips)) slips = "";
+    if (!$value$plusargs("ring_register=%d", ring_register)) ring_register = 0;
+    if ($value$plusargs("trace_windows=%s", trace_argument)) parse_windows(trace_argument);
+    trace_readout = $value$plusargs("trace_out=%s", trace_out);
+    use_host = ring_register > 0 || trace_probe.size() > 0 || $test$plusargs("domain_reset") ||
+               $test$plusargs("replay_reset") || $test$plusargs("rx_poll");
     if (tb_init(packets, dump, flip_frame, bound_cycles, CORE_PERIOD_PS, clock_losses, slips) != 0) begin
       $display("FAIL top: bench set-up");
       $fatal(1);
@@ -257,11 +872,19 @@ module tb_top;
     end
     start_ps = $time;
     tb_note("start-up, ns after the board reset", (start_ps - 300000) / 1000);
+
+    // host set-up over usb before the first packet
+    if (use_host) begin
+      identify();
+      if (ring_register > 0) ring_size_register();
+      if (trace_probe.size() > 0) arm_windows();
+      tb_note("host set-up, us", ($time - start_ps) / 1000000);
+    end
     start_packets = 1'b1;
 
     // drain: every record period of the backlog takes less than 8 us of core time
     start_periods = periods_sent;
-    wait (file_done);
+    wait (file_done && scenario_done);
     file_done_ps = $time;
     drain_limit_ps = $time + longint'((8.0 * (periods_sent - start_periods) + 200.0) * 1.0e6);
     while (tb_frames_complete() == 0 && $time < drain_limit_ps)
@@ -271,6 +894,12 @@ module tb_top;
     // stay a little longer to catch a duplicate or extra frame
     #(40 * 1000000);
     tb_note("packets sent, us", (file_done_ps - start_ps) / 1000000);
+
+    // trace readout and counters over usb
+    if (trace_readout) read_trace();
+    if (faults > 0 && rx_poll) retrain_registers();
+    if (use_host) usb_counters();
+
     tb_note("run, us", $time / 1000000);
     tb_close(timed_out);
     counters();

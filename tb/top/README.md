@@ -11,8 +11,10 @@ The bench drives the platform top `lm_fpga_top` on its pins in Verilator, with t
 | lane skew | `lvds_source.sv` | a fixed skew per lane of 0 to 200 ps in 25 ps steps, all nine different |
 | weight receiver | `lvds_sink.sv`, `tb_top.cpp` | samples the eight tx lanes on both edges of `tx_clk_p`, hunts the sync word 0xE1A5 on each lane and decodes tag, sequence number, 224 payload words and CRC |
 | memories | `sdram_model.sv`, `tb/sdram/sdram_device.cpp` | one device model per SDRAM on the pads, stepped on the forwarded SDRAM clock, every timing check on |
-| USB | `usb_host.sv` | holds RXF# and TXE# high and the data bus released, and fails on a strobe that the FIFO chip would not allow |
+| USB FIFO chip and host | `usb_host.sv` | the chip answers 1 ns after its edge, drives the bus from the cycle after it sees OE# low, keeps RXF# low while the host has bytes for the device, and holds up to 64 bytes for the host, with TXE# high from full until half empty; the host takes three bytes in four cycles and pauses for 100 cycles in every 3,000, and sends register, echo and block commands |
+| domain resets | `tb_top.sv` | a reset of one domain alone forces the input of that domain's reset synchronizer on the platform (mem, core, tx, usb), which is what a reset of that domain alone looks like to the design |
 | scoreboard | `tb_top.cpp` | frames, n+2 deadline, slot lengths, drop accounting, device reports |
+| trace expectation | `trace_expect.py` | the model's probe records cut to the trace windows of every packet, and the probe counters read over USB against them |
 
 The rx lanes carry idle records from the start. The packet file starts once the link has been up (LED 0) and the SDRAM initialized (LED 1) for three record periods, so the start-up tap search and alignment run on idle records. A packet file is rewritten by `idle_gaps.py` to place the idle periods that the run needs between packets.
 
@@ -26,6 +28,23 @@ The rx lanes carry idle records from the start. The packet file starts once the 
 | sdram | no device timing violation, no write word from an undriven bus, no read of a word never written |
 | status | store, link, core and tx counters, each against the count the run expects; link retrains equal to the faults planted, each within 100 us from the fault on the wire to the supervisor back in its up state |
 
+Runs that use the host add these checks, which report under status:
+
+| Check | Rule |
+|---|---|
+| USB pins | the fpga never drives the bus while the chip's OE# is low, RD# is low only with OE#, WR# only with the bus driven by the fpga; while the usb domain is in reset every strobe is high and the bus released, and no byte is taken |
+| replies | every reply opens with its opcode, has the length of its command and a status byte below 4; a register reply is complete within 2T + 200 usb cycles of the command's last byte (T = 1,024, Host chapter, Register access) |
+| registers | identification of the usb, core, mem and tx domains; the store, core, tx and rx counters read over USB equal the design's at the end of the run; the bridge's counts of replies with status 1, 2 and 3 equal those the host received since the last usb reset, and no byte was taken after a refused one |
+| trace | every record read back from the trace region over USB equals the model's record of the same tag, packet, symbol, tone and chain, bit for bit (`dump_compare`), for the windows of all four probes in every packet; each probe's captured count equals the records expected and none is dropped; one flipped bit in the words read back must fail the comparison |
+| ring size | a write of 65,535 reads back as 39,321, a write of 24 reads back as 24, and the store then runs full |
+| reset of one domain | before the reset the scratch register reads what was written; while the domain is in reset its bit of usb register 0x03 is set (rx with mem) and a write and a read of the scratch register fail, the read with zero data; four commands (write, read, write, read of the scratch register) wait in the chip and the reset is released in the usb cycle in which the bridge takes the first command's last byte, so that access starts as the reset ends. A write then either ends with status 1 and has no effect or with status 0 and has it, a read returns the last effective write since the reset (the reset value 0 before one) or status 1 with zero data, and the last write and read must end with status 0 |
+| core reset | as the faults run: the packet in process dropped and counted; the probe 3 window and control registers read their reset values after it |
+| tx reset | every tx lane carries zeros from 200 ns after the reset is asserted until it is released, every lane sends idle words before its next frame, at most three frames are lost (the one on the lanes and those whose START the flushed weight FIFO held), and none is counted as a packet drop |
+| usb reset | asserted while a block read's reply is half sent; after it the host drops the cut reply, the waiting commands are served in order, echo answers, the usb registers 0x04 to 0x07 read 0, the trace readout is idle, and a new block read returns the same words as the one before the reset; no frame is lost |
+| mem reset | the SDRAMs see no command while mem is in reset; right after it the SDRAMs are not initialized, the ring size reads 39,321 and the committed count 0; the link and the store are ready again within 3 ms, the packets sent after that all arrive, and the committed and replayed counts equal their number; every packet from the one in process to the last sent before the link came back may be lost and none is counted (the store's counters restart and the expected sequence is invalid, Packet store chapter); each SDRAM shows exactly one refresh gap and at most 8 write words from an undriven bus per mem reset (SDRAM chapter, Reset) |
+| replay reset | the core is reset once the next packet's header beat has waited 40 core cycles at the core's replay port, after the core took every beat of the packet before it; that packet may lose its last frames without a count, the next packet arrives whole and the core-reset drop count is 0 (Packet store chapter, Core reset) |
+| outage | the packets named as covered by a clock loss are dropped whole and counted as link drops, all others arrive; rx register reads during the retrain end with status 0 and show the link fault and rx in reset; after it the retrain and clock-loss counts are 1, the budget-miss count 0 and the longest retrain at most 12,500 mem cycles, all read over USB |
+
 A run fails on any of these, on an assertion in the design, on a time-out, and when no weight word, no tone or no slot was checked. The last lines are PASS or FAIL per check and `PASS top` or `FAIL top`.
 
 ## Runs
@@ -35,12 +54,21 @@ A run fails on any of these, on an assertion in the design, on a time-out, and w
 | `make -C tb/top test` | four packets (QPSK one stream, 16-QAM two streams, 64-QAM and 256-QAM four streams, 2 or 3 data symbols), the last three back to back | none |
 | `make -C tb/top long` | 22 packets of 1 to 24 data symbols, every stream count, BPSK to 256-QAM, runs of up to six back to back | none |
 | `make -C tb/top faults` | eight packets with idle gaps | forwarded clock stopped for 2 us in a data record and in an idle period, a one-bit slip on lane 3 in a packet's last record, a core domain reset in mid-packet |
-| `make -C tb/top full` | seven packets of 11 records back to back | ring limited to 24 records |
+| `make -C tb/top full` (also `ring`) | seven packets of 11 records back to back | ring size 24 written over USB before the first packet |
 | `make -C tb/top planted` | the short run | a flipped bit in one expected word, and a deadline bound one cycle below the largest latency of the short run; each must fail |
+| `make -C tb/top trace` | four packets of 5 data symbols, the last three back to back | windows in repeat mode armed over USB: probe 0 symbol 2, probe 1 symbol 1, probe 2 symbol 1, probe 3 tag 2; the region read back over USB in blocks of 2,048 words |
+| `make -C tb/top resets` | eight packets, most with idle gaps | core reset for 1.9 us after frame 2 of packet 1, tx reset for 1.9 us after frame 2 of packet 3, usb reset for 4.5 us in a block read once frame 2 of packet 4 has left |
+| `make -C tb/top reset-mem` | six packets, the first four back to back | mem reset for 1.9 us after frame 2 of packet 1 |
+| `make -C tb/top reset-mem-record` | as `reset-mem` | mem reset in the core cycle after the core took the first beat of data record 3 of packet 1 |
+| `make -C tb/top replay-reset` | four packets back to back | core reset for 1 us with the header beat of packet 2 waiting at the replay port |
+| `make -C tb/top outage` | a packet, five shortest packets and a last packet, the first six back to back | forwarded clock stopped for 61 us from 4 us into packet 1, so that packets 1 to 4 overlap the outage |
+| `make -C tb/top planted-cases` | the `resets`, `reset-mem` and `outage` runs with `+plant` | every check of these runs and of the ring size given a wrong expectation or a bench fault; each listed message must appear |
+
+`AREA=name` puts the build and the runs under `build/name`, so that groups of runs can be made side by side.
 
 A packet hit by a link fault must be dropped whole and counted, and a fault in the idle period after a packet must leave that packet committed. After a core reset the packets from the one in process on may be cut short, they must be consecutive and their number must equal the store's count. With the short ring, packets may be missing only whole, their number must equal the store-full count, and at least one must be missing.
 
-Plusargs select the faults: `+clock_loss=P,R,W,NS` stops the forwarded clock for NS ns at word W of record R (0 the header) of packet P, `+slip=P,R,W,L` delays lane L by one bit from there on, record -1 meaning the first idle period after packet P, several faults separated by `/`. `+core_reset=P,T,NS` holds the core domain's reset for NS ns once frame T of packet P has left. `+ring_records=N` limits the ring. `+progress_us=N` and `+trace_link` print progress and link events.
+Plusargs select the faults: `+clock_loss=P,R,W,NS[,C]` stops the forwarded clock for NS ns at word W of record R (0 the header) of packet P, C the number of packets from P on that the outage covers (1 by default), `+slip=P,R,W,L` delays lane L by one bit from there on, record -1 meaning the first idle period after packet P, several faults separated by `/`. `+core_reset=P,T,NS` holds the core domain's reset for NS ns once frame T of packet P has left. `+domain_reset=D,P,T,NS` resets domain D (core, mem, tx or usb) for at least NS ns with the register accesses above, once frame T of packet P has left, or for T below 0 in the cycle after the core took the first beat of data record -T of packet P; several separated by `/`. `+replay_reset=S,C,NS` resets the core once the header beat of packet S has waited C core cycles at the replay port. `+ring_register=N` writes the ring size over USB. `+trace_windows=P:S:L/...` arms trace windows, `+trace_out=FILE` reads the region back into FILE and the probe counters into FILE.counts. `+rx_poll` reads the rx status during a retrain. `+plant` plants the faults of `planted-cases`. `+progress_us=N` and `+trace_link` print progress and link events.
 
 ## Results
 
