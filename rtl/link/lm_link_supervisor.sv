@@ -531,6 +531,26 @@ module lm_link_supervisor
   logic [31:0] read_value;
   logic [31:0] status_word;
 
+  // The bridge holds the access fields until the answer, so the port is registered on entry and
+  // the request, decode and answer stay inside this unit. Reads are answered a cycle later.
+  logic        access_request;
+  logic        access_write;
+  logic [7:0]  access_address;
+  logic [31:0] access_write_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      access_request    <= 1'b0;
+      access_write      <= 1'b0;
+      access_address    <= '0;
+      access_write_data <= '0;
+    end else begin
+      access_request    <= reg_request;
+      access_write      <= reg_write;
+      access_address    <= reg_address;
+      access_write_data <= reg_write_data;
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       status_word <= '0;
@@ -541,7 +561,7 @@ module lm_link_supervisor
 
   always_comb begin
     read_value = '0;
-    case (reg_address)
+    case (access_address)
       8'h00: read_value = status_word;
       8'h01: read_value = {29'd0, rx_track_enable, 2'b00};
       8'h02: read_value = {28'd0, badsync_limit};
@@ -559,10 +579,10 @@ module lm_link_supervisor
       8'h0E: read_value = {16'd0, badsync_count};
       8'h0F: read_value = {16'd0, overflow_count};
       default:
-        if (reg_address[7:4] == 4'h1 && reg_address[3:0] < 4'(LANES))
-          read_value = {16'd0, lane_crc_errors[reg_address[3:0]]};
-        else if (reg_address[7:4] == 4'h2 && reg_address[3:0] < 4'(LANES))
-          read_value = lane_state[reg_address[3:0]];
+        if (access_address[7:4] == 4'h1 && access_address[3:0] < 4'(LANES))
+          read_value = {16'd0, lane_crc_errors[access_address[3:0]]};
+        else if (access_address[7:4] == 4'h2 && access_address[3:0] < 4'(LANES))
+          read_value = lane_state[access_address[3:0]];
     endcase
   end
 
@@ -577,22 +597,22 @@ module lm_link_supervisor
       badsync_limit   <= 4'd2;
       drain_timeout   <= 16'd4000;
     end else begin
-      reg_ack         <= reg_request;
+      reg_ack         <= access_request;
       retrain_request <= 1'b0;
       search_request  <= 1'b0;
       clear_request   <= 1'b0;
-      if (reg_request) begin
+      if (access_request) begin
         reg_read_data <= read_value;
-        if (reg_write)
-          case (reg_address)
+        if (access_write)
+          case (access_address)
             8'h01: begin
-              retrain_request <= reg_write_data[0];
-              search_request  <= reg_write_data[1];
-              rx_track_enable <= reg_write_data[2];
-              clear_request   <= reg_write_data[3];
+              retrain_request <= access_write_data[0];
+              search_request  <= access_write_data[1];
+              rx_track_enable <= access_write_data[2];
+              clear_request   <= access_write_data[3];
             end
-            8'h02: badsync_limit <= reg_write_data[3:0] == '0 ? 4'd1 : reg_write_data[3:0];
-            8'h03: drain_timeout <= reg_write_data[15:0];
+            8'h02: badsync_limit <= access_write_data[3:0] == '0 ? 4'd1 : access_write_data[3:0];
+            8'h03: drain_timeout <= access_write_data[15:0];
             default: ;
           endcase
       end
