@@ -58,7 +58,7 @@ module lm_rx_link
 
   assign rst_n = !domain_reset_tree;
 
-  lm_reset_sync keep_reset (
+  lm_reset_sync #(.GLOBAL(1'b1)) keep_reset (
     .clk    (rx_sclk),
     .arst_n (rx_keep_arst_n),
     .rst_n  (keep_rst_n)
