@@ -610,9 +610,11 @@ A reader on the core clock takes whole records from the buffers, probes in
 turn, and pushes them word by word into the spill FIFO, at most one word a
 core cycle (3.2 Gb/s). On mem, ``lm_trace_spill`` shifts words into an
 eight-word stage and writes each full stage as a one-burst run on store port
-2, at trace region word 0 and up. When the FIFO has been empty for 256 mem
-cycles at a record boundary, the stage is filled with zero words and
-written. New records stop 32 words before the end of the region, so the
+2, at trace region word 0 and up. Words leave the FIFO into two word
+registers, and a word chosen for the stage is shifted into it in the next
+cycle, so a word enters the stage two mem cycles after it leaves the FIFO.
+When the FIFO and the word registers have been empty for 256 mem cycles at a
+record boundary, the stage is filled with zero words and written. New records stop 32 words before the end of the region, so the
 region is never left. A restart through the mem register 0x40 waits for a
 record boundary, pads the stage and sets the next write to word 0.
 
@@ -837,6 +839,12 @@ faulty copy fails its bench.
        and a mem reset during the spill (cut markers, region from word 0,
        the record in progress read again), a register access in the first
        cycle after each reset
+   * - ``unit-region``
+     - the same bench built with a trace region of 1,024 words and one
+       long window per probe; twice in a row the region must fill to
+       between 32 and 16 words before its end, with the region-full bit
+       set, no word written past the pointer and every record whole, and a
+       restart must continue at word 0
    * - ``readout``
      - ``lm_trace`` and ``lm_host`` together, synthetic records captured in
        one window per probe, spilled into a store model shared by ports 2
@@ -871,12 +879,18 @@ faulty copy fails its bench.
      - ``host``, status of a core in reset
    * - readout start not aligned
      - ``host``, wrong block word
+   * - readout start skip ends a word early
+     - ``host``, wrong block word
    * - tail row one row off
      - ``unit``, payload word differs
    * - dropped records not counted
      - ``unit``, no drop counted
    * - window end inclusive
      - ``unit``, extra record
+   * - spill word register select ignored
+     - ``unit``, payload word differs
+   * - end of the trace region ignored
+     - ``unit-region``, region ends past its limit
 
 Implementation
 --------------
@@ -897,15 +911,15 @@ was constrained a third above its frequency: usb 80 MHz, core 67 MHz, mem
      - DP16KD
      - Budget
    * - ``lm_host``
-     - 1,945
-     - 1,491 and 164
-     - 1,457
+     - 1,980
+     - 1,514 and 168
+     - 1,498
      - 2
      - 1,800 LUTs, 2 EBR
    * - ``lm_trace``
-     - 3,101
-     - 2,135 and 364
-     - 4,190
+     - 3,207
+     - 2,231 and 367
+     - 4,354
      - 46
      - 2,800 LUTs, 48 EBR
 
@@ -920,47 +934,55 @@ was constrained a third above its frequency: usb 80 MHz, core 67 MHz, mem
    * - ``lm_host``
      - usb
      - 60
-     - 96.7
-     - 102.4
+     - 99.2
+     - 105.9
    * - ``lm_host``
      - core
      - 50
-     - 216.4
-     - 234.7
+     - 217.6
+     - 280.9
    * - ``lm_host``
      - mem
      - 125
-     - 138.1
-     - 148.0
+     - 184.5
+     - 194.3
    * - ``lm_host``
      - tx
      - 150
-     - 189.4
-     - 223.4
+     - 277.6
+     - 298.2
    * - ``lm_trace``
      - core
      - 50
-     - 96.9
-     - 100.0
+     - 87.4
+     - 103.8
    * - ``lm_trace``
      - mem
      - 125
-     - 141.3
-     - 167.6
+     - 172.3
+     - 189.7
 
-The usb and core clocks keep more than a third of margin on every seed. The
-mem clock is met on every seed with 10% margin in the bridge and 13% in trace
-capture, and the tx clock with 26%. The slowest mem paths run from the
-readout FIFO's count into the readout's request, and in trace capture from
-the store's word strobe through the shift enable of the 512 burst stage
-registers.
+Every clock keeps a third of margin on every seed. Three measures keep the
+mem side short. The readout registers the readout FIFO's count before its
+room compare, which the two cycles it settles in idle already allow, and
+keeps the conditions on its FIFO writes as flags. The register files decode
+the address in the cycle before the request, because ``lm_host_target``
+holds the request fields from then on, which an assertion in
+``lm_host_target`` checks in every bench. In the spill writer the spill
+FIFO's block RAM output drives only the two word registers, and the enable
+of the 512 stage registers comes from a register or the store's strobe. The
+slowest mem paths left are inside the asynchronous FIFOs (the gray decode of
+the readout FIFO's count, and the empty compare that enables the spill
+FIFO's block RAM) and the spill FIFO's block RAM output into the word
+registers, whose clock-to-output of 4.26 ns leaves about 1.7 ns for routing.
 
-Trace capture is 11% above its LUT budget and the bridge 8% above its own.
+Trace capture is 15% above its LUT budget and the bridge 10% above its own.
 In trace capture, about 770 LUTs multiplex the tail rows into the buffers
 (probe 1 alone about 380, because its loop state spans three rows), each
 probe's window, pointers and counters take about 230, the trace register
-file about 330 and the spill writer about 300. The registers are mostly the
-boundary registers of the probe buses (2,060) and the tail registers.
+file about 330 and the spill writer about 400, of which 64 select the word
+register that enters the stage. The registers are mostly the boundary
+registers of the probe buses (2,060) and the tail registers.
 
 Limitations
 -----------

@@ -39,74 +39,107 @@ module lm_trace_spill #(
     $error("lm_trace_spill: the region must be a power of two of words, aligned to its size");
   end
 
+  // word registers ahead of the stage
+  // The fifo's block ram output takes most of the mem period, so it drives
+  // flip-flops only. Two words are held, so the fifo is read whenever one is
+  // free and not on the stage's decision. A flush empties them with the fifo.
+  logic [63:0] held_first, held_second;
+  logic        held_write, held_read, held_full, word_valid, pop;
+  logic [1:0]  held_count, held_count_next;
+
+  assign pop = spill_valid && !held_full;
+  assign spill_ready = !held_full;
+
+  always_ff @(posedge clk) begin
+    if (pop && !held_write) held_first <= spill_data;
+    if (pop && held_write) held_second <= spill_data;
+  end
+
   // burst stage
   // Eight words shift in at the top and leave at the bottom, and every stage
   // but the top takes only its neighbour, so the data path needs no multiplexer.
+  // A word is chosen and counted in one cycle and shifted in the next, so
+  // that neither the enable of the 512 stage flip-flops nor the select of the
+  // top word depends on the decision's logic. A taken word is still in its
+  // word register then, because that register is written again one cycle
+  // later at the earliest. The last word is in place before the request can
+  // be granted.
   logic [63:0] stage [8];
   logic [3:0]  stage_count;
-  logic        filling, draining, shift;
-  logic [63:0] stage_input;
-
-  // record tracking
-  logic [3:0]  remaining;
-  logic        cut_fill, marker_due, restart_due;
-  logic [$clog2(IDLE_CYCLES+1)-1:0] idle_timer;
-  logic [POINTER_WIDTH-1:0] pointer;
-  logic        region_full;
+  logic        stage_empty, enter, entering, shift;
+  logic        entry_taken, entry_marker, entry_second;
 
   typedef enum logic [1:0] {SPILL_FILL, SPILL_REQUEST, SPILL_DRAIN} spill_state_t;
   spill_state_t spill_state;
+  logic filling, draining;
 
-  logic take_word, pad_word, fill_zero, put_marker;
+  // record tracking
+  logic [3:0] remaining, remaining_next;
+  logic       in_record, in_record_next, cut_fill, marker_due, cutting;
+  logic       restart_due, region_full, hold_new, idle_done;
+  logic [$clog2(IDLE_CYCLES+1)-1:0] idle_timer;
+  logic [POINTER_WIDTH-1:0] pointer;
 
-  // New records stop 32 words before the end of the region. A record started
-  // earlier, with the stage ahead of it, then still ends within the region,
-  // also when the flag is a cycle late, as it is to keep the compare off the
-  // stage's enable path.
+  // New records stop 32 words before the end of the region. hold_new follows
+  // the pointer two cycles late, to keep the compare off the stage's decision,
+  // so one record can still start in the burst that reaches the limit. At
+  // most 12 words long, it ends within the region.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       region_full <= 1'b0;
-    else
+      hold_new <= 1'b0;
+    end else begin
       region_full <= pointer >= POINTER_WIDTH'(REGION_WORDS - 32);
-  assign filling = spill_state == SPILL_FILL && stage_count != 4'd8;
-
-  always_comb begin
-    take_word = 1'b0;
-    pad_word = 1'b0;
-    fill_zero = 1'b0;
-    put_marker = 1'b0;
-    if (filling) begin
-      if (cut_fill)
-        fill_zero = 1'b1;
-      else if (marker_due)
-        put_marker = 1'b1;
-      else if (remaining != '0)
-        take_word = spill_valid;
-      else if (restart_due || region_full)
-        pad_word = stage_count != '0;
-      else if (spill_valid)
-        take_word = 1'b1;
-      else
-        pad_word = stage_count != '0 && idle_timer == ($bits(idle_timer))'(IDLE_CYCLES);
+      hold_new <= restart_due || region_full;
     end
-  end
 
-  assign spill_ready = take_word && !spill_flush;
-  assign draining = spill_state == SPILL_DRAIN;
-  assign shift = (take_word && !spill_flush) || pad_word || fill_zero || put_marker || (draining && wr_ready);
-  assign stage_input = put_marker ? CUT_MARKER : (take_word ? spill_data : 64'd0);
+  // one word a cycle in fill, in this order: zeros of a cut record, its
+  // marker, the rest of a record, padding before a restart or at the region's
+  // end, a new record, padding after the idle time
+  logic take_word, pad_word, put_marker;
 
-  always_ff @(posedge clk)
+  assign put_marker = marker_due && !cut_fill;
+  assign take_word = filling && !cutting && word_valid && (in_record || !hold_new);
+  assign pad_word = !in_record && !stage_empty && (hold_new || (!word_valid && idle_done));
+  assign enter = filling && (cutting || take_word || pad_word);
+  assign shift = entering || (draining && wr_ready);
+
+  always_ff @(posedge clk) begin
+    entry_taken <= take_word;
+    entry_marker <= put_marker;
+    entry_second <= held_read;
     if (shift) begin
       for (int i = 0; i < 7; i++) stage[i] <= stage[i+1];
-      stage[7] <= stage_input;
+      stage[7] <= entry_taken ? (entry_second ? held_second : held_first) : entry_marker ? CUT_MARKER : 64'd0;
     end
+  end
 
   assign wr_data = stage[0];
   assign cmd_write = 1'b1;
   assign cmd_bursts = 4'd1;
   assign cmd_addr = REGION_BASE | 23'(pointer[POINTER_WIDTH-2:0]);
   assign cmd_valid = spill_state == SPILL_REQUEST;
+
+  // record boundaries from the headers, and the zeros that complete a cut record
+  logic       word_header;
+  logic [3:0] word_length;
+
+  assign word_header = held_read ? held_second[63:62] == 2'b10 : held_first[63:62] == 2'b10;
+  assign word_length = held_read ? held_second[55:52] : held_first[55:52];
+
+  always_comb begin
+    remaining_next = remaining;
+    in_record_next = in_record;
+    if (take_word && !in_record) begin
+      remaining_next = word_header ? word_length : 4'd0;
+      in_record_next = word_header && word_length != '0;
+    end else if (take_word || (filling && cut_fill)) begin
+      remaining_next = remaining - 1'b1;
+      in_record_next = remaining != 4'd1;
+    end
+  end
+
+  assign held_count_next = spill_flush ? 2'd0 : held_count + 2'(pop) - 2'(take_word);
 
   // counters
   logic [31:0] records_written;
@@ -115,73 +148,112 @@ module lm_trace_spill #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      held_count <= '0;
+      held_full <= 1'b0;
+      word_valid <= 1'b0;
+      held_write <= 1'b0;
+      held_read <= 1'b0;
+    end else begin
+      held_count <= held_count_next;
+      held_full <= held_count_next == 2'd2;
+      word_valid <= held_count_next != '0;
+      if (spill_flush) begin
+        held_write <= 1'b0;
+        held_read <= 1'b0;
+      end else begin
+        if (pop) held_write <= !held_write;
+        if (take_word) held_read <= !held_read;
+      end
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
       spill_state <= SPILL_FILL;
+      filling <= 1'b1;
+      draining <= 1'b0;
+      entering <= 1'b0;
       stage_count <= '0;
+      stage_empty <= 1'b1;
       remaining <= '0;
+      in_record <= 1'b0;
       cut_fill <= 1'b0;
       marker_due <= 1'b0;
+      cutting <= 1'b0;
       restart_due <= 1'b0;
       idle_timer <= '0;
+      idle_done <= 1'b0;
       pointer <= '0;
       records_written <= '0;
       cut_records <= '0;
     end else begin
+      entering <= enter;
       case (spill_state)
-        SPILL_FILL: begin
-          if (shift) stage_count <= stage_count + 1'b1;
-          if (filling && stage_count == 4'd7 && shift)
-            spill_state <= SPILL_REQUEST;
-        end
+        SPILL_FILL:
+          if (enter) begin
+            stage_count <= stage_count + 1'b1;
+            stage_empty <= 1'b0;
+            if (stage_count == 4'd7) begin
+              spill_state <= SPILL_REQUEST;
+              filling <= 1'b0;
+            end
+          end
         SPILL_REQUEST:
-          if (cmd_ready) spill_state <= SPILL_DRAIN;
+          if (cmd_ready) begin
+            spill_state <= SPILL_DRAIN;
+            draining <= 1'b1;
+          end
         default:
           if (wr_ready) begin
             stage_count <= stage_count - 1'b1;
             if (stage_count == 4'd1) begin
               spill_state <= SPILL_FILL;
+              filling <= 1'b1;
+              draining <= 1'b0;
+              stage_empty <= 1'b1;
               pointer <= pointer + POINTER_WIDTH'(8);
             end
           end
       endcase
 
-      // a restart takes effect between bursts at a record boundary
+      // a restart takes effect between bursts at a record boundary, once new records are held
       if (restart_request)
         restart_due <= 1'b1;
-      if (restart_due && spill_state == SPILL_FILL && stage_count == '0 && remaining == '0 && !cut_fill && !marker_due) begin
+      if (restart_due && hold_new && filling && stage_empty && !in_record && !cutting) begin
         restart_due <= restart_request;
         pointer <= '0;
         records_written <= '0;
         cut_records <= '0;
-        end
-
-      // record boundaries from the headers
-      if (take_word && !spill_flush) begin
-        if (remaining == '0) begin
-          remaining <= spill_data[63:62] == 2'b10 ? spill_data[55:52] : 4'd0;
-          records_written <= records_written + 1'b1;
-        end else
-          remaining <= remaining - 1'b1;
       end
 
-      // a flush in the middle of a record: zeros to its length, then a cut marker
-      if (spill_flush && remaining != '0 && !cut_fill)
+      remaining <= remaining_next;
+      in_record <= in_record_next;
+      if (take_word && !in_record)
+        records_written <= records_written + 1'b1;
+
+      // A flush in the middle of a record: zeros to its length, then a cut
+      // marker. A word taken in the first cycle of the flush still counts, and
+      // the cut is decided in the next, which the flush always lasts into.
+      if (spill_flush && in_record && !cut_fill && !take_word) begin
         cut_fill <= 1'b1;
-      if (fill_zero) begin
-        remaining <= remaining - 1'b1;
-        if (remaining == 4'd1) begin
-          cut_fill <= 1'b0;
-          marker_due <= 1'b1;
-        end
+        cutting <= 1'b1;
       end
-      if (put_marker) begin
+      if (filling && cut_fill && remaining == 4'd1) begin
+        cut_fill <= 1'b0;
+        marker_due <= 1'b1;
+      end
+      if (filling && put_marker) begin
         marker_due <= 1'b0;
+        cutting <= 1'b0;
         if (cut_records != '1) cut_records <= cut_records + 1'b1;
       end
 
-      if (!filling || spill_valid || stage_count == '0)
+      if (!filling || word_valid || stage_empty) begin
         idle_timer <= '0;
-      else if (idle_timer != ($bits(idle_timer))'(IDLE_CYCLES))
+        idle_done <= 1'b0;
+      end else if (!idle_done) begin
         idle_timer <= idle_timer + 1'b1;
+        idle_done <= idle_timer == ($bits(idle_timer))'(IDLE_CYCLES - 1);
+      end
     end
 
   // register file
@@ -196,7 +268,7 @@ module lm_trace_spill #(
     case (reg_address[5:0])
       6'h00: read_value = {31'd0, restart_due};
       6'h01: read_value = {24'd0, spill_state == SPILL_FILL ? 2'd0 : spill_state == SPILL_REQUEST ? 2'd1 : 2'd2,
-                           stage_count, remaining != '0 || cut_fill || marker_due, region_full};
+                           stage_count, in_record || cut_fill || marker_due, region_full};
       6'h02: read_value = 32'(pointer);
       6'h03: read_value = records_written;
       6'h04: read_value = {16'd0, cut_records};

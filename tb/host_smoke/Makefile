@@ -24,8 +24,8 @@ host_bench := $(BUILD)/host/tb_host
 beats := $(BUILD)/beats.txt
 model_dump := $(BUILD)/gen/model.dump
 
-.PHONY: test trace trace-packets trace-drops unit readout host planted clean
-test: host unit readout trace trace-packets trace-drops
+.PHONY: test trace trace-packets trace-drops unit unit-region readout host planted clean
+test: host unit unit-region readout trace trace-packets trace-drops
 
 # a window on each probe of the first packet, read back from the store and compared bit for bit
 trace: $(trace_bench) $(beats) $(model_dump)
@@ -113,6 +113,17 @@ $(unit_bench): $(wrap_sources) $(trace_sources) $(CURDIR)/tb_trace_unit.sv
 	@mkdir -p $(BUILD)/unit
 	verilator --binary --timing -Wno-fatal --assert -O1 --top-module tb_trace_unit -Mdir $(BUILD)/unit/obj \
 		-o $(unit_bench) $(ROOT)/rtl/wrap/lm_sram_dp.sv $(wrap_sources) $(trace_sources) $(CURDIR)/tb_trace_unit.sv
+
+# trace capture with a region of 1,024 words, filled to its end
+region_bench := $(BUILD)/unit-region/tb_trace_unit
+unit-region: $(region_bench)
+	cd $(ROOT) && $(region_bench)
+
+$(region_bench): $(wrap_sources) $(trace_sources) $(CURDIR)/tb_trace_unit.sv
+	@mkdir -p $(BUILD)/unit-region
+	verilator --binary --timing -Wno-fatal --assert -O1 --top-module tb_trace_unit -GREGION_WORDS=1024 \
+		-Mdir $(BUILD)/unit-region/obj -o $(region_bench) $(ROOT)/rtl/wrap/lm_sram_dp.sv $(wrap_sources) \
+		$(trace_sources) $(CURDIR)/tb_trace_unit.sv
 
 $(host_bench): $(wrap_sources) $(host_sources) $(CURDIR)/tb_host.sv
 	@mkdir -p $(BUILD)/host

@@ -10,7 +10,7 @@ wrap="$root/rtl/wrap/lm_sram_dp.sv $root/rtl/wrap/lm_sync2.sv $root/rtl/wrap/lm_
 missed=0
 
 plant() {
-  local name=$1 area=$2 file=$3 from=$4 to=$5 bench=$6
+  local name=$1 area=$2 file=$3 from=$4 to=$5 bench=$6 options=${7:-}
   local copy=$out/$name
   rm -rf "$copy"
   mkdir -p "$copy"
@@ -26,7 +26,7 @@ path, old, new = sys.argv[1:]
 text = open(path).read()
 open(path, "w").write(text.replace(old, new, 1))
 PY
-  if ! verilator --binary --timing -Wno-fatal --assert -O1 --top-module "$bench" -Mdir "$copy/obj" -o bench \
+  if ! verilator --binary --timing -Wno-fatal --assert -O1 --top-module "$bench" $options -Mdir "$copy/obj" -o bench \
       $wrap "$copy/$area"/*.sv "$root/tb/host_smoke/$bench.sv" > "$copy/build.log" 2>&1; then
     echo "FAIL $name: does not build"
     missed=$((missed + 1))
@@ -48,12 +48,18 @@ plant status-always-ok host lm_host_protocol.sv \
   "status <= access_status[source];" "status <= STATUS_OK;" tb_host
 plant readout-skip-lost host lm_host_readout.sv \
   "skip <= begin_address[2:0];" "skip <= '0;" tb_host
+plant readout-skip-short host lm_host_readout.sv \
+  "skip_done <= skip == 3'd1;" "skip_done <= skip == 3'd2;" tb_host
 plant tail-row-off-by-one trace lm_trace_probe.sv \
   "tail_row <= allocate_row + 1'b1;" "tail_row <= allocate_row + 2'd2;" tb_trace_unit
 plant drop-not-counted trace lm_trace_probe.sv \
   "if (dropped != '1) dropped <= dropped + 1'b1;" "if (dropped != '1) dropped <= dropped;" tb_trace_unit
 plant window-end-inclusive trace lm_trace_probe.sv \
   "assign before_end = {1'b0, probe_symbol} < window_end;" "assign before_end = {1'b0, probe_symbol} <= window_end;" tb_trace_unit
+plant spill-word-slot-ignored trace lm_trace_spill.sv \
+  "entry_second <= held_read;" "entry_second <= 1'b0;" tb_trace_unit
+plant region-end-ignored trace lm_trace_spill.sv \
+  "hold_new <= restart_due || region_full;" "hold_new <= restart_due;" tb_trace_unit -GREGION_WORDS=1024
 
 if [ "$missed" -ne 0 ]; then
   echo "FAIL $missed planted faults not caught"

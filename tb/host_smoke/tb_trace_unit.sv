@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module tb_trace_unit;
+module tb_trace_unit #(
+  parameter int REGION_WORDS = 2 ** 21
+);
 
   logic core_clk = 1'b0, mem_clk = 1'b0;
   logic core_rst_n = 1'b0, mem_rst_n = 1'b0;
@@ -27,7 +29,7 @@ module tb_trace_unit;
   logic [3:0]  cmd_bursts;
   logic [63:0] wr_data;
 
-  lm_trace dut (
+  lm_trace #(.REGION_WORDS(REGION_WORDS)) dut (
     .core_clk, .core_rst_n,
     .probe0_valid(probe_valid[0]), .probe0_data, .probe0_sequence(probe_sequence[0]),
     .probe1_valid(probe_valid[1]), .probe1_kind(probe_kind[1]), .probe1_data, .probe1_sequence(probe_sequence[1]),
@@ -313,6 +315,19 @@ module tb_trace_unit;
     region_words = int'(last);
   endtask
 
+  // until the region pointer has stood still for 2,000 mem cycles
+  task automatic wait_region();
+    logic [31:0] pointer, last;
+    last = '1;
+    forever begin
+      repeat (2000) @(posedge mem_clk);
+      mem_access(1'b0, 8'h42, 0, pointer);
+      if (pointer == last) break;
+      last = pointer;
+    end
+    region_words = int'(pointer);
+  endtask
+
   task automatic restart_region();
     logic [31:0] value;
     mem_access(1'b1, 8'h40, 1, value);
@@ -337,6 +352,31 @@ module tb_trace_unit;
     core_rst_n = 1'b1;
     mem_rst_n = 1'b1;
     repeat (8) @(posedge core_clk);
+
+    // a small region filled to its end: new records stop 32 words before it, nothing is written
+    // past it, and the records held meanwhile follow a restart at word 0
+    if (REGION_WORDS < 2 ** 21) begin
+      logic [31:0] status;
+      set_windows(1, 8, 1, 8, 1'b0);
+      run_packets(60, 1, 8);
+      for (int round = 0; round < 2; round++) begin
+        wait_region();
+        mem_access(1'b0, 8'h41, 0, status);
+        $display("small region: %0d of %0d words written, region full %0d", region_words, REGION_WORDS,
+                 status[0]);
+        if (!status[0]) fail("region full not set");
+        if (region_words < REGION_WORDS - 32 || region_words > REGION_WORDS - 16)
+          fail($sformatf("region ends at word %0d", region_words));
+        foreach (memory[address])
+          if (address < 23'h600000 || address >= 23'h600000 + 23'(region_words))
+            fail($sformatf("word written at %h, outside the region's %0d words", address, region_words));
+        check_region(1'b1, 1'b1, 0);
+        restart_region();
+      end
+      if (failures != 0) $fatal(1, "FAIL trace unit bench, small region, %0d failures", failures);
+      $display("PASS trace unit bench, small region");
+      $finish;
+    end
 
     // one window per probe in the second packet
     set_windows(2, 2, 4, 3, 1'b0);
