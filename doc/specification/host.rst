@@ -614,9 +614,10 @@ eight-word stage and writes each full stage as a one-burst run on store port
 registers, and a word chosen for the stage is shifted into it in the next
 cycle, so a word enters the stage two mem cycles after it leaves the FIFO.
 When the FIFO and the word registers have been empty for 256 mem cycles at a
-record boundary, the stage is filled with zero words and written. New records stop 32 words before the end of the region, so the
-region is never left. A restart through the mem register 0x40 waits for a
-record boundary, pads the stage and sets the next write to word 0.
+record boundary, the stage is filled with zero words and written. New
+records stop 32 words before the end of the region, so the region is never
+left. A restart through the mem register 0x40 waits for a record boundary,
+pads the stage and sets the next write to word 0.
 
 The trace shares the 0.96 Gb/s of trace spill and host readout that the SDRAM
 budget allows. A window longer than the buffers hold at full rate is drained
