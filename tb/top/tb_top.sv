@@ -425,7 +425,7 @@ module tb_top;
   // domain reset alone, with register accesses during it and in its first cycles after
   string  reset_argument;
   int     tx_resets = 0, mem_resets = 0, resumed_from = -1;
-  bit     scenario_done = 1'b1;
+  int     scenarios = 0;
   longint reset_start_ps;
 
   task automatic assert_reset(input int domain, input int hold_ns);
@@ -696,7 +696,7 @@ module tb_top;
   initial
     if ($value$plusargs("domain_reset=%s", reset_argument)) begin
       int from;
-      scenario_done = 1'b0;
+      scenarios++;
       from = 0;
       for (int i = 0; i <= reset_argument.len(); i++)
         if (i == reset_argument.len() || reset_argument[i] == "/") begin
@@ -740,7 +740,7 @@ module tb_top;
           tb_source_pause(0);
         end
       end
-      scenario_done = 1'b1;
+      scenarios--;
     end
 
   // A core reset while the first beat of packet S waits in the replay fifo's output register: the
@@ -766,7 +766,7 @@ module tb_top;
     if ($value$plusargs("replay_reset=%s", replay_argument)) begin
       if ($sscanf(replay_argument, "%d,%d,%d", replay_packet, replay_wait, replay_hold_ns) != 3)
         tb_fail($sformatf("bad replay reset %s", replay_argument));
-      scenario_done = 1'b0;
+      scenarios++;
       wait (start_packets);
       replay_armed = 1'b1;
       while (!replay_fired && !(file_done && $time - replay_give_up_ps > 400 * 1000000)) begin
@@ -785,7 +785,7 @@ module tb_top;
         #(longint'(replay_hold_ns) * 1000);
         release `TB_CORE_RESET;
       end
-      scenario_done = 1'b1;
+      scenarios--;
     end
 
   // rx registers during a retrain: the supervisor answers on mem throughout
@@ -795,7 +795,7 @@ module tb_top;
   initial begin
     rx_poll = $test$plusargs("rx_poll");
     if (rx_poll) begin
-      scenario_done = 1'b0;
+      scenarios++;
       wait (faults != 0);
       while (`TB_LINK_UP && $time - fault_ps < 5 * 1000000)
         #100000;
@@ -815,7 +815,7 @@ module tb_top;
       tb_note("rx status reads with rx in reset", rx_reset_seen);
       if (rx_fault_seen == 0 || rx_reset_seen == 0 || (plant && rx_fault_seen <= rx_polls))
         tb_fail("usb: the rx status never showed the link fault and rx in reset during the retrain");
-      scenario_done = 1'b1;
+      scenarios--;
     end
   end
 
@@ -884,7 +884,7 @@ module tb_top;
 
     // drain: every record period of the backlog takes less than 8 us of core time
     start_periods = periods_sent;
-    wait (file_done && scenario_done);
+    wait (file_done && scenarios == 0);
     file_done_ps = $time;
     drain_limit_ps = $time + longint'((8.0 * (periods_sent - start_periods) + 200.0) * 1.0e6);
     while (tb_frames_complete() == 0 && $time < drain_limit_ps)
