@@ -423,8 +423,10 @@ framer then waits for a START entry and drops elements before it.
 Registers
 ---------
 
-The rx registers are in the supervisor and answer in the cycle after a
-request at any time, also while rx_sclk is stopped. Counters saturate,
+The rx registers are in the supervisor and answer two cycles after a
+request at any time, also while rx_sclk is stopped. The supervisor registers
+the request and its fields on entry, so that the bridge's request and the
+register decode do not form one path across the device. Counters saturate,
 except the two 32-bit record counters, which wrap. A read of an unused
 address returns zero.
 

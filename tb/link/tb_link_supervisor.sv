@@ -184,9 +184,11 @@ module tb_link_supervisor;
     reg_write   = 1'b0;
     reg_request = 1'b1;
     @(negedge mem_clk);
-    reg_request  = 1'b0;
+    reg_request = 1'b0;
+    check(!reg_ack, $sformatf("register 0x%h not acknowledged in the next cycle", address));
+    @(negedge mem_clk);
     acknowledged = reg_ack;
-    check(acknowledged, $sformatf("register 0x%h acknowledged in the next cycle", address));
+    check(acknowledged, $sformatf("register 0x%h acknowledged in the second cycle", address));
     value = reg_read_data;
   endtask
 
