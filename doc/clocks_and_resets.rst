@@ -237,7 +237,9 @@ read side open through a synchronizer, two to three write-clock edges later.
 flush is not ready and not valid, so neither port takes a transfer while
 the logic behind it is in reset. Words written before a flush are lost with
 it, and the records' epoch bit tells the reader which side of a flush a word
-came from.
+came from. The write side counts a word as read once the reader has taken it
+out of the output register, not when it is fetched into it, so a FIFO holds
+exactly its depth counting the word waiting there.
 
 A written word becomes visible to the reader after the write pointer passes
 its two synchronizer stages, and a freed place to the writer after the read
