@@ -43,7 +43,7 @@ TRELLIS_COMB count, in which a carry cell counts twice.
 
 Bridge, mem. The readout compared the readout FIFO's count, taken straight
 from the FIFO's gray decode and subtraction, with the room a run needs, in
-one cycle (7.23 ns on seed 1 before):
+one cycle (7.23 ns on seed 1 at `7086281`):
 
     clk-to-q  0.40  0.40 Source readout_fifo.read_pointer_sync.capture_TRELLIS_FF_DI.Q
        setup  0.00  7.23 Source readout_cmd_ready_..._TRELLIS_FF_Q.DI
