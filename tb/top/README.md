@@ -84,3 +84,47 @@ The runs below were made at commit a072fd6, with the store's three new sources (
 The link comes up 672 us after the board reset, most of it the start-up tap search. In the fault run the link was back up 26.6 us after the clock stopped in packet 1, 30.6 us after the slip in the last record of packet 3 and 27.4 us after the clock stopped in the idle period after packet 4, against 100 us. Packets 1 and 3 were dropped and counted, packet 4 was committed and replayed in full, and the core reset cut packet 5 short with the two packets behind it complete. The SDRAM device models saw no timing violation, the longest refresh gap was 974 cycles, and no tx frame was poisoned.
 
 Both planted faults were caught: the flipped bit gave `ERROR packet 0 tag 2 tone 10 stream 1 chain 1 real: 0x0000, model 0x0001`, and a bound of 235 cycles against the largest latency of 235.33 gave `ERROR n+2 deadline missed` on two tones.
+
+## Results of the host and reset cases
+
+These runs were made on a clean clone of commit dae2ca2 with `python3 scripts/run_suite.py --group top --group top-host --group top-resets --jobs 3`, which took 8 min 21 s and ended with 11 passed, 0 failed and one known miss. The `full` run of that clone writes the ring size over USB. Wall times are for the simulation alone on one core.
+
+| Run | Frames | Words compared | Smallest n+2 margin (core cycles) | Drops | Other figures | Wall time |
+|---|---|---|---|---|---|---|
+| trace | 24 of 24 | 43,008 | 132.33 | none | 908 probe records (224, 228, 228, 228) in 6,112 words read over USB, 0 differences against the model under their packets, 0 dropped, 219 bytes refused by the chip and sent again | 104 s |
+| full | 35 of 35 admitted | 62,720 | 132.33 | 2 store full | ring size 24 written and read back over USB | 47 s |
+| resets | 30 of 34 | 53,760 | 132.33 | 1 core reset | 1 frame lost to the tx reset, 592 elements counted as format errors after it, no frame lost to the usb reset | 71 s |
+| reset-mem | 14 of 24 | 25,088 | 132.33 | 3 packets lost without a count | link and store ready 673 us after the reset, one refresh gap of 25,487 cycles on each SDRAM, no write burst cut | 73 s |
+| reset-mem-record | 13 of 24 | 23,296 | 132.50 | 3 packets lost without a count | known miss: a slot tagged 4 issued 35,701 core cycles after the one before, its 56 tones never leave | 74 s |
+| replay-reset | 13 of 15 | 21,504 | 132.33 | 0 counted | packet 1 lost its last two frames, packet 2 arrived whole | 40 s |
+| outage | 9 of 17 | 16,128 | 133.00 | 4 link | link up 87.7 us after the clock stopped and 26.7 us after it returned, longest retrain 10,962 mem cycles over USB, 35 rx status reads during the retrain, all with status 0 | 46 s |
+
+In the resets run the core, tx and mem accesses raised as the reset ended all took status 1 (the in-reset flag had not yet crossed to usb), and the read right behind them status 0 with the reset value 0. The last write and read succeeded in every domain. After the usb reset all four waiting commands were served with status 0.
+
+In the reset-mem-record run the mem reset cuts data record 3 of packet 1 after its first beat. About 700 us later the next packet arrives, and the core completes the cut record with that packet's beats and issues the slot tagged 4 of the lost packet, whose frame never leaves. The Core chapter does not say what the core does with a record cut by a mem reset, but the Timeline chapter gives every slot one frame, and the n+2 deadline covers every issued tone, so the run fails on both and stays in the suite as a known miss. A reset between two records (the reset-mem run) shows none of this.
+
+## How each new check was seen to fail
+
+`make -C tb/top planted-cases` runs the resets, reset-mem and outage runs with `+plant`, which gives each check a wrong expectation or a bench fault, and passes only if every run fails with each listed message:
+
+| Planted | Message |
+|---|---|
+| a reply bound of 10 cycles for one command | `reply complete 15 cycles after the command` |
+| a wrong identification of tx | `tx identification` |
+| a wrong in-reset bit, a wrong scratch value at the end, in each domain | `in-reset flags`, `scratch read at the end gives` |
+| a wrong probe 3 window after the core reset | `probe 3 window after the core reset reads` |
+| the usb reset flag raised during a block read | `a strobe or the bus driven while the usb domain is in reset` |
+| a wrong usb register value and a changed reference block after the usb reset | `register 0x04 reads 0`, `block read after the usb reset differs` |
+| the quiet window opened 2 us before the tx reset | `tx edges carried a one while tx was in reset` |
+| no frame allowed lost to the tx reset | a frame of packet 3 missing or with a bad CRC |
+| a counter over USB and a status count off by one | `tx frames sent reads`, `replies with status 1 counted` |
+| the chip holding the bus for six cycles after OE# | `the fpga drives the bus while the chip's OE# is low` |
+| the mem reset flag raised 2 us early | `a command while the mem domain is in reset` |
+| SDRAM initialized, ring size 24, one more committed packet and one more refresh gap expected after the mem reset | the matching messages |
+| one packet fewer covered by the outage | `link drops: 4, expected 3` |
+| rx status, retrain count and longest retrain expectations | `rx status never showed`, `rx retrain count reads`, `more than 10000` |
+| a ring size read-back of 65,535, and a ring of 20,000 that never fills | `ring size after a write of 65,535 reads`, `the store never ran full` |
+| a replay reset waiting for packet 9 | `header of packet 9 never waited` |
+
+The other checks failed once as follows. The trace comparison failed on the design before probe records carried their packet sequence (all 908 records read back under packet 0, `record 224 expected remod_x packet 1`), and a flipped bit in the words read back is caught in every `trace` run. The probe counters check failed on a wrong expectation that counted dump lines instead of records. The ring size run failed on the design before the register reached the store (`the store never ran full`), and the replay reset run before the replay FIFO counted a beat as read only when the core took it (packet 2 dropped, `core reset drops: 1, expected 0`). Two changes to `lm_host_usb_fifo`, made in a copy and undone, were caught on the pins: OE# never lowered gave `RD# low without OE#`, and the bus enable never raised gave `WR# low with the bus not driven by the fpga`. In the planted reset-mem run the reset, 2 us later, cut a write burst (7 words on each SDRAM), and a limit of zero undriven words caught it; the runs of the suite cut none, so the limit of 8 words per mem reset is not reached there.
+
