@@ -165,13 +165,17 @@ synchronizer. ``board_reset_n`` and the PLL locks assert them all.
    * - mem
      - supervisor, packet store, SDRAM controllers restart their
        initialization (200 us); store contents are lost
-     - both rx resets, record FIFO flushed, replay FIFO flushed from its
-       write side; the register bus answers time-out to mem registers
+     - both rx resets and the tx reset, record FIFO flushed, replay FIFO
+       flushed from its write side; an access to a mem register ends with
+       status 1 (target in reset), as the Host chapter states
    * - core
-     - the packet in process is dropped
+     - the packet in process is dropped, by the rules of the Packet store
+       chapter's Core reset section
      - replay FIFO flushed on both sides, the store counts a core-reset
-       drop and replays from the next committed packet; tx poisons the
-       frame in progress and empties its ring
+       drop for a packet it has not replayed in full and replays from the
+       next committed packet; a packet whose beats the core has all taken
+       is freed without a count; tx poisons the frame in progress and
+       empties its ring
    * - tx
      - framer and ring cleared, lanes send zeros, then idle words
      - the weight FIFO is flushed on both sides; the core's frames during
