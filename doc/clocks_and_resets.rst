@@ -177,9 +177,10 @@ because its reset passes one more register before it fans out.
      - the link supervisor
      - rx_sclk
 
-The mem, core, usb and tx resets of ``lm_top``, the tx link's reset, the
-rx link's reset register and its keep reset are distributed on the clock
-network. Each drives
+The platform's mem reset, which also resets the SDRAM I/O registers along
+the top edge, the mem, core, usb and tx resets of ``lm_top``, the tx link's
+reset, the rx link's reset register and its keep reset are distributed on
+the clock network. Each drives
 an active-high reset through ``lm_global_buffer``, which synthesis maps to
 a DCCA (``fpga/flow/global_buffer_map.v``). A synchronizer does so when it
 is built with ``GLOBAL`` set, and the rx link places the buffer behind its
@@ -188,8 +189,8 @@ fabric tree, and the flops take it on their reset input with no LUT behind
 the buffer. The keep reset has only a few loads, but the placer put its
 synchronizer far from them, so it takes a clock line as well. The
 buffer's insertion delay lies in the release path, which is timed like any
-other path of the domain. With the five clocks the design uses twelve of
-the sixteen primary clock lines.
+other path of the domain. With the five clocks the design uses thirteen
+of the sixteen primary clock lines.
 
 The platform's own cells follow these resets. The SDRAM I/O registers are
 reset with mem, the USB I/O registers with usb, the tx DDR cells by the tx

@@ -105,7 +105,7 @@ module lm_fpga_top (
   assign pll1_arst_n = board_reset_n & pll1_locked;
 
   logic mem_arst_n, core_arst_n, usb_arst_n, tx_arst_n;
-  lm_reset_sync mem_reset (.clk(mem_clk), .arst_n(pll1_arst_n), .rst_n(mem_arst_n));
+  lm_reset_sync #(.GLOBAL(1'b1)) mem_reset (.clk(mem_clk), .arst_n(pll1_arst_n), .rst_n(mem_arst_n));
   lm_reset_sync core_reset (.clk(core_clk), .arst_n(pll1_arst_n), .rst_n(core_arst_n));
   lm_reset_sync usb_reset (.clk(usb_clk), .arst_n(board_arst_n), .rst_n(usb_arst_n));
 
