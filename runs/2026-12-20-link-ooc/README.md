@@ -1,4 +1,4 @@
-# Link units out of context, 2026-12-21
+# Link units out of context, 2026-12-20
 
 Commit `e298890`. The rx link, the tx link and the link supervisor were
 synthesized alone (`read_slang`, `synth_ecp5 -nowidelut`) and placed and

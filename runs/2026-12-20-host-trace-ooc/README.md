@@ -1,4 +1,4 @@
-# Host bridge and trace capture out of context, 2026-12-21
+# Host bridge and trace capture out of context, 2026-12-20
 
 Commit `a686e3d` (the RTL of `fd399ef` and a reflowed Host chapter). The
 host bridge (`lm_host`) and trace capture (`lm_trace`) were synthesized alone
