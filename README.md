@@ -60,12 +60,13 @@ planted-fault table `tests/mutants.tsv`. The suite ends with a line
 
 ## Status
 
-The figures below name the run that made them. "CI run 94f0b1f" is
-`bash .ci/run` on a clean clone of commit 94f0b1f with an empty HOME: it
-took 14 min 17 s and ended with `suite: 49 passed, 0 failed` and all eight
-planted faults caught. The same run on commit b2ebffe, the last commit
-that changed anything but run records and this file, took 17 min 6 s with
-the same result.
+The figures below name the run that made them. "CI run a0decac" is
+`bash .ci/run` on a clean clone of commit a0decac with an empty HOME, on a
+machine that was also running five place-and-route jobs: it took 21 min
+38 s and ended with `suite: 61 passed, 0 failed`, one listed known miss
+(`top-level-reset-mem-record`, known issue 4) and all eight planted faults
+caught. "CI run 94f0b1f" is the same run on commit 94f0b1f (14 min 17 s,
+49 passed).
 
 | Requirement | Status | Figure, run |
 |---|---|---|
@@ -73,11 +74,12 @@ the same result.
 | implementation loss at most 0.5 dB at 10% packet error over 500 channels | met | 0.29 dB for 4 streams of 256-QAM 3/4, -0.02 dB for 2 streams of 16-QAM 1/2 (`runs/2026-12-20-implementation-loss`, commit e3664a8) |
 | packet store model-checked before its RTL | met | 13.0 M and 1.6 M states, no error, eight planted faults caught (`make model`, Packet store chapter) |
 | every unit at full size, bit-exact with the model at its boundary | met for the re-encoder, tracker lanes, power unit, pilot unit, weight lanes, core, trace capture | unit benches `tb/reenc`, `tb/lms`, `tb/pilot`, `tb/qr`, `tb/core_smoke`, `tb/host_smoke` |
-| top-level testbench on the pins, bit-exact weights, n+2 loop | met | `tb/top`, CI run 94f0b1f: 139 of 139 frames bit-exact in the long run (249,088 words, 95 back-to-back data slots), smallest n+2 margin 132.33 core cycles against 368 |
-| retrain within 100 us, only the packet in flight dropped | met in simulation | longest of three retrains 31 us in the `tb/top` faults run (CI run 94f0b1f), the packets hit dropped and counted, a packet before an idle-gap fault kept; 63.3 us computed worst case (Link chapter) |
+| top-level testbench on the pins, bit-exact weights, n+2 loop | met | `tb/top`, CI run a0decac: 139 of 139 frames bit-exact in the long run (249,088 words, 95 back-to-back data slots), smallest n+2 margin 132.33 core cycles against 368 |
+| retrain within 100 us, only the packet in flight dropped | met in simulation | CI run a0decac: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four and the link is up 26.7 us after the clock returns (`top-level-outage`); 63.3 us computed worst case (Link chapter) |
+| each domain reset alone in mid-traffic, first access after it | met but for a mem reset inside a replay record | CI run a0decac: core, tx, usb and mem resets alone (`top-level-resets`, `top-level-reset-mem`), a core reset with the next header waiting (`top-level-replay-reset`); the mem reset inside a record is a known miss (known issue 4) |
 | SDRAM efficiency at least 70% at full offered load | met | 96.1% (`sdram-efficiency`, SDRAM chapter) |
-| traces through trace capture and the host bridge match the model | met at the unit level, not yet at the top level | `tb/host_smoke` trace run: 10 tags, 0 differences |
-| whole design synthesized and packed in CI | met | CI run 94f0b1f: 69,917 LUT4 (83.6%), 52,002 registers, 125 DP16KD, 88 MULT18X18D, 142 I/O cells for 161 pins |
+| traces through trace capture and the host bridge match the model | met | CI run a0decac: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit (`top-level-trace-readout`); `tb/host_smoke` trace-packets run 908 records, 0 differences |
+| whole design synthesized and packed in CI | met | CI run a0decac: 70,985 LUT4 (84.9%), 52,911 registers, 125 DP16KD, 88 MULT18X18D, 142 I/O cells for 161 pins |
 | full-device place and route meeting every clock | not met | three runs placed at 97.8%, 86% and 83% of the logic cells; none finished routing in the time given, and the placement estimates are below the targets of core, mem, rx and tx (`runs/2026-12-20-full-device-1` to `-3`) |
 | 1024-QAM | not built | a later change; the formats and tables have room for it |
 
@@ -90,31 +92,42 @@ the same result.
    architecture's 9,000 to 11,000 (review R10), and it uses 22 multipliers
    against about 20. Out of context the lane now meets its 67 MHz target on
    all four seeds (73.8 to 75.8 MHz).
-2. **The rx and tx links reach 177 MHz out of context against about
-   200 MHz** (a third above 150 MHz), and the link as a whole is about
-   8,400 LUT4 against the estimate of 4,800 (`runs/2026-12-20-unit-ooc`).
-3. **The host bridge's and trace capture's mem-side logic reaches 138 to
-   159 MHz out of context against 167 MHz**, above the 125 MHz clock but
-   short of a third of margin (`runs/2026-12-20-unit-ooc`). Trace capture
-   (3,101 LUT4) and the bridge (1,945) are 11% and 8% above their estimates.
-4. **The ring-size register does not reach the store.** The packet store
-   takes `ring_records` once after a mem reset, as the Packet store chapter
-   requires, and the host bridge's register resets with mem, so a size
-   written by the host is never used. The top-level full-store run forces the
-   store's input instead of writing the register.
-5. **Core-reset accounting at the top level.** The asynchronous FIFO counts
-   a word as read once it is in its output register, so the store sees one
-   beat of the next packet taken before the core takes it; a core reset
-   then drops and counts that packet as well. Not yet covered by a
-   top-level case.
-6. **The probe records carry no packet sequence number.** Trace windows
-   close on the symbol count alone and every record reads back under
-   packet 0. Probe 2 carries H in its operand form (s18.14), not the stored
-   form. The writer's protocol-error and sequence-restart flags have no port.
-7. **Not tested at the top level:** trace readout through the USB host
-   bridge, resets of the mem, tx and usb domains alone, an outage covering
-   four packets, a lane eye with jitter (the tap search relies on jitter at
-   the eye's edges).
+2. **The rx and tx links reach 193.5 to 195.7 MHz out of context against
+   about 200 MHz** (a third above 150 MHz) on all four seeds, bounded by the
+   block RAM's clock-to-output of 4.26 ns in the record buffer and the tone
+   ring (`runs/2026-12-20-link-ooc`). The block RAM's own output register
+   would remove it, but `lm_sram_dp` has no option for it yet, and yosys
+   does not move a fabric register into the block RAM. The link as a whole
+   is about 8,700 LUT4 against the estimate of 4,800.
+3. **Trace capture and the host bridge are 15% and 10% above their LUT
+   estimates** (3,207 and 1,980 LUT4 against 2,800 and 1,800,
+   `runs/2026-12-20-host-trace-ooc`). Their clocks now keep a third of margin
+   out of context on all four seeds.
+4. **A mem reset inside a replay record leaves the core with a broken
+   slot** (`top-level-reset-mem-record`, a listed known miss of the suite).
+   When the mem reset lands one cycle after the core took the first beat of
+   a data record, the core later fills the rest of that record with the
+   next packet's beats and issues a slot (tag 4) whose 56 tones never leave
+   the pins. The Core chapter does not yet say what the core does with a
+   record cut by a mem reset.
+5. **The store's protocol-error and sequence-restart flags and the size in
+   use reach no register.** `lm_packet_store` has the outputs
+   (`store_protocol_error`, `sequence_restart`, `ring_size`), but the host
+   bridge's mem register 0x09 does not carry them yet, and 0x02 reads back
+   the value written rather than the size in use.
+6. **Top-level cases still missing:** a lane eye with jitter (the tap search
+   relies on jitter at the eye's edges), a usb reset during a register
+   access, the access right after an rx reset (rx status is polled every
+   2 us instead), and a sweep of reset points (each domain is reset at one
+   or two points). Each domain is reset alone by forcing its reset
+   synchronizer's input, since no board pin resets one domain alone.
+7. **Specification points found open by the top-level cases** (listed in
+   `tb/top/README.md`): whether elements dropped by the tx framer after a
+   tx reset count as format errors and how many frames a tx reset may lose
+   (the bench allows three), whether the repeat mode of a trace window
+   clears the probe counters, and the index carried in replay beat 0 (the
+   Formats chapter says the record's index in its packet, the design and
+   the Core chapter use an index per record type).
 8. **Release checks not made yet:** four-seed full-device timing with hold,
    the routed delays of every clock crossing, 90% line coverage, the smoke
    test on the synthesized netlist, an Icarus four-state run of the whole
@@ -137,4 +150,11 @@ the same result.
     taking it and sees the replay FIFO's space seven cycles late. The Packet
     store chapter states these latencies at the ports; the Murphi models do
     not contain them.
-
+13. **Test-bench weaknesses.** The `sdram-resets` run passes while it
+    prints three tREFI violations and five words read from an undriven bus
+    around the resets; its pass rule does not judge them. The link's
+    lockstep bench (`tb/link/run_lockstep.sh`, the new link units against
+    those of commit 7086281 cycle for cycle) needs the git history and is
+    not in the suite. The core smoke reset target compares only `weight_w`.
+    The link lockstep bench, the store and store-smoke tops and the unit
+    benches still repeat some set-up code.
