@@ -332,8 +332,8 @@ update fall in the same target cycle.
        bit 4 arm, bit 5 disarm. Read: bit 0 enable, bit 1 repeat, bits 3 to
        2 state (0 idle, 1 armed, 2 open, 3 done), bits 13 to 4 buffer rows
        in use, bits 31 to 16 packet sequence of the window
-     - arm or disarm wins over a record of the same cycle, which is neither
-       captured nor counted
+     - an arm or disarm acts in the core cycle after its write and wins
+       over a record of that cycle, which is neither captured nor counted
    * - 0x42 + 4p
      - R
      - 0

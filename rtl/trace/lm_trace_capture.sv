@@ -97,7 +97,7 @@ module lm_trace_capture (
   logic [12:0] window_start [4];
   logic [12:0] window_length [4];
   logic [13:0] window_end [4];
-  logic [3:0]  enable, repeat_window, arm, disarm;
+  logic [3:0]  enable, repeat_window, arm, disarm, arm_write, disarm_write;
   logic [1:0]  state [4];
   logic [15:0] window_sequence [4];
   logic [15:0] captured [4];
@@ -270,17 +270,32 @@ module lm_trace_capture (
   end
 
   always_comb begin
-    arm = '0;
-    disarm = '0;
+    arm_write = '0;
+    disarm_write = '0;
     if (write_here && !group && reg_address[1:0] == 2'd1) begin
-      arm[probe_field] = reg_write_data[4];
-      disarm[probe_field] = reg_write_data[5];
+      arm_write[probe_field] = reg_write_data[4];
+      disarm_write[probe_field] = reg_write_data[5];
     end
     if (write_here && group && reg_address[3:0] == 4'h0) begin
-      arm = reg_write_data[3:0];
-      disarm = reg_write_data[7:4] & ~reg_write_data[3:0];
+      arm_write = reg_write_data[3:0];
+      disarm_write = reg_write_data[7:4] & ~reg_write_data[3:0];
     end
   end
+
+  // An arm or disarm acts one cycle after its register write, so that the bridge's request does
+  // not reach the probes' take and buffer addressing in the same cycle. The answer waits a cycle
+  // more, so that a read right behind the write sees the new state, and the read takes the
+  // address that the bridge holds for the whole access.
+  logic answer_due;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      arm <= '0;
+      disarm <= '0;
+    end else begin
+      arm <= arm_write;
+      disarm <= disarm_write;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -291,11 +306,13 @@ module lm_trace_capture (
       end
       enable <= '0;
       repeat_window <= '0;
+      answer_due <= 1'b0;
       reg_ack <= 1'b0;
       reg_read_data <= '0;
     end else begin
-      reg_ack <= reg_request;
-      if (reg_request)
+      answer_due <= reg_request;
+      reg_ack <= answer_due;
+      if (answer_due)
         reg_read_data <= read_value;
       if (write_here && !group)
         case (reg_address[1:0])

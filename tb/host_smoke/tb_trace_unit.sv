@@ -88,6 +88,8 @@ module tb_trace_unit #(
     core_reg_write_data = data;
     @(negedge core_clk);
     core_reg_request = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 3 && !core_reg_ack; wait_cycles++)
+      @(negedge core_clk);
     if (!core_reg_ack) fail("core trace register not acknowledged");
     value = core_reg_read_data;
   endtask
