@@ -1,0 +1,110 @@
+# Full device, run 4, 2026-12-20
+
+Run 3's netlist (commit `dbec2fa`) was placed and routed again without a
+time limit, with other seeds, the second router and the default placer, and
+three later netlists followed as the fixes below landed. Every run used
+
+    NETLIST=<netlist> SEED=<n> PNR_OPTS=--timing-allow-fail bash fpga/flow/pnr.sh
+
+(`fpga/flow/pnr.sh` takes `NETLIST`, `PLACER` and `PNR_OPTS` from commit
+`b27f53d` on; `--timing-allow-fail` only lets a trial run write its result,
+and a release run takes none). The placement estimates come from the same
+seeds run with `--no-route`, whose placement equals that of the routed run.
+
+## Result
+
+No run had finished routing when this record was written. Run A, run 3's
+placement routed without a limit, still had 27,583 of 311,107 arcs to route
+after 9,386 s, and its progress had slowed from about 3,000 arcs per 200 s
+to a few hundred. The netlists with the domain resets on the clock network
+route faster (run I2: 61,225 arcs left after 3,029 s), but none of them is
+through either. So there is still no routed timing report.
+
+| Run | Commit | Placer, router, seed | Routing when recorded |
+|---|---|---|---|
+| A | dbec2fa | static, router1, 1 | 27,583 arcs left after 9,386 s, running |
+| B | dbec2fa | static, router1, 2 | stopped at 1,740 s, 151,379 arcs left |
+| C | dbec2fa | static, router2 `--router2-alt-weights --threads 4`, 1 | stopped after iteration 22, overuse flat at about 34,800 wires from iteration 17 |
+| D | dbec2fa | heap `--placer-heap-beta 0.75`, router1, 1 | stopped at 1,176 s, 297,317 arcs left (static placer: about 157,000 at that point) |
+| G | 674fa77 | static, router1, 1 | stopped at 3,232 s, 145,505 arcs left |
+| I1 | 01ff784 | static, router1, 1 | 159,511 arcs left after 2,985 s, running |
+| I2 | 01ff784 | static, router1, 2 | 61,225 arcs left after 3,029 s, running |
+| J1 | d18ad78 | static, router1, 1 | 218,100 arcs left after 900 s, running |
+| J2 | d18ad78 | static, router1, 2 | 142,035 arcs left after 782 s, running |
+| J3 | d18ad78 | static, router1, 3 | 203,144 arcs left after 823 s, running |
+
+Placement estimates (MHz), as nextpnr prints them before routing:
+
+| Commit, seed | core_clk 50 | mem_clk 125 | rx_sclk 150 | tx_sclk 150 | usb_clk 60 |
+|---|---|---|---|---|---|
+| dbec2fa, 1 (run 3) | 40.26 | 68.64 | 97.22 | 100.24 | 68.00 |
+| 674fa77, 1 | 46.56 | 60.03 | 94.38 | 112.88 | 86.63 |
+| 01ff784, 1 | 42.40 | 59.32 | 121.55 | 130.17 | 95.90 |
+| 01ff784, 2 | 46.30 | 70.47 | 106.33 | 140.37 | 93.14 |
+| d18ad78, 1 | 46.91 | 81.14 | 102.85 | 111.40 | 97.70 |
+| d18ad78, 2 | 45.06 | 79.07 | 146.89 | 105.49 | 85.56 |
+| d18ad78, 3 | 41.15 | 67.75 | 109.21 | 107.54 | 84.01 |
+
+Utilization of d18ad78 as placed (run J1):
+
+    Info:         TRELLIS_COMB:   70912/  83640    84%
+    Info:           TRELLIS_FF:   52911/  83640    63%
+    Info:               DP16KD:     125/    208    60%
+    Info:           MULT18X18D:      88/    156    56%
+    Info:           TRELLIS_IO:     142/    365    38%
+    Info:                 DCCA:      13/     56    23%
+
+Carry cells are 33,262 of the LUT4s. The 13 DCCAs are the five clocks and
+the eight domain resets.
+
+![units of 01ff784, seed 2](placement.png)
+
+Units of commit 01ff784 on seed 2, drawn by `fpga/flow/unit_spread.py`:
+weight lanes red and orange, tracker lanes and power unit greens, pilot
+loops purple, re-encoder yellow, slot controller grey, trace capture cyan,
+rx link and supervisor blues, packet store pink, SDRAM controllers dark red,
+host bridge black, tx link teal. The white rows are the block RAM and
+multiplier rows. The Floorplan document gives the table.
+
+## Cause and fix
+
+nextpnr prints no critical path before routing, so the paths were read from
+the placed designs with `fpga/flow/placed_paths.py`, which times the placed
+netlist with a routing delay that grows with distance (0.076 ns per tile
+step, the first five steps counted twice) and fixed cell delays (LUT
+0.22 ns, carry 0.04 ns per bit, block RAM clock-to-output 2.9 ns). On run
+3's placement its clock figures were 1 to 18% below nextpnr's estimates.
+It named these paths:
+
+- Every domain reset went from its synchronizer through one inverter LUT to
+  300 to 3,000 reset inputs in the fabric (rx 3,042, core 2,962, mem 2,445,
+  tx 993, usb 514). These nets were the worst rx and tx paths and loaded the
+  router with about 10,000 long arcs. The resets of lm_top, the tx link's
+  reset, the rx link's reset register and keep reset and the platform's mem
+  reset now leave through `lm_global_buffer`, a DCCA in synthesis
+  (commits 674fa77, 6a879dd, 6b45f00, d18ad78). With them, run I2 had
+  63,079 arcs left after 3,003 s, where run A had 81,680 after 2,914 s.
+- mem: the bridge's register request reached the link supervisor's decode
+  and read multiplexer across the device in one cycle (17.8 to 20.0 ns
+  estimated). The supervisor now registers its port on entry (01ff784). The
+  platform's mem reset reached the SDRAM I/O registers along the whole top
+  edge from a synchronizer placed by the left edge (20.1 ns); it is now
+  global (d18ad78). The worst mem paths left in 01ff784 are broadcasts inside
+  the packet store, which runs along the top edge from x 35 to 120:
+  `store_ready` and the writer's and reader's free, room and ring-restart
+  decisions (15.0 to 16.6 ns estimated against 8 ns).
+- core: the replay FIFO's block RAM output drove the slot controller's
+  beat-0 classification, its open decision and the re-encoder's slot start,
+  beat valid and stream memory writes in one cycle (23.5 to 26.8 ns
+  estimated against 20 ns), and a register write to trace capture reached
+  the probes' take and buffer addressing in one cycle (22.8 ns). Trace
+  capture now acts on an arm or disarm a cycle after the write (fde810a,
+  after the J netlists). The front end is being pipelined in the core.
+- rx, tx and usb: after the resets, the estimates of d18ad78 are 103 to 147
+  and 105 to 111 MHz for the links and 84 to 98 MHz for usb (target 60).
+
+## Not run
+
+Hold timing (nextpnr reports none), the routed delays of the clock
+crossings, a bitstream, and the later fixes of trace capture (fde810a) and
+the core front end in a full-device run.
