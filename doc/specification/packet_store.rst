@@ -89,17 +89,31 @@ while the ring is empty and idle, which means all of the following:
   HT-LTF or data record of an admitted packet is open;
 * the write buffer holds no run and no commit is pending;
 * the reader has no read run outstanding, no packet end in ``end_queue``
-  and no core reset in progress.
+  and no core reset in progress (a rewind pending or the flag seen).
 
 In the cycle in which the store takes the new size, every pointer returns to
 record 0 (index 0, lap bit 0). A pointer of the old ring can lie beyond a
 smaller ring, and equal pointers at record 0 describe the same empty ring.
-When ``ring_records`` shows a new value from mem cycle c on and the ring is
-empty and idle in cycle c + 1, the new size is in use from cycle c + 2.
-Otherwise it is taken at the end of the first later cycle in which the ring
-is empty and idle, and until then every admission uses the old size. A
-header whose SYNC the writer acts on in cycle c + 1 or later is therefore
-admitted by the new size if the ring was empty and idle in cycle c + 1.
+
+The decision is made from registers of the previous cycle, so that it reaches
+the writer and the reader from a few flip-flops. The store takes the new size
+at the end of cycle t when, in cycle t - 1, the clamped value differed from
+the size in use, the ring was empty and idle, and the writer's entry register
+did not hold a header SYNC. A header SYNC is the only entry that can end the
+idle state from one cycle to the next, so the ring is then also empty and
+idle in cycle t. When ``ring_records`` shows a new value from mem cycle c on
+and the ring is empty and idle in cycle c + 1 with no header SYNC in the
+entry register, the new size is in use from cycle c + 3. Otherwise it is
+taken at the end of the cycle after the first later cycle in which these
+conditions hold, and until then every admission uses the old size. A header
+whose SYNC the writer acts on in cycle c + 2 or later is therefore admitted
+by the new size if the ring was empty and idle in cycle c + 1 with no header
+SYNC in the entry register.
+
+A core reset that the reader first sees in cycle t does not hold the change
+off. The rewind that follows finds no packet in ``end_queue`` and returns
+``replay_pointer`` to ``free_pointer``, which is then record 0 of the new
+ring.
 
 A ring that never empties, as at full offered load with the core behind,
 never takes a new size, so the host writes the register while no packet
@@ -467,6 +481,9 @@ which every pointer is equal and nothing is in flight, and every pointer
 then moves to record 0. That is the state after a mem reset except for the
 expected sequence number, the epoch and the counters, none of which depends
 on the size, so the models' runs from their initial state cover a change.
+The decision from registers of the previous cycle, and a core reset seen in
+the cycle of the change, are outside both models. The store testbench's
+ring size cases and the smoke test's resize scenario cover them.
 
 The cycle model was cut down to finish in time. An earlier version with a
 record FIFO of two entries, four sequence numbers and a replay FIFO between

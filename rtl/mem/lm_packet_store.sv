@@ -60,20 +60,21 @@ module lm_packet_store
   // ring size
   // The register's value is clamped to the record region and taken only while the ring is empty
   // and nothing of a packet is held by the writer or the reader. Every pointer then returns to
-  // record 0, so no pointer can lie beyond a smaller ring.
+  // record 0, so no pointer can lie beyond a smaller ring. Each term of the decision is a register
+  // of the previous cycle, so the restart reaches both units from four flip-flops.
   logic [15:0] ring_target, ring_last;
   logic        ring_loaded, store_ready;
-  logic        writer_quiet, reader_quiet, ring_empty, ring_restart;
+  logic        writer_quiet, reader_quiet, resize_due, pointers_meet, ring_restart;
 
-  assign ring_empty = write_pointer == free_pointer && commit_pointer == free_pointer &&
-                      replay_pointer == free_pointer;
-  assign ring_restart = ring_target != ring_size && ring_empty && writer_quiet && reader_quiet;
+  assign ring_restart = resize_due && pointers_meet && writer_quiet && reader_quiet;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       ring_target <= RING_RECORDS_MAX;
       ring_size <= RING_RECORDS_MAX;
       ring_last <= RING_RECORDS_MAX - 16'd1;
+      resize_due <= 1'b0;
+      pointers_meet <= 1'b1;
       ring_loaded <= 1'b0;
       store_ready <= 1'b0;
     end else begin
@@ -83,6 +84,9 @@ module lm_packet_store
         ring_target <= RING_RECORDS_MIN;
       else
         ring_target <= ring_records;
+
+      resize_due <= !ring_restart && ring_target != ring_size;
+      pointers_meet <= commit_pointer == free_pointer;
 
       if (ring_restart) begin
         ring_size <= ring_target;
@@ -94,7 +98,7 @@ module lm_packet_store
     end
 
   lm_record_writer writer (
-    .clk, .rst_n, .store_ready, .ring_last, .ring_restart,
+    .clk, .rst_n, .ring_last, .ring_restart,
     .record_valid, .record_ready, .record_data,
     .link_fault, .record_drained,
     .free_pointer, .free_limits,
@@ -106,7 +110,7 @@ module lm_packet_store
   );
 
   lm_replay_reader reader (
-    .clk, .rst_n, .store_ready, .ring_size, .ring_last, .ring_restart, .ring_target,
+    .clk, .rst_n, .ring_size, .ring_last, .ring_restart, .ring_target,
     .ring_quiet(reader_quiet),
     .commit_pointer, .core_in_reset,
     .read_cmd_valid, .read_cmd_ready, .read_cmd_addr, .read_cmd_bursts,

@@ -9,7 +9,6 @@ module lm_record_writer
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        store_ready,
   input  logic [15:0] ring_last,
   input  logic        ring_restart,
 
@@ -50,15 +49,24 @@ module lm_record_writer
   typedef enum logic [2:0] {IDLE_RECORD, HEADER_RECORD, ADMISSION, WRITE_RECORD, REFUSED_RECORD,
                             DISCARD_RECORD} disposition_t;
 
+  // entries are taken from the second cycle after the mem reset
+  logic [1:0] ready_delay;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      ready_delay <= '0;
+    else
+      ready_delay <= {ready_delay[0], 1'b1};
+
   // entry register, with its kind and epoch check decoded on the way in
   record_entry_t entry;
-  logic          entry_valid, entry_word, entry_stale;
+  logic          entry_valid, entry_word, entry_stale, entry_header_sync;
   logic          take;
   logic          fill_blocked;
   logic          epoch;
 
   assign take = entry_valid && !(entry_word && fill_blocked);
-  assign record_ready = store_ready && (!entry_valid || take);
+  assign record_ready = ready_delay[1] && (!entry_valid || take);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -71,6 +79,7 @@ module lm_record_writer
     if (record_ready && record_valid) begin
       entry <= record_data;
       entry_word <= record_data[70:68] == ENTRY_WORD;
+      entry_header_sync <= record_data[70:68] == ENTRY_SYNC && record_data[65:64] == RECORD_HEADER;
       entry_stale <= record_data[71] != epoch;
     end
 
@@ -560,9 +569,16 @@ module lm_record_writer
     end
 
   // no packet, no write run and no commit held, so the ring size may change
-  assign ring_quiet = packet_state == NO_PACKET && !restore && !commit_pending && slot_held == 2'b00 &&
-                      !(in_record && (disposition == HEADER_RECORD || disposition == ADMISSION ||
-                                      disposition == WRITE_RECORD));
+  // The flag is registered. Only a header SYNC can end the quiet state in one cycle, so the flag
+  // stays low for a cycle in which one is in the entry register, taken or not.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      ring_quiet <= 1'b0;
+    else
+      ring_quiet <= packet_state == NO_PACKET && !restore && !commit_pending && slot_held == 2'b00 &&
+                    !(in_record && (disposition == HEADER_RECORD || disposition == ADMISSION ||
+                                    disposition == WRITE_RECORD)) &&
+                    !(entry_valid && entry_header_sync) && write_pointer == commit_pointer;
 
   // write data from a register, two words ahead of the port
   // The block ram output is too late for the controllers' pin registers, so the port is fed

@@ -6,7 +6,6 @@ module lm_replay_reader
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         store_ready,
   input  logic [15:0]  ring_size,
   input  logic [15:0]  ring_last,
 
@@ -94,8 +93,8 @@ module lm_replay_reader
   // end queue and taken count
   // Beats are numbered from the last core reset. taken_total counts the beats the core has read,
   // and the taken count is taken_seen, its value a cycle before, less the first beat of the packet
-  // at free_pointer (free_beat). taken_over is taken_seen less the end of that packet, kept as a
-  // register so that the free decision is one bit.
+  // at free_pointer (free_beat). taken_over is taken_seen less the end of that packet, and
+  // front_done, the free decision, is formed from the next values of both in the same cycle.
   packet_end_t        end_queue [END_QUEUE_DEPTH];
   logic [1:0]         end_count;
   logic [23:0]        taken_total, taken_seen, free_beat, taken_over, beat_number;
@@ -105,7 +104,6 @@ module lm_replay_reader
   logic [22:0]        free_address;
 
   assign front = end_queue[0];
-  assign front_done = end_count != 2'd0 && !taken_over[23];
   assign drop_end = rewind_done ? end_queue[1] : end_queue[0];
   assign drop = rewind && rewind_drop;
   assign pop = front_done && !replay_held && !reset_event;
@@ -124,12 +122,15 @@ module lm_replay_reader
     end
 
   // both candidates for the next front are subtracted before the free decision picks one
-  logic [23:0] front_end_kept, front_end_after, over_kept, over_after;
+  logic [23:0] front_end_kept, front_end_after, over_kept, over_after, over_next;
+  logic [1:0]  count_next;
 
   assign front_end_kept = end_count == 2'd0 ? pushed_end.last_beat : front.last_beat;
   assign front_end_after = end_count == 2'd1 ? pushed_end.last_beat : end_queue[1].last_beat;
   assign over_kept = taken_total - front_end_kept;
   assign over_after = taken_total - front_end_after;
+  assign over_next = pop ? over_after : over_kept;
+  assign count_next = end_count + 2'(push) - 2'(pop);
 
   // read requests
   logic          replay_half;
@@ -148,7 +149,7 @@ module lm_replay_reader
   // allotted counts the beats written and those of the runs requested, so it leads read_seen by at
   // most 511. It takes a request a cycle after read_cmd_valid rises and room is registered, which
   // is safe because the arbiter accepts a request no earlier than the cycle after it is raised.
-  assign issue = store_ready && !replay_held && !reset_event && !read_cmd_valid && !accepted &&
+  assign issue = !replay_held && !reset_event && !read_cmd_valid && !accepted &&
                  room && committed_ahead;
   assign read_cmd_bursts = HALF_BURSTS;
   assign discard_next = reset_event ? runs_out + 4'(read_cmd_ready) - 4'(run_done)
@@ -237,7 +238,7 @@ module lm_replay_reader
       replay_held <= 1'b1;
     else if (reset_event)
       replay_held <= 1'b1;
-    else if (replay_held && store_ready && !core_in_reset && view_ready && view_valid &&
+    else if (replay_held && !core_in_reset && view_ready && view_valid &&
              runs_out == 4'd0 && !read_cmd_valid)
       replay_held <= 1'b0;
 
@@ -368,29 +369,35 @@ module lm_replay_reader
   assign pushed_end.last_beat = end4_last;
   assign pushed_end.limits = limits_of(end4_finish.index, ring_size);
 
-  // no packet end known, no read outstanding and no core reset in progress
-  assign ring_quiet = end_count == 2'd0 && !end1_valid && !end2_valid && !end3_valid && !end4_valid &&
-                      runs_out == 4'd0 && !read_cmd_valid && !committed_ahead && !rewind && !reset_event;
+  // no packet end known, no read outstanding and no core reset in progress, registered
+  // A core reset that starts in the cycle of the restart is harmless, because the rewind then
+  // finds no packet and returns replay_pointer to the restarted free_pointer.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      ring_quiet <= 1'b0;
+    else
+      ring_quiet <= end_count == 2'd0 && !end1_valid && !end2_valid && !end3_valid && !end4_valid &&
+                    runs_out == 4'd0 && !read_cmd_valid && !committed_ahead && !rewind && !reset_event &&
+                    replay_pointer == free_pointer;
 
   // free, and the core reset: free completed packets, drop a started one, rewind
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       free_pointer <= '0;
       free_address <= '0;
-      free_limits <= '0;
+      free_limits <= limits_of(16'd0, RING_RECORDS_MAX);
       end_count <= '0;
       taken_total <= '0;
       taken_seen <= '0;
       taken_over <= '0;
+      front_done <= 1'b0;
       free_beat <= '0;
       read_previous <= '0;
       read_delta <= '0;
       core_reset_drops <= '0;
       replayed_packets <= '0;
     end else begin
-      if (!store_ready) begin
-        free_limits <= limits_of(16'd0, ring_size);
-      end else if (reset_event) begin
+      if (reset_event) begin
         read_delta <= '0;
       end else if (rewind) begin
         if (drop) begin
@@ -409,6 +416,7 @@ module lm_replay_reader
         taken_total <= '0;
         taken_seen <= '0;
         taken_over <= '0;
+        front_done <= 1'b0;
         free_beat <= '0;
         read_previous <= '0;
         read_delta <= '0;
@@ -420,10 +428,11 @@ module lm_replay_reader
           free_limits <= front.limits;
           replayed_packets <= saturating_add(replayed_packets, 5'd1);
         end
-        end_count <= end_count + 2'(push) - 2'(pop);
+        end_count <= count_next;
         taken_total <= taken_total + 24'(read_delta);
         taken_seen <= taken_total;
-        taken_over <= pop ? over_after : over_kept;
+        taken_over <= over_next;
+        front_done <= count_next != 2'd0 && !over_next[23];
         read_delta <= '0;
         if (!replay_held && view_valid) begin
           read_delta <= read_seen - read_previous;
@@ -451,6 +460,8 @@ module lm_replay_reader
   // checks
   always_ff @(posedge clk or negedge rst_n)
     if (rst_n) begin
+      assert (front_done == (end_count != 2'd0 && !taken_over[23]))
+        else $error("lm_replay_reader: free decision out of step with the end queue");
       assert (!(push && !pop && end_count == 2'(END_QUEUE_DEPTH)))
         else $error("lm_replay_reader: end queue overflow");
       assert (!(drop && end_count <= 2'(rewind_done)))
