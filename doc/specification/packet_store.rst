@@ -656,5 +656,7 @@ The store testbench (``tb/store``) runs every case. Its own cases add the
 ring size rule: ``ring_size_taken_when_empty`` (a size written while
 packets are stored is taken once they are freed, with the pointers beyond
 the new ring), ``ring_size_with_header_open`` (an empty ring with an
-admitted packet in its header record does not take it) and
-``ring_size_clamped`` (a value below 6 is used as 6).
+admitted packet in its header record does not take it),
+``ring_size_with_header_sync`` (the free that empties the ring lined up with
+a header SYNC at four offsets) and ``ring_size_clamped`` (a value below 6 is
+used as 6).

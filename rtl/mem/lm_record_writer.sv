@@ -293,7 +293,7 @@ module lm_record_writer
     gap_small <= header_sequence - expected_sequence <= 16'd15;
   end
 
-  // counters are updated a cycle after their events
+  // counters are updated a cycle after their events, link drops two cycles after
   logic       gap_event, abort_event, store_full_event, commit_event;
   logic [4:0] link_drop_increment;
 
@@ -310,7 +310,11 @@ module lm_record_writer
       commit_event <= commit;
     end
 
-  assign link_drop_increment = (gap_event ? 5'(sequence_gap[3:0]) : 5'd0) + 5'(abort_event);
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      link_drop_increment <= '0;
+    else
+      link_drop_increment <= (gap_event ? 5'(sequence_gap[3:0]) : 5'd0) + 5'(abort_event);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -247,6 +247,7 @@ module lm_replay_reader
   logic [7:0]    record_word;
   logic [12:0]   position, last_position;
   pointer_t      return_pointer;
+  logic          return_wraps;
   logic [1:0]    record_type;
   logic [11:0]   record_index;
   logic [63:0]   low_word;
@@ -290,13 +291,18 @@ module lm_replay_reader
           end
         end
         if (record_word == 8'(STORED_WORDS - 1)) begin
-          return_pointer <= advance(return_pointer, ring_last);
+          return_pointer <= return_wraps ? {!return_pointer.lap, 16'd0}
+                                         : {return_pointer.lap, return_pointer.index + 16'd1};
           position <= position == last_position ? 13'd0 : position + 13'd1;
         end
       end
       if (ring_restart)
         return_pointer <= '0;
     end
+
+  // a record's last word comes at least 160 cycles after return_pointer or ring_last last changed
+  always_ff @(posedge clk)
+    return_wraps <= return_pointer.index == ring_last;
 
   always_ff @(posedge clk)
     if (keep) begin
@@ -462,6 +468,9 @@ module lm_replay_reader
     if (rst_n) begin
       assert (front_done == (end_count != 2'd0 && !taken_over[23]))
         else $error("lm_replay_reader: free decision out of step with the end queue");
+      assert (!(keep && !reset_event && record_word == 8'(STORED_WORDS - 1) &&
+                return_wraps != (return_pointer.index == ring_last)))
+        else $error("lm_replay_reader: wrap flag of the returned record out of date");
       assert (!(push && !pop && end_count == 2'(END_QUEUE_DEPTH)))
         else $error("lm_replay_reader: end queue overflow");
       assert (!(drop && end_count <= 2'(rewind_done)))

@@ -67,6 +67,7 @@ struct Entry {
   uint64_t data = 0;
   bool epoch = false;
   bool header_first = false;
+  bool header_sync = false;
   bool record_end = false;
 };
 
@@ -571,6 +572,8 @@ class Bench {
   int64_t last_flag = -1;
   int64_t visible_cap = -1;
   bool cap_on_header = false;
+  bool cap_on_sync = false;
+  bool anchor(const Entry& e) const { return cap_on_sync ? e.header_sync : e.header_first; }
   int cap_on_header_ahead = 0;
   bool cap_released_on_header = false;
   int64_t visible_last_open = 0;
@@ -892,7 +895,7 @@ void Bench::cycle() {
   ref.now = now;
 
   // a free made visible a set number of cycles before the header's first word is offered
-  if (cap_on_header && cap_on_header_ahead > 0 && record_valid_now() && record_fifo.front().entry.header_first) {
+  if (cap_on_header && cap_on_header_ahead > 0 && record_valid_now() && anchor(record_fifo.front().entry)) {
     visible_cap = -1;
     cap_on_header = false;
     probe_release = now;
@@ -904,7 +907,7 @@ void Bench::cycle() {
 
   // the free reaches mem in the cycle in which the writer takes the header's first word
   if (cap_on_header && cap_on_header_ahead == 0 && top->record_valid && top->record_ready &&
-      record_fifo.front().entry.header_first) {
+      anchor(record_fifo.front().entry)) {
     visible_cap = -1;
     cap_on_header = false;
     cap_released_on_header = true;
@@ -968,7 +971,7 @@ void Bench::sample() {
     Entry e = record_fifo.front().entry;
     record_fifo.pop_front();
     taken_entries.push_back({e, now});
-    if (probe_release >= 0 && e.header_first) {
+    if (probe_release >= 0 && anchor(e)) {
       cap_released_on_header = now == probe_release + cap_on_header_ahead;
       preconditions["header's first word taken the set number of cycles after the free"] = cap_released_on_header;
       probe_release = -1;
@@ -1590,6 +1593,7 @@ void Bench::push_record(int type, unsigned seq, int n, int record, bool good, ui
   Entry sync;
   sync.kind = SYNC;
   sync.info = type;
+  sync.header_sync = type == HEADER;
   board.push_back(sync);
   if (type != IDLE) {
     for (int w = 0; w < record_words; ++w) {
@@ -1765,7 +1769,7 @@ bool Bench::run_case(const std::string& path) {
   for (const CaseLine& l : lines) {
     if (l.words[0] == "ring_size" && l.words.size() == 2) ring_size = std::atoi(l.words[1].c_str());
     if (l.words[0] == "free_with_next_header" || l.words[0] == "free_before_next_header" ||
-        l.words[0] == "core_reset_with_last_take") {
+        l.words[0] == "free_before_next_header_sync" || l.words[0] == "core_reset_with_last_take") {
       timed = true;
     }
   }
@@ -1789,6 +1793,7 @@ bool Bench::run_case(const std::string& path) {
   uint64_t salt = 1;
   bool defer_last_take = false;
   int free_ahead = -1;
+  bool free_on_sync = false;
 
   auto parse_kv = [](const std::vector<std::string>& words, unsigned& seq, int& n) {
     for (const std::string& w : words) {
@@ -1852,6 +1857,7 @@ bool Bench::run_case(const std::string& path) {
       Entry e;
       e.kind = SYNC;
       e.info = partial_type < 0 ? 0 : partial_type;
+      e.header_sync = partial_type == HEADER;
       board.push_back(e);
       word_index = 0;
     } else if (op == "words") {
@@ -1926,6 +1932,7 @@ bool Bench::run_case(const std::string& path) {
         visible_cap = cap;
         if (free_ahead >= 0) {
           cap_on_header = true;
+          cap_on_sync = free_on_sync;
           cap_on_header_ahead = free_ahead + options.space_latency - options.entry_latency;
           if (cap_on_header_ahead < 0) fail("entry latency above space latency plus the case's lead");
           cap_released_on_header = false;
@@ -1955,8 +1962,13 @@ bool Bench::run_case(const std::string& path) {
       top->ring_records = uint16_t(ring_register);
     } else if (op == "free_with_next_header") {
       free_ahead = 0;
+      free_on_sync = false;
     } else if (op == "free_before_next_header") {
       free_ahead = l.words.size() > 1 ? std::atoi(l.words[1].c_str()) : 1;
+      free_on_sync = false;
+    } else if (op == "free_before_next_header_sync") {
+      free_ahead = l.words.size() > 1 ? std::atoi(l.words[1].c_str()) : 1;
+      free_on_sync = true;
     } else if (op == "core_reset" || op == "core_reset_with_last_take") {
       bool last_take = op == "core_reset_with_last_take";
       if (!wait_until([this]() { return entries_done(); }, 200000, "the record fifo to empty"))

@@ -21,7 +21,7 @@ for seed in $seeds; do
   mkdir -p "$out/seed$seed"
   nextpnr-ecp5 -q --85k --package CABGA756 --speed 8 --out-of-context --placer static \
     --json "$out/lm_packet_store.json" --freq "$megahertz" --seed "$seed" \
-    --report "$out/seed$seed/report.json" \
+    --report "$out/seed$seed/report.json" --write "$out/seed$seed/routed.json" \
     --log "$out/seed$seed/pnr.log" > /dev/null 2>&1 &
 done
 wait

@@ -12,7 +12,7 @@ The bench drives `lm_packet_store` on its ports in Verilator. A C++ harness (`tb
 | core reset | the FIFO flushes at once and `core_in_reset` follows 2 cycles later; on release the flag falls first and `replay_space` returns a few cycles after it |
 | memory model | one run in service and one waiting, grants after random delays, write words pulled from 6 cycles after the grant, read words returned without back-pressure, runs served in order of acceptance |
 
-Directed runs take the cases of `tests/cases/store/` and of `cases/` here, in the case language of the Packet store chapter. Each case starts from a mem reset with its ring size. A `core_take` starts once the writer has taken every entry before it and ends when mem has seen the reads. Unless a timed line follows, the bench then waits 32 cycles, so that the case does not depend on the store's internal delays. `cases/` adds to the language: `free_before_next_header K` makes the free of the next `core_take` visible on `replay_space` K cycles before the writer takes the next header's first WORD, and `words K seq=S n=N` after `sync header` starts the header with a first word that carries S and N. The cases `ring_size_*` write the ring size register during the case with `ring_write`.
+Directed runs take the cases of `tests/cases/store/` and of `cases/` here, in the case language of the Packet store chapter. Each case starts from a mem reset with its ring size. A `core_take` starts once the writer has taken every entry before it and ends when mem has seen the reads. Unless a timed line follows, the bench then waits 32 cycles, so that the case does not depend on the store's internal delays. `cases/` adds to the language: `free_before_next_header K` makes the free of the next `core_take` visible on `replay_space` K cycles before the writer takes the next header's first WORD, `free_before_next_header_sync K` does the same with the next header's SYNC, and `words K seq=S n=N` after `sync header` starts the header with a first word that carries S and N. The cases `ring_size_*` write the ring size register during the case with `ring_write`. `ring_size_with_header_sync` lines up the free that empties the ring with a header SYNC at four offsets, and fails with a design assertion when the ring-size decision ignores a header SYNC in the writer's entry register.
 
 Random runs mix packets of 1 to 40 data records and longer than the ring, idle records, bad ENDs, BADSYNCs, link faults that lose up to 25 record periods, core resets, core stalls that fill the ring and a starved write port. They end with a good packet, idle records and a drained store.
 
@@ -40,9 +40,9 @@ A run fails on any mismatch, a design assertion, a time-out, an unmet case preco
 | Target | Content | Time |
 |---|---|---|
 | `make -C tb/store test` | every case, two random runs of 5 M cycles on the model and one on the SDRAM pair | 15 s |
-| `make -C tb/store untimed` | as `test`, leaving out the three cases that line up a free or the flag with the store to the cycle | 13 s |
+| `make -C tb/store untimed` | as `test`, leaving out the four cases that line up a free or the flag with the store to the cycle | 13 s |
 | `make -C tb/store planted` | a counter off by one, a flipped expected bit, a flipped bit in the memory model, `record_drained` forced with the fault, each of which must fail | 1 s |
 | `make -C tb/store sdram` | every case and a random run on the SDRAM pair | 5 s |
 | `make -C tb/store long` | longer random runs, and one on the full 39,321-record ring | 70 s |
 
-`SPACE_LATENCY` and `ENTRY_LATENCY` (default 0, the chapter's cycle timing) give the cycles from `replay_space` to the store's taken count and from taking an entry to acting on it, and the timed cases are lined up with them. The binary also takes `--trace`, `--trace-from CYCLE`, `--ring N` and `--seed N`.
+`SPACE_LATENCY` (7) and `ENTRY_LATENCY` (1) give the cycles from `replay_space` to the store's free and from taking an entry to acting on it, as the Packet store chapter's cycle timing states them at the ports, and the timed cases are lined up with them. The binary's own defaults are 0. The binary also takes `--trace`, `--trace-from CYCLE`, `--ring N` and `--seed N`.
