@@ -194,7 +194,8 @@ Admission is decided at the first WORD of a header, which carries N in bits
 
     N + 5 <= ring_size - distance(free_pointer, write_pointer)
 
-where ``free_pointer`` is the registered value of the previous cycle. No
+where ``free_pointer`` is the registered value of the previous cycle (two
+cycles before at the ports, see Cycle timing). No
 packet is in flight at a header, so ``write_pointer`` equals
 ``start_pointer``. A refused packet is not written at all. Its header and
 every later record of it are discarded as described above, because they
@@ -397,16 +398,26 @@ The store adds one stall and no bypass:
   reaches the packet end.
 
 At the ports of ``lm_packet_store`` three register stages add fixed
-latencies to these rules. The writer acts on an entry in the cycle after
-``record_ready`` has taken it. ``replay_space`` falls asynchronously when a
+latencies to these rules, and a fourth lies between the reader and the
+writer. The writer acts on an entry in the cycle after ``record_ready`` has
+taken it. ``replay_space`` falls asynchronously when a
 core reset flushes the replay FIFO, so it passes three capture registers
 before the taken count is formed from it, and a free takes effect seven
-cycles after the port shows the space that completes a packet. A core reset
-is acted on one cycle after ``core_in_reset`` is seen. The order of events
+cycles after the port shows the space that completes a packet. The writer
+keeps its own registered copy of the lap bit of ``free_pointer`` and of the
+admission limits that follow it, so that the reader's free decision and the
+writer's admission are not one path across the store. Admission therefore
+sees a free one cycle later than the rule above: a free that lands two
+cycles before the cycle in which a header's first WORD is acted on counts
+for that header, and one that lands a cycle later does not. The copy takes
+the values of the new ring in the cycle in which a new ring size is taken.
+A core reset is acted on one cycle after ``core_in_reset`` is seen. The order of events
 is the one the models check, and only the cycle in which each becomes
 visible moves. The models do not contain these stages. A later free holds
 records longer and a later reset reaction sees fewer beats taken, and
-neither changes an owner.
+neither changes an owner. The store testbench runs its timed cases with
+these latencies (``SPACE_LATENCY`` 7, ``ENTRY_LATENCY`` 1 and
+``FREE_LATENCY`` 1).
 
 Model checking
 --------------
@@ -659,4 +670,7 @@ the new ring), ``ring_size_with_header_open`` (an empty ring with an
 admitted packet in its header record does not take it),
 ``ring_size_with_header_sync`` (the free that empties the ring lined up with
 a header SYNC at four offsets) and ``ring_size_clamped`` (a value below 6 is
-used as 6).
+used as 6). ``free_two_cycles_before_header`` and
+``refused_free_one_cycle_before`` place a free two cycles and one cycle
+before the writer takes a header's first WORD, which admits and refuses the
+packet under the latency of the writer's copy of the free pointer.

@@ -62,7 +62,8 @@ module lm_packet_store
   // and nothing of a packet is held by the writer or the reader. Every pointer then returns to
   // record 0, so no pointer can lie beyond a smaller ring. Each term of the decision is a register
   // of the previous cycle, so the restart reaches both units from four flip-flops.
-  logic [15:0] ring_target, ring_last;
+  logic [15:0] ring_target, ring_last, resize_target, resize_last;
+  limits_t     resize_limits;
   logic        ring_loaded, store_ready;
   logic        writer_quiet, reader_quiet, resize_due, pointers_meet, ring_restart;
 
@@ -74,6 +75,9 @@ module lm_packet_store
       ring_size <= RING_RECORDS_MAX;
       ring_last <= RING_RECORDS_MAX - 16'd1;
       resize_due <= 1'b0;
+      resize_target <= RING_RECORDS_MAX;
+      resize_last <= RING_RECORDS_MAX - 16'd1;
+      resize_limits <= limits_of(16'd0, RING_RECORDS_MAX);
       pointers_meet <= 1'b1;
       ring_loaded <= 1'b0;
       store_ready <= 1'b0;
@@ -85,12 +89,16 @@ module lm_packet_store
       else
         ring_target <= ring_records;
 
+      // the new size and its values at record 0, from the target that resize_due compared
       resize_due <= !ring_restart && ring_target != ring_size;
+      resize_target <= ring_target;
+      resize_last <= ring_target - 16'd1;
+      resize_limits <= limits_of(16'd0, ring_target);
       pointers_meet <= commit_pointer == free_pointer;
 
       if (ring_restart) begin
-        ring_size <= ring_target;
-        ring_last <= ring_target - 16'd1;
+        ring_size <= resize_target;
+        ring_last <= resize_last;
       end
 
       ring_loaded <= 1'b1;
@@ -98,7 +106,7 @@ module lm_packet_store
     end
 
   lm_record_writer writer (
-    .clk, .rst_n, .ring_last, .ring_restart,
+    .clk, .rst_n, .ring_last, .ring_restart, .restart_limits(resize_limits),
     .record_valid, .record_ready, .record_data,
     .link_fault, .record_drained,
     .free_pointer, .free_limits,
@@ -110,7 +118,7 @@ module lm_packet_store
   );
 
   lm_replay_reader reader (
-    .clk, .rst_n, .ring_size, .ring_last, .ring_restart, .ring_target,
+    .clk, .rst_n, .ring_size, .ring_last, .ring_restart, .restart_limits(resize_limits),
     .ring_quiet(reader_quiet),
     .commit_pointer, .core_in_reset,
     .read_cmd_valid, .read_cmd_ready, .read_cmd_addr, .read_cmd_bursts,

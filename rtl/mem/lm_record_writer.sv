@@ -11,6 +11,7 @@ module lm_record_writer
   input  logic        rst_n,
   input  logic [15:0] ring_last,
   input  logic        ring_restart,
+  input  limits_t     restart_limits,
 
   // record fifo read side; an entry is acted on in the cycle after record_ready takes it
   input  logic        record_valid,
@@ -20,7 +21,7 @@ module lm_record_writer
   input  logic        link_fault,
   output logic        record_drained,
 
-  // free_pointer and its admission limits, registered by the reader
+  // free_pointer and its admission limits, registered by the reader and again here
   input  pointer_t    free_pointer,
   input  limits_t     free_limits,
 
@@ -116,11 +117,29 @@ module lm_record_writer
   logic signed [18:0] slack;
   logic               room;
 
+  // The reader's free_pointer and limits pass a register at the writer's edge, so a free counts
+  // for a header whose first WORD is acted on two cycles after it. A restart loads the values of
+  // the new ring at once, because a header's first WORD can be acted on in the next cycle.
+  logic    free_lap;
+  limits_t limits;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      free_lap <= 1'b0;
+      limits <= limits_of(16'd0, RING_RECORDS_MAX);
+    end else if (ring_restart) begin
+      free_lap <= 1'b0;
+      limits <= restart_limits;
+    end else begin
+      free_lap <= free_pointer.lap;
+      limits <= free_limits;
+    end
+
   // no packet is in flight at a header, so start_pointer stands for write_pointer without
   // waiting for an abort to return it
   assign header_records = entry.data[31:16];
   assign demand = 18'(header_records) + 18'(start_pointer.index);
-  assign limit = start_pointer.lap == free_pointer.lap ? free_limits.same_lap : free_limits.other_lap;
+  assign limit = start_pointer.lap == free_lap ? limits.same_lap : limits.other_lap;
   assign slack = 19'(limit) - 19'(demand);
   assign room = !slack[18];
 

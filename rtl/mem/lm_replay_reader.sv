@@ -11,7 +11,7 @@ module lm_replay_reader
 
   // a new ring size, taken while ring_quiet is high and the ring is empty
   input  logic         ring_restart,
-  input  logic [15:0]  ring_target,
+  input  limits_t      restart_limits,
   output logic         ring_quiet,
 
   input  pointer_t     commit_pointer,
@@ -450,7 +450,7 @@ module lm_replay_reader
       if (ring_restart) begin
         free_pointer <= '0;
         free_address <= '0;
-        free_limits <= limits_of(16'd0, ring_target);
+        free_limits <= restart_limits;
       end
     end
 

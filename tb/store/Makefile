@@ -16,11 +16,13 @@ extra := $(CURDIR)/cases
 
 .PHONY: test untimed cases random sdram long planted build clean
 
-# cycles from replay_space to the store's taken count and from taking an entry to acting on it,
-# as the Packet store chapter's cycle timing gives them at the ports
+# cycles from replay_space to the store's free, from taking an entry to acting on it, and from a
+# free to the admission that sees it beyond the previous cycle, as the Packet store chapter's
+# cycle timing gives them
 SPACE_LATENCY ?= 7
 ENTRY_LATENCY ?= 1
-timing := --space-latency $(SPACE_LATENCY) --entry-latency $(ENTRY_LATENCY)
+FREE_LATENCY ?= 1
+timing := --space-latency $(SPACE_LATENCY) --entry-latency $(ENTRY_LATENCY) --free-latency $(FREE_LATENCY)
 randoms := --random 5000000 --random 5000000 --random-sdram 5000000
 
 test: $(bench)

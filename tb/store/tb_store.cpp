@@ -92,6 +92,7 @@ struct Options {
   std::string plant;
   int space_latency = 0;
   int entry_latency = 0;
+  int free_latency = 0;
   bool trace = false;
   int64_t trace_from = 0;
   bool untimed_only = false;
@@ -182,6 +183,9 @@ class Reference {
   static uint32_t bump(uint32_t value, uint32_t by) { return std::min<uint32_t>(value + by, 0xFFFF); }
 
   int64_t room() const { return ring - (write_abs - free_abs); }
+  // admission sees the free pointer free_latency cycles later than the rest of the store
+  int64_t admission_free = -1;
+  int64_t admission_view() const { return admission_free >= 0 ? std::min(admission_free, free_abs) : free_abs; }
   int64_t committed_end() const { return committed.empty() ? free_abs : committed.back().start + committed.back().records; }
 
   bool optional(int64_t serial) const { return aborted_packets.count(serial) || (tentative && serial == packet_serial); }
@@ -345,8 +349,8 @@ class Reference {
       uint16_t seq = uint16_t(data >> 32);
       int n = int((data >> 16) & 0xFFFF);
       // the implementation may decide with any free pointer from free_floor to the present one
-      bool fits = int64_t(n) + 5 <= room();
-      tentative = fits != (int64_t(n) + 5 <= ring - (write_abs - std::min(free_floor, free_abs)));
+      bool fits = int64_t(n) + 5 <= ring - (write_abs - admission_view());
+      tentative = fits != (int64_t(n) + 5 <= ring - (write_abs - std::min(free_floor, admission_view())));
       if (tentative) ++tentative_admissions;
       if (fits) {
         state = ADMITTED;
@@ -366,7 +370,8 @@ class Reference {
         ++refusals;
         if (note) {
           char text[120];
-          std::snprintf(text, sizeof text, "packet %u refused: needs %d records, room %" PRId64, seq, n + 5, room());
+          std::snprintf(text, sizeof text, "packet %u refused: needs %d records, room %" PRId64, seq, n + 5,
+                        ring - (write_abs - admission_view()));
           note(text);
         }
       }
@@ -578,6 +583,7 @@ class Bench {
   bool cap_released_on_header = false;
   int64_t visible_last_open = 0;
   std::deque<int64_t> visible_history;
+  std::deque<int64_t> free_starts;
   bool random_guards = false;
   bool beat_written = false;
   bool drained_seen = false;
@@ -717,6 +723,7 @@ void Bench::reset_all(int ring_size, bool sdram) {
   ref.note = [this](const char* t) { trace("%s", t); };
   ref.dut_refused = [this]() { return unsigned(top->store_full_drops) == std::min<uint32_t>(ref.store_full_drops + 1, 0xFFFF); };
   free_history.clear();
+  free_starts.clear();
 
   board.clear();
   record_fifo.clear();
@@ -965,6 +972,11 @@ void Bench::cycle() {
 
 void Bench::sample() {
   if (top->ring_size != unsigned(dut_ring)) on_ring_size(top->ring_size);
+
+  // the free pointer at the start of each cycle, for admission free_latency cycles on
+  free_starts.push_back(ref.free_abs);
+  while (int(free_starts.size()) > options.free_latency + 1) free_starts.pop_front();
+  ref.admission_free = free_starts.front();
 
   // record fifo; the rules act on an entry entry_latency cycles after the writer takes it
   if (top->record_valid && top->record_ready) {
@@ -2269,6 +2281,7 @@ int main(int argc, char** argv) {
     else if (a == "--plant") options.plant = next();
     else if (a == "--space-latency") options.space_latency = std::atoi(next().c_str());
     else if (a == "--entry-latency") options.entry_latency = std::atoi(next().c_str());
+    else if (a == "--free-latency") options.free_latency = std::atoi(next().c_str());
     else if (a == "--trace") options.trace = true;
     else if (a == "--untimed-cases") options.untimed_only = true;
     else if (a == "--trace-from") {

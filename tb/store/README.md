@@ -40,9 +40,9 @@ A run fails on any mismatch, a design assertion, a time-out, an unmet case preco
 | Target | Content | Time |
 |---|---|---|
 | `make -C tb/store test` | every case, two random runs of 5 M cycles on the model and one on the SDRAM pair | 15 s |
-| `make -C tb/store untimed` | as `test`, leaving out the four cases that line up a free or the flag with the store to the cycle | 13 s |
+| `make -C tb/store untimed` | as `test`, leaving out the five cases that line up a free or the flag with the store to the cycle | 13 s |
 | `make -C tb/store planted` | a counter off by one, a flipped expected bit, a flipped bit in the memory model, `record_drained` forced with the fault, each of which must fail | 1 s |
 | `make -C tb/store sdram` | every case and a random run on the SDRAM pair | 5 s |
 | `make -C tb/store long` | longer random runs, and one on the full 39,321-record ring | 70 s |
 
-`SPACE_LATENCY` (7) and `ENTRY_LATENCY` (1) give the cycles from `replay_space` to the store's free and from taking an entry to acting on it, as the Packet store chapter's cycle timing states them at the ports, and the timed cases are lined up with them. The binary's own defaults are 0. The binary also takes `--trace`, `--trace-from CYCLE`, `--ring N` and `--seed N`.
+`SPACE_LATENCY` (7), `ENTRY_LATENCY` (1) and `FREE_LATENCY` (1) give the cycles from `replay_space` to the store's free, from taking an entry to acting on it, and by which admission sees a free later than the previous-cycle rule, as the Packet store chapter's cycle timing states them, and the timed cases are lined up with them. The binary's own defaults are 0. With `FREE_LATENCY=0` the case `refused_free_one_cycle_before` fails. The binary also takes `--trace`, `--trace-from CYCLE`, `--ring N` and `--seed N`.
