@@ -84,6 +84,26 @@ module lm_record_writer
       entry_stale <= record_data[71] != epoch;
     end
 
+  // one flag per kind, set only for a valid entry of the current epoch
+  logic fresh, fresh_sync, fresh_badsync, fresh_word, fresh_end, fresh_other;
+
+  assign fresh = record_valid && record_data[71] == epoch;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      fresh_sync <= 1'b0;
+      fresh_badsync <= 1'b0;
+      fresh_word <= 1'b0;
+      fresh_end <= 1'b0;
+      fresh_other <= 1'b0;
+    end else if (record_ready) begin
+      fresh_sync <= fresh && record_data[70:68] == ENTRY_SYNC;
+      fresh_badsync <= fresh && record_data[70:68] == ENTRY_BADSYNC;
+      fresh_word <= fresh && record_data[70:68] == ENTRY_WORD;
+      fresh_end <= fresh && record_data[70:68] == ENTRY_END;
+      fresh_other <= fresh && !(record_data[70:68] inside {ENTRY_SYNC, ENTRY_BADSYNC, ENTRY_WORD, ENTRY_END});
+    end
+
   // writer state
   packet_state_t packet_state, packet_state_now;
   disposition_t  disposition, disposition_now;
@@ -99,11 +119,12 @@ module lm_record_writer
   logic          expected_valid;
   logic [22:0]   write_address;
   logic [22:0]   start_address;
-  logic          restore, act, stale;
+  logic          restore, act, act_word, stale;
   logic [1:0] entry_type, due_type;
 
   assign stale = entry_stale;
-  assign act = take && !stale;
+  assign act_word = fresh_word && !fill_blocked;
+  assign act = fresh_sync || fresh_badsync || act_word || fresh_end || fresh_other;
   assign entry_type = entry.info[1:0];
   assign due_type = ltf_due ? RECORD_LTF : RECORD_DATA;
 
@@ -211,95 +232,92 @@ module lm_record_writer
 
     if (drain) begin
       abort = packet_state_now != NO_PACKET;
-    end else if (act && !in_record) begin
-      case (entry.kind)
-        ENTRY_SYNC:
-          case (packet_state_now)
-            NO_PACKET:
-              open_record = 1'b1;
-            ADMITTED:
-              if (entry_type == due_type)
-                continue_record = 1'b1;
-              else begin
-                abort = 1'b1;
-                protocol = 1'b1;
-                open_record = 1'b1;
-              end
-            default: begin
-              commit = 1'b1;
+    end else if (!in_record) begin
+      if (fresh_sync)
+        case (packet_state_now)
+          NO_PACKET:
+            open_record = 1'b1;
+          ADMITTED:
+            if (entry_type == due_type)
+              continue_record = 1'b1;
+            else begin
+              abort = 1'b1;
+              protocol = 1'b1;
               open_record = 1'b1;
             end
-          endcase
-        ENTRY_BADSYNC:
-          abort = packet_state_now != NO_PACKET;
-        ENTRY_WORD, ENTRY_END: begin
-          abort = packet_state_now != NO_PACKET;
-          protocol = 1'b1;
-        end
-        default:
-          protocol = 1'b1;
-      endcase
-    end else if (act) begin
-      case (entry.kind)
+          default: begin
+            commit = 1'b1;
+            open_record = 1'b1;
+          end
+        endcase
+      if (fresh_badsync)
+        abort = packet_state_now != NO_PACKET;
+      if (act_word || fresh_end) begin
+        abort = packet_state_now != NO_PACKET;
+        protocol = 1'b1;
+      end
+      if (fresh_other)
+        protocol = 1'b1;
+    end else begin
 
-        // a sync inside a record ends it as a bad END
-        ENTRY_SYNC, ENTRY_BADSYNC: begin
+      // a sync inside a record ends it as a bad END
+      if (fresh_sync || fresh_badsync) begin
+        protocol = 1'b1;
+        abort = disposition_now == WRITE_RECORD;
+        close_record = 1'b1;
+        open_record = fresh_sync;
+      end
+
+      if (act_word) begin
+        if (record_full) begin
           protocol = 1'b1;
           abort = disposition_now == WRITE_RECORD;
           close_record = 1'b1;
-          open_record = entry.kind == ENTRY_SYNC;
-        end
-
-        ENTRY_WORD:
-          if (record_full) begin
-            protocol = 1'b1;
-            abort = disposition_now == WRITE_RECORD;
-            close_record = 1'b1;
-          end else
-            case (disposition_now)
-              HEADER_RECORD: begin
-                first_word = 1'b1;
-                store_word = 1'b1;
-              end
-              WRITE_RECORD:
-                store_word = 1'b1;
-              IDLE_RECORD:
-                protocol = 1'b1;
-              default: ;
-            endcase
-
-        ENTRY_END: begin
-          close_record = 1'b1;
-          protocol = disposition_now == IDLE_RECORD ? !record_empty : !record_full;
+        end else
           case (disposition_now)
+            HEADER_RECORD: begin
+              first_word = 1'b1;
+              store_word = 1'b1;
+            end
             WRITE_RECORD:
-              if (!end_good)
-                abort = 1'b1;
-              else begin
-                if (at_header) begin
-                  header_end = 1'b1;
-
-                  if (fields_bad) begin
-                    abort = 1'b1;
-                    protocol = 1'b1;
-                  end
-                end
-                if (!abort) begin
-                  if (at_last_record)
-                    await_sync = 1'b1;
-                  else
-                    next_record = 1'b1;
-                end
-              end
-            REFUSED_RECORD:
-              refused_end = end_good;
+              store_word = 1'b1;
+            IDLE_RECORD:
+              protocol = 1'b1;
             default: ;
           endcase
-        end
+      end
 
-        default:
-          protocol = 1'b1;
-      endcase
+      if (fresh_end) begin
+        close_record = 1'b1;
+        protocol = disposition_now == IDLE_RECORD ? !record_empty : !record_full;
+        case (disposition_now)
+          WRITE_RECORD:
+            if (!end_good)
+              abort = 1'b1;
+            else begin
+              if (at_header) begin
+                header_end = 1'b1;
+
+                if (fields_bad) begin
+                  abort = 1'b1;
+                  protocol = 1'b1;
+                end
+              end
+              if (!abort) begin
+                if (at_last_record)
+                  await_sync = 1'b1;
+                else
+                  next_record = 1'b1;
+              end
+            end
+          REFUSED_RECORD:
+            refused_end = end_good;
+          default: ;
+        endcase
+      end
+
+      if (fresh_other)
+        protocol = 1'b1;
     end
   end
 
@@ -312,18 +330,21 @@ module lm_record_writer
     gap_small <= header_sequence - expected_sequence <= 16'd15;
   end
 
-  // counters are updated a cycle after their events, link drops two cycles after
-  logic       gap_event, abort_event, store_full_event, commit_event;
+  // counters and the expected sequence number are updated a cycle after their events, link
+  // drops two cycles after
+  logic       gap_event, abort_event, store_full_event, commit_event, sequence_event;
   logic [4:0] link_drop_increment;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       gap_event <= 1'b0;
+      sequence_event <= 1'b0;
       abort_event <= 1'b0;
       store_full_event <= 1'b0;
       commit_event <= 1'b0;
     end else begin
       gap_event <= (header_end || refused_end) && expected_valid && gap_small;
+      sequence_event <= header_end || refused_end;
       abort_event <= abort && (header_good || header_end);
       store_full_event <= refused_end;
       commit_event <= commit;
@@ -391,7 +412,7 @@ module lm_record_writer
         record_full <= 1'b0;
         record_last_word <= 1'b0;
         record_empty <= 1'b1;
-      end else if (act && in_record && entry_word && !record_full) begin
+      end else if (act_word && in_record && !record_full) begin
         word_count <= word_count + 8'd1;
         record_full <= record_last_word;
         record_last_word <= word_count == 8'(STORED_WORDS - 2);
@@ -421,7 +442,7 @@ module lm_record_writer
       if (drain)
         epoch <= !epoch;
 
-      if (header_end || refused_end) begin
+      if (sequence_event) begin
         expected_sequence <= header_sequence + 16'd1;
         expected_valid <= 1'b1;
         if (expected_valid && !gap_small)

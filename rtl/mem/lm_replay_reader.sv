@@ -248,6 +248,7 @@ module lm_replay_reader
   logic [12:0]   position, last_position;
   pointer_t      return_pointer;
   logic          return_wraps;
+  logic          record_first, record_last, position_first, position_end;
   logic [1:0]    record_type;
   logic [11:0]   record_index;
   logic [63:0]   low_word;
@@ -263,6 +264,9 @@ module lm_replay_reader
       record_index <= '0;
       replay_write <= 1'b0;
       beat_number <= '0;
+      record_first <= 1'b1;
+      record_last <= 1'b0;
+      position_first <= 1'b1;
     end else begin
       replay_write <= keep && record_word[0] && !reset_event;
       if (reset_event)
@@ -275,10 +279,15 @@ module lm_replay_reader
         epoch <= !epoch;
         record_word <= '0;
         position <= '0;
+        record_first <= 1'b1;
+        record_last <= 1'b0;
+        position_first <= 1'b1;
       end else if (keep) begin
-        record_word <= record_word == 8'(STORED_WORDS - 1) ? 8'd0 : record_word + 8'd1;
-        if (record_word == 8'd0) begin
-          if (position == 13'd0) begin
+        record_word <= record_last ? 8'd0 : record_word + 8'd1;
+        record_first <= record_last;
+        record_last <= record_word == 8'(STORED_WORDS - 2);
+        if (record_first) begin
+          if (position_first) begin
             record_type <= RECORD_HEADER;
             record_index <= '0;
             last_position <= 13'(read_data[27:16]) + 13'd4;
@@ -290,19 +299,23 @@ module lm_replay_reader
             record_index <= 12'(position - 13'd4);
           end
         end
-        if (record_word == 8'(STORED_WORDS - 1)) begin
+        if (record_last) begin
           return_pointer <= return_wraps ? {!return_pointer.lap, 16'd0}
                                          : {return_pointer.lap, return_pointer.index + 16'd1};
-          position <= position == last_position ? 13'd0 : position + 13'd1;
+          position <= position_end ? 13'd0 : position + 13'd1;
+          position_first <= position_end;
         end
       end
       if (ring_restart)
         return_pointer <= '0;
     end
 
-  // a record's last word comes at least 160 cycles after return_pointer or ring_last last changed
-  always_ff @(posedge clk)
+  // a record's last word comes at least 160 cycles after return_pointer, ring_last, position or
+  // last_position last changed
+  always_ff @(posedge clk) begin
     return_wraps <= return_pointer.index == ring_last;
+    position_end <= position == last_position;
+  end
 
   always_ff @(posedge clk)
     if (keep) begin
@@ -341,7 +354,7 @@ module lm_replay_reader
       end3_valid <= 1'b0;
       end4_valid <= 1'b0;
     end else begin
-      end1_valid <= keep && record_word == 8'd0 && position == 13'd0;
+      end1_valid <= keep && record_first && position_first;
       end2_valid <= end1_valid;
       end3_valid <= end2_valid;
       end4_valid <= end3_valid;
@@ -469,8 +482,12 @@ module lm_replay_reader
       assert (front_done == (end_count != 2'd0 && !taken_over[23]))
         else $error("lm_replay_reader: free decision out of step with the end queue");
       assert (!(keep && !reset_event && record_word == 8'(STORED_WORDS - 1) &&
-                return_wraps != (return_pointer.index == ring_last)))
-        else $error("lm_replay_reader: wrap flag of the returned record out of date");
+                (return_wraps != (return_pointer.index == ring_last) ||
+                 position_end != (position == last_position))))
+        else $error("lm_replay_reader: wrap or packet-end flag of the returned record out of date");
+      assert (record_first == (record_word == 8'd0) && record_last == (record_word == 8'(STORED_WORDS - 1)) &&
+              position_first == (position == 13'd0))
+        else $error("lm_replay_reader: word or position flags out of step with their counts");
       assert (!(push && !pop && end_count == 2'(END_QUEUE_DEPTH)))
         else $error("lm_replay_reader: end queue overflow");
       assert (!(drop && end_count <= 2'(rewind_done)))
