@@ -400,24 +400,28 @@ The store adds one stall and no bypass:
 At the ports of ``lm_packet_store`` three register stages add fixed
 latencies to these rules, and a fourth lies between the reader and the
 writer. The writer acts on an entry in the cycle after ``record_ready`` has
-taken it. ``replay_space`` falls asynchronously when a
-core reset flushes the replay FIFO, so it passes three capture registers
-before the taken count is formed from it, and a free takes effect seven
-cycles after the port shows the space that completes a packet. The writer
-keeps its own registered copy of the lap bit of ``free_pointer`` and of the
-admission limits that follow it, so that the reader's free decision and the
-writer's admission are not one path across the store. Admission therefore
-sees a free one cycle later than the rule above: a free that lands two
-cycles before the cycle in which a header's first WORD is acted on counts
-for that header, and one that lands a cycle later does not. The copy takes
-the values of the new ring in the cycle in which a new ring size is taken.
-A core reset is acted on one cycle after ``core_in_reset`` is seen. The order of events
-is the one the models check, and only the cycle in which each becomes
-visible moves. The models do not contain these stages. A later free holds
-records longer and a later reset reaction sees fewer beats taken, and
-neither changes an owner. The store testbench runs its timed cases with
-these latencies (``SPACE_LATENCY`` 7, ``ENTRY_LATENCY`` 1 and
-``FREE_LATENCY`` 1).
+taken it. ``replay_space`` falls asynchronously when a core reset flushes
+the replay FIFO, so it passes three capture registers before the taken
+count is formed from it, and a free takes effect seven cycles after the port
+shows the space that completes a packet. A core reset is acted on one cycle
+after ``core_in_reset`` is seen.
+
+The writer keeps its own registered copy of the lap bit of
+``free_pointer`` and of the admission limits that follow it. The reader's
+free decision and the writer's admission lie at opposite ends of the store
+in a full-device placement, and the copy keeps them from forming one path.
+Admission therefore sees a free one cycle later than the rule above. A free
+that lands two cycles before the cycle in which a header's first WORD is
+acted on counts for that header, and one that lands a cycle later does not.
+The copy takes the values of the new ring in the cycle in which a new ring
+size is taken.
+
+The order of events is the one the models check, and only the cycle in
+which each becomes visible moves. The models do not contain these stages.
+A later free holds records longer and a later reset reaction sees fewer
+beats taken, and neither changes an owner. The store testbench runs its
+timed cases with these latencies (``SPACE_LATENCY`` 7, ``ENTRY_LATENCY`` 1
+and ``FREE_LATENCY`` 1).
 
 Model checking
 --------------
