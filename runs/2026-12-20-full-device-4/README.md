@@ -66,6 +66,16 @@ rx link and supervisor blues, packet store pink, SDRAM controllers dark red,
 host bridge black, tx link teal. The white rows are the block RAM and
 multiplier rows. The Floorplan document gives the table.
 
+Where the router is short of wires: router2 (`--threads 4
+--router2-heatmap`) was run for 13 iterations on the placement of I2 (the
+placed design of 01ff784 seed 2 read back with `--no-pack --no-place`). Its
+overuse fell from 138,847 to 28,206 wires by iteration 7 and then rose again
+to 33,520, so it was stopped. In its congestion map of iteration 7 the 12
+hottest of 130 blocks of 10 by 10 tiles hold a third of the overuse, all at
+x 20 to 90 and y 40 to 80, where the two weight lanes meet. The rows y 50 to
+70 hold 43% of the overuse, and a second band at y 20 to 30, over the
+trackers and the pilot loops, 12%.
+
 ## Cause and fix
 
 nextpnr prints no critical path before routing, so the paths were read from
