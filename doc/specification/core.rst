@@ -17,6 +17,10 @@ Units
    * - Unit
      - Module
      - Function
+   * - replay intake
+     - ``lm_core_intake``
+     - registers the replay beats, keeps beat 0 of a header in the replay
+       FIFO until the slot controller has seen it
    * - slot controller
      - ``lm_core_slot``
      - parses replay beats, opens a slot per record, latches the slot
@@ -42,6 +46,48 @@ Units
    * - weight writer
      - ``lm_weight_writer``
      - weight frames in processing order into the weight FIFO
+
+Replay intake
+-------------
+
+The replay FIFO's block RAM output and its read handshake end at
+``lm_core_intake``, so that no path runs from the FIFO into the slot
+controller's decisions. The intake has an output register and a skid
+register, and ``replay_ready`` is a flop. It takes beats while the skid
+register is free, so at most two beats are taken ahead of the slot
+controller, and it gives one beat a cycle to the slot controller one cycle
+after the beat reached the port.
+
+Beat 0 of a header is never taken ahead. While the intake waits at a header,
+its output register holds a copy of the FIFO's head, and the word is taken
+from the FIFO in the cycle after the slot controller has consumed the copy.
+A core reset therefore finds every packet that the slot controller has not
+begun still whole in the FIFO, and the packet is replayed without a drop
+(Packet store chapter, Core reset). The rest of the packet, as many records
+as the header gives, is then taken as one stream. Beat 0 of any other record
+that the intake meets while it waits brings in the rest of that record only,
+and a beat outside a record is taken alone. Each header costs two idle
+cycles on the replay port.
+
+The port expects a beat that is valid to stay on the port until it is taken,
+as the replay FIFO keeps it in its output register. A head that leaves the
+port without being taken was removed by a flush from mem, and nothing is
+taken for it. A copy made in the cycle before such a flush can still reach
+the slot controller, which then opens a record that the next beat 0 cuts
+short, like any record that a flush cuts. A record cut short, a header that
+names more records than follow it, or a flush in the middle of a packet can
+let the intake take up to two beats of the next packet ahead. The store
+replays only whole committed packets, so of these only a mem reset arises in
+operation.
+
+The slot controller registers its outputs to the re-encoder (slot start,
+mode, packet start, symbol, half, decision beats), because the two units are
+placed apart. The re-encoder therefore starts one cycle after the slot
+opens. Until then the slot controller counts the start in that register as
+taken: the re-encoder reads as busy, and the half as held and not complete.
+Assertions in the slot controller check that every data slot gives the
+re-encoder exactly one start and exactly 16 decision beats, all delivered
+before the record's last beat.
 
 Slots
 -----

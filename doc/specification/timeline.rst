@@ -1,8 +1,8 @@
 Timeline
 ========
 
-The core works in slots. A slot begins when beat 0 of a record enters the
-core from replay, and each HT-LTF or data record of a packet opens one slot.
+The core works in slots. A slot begins when beat 0 of a record reaches the
+core's replay port, and each HT-LTF or data record of a packet opens one slot.
 Slot k belongs to data record k, and slot 0 to the fourth HT-LTF record.
 Every slot from slot 0 on sends exactly one weight frame, tagged with the
 data symbol that the weights are for, so a packet with N data records gives
@@ -62,34 +62,37 @@ Within slot k
 -------------
 
 The cycle counts below are core cycles from the start of the slot at the
-shortest slot of 352 cycles, as set out in the architecture.
+shortest slot of 352 cycles, as set out in the architecture. The replay
+intake and the registered inputs of the re-encoder (Core datapath chapter,
+Replay intake) put the slot's opening in cycle 1 and the re-encoder's start
+in cycle 2.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycles
      - Step
-   * - 0 to 16
-     - decision block, 16 beats of 128 bits
-   * - 0 to 40
+   * - 2 to 18
+     - decision block, 16 beats of 128 bits, into the re-encoder
+   * - 2 to 45
      - pilot loops: the pilots of y_(k-1) against H x_p with the pilot values
        of symbol k - 1, which need no decisions, then the loop update
-   * - 16 to 48
+   * - 18 to 49
      - re-encode and re-modulate x_(k-1)
-   * - 16 to 80
+   * - 17 to 81
      - y_k arrives (beats 16 to 79) and is written into the store
-   * - 48 + 6n
+   * - 49 + 6n
      - processing index n enters the tone pipeline: correction, LMS
        prediction, error and update, noise and signal sums, QR and
        substitution
-   * - 378
+   * - 379
      - the last tone (n = 55) enters, after slot k + 1 has begun at 352
-   * - 48 + 292 + 6n
+   * - 49 + 292 + 6n
      - at the latest, tone n of the frame tagged k + 1 has left the device
 
 The pilot loop update must finish before the first tone is corrected at
-cycle 48. It reads the pilot elements of H written by slot k - 1. The last
-pilot of slot k - 1 entered the tone pipeline 286 cycles before slot k
+cycle 49. It reads the pilot elements of H written by slot k - 1. The last
+pilot of slot k - 1 entered the tone pipeline 285 cycles before slot k
 begins, so the LMS part of the pipeline must have written it back by then.
 
 The last tone of slot k - 1 enters the tone pipeline 22 cycles before the
@@ -101,7 +104,7 @@ one symbol's result feeds the next slot's tones directly.
 Values held per slot
 --------------------
 
-At the shortest slot the last tone of slot k enters the tone pipeline 26
+At the shortest slot the last tone of slot k enters the tone pipeline 27
 cycles after slot k + 1 has begun, and it leaves the pipeline long after
 that. Every value that a slot's tones read is therefore either held for that
 slot or kept in a buffer with one copy per slot in flight.
@@ -114,25 +117,25 @@ slot or kept in a buffer with one copy per slot in flight.
      - Last read by slot k's tones
      - Held as
    * - decision block of symbol k - 1
-     - cycles 0 to 16
-     - re-encoder, cycle 48
+     - cycles 2 to 18
+     - re-encoder, cycle 49
      - one buffer, free before slot k + 1 writes
    * - x_(k-1), data tones and pilots
-     - cycles 16 to 48
-     - cycle 378 and the pipeline depth
-     - two buffers, because slot k + 1 writes x_k from cycle 368
+     - cycles 18 to 49
+     - cycle 379 and the pipeline depth
+     - two buffers, because slot k + 1 writes x_k from cycle 370
    * - y_(k-1) in the delayed-symbol store
      - slot k - 1
-     - cycle 378 and the correction depth
+     - cycle 379 and the correction depth
      - ring of three symbols, because slot k writes y_k and slot k + 1
-       writes y_(k+1) from cycle 368 while slot k still reads y_(k-1)
+       writes y_(k+1) from cycle 369 while slot k still reads y_(k-1)
    * - loop phase and slope per chain
-     - cycles 0 to 40
-     - cycle 378
-     - latched per slot, because slot k + 1 updates the loops from cycle 352
+     - cycles 2 to 45
+     - cycle 379
+     - latched per slot, because slot k + 1 updates the loops from cycle 354
    * - step exponent m
      - at the first tone, from the powers finished with symbol k - 2
-     - cycle 378
+     - cycle 379
      - latched per slot
    * - noise power for the weights
      - at the first tone, P_e finished with symbol k - 2

@@ -5,6 +5,7 @@ rtl/link/lm_link_pkg.sv
 rtl/core/reenc/lm_reenc_tables_pkg.sv
 rtl/mem/lm_store_pkg.sv
 rtl/core/lm_core.sv
+rtl/core/lm_core_intake.sv
 rtl/core/lm_core_slot.sv
 rtl/core/lm_core_slot_fifo.sv
 rtl/core/lm_weight_writer.sv

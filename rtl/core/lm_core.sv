@@ -5,7 +5,8 @@ module lm_core (
   // replay fifo read side, one beat of 128 bits a cycle at most; the sideband is
   // valid with replay_first (beat 0 of a record): record type 1 header, 2 HT-LTF,
   // 3 data, record index 0 for the header, 0 to 3 for HT-LTF, k for data record k,
-  // and the replay epoch
+  // and the replay epoch; a beat once valid stays on the port until it is taken or
+  // a flush removes it
   input  logic               replay_valid,
   output logic               replay_ready,
   input  logic [127:0]       replay_data,
@@ -68,6 +69,34 @@ module lm_core (
   output logic [13+6+512-1:0] probe3_data,
   output logic [15:0]        probe3_sequence
 );
+
+  // replay intake
+  logic         intake_valid;
+  logic         intake_ready;
+  logic         intake_first;
+  logic [127:0] intake_data;
+  logic [1:0]   intake_type;
+  logic [11:0]  intake_index;
+  logic         intake_epoch;
+
+  lm_core_intake intake (
+    .clk,
+    .rst_n,
+    .in_valid(replay_valid),
+    .in_ready(replay_ready),
+    .in_data(replay_data),
+    .in_first(replay_first),
+    .in_type(replay_type),
+    .in_index(replay_index),
+    .in_epoch(replay_epoch),
+    .out_valid(intake_valid),
+    .out_ready(intake_ready),
+    .out_data(intake_data),
+    .out_first(intake_first),
+    .out_type(intake_type),
+    .out_index(intake_index),
+    .out_epoch(intake_epoch)
+  );
 
   // slot controller
   logic         reenc_slot_start;
@@ -194,13 +223,13 @@ module lm_core (
   lm_core_slot slot (
     .clk,
     .rst_n,
-    .replay_valid,
-    .replay_ready,
-    .replay_data,
-    .replay_first,
-    .replay_type,
-    .replay_index,
-    .replay_epoch,
+    .replay_valid(intake_valid),
+    .replay_ready(intake_ready),
+    .replay_data(intake_data),
+    .replay_first(intake_first),
+    .replay_type(intake_type),
+    .replay_index(intake_index),
+    .replay_epoch(intake_epoch),
     .reenc_slot_start,
     .reenc_slot_mode,
     .reenc_slot_packet_start,

@@ -289,9 +289,21 @@ module lm_core_slot #(
   assign open_reenc = is_data && replay_index != 12'd1;
   assign open_half = replay_index[0];
 
+  // the re-encoder sees a start one cycle after the open, so a start still in its input
+  // register counts as taken
+  logic       reenc_ready;
+  logic [1:0] reenc_held;
+  logic [1:0] reenc_complete;
+  logic [1:0] reenc_starting;
+
+  assign reenc_starting = reenc_slot_start ? 2'b01 << reenc_slot_half : 2'b00;
+  assign reenc_ready = reenc_slot_ready && !reenc_slot_start;
+  assign reenc_held = reenc_half_held | reenc_starting;
+  assign reenc_complete = reenc_half_complete & ~reenc_starting;
+
   assign resources = !slot_busy[open_slot] && unstarted == '0 && pilot_behind < 3'd2 &&
                      (!open_store || (!buffer_busy[ring_next] && !store_buffer_held[ring_next])) &&
-                     (!open_reenc || (reenc_slot_ready && !reenc_half_held[open_half]));
+                     (!open_reenc || (reenc_ready && !reenc_held[open_half]));
 
   assign take_first = replay_valid && replay_first && !receiving && !padding;
   assign open_now = take_first && expected && resources;
@@ -304,12 +316,14 @@ module lm_core_slot #(
     else replay_ready = 1'b1;
   end
 
-  // beats of the open record, real or padded
+  // beats of the open record, real or padded; beat 0 opens the record and the rest follow it
   logic         beat_valid;
+  logic         later_beat;
   logic [127:0] beat_data;
   logic         record_done;
 
-  assign beat_valid = open_now || padding || (receiving && replay_valid && !replay_first);
+  assign later_beat = padding || (receiving && replay_valid && !replay_first);
+  assign beat_valid = open_now || later_beat;
   assign beat_data = padding ? '0 : replay_data;
   assign record_done = (receiving || padding) && beat_valid && beat == 7'(BEATS - 1);
 
@@ -343,20 +357,34 @@ module lm_core_slot #(
       end
     end
 
-  assign reenc_beat_valid = beat_valid && (open_now ? open_reenc : intake_reenc) &&
-                            (open_now || beat < 7'(DECISION_BEATS));
-  assign reenc_beat_data = beat_data;
-
-  assign store_write_valid = beat_valid && !open_now && intake_store && beat >= 7'(DECISION_BEATS);
+  assign store_write_valid = later_beat && intake_store && beat >= 7'(DECISION_BEATS);
   assign store_write_buffer = intake_buffer;
   assign store_write_position = 6'(beat - 7'(DECISION_BEATS));
   assign store_write_data = beat_data;
 
-  assign reenc_slot_start = open_now && open_reenc;
-  assign reenc_slot_mode = packet_mode;
-  assign reenc_slot_packet_start = replay_index == 12'd2;
-  assign reenc_slot_symbol = replay_index - 12'd1;
-  assign reenc_slot_half = open_half;
+  // re-encoder inputs, registered because the re-encoder is placed apart from this unit
+  logic decision_beat;
+
+  assign decision_beat = open_now ? open_reenc : later_beat && intake_reenc && beat < 7'(DECISION_BEATS);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      reenc_slot_start <= 1'b0;
+      reenc_beat_valid <= 1'b0;
+    end else begin
+      reenc_slot_start <= open_now && open_reenc;
+      reenc_beat_valid <= decision_beat;
+    end
+
+  always_ff @(posedge clk) begin
+    if (open_now) begin
+      reenc_slot_mode <= packet_mode;
+      reenc_slot_packet_start <= replay_index == 12'd2;
+      reenc_slot_symbol <= replay_index - 12'd1;
+      reenc_slot_half <= open_half;
+    end
+    reenc_beat_data <= beat_data;
+  end
 
   // packet state and drops
   logic record_cut;
@@ -439,7 +467,7 @@ module lm_core_slot #(
       case (issue_kind)
         KIND_HEADER: can_start = lane_in_flight == '0 && !step_pending && !sigma_pending && pilot_loop_ready;
         KIND_FIRST: can_start = 1'b1;
-        KIND_DATA: can_start = slot_loop_done[issue_slot] && reenc_half_complete[slot_half[issue_slot]];
+        KIND_DATA: can_start = slot_loop_done[issue_slot] && reenc_complete[slot_half[issue_slot]];
         default: can_start = slot_complete[issue_slot];
       endcase
   end
@@ -906,6 +934,8 @@ module lm_core_slot #(
   // checks
   logic [TONES-1:0] accessed [SLOTS];
   logic [1:0][LANE_STEP_AT:0] step_due;
+  logic       start_owed;
+  logic [4:0] beats_owed;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -974,9 +1004,17 @@ module lm_core_slot #(
       if (open_now && open_store)
         assert (!buffer_busy[ring_next])
           else $error("lm_core_slot: store buffer %0d written before its last read", ring_next);
-      if (reenc_beat_valid && (open_now || beat == '0))
+      if (reenc_slot_start)
         assert (reenc_slot_ready)
           else $error("lm_core_slot: decision buffer written before the re-encoder finished the last block");
+
+      // one start and 16 decision beats per data slot, each reaching the re-encoder once
+      if ((open_now && open_reenc) || record_done)
+        assert (!start_owed && beats_owed == '0)
+          else $error("lm_core_slot: a start or %0d decision beats of the slot never reached the re-encoder",
+                      beats_owed);
+      assert (start_owed == reenc_slot_start)
+        else $error("lm_core_slot: re-encoder start %s", start_owed ? "lost" : "without a slot");
 
       // unit handshakes
       if (reenc_read_enable)
@@ -990,6 +1028,15 @@ module lm_core_slot #(
         assert (!(qr_in_valid[l] && qr_slot_full[l]) && !(qr_out_valid[l] && qr_slot_empty[l]))
           else $error("lm_core_slot: weight lane %0d slot queue out of step", l);
       end
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      start_owed <= 1'b0;
+      beats_owed <= '0;
+    end else begin
+      start_owed <= open_now && open_reenc;
+      beats_owed <= (open_now && open_reenc ? 5'(DECISION_BEATS) : beats_owed) - 5'(reenc_beat_valid);
     end
 
   // the x read of the tone pipeline answers in X_LATENCY cycles

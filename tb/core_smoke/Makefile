@@ -17,7 +17,7 @@ bench := $(BUILD)/tb_core_smoke
 beats := $(BUILD)/beats.txt
 expected := $(BUILD)/gen/model.dump
 
-.PHONY: test gaps overflow reset planted long build clean
+.PHONY: test gaps timeline overflow reset planted long intake build clean
 # probe records grouped by the sequence number the core gives with them, and the weights of
 # probe 3 against the model's weight records
 test: $(bench) $(beats)
@@ -29,6 +29,12 @@ test: $(bench) $(beats)
 gaps: $(bench) $(beats)
 	cd $(ROOT) && $(bench) $(beats) $(BUILD)/gaps.dump --gaps
 	$(MODEL)/bin/dump_compare $(expected) $(BUILD)/gaps.dump $(tags)
+
+# records on the port every 352 cycles, the shortest slot: each slot's first tone at most 49
+# cycles after beat 0 of its record (Timeline chapter), the same results
+timeline: $(bench) $(beats)
+	cd $(ROOT) && $(bench) $(beats) $(BUILD)/timeline.dump --spacing 352 --first-tone 49
+	$(MODEL)/bin/dump_compare $(expected) $(BUILD)/timeline.dump $(tags)
 
 # a full weight fifo for 200 cycles must be flagged and counted, and the frames then differ
 overflow: $(bench) $(beats)
@@ -86,3 +92,30 @@ $(BUILD)/long/beats.txt: $(BUILD)/replay_beats $(BUILD)/long/model.dump
 long: $(bench) $(BUILD)/long/beats.txt
 	cd $(ROOT) && $(bench) $(BUILD)/long/beats.txt $(BUILD)/long/core.dump
 	$(MODEL)/bin/dump_compare $(BUILD)/long/model.dump $(BUILD)/long/core.dump $(tags)
+
+# the intake alone: every word out once and in order, a header never taken ahead, at most two
+# words ahead, two idle cycles a packet; then three faults that the bench must catch
+intake_bench := $(BUILD)/intake/tb_core_intake
+
+intake: $(intake_bench)
+	$(intake_bench) --seed $(SEED)
+	$(intake_bench) --seed $(SEED) --no-stalls
+	$(intake_bench) --seed $(SEED) --malformed
+	$(intake_bench) --seed $(SEED) --malformed --no-stalls
+	for fault in "records \* 19'(BEATS)) - 19'd1/records * 19'(BEATS))|" \
+			"!take \&\& !peek_pop \&\& !take_pending/!take \&\& !take_pending|" \
+			"copy_beats = 19'(BEATS - 1)/copy_beats = 19'(BEATS)|--malformed"; do \
+		mkdir -p $(BUILD)/intake/planted && \
+		sed "s/$${fault%|*}/" $(ROOT)/rtl/core/lm_core_intake.sv > $(BUILD)/intake/planted/lm_core_intake.sv && \
+		! cmp -s $(ROOT)/rtl/core/lm_core_intake.sv $(BUILD)/intake/planted/lm_core_intake.sv && \
+		verilator --cc --exe --build -j 4 --assert -Wno-fatal -CFLAGS "-std=c++17 -O2" --top-module lm_core_intake \
+			-Mdir $(BUILD)/intake/planted/obj -o $(BUILD)/intake/planted/tb_core_intake \
+			$(BUILD)/intake/planted/lm_core_intake.sv $(CURDIR)/tb_core_intake.cpp > /dev/null && \
+		$(ROOT)/scripts/expect_fail.sh $(BUILD)/intake/planted/tb_core_intake --seed $(SEED) --packets 60 $${fault#*|} \
+			|| exit 1; \
+	done
+
+$(intake_bench): $(ROOT)/rtl/core/lm_core_intake.sv $(CURDIR)/tb_core_intake.cpp
+	@mkdir -p $(BUILD)/intake
+	verilator --cc --exe --build -j 4 --assert -Wno-fatal -CFLAGS "-std=c++17 -O2" --top-module lm_core_intake \
+		-Mdir $(BUILD)/intake/obj -o $(intake_bench) $(ROOT)/rtl/core/lm_core_intake.sv $(CURDIR)/tb_core_intake.cpp

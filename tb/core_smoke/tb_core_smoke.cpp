@@ -3,6 +3,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <deque>
 #include <fstream>
 #include <map>
 #include <memory>
@@ -29,6 +30,8 @@ struct options {
     const char *dump = nullptr;
     const char *probe3 = nullptr;
     int gaps = 0;
+    long spacing = 0;
+    long first_tone = -1;
     long full_at = -1;
     long reset_at = -1;
     int budget = 220;
@@ -237,6 +240,9 @@ private:
     std::map<long, long> issued_;
     long latency_min_ = 1L << 40, latency_max_ = 0;
     long last_first_issue_ = -1;
+    // tag and port cycle of beat 0 of every record that sends weights, in slot order
+    std::deque<std::pair<int, long>> arrivals_;
+    long front_min_ = 1L << 40, front_max_ = 0;
     int last_tag_ = 0;
     static constexpr long shortest_slot = 352;
     long slot_min_ = 1L << 40, slot_max_ = 0;
@@ -318,11 +324,21 @@ void bench::sample()
         // data slots of one packet, back to back, must keep the shortest slot
         if (top_->tone_issue_index == 0) {
             const int tag = top_->tone_issue_tag;
+            if (arrivals_.empty() || arrivals_.front().first != tag) {
+                fail("first tone of the slot tagged " + std::to_string(tag) + " has no record");
+            } else {
+                // beat 0 on the port to the first tone, for the slots that re-encode
+                if (tag >= 3) {
+                    front_min_ = std::min(front_min_, cycle_ - arrivals_.front().second);
+                    front_max_ = std::max(front_max_, cycle_ - arrivals_.front().second);
+                }
+                arrivals_.pop_front();
+            }
             if (last_first_issue_ >= 0 && tag == last_tag_ + 1 && tag >= 3) {
                 const long length = cycle_ - last_first_issue_;
                 slot_min_ = std::min(slot_min_, length);
                 slot_max_ = std::max(slot_max_, length);
-                if (!options_.gaps && length > shortest_slot)
+                if (!options_.gaps && options_.spacing <= shortest_slot && length > shortest_slot)
                     fail("slot tagged " + std::to_string(tag) + " began " + std::to_string(length) +
                          " cycles after the last, more than the shortest slot");
             }
@@ -420,11 +436,21 @@ int bench::run(const std::vector<record> &records)
 
     size_t r = 0, b = 0;
     long idle = 0;
+    bool holding = false;
+    long offered_at = -1;
     while (cycle_ < options_.timeout) {
         const bool more = r < records.size();
         bool offer = more;
-        if (options_.gaps && more && rng_() % 4 == 0) offer = false;
+        // a beat once offered stays until it is taken, as the replay fifo holds it
+        if (options_.gaps && more && !holding && rng_() % 4 == 0) offer = false;
+        if (options_.spacing && more && !holding && b == 0 && cycle_ < long(r) * options_.spacing) offer = false;
         top_->replay_valid = offer;
+        if (offer && b == 0 && offered_at < 0) {
+            offered_at = cycle_;
+            const record &rec = records[r];
+            if (rec.type == 2 && rec.index == 3) arrivals_.push_back({1, cycle_});
+            if (rec.type == 3) arrivals_.push_back({rec.index + 1, cycle_});
+        }
         if (more) {
             const record &rec = records[r];
             for (int w = 0; w < 4; ++w) top_->replay_data[w] = rec.beats[b][size_t(w)];
@@ -460,6 +486,9 @@ int bench::run(const std::vector<record> &records)
             elements_.clear();
             dump_.frame_lost();
             issued_.clear();
+            arrivals_.clear();
+            holding = false;
+            offered_at = -1;
             top_->rst_n = 1;
             std::printf("reset at cycle %ld, resumed at record %zu\n", cycle_, r);
             continue;
@@ -467,11 +496,17 @@ int bench::run(const std::vector<record> &records)
         top_->clk = 0;
         top_->eval();
         const bool taken = offer && top_->replay_ready;
+        holding = offer && !taken;
+        // beat 0 of a header stays in the fifo until the slot controller has seen it, so that
+        // a core reset finds the packet there whole
+        if (taken && b == 0 && records[r].type == 1 && offered_at == cycle_)
+            fail("header of record " + std::to_string(r) + " taken in its first cycle on the port, ahead of the slot controller");
         top_->clk = 1;
         top_->eval();
         ++cycle_;
         sample();
         if (taken && b == 0 && records[r].type == 1) fed_.insert(int(records[r].beats[0][1] & 0xFFFF));
+        if (taken && b == 0) offered_at = -1;
         if (taken && ++b == 80) {
             b = 0;
             ++r;
@@ -497,6 +532,11 @@ int bench::run(const std::vector<record> &records)
     std::printf("tone issue to weight fifo: %ld to %ld cycles, smallest margin to the %d-cycle budget %ld cycles\n",
                 latency_min_, latency_max_, options_.budget, options_.budget - latency_max_);
     std::printf("data slots %ld to %ld cycles\n", slot_min_, slot_max_);
+    std::printf("beat 0 of a data record on the replay port to the slot's first tone: %ld to %ld cycles\n",
+                front_min_, front_max_);
+    if (options_.first_tone >= 0 && front_max_ > options_.first_tone)
+        fail("a slot's first tone came " + std::to_string(front_max_) + " cycles after beat 0, more than " +
+             std::to_string(options_.first_tone));
     std::printf("step stall %d cycles, weight overflow %d (%d writes), packet drops %d, mode error %d\n",
                 int(top_->step_stall_max), int(top_->weight_overflow), int(top_->weight_overflow_count),
                 int(top_->packet_drop_count), int(top_->mode_error));
@@ -518,6 +558,8 @@ int main(int argc, char **argv)
         if (!std::strcmp(argv[k], "--gaps")) o.gaps = 1;
         else if (!std::strcmp(argv[k], "--full-at") && k + 1 < argc) o.full_at = std::atol(argv[++k]);
         else if (!std::strcmp(argv[k], "--budget") && k + 1 < argc) o.budget = std::atoi(argv[++k]);
+        else if (!std::strcmp(argv[k], "--spacing") && k + 1 < argc) o.spacing = std::atol(argv[++k]);
+        else if (!std::strcmp(argv[k], "--first-tone") && k + 1 < argc) o.first_tone = std::atol(argv[++k]);
         else if (!std::strcmp(argv[k], "--reset-at") && k + 1 < argc) o.reset_at = std::atol(argv[++k]);
         else if (!std::strcmp(argv[k], "--probe3") && k + 1 < argc) o.probe3 = argv[++k];
         else if (argv[k][0] == '+') continue;
@@ -525,7 +567,7 @@ int main(int argc, char **argv)
         else if (!o.dump) o.dump = argv[k];
     }
     if (!o.beats || !o.dump) {
-        std::printf("FAIL usage: tb_core_smoke <beats> <dump out> [--gaps] [--full-at cycle] [--budget cycles]\n");
+        std::printf("FAIL usage: tb_core_smoke <beats> <dump out> [--gaps] [--spacing cycles] [--first-tone cycles] [--full-at cycle] [--budget cycles]\n");
         return 1;
     }
     std::vector<record> records;
