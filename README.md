@@ -155,9 +155,16 @@ caught. "CI run 94f0b1f" is the same run on commit 94f0b1f (14 min 17 s,
     asynchronous uses of a reset are waived per file in
     `scripts/lint_waivers.txt`, each with its reason, not removed.
 12. **Packet store latencies.** The store acts on an entry one cycle after
-    taking it and sees the replay FIFO's space seven cycles late. The Packet
-    store chapter states these latencies at the ports; the Murphi models do
-    not contain them.
+    taking it, sees the replay FIFO's space seven cycles late, lets
+    admission see a free one cycle late and puts a new ring size in use
+    from the third cycle after the register changes. The Packet store
+    chapter states these latencies at the ports; the Murphi models do not
+    contain them. No case covers a core reset in the same cycle as a
+    ring-size restart; the chapter argues that it is harmless. The store's
+    worst mem paths in a full-device placement now start at its edges (the
+    record FIFO's valid into the writer's drain and commit, the SDRAM
+    controller's write-data ready, the read-data valid), about 13 ns
+    against 8 ns by `fpga/flow/placed_paths.py`.
 13. **Test-bench weaknesses.** The `sdram-resets` run passes while it
     prints three tREFI violations and five words read from an undriven bus
     around the resets; its pass rule does not judge them. The link's
