@@ -80,23 +80,23 @@ caught. "CI run 94f0b1f" is the same run on commit 94f0b1f (14 min 17 s,
 | SDRAM efficiency at least 70% at full offered load | met | 96.1% (`sdram-efficiency`, SDRAM chapter) |
 | traces through trace capture and the host bridge match the model | met | CI run a0decac: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit (`top-level-trace-readout`); `tb/host_smoke` trace-packets run 908 records, 0 differences |
 | whole design synthesized and packed in CI | met | CI run a0decac: 70,985 LUT4 (84.9%), 52,911 registers, 125 DP16KD, 88 MULT18X18D, 142 I/O cells for 161 pins |
-| full-device place and route meeting every clock | not met | no run has finished routing: run 3's placement routed without a limit still had 27,583 of 311,107 arcs left after 9,386 s, and the later netlists, which route faster, were still routing when recorded; placement estimates of commit d18ad78 on three seeds: core 41.2 to 46.9 MHz (target 50), mem 67.8 to 81.1 (125), rx 102.9 to 146.9 (150), tx 105.5 to 111.4 (150), usb 84.0 to 97.7 (60) (`runs/2026-12-20-full-device-4`; runs 1 to 3 in `runs/2026-12-20-full-device-1` to `-3`) |
+| full-device place and route meeting every clock | routed, not met | run A of `runs/2026-12-20-full-device-4` (commit dbec2fa, seed 1) routed in 14,675 s: core 47.99 MHz (target 50), mem 80.85 (125), rx 103.49 (150), tx 133.23 (150), usb 87.00 (60, met); later commits, whose routes had not finished when recorded, place at core 43.3 to 46.9, mem 67.8 to 88.7, rx 102.9 to 146.9, tx 75.5 to 111.4, usb 83.9 to 100.7 MHz (placement estimates of d18ad78 and dc4c7bc); runs 1 to 3 in `runs/2026-12-20-full-device-1` to `-3` |
 | 1024-QAM | not built | a later change; the formats and tables have room for it |
 
 ## Known issues
 
-1. **The design is not routed on the device and does not close timing.**
-   No full-device run has finished routing (`runs/2026-12-20-full-device-4`).
-   The device is 84% full of logic cells, carry cells are 39% of the LUTs,
-   and router1 slows to a few hundred arcs per 200 s in its last 30,000
-   arcs. The domain resets now run on the clock network, which took about
-   10,000 long arcs out of the fabric and made routing faster, but not
-   enough. The placement estimates miss core_clk (41 to 47 MHz against 50)
-   in the core's front end, where the replay FIFO's output drives the slot
-   controller and the re-encoder in one cycle, mem_clk (68 to 81 MHz against
-   125) in broadcasts inside the packet store, which stretches along the
-   top edge, and the two link clocks on most seeds. The weight engine
-   dominates the device: one lane is 15,652 LUT4 out of context
+1. **The design does not close timing on the device.** The first routed
+   run (`runs/2026-12-20-full-device-4`, run A, commit dbec2fa) reaches
+   core 47.99 MHz against 50, mem 80.85 against 125, rx 103.49 and tx
+   133.23 against 150; usb meets 60 MHz. Routing took 4 h 5 min, because
+   the device is 84% full of logic cells, carry cells are 39% of the LUTs
+   and router1 slows to a few hundred arcs per 200 s over its last 30,000
+   arcs; the congestion sits where the two weight lanes meet. The domain
+   resets now run on the clock network, which took about 10,000 long arcs
+   out of the fabric and made routing faster, and the worst routed paths of
+   core, mem and tx have since been cut or reworked, but no route of those
+   commits had finished when recorded. The weight engine dominates the
+   device: one lane is 15,652 LUT4 out of context
    (`runs/2026-12-20-qr-lane-ooc`, attempt 12), against the architecture's
    9,000 to 11,000 (review R10), with 22 multipliers against about 20. No
    region constraint is applied (Floorplan document).

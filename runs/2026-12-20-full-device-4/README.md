@@ -13,16 +13,60 @@ seeds run with `--no-route`, whose placement equals that of the routed run.
 
 ## Result
 
-No run had finished routing when this record was written. Run A, run 3's
-placement routed without a limit, still had 27,583 of 311,107 arcs to route
-after 9,386 s, and its progress had slowed from about 3,000 arcs per 200 s
-to a few hundred. The netlists with the domain resets on the clock network
-route faster (run I2: 61,225 arcs left after 3,029 s), but none of them is
-through either. So there is still no routed timing report.
+Run A is the first full-device run that routed. It is run 3's placement of
+commit `dbec2fa` on seed 1, routed by router1 without a limit: every one of
+the 311,107 arcs was routed after 14,675 s, and nextpnr finished normally.
+Its timing misses four of the five clocks:
+
+| Clock | Target | Achieved, routed | Placement estimate |
+|---|---|---|---|
+| core_clk | 50 MHz | 47.99 MHz | 40.26 MHz |
+| mem_clk | 125 MHz | 80.85 MHz | 68.64 MHz |
+| rx_sclk | 150 MHz | 103.49 MHz | 97.22 MHz |
+| tx_sclk | 150 MHz | 133.23 MHz | 100.24 MHz |
+| usb_clk | 60 MHz | 87.00 MHz (met) | 68.00 MHz |
+
+    utilization
+      LUT4                         69816 of  83640   83.5 %
+      registers                    52002 of  83640   62.2 %
+      DP16KD                         125 of    208   60.1 %
+      MULT18X18D                      88 of    156   56.4 %
+      I/O                            142 of    365   38.9 %
+      PLL                              2 of      4   50.0 %
+
+The script's last two steps (picture and summary) did not run, because
+`fpga/flow/pnr.sh` was edited while the run was going; both were run by hand
+afterwards with the same scripts on the run's own report and configuration.
+
+The routed critical paths, one per clock (nextpnr's report, shortened):
+
+    core_clk 20.84 ns (7.43 logic, 13.41 routing)
+      clk-to-q  4.26  core.replay_fifo.array.storage.0.3.DOB13
+      ... slot.is_data, slot.open_store, slot.open_now         (74,23) -> (63,21)
+      routing   1.67  -> core.core.reenc.slot_start             (63,21) -> (29,21)
+      routing   1.98  core.core.reenc_beat_valid                (42,21) -> (13,20)
+      setup           core.core.slot.open_kind ... DI
+    mem_clk 12.37 ns: the host readout's run_bursts count compare, a chain of
+      LUTs and carries at (64..72, 14..18)
+    rx_sclk 9.66 ns (2.38 logic, 7.29 routing)
+      record_fifo.write_gray -> read_open_sync settle logic -> record_fifo.push
+      (17,45) -> (14,52) -> (14,67) -> rx_link.framer.last_word (11,52)
+    tx_sclk 7.51 ns (1.84 logic, 5.67 routing)
+      tx_link.framer.ring_write -> tx_link.core_reset_sync -> ring_write -> start_queue
+    usb_clk 11.49 ns: host readout FIFO block RAM output (4.26) -> usb_fifo tx_data
+
+Later commits changed the logic of three of these paths: the core front
+end now enters through registers (2d58c3a), the tx framer was reworked for
+timing out of context (efffe84), and the host readout registers its FIFO
+count before the room compare (cf551d4). No routed run of those commits has
+finished yet. The rx path, the record FIFO's write-side push into the rx
+framer's last-word logic, is unchanged.
+
+The other runs:
 
 | Run | Commit | Placer, router, seed | Routing when recorded |
 |---|---|---|---|
-| A | dbec2fa | static, router1, 1 | 27,583 arcs left after 9,386 s, running |
+| A | dbec2fa | static, router1, 1 | routed, 14,675 s |
 | B | dbec2fa | static, router1, 2 | stopped at 1,740 s, 151,379 arcs left |
 | C | dbec2fa | static, router2 `--router2-alt-weights --threads 4`, 1 | stopped after iteration 22, overuse flat at about 34,800 wires from iteration 17 |
 | D | dbec2fa | heap `--placer-heap-beta 0.75`, router1, 1 | stopped at 1,176 s, 297,317 arcs left (static placer: about 157,000 at that point) |
@@ -57,14 +101,15 @@ Utilization of d18ad78 as placed (run J1):
 Carry cells are 33,262 of the LUT4s. The 13 DCCAs are the five clocks and
 the eight domain resets.
 
-![units of 01ff784, seed 2](placement.png)
+![units of run A](placement.png)
 
-Units of commit 01ff784 on seed 2, drawn by `fpga/flow/unit_spread.py`:
+Units of run A (commit dbec2fa, seed 1), drawn by `fpga/flow/unit_spread.py`
+from the same placement written with `--no-route`:
 weight lanes red and orange, tracker lanes and power unit greens, pilot
 loops purple, re-encoder yellow, slot controller grey, trace capture cyan,
 rx link and supervisor blues, packet store pink, SDRAM controllers dark red,
 host bridge black, tx link teal. The white rows are the block RAM and
-multiplier rows. The Floorplan document gives the table.
+multiplier rows. The Floorplan document gives the table of the later commit 01ff784 on seed 2.
 
 Where the router is short of wires: router2 (`--threads 4
 --router2-heatmap`) was run for 13 iterations on the placement of I2 (the
