@@ -80,7 +80,7 @@ caught. "CI run 94f0b1f" is the same run on commit 94f0b1f (14 min 17 s,
 | SDRAM efficiency at least 70% at full offered load | met | 96.1% (`sdram-efficiency`, SDRAM chapter) |
 | traces through trace capture and the host bridge match the model | met | CI run a0decac: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit (`top-level-trace-readout`); `tb/host_smoke` trace-packets run 908 records, 0 differences |
 | whole design synthesized and packed in CI | met | CI run a0decac: 70,985 LUT4 (84.9%), 52,911 registers, 125 DP16KD, 88 MULT18X18D, 142 I/O cells for 161 pins |
-| full-device place and route meeting every clock | routed, not met | run A of `runs/2026-12-20-full-device-4` (commit dbec2fa, seed 1) routed in 14,675 s: core 47.99 MHz (target 50), mem 80.85 (125), rx 103.49 (150), tx 133.23 (150), usb 87.00 (60, met); later commits, whose routes had not finished when recorded, place at core 43.3 to 46.9, mem 67.8 to 88.7, rx 102.9 to 146.9, tx 75.5 to 111.4, usb 83.9 to 100.7 MHz (placement estimates of d18ad78 and dc4c7bc); runs 1 to 3 in `runs/2026-12-20-full-device-1` to `-3` |
+| full-device place and route meeting every clock | routed, not met | run A of `runs/2026-12-20-full-device-4` (commit dbec2fa, seed 1) routed in 14,675 s: core 47.99 MHz (target 50), mem 80.85 (125), rx 103.49 (150), tx 133.23 (150), usb 87.00 (60, met); later commits, whose routes had not finished when recorded, place at core 41.2 to 46.9, mem 67.8 to 88.7, rx 102.9 to 146.9, tx 75.5 to 111.4, usb 83.9 to 100.7 MHz (placement estimates of d18ad78 and dc4c7bc); runs 1 to 3 in `runs/2026-12-20-full-device-1` to `-3` |
 | 1024-QAM | not built | a later change; the formats and tables have room for it |
 
 ## Known issues

@@ -2,7 +2,7 @@
 
 Run 3's netlist (commit `dbec2fa`) was placed and routed again without a
 time limit, with other seeds, the second router and the default placer, and
-three later netlists followed as the fixes below landed. Every run used
+four later netlists followed as the fixes below landed. Every run used
 
     NETLIST=<netlist> SEED=<n> PNR_OPTS=--timing-allow-fail bash fpga/flow/pnr.sh
 
@@ -71,11 +71,13 @@ The other runs:
 | C | dbec2fa | static, router2 `--router2-alt-weights --threads 4`, 1 | stopped after iteration 22, overuse flat at about 34,800 wires from iteration 17 |
 | D | dbec2fa | heap `--placer-heap-beta 0.75`, router1, 1 | stopped at 1,176 s, 297,317 arcs left (static placer: about 157,000 at that point) |
 | G | 674fa77 | static, router1, 1 | stopped at 3,232 s, 145,505 arcs left |
-| I1 | 01ff784 | static, router1, 1 | 159,511 arcs left after 2,985 s, running |
-| I2 | 01ff784 | static, router1, 2 | 61,225 arcs left after 3,029 s, running |
-| J1 | d18ad78 | static, router1, 1 | 218,100 arcs left after 900 s, running |
-| J2 | d18ad78 | static, router1, 2 | 142,035 arcs left after 782 s, running |
-| J3 | d18ad78 | static, router1, 3 | 203,144 arcs left after 823 s, running |
+| I1 | 01ff784 | static, router1, 1 | stopped at 5,221 s, 136,351 arcs left |
+| I2 | 01ff784 | static, router1, 2 | 31,847 arcs left after 8,389 s, running |
+| J1 | d18ad78 | static, router1, 1 | stopped at 3,214 s, 158,589 arcs left |
+| J2 | d18ad78 | static, router1, 2 | 36,591 arcs left after 6,116 s, running |
+| J3 | d18ad78 | static, router1, 3 | stopped at 3,131 s, 143,159 arcs left |
+| L1 | dc4c7bc | static, router1, 1 | 199,275 arcs left after 1,160 s, running |
+| L2 | dc4c7bc | static, router1, 2 | 208,617 arcs left after 1,075 s, running |
 
 Placement estimates (MHz), as nextpnr prints them before routing:
 
@@ -88,6 +90,8 @@ Placement estimates (MHz), as nextpnr prints them before routing:
 | d18ad78, 1 | 46.91 | 81.14 | 102.85 | 111.40 | 97.70 |
 | d18ad78, 2 | 45.06 | 79.07 | 146.89 | 105.49 | 85.56 |
 | d18ad78, 3 | 41.15 | 67.75 | 109.21 | 107.54 | 84.01 |
+| dc4c7bc, 1 | 45.59 | 80.01 | 141.96 | 75.51 | 83.93 |
+| dc4c7bc, 2 | 43.26 | 88.72 | 146.89 | 93.34 | 100.69 |
 
 Utilization of d18ad78 as placed (run J1):
 
