@@ -148,6 +148,11 @@ previous slot has issued its last tone, so the shortest slot is 16 + 56 x 6 =
    the same index, with the slot's sigma;
 5. gives the weights to the weight writer.
 
+The x read of step 1 answers in three cycles, because the re-encoder
+registers the tone taken from its block RAM before the mapper. The slot
+controller issues it three cycles before the corrected y of the same tone
+reaches the tracker lane, so the read adds nothing to the tone's latency.
+
 The HT-LTF slots use step 3 only: the lane adds the record's values with the
 signs of the P matrix and the HT-LTF sequence into the stored estimate. In
 the fourth HT-LTF slot step 3 adds the last record and gives the finished

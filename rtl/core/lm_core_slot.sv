@@ -1,7 +1,7 @@
 module lm_core_slot #(
   parameter int STORE_LATENCY = 1,
   parameter int CORRECT_LATENCY = 12,
-  parameter int X_LATENCY = 2,
+  parameter int X_LATENCY = 3,
   parameter int LANE_STEP_AT = 12,
   parameter int LANE_POWER_AT = 18,
   parameter int POWER_FINISH = 5

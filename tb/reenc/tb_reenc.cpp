@@ -52,6 +52,9 @@ struct slot_job {
     bool released = false;
 };
 
+// read_x answers three cycles after read_enable
+constexpr int read_latency = 3;
+
 struct pending_read {
     int64_t due = 0;
     size_t job = 0;
@@ -216,7 +219,7 @@ private:
         while (first_held_ < jobs_.size() && jobs_[first_held_].released) ++first_held_;
         for (size_t j = first_held_; j < next_start_; ++j) {
             slot_job &job = jobs_[j];
-            if (job.reads_sent == lm::processed_tones && !job.released && cycle_ > job.last_read + 2 &&
+            if (job.reads_sent == lm::processed_tones && !job.released && cycle_ > job.last_read + read_latency &&
                 cycle_ > job.start + 1) {
                 if (settings_.plant == "overwrite" && j == 1) {
                     job.released = true;
@@ -277,7 +280,7 @@ private:
                 top_->read_enable = 1;
                 top_->read_half = job.half;
                 top_->read_index = unsigned(job.reads_sent);
-                pending_.push_back({cycle_ + 2, next_read_, job.reads_sent});
+                pending_.push_back({cycle_ + read_latency, next_read_, job.reads_sent});
                 ++job.reads_sent;
                 job.next_read = cycle_ + 6 + gap(4);
                 if (job.reads_sent == lm::processed_tones) {

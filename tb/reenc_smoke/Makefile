@@ -6,7 +6,7 @@ reenc_sources := $(ROOT)/rtl/core/reenc/lm_reenc_tables_pkg.sv $(ROOT)/rtl/wrap/
 	$(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/core/reenc/*.sv))
 store_sources := $(ROOT)/rtl/wrap/lm_sram_dp.sv $(ROOT)/rtl/core/store/lm_symbol_store.sv
 model_sources := $(ROOT)/model/src/reenc.cpp $(ROOT)/model/src/modes.cpp
-verilate := verilator --cc --exe --build -j 0 --assert -Wno-fatal -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include"
+verilate := verilator --cc --exe --build -j 4 --assert -Wno-fatal -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include"
 
 .PHONY: test tables reenc store planted netlist clean
 
@@ -60,7 +60,7 @@ $(BUILD)/netlist/lm_reenc_netlist.v: $(reenc_sources)
 		synth_ecp5 -nowidelut -top lm_reenc; write_verilog -noattr $@"
 
 $(BUILD)/netlist/Vlm_reenc: $(BUILD)/netlist/lm_reenc_netlist.v tb_reenc.cpp $(model_sources)
-	verilator --cc --exe --build -j 0 -Wno-fatal -Wno-lint -Wno-style -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include" \
+	verilator --cc --exe --build -j 4 -Wno-fatal -Wno-lint -Wno-style -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include" \
 		--top-module lm_reenc -Mdir $(BUILD)/netlist/obj -o $@ -I$(cells) $< $(cells)/cells_sim.v \
 		$(CURDIR)/tb_reenc.cpp $(model_sources)
 

@@ -27,6 +27,9 @@ struct options {
     int only_mode = -1;
 };
 
+// read_x answers three cycles after read_enable
+constexpr uint64_t read_latency = 3;
+
 struct pending_read {
     uint64_t due = 0;
     int half = 0;
@@ -154,7 +157,7 @@ private:
         return value;
     }
 
-    // clock edge, with the read port checked two edges after each request
+    // clock edge, with the read port checked read_latency edges after each request
     void tick()
     {
         top_->clk = 1;
@@ -186,7 +189,7 @@ private:
         top_->read_half = unsigned(half);
         top_->read_index = unsigned(index);
         pending_read read;
-        read.due = cycle_ + 2;
+        read.due = cycle_ + read_latency;
         read.half = half;
         read.index = index;
         read.expected = expected;
@@ -225,8 +228,7 @@ private:
         top_->read_enable = 1;
         top_->read_half = 0;
         top_->read_index = 0;
-        tick();
-        tick();
+        for (uint64_t n = 0; n < read_latency; ++n) tick();
         if (top_->read_ready) fail("read ready in the first cycle after reset");
         if (top_->half_held || top_->half_complete || !top_->slot_ready) fail("half state not cleared by reset");
         previous_valid_[0] = previous_valid_[1] = false;

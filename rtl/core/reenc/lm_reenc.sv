@@ -19,7 +19,7 @@ module lm_reenc
   input  logic           beat_valid,
   input  logic [127:0]   beat_data,
 
-  // x read, processing index 0 to 55, two cycles from read_enable to read_x
+  // x read, processing index 0 to 55, three cycles from read_enable to read_x
   // stream s in bits 28s+27 to 28s, s14.12 I in the upper and Q in the lower 14 bits
   input  logic           read_enable,
   input  logic           read_half,
@@ -322,33 +322,63 @@ module lm_reenc
       read_slot_1 <= tone_slot;
     end
 
+  // the block ram output goes to a register after the tone select, and the mapper works a
+  // cycle later from that register
+  logic            read_valid_2, read_pilot_2, read_ready_2, read_single_2;
+  logic [1:0]      read_pilot_index_2;
+  logic [2:0]      read_streams_2, read_block_2;
+  logic [15:0]     read_negative_2;
+  logic [3:0][9:0] read_tone_2;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      read_valid_2 <= 1'b0;
+    else
+      read_valid_2 <= read_valid_1;
+
+  always_ff @(posedge clk)
+    if (read_valid_1) begin
+      read_pilot_2 <= read_pilot_1;
+      read_pilot_index_2 <= read_pilot_index_1;
+      read_ready_2 <= read_pilot_1 ? read_held_1 : read_complete_1;
+      read_streams_2 <= read_streams_1;
+      read_block_2 <= read_block_1;
+      read_single_2 <= read_single_1;
+      read_negative_2 <= read_negative_1;
+      for (int s = 0; s < 4; s++)
+        case (read_slot_1[s])
+          2'd0: read_tone_2[s] <= memory_read_data[s][9:0];
+          2'd1: read_tone_2[s] <= memory_read_data[s][19:10];
+          default: read_tone_2[s] <= memory_read_data[s][29:20];
+        endcase
+    end
+
   logic [3:0][27:0] x;
 
   for (genvar s = 0; s < 4; s++) begin : stream_map
     logic [13:0] data_i, data_q;
 
     lm_reenc_mapper mapper (
-      .word(memory_read_data[s][29:0]),
-      .slot(read_slot_1[s]),
-      .block(read_block_1),
-      .bpsk(read_single_1),
+      .tone(read_tone_2[s]),
+      .block(read_block_2),
+      .bpsk(read_single_2),
       .x_i(data_i),
       .x_q(data_q)
     );
 
     always_comb
-      if (3'(s) >= read_streams_1)
+      if (3'(s) >= read_streams_2)
         x[s] = '0;
-      else if (read_pilot_1)
-        x[s] = {read_negative_1[4*read_pilot_index_1 + 2'(s)] ? -14'sd4096 : 14'sd4096, 14'd0};
+      else if (read_pilot_2)
+        x[s] = {read_negative_2[4*read_pilot_index_2 + 2'(s)] ? -14'sd4096 : 14'sd4096, 14'd0};
       else
         x[s] = {data_i, data_q};
   end
 
   always_ff @(posedge clk)
-    if (read_valid_1) begin
+    if (read_valid_2) begin
       read_x <= x;
-      read_ready <= read_pilot_1 ? read_held_1 : read_complete_1;
+      read_ready <= read_ready_2;
     end
 
 `ifndef SYNTHESIS

@@ -1,22 +1,12 @@
 module lm_reenc_mapper
   import lm_reenc_tables_pkg::*;
 (
-  input  logic [29:0] word,
-  input  logic [1:0]  slot,
+  input  logic [9:0]  tone,
   input  logic [2:0]  block,
   input  logic        bpsk,
   output logic [13:0] x_i,
   output logic [13:0] x_q
 );
-
-  logic [9:0] tone;
-
-  always_comb
-    case (slot)
-      2'd0: tone = word[9:0];
-      2'd1: tone = word[19:10];
-      default: tone = word[29:20];
-    endcase
 
   // An axis holds its gray bits with b0 in bit s - 1 and stale bits above. The level
   // index of an odd level 2 idx + 1 comes from the gray bits below the sign, and a

@@ -8,7 +8,7 @@ The 16 decision beats of a slot are written into a beat area of the symbol buffe
 
 The stream parser turns the chunk into elements of the four streams in interleaver input order. A rotator places element x on column (k0 + x) mod 13, and each column register writes the bit into the gray position that already includes the turn of the second interleaver permutation. When a column takes the last row of a tone, the tone is copied into a holding register, and the drain writes three tones of one stream per word into that stream's memory. A chunk that would end tones of the next tone group waits until the drain has written the current group.
 
-The frequency rotation is undone on reading. Stream s reads tone t from interleaver tone (t + 11 J(s)) mod 52, so each stream has its own memory and its own read address. The mapper turns the gray bits of each axis into the s14.12 level word. Pilot words come from per-half registers that are loaded at the slot start, so they never use the memories.
+The frequency rotation is undone on reading. Stream s reads tone t from interleaver tone (t + 11 J(s)) mod 52, so each stream has its own memory and its own read address. The tone's ten bits are taken from the memory word into a register, so that the block ram output drives no more than the tone select, and in the next cycle the mapper turns the gray bits of each axis into the s14.12 level word. Pilot words come from per-half registers that are loaded at the slot start, so they never use the memories.
 
 | Submodule | Function |
 |---|---|
@@ -39,7 +39,7 @@ The frequency rotation is undone on reading. Stream s reads tone t from interlea
 | `release_valid`, `release_half` | in | the tone pipeline's last read of a half is done |
 | `half_held` | out | the half belongs to the reader |
 
-A read returns its data two cycles after `read_enable` (a read in cycle n gives `read_x` in cycle n + 2). Streams from N_SS to 3 read as zero. A slot with a refused mode reads as zero on every tone and is complete at once.
+A read returns its data three cycles after `read_enable` (a read in cycle n gives `read_x` in cycle n + 3). Streams from N_SS to 3 read as zero. A slot with a refused mode reads as zero on every tone and is complete at once.
 
 ## Timing
 
