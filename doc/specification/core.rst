@@ -74,11 +74,13 @@ as the replay FIFO keeps it in its output register. A head that leaves the
 port without being taken was removed by a flush from mem, and nothing is
 taken for it. A copy made in the cycle before such a flush can still reach
 the slot controller, which then opens a record that the next beat 0 cuts
-short, like any record that a flush cuts. A record cut short, a header that
-names more records than follow it, or a flush in the middle of a packet can
-let the intake take up to two beats of the next packet ahead. The store
-replays only whole committed packets, so of these only a mem reset arises in
-operation.
+short, like any record that a flush cuts. While the FIFO's read side is in
+flush (``replay_flush``, during a mem or core reset), the intake drops the
+beats it holds and its count of the packet's remaining beats, as if they had
+never left the FIFO, so the next packet starts from its header. A record cut
+short or a header that names more records than follow it can let the intake
+take up to two beats of the next packet ahead. The store replays only whole
+committed packets, so neither arises in operation.
 
 The slot controller registers its outputs to the re-encoder (slot start,
 mode, packet start, symbol, half, decision beats), because the two units are

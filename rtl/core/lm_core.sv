@@ -14,6 +14,7 @@ module lm_core (
   input  logic [1:0]         replay_type,
   input  logic [11:0]        replay_index,
   input  logic               replay_epoch,
+  input  logic               replay_flush,
 
   // weight fifo write side, up to four entries a cycle, entry i in bits 34i+33 to 34i
   // and weight_valid[i] set for each entry written (entries 0 to count-1); weight_full
@@ -89,6 +90,7 @@ module lm_core (
     .in_type(replay_type),
     .in_index(replay_index),
     .in_epoch(replay_epoch),
+    .in_flush(replay_flush),
     .out_valid(intake_valid),
     .out_ready(intake_ready),
     .out_data(intake_data),

@@ -12,6 +12,7 @@ module lm_core_intake #(
   input  logic [1:0]    in_type,
   input  logic [11:0]   in_index,
   input  logic          in_epoch,
+  input  logic          in_flush,
 
   // slot controller
   output logic          out_valid,
@@ -99,6 +100,16 @@ module lm_core_intake #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_taken <= 1'b0;
+      skid_valid <= 1'b0;
+      take_pending <= 1'b0;
+      pending_beats <= '0;
+      beats_left <= '0;
+      in_ready <= 1'b0;
+    end else if (in_flush) begin
+      // A mem reset flushes the fifo, and the beats held here go with it, as if they had
+      // never left it.
       out_valid <= 1'b0;
       out_taken <= 1'b0;
       skid_valid <= 1'b0;

@@ -189,13 +189,14 @@ module lm_top (
   // replay fifo, mem to core; a core reset flushes it from the read side
   logic         replay_valid, replay_ready;
   logic [143:0] replay_read_entry;
+  logic         replay_flush;
 
   lm_async_fifo #(.WIDTH(144), .DEPTH(512)) replay_fifo (
     .write_clk(mem_clk), .write_arst_n(mem_rst_n),
     .write_valid(replay_write), .write_ready(), .write_data(replay_entry),
     .write_flush(replay_write_flush), .write_used(replay_used),
     .read_clk(core_clk), .read_arst_n(core_rst_n),
-    .read_valid(replay_valid), .read_ready(replay_ready), .read_data(replay_read_entry), .read_flush()
+    .read_valid(replay_valid), .read_ready(replay_ready), .read_data(replay_read_entry), .read_flush(replay_flush)
   );
 
   // core
@@ -221,6 +222,7 @@ module lm_top (
     .replay_type(replay_read_entry[141:140]),
     .replay_index(replay_read_entry[139:128]),
     .replay_epoch(replay_read_entry[143]),
+    .replay_flush,
     .weight_valid, .weight_data, .weight_full,
     .slot_count, .step_stall_max, .weight_overflow, .weight_overflow_count, .packet_drop_count, .mode_error,
     .tone_issue_valid(), .tone_issue_tag(), .tone_issue_index(),

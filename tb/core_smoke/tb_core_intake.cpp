@@ -174,6 +174,7 @@ private:
         top_->in_type = uint8_t(w.type);
         top_->in_index = uint16_t(w.index);
         top_->in_epoch = 0;
+        top_->in_flush = 0;
     }
 
     void fail(const std::string &text)

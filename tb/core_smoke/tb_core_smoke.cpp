@@ -459,6 +459,7 @@ int bench::run(const std::vector<record> &records)
             top_->replay_index = uint16_t(rec.index);
             top_->replay_epoch = uint8_t(rec.epoch);
         }
+        top_->replay_flush = 0;
         top_->weight_full = options_.full_at >= 0 && cycle_ >= options_.full_at && cycle_ < options_.full_at + 200;
 
         // a core reset drops the packet in process and everything in flight, and replay

@@ -46,6 +46,7 @@ module tb_trace_top (
   lm_core core (
     .clk(core_clk), .rst_n(core_rst_n),
     .replay_valid, .replay_ready, .replay_data, .replay_first, .replay_type, .replay_index, .replay_epoch,
+    .replay_flush(1'b0),
     .weight_valid(), .weight_data(), .weight_full(1'b0),
     .slot_count, .step_stall_max(), .weight_overflow(), .weight_overflow_count(), .packet_drop_count(),
     .mode_error(),
