@@ -95,13 +95,13 @@ These runs were made on a clean clone of commit dae2ca2 with `python3 scripts/ru
 | full | 35 of 35 admitted | 62,720 | 132.33 | 2 store full | ring size 24 written and read back over USB | 47 s |
 | resets | 30 of 34 | 53,760 | 132.33 | 1 core reset | 1 frame lost to the tx reset, 592 elements counted as format errors after it, no frame lost to the usb reset | 71 s |
 | reset-mem | 14 of 24 | 25,088 | 132.33 | 3 packets lost without a count | link and store ready 673 us after the reset, one refresh gap of 25,487 cycles on each SDRAM, no write burst cut | 73 s |
-| reset-mem-record | 13 of 24 | 23,296 | 132.50 | 3 packets lost without a count | known miss: a slot tagged 4 issued 35,701 core cycles after the one before, its 56 tones never leave | 74 s |
+| reset-mem-record | 12 of 24 | 21,504 | 132.33 | 3 packets cut without a count | passes since commit 5271799 (see below); before it, a known miss: a slot tagged 4 issued 35,701 core cycles after the one before, its 56 tones never left | 74 s |
 | replay-reset | 13 of 15 | 21,504 | 132.33 | 0 counted | packet 1 lost its last two frames, packet 2 arrived whole | 40 s |
 | outage | 9 of 17 | 16,128 | 133.00 | 4 link | link up 87.7 us after the clock stopped and 26.7 us after it returned, longest retrain 10,962 mem cycles over USB, 35 rx status reads during the retrain, all with status 0 | 46 s |
 
 In the resets run the core, tx and mem accesses raised as the reset ended all took status 1 (the in-reset flag had not yet crossed to usb), and the read right behind them status 0 with the reset value 0. The last write and read succeeded in every domain. After the usb reset all four waiting commands were served with status 0.
 
-In the reset-mem-record run the mem reset cuts data record 3 of packet 1 after its first beat. About 700 us later the next packet arrives, and the core completes the cut record with that packet's beats and issues the slot tagged 4 of the lost packet, whose frame never leaves. The Core chapter does not say what the core does with a record cut by a mem reset, but the Timeline chapter gives every slot one frame, and the n+2 deadline covers every issued tone, so the run fails on both and stays in the suite as a known miss. A reset between two records (the reset-mem run) shows none of this.
+In the reset-mem-record run the mem reset cuts data record 3 of packet 1 after its first beat. At commit dae2ca2 the core completed the cut record about 700 us later with the next packet's beats and issued the slot tagged 4 of the lost packet, whose frame never left, so the run failed on the slot spacing and the n+2 deadline and stood in the suite as a known miss. From commit 5271799 on, the core's replay intake drops what it holds while the replay FIFO is in flush, and the run passes: 12 frames, 21,504 elements, smallest n+2 margin 132.33 cycles (run on a clean clone of that commit, with `make -C tb/top reset-mem-record`). A reset between two records (the reset-mem run) failed the same way at commit 2d58c3a, whose intake first held beats across the flush, and passes again at 5271799.
 
 ## How each new check was seen to fail
 
