@@ -101,7 +101,7 @@ These runs were made on a clean clone of commit dae2ca2 with `python3 scripts/ru
 
 In the resets run the core, tx and mem accesses raised as the reset ended all took status 1 (the in-reset flag had not yet crossed to usb), and the read right behind them status 0 with the reset value 0. The last write and read succeeded in every domain. After the usb reset all four waiting commands were served with status 0.
 
-In the reset-mem-record run the mem reset cuts data record 3 of packet 1 after its first beat. At commit dae2ca2 the core completed the cut record about 700 us later with the next packet's beats and issued the slot tagged 4 of the lost packet, whose frame never left, so the run failed on the slot spacing and the n+2 deadline and stood in the suite as a known miss. From commit 5271799 on, the core's replay intake drops what it holds while the replay FIFO is in flush, and the run passes: 12 frames, 21,504 elements, smallest n+2 margin 132.33 cycles (run on a clean clone of that commit, with `make -C tb/top reset-mem-record`). A reset between two records (the reset-mem run) failed the same way at commit 2d58c3a, whose intake first held beats across the flush, and passes again at 5271799.
+In the reset-mem-record run the mem reset cuts data record 3 of packet 1 after its first beat. At commit dae2ca2 the core completed the cut record about 700 us later with the next packet's beats and issued the slot tagged 4 of the lost packet, whose frame never left, so the run failed on the slot spacing and the n+2 deadline and stood in the suite as a known miss. From commit 5271799 on, the core's replay intake drops what it holds while the replay FIFO is in flush, and the run passes: 12 frames, 21,504 elements, smallest n+2 margin 132.33 cycles (run on a clean clone of commit 24c8e40 with the RTL and bench change of 5271799 applied, `make -C tb/top reset-mem-record`). A reset between two records (the reset-mem run) failed the same way at commit 2d58c3a, whose intake first held beats across the flush, and passes again at 5271799.
 
 ## How each new check was seen to fail
 
