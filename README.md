@@ -60,13 +60,14 @@ planted-fault table `tests/mutants.tsv`. The suite ends with a line
 
 ## Status
 
-The figures below name the run that made them. "CI run a0decac" is
-`bash .ci/run` on a clean clone of commit a0decac with an empty HOME, on a
-machine that was also running five place-and-route jobs: it took 21 min
-38 s and ended with `suite: 61 passed, 0 failed`, one listed known miss
-(`top-level-reset-mem-record`, known issue 4) and all eight planted faults
-caught. "CI run 94f0b1f" is the same run on commit 94f0b1f (14 min 17 s,
-49 passed).
+The figures below name the run that made them. "CI run 5271799" is
+`bash .ci/run` on a clean clone of commit 5271799 with an empty HOME, on a
+machine that was also running four place-and-route jobs: it took 21 min
+27 s and ended with `suite: 62 passed, 0 failed`, no known miss, and all
+eight planted faults caught. Later commits change only documents, run
+records and this file. "CI run a0decac" and "CI run 94f0b1f" are the same
+run on earlier commits (21 min 38 s, 61 passed and one known miss; 14 min
+17 s, 49 passed).
 
 | Requirement | Status | Figure, run |
 |---|---|---|
@@ -74,12 +75,12 @@ caught. "CI run 94f0b1f" is the same run on commit 94f0b1f (14 min 17 s,
 | implementation loss at most 0.5 dB at 10% packet error over 500 channels | met | 0.29 dB for 4 streams of 256-QAM 3/4, -0.02 dB for 2 streams of 16-QAM 1/2 (`runs/2026-12-20-implementation-loss`, commit e3664a8) |
 | packet store model-checked before its RTL | met | 13.0 M and 1.6 M states, no error, eight planted faults caught (`make model`, Packet store chapter) |
 | every unit at full size, bit-exact with the model at its boundary | met for the re-encoder, tracker lanes, power unit, pilot unit, weight lanes, core, trace capture | unit benches `tb/reenc`, `tb/lms`, `tb/pilot`, `tb/qr`, `tb/core_smoke`, `tb/host_smoke` |
-| top-level testbench on the pins, bit-exact weights, n+2 loop | met | `tb/top`, CI run a0decac: 139 of 139 frames bit-exact in the long run (249,088 words, 95 back-to-back data slots), smallest n+2 margin 132.33 core cycles against 368 |
-| retrain within 100 us, only the packet in flight dropped | met in simulation | CI run a0decac: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four and the link is up 26.7 us after the clock returns (`top-level-outage`); 63.3 us computed worst case (Link chapter) |
-| each domain reset alone in mid-traffic, first access after it | met but for a mem reset inside a replay record | CI run a0decac: core, tx, usb and mem resets alone (`top-level-resets`, `top-level-reset-mem`), a core reset with the next header waiting (`top-level-replay-reset`); the mem reset inside a record is a known miss (known issue 4) |
+| top-level testbench on the pins, bit-exact weights, n+2 loop | met | `tb/top`, CI run 5271799: 139 of 139 frames bit-exact in the long run (249,088 words, 95 back-to-back data slots), smallest n+2 margin 132.33 core cycles against 368 |
+| retrain within 100 us, only the packet in flight dropped | met in simulation | CI run 5271799: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four and the link is up 26.7 us after the clock returns (`top-level-outage`); 63.3 us computed worst case (Link chapter) |
+| each domain reset alone in mid-traffic, first access after it | met | core, tx, usb and mem resets alone (`top-level-resets`, `top-level-reset-mem`), a mem reset inside a replay record (`top-level-reset-mem-record`), a core reset with the next header waiting (`top-level-replay-reset`), CI run 5271799 |
 | SDRAM efficiency at least 70% at full offered load | met | 96.1% (`sdram-efficiency`, SDRAM chapter) |
-| traces through trace capture and the host bridge match the model | met | CI run a0decac: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit (`top-level-trace-readout`); `tb/host_smoke` trace-packets run 908 records, 0 differences |
-| whole design synthesized and packed in CI | met | CI run a0decac: 70,985 LUT4 (84.9%), 52,911 registers, 125 DP16KD, 88 MULT18X18D, 142 I/O cells for 161 pins |
+| traces through trace capture and the host bridge match the model | met | CI run 5271799: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit (`top-level-trace-readout`); `tb/host_smoke` trace-packets run 908 records, 0 differences |
+| whole design synthesized and packed in CI | met | CI run 5271799: 71,248 LUT4 (85.2%), 53,611 registers, 125 DP16KD, 89 MULT18X18D, 142 I/O cells for 161 pins |
 | full-device place and route meeting every clock | routed, not met | run A of `runs/2026-12-20-full-device-4` (commit dbec2fa, seed 1) routed in 14,675 s: core 47.99 MHz (target 50), mem 80.85 (125), rx 103.49 (150), tx 133.23 (150), usb 87.00 (60, met); later commits, whose routes had not finished when recorded, place at core 41.2 to 46.9, mem 67.8 to 88.7, rx 102.9 to 146.9, tx 75.5 to 111.4, usb 83.9 to 100.7 MHz (placement estimates of d18ad78 and dc4c7bc); runs 1 to 3 in `runs/2026-12-20-full-device-1` to `-3` |
 | 1024-QAM | not built | a later change; the formats and tables have room for it |
 
@@ -111,13 +112,14 @@ caught. "CI run 94f0b1f" is the same run on commit 94f0b1f (14 min 17 s,
    estimates** (3,207 and 1,980 LUT4 against 2,800 and 1,800,
    `runs/2026-12-20-host-trace-ooc`). Their clocks now keep a third of margin
    out of context on all four seeds.
-4. **A mem reset inside a replay record leaves the core with a broken
-   slot** (`top-level-reset-mem-record`, a listed known miss of the suite).
-   When the mem reset lands one cycle after the core took the first beat of
-   a data record, the core later fills the rest of that record with the
-   next packet's beats and issues a slot (tag 4) whose 56 tones never leave
-   the pins. The Core chapter does not yet say what the core does with a
-   record cut by a mem reset.
+4. **The core's front end adds a cycle at the replay port and the
+   re-encoder.** The replay beats now enter through `lm_core_intake` and the
+   slot controller registers its outputs to the re-encoder, so a slot opens
+   a cycle later and its first tone follows beat 0 by at most 49 cycles
+   (Core and Timeline chapters). Its effect on the full device is not yet
+   measured by a routed run; the front end alone reaches 88.8 MHz out of
+   context on seed 1 (commit 24c8e40), now bounded by the interleaver's
+   chunk plan.
 5. **The store's protocol-error and sequence-restart flags and the size in
    use reach no register.** `lm_packet_store` has the outputs
    (`store_protocol_error`, `sequence_restart`, `ring_size`), but the host
