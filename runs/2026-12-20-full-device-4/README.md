@@ -72,12 +72,12 @@ The other runs:
 | D | dbec2fa | heap `--placer-heap-beta 0.75`, router1, 1 | stopped at 1,176 s, 297,317 arcs left (static placer: about 157,000 at that point) |
 | G | 674fa77 | static, router1, 1 | stopped at 3,232 s, 145,505 arcs left |
 | I1 | 01ff784 | static, router1, 1 | stopped at 5,221 s, 136,351 arcs left |
-| I2 | 01ff784 | static, router1, 2 | 31,847 arcs left after 8,389 s, running |
+| I2 | 01ff784 | static, router1, 2 | 26,970 arcs left after 10,931 s, running |
 | J1 | d18ad78 | static, router1, 1 | stopped at 3,214 s, 158,589 arcs left |
-| J2 | d18ad78 | static, router1, 2 | 36,591 arcs left after 6,116 s, running |
+| J2 | d18ad78 | static, router1, 2 | 30,600 arcs left after 8,673 s, running |
 | J3 | d18ad78 | static, router1, 3 | stopped at 3,131 s, 143,159 arcs left |
-| L1 | dc4c7bc | static, router1, 1 | 199,275 arcs left after 1,160 s, running |
-| L2 | dc4c7bc | static, router1, 2 | 208,617 arcs left after 1,075 s, running |
+| L1 | dc4c7bc | static, router1, 1 | 127,713 arcs left after 3,708 s, running |
+| L2 | dc4c7bc | static, router1, 2 | 154,219 arcs left after 3,599 s, running |
 
 Placement estimates (MHz), as nextpnr prints them before routing:
 
