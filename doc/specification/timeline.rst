@@ -64,8 +64,8 @@ Within slot k
 The cycle counts below are core cycles from the start of the slot at the
 shortest slot of 352 cycles, as set out in the architecture. The replay
 intake and the registered inputs of the re-encoder (Core datapath chapter,
-Replay intake) put the slot's opening in cycle 1 and the re-encoder's start
-in cycle 2.
+Replay intake) put the slot's opening in cycle 1, the re-encoder's start in
+cycle 2 and the pilot loops' start in cycle 3.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ in cycle 2.
      - Step
    * - 2 to 18
      - decision block, 16 beats of 128 bits, into the re-encoder
-   * - 2 to 45
+   * - 3 to 46
      - pilot loops: the pilots of y_(k-1) against H x_p with the pilot values
        of symbol k - 1, which need no decisions, then the loop update
    * - 18 to 49
@@ -130,9 +130,9 @@ slot or kept in a buffer with one copy per slot in flight.
      - ring of three symbols, because slot k writes y_k and slot k + 1
        writes y_(k+1) from cycle 369 while slot k still reads y_(k-1)
    * - loop phase and slope per chain
-     - cycles 2 to 45
+     - cycles 3 to 46
      - cycle 379
-     - latched per slot, because slot k + 1 updates the loops from cycle 354
+     - latched per slot, because slot k + 1 updates the loops from cycle 355
    * - step exponent m
      - at the first tone, from the powers finished with symbol k - 2
      - cycle 379

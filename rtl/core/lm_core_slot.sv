@@ -741,22 +741,45 @@ module lm_core_slot #(
   logic [1:0]  pilot_running_slot;
   logic        pilot_skip;
   logic        pilot_go;
-  logic [15:0] pilot_negative;
+
+  // pilot signs of a slot, worked out from its descriptor in the cycle after the open, so
+  // that the polarity arithmetic does not sit between the pilot walk and the pilot unit
+  logic [1:0]       signs_slot;
+  logic             signs_due;
+  logic [15:0]      signs;
+  logic [15:0]      slot_pilot_negative [SLOTS];
+  logic [SLOTS-1:0] slot_signs_set;
 
   lm_reenc_pilots pilot_signs (
-    .streams(slot_n_ss[pilot_slot]),
-    .symbol(slot_symbol[pilot_slot] - 12'd1),
-    .negative(pilot_negative)
+    .streams(slot_n_ss[signs_slot]),
+    .symbol(slot_symbol[signs_slot] - 12'd1),
+    .negative(signs)
   );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      signs_due <= 1'b0;
+      signs_slot <= '0;
+      slot_signs_set <= '0;
+    end else begin
+      signs_due <= open_now;
+      if (open_now) signs_slot <= open_slot;
+      for (int s = 0; s < SLOTS; s++)
+        if (open_now && open_slot == 2'(s)) slot_signs_set[s] <= 1'b0;
+        else if (signs_due && signs_slot == 2'(s)) slot_signs_set[s] <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (signs_due) slot_pilot_negative[signs_slot] <= signs;
 
   assign pilot_skip = pilot_behind != '0 && slot_kind[pilot_slot] != KIND_DATA;
   assign pilot_go = pilot_behind != '0 && slot_kind[pilot_slot] == KIND_DATA && !pilot_running &&
-                    pilot_loop_ready && estimate_ready && estimate_slot == pilot_slot - 2'd1;
+                    slot_signs_set[pilot_slot] && pilot_loop_ready && estimate_ready && estimate_slot == pilot_slot - 2'd1;
 
   assign pilot_slot_start = pilot_go || header_now;
   assign pilot_slot_kind = header_now ? KIND_HEADER : KIND_DATA;
   assign pilot_slot_n_ss = slot_n_ss[pilot_slot];
-  assign pilot_slot_pilot_negative = pilot_negative;
+  assign pilot_slot_pilot_negative = slot_pilot_negative[pilot_slot];
   assign pilot_slot_store_buffer = slot_read_buffer[pilot_slot];
   assign pilot_slot_half = slot_half[pilot_slot];
 
@@ -936,6 +959,13 @@ module lm_core_slot #(
   logic [1:0][LANE_STEP_AT:0] step_due;
   logic       start_owed;
   logic [4:0] beats_owed;
+  logic [15:0] signs_expected;
+
+  lm_reenc_pilots pilot_signs_check (
+    .streams(slot_n_ss[pilot_slot]),
+    .symbol(slot_symbol[pilot_slot] - 12'd1),
+    .negative(signs_expected)
+  );
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1015,6 +1045,10 @@ module lm_core_slot #(
                       beats_owed);
       assert (start_owed == reenc_slot_start)
         else $error("lm_core_slot: re-encoder start %s", start_owed ? "lost" : "without a slot");
+
+      if (pilot_go)
+        assert (slot_pilot_negative[pilot_slot] == signs_expected)
+          else $error("lm_core_slot: pilot loop of slot %0d started with the pilot signs of another symbol", pilot_slot);
 
       // unit handshakes
       if (reenc_read_enable)

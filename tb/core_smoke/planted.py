@@ -8,7 +8,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
-# file, (text, replacement) pairs, and the failure that must show
+# file, (text, replacement) pairs, the failure that must show, and bench options if any
 FAULTS = [
     ("rtl/core/lm_core_slot.sv",
      [("LANE_POWER_AT + POWER_FINISH - LANE_STEP_AT;", "LANE_POWER_AT + POWER_FINISH - LANE_STEP_AT - 1;")],
@@ -43,6 +43,9 @@ FAULTS = [
      [("else if (out_type == TYPE_HEADER) copy_beats = 19'(records * 19'(BEATS)) - 19'd1;",
        "else if (out_type == TYPE_HEADER) copy_beats = 19'(records * 19'(BEATS));")],
      "ahead of the slot controller"),
+    ("rtl/core/lm_core_slot.sv",
+     [("slot_signs_set[pilot_slot] && pilot_loop_ready", "pilot_loop_ready")],
+     "pilot signs of another symbol", ["--spacing", "352"]),
     ("rtl/core/lm_weight_writer.sv",
      [("held_w[lane][32*(4*int'(group) + e) +: 32]", "held_w[lane][32*(4*int'(group) + (3 - e)) +: 32]")],
      "differences"),
@@ -50,7 +53,8 @@ FAULTS = [
 
 
 def run(number, fault, build, beats, expected, sources):
-    path, edits, message = fault
+    path, edits, message = fault[:3]
+    options = fault[3] if len(fault) > 3 else []
     folder = build / f"planted/{number}"
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
@@ -74,7 +78,7 @@ def run(number, fault, build, beats, expected, sources):
         capture_output=True, text=True)
     if built.returncode != 0:
         return number, False, "does not build"
-    result = subprocess.run([str(bench), str(beats), str(folder / "core.dump")], cwd=ROOT, capture_output=True,
+    result = subprocess.run([str(bench), str(beats), str(folder / "core.dump"), *options], cwd=ROOT, capture_output=True,
                             text=True, timeout=600)
     log = result.stdout + result.stderr
     compare = subprocess.run([str(build / "model/bin/dump_compare"), str(expected), str(folder / "core.dump"),
