@@ -444,7 +444,7 @@ Table of word lengths
    * - header initial noise power
      - u16.16
      - header word 4
-   * - sigma, CORDIC words, R, Z and weights W
+   * - sigma, rotation words, R, Z and weights W
      - see the Weights chapter
      - weight engine
 

@@ -9,13 +9,16 @@ slot's noise power into the tone's 4 x 4 MMSE weights
 without forming the inverse. A triangular factor R, seeded with sigma I, takes
 the four rows of H by complex Givens rotations, so that
 R^H R = H^H H + sigma^2 I. The weights then follow from a forward
-substitution R^H Z = H^H and a back substitution R W = Z. The rotations are
-CORDIC passes in LUTs and the substitutions use MULT18X18D multipliers. Each
-of the two lanes takes one tone every 12 core cycles.
+substitution R^H Z = H^H and a back substitution R W = Z. Every rotation is
+a set of 18 x 18 products on MULT18X18D multipliers. A boundary cell works
+out its rotation from a sum of squares and two interpolated tables in block
+RAM (reciprocal square root and square root), and the internal cells apply
+it. The lane holds no CORDIC pipeline and no gain correction. Each of the two
+lanes takes one tone every 12 core cycles.
 
-The bit-exact model (``qr_fixed``) is the reference for every word below.
-The same structure in double precision (``qr_float``) and the direct solution
-(``mmse_direct``) serve as the floating-point references.
+The bit-exact model (``qr_fixed`` with ``givens = 1``) is the reference for
+every word below. The same structure in double precision (``qr_float``) and
+the direct solution (``mmse_direct``) serve as the floating-point references.
 
 Inputs and outputs
 ------------------
@@ -55,9 +58,8 @@ Primitives
 ----------
 
 The engine uses the shared primitives ``round_shift``, ``sat``, ``requant``,
-``cmul``, ``cmul_conj``, ``cscale``, ``cordic_vector``, ``cordic_rotate``
-(both built from ``cordic_step``), ``cordic_gain`` and ``recip``. It adds two
-integer primitives of its own, which the RTL must carry under the same names.
+``cmul``, ``cmul_conj``, ``cscale`` and ``recip``. It adds integer primitives
+of its own, which the RTL must carry under the same names.
 
 .. list-table:: Primitives of the weight engine
    :header-rows: 1
@@ -67,46 +69,123 @@ integer primitives of its own, which the RTL must carry under the same names.
    * - ``isqrt(value)``
      - floor of the square root of a non-negative integer, 0 for 0
        (restoring bit-pair square root)
+   * - ``round_sqrt(value)``
+     - (isqrt(4 value) + 1) >> 1, the square root rounded half up
    * - ``leading_shift(value, msb)``
      - the left shift that brings the leading one of a positive value to
-       bit ``msb``
+       bit ``msb``, and msb + 1 for 0
+   * - ``qr_rsqrt_base(n)``, ``qr_rsqrt_slope(n)``, ``qr_sqrt_base(n)``,
+       ``qr_sqrt_slope(n)``
+     - the rotation tables (section Rotation tables)
 
 Givens update
 -------------
 
-All CORDIC passes run on s24.17 words with 16 micro-rotations
-(``cordic_vector`` and ``cordic_rotate`` with iterations 16 and width 24).
-Every output kept from a pass is gain-corrected at once by
-``cordic_gain(value, 159188, 18)`` (0x26DD4, the nearest integer to
-2^18 / 1.646760258, the gain of 16 micro-rotations) and saturated to s23.17.
-The residual y of a vectoring pass is dropped. R and the row in flight are
-held as s23.17 words between passes.
+R and the row in flight are held as s18.14 words, the format of H and of R
+into the substitutions. R starts as sigma_d I, where
+sigma_d = round_shift(sigma, 2) is the u16.16 sigma rounded to 14 fraction
+bits, and every other entry is zero. The rows of H are then taken in order,
+row 0 first, each as v[s] = H[r][s]. Columns 0 to 2 are processed in order:
 
-R starts as sigma I, with R_ii = sigma shifted left by one bit into s23.17
-and every other entry zero. The rows of H are then taken in order, row 0
-first. Each row enters as v[s] = H[r][s] shifted left by three bits into
-s23.17 per part, and the columns i = 0 to 3 are processed in order:
+1. Boundary cell i forms the rotation (c, s) and the new diagonal d from
+   R_ii and v_i (section Boundary cell), and R_ii becomes d.
+2. Internal cell (i, j), for every j > i, applies the rotation to R_ij and
+   v_j. Each new part is sat(round_shift(sum, 16), 18) of the exact sum of
+   three products:
 
-1. Boundary cell i, first pass: ``cordic_vector`` of (Re v_i, Im v_i) gives
-   the direction word phi and, gain-corrected, the magnitude m = |v_i|.
-2. Boundary cell i, second pass: ``cordic_vector`` of (R_ii, m) gives the
-   direction word theta and, gain-corrected, the new R_ii.
-3. Internal cell (i, j) for every j > i: ``cordic_rotate`` of
-   (Re v_j, Im v_j) by phi, both outputs gain-corrected into (a, b). Then
-   ``cordic_rotate`` of (Re R_ij, a) by theta and of (Im R_ij, b) by theta,
-   all four outputs gain-corrected. The x outputs are the new Re R_ij and
-   Im R_ij. The y outputs are the new Re v_j and Im v_j, which column i + 1
-   takes.
+   Re R_ij' = c Re R_ij + Re s Re v_j + Im s Im v_j
 
-The word phi turns v_i onto the positive real axis and applies the same
-phase to the rest of the row, and theta is the real rotation that folds the
-magnitude into R_ii. Both preserve R^H R + v^H v, so after four rows
-R^H R = H^H H + sigma^2 I up to rounding. A row needs 4 x 2 + 6 x 3 = 26
-passes and 44 gain corrections, a tone 104 passes and 176 gain corrections.
+   Im R_ij' = c Im R_ij + Re s Im v_j - Im s Re v_j
 
-The upper triangle of R leaves the array as s18.14 per part
-(``requant(value, 17, 14, 18)``, saturation counted). The lower triangle is
-zero and the diagonal is real.
+   Re v_j' = c Re v_j - Re s Re R_ij + Im s Im R_ij
+
+   Im v_j' = c Im v_j - Re s Im R_ij - Im s Re R_ij
+
+   Column i + 1 takes the new v_j.
+
+This is R_ij' = c R_ij + conj(s) v_j and v_j' = c v_j - s R_ij, the unitary
+rotation [c, conj(s); -s, c] with c = R_ii / d and s = v_i / d, which turns
+(R_ii, v_i) into (d, 0). It preserves R^H R + v^H v, so after four rows
+R^H R = H^H H + sigma_d^2 I up to rounding.
+
+Column 3 has no internal cell, and only its final diagonal is used. It
+collects the exact sum D of sigma_d^2 and of the squared parts of v_3 over
+the four rows, with 28 fraction bits, and after row 3 sets
+R_33 = sat(round_sqrt(D), 18).
+
+A tone takes 12 boundary rotations, 6 x 4 internal rotations of 12 products
+each (288 products) and 9 squares in column 3. The upper triangle of R leaves
+the array unchanged as s18.14. The lower triangle is zero and the diagonal is
+real and never negative.
+
+Boundary cell
+-------------
+
+The rotation does not depend on the scale of its inputs, so the cell brings
+(R_ii, v_i) to a common exponent first. For R = R_ii and v = v_i:
+
+1. If v = 0, the rotation is the identity, c = 2^16, s = 0 and d = R. A zero
+   column therefore passes through exactly.
+2. Normalization. With ones(a) = a for a >= 0 and the bitwise complement
+   -a - 1 for a < 0, the shift is
+   k = leading_shift(ones(R) OR ones(Re v) OR ones(Im v), 16), which is 0 to
+   17 (17 when every part is 0 or -1). The normalized parts R_n = R << k,
+   a = Re v << k and b = Im v << k lie in -2^17 to 2^17 - 1, and the
+   largest magnitude is at least 2^16.
+3. Sum of squares x = R_n^2 + a^2 + b^2, exact, with
+   2^32 <= x < 3 x 2^34.
+4. Table read at n = x >> 24 (256 to 3071), with f the 17 bits 23 to 7 of x:
+
+   y = qr_rsqrt_base(n) - round_shift(qr_rsqrt_slope(n) f, 26)
+
+   root = qr_sqrt_base(n) + round_shift(qr_sqrt_slope(n) f, 26)
+
+   Then y stands for 2^33 / sqrt(x) and root for sqrt(x).
+5. c = round_shift(R_n y, 17), Re s = round_shift(a y, 17) and
+   Im s = round_shift(b y, 17), all s18.16.
+6. d = sat(round_shift(root, k), 18).
+
+Because R is never negative, R_n is below 2^17, so x stays below 3 x 2^34
+and n below 3072. In the model test the worst errors are 1.46 LSB for y and
+1.01 LSB for root over two million random values of x, and 6.7e-5 for
+c^2 + (Re s)^2 + (Im s)^2 - 1, 2.2e-5 for c against
+R / sqrt(R^2 + (Re v)^2 + (Im v)^2) and 0.99 LSB for d over a million random
+rotations with magnitudes spread over the whole range. These are samples,
+not an exhaustive sweep. The coefficients never saturate, because the magnitudes of
+R_n y, a y and b y stay below 2^34.
+
+Rotation tables
+---------------
+
+The four tables are indexed by n = 256 to 3071, which stands for
+u = n / 256 in 1 to 12. Each entry is defined by integer arithmetic, so that
+the RTL can build the same contents when it is elaborated.
+
+.. list-table:: Rotation tables
+   :header-rows: 1
+
+   * - Table
+     - Entry
+     - Range
+   * - ``qr_rsqrt_base(n)``
+     - round(2^17 u^-1/2), at most 2^17 - 1, which is
+       min((isqrt(floor(2^44 / n)) + 1) >> 1, 131071)
+     - 37,843 to 131,071
+   * - ``qr_rsqrt_slope(n)``
+     - g(n) - g(n + 1) with g(n) = round(2^26 u^-1/2)
+       = (isqrt(floor(2^62 / n)) + 1) >> 1
+     - 3,154 to 130,689
+   * - ``qr_sqrt_base(n)``
+     - round(2^16 u^1/2) = round_sqrt(2^24 n)
+     - 65,536 to 226,986
+   * - ``qr_sqrt_slope(n)``
+     - h(n + 1) - h(n) with h(n) = round(2^25 u^1/2) = round_sqrt(2^42 n)
+     - 18,920 to 65,472
+
+The slopes and f are multiplier operands and fit 18 bits signed. The bases
+enter only the adders. The four tables are read at one address and are held
+as one word of 72 bits and 4,096 entries in 18 DP16KD (4,096 x 4 each), of
+which entries 0 to 255 are never read.
 
 Reciprocals
 -----------
@@ -149,10 +228,11 @@ word w'[i][c] = requant(p, 29 - e_i, 12, 18) and the weight
 W[i][c] = requant(p, 29 - e_i, 10, 16). The weight is rounded from the exact
 product, never from w'.
 
-Every multiplier operand is at most 18 bits signed: R in s18.14, z in s18.16
-and w' in s18.12 for the 48 complex products, and num in s18 with the
-unsigned 17-bit mantissa for the 32 real-by-complex products. The variable
-shift by e_i after the mantissa products is done in LUTs.
+R enters the substitutions as the array leaves it. Every multiplier operand
+is at most 18 bits signed: R in s18.14, z in s18.16 and w' in s18.12 for the
+48 complex products, and num in s18 with the unsigned 17-bit mantissa for the
+32 real-by-complex products. The variable shift by e_i after the mantissa
+products is done in LUTs.
 
 Word lengths
 ------------
@@ -176,21 +256,49 @@ Word lengths
      - u16.16
      - isqrt of the noise power word
      - below 1.0
-   * - CORDIC pass
-     - s24.17
-     - wraps (``cordic_step``), never reaches its range
-     - bound below
+   * - seed sigma_d
+     - s18.14, at most 2^14
+     - round_shift(sigma, 2)
+     - below 1.0
    * - R and row in flight
-     - s23.17
-     - cordic_gain, saturated
-     - column norm below 22.7
-   * - gain constant
-     - u18.18
-     - 159188
-     - 16 micro-rotations
+     - s18.14
+     - round_shift by 16 of the exact sum, saturated
+     - column norm below 8
+   * - rotation c, Re s, Im s
+     - s18.16
+     - round_shift by 17, never saturates
+     - magnitudes at most 1 within 2^-14
+   * - internal sum
+     - s36.30
+     - exact sum of three products and the rounding half
+     - below 3 x 2^33
+   * - normalized parts
+     - s18
+     - left shift by k, 0 to 17
+     - largest magnitude 2^16 to 2^17
+   * - sum of squares x
+     - u36
+     - exact
+     - 2^32 to 3 x 2^34
+   * - table fraction f
+     - u17
+     - bits 23 to 7 of x
+     - fraction of the table step
+   * - y
+     - u17, 2^33 / sqrt(x)
+     - table and slope, rounded
+     - 37,843 to 131,071
+   * - root
+     - u18, sqrt(x)
+     - table and slope, rounded
+     - 2^16 to 2^17.8
+   * - column 3 sum D
+     - u38.28
+     - exact
+     - sigma_d^2 plus column norm squared, below 2^37
    * - R into substitutions
      - s18.14
-     - requant, saturated
+     - the array word
      - column norm below 8
    * - mantissa m_i
      - u17.16, exponent 0 to 16
@@ -199,7 +307,7 @@ Word lengths
    * - forward numerator num
      - s18.14
      - requant, saturated
-     - R_ii |z| below 8
+     - R_ii abs(z) below 8
    * - Z
      - s18.16
      - requant, saturated
@@ -215,22 +323,30 @@ Word lengths
    * - W out
      - s16.10
      - requant, saturated
-     - ||W|| at most 1 / (2 sigma)
+     - norm of W at most 1 / (2 sigma)
 
-The CORDIC range follows from the invariant of the update. For every column
-j, the squared magnitudes of R_0j to R_jj and of v_j sum to at most
-sigma^2 plus the squared column norm of H, so every pair that enters a pass
-has a magnitude below sqrt(1 + 4 x 2 x 8^2) = 22.65 for any s18.14 input.
-Inside a pass neither coordinate exceeds 1.6468 times that, 37.3, below the
-64 of s24.17. The 24-bit pass therefore never wraps, and the s23.17 words
-never saturate, for any input word.
+The array range follows from the invariant of the update. For every column
+j, the squared magnitudes of R_0j to R_jj and of v_j sum to sigma_d^2 plus
+the squared magnitudes of H_0j to H_rj after row r, at any column, so no part
+of any array word exceeds the final column norm
+sqrt(sigma_d^2 + norm(h_j)^2). The words can saturate only when that norm
+reaches 8, where R into the substitutions saturated in the CORDIC lane as
+well. Rounding (half an LSB per part) and the coefficient error
+(c^2 + (Re s)^2 + (Im s)^2 within 2^-13 of 1, a growth below 2^-14 of the
+magnitude) add a few LSB at most over four rows. The model test rotates
+20,000 tones whose column norms are spread up to 7.992 without a saturation.
+The internal sum is below 3 x 2^17 x (2^16 + 1), so it fits 36 bits with the
+rounding half.
 
-Seventeen fraction bits and 16 micro-rotations were chosen by the
-measurement below. At 30 dB the mean SINR loss of the correlated and
-rank-two channels is 0.04 and 0.05 dB with 17 fraction bits, 0.09 and 0.14 dB
-with 16, and 0.03 dB with 18. Eighteen micro-rotations are worse than 16 at
-16 and at 17 fraction bits, because each extra step only adds the bias of
-its floor shift.
+Fourteen fraction bits in the array and 16 in the coefficients were chosen by
+the model (``test_qr --table 1000``, seed 1). At 30 dB the median weight SQNR
+of the correlated and rank-two classes is 55.6 and 56.0 dB and the mean SINR
+loss 0.045 and 0.044 dB, against 53.8 and 53.4 dB and 0.042 and 0.056 dB for
+the CORDIC passes on s24.17 words. With 13 fraction bits in the array (a
+range of 16) the same figures are 50.0 and 49.5 dB and 0.13 and 0.16 dB.
+With 14 fraction bits in the coefficients they are 55.2 and 54.9 dB and
+0.061 and 0.053 dB, and 15 bits give the figures of 16 within 0.4 dB and
+0.001 dB. The wider coefficient costs no multiplier.
 
 Z = R^-H H^H satisfies Z^H Z = H (H^H H + sigma^2 I)^-1 H^H, whose
 eigenvalues are below 1, so no entry of Z exceeds 1 and the forward
@@ -240,6 +356,302 @@ about 36 dB. The back numerator R_ii w has no closed bound. Its format was
 set by measurement: with s18.12 it saturated once at 30 dB and about a
 hundred times at 40 dB in 5,000 tones of the rank-two class, with s18.11 never
 up to 30 dB.
+
+Lane structure
+--------------
+
+.. list-table:: Units of one lane
+   :header-rows: 1
+
+   * - Unit
+     - MULT18X18D
+     - DP16KD
+     - Work in each 12-cycle frame
+   * - boundary pipeline of columns 0 to 2
+     - 8 (3 squares, 2 interpolations, 3 coefficients)
+     - 18 (rotation tables)
+     - 12 rotations, one per cycle
+   * - internal cells (0, 1) to (2, 3)
+     - 4 each, 24
+     - 0
+     - 4 rows of 3 cycles per cell
+   * - column 3 diagonal
+     - 1
+     - 0
+     - 8 squares and sigma_d^2, one root
+   * - H stores, reciprocal, substitutions, Z and W stores
+     - 22
+     - 21
+     - as in the CORDIC lane of commit e4f24d0
+   * - lane
+     - 55
+     - 39
+     -
+
+No product is wider than 18 x 18, so no product is split over two
+multipliers. Each multiplier has its input and output registers in the
+MULT18X18D, so a product is in its register two cycles after its operands
+are selected.
+
+The boundary pipeline serves columns 0 to 2 in turn. Its normalized parts
+wait in registers for the coefficient products, and the three coefficients
+of a rotation go to a serializer of their column, which puts c, Re s and Im s
+on the column's coefficient bus in three consecutive cycles.
+
+Each multiplier of an internal cell forms one output part. In the three
+cycles of a row it multiplies the coefficient on the bus by the data operand
+of that cycle, and its accumulator, which starts at the rounding half 2^15,
+adds or subtracts the product. Bits 35 to 16 of the sum are then saturated to
+18 bits.
+
+.. list-table:: Multipliers of an internal cell
+   :header-rows: 1
+
+   * - Multiplier
+     - Output
+     - cycle 0 (c)
+     - cycle 1 (Re s)
+     - cycle 2 (Im s)
+   * - 0
+     - Re R_ij'
+     - + Re R_ij
+     - + Re v_j
+     - + Im v_j
+   * - 1
+     - Im R_ij'
+     - + Im R_ij
+     - + Im v_j
+     - - Re v_j
+   * - 2
+     - Re v_j'
+     - + Re v_j
+     - - Re R_ij
+     - + Im R_ij
+   * - 3
+     - Im v_j'
+     - + Im v_j
+     - - Im R_ij
+     - - Re R_ij
+
+R_ij is zero for row 0. The column 3 unit squares the parts of v_3 on its
+multiplier, keeps D for each tone in flight, and forms round_sqrt(D) two
+result bits a cycle after the last row.
+
+Schedule
+--------
+
+Cycle numbers count from the start of the 12-cycle frame in which the tone
+starts. A tone offered in any cycle starts at the next frame. A quantity "at"
+a cycle is in a register during that cycle.
+
+.. list-table:: Events of one tone (row r, column i)
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - row r of H at the column 0 boundary
+     - 2 + 9r
+   * - first stage of the boundary rotation, i < 3
+     - T = 2 + 9r + 16i
+   * - its c, s and d
+     - T + 9
+   * - internal cells of column i select c, Re s and Im s with their data
+     - T + 9, T + 10, T + 11
+   * - R_ij' and v_j'
+     - T + 15
+   * - v_(i+1)' at the boundary of column i + 1, one register later
+     - T + 16
+   * - v_j' taken by cell (i + 1, j)
+     - T + 25 to T + 27
+   * - v_3 of row r from cell (2, 3) to the column 3 multiplier
+     - 49 + 9r and 50 + 9r
+   * - sigma_d to the column 3 multiplier, starting D
+     - 48
+   * - D complete
+     - 80
+   * - final R_ii, i < 3
+     - 38 + 16i
+   * - final R_ij, j > i
+     - 44 + 16i
+   * - R_33
+     - 91
+
+.. list-table:: Stages of the boundary pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Multipliers
+   * - b0
+     - ones-complement OR of the three parts, shift k
+     -
+   * - b1
+     - normalizing shifts into the square multipliers
+     -
+   * - b2
+     - squares
+     - 3
+   * - b3
+     - x, table address registered in the block RAM
+     -
+   * - b4
+     - table read, slopes and f into the interpolation multipliers
+     -
+   * - b5
+     - interpolation products
+     - 2
+   * - b6
+     - y and root, y into the coefficient multipliers
+     -
+   * - b7
+     - coefficient products, root shifted by k
+     - 3
+   * - b8
+     - coefficient rounding and the override for v = 0, d rounded and
+       saturated
+     -
+
+The rotation of row r + 1 in a column needs the d of row r at its stage b0.
+Both rotations start nine cycles apart, and d is at T + 9, so the d path has
+exactly nine stages and no spare cycle. In an internal cell R_ij' of row r is
+at T + 15 and row r + 1 reads it from T + 18 to T + 20, while the cell's other
+rows, which belong to other tones, give a result every three cycles. Each part
+is therefore held for six cycles in one of two registers.
+
+No two uses of a unit meet. The frame phases (cycle modulo 12) are:
+
+- Boundary pipeline: column 0 starts at phases 2, 11, 8 and 5 (rows 0 to 3),
+  column 1 at 6, 3, 0 and 9, column 2 at 10, 7, 4 and 1. Every phase is used
+  once, so each of the eight multipliers works in every cycle. This needs a
+  column spacing of 1 or 2 modulo 3, because the rows of a column fall on
+  four phases three apart and a spacing of 0 modulo 3 would put the three
+  columns on the same four.
+- Internal cells: the windows of column 0 start at phases 11, 8, 5 and 2,
+  those of column 1 at 3, 0, 9 and 6, those of column 2 at 7, 4, 1 and 10.
+  Four windows of three cycles tile the frame, so each multiplier of a cell
+  works in every cycle and no two rows meet.
+- Column 3 multiplier: v_3 is taken at phases 1 and 2, 10 and 11, 7 and 8,
+  4 and 5 (rows 0 to 3), and sigma_d at phase 0. Phases 3, 6 and 9 are free.
+- Column 3 sum: D runs from cycle 48 to 80, over three frames, so it is kept
+  in one of three registers by frame. One root unit takes cycles 81 to 91 and
+  is free for the next tone at 93.
+- Coefficient buses: a column's rotations come every three cycles and each
+  fills its bus for three cycles.
+
+The substitutions take R_ii at 43 + 16i and R_ij at 44 + 16i, and R_33 at 91,
+as in the CORDIC lane, so their schedule and the lane latency stay as they
+were. The weights of a tone leave 134 cycles after it was offered (as the lane
+testbench measures it), of which up to 12 cycles are the wait for the next
+frame.
+
+Resources
+---------
+
+The LUT4 figures are estimates from the unit costs of the CORDIC lane's
+netlist (attempt 12 of its out-of-context run, commit e4f24d0) and from the
+widths above. They are to be replaced by an out-of-context run of the lane.
+
+.. list-table:: Budget of one lane
+   :header-rows: 1
+
+   * - Part
+     - MULT18X18D
+     - DP16KD
+     - LUT4
+     - Basis of the LUT4 estimate
+   * - boundary pipeline
+     - 8
+     - 18
+     - 900
+     - input selection 90, detection 55, three normalizing shifters 250,
+       sum of squares 72, interpolation sums 36, coefficient rounding and
+       override 86, d shift, rounding and saturation 130, serializers 108,
+       control 40
+   * - internal cells
+     - 24
+     - 0
+     - 2,300
+     - per cell four 3-to-1 operand selectors 144, four 36-bit accumulators
+       144, four saturations 76, control 15
+   * - column 3 diagonal
+     - 1
+     - 0
+     - 260
+     - operand selection 36, sum with three registers by frame 114, root 90,
+       control 20
+   * - delays of H rows and of v between columns
+     - 0
+     - 0
+     - 150
+     - distributed RAM, 36 bits by 16
+   * - H stores, reciprocal, substitutions, Z and W stores, release
+     - 22
+     - 21
+     - 4,500
+     - 4,100 for the substitutions and 500 for staging and release in the
+       CORDIC lane, less its five R rounding chains
+   * - lane
+     - 55
+     - 39
+     - 8,110
+     -
+
+The lane limit is 11,000 LUT4 at 67 MHz out of context on four seeds. Two
+lanes take 110 MULT18X18D (66 more than the CORDIC lanes), 78 DP16KD (36
+more) and about 16,200 LUT4 (about 15,100 fewer).
+
+Choice of arithmetic
+--------------------
+
+.. list-table:: Arithmetic considered for one lane
+   :header-rows: 1
+
+   * - Arithmetic
+     - LUT4
+     - MULT18X18D
+     - DP16KD
+     - Outcome
+   * - CORDIC passes on s24.17 words, 16 micro-rotations, nine pipelines
+       and fifteen gain corrections (commit e4f24d0)
+     - 15,652, measured
+     - 22
+     - 21
+     - 42% above the limit
+   * - the same with the gain corrections on multipliers
+     - about 13,950
+     - 52
+     - 21
+     - above the limit, and a 24 x 18 product takes two multipliers
+   * - gain corrections folded where the schedule fixes the gain
+     - about 15,000
+     - 22
+     - 21
+     - only the corrections in front of R and of column 3 fold, because
+       every other rotation mixes words that must carry the same gain
+   * - CORDIC passes on s22.16 words, 15 micro-rotations
+     - about 14,100
+     - 22
+     - 21
+     - above the limit, mean SINR loss at 30 dB 0.09 and 0.14 dB in the
+       correlated and rank-two classes against 0.04 and 0.05 dB
+   * - internal rotations on multipliers, s23.17 words, CORDIC vectoring
+     - about 12,800
+     - 70
+     - 21
+     - each product takes two multipliers (upper 18 bits and lower 5 bits of
+       the word), 48 for the internal cells against the 34 free per lane
+   * - internal rotations on multipliers, s18.14 words, CORDIC vectoring
+       with two rotations of a constant for (c, s) and the phase factor
+     - about 11,000
+     - 46
+     - 21
+     - at the limit, five 18-bit CORDIC pipelines remain
+   * - all rotations on multipliers, boundary by sum of squares and
+       tables, s18.14 words (this chapter)
+     - about 8,100
+     - 55
+     - 39
+     - chosen
 
 Accuracy
 --------
@@ -263,7 +675,7 @@ of the worst row of each tone. The SINR loss of a stream is its output SINR
 with the reference weights minus that with the fixed-point weights.
 
 The table was produced by ``make -C model`` and
-``build/model/tests/test_qr --table 5000`` (seed 1).
+``build/model/tests/test_qr --table 5000 --set givens=1`` (seed 1).
 
 .. list-table:: Weight accuracy against the direct double solution
    :header-rows: 1
@@ -282,140 +694,140 @@ The table was produced by ``make -C model`` and
      - 53.3
      - 50.9
      - 49.5
-     - 47.3
+     - 47.1
      - 0.0001
      - 0.0002
      - 0
    * - Rayleigh
      - 10
-     - 59.0
-     - 53.8
-     - 49.6
-     - 50.9
+     - 59.1
+     - 54.0
+     - 50.2
+     - 51.0
      - 0.0001
      - 0.0007
      - 0
    * - Rayleigh
      - 20
-     - 60.8
-     - 52.8
-     - 39.4
-     - 51.9
+     - 61.4
+     - 54.5
+     - 42.0
+     - 52.5
      - 0.0012
-     - 0.0061
+     - 0.0060
      - 0
    * - Rayleigh
      - 30
-     - 61.0
-     - 52.0
-     - 33.7
-     - 51.2
-     - 0.0137
-     - 0.0782
+     - 61.5
+     - 53.6
+     - 35.5
+     - 52.2
+     - 0.0130
+     - 0.0736
      - 0
    * - Rayleigh
      - 40
-     - 61.1
-     - 51.6
-     - 37.0
-     - 51.2
-     - 0.1372
-     - 0.7763
+     - 61.6
+     - 53.5
+     - 37.6
+     - 52.4
+     - 0.1292
+     - 0.6862
      - 0
    * - Correlated
      - 0
      - 50.0
      - 45.8
      - 43.0
-     - 41.4
+     - 41.5
      - 0.0000
      - 0.0002
      - 0
    * - Correlated
      - 10
-     - 57.9
+     - 58.0
      - 54.3
-     - 49.8
-     - 48.2
+     - 51.9
+     - 47.9
      - 0.0001
-     - 0.0005
+     - 0.0006
      - 0
    * - Correlated
      - 20
-     - 56.7
-     - 50.8
-     - 47.5
-     - 44.9
-     - 0.0013
-     - 0.0109
+     - 57.7
+     - 50.4
+     - 47.2
+     - 44.6
+     - 0.0012
+     - 0.0110
      - 0
    * - Correlated
      - 30
-     - 53.8
-     - 39.4
-     - 31.3
-     - 37.1
-     - 0.0428
-     - 0.4487
+     - 56.0
+     - 40.2
+     - 31.4
+     - 38.3
+     - 0.0425
+     - 0.4666
      - 0
    * - Correlated
      - 40
-     - 54.1
-     - 34.6
+     - 55.5
+     - 36.6
      - 16.2
-     - 34.4
-     - 0.6491
-     - 6.7607
-     - 10
+     - 36.1
+     - 0.6209
+     - 6.8181
+     - 13
    * - Rank two
      - 0
      - 50.3
-     - 47.0
-     - 44.7
-     - 41.1
+     - 46.9
+     - 45.5
+     - 40.9
      - 0.0000
      - 0.0003
      - 0
    * - Rank two
      - 10
-     - 56.3
-     - 51.9
-     - 48.9
-     - 46.5
+     - 56.5
+     - 52.1
+     - 48.7
+     - 46.7
      - 0.0001
-     - 0.0007
+     - 0.0006
      - 0
    * - Rank two
      - 20
-     - 56.2
-     - 50.2
-     - 46.7
-     - 43.5
-     - 0.0016
-     - 0.0120
+     - 57.7
+     - 50.8
+     - 47.5
+     - 44.2
+     - 0.0013
+     - 0.0100
      - 0
    * - Rank two
      - 30
-     - 53.6
-     - 39.1
-     - 32.5
-     - 36.8
-     - 0.0525
-     - 0.5063
+     - 56.2
+     - 40.5
+     - 32.9
+     - 38.6
+     - 0.0414
+     - 0.3909
      - 0
    * - Rank two
      - 40
-     - 53.8
-     - 34.5
+     - 55.8
+     - 37.7
      - 14.8
-     - 34.4
-     - 0.7828
-     - 7.3317
-     - 19
+     - 37.6
+     - 0.5953
+     - 5.9545
+     - 21
    * - Fewer streams
      - 0
-     - 53.9
-     - 50.5
+     - 54.0
+     - 50.6
      - 48.1
      - 49.6
      - 0.0000
@@ -432,21 +844,21 @@ The table was produced by ``make -C model`` and
      - 0
    * - Fewer streams
      - 20
-     - 57.8
+     - 57.9
      - 52.1
      - 48.4
      - 51.4
      - 0.0010
-     - 0.0061
+     - 0.0063
      - 0
    * - Fewer streams
      - 30
      - 58.0
      - 51.9
-     - 49.6
-     - 51.3
-     - 0.0094
-     - 0.0602
+     - 49.3
+     - 51.4
+     - 0.0093
+     - 0.0603
      - 0
    * - Fewer streams
      - 40
@@ -454,36 +866,37 @@ The table was produced by ``make -C model`` and
      - 51.8
      - 49.0
      - 51.3
-     - 0.0931
-     - 0.6215
+     - 0.0926
+     - 0.6090
      - 0
 
-The bars of the model test (``test_qr`` without arguments, 300 channels per
+The bars of the model test (``test_qr --set givens=1``, 300 channels per
 class and SNR up to 30 dB) are: Rayleigh at 30 dB with a median SQNR of at
 least 55 dB and a 1st percentile of at least 45 dB, a median of at least
 48 dB in every class, a mean SINR loss of at most 0.1 dB, a relative error of
-R^H R against H^H H + sigma^2 I (from the s23.17 words) of at most 5e-4, and
-no saturation. Full-scale inputs (every part at either end of the s18.14
-range, sigma zero or full scale) must give the same R words as a 40-bit
-pass, which a 23-bit pass fails. The double Givens update must match the direct solution to a
-relative error of 1e-9. With micro-rotation 6 left out of every pass, the
-same bars fail (Rayleigh median 30.5 dB). Leaving out any one of
-micro-rotations 0 to 12 fails them, while 13 to 15 lie below the LSB and
-pass.
+R^H R against H^H H + sigma^2 I (from the array words) of at most 5e-4, and
+no saturation. The test also checks the tables (every entry within its
+width, y and root within 2 LSB), the boundary cell (c^2 + (Re s)^2 + (Im s)^2 within 2^-13
+of 1, c within 2^-15, d within 1.25 LSB, no saturation) and the array range
+(no saturation for column norms below 7.992). The double Givens update must
+match the direct solution to a relative error of 1e-9. With the table slopes
+left out of every rotation, the same bars fail (Rayleigh median 44.6 dB).
 
 At 40 dB the weights of ill-conditioned tones reach the s16.10 range, which
-gives the saturations in the table (at most 19 per 5,000 tones). The worst
-Rayleigh tone at 30 dB (33.7 dB) is a single tone with a near-singular H.
-These rows are reported but not part of the bars.
+gives the saturations in the table (at most 21 per 5,000 tones, all in the
+back substitution and W, none in the array). The worst Rayleigh tone at
+30 dB (35.5 dB) is a single tone with a near-singular H. These rows are
+reported but not part of the bars.
 
 Special cases
 -------------
 
-A zero column of H (a stream beyond N_SS) leaves its row and column of R at
-zero apart from R_ii = sigma, and gives a weight row of exactly zero. A noise
-power of zero is legal. A diagonal that is then zero is taken as one LSB for
-its reciprocal, which only meets a zero numerator. Every saturation is
-counted by the model per word (``qr_counts``).
+A zero column of H (a stream beyond N_SS) meets the identity rotation at its
+boundary cell, because its v is zero in every row. Its row and column of R
+stay zero apart from R_ii = sigma_d, and its weight row is exactly zero. A
+noise power of zero is legal. A diagonal that is then zero is taken as one
+LSB for its reciprocal, which only meets a zero numerator. Every saturation
+is counted by the model per word (``qr_counts``, array words as ``array``).
 
 Outputs
 -------
@@ -531,8 +944,9 @@ high is taken.
 Vector files
 ------------
 
-``qr_vectors <seed> <count>`` writes the inputs, the intermediate words and
-the outputs of ``count`` tones to standard output as text. Lines that begin
+``qr_vectors <seed> <count> [givens]`` writes the inputs, the intermediate
+words and the outputs of ``count`` tones to standard output as text, in the
+arithmetic that ``givens`` selects (0 when it is left out). Lines that begin
 with ``#`` are comments. Each tone is a block of eight lines, each a tag and
 fields separated by single spaces. Words are two's complement hex, cut to
 their width, in as many digits as the width needs (5 for 18 bits, 4 for 16,
@@ -584,3 +998,16 @@ missing 2,000 cycles after the last activity, a vector line that does not
 parse, or an incomplete file. ``LANE=reference`` builds a behavioural
 stand-in from this chapter and the shared primitives instead of the RTL,
 which checks the testbench itself.
+
+Model arithmetic in use
+-----------------------
+
+The model keeps the arithmetic of the CORDIC lane as its default
+(``givens = 0``), because the lane RTL and its behavioural stand-in at commit
+8992ffd implement it: CORDIC passes on s24.17 words with 16 micro-rotations
+and a gain correction after every pass, as this chapter described it up to
+that commit. The lane, core and top-level testbenches compare against that
+default. ``givens = 1`` selects the arithmetic of this chapter, through
+``--set givens=1`` for ``test_qr``, ``--set qr.givens=1`` for ``lm_loss``
+(``make loss LOSS_FLAGS="--set qr.givens=1"``) and the third argument of
+``qr_vectors``. The default changes to 1 with the lane RTL of this chapter.
