@@ -45,7 +45,9 @@ std::map<std::string, int *> field_map(core_format &format)
         {"qr.cordic_iterations", &q.cordic_iterations}, {"qr.cordic_frac", &q.cordic_frac},
         {"qr.cordic_width", &q.cordic_width}, {"qr.r_frac", &q.r_frac}, {"qr.r_width", &q.r_width},
         {"qr.w_frac", &q.w_frac}, {"qr.w_width", &q.w_width}, {"qr.sigma_frac", &q.sigma_frac},
-        {"qr.sigma_width", &q.sigma_width},
+        {"qr.sigma_width", &q.sigma_width}, {"qr.givens", &q.givens},
+        {"qr.array_frac", &q.array_frac}, {"qr.array_width", &q.array_width},
+        {"qr.coef_frac", &q.coef_frac},
     };
 }
 

@@ -1,6 +1,8 @@
 #include "lm/qr.hpp"
 
+#include <algorithm>
 #include <cmath>
+#include <stdexcept>
 #include <utility>
 
 namespace lm {
@@ -12,10 +14,49 @@ int64_t qr_format::gain_const() const
     return std::llround(std::ldexp(1.0 / gain, gain_frac));
 }
 
+namespace {
+
+void check_index(int index)
+{
+    if (index < qr_table_first || index >= qr_table_size)
+        throw std::out_of_range("qr rotation table index");
+}
+
+}
+
+int64_t qr_rsqrt_base(int index)
+{
+    check_index(index);
+    // 2^17 sqrt(256 / index) = sqrt(2^42 / index), and isqrt(floor(a)) = floor(sqrt(a))
+    const int64_t value = (isqrt((int64_t(1) << 44) / index) + 1) >> 1;
+    return std::min<int64_t>(value, (int64_t(1) << qr_table_frac_bits) - 1);
+}
+
+int64_t qr_rsqrt_slope(int index)
+{
+    check_index(index);
+    auto fine = [](int i) { return (isqrt((int64_t(1) << 62) / i) + 1) >> 1; };
+    return fine(index) - fine(index + 1);
+}
+
+int64_t qr_sqrt_base(int index)
+{
+    check_index(index);
+    return round_sqrt(int64_t(index) << 24);
+}
+
+int64_t qr_sqrt_slope(int index)
+{
+    check_index(index);
+    auto fine = [](int i) { return round_sqrt(int64_t(i) << 42); };
+    return fine(index + 1) - fine(index);
+}
+
 void qr_counts::add(const qr_counts &other)
 {
     tones += other.tones;
     cordic += other.cordic;
+    array += other.array;
     r += other.r;
     mantissa += other.mantissa;
     num += other.num;
@@ -64,6 +105,26 @@ cordic_pair rotate_pass(const qr_format &format, cordic_pair p, uint64_t dirs)
     return p;
 }
 
+// one internal cell: r' = c r + conj(s) v and v' = c v - s r, each part from the exact sum
+void rotate_cell(const qr_format &format, const qr_rotation &rotation, cplx &r, cplx &v,
+                 uint64_t &saturations)
+{
+    const int64_t c = rotation.c;
+    const int64_t s_re = rotation.s.re;
+    const int64_t s_im = rotation.s.im;
+    auto word = [&](int64_t sum) {
+        const int64_t rounded = round_shift(sum, format.coef_frac);
+        if (overflows(rounded, format.array_width)) ++saturations;
+        return sat(rounded, format.array_width);
+    };
+    const cplx r_new = {word(c * r.re + s_re * v.re + s_im * v.im),
+                        word(c * r.im + s_re * v.im - s_im * v.re)};
+    const cplx v_new = {word(c * v.re - s_re * r.re + s_im * r.im),
+                        word(c * v.im - s_re * r.im - s_im * r.re)};
+    r = r_new;
+    v = v_new;
+}
+
 int64_t counted_requant(int64_t value, int frac_in, int frac_out, int width, uint64_t &count)
 {
     const int64_t rounded = round_shift(value, frac_in - frac_out);
@@ -79,15 +140,94 @@ cplx counted_crequant(cplx value, int frac_in, int frac_out, int width, uint64_t
 
 }
 
+qr_rotation qr_boundary(const qr_format &format, int64_t diagonal, cplx v, uint64_t &saturations)
+{
+    qr_rotation rotation;
+    const int64_t one = int64_t(1) << format.coef_frac;
+    if (v.re == 0 && v.im == 0) {
+        rotation.c = one;
+        rotation.d = diagonal;
+        return rotation;
+    }
+
+    // common left shift that brings the largest part to bit msb; ~a stands for a negative a
+    const int msb = format.array_width - 2;
+    auto ones = [](int64_t a) { return a < 0 ? ~a : a; };
+    const int64_t any = ones(diagonal) | ones(v.re) | ones(v.im);
+    const int shift = leading_shift(any, msb);
+    const int64_t r_n = diagonal << shift;
+    const int64_t re_n = v.re << shift;
+    const int64_t im_n = v.im << shift;
+
+    // x in [2^(2 msb), 3 2^(2 msb + 2)), so index = x / 2^(2 msb - 8) lies in the tables
+    const int64_t x = r_n * r_n + re_n * re_n + im_n * im_n;
+    const int low = 2 * msb - 8;
+    const int index = int(x >> low);
+    const int64_t fraction = (x >> (low - qr_table_frac_bits)) & ((int64_t(1) << qr_table_frac_bits) - 1);
+    const bool slope = !format.drop_slope;
+    const int64_t y = qr_rsqrt_base(index) -
+                      (slope ? round_shift(qr_rsqrt_slope(index) * fraction, qr_slope_shift) : 0);
+    const int64_t root = qr_sqrt_base(index) +
+                         (slope ? round_shift(qr_sqrt_slope(index) * fraction, qr_slope_shift) : 0);
+
+    // 1 / sqrt(x) = y 2^-(17 + msb) and sqrt(x) = root 2^(msb - 16)
+    const int coef_shift = qr_table_frac_bits + msb - format.coef_frac;
+    rotation.c = round_shift(r_n * y, coef_shift);
+    rotation.s = {round_shift(re_n * y, coef_shift), round_shift(im_n * y, coef_shift)};
+    const int64_t d = round_shift(root, shift + 16 - msb);
+    if (overflows(d, format.array_width)) ++saturations;
+    rotation.d = sat(d, format.array_width);
+    rotation.shift = shift;
+    return rotation;
+}
+
+namespace {
+
+// the array of the multiplier arithmetic, R in array_frac
+void givens_multiply(const qr_format &format, qr_fixed_tone &tone, cplx rc[4][4])
+{
+    uint64_t &saturations = tone.counts.array;
+    const int64_t seed = sat(round_shift(tone.sigma, format.sigma_frac - format.array_frac), format.array_width);
+    for (int i = 0; i < 3; ++i) rc[i][i].re = seed;
+
+    // the last diagonal from the exact sum of squares it would collect
+    int64_t last = seed * seed;
+
+    for (int row = 0; row < 4; ++row) {
+        // h is an array word as it stands, the conversion only serves other formats
+        auto enter = [&](int64_t part) {
+            const int64_t value = round_shift(part, format.h_frac - format.array_frac);
+            if (overflows(value, format.array_width)) ++saturations;
+            return sat(value, format.array_width);
+        };
+        cplx v[4];
+        for (int s = 0; s < 4; ++s) v[s] = {enter(tone.h[row][s].re), enter(tone.h[row][s].im)};
+
+        for (int i = 0; i < 3; ++i) {
+            const qr_rotation rotation = qr_boundary(format, rc[i][i].re, v[i], saturations);
+            rc[i][i].re = rotation.d;
+            for (int j = i + 1; j < 4; ++j) rotate_cell(format, rotation, rc[i][j], v[j], saturations);
+        }
+        last += v[3].re * v[3].re + v[3].im * v[3].im;
+    }
+
+    const int64_t diagonal = round_sqrt(last);
+    if (overflows(diagonal, format.array_width)) ++saturations;
+    rc[3][3].re = sat(diagonal, format.array_width);
+}
+
+}
+
 void qr_fixed(const qr_format &format, qr_fixed_tone &tone)
 {
     qr_counts &counts = tone.counts;
     counts = qr_counts();
     counts.tones = 1;
 
-    const int fc = format.cordic_frac;
+    const int fc = format.state_frac();
     const int store_width = format.cordic_width - 1;
     const int64_t gain_const = format.gain_const();
+    cplx rc[4][4];
 
     // gain correction, held one bit narrower than the cordic for its growth
     auto gain = [&](int64_t value) {
@@ -96,13 +236,14 @@ void qr_fixed(const qr_format &format, qr_fixed_tone &tone)
         return sat(corrected, store_width);
     };
 
+    if (format.givens == qr_givens_multiply) givens_multiply(format, tone, rc);
+
     // seed
-    cplx rc[4][4];
-    for (int i = 0; i < 4; ++i)
+    for (int i = 0; i < 4 && format.givens == qr_givens_cordic; ++i)
         rc[i][i].re = sat(round_shift(tone.sigma, format.sigma_frac - fc), store_width);
 
     // rows of h rotated in, row 0 first
-    for (int row = 0; row < 4; ++row) {
+    for (int row = 0; row < 4 && format.givens == qr_givens_cordic; ++row) {
         cplx v[4];
         for (int s = 0; s < 4; ++s) {
             v[s].re = round_shift(tone.h[row][s].re, format.h_frac - fc);

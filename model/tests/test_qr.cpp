@@ -118,10 +118,10 @@ fixed_run run_fixed(const qr_format &format, const cdouble channel[4][4], double
             for (int r = 0; r < 4; ++r) expected += std::conj(h[r][i]) * h[r][j];
             cdouble actual = 0.0;
             for (int k = 0; k <= std::min(i, j); ++k) {
-                const cdouble a = {std::ldexp(double(tone.r_cordic[k][i].re), -format.cordic_frac),
-                                   std::ldexp(double(tone.r_cordic[k][i].im), -format.cordic_frac)};
-                const cdouble b = {std::ldexp(double(tone.r_cordic[k][j].re), -format.cordic_frac),
-                                   std::ldexp(double(tone.r_cordic[k][j].im), -format.cordic_frac)};
+                const cdouble a = {std::ldexp(double(tone.r_cordic[k][i].re), -format.state_frac()),
+                                   std::ldexp(double(tone.r_cordic[k][i].im), -format.state_frac())};
+                const cdouble b = {std::ldexp(double(tone.r_cordic[k][j].re), -format.state_frac()),
+                                   std::ldexp(double(tone.r_cordic[k][j].im), -format.state_frac())};
                 actual += std::conj(a) * b;
             }
             scale += std::norm(expected);
@@ -177,7 +177,9 @@ bool set_field(qr_format &format, const std::string &assignment)
         {"z_frac", &format.z_frac}, {"back_frac", &format.back_frac},
         {"wint_frac", &format.wint_frac}, {"w_frac", &format.w_frac},
         {"sigma_frac", &format.sigma_frac}, {"sigma_width", &format.sigma_width},
-        {"drop_iteration", &format.drop_iteration}};
+        {"drop_iteration", &format.drop_iteration}, {"givens", &format.givens},
+        {"array_frac", &format.array_frac}, {"array_width", &format.array_width},
+        {"coef_frac", &format.coef_frac}, {"drop_slope", &format.drop_slope}};
     const size_t equals = assignment.find('=');
     if (equals == std::string::npos) return false;
     const auto field = fields.find(assignment.substr(0, equals));
@@ -190,7 +192,7 @@ int table(const qr_format &format, int count, uint64_t seed)
 {
     std::printf("%-10s %6s %8s %8s %8s %8s %10s %9s %9s %8s %s\n", "channel", "snr", "median", "p1",
                 "worst", "stream1", "gram", "loss", "loss99", "sat",
-                "sat detail (cordic r mant num z back wint w)");
+                "sat detail (cordic array r mant num z back wint w)");
     for (qr_channel kind : all_channels)
         for (double snr : all_snrs) {
             const cell c = run_cell(format, kind, snr, count, seed);
@@ -198,13 +200,13 @@ int table(const qr_format &format, int count, uint64_t seed)
             for (double value : c.sinr_loss) loss += value;
             loss /= double(c.sinr_loss.size());
             std::printf("%-10s %6.0f %8.1f %8.1f %8.1f %8.1f %10.2e %9.4f %9.4f %8llu  %llu %llu %llu %llu %llu "
-                        "%llu %llu %llu\n",
+                        "%llu %llu %llu %llu\n",
                         qr_channel_name(kind), snr, percentile(c.sqnr, 0.5),
                         percentile(c.sqnr, 0.01), percentile(c.sqnr, 0.0),
                         percentile(c.stream_sqnr, 0.01), c.gram_error, loss,
                         percentile(c.sinr_loss, 0.99),
                         (unsigned long long)c.counts.total(), (unsigned long long)c.counts.cordic,
-                        (unsigned long long)c.counts.r, (unsigned long long)c.counts.mantissa,
+                        (unsigned long long)c.counts.array, (unsigned long long)c.counts.r, (unsigned long long)c.counts.mantissa,
                         (unsigned long long)c.counts.num, (unsigned long long)c.counts.z,
                         (unsigned long long)c.counts.back, (unsigned long long)c.counts.wint,
                         (unsigned long long)c.counts.w);
@@ -321,6 +323,101 @@ void test_no_wrap(const qr_format &format, int count)
                       "saturations", count, differ, (unsigned long long)saturations));
 }
 
+// rotation tables: every entry within its operand width, interpolation against double
+void test_tables(const qr_format &format)
+{
+    bool in_range = true;
+    for (int n = qr_table_first; n < qr_table_size; ++n) {
+        const int64_t limit = int64_t(1) << qr_table_frac_bits;
+        if (qr_rsqrt_base(n) < 1 || qr_rsqrt_base(n) >= limit) in_range = false;
+        if (qr_rsqrt_slope(n) < 0 || qr_rsqrt_slope(n) >= limit) in_range = false;
+        if (qr_sqrt_base(n) < limit / 2 || qr_sqrt_base(n) >= 2 * limit) in_range = false;
+        if (qr_sqrt_slope(n) < 0 || qr_sqrt_slope(n) >= limit) in_range = false;
+    }
+
+    // y = 2^33 / sqrt(x) and root = sqrt(x) for x in [2^32, 3 2^34)
+    std::mt19937_64 rng(5);
+    double worst_y = 0.0, worst_root = 0.0;
+    for (int k = 0; k < 2000000; ++k) {
+        const int64_t x = (int64_t(1) << 32) + int64_t(rng() % (3 * (int64_t(1) << 34) - (int64_t(1) << 32)));
+        const int index = int(x >> 24);
+        const int64_t fraction = (x >> 7) & ((int64_t(1) << qr_table_frac_bits) - 1);
+        const bool slope = !format.drop_slope;
+        const int64_t y = qr_rsqrt_base(index) -
+                          (slope ? round_shift(qr_rsqrt_slope(index) * fraction, qr_slope_shift) : 0);
+        const int64_t root = qr_sqrt_base(index) +
+                             (slope ? round_shift(qr_sqrt_slope(index) * fraction, qr_slope_shift) : 0);
+        const double exact = std::sqrt(double(x));
+        worst_y = std::max(worst_y, std::abs(double(y) - std::ldexp(1.0, 33) / exact));
+        worst_root = std::max(worst_root, std::abs(double(root) - exact));
+    }
+    check(in_range && worst_y <= 2.0 && worst_root <= 2.0, "rotation tables",
+          format_text("entries within their widths %s, worst error of y %.3f lsb, of the root %.3f lsb "
+                      "(bar 2)", in_range ? "yes" : "no", worst_y, worst_root));
+}
+
+// boundary rotations against double: c^2 + |s|^2 near one, d near the norm
+void test_boundary(const qr_format &format)
+{
+    std::mt19937_64 rng(9);
+    const int64_t top = (int64_t(1) << (format.array_width - 1)) - 1;
+    double worst_norm = 0.0, worst_d = 0.0, worst_c = 0.0;
+    uint64_t saturations = 0;
+    for (int k = 0; k < 1000000; ++k) {
+        // magnitudes spread over the whole range, small ones included
+        const int bits = 1 + int(rng() % uint64_t(format.array_width - 2));
+        const int64_t span = int64_t(1) << bits;
+        const int64_t diagonal = int64_t(rng() % uint64_t(span));
+        const cplx v = {int64_t(rng() % uint64_t(2 * span)) - span, int64_t(rng() % uint64_t(2 * span)) - span};
+        if (v.re == 0 && v.im == 0) continue;
+        const double norm = std::sqrt(double(diagonal) * diagonal + double(v.re) * v.re + double(v.im) * v.im);
+        if (norm > double(top)) continue;
+        const qr_rotation rotation = qr_boundary(format, diagonal, v, saturations);
+        const double one = std::ldexp(1.0, format.coef_frac);
+        const double c = rotation.c / one, s_re = rotation.s.re / one, s_im = rotation.s.im / one;
+        worst_norm = std::max(worst_norm, std::abs(c * c + s_re * s_re + s_im * s_im - 1.0));
+        worst_c = std::max(worst_c, std::abs(c - diagonal / norm));
+        worst_d = std::max(worst_d, std::abs(double(rotation.d) - norm));
+    }
+    check(saturations == 0 && worst_norm <= std::ldexp(1.0, -13) && worst_c <= std::ldexp(1.0, -15) &&
+              worst_d <= 1.25,
+          "boundary rotations",
+          format_text("worst |c^2 + |s|^2 - 1| %.2e (bar 2^-13), worst c error %.2e (bar 2^-15), worst d "
+                      "error %.3f lsb (bar 1.25), %llu saturations", worst_norm, worst_c, worst_d,
+                      (unsigned long long)saturations));
+}
+
+// tones whose every column norm stays below the array range never saturate an array word
+void test_array_range(const qr_format &format, int count)
+{
+    std::mt19937_64 rng(13);
+    std::normal_distribution<double> normal(0.0, 1.0);
+    // the range of the s18.14 input, which the array words must carry
+    const double limit = std::ldexp(1.0, format.h_width - 1 - format.h_frac) * 0.999;
+    uint64_t saturations = 0;
+    for (int n = 0; n < count; ++n) {
+        qr_fixed_tone tone;
+        tone.sigma = int64_t(rng() % (uint64_t(1) << format.sigma_width));
+        const double sigma = std::ldexp(double(tone.sigma), -format.sigma_frac);
+        const double room = std::sqrt(limit * limit - sigma * sigma) * double(rng() % 1001) / 1000.0;
+        for (int s = 0; s < 4; ++s) {
+            double part[8], sum = 0.0;
+            for (double &p : part) {
+                p = normal(rng);
+                sum += p * p;
+            }
+            for (int r = 0; r < 4; ++r)
+                tone.h[r][s] = {std::llround(std::ldexp(part[2 * r] * room / std::sqrt(sum), format.h_frac)),
+                                std::llround(std::ldexp(part[2 * r + 1] * room / std::sqrt(sum), format.h_frac))};
+        }
+        qr_fixed(format, tone);
+        saturations += tone.counts.array;
+    }
+    check(saturations == 0, "array range",
+          format_text("%d tones with column norms up to %.3f: %llu array saturations", count, limit,
+                      (unsigned long long)saturations));
+}
+
 void test_float(int count, uint64_t seed)
 {
     double worst_w = 0.0, worst_gram = 0.0;
@@ -357,11 +454,41 @@ void test_float(int count, uint64_t seed)
           format_text("worst relative error against h^H h + noise I %.2e (bar 1e-12)", worst_gram));
 }
 
+// the checks of one arithmetic, its planted fault included
+void run_checks(const qr_format &format, uint64_t seed)
+{
+    const char *name = format.givens == qr_givens_multiply ? "multiply" : "cordic";
+    std::printf("== %s rotations\n", name);
+    if (format.givens == qr_givens_multiply) {
+        test_tables(format);
+        test_boundary(format);
+        test_array_range(format, 20000);
+    } else {
+        test_no_wrap(format, 3000);
+    }
+
+    const bar_result fixed = judge(format, 300, seed);
+    check(fixed.met, "fixed weights against direct", fixed.detail);
+
+    const cell streams = run_cell(format, qr_channel::streams, 20.0, 300, seed);
+    check(streams.zero_rows, "absent streams", "weight rows of zero columns are exactly zero");
+
+    qr_format faulty = format;
+    if (format.givens == qr_givens_multiply) faulty.drop_slope = 1;
+    else faulty.drop_iteration = 6;
+    const bar_result planted = judge(faulty, 300, seed);
+    check(!planted.met, "planted fault caught",
+          std::string(format.givens == qr_givens_multiply ? "table slopes dropped: "
+                                                          : "micro-rotation 6 dropped: ") +
+              planted.detail);
+}
+
 }
 
 int main(int argc, char **argv)
 {
     qr_format format;
+    bool givens_set = false;
     int table_count = 0;
     uint64_t seed = 1;
     for (int a = 1; a < argc; ++a) {
@@ -370,6 +497,7 @@ int main(int argc, char **argv)
         } else if (!std::strcmp(argv[a], "--seed") && a + 1 < argc) {
             seed = std::strtoull(argv[++a], nullptr, 0);
         } else if (!std::strcmp(argv[a], "--set") && a + 1 < argc) {
+            if (!std::strncmp(argv[a + 1], "givens=", 7)) givens_set = true;
             if (!set_field(format, argv[++a])) {
                 std::fprintf(stderr, "unknown field in %s\n", argv[a]);
                 return 2;
@@ -383,19 +511,15 @@ int main(int argc, char **argv)
 
     test_isqrt();
     test_mantissa(format);
-    test_no_wrap(format, 3000);
     test_float(100, seed);
 
-    const bar_result fixed = judge(format, 300, seed);
-    check(fixed.met, "fixed weights against direct", fixed.detail);
-
-    const cell streams = run_cell(format, qr_channel::streams, 20.0, 300, seed);
-    check(streams.zero_rows, "absent streams", "weight rows of zero columns are exactly zero");
-
-    qr_format faulty = format;
-    faulty.drop_iteration = 6;
-    const bar_result planted = judge(faulty, 300, seed);
-    check(!planted.met, "planted fault caught", "micro-rotation 6 dropped: " + planted.detail);
+    // both arithmetics unless one was chosen on the command line
+    run_checks(format, seed);
+    if (!givens_set) {
+        qr_format other = format;
+        other.givens = format.givens == qr_givens_cordic ? qr_givens_multiply : qr_givens_cordic;
+        run_checks(other, seed);
+    }
 
     return failures ? 1 : 0;
 }

@@ -28,13 +28,37 @@ inline int64_t isqrt(int64_t value)
     return int64_t(root);
 }
 
-// shift that brings a positive value's leading one to bit msb
+// square root rounded half up: floor((floor(2 sqrt(value)) + 1) / 2)
+inline int64_t round_sqrt(int64_t value)
+{
+    return (isqrt(4 * value) + 1) >> 1;
+}
+
+// shift that brings a positive value's leading one to bit msb, msb + 1 for zero
 inline int leading_shift(int64_t value, int msb)
 {
     int shift = 0;
     while (shift <= msb && !((value << shift) >> msb)) ++shift;
     return shift;
 }
+
+// rotation arithmetic of the Givens update
+enum : int { qr_givens_cordic = 0, qr_givens_multiply = 1 };
+
+// rotation tables of the multiplier arithmetic, index 256 to 3071 stands for u = index / 256
+constexpr int qr_table_first = 256;
+constexpr int qr_table_size = 3072;
+constexpr int qr_table_frac_bits = 17;
+constexpr int qr_slope_shift = 26;
+
+// round(2^17 / sqrt(u)), at most 2^17 - 1
+int64_t qr_rsqrt_base(int index);
+// round(2^26 / sqrt(u)) - round(2^26 / sqrt(u + 1/256))
+int64_t qr_rsqrt_slope(int index);
+// round(2^16 sqrt(u))
+int64_t qr_sqrt_base(int index);
+// round(2^25 sqrt(u + 1/256)) - round(2^25 sqrt(u))
+int64_t qr_sqrt_slope(int index);
 
 struct qr_format {
     int h_frac = 14;
@@ -44,10 +68,17 @@ struct qr_format {
     int sigma_frac = 16;
     int sigma_width = 16;
 
+    // cordic passes (the default) or rotations by (c, s) on multipliers
+    int givens = qr_givens_cordic;
+
     int cordic_iterations = 16;
     int cordic_frac = 17;
     int cordic_width = 24;
     int gain_frac = 18;
+
+    int array_frac = 14;
+    int array_width = 18;
+    int coef_frac = 16;
 
     int r_frac = 14;
     int r_width = 18;
@@ -66,13 +97,19 @@ struct qr_format {
 
     // test only: the micro-rotation of this index is left out of every pass
     int drop_iteration = -1;
+    // test only: the rotation tables are read without their slopes
+    int drop_slope = 0;
 
     int64_t gain_const() const;
+
+    // fraction bits of the words held in the array between rotations
+    int state_frac() const { return givens == qr_givens_multiply ? array_frac : cordic_frac; }
 };
 
 struct qr_counts {
     uint64_t tones = 0;
     uint64_t cordic = 0;
+    uint64_t array = 0;
     uint64_t r = 0;
     uint64_t mantissa = 0;
     uint64_t num = 0;
@@ -81,7 +118,7 @@ struct qr_counts {
     uint64_t wint = 0;
     uint64_t w = 0;
 
-    uint64_t total() const { return cordic + r + mantissa + num + z + back + wint + w; }
+    uint64_t total() const { return cordic + array + r + mantissa + num + z + back + wint + w; }
     void add(const qr_counts &other);
 };
 
@@ -100,6 +137,17 @@ struct qr_fixed_tone {
 };
 
 void qr_fixed(const qr_format &format, qr_fixed_tone &tone);
+
+// boundary cell of the multiplier arithmetic: the rotation that folds v into the real
+// diagonal r, as c (real) and s (complex) in coef_frac, and the new diagonal d
+struct qr_rotation {
+    int64_t c = 0;
+    cplx s;
+    int64_t d = 0;
+    int shift = 0;
+};
+
+qr_rotation qr_boundary(const qr_format &format, int64_t diagonal, cplx v, uint64_t &saturations);
 
 int64_t qr_sigma(const qr_format &format, int64_t noise);
 
