@@ -199,32 +199,247 @@ restart and the rx DDR cells by ``rx_div_rst``.
 Crossings
 ---------
 
-Every crossing between the domains is one of the kinds below, each built
-from one wrapper of ``rtl/wrap``. Each wrapper is tested on its own in
-``tb/wrap`` with drifting clocks and resets of each side in mid-traffic.
+Every signal that passes from one clock domain to another passes one of the
+wrappers of ``rtl/wrap``, or the rx status word, which the rx link and the
+supervisor hand over with a toggle. Each wrapper is tested on its own in
+``tb/wrap`` with drifting clocks and resets of each side in mid-traffic. The
+table lists every crossing of ``lm_fpga_top`` by its flattened instance name.
+``fpga/flow/crossings.py`` reads this table and the bound table below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Crossing
+   * - Instance
      - Kind
-     - Wrapper
-   * - rx to mem records, mem to core replay, core to tx weights, core to
-       mem trace, mem to usb readout
-     - asynchronous FIFO, Gray pointers, block RAM
-     - ``lm_async_fifo``
-   * - usb to every domain, register access
-     - four-phase request and acknowledge levels
-     - ``lm_req_ack``
-   * - each domain's in-reset flag to usb, mem and tx
-     - two-flop synchronizer on a level
-     - ``lm_sync2``
-   * - rx to mem supervisor status, counters to usb
-     - two-flop synchronizers on levels, counters sampled under the handshake
-     - ``lm_sync2``, ``lm_req_ack``
-   * - reset release in each domain
+     - From
+     - To
+     - Carries
+   * - ``core.record_fifo``
+     - asynchronous FIFO
+     - rx_sclk
+     - mem
+     - record entries, 72 bits, 512 deep
+   * - ``core.replay_fifo``
+     - asynchronous FIFO
+     - mem
+     - core
+     - replay beats, 144 bits, 512 deep
+   * - ``core.weight_fifo``
+     - asynchronous FIFO
+     - core
+     - tx_sclk
+     - weight entries, 140 bits, 256 deep
+   * - ``core.trace.spill_fifo``
+     - asynchronous FIFO
+     - core
+     - mem
+     - trace record words, 64 bits, 512 deep
+   * - ``core.host.readout_fifo``
+     - asynchronous FIFO
+     - mem
+     - usb
+     - trace readout words with their block tag, 68 bits, 512 deep
+   * - ``core.host.crossing[0].access``
+     - request and acknowledge
+     - usb
+     - core
+     - core register accesses
+   * - ``core.host.crossing[1].access``
+     - request and acknowledge
+     - usb
+     - mem
+     - mem and rx register accesses, block read starts
+   * - ``core.host.crossing[2].access``
+     - request and acknowledge
+     - usb
+     - tx_sclk
+     - tx register accesses
+   * - ``core.core_flag_mem``
+     - two-flop synchronizer
+     - core
+     - mem
+     - core in reset
+   * - ``core.core_flag_tx``
+     - two-flop synchronizer
+     - core
+     - tx_sclk
+     - core in reset
+   * - ``core.rx_link.level_sync``
+     - two-flop synchronizer
+     - mem
+     - rx_sclk
+     - full search, epoch, enable and tracking enable, one bit each
+   * - ``core.supervisor.heartbeat_synchronizer``
+     - two-flop synchronizer
+     - rx_sclk
+     - mem
+     - heartbeat, a square wave of eight rx_sclk cycles
+   * - ``core.supervisor.toggle_synchronizer``
+     - two-flop synchronizer
+     - rx_sclk
+     - mem
+     - status toggle
+   * - ``tx_start.lock_sync``
+     - two-flop synchronizer
+     - asynchronous
+     - mem
+     - PLL 2 lock
+   * - ``core.rx_link.status``
+     - toggle handshake data
+     - rx_sclk
+     - mem
+     - rx status word, taken by the supervisor after the toggle
+   * - ``mem_reset``
      - reset synchronizer
-     - ``lm_reset_sync``
+     - asynchronous
+     - mem
+     - board reset, PLL 1 lock
+   * - ``core_reset``
+     - reset synchronizer
+     - asynchronous
+     - core
+     - board reset, PLL 1 lock
+   * - ``usb_reset``
+     - reset synchronizer
+     - asynchronous
+     - usb
+     - board reset
+   * - ``tx_reset``
+     - reset synchronizer
+     - mem
+     - tx_sclk
+     - board reset, tx clock restart
+   * - ``core.rx_link.domain_reset_sync``
+     - reset synchronizer
+     - mem
+     - rx_sclk
+     - rx domain reset from the supervisor
+   * - ``core.rx_link.domain_reset``
+     - reset register
+     - mem
+     - rx_sclk
+     - the register behind that synchronizer, set by the same reset
+   * - ``core.rx_link.keep_reset``
+     - reset synchronizer
+     - mem
+     - rx_sclk
+     - reset of the kept taps
+   * - ``rx_eclk_sync``, ``rx_divider``
+     - restart control
+     - mem
+     - rx_eclk
+     - STOP and the divider reset from the supervisor
+   * - ``rx_lane_p``
+     - restart control
+     - mem
+     - rx_sclk
+     - the same divider reset on the nine IDDRX2F cells
+   * - ``tx_eclk_sync``, ``tx_divider``
+     - restart control
+     - mem
+     - tx_eclk
+     - STOP and the divider reset from ``lm_tx_clock_start``
+   * - ``tx_eclk90_sync``
+     - restart control
+     - mem
+     - tx_eclk90
+     - STOP
+   * - ``tx_lane_p``, ``tx_clk_p``
+     - restart control
+     - mem
+     - tx_sclk
+     - the divider reset on the nine ODDRX2F cells
+
+A FIFO crosses in both directions: its write pointer in Gray code to the
+read side, its read pointer in Gray code and the read side's open flag back
+to the write side, and the AND of both side resets to the flops of both
+sides. A request and acknowledge crossing carries the request level and the
+request word with its tag to the target, and the target's acknowledge,
+disarmed and ready levels with the response word and the echoed tag back.
+The rx link synchronizes each bit of ``level_sync`` on its own, so two bits
+that the supervisor changes in one cycle can be seen one rx_sclk cycle
+apart.
+
+The following are not crossings and are not in the table. The resets of
+``lm_top`` and of the tx link synchronize resets that are already released
+on their own clock, and so does the tx link's synchronizer of the core flag,
+whose input is ``core_flag_tx``. The word gearboxes of the IDDRX2F and
+ODDRX2F cells pass between the edge clock and its divided clock inside the
+I/O cell, and their phase is set by the restart order. The storage of a FIFO
+is written on one clock and read on the other, but a word is read no earlier
+than two read-clock edges after the pointer step that made it visible was
+launched. The DELAYF controls come from rx_sclk logic, the clock of their
+IDDRX2F. The LEDs leave the device from flops of several domains and have no
+receiver inside it.
+
+Bounds
+~~~~~~
+
+Each signal of a crossing belongs to one class, whose bound applies to the
+routed delay from the launching clock edge to the capturing flop: clock to
+output, routing and logic, and the setup time of the capturing pin, at the
+slow corner of nextpnr's delay model. Clock insertion is left out, because
+the two clocks have no fixed phase. T_from and T_to are the periods of the
+launching and capturing clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal class
+     - Bound
+     - Reason
+   * - gray
+     - min(T_from, T_to)
+     - A pointer moves at most one step per source cycle. Bits that all
+       arrive within a source period never show two steps at once, and
+       within a destination period the step is seen on the edges that the
+       FIFO's flags count on.
+   * - level
+     - T_to
+     - The level is taken on the first or second destination edge, as the
+       latencies in cycles of the wrappers assume. The capturing flop must
+       be fed straight from a flop, with no logic that could glitch.
+   * - handshake data
+     - 2 T_to
+     - A request word, response word, tag or status word changes on the
+       same edge as the level that qualifies it and is taken two destination
+       edges after the level was first captured.
+   * - reset
+     - none
+     - Asserted asynchronously. A synchronizer releases it through a chain
+       whose first stage has a constant input, and a FIFO flush releases
+       only flops whose input then equals their reset value.
+   * - restart control
+     - 121 ns
+     - STOP and the divider reset must settle within one 16-cycle step of
+       the restart sequencer (128 ns) less the two edge-clock periods
+       (6.7 ns) that ECLKSYNCB takes to act on STOP.
+
+The tightest bounds are 6.67 ns on the Gray pointers and levels into
+rx_sclk and tx_sclk, the Gray pointers of the record FIFO out of rx_sclk
+and of the weight FIFO out of tx_sclk, and 13.3 ns on the tx request word.
+
+Checking
+~~~~~~~~
+
+nextpnr reports only the worst path of each pair of clocks and judges it
+against no bound, so ``fpga/flow/crossings.py`` walks the routed netlist
+itself. It finds every flop, block RAM port and I/O register input whose
+logic cone starts at a flop, RAM port or pin of another domain, places each
+in a row of the table by its instance and by the source files of the two
+flops, and times it with the delays that nextpnr writes for the routed
+design. It fails on a bound exceeded, a crossing found in no row, a row
+found nowhere, logic in front of a level or Gray synchronizer, a delay
+missing from the delay file, and a netlist that is not routed::
+
+    PNR_OPTS="--write build/fpga/seed1/routed.json" make pnr
+    python3 fpga/flow/crossings.py build/fpga/seed1/routed.json
+
+``tests/cases/crossing/run.sh`` routes a small design with one crossing of
+each wrapper and checks it, and shows that a tightened bound, a faster
+clock, a row left out, a row that names nothing, a turned direction, a
+counter read across unsynchronized, a gate in front of a synchronizer and an
+unrouted netlist each fail.
 
 Asynchronous FIFO
 ~~~~~~~~~~~~~~~~~

@@ -257,12 +257,15 @@ def pin_roles(cell):
         for pin in outputs:
             outs[pin] = ("comb", inputs, None)
     elif kind == "DP16KD":
+        # at 36 bits the ram is pseudo dual-port: data goes in through both ports on CLKA
+        # and comes out of both on CLKB
         asynchronous = parameters.get("RESETMODE", "").strip() == "ASYNC"
+        wide = any(int(parameters.get(f"DATA_WIDTH_{port}", "0"), 2) == 36 for port in "AB")
         for pin in inputs:
             match = re.match(r"^(DI|AD|CE|OCE|WE|CS|RST|CLK)([AB])", pin)
             if not match:
                 raise ValueError(f"DP16KD pin {pin}")
-            clock = "CLK" + match.group(2)
+            clock = "CLKA" if wide and match.group(1) == "DI" else "CLK" + match.group(2)
             if match.group(1) == "CLK":
                 ins[pin] = ("clock", None)
             elif match.group(1) == "RST" and asynchronous:
@@ -270,7 +273,7 @@ def pin_roles(cell):
             else:
                 ins[pin] = ("data", clock)
         for pin in outputs:
-            outs[pin] = ("launch", "CLK" + pin[2])
+            outs[pin] = ("launch", "CLKB" if wide else "CLK" + pin[2])
     elif kind in ("MULT18X18D", "ALU54B"):
         clocks = sorted({tuple(cell["connections"][pin]) for pin in inputs if re.fullmatch(r"CLK\d", pin)})
         clock_pins = [pin for pin in inputs if re.fullmatch(r"CLK\d", pin)]
@@ -487,7 +490,7 @@ def owner(design, listed, endpoint):
                 continue
             for name in crossing["names"]:
                 count = sum(under(hint, name) for hint in tier)
-                if count:
+                if count and classify(design, crossing, endpoint):
                     votes[name] = (count, len(name), crossing)
         if votes:
             name = max(votes, key=lambda key: votes[key][:2])
@@ -503,14 +506,14 @@ def classify(design, crossing, endpoint):
     forward = (endpoint["from"], endpoint["to"]) == sides
     backward = (endpoint["to"], endpoint["from"]) == sides
     direction = (endpoint["from"], endpoint["to"])
-    if endpoint["role"] == "async":
+    if endpoint["role"] == "async" and kind != "restart control":
         if kind == "asynchronous FIFO" and (forward or backward):
             return ("reset", *direction)
-        if kind == "reset synchronizer" and endpoint["to"] == crossing["to"]:
+        if kind in ("reset synchronizer", "reset register") and endpoint["to"] == crossing["to"]:
             return ("reset", *direction)
         return None
-    if endpoint["role"] == "control":
-        return ("restart control", *direction) if kind == "restart control" and forward else None
+    if kind == "restart control":
+        return ("restart control", *direction) if endpoint["role"] in ("control", "async") and forward else None
     if kind == "asynchronous FIFO" and cell_file == "lm_sync2.sv" and (forward or backward):
         if launch_file == "lm_async_fifo.sv":
             return ("gray", *direction)
@@ -533,11 +536,13 @@ def main():
         description="check every clock crossing of a routed design against its listed bound")
     parser.add_argument("routed", help="routed netlist written by nextpnr --write")
     parser.add_argument("--sdf", help="delays written by nextpnr --sdf for the same run; made from the netlist if absent")
-    parser.add_argument("--list", default="doc/clocks_and_resets.rst",
+    parser.add_argument("--list", default=str(Path(__file__).resolve().parents[2] / "doc" / "clocks_and_resets.rst"),
                         help="document with the clock table, the crossing table and the bound table")
     parser.add_argument("--verbose", action="store_true", help="print every endpoint of every crossing")
     parser.add_argument("--structure-only", action="store_true",
                         help="match the crossings against the list without delays; always exits non-zero")
+    parser.add_argument("--placement-estimate", action="store_true",
+                        help="accept a placed netlist and use nextpnr's delay estimates; always exits non-zero")
     args = parser.parse_args()
 
     clocks = read_clocks(args.list)
@@ -547,7 +552,7 @@ def main():
     module = netlist["modules"].get("top") or next(iter(netlist["modules"].values()))
     settings = module.get("settings", {})
     routed = settings.get("route", "0").strip("0 ") != ""
-    if not routed and not args.structure_only:
+    if not routed and not (args.structure_only or args.placement_estimate):
         fail_usage(f"{args.routed} is not routed")
 
     if args.structure_only:
@@ -623,6 +628,10 @@ def main():
 
     if args.structure_only:
         print("crossings: delays not checked (structure only)")
+        sys.exit(1)
+    if args.placement_estimate:
+        print(f"crossings: placement estimate only, routed delays not checked ({'no' if status == 0 else 'a'} "
+              f"failure in the estimate)")
         sys.exit(1)
     print(f"crossings: {'PASS' if status == 0 else 'FAIL'}, {len(groups)} groups, {len(endpoints)} endpoints, "
           f"{len(unlisted)} unlisted")

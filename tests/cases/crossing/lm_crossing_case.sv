@@ -65,15 +65,19 @@ module lm_crossing_case #(
     end
 
   // level, slow to fast
-  logic mode_held;
+  logic [1:0] mode_held;
+  logic       mode_level;
 
   always_ff @(posedge slow_clk or negedge slow_rst_n)
     if (!slow_rst_n)
-      mode_held <= 1'b0;
+      mode_held <= '0;
     else
-      mode_held <= mode;
+      mode_held <= {mode_held[0], mode};
 
-  lm_sync2 mode_sync (.clk(fast_clk), .arst_n(fast_rst_n), .async_in(mode_held), .sync_out(mode_seen));
+  // the planted case puts a gate in front of the synchronizer
+  assign mode_level = RAW_CROSSING ? mode_held[0] ^ mode_held[1] : mode_held[0];
+
+  lm_sync2 mode_sync (.clk(fast_clk), .arst_n(fast_rst_n), .async_in(mode_level), .sync_out(mode_seen));
 
   // a counter read straight from the other domain, built only for the planted case
   logic [7:0] count;

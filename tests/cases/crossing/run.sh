@@ -9,7 +9,7 @@ case_dir=tests/cases/crossing
 sources="rtl/wrap/lm_sram_dp.sv rtl/wrap/lm_sync2.sv rtl/wrap/lm_reset_sync.sv rtl/wrap/lm_async_fifo.sv"
 sources="$sources rtl/wrap/lm_req_ack.sv $case_dir/lm_crossing_case.sv"
 
-# the case as built, and a copy with a counter read straight across
+# the case as built, and a copy with a counter read straight across and a gate before a synchronizer
 for variant in clean raw; do
   raw=0
   [ "$variant" = raw ] && raw=1
@@ -56,7 +56,7 @@ sed 's/^     - 200 MHz$/     - 1000 MHz/' $case_dir/crossings.rst > "$out/fast.r
 expect_fail "fast clock raised" "FAIL too slow" "$out/clean.routed.json" --sdf "$out/clean.sdf" --list "$out/fast.rst"
 
 sed '/``mode_sync``/,+3d' $case_dir/crossings.rst > "$out/short.rst"
-expect_fail "synchronizer left out of the list" "FAIL crossing not in the list: mode_held" \
+expect_fail "synchronizer left out of the list" "FAIL crossing not in the list: .* -> mode_sync.capture" \
   "$out/clean.routed.json" --sdf "$out/clean.sdf" --list "$out/short.rst"
 
 sed 's/``mode_sync``/``mode_sync``, ``spare_sync``/' $case_dir/crossings.rst > "$out/extra.rst"
@@ -64,10 +64,13 @@ expect_fail "listed synchronizer missing" "FAIL listed crossing spare_sync" \
   "$out/clean.routed.json" --sdf "$out/clean.sdf" --list "$out/extra.rst"
 
 sed '/``mode_sync``/,+3s/     - slow$/     - fast/' $case_dir/crossings.rst > "$out/turned.rst"
-expect_fail "synchronizer direction turned" "FAIL crossing not in the list: mode_held" \
+expect_fail "synchronizer direction turned" "FAIL crossing not in the list: .* -> mode_sync.capture" \
   "$out/clean.routed.json" --sdf "$out/clean.sdf" --list "$out/turned.rst"
 
 expect_fail "counter read across unsynchronized" "FAIL crossing not in the list: count" \
+  "$out/raw.routed.json" --sdf "$out/raw.sdf" --list $case_dir/crossings.rst
+
+expect_fail "gate before a synchronizer" "FAIL logic before mode_sync" \
   "$out/raw.routed.json" --sdf "$out/raw.sdf" --list $case_dir/crossings.rst
 
 python3 - "$out/clean.routed.json" "$out/placed.json" <<'PY'
