@@ -13,14 +13,17 @@ module lm_host_mem_registers #(
   output logic        reg_ack,
   output logic [31:0] reg_read_data,
 
-  // packet store and sdram status
+  // packet store and sdram status; ring_size is the size the store has in use
   output logic [15:0] ring_records,
+  input  logic [15:0] ring_size,
   input  logic [15:0] store_full_drops,
   input  logic [15:0] link_drops,
   input  logic [15:0] core_reset_drops,
   input  logic [15:0] committed_packets,
   input  logic [15:0] replayed_packets,
   input  logic [15:0] records_in_store,
+  input  logic        store_protocol_error,
+  input  logic        sequence_restart,
   input  logic        sdram_init_done,
   input  logic        sdram_lockstep_fault,
   input  logic        readout_busy,
@@ -60,14 +63,14 @@ module lm_host_mem_registers #(
     case (select)
       4'h0: read_value = IDENTITY;
       4'h1: read_value = scratch;
-      4'h2: read_value = {16'd0, ring_records};
+      4'h2: read_value = {16'd0, ring_size};
       4'h3: read_value = {16'd0, store_full_drops};
       4'h4: read_value = {16'd0, link_drops};
       4'h5: read_value = {16'd0, core_reset_drops};
       4'h6: read_value = {16'd0, committed_packets};
       4'h7: read_value = {16'd0, replayed_packets};
       4'h8: read_value = {16'd0, records_in_store};
-      4'h9: read_value = {30'd0, sdram_lockstep_fault, sdram_init_done};
+      4'h9: read_value = {28'd0, sequence_restart, store_protocol_error, sdram_lockstep_fault, sdram_init_done};
       4'hA: read_value = {readout_busy, 14'd0, readout_words_left};
       default: read_value = '0;
     endcase

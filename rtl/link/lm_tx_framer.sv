@@ -115,8 +115,11 @@ module lm_tx_framer
   logic restart;
   logic mid_tone;
   logic frame_last;
+  logic started;
 
-  // A start in the middle of a frame waits a cycle while everything in flight is dropped
+  // A start in the middle of a frame waits a cycle while everything in flight is dropped.
+  // Elements before the first start after the tx reset belong to the frame that the weight fifo's
+  // flush cut, so they are dropped without a format error.
   assign is_start     = entry_data[32];
   assign entry_take   = entry_valid && (core_in_reset ||
                         (!restart && (is_start ? expect_start && start_count != 2'd2
@@ -139,13 +142,16 @@ module lm_tx_framer
       slots_free     <= 1'b0;
       mid_tone       <= 1'b0;
       frame_last     <= 1'b0;
+      started        <= 1'b0;
       format_errors  <= '0;
     end else begin
       restart    <= entry_valid && is_start && !expect_start && !restart && !core_in_reset;
       slots_free <= write_slot - read_slot < 6'(SLOT_LIMIT);
 
-      if ((restart || (accept && !is_start && expect_start)) && format_errors != '1)
+      if ((restart || (accept && !is_start && expect_start && started)) && format_errors != '1)
         format_errors <= format_errors + 16'd1;
+      if (start_push)
+        started <= 1'b1;
 
       if (flush) begin
         write_slot    <= '0;

@@ -140,7 +140,8 @@ module lm_top (
   logic             replay_write_flush;
   logic [15:0]      store_full_drops, link_drops, core_reset_drops;
   logic [15:0]      committed_packets, replayed_packets, records_in_store;
-  logic [15:0]      ring_records;
+  logic [15:0]      ring_records, ring_size;
+  logic             store_protocol_error, sequence_restart;
 
   lm_packet_store packet_store (
     .clk(mem_clk), .rst_n(mem_rst_n),
@@ -155,10 +156,10 @@ module lm_top (
     .read_data_valid(store_rd_valid[1]), .read_data(store_rd_data),
     .replay_write, .replay_entry,
     .replay_space(replay_write_flush ? 10'd0 : 10'd512 - replay_used),
-    .ring_records, .ring_size(),
+    .ring_records, .ring_size,
     .store_full_drops, .link_drops, .core_reset_drops,
     .committed_packets, .replayed_packets, .records_in_store,
-    .store_protocol_error(), .sequence_restart()
+    .store_protocol_error, .sequence_restart
   );
 
   assign store_cmd_write[0] = 1'b1;
@@ -304,9 +305,9 @@ module lm_top (
     .core_trace_reg_request, .core_trace_reg_write, .core_trace_reg_address, .core_trace_reg_write_data,
     .core_trace_reg_ack, .core_trace_reg_read_data,
     .mem_clk, .mem_rst_n,
-    .ring_records,
+    .ring_records, .ring_size,
     .store_full_drops, .link_drops, .core_reset_drops, .committed_packets, .replayed_packets, .records_in_store,
-    .sdram_init_done, .sdram_lockstep_fault,
+    .store_protocol_error, .sequence_restart, .sdram_init_done, .sdram_lockstep_fault,
     .supervisor_reg_request, .supervisor_reg_write, .supervisor_reg_address, .supervisor_reg_write_data,
     .supervisor_reg_ack, .supervisor_reg_read_data,
     .mem_trace_reg_request, .mem_trace_reg_write, .mem_trace_reg_address, .mem_trace_reg_write_data,
