@@ -500,8 +500,17 @@ Probe records
 ~~~~~~~~~~~~~
 
 Each probe gives at most one record per core cycle, with a kind bit where it
-has two kinds. Trace capture registers every probe bus once at its boundary
-and takes the packet sequence number of each record from a separate input.
+has two kinds. Trace capture takes the packet sequence number of each record
+from a separate input. The probe points lie all over the core, so every
+probe bus, its valid, kind and sequence number pass ``PROBE_STAGES``
+registers of ``lm_trace`` (2 by default) with no logic between them, and then
+the capture's boundary register. A record therefore reaches its probe's
+window logic ``PROBE_STAGES`` + 1 core cycles after the probe point gives it,
+three cycles by default. Records keep their order and spacing, so the
+latency shows only against register writes. An arm or disarm that acts in
+core cycle t meets the record that the probe point gave in cycle
+t - ``PROBE_STAGES`` - 1, which is not counted, and every later record sees
+the new state.
 
 .. list-table:: Records by probe and kind
    :header-rows: 1
