@@ -42,8 +42,10 @@ module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0) (
 );
 endmodule
 
+// DEL_VALUE defaults to the string DELAY0, because nextpnr lets any numeric DEL_VALUE replace the
+// tap count of DEL_MODE, and SCLK_ZEROHOLD would then pack as 0 taps instead of 59
 (* blackbox *)
-module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0) (
+module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = "DELAY0") (
   input A, output Z
 );
 endmodule
