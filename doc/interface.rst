@@ -201,8 +201,15 @@ Where requests meet
      - Outcome
    * - SDRAM pair
      - record writes, replay reads, trace spill, host readout
-     - fixed priority in that order, a run of up to ten bursts per grant; a
-       waiting port is granted within 374 mem cycles (SDRAM chapter)
+     - ports that request in the same cycle are granted in that order, a run
+       of up to ten bursts per grant. A port then waits for at most one grant
+       to each other port and is granted within 374 mem cycles (SDRAM
+       chapter, Arbitration)
+   * - SDRAM pair
+     - a due refresh and the ports' runs
+     - the refresh wins: no activate is issued once it is due, and REF
+       follows the last burst's precharge, so two REF commands are never more
+       than 974 mem cycles apart (SDRAM chapter, Controller)
    * - record ring
      - record writer admitting and committing, replay reader freeing
      - admission reads the free pointer of the previous cycle, so a packet
@@ -223,9 +230,68 @@ Where requests meet
    * - weight FIFO and tx ring
      - the core's frames and a core reset
      - the reset wins; the frame in progress is poisoned
-   * - register with hardware updates (counters, status)
-     - a host read or write and the hardware's update in the same cycle
-     - Host chapter, register map: the outcome is stated per register
+   * - counter and status registers of the core, mem, rx and tx domains
+     - a host read and the hardware's update in the same target cycle
+     - the read returns the value before the update, which shows in the next
+       read (Host chapter, register map, for each register)
+   * - scratch registers and the link supervisor's limits (rx 0x02, 0x03)
+     - host writes only
+     - order free; the accesses to one domain are carried out one at a time
+       in the order of the commands
+   * - usb 0x07
+     - a host clear and a count in the same usb cycle
+     - the clear wins
+   * - usb 0x04 to 0x06
+     - a host clear and a reply count
+     - cannot meet, because the bridge carries out one command at a time
+   * - link supervisor counters (rx 0x04 to 0x0F, 0x10 to 0x18)
+     - a clear (rx 0x01 bit 3) and a count in the same mem cycle
+     - the count can win, leaving the counter at its old value plus one, so
+       a host that needs zero reads the counter back
+   * - trace probe p (core 0x41 + 4p, 0x50)
+     - an arm or disarm and a probe record in the same core cycle
+     - the arm or disarm acts in the core cycle after its write and wins;
+       the record is neither captured nor counted. A window ends only at a
+       record, so an arm that meets the record that would end a window
+       leaves the probe armed for a new window
+   * - trace probe p (core 0x50)
+     - an arm and a disarm of the same probe in one write
+     - the arm wins
+   * - trace probe counters (core 0x42 + 4p)
+     - an arm, which clears them, and a count in the same core cycle
+     - the arm wins
+   * - trace window (core 0x40 + 4p)
+     - a host write and an open window
+     - the new window applies from the next record
+   * - trace region (mem 0x40)
+     - a restart and the spill's bursts
+     - the restart waits for a record boundary between bursts, and records
+       that arrive meanwhile wait in the spill FIFO
+   * - trace region words
+     - a host block read and the spill's bursts to the same words
+     - runs are carried out in the order of their grants, so a block read of
+       words below the count of mem 0x42 at the time of the command returns
+       them as written, and words above it return what the region held
+       before
+   * - mem crossing
+     - register accesses to mem and rx and block read starts
+     - carried out one at a time in command order; a new block queues behind
+       the run in flight, whose words are dropped (Host chapter, Register
+       access)
+   * - retrain (rx 0x01 bit 0)
+     - a host retrain request and a link fault in the same mem cycle
+     - the request acts in the mem cycle after its write, and only while the
+       link is up or waiting for its first good record; at other times it is
+       ignored. While the link is up, a lost clock in the same cycle wins and
+       one retrain is counted as a clock loss, otherwise one as a framing
+       loss. While the link waits for its first good record, the retrain is
+       repeated with a full search and nothing is counted. A full search
+       request (bit 1) applies to the next retrain, whatever starts it
+   * - record ring and ring size
+     - a core reset in the cycle in which the store takes a new size
+     - the new size is taken; the rewind that follows finds no packet to
+       replay and starts at record 0 of the new ring (Packet store chapter,
+       Ring size). No testbench case lines the two up
    * - ring size register
      - a host write and the store's admissions
      - the store takes a written size only while its ring is empty and idle,
