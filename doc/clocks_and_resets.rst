@@ -532,7 +532,9 @@ figures:
        DIRECTION 0 and down for 1, and CFLAG shows the end in the current
        direction.
    * - DELAYG
-     - ``SCLK_ZEROHOLD`` is 2.5 ns (plusarg ``zero_hold_ps``).
+     - ``SCLK_ZEROHOLD`` is 2.5 ns (plusarg ``zero_hold_ps``). The device
+       gets the 59 taps that nextpnr writes for this mode, 1.48 ns at the
+       DELAYF model's step, so the model's figure is not a tap count.
 
 The model testbench ``fpga/sim/models_tb.sv`` and the platform testbench
 ``fpga/sim/top_tb.sv`` are run by ``fpga/sim/run.py``.
