@@ -150,10 +150,13 @@ previous slot has issued its last tone, so the shortest slot is 16 + 56 x 6 =
    the same index, with the slot's sigma;
 5. gives the weights to the weight writer.
 
-The x read of step 1 answers in three cycles, because the re-encoder
+The store read of step 1 leaves from the first tone stage, one cycle after
+the tone enters the pipeline, so that the issue decision ends at a register
+and not at the store's block RAM. This cycle is part of every tone's
+latency. The x read answers in three cycles, because the re-encoder
 registers the tone taken from its block RAM before the mapper. The slot
 controller issues it three cycles before the corrected y of the same tone
-reaches the tracker lane, so the read adds nothing to the tone's latency.
+reaches the tracker lane, so the x read adds nothing to the tone's latency.
 
 The HT-LTF slots use step 3 only: the lane adds the record's values with the
 signs of the P matrix and the HT-LTF sequence into the stored estimate. In
@@ -211,6 +214,10 @@ by 11 cycles, a stall of 5 cycles. The stall is the tracker latency plus the
 power unit's finishing time less the cycles between issue and the first
 update, and the RTL reports it. The slot must stay within 400 cycles, the
 slot of 8 million tone updates a second.
+
+A header slot starts the power unit from a register, one cycle after the
+header issues, because the start clears the sums through their adders. No
+tone is in flight at a header, so the cycle changes no result.
 
 Probes
 ------

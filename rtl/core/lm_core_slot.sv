@@ -1,5 +1,5 @@
 module lm_core_slot #(
-  parameter int STORE_LATENCY = 1,
+  parameter int STORE_LATENCY = 2,
   parameter int CORRECT_LATENCY = 12,
   parameter int X_LATENCY = 3,
   parameter int LANE_STEP_AT = 12,
@@ -533,9 +533,17 @@ module lm_core_slot #(
       end
     end
 
-  assign power_start_valid = header_now;
-  assign power_start_noise = slot_header_noise[issue_slot];
-  assign power_start_n_ss = slot_n_ss[issue_slot];
+  // the power unit starts a cycle after the header issues, registered because its sums are
+  // cleared through their adders
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) power_start_valid <= 1'b0;
+    else power_start_valid <= header_now;
+
+  always_ff @(posedge clk)
+    if (header_now) begin
+      power_start_noise <= slot_header_noise[issue_slot];
+      power_start_n_ss <= slot_n_ss[issue_slot];
+    end
 
   // tone stage, one stage per cycle from the issue
   typedef struct packed {
@@ -569,10 +577,11 @@ module lm_core_slot #(
   assign tone_issue_tag = slot_tag[issue_slot];
   assign tone_issue_index = tone_index;
 
-  // store read at the issue, y to the pilot unit's correction or straight to the lane
-  assign store_read_enable = tone_now && slot_reads_store[issue_slot];
-  assign store_read_buffer = slot_read_buffer[issue_slot];
-  assign store_read_position = POSITION[tone_index];
+  // store read from the first tone stage, a cycle after the issue, so that the issue logic
+  // ends at a register; y goes to the pilot unit's correction or straight to the lane
+  assign store_read_enable = stage[0].valid && slot_reads_store[stage[0].slot];
+  assign store_read_buffer = slot_read_buffer[stage[0].slot];
+  assign store_read_position = POSITION[stage[0].index];
 
   assign pilot_tone_valid = stage[PLAIN_AT-1].valid && stage[PLAIN_AT-1].corrected;
   assign pilot_tone_half = slot_half[stage[PLAIN_AT-1].slot];
@@ -594,8 +603,8 @@ module lm_core_slot #(
       store_release_next <= 1'b0;
       store_release_slot <= '0;
     end else begin
-      store_release_next <= last_tone && slot_reads_store[issue_slot];
-      store_release_slot <= issue_slot;
+      store_release_next <= store_read_enable && stage[0].index == 6'(TONES - 1);
+      store_release_slot <= stage[0].slot;
     end
 
   assign store_release_valid = store_release_next || header_release;

@@ -429,6 +429,9 @@ module tb_top;
   longint reset_start_ps;
 
   task automatic assert_reset(input int domain, input int hold_ns);
+    // a nanosecond off the triggering edge, because the core and mem edges meet every 40 ns and a
+    // reset forced on a shared edge would race the registers that the same edge clocks
+    #1000;
     reset_start_ps = $time;
     case (domain)
       CORE: begin
