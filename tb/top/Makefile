@@ -86,6 +86,15 @@ outage_packets := --packet "mode=2,3 symbols=2 snr=30" --packet "mode=1,3 symbol
 outage_gaps := 1,0,0,0,0,0,3,3
 outage_args := +clock_loss=1,1,0,61000,4 +rx_poll
 
+# store status over usb: packet 1 cut after its second HT-LTF record, packets 2 to 19 left out so
+# that the sequence numbers jump by 18, and the ring size written while packet 0 is in the ring
+store_flags_packets := --packet "mode=2,3 symbols=10 snr=30" --packet "mode=4,5 symbols=4 snr=32" \
+	$(foreach n,2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19,--packet "mode=1,1 symbols=1 snr=30") \
+	--packet "mode=3,5 symbols=3 snr=32" --packet "mode=4,8 symbols=2 snr=35"
+store_flags_gaps := 1,0,10,2,3
+store_flags_edit := --cut 1:3 --leave-out 2-19
+store_flags_args := +store_flags +cut_packet=1
+
 rtl_sources := $(shell sed -n 's|^\([^/ ].*\.sv\)$$|$(ROOT)/\1|p' $(ROOT)/fpga/flow/files.f | grep -v ecp5_cells.sv)
 models := $(filter-out %_tb.sv,$(wildcard $(ROOT)/fpga/sim/*.v))
 bench_sv := $(CURDIR)/lvds_source.sv $(CURDIR)/lvds_sink.sv $(CURDIR)/sdram_model.sv $(CURDIR)/usb_host.sv \
@@ -95,7 +104,7 @@ sim := $(BUILD)/obj/tb_top
 DEFINES ?=
 
 .PHONY: test long faults full planted trace ring resets reset-mem reset-mem-record replay-reset outage planted-cases \
-	build clean
+	store-flags rates rates-sustained rates-sweep rates-planted build clean
 short_args := +packets=$(BUILD)/short/packets.txt +dump=$(BUILD)/short/model.dump
 
 test: $(sim) $(BUILD)/short/packets.txt
@@ -172,7 +181,11 @@ outage: $(sim) $(BUILD)/outage/packets.txt
 	$(call run,outage)
 	grep -q "^PASS top" $(BUILD)/outage/run.log
 
-# every check of the new cases given a wrong expectation or a bench fault, three runs; each listed
+store-flags: $(sim) $(BUILD)/store_flags/packets.txt
+	$(call run,store_flags)
+	grep -q "^PASS top" $(BUILD)/store_flags/run.log
+
+# every check of the new cases given a wrong expectation or a bench fault, four runs; each listed
 # message must appear and each run must fail
 resets_caught := "read 0:0x00: reply complete" "tx identification" "in-reset flags" \
 	"scratch read at the end gives" "probe 3 window after the core reset reads" \
@@ -186,16 +199,21 @@ reset_mem_caught := "a command while the mem domain is in reset" "SDRAM initiali
 outage_caught := "link drops: 4, expected 3" \
 	"rx status never showed" "rx retrain count reads" "more than 10000" \
 	"ring size after a write of 65,535 reads" "the store never ran full" "header of packet 9 never waited"
+store_flags_caught := "ring size in use after a write of 3" "ring size in use with packet 0 in the ring" \
+	"store status 0x05 after the cut packet" "store status 0x0d at the end" "replay beat 0 of a record of type 2"
+planted_store_flags_args := $(store_flags_args)
 planted_resets_args := $(resets_args)
 planted_reset_mem_args := $(reset_mem_args)
 planted_outage_args := $(outage_args) +ring_register=20000 +replay_reset=9,40,1000
 
-planted-cases: $(sim) $(BUILD)/resets/packets.txt $(BUILD)/reset_mem/packets.txt $(BUILD)/outage/packets.txt
-	set -e; cd $(ROOT); for run in resets reset_mem outage; do \
+planted-cases: $(sim) $(BUILD)/resets/packets.txt $(BUILD)/reset_mem/packets.txt $(BUILD)/outage/packets.txt \
+		$(BUILD)/store_flags/packets.txt
+	set -e; cd $(ROOT); for run in resets reset_mem outage store_flags; do \
 		log=$(BUILD)/$$run/planted.log; \
 		case $$run in resets) args="$(planted_resets_args)"; caught='$(resets_caught)';; \
 			reset_mem) args="$(planted_reset_mem_args)"; caught='$(reset_mem_caught)';; \
-			outage) args="$(planted_outage_args)"; caught='$(outage_caught)';; esac; \
+			outage) args="$(planted_outage_args)"; caught='$(outage_caught)';; \
+			store_flags) args="$(planted_store_flags_args)"; caught='$(store_flags_caught)';; esac; \
 		if $(sim) +packets=$(BUILD)/$$run/packets.txt +dump=$(BUILD)/$$run/model.dump $$args +plant > $$log; then \
 			echo "FAIL planted-cases: the planted $$run run passed"; exit 1; fi; \
 		eval "set -- $$caught"; for message in "$$@"; do \
@@ -203,6 +221,24 @@ planted-cases: $(sim) $(BUILD)/resets/packets.txt $(BUILD)/reset_mem/packets.txt
 			else echo "FAIL planted-cases: $$run never reported: $$message"; exit 1; fi; done; \
 	done
 	@echo "PASS planted-cases: every planted fault of the new cases was caught"
+
+# release runs, outside CI: two of the longest packets at half air rate, the offered-load sweep and
+# two planted misses, at most three simulations at once
+RATE_JOBS ?= 3
+rates_command = python3 $(CURDIR)/rates.py --build $(BUILD)/rates --sim $(sim) --lm-gen $(MODEL)/bin/lm_gen \
+	--jobs $(RATE_JOBS)
+
+rates: $(sim) $(MODEL)/bin/lm_gen
+	$(rates_command)
+
+rates-sustained: $(sim) $(MODEL)/bin/lm_gen
+	$(rates_command) --points sustained
+
+rates-sweep: $(sim) $(MODEL)/bin/lm_gen
+	$(rates_command) --points sweep
+
+rates-planted: $(sim) $(MODEL)/bin/lm_gen
+	$(rates_command) --points planted
 
 build: $(sim)
 
@@ -215,8 +251,8 @@ $(MODEL)/liblm.a: $(MODEL)/bin/lm_gen
 $(BUILD)/%/packets.txt: $(MODEL)/bin/lm_gen $(CURDIR)/idle_gaps.py $(CURDIR)/Makefile
 	@mkdir -p $(BUILD)/$*/gen
 	$(MODEL)/bin/lm_gen --out $(BUILD)/$*/gen --seed $(SEED) --idle 1 $($*_packets) > $(BUILD)/$*/gen.log
-	python3 $(CURDIR)/idle_gaps.py $(BUILD)/$*/gen/packets.txt $@ --gaps $($*_gaps)
-	cp $(BUILD)/$*/gen/model.dump $(BUILD)/$*/model.dump
+	python3 $(CURDIR)/idle_gaps.py $(BUILD)/$*/gen/packets.txt $@ --gaps $($*_gaps) $($*_edit) \
+		--dump $(BUILD)/$*/gen/model.dump $(BUILD)/$*/model.dump
 
 $(sim): $(rtl_sources) $(models) $(bench_sv) $(bench_cpp) $(CURDIR)/tb_paths.svh $(MODEL)/liblm.a
 	@mkdir -p $(BUILD)/obj

@@ -379,6 +379,7 @@ class Checker {
   void issue(int tag, int index, int64_t time, int64_t cycle) {
     issues_.push_back({tag, index, time, time < void_until_});
     if (index != 0) return;
+    if (tag == 1) packet_starts_.push_back(time);
     if (last_first_cycle_ >= 0 && tag >= 3 && tag == last_first_tag_ + 1) {
       int64_t length = cycle - last_first_cycle_;
       slot_min_ = std::min(slot_min_, length);
@@ -509,6 +510,42 @@ class Checker {
     } else {
       std::printf("data slots: none measured\n");
     }
+  }
+
+  // Tone positions of every record of the packets processed from the first packet's slot 0 to the
+  // last packet's slot 0, 64 a record as at the air, and the rate of one record a mean data slot.
+  void rate_report() const {
+    std::vector<int> records;
+    int sequence = -1;
+    bool processed = false;
+    for (size_t i = 0; i <= expected_.size(); ++i) {
+      if (i == expected_.size() || expected_[i].sequence != sequence) {
+        if (i > 0 && !processed) records.pop_back();
+        if (i == expected_.size()) break;
+        sequence = expected_[i].sequence;
+        processed = false;
+        records.push_back(4);
+      }
+      ++records.back();
+      if (status_[i] == compared) processed = true;
+    }
+    if (packet_starts_.size() < 2 || packet_starts_.size() != records.size()) {
+      std::printf("tone rate: not measured, %zu packet starts for %zu packets processed\n", packet_starts_.size(),
+                  records.size());
+      return;
+    }
+    int64_t positions = 0, data_positions = 0;
+    for (size_t i = 0; i + 1 < records.size(); ++i) {
+      positions += 64 * records[i];
+      data_positions += 64 * (records[i] - 5);
+    }
+    const double window_us = double(packet_starts_.back() - packet_starts_.front()) / 1.0e6;
+    const double capacity = slots_ > 0 ? 64.0 / (double(slot_sum_) / double(slots_) * double(core_period_) * 1.0e-6)
+                                       : 0.0;
+    std::printf("tone rate: %.4f M tone positions a second over %zu packets from slot 0 to slot 0 (%.1f us), "
+                "%.4f M in data records, %.4f M at the mean data slot\n",
+                double(positions) / window_us, records.size() - 1, window_us, double(data_positions) / window_us,
+                capacity);
   }
 
   uint64_t elements() const { return elements_; }
@@ -689,6 +726,7 @@ class Checker {
   uint64_t deadline_misses_ = 0;
   uint64_t voided_ = 0;
 
+  std::vector<int64_t> packet_starts_;
   int64_t last_first_cycle_ = -1;
   int last_first_tag_ = 0;
   int64_t slot_min_ = INT64_MAX, slot_max_ = 0, slot_sum_ = 0;
@@ -707,6 +745,7 @@ struct Bench {
   int last_record = -1;
   std::array<std::unique_ptr<lm::SdramDevice>, 2> sdram;
   std::array<uint64_t, 2> unwritten_reads{};
+  uint64_t reads_a = 0, corrupt_read = 0;
   std::vector<std::pair<std::string, int64_t>> notes;
 };
 
@@ -767,6 +806,13 @@ int tb_sdram_step(int device, int cs_n, int ras_n, int cas_n, int we_n, int ba, 
   d.step(pins);
   uint32_t word = 0;
   bool written = d.capture(d.cycle() - 1, word);
+
+  // planted: one word read from SDRAM A with bit 14 flipped
+  if (written && device == 0 && ++bench->reads_a == bench->corrupt_read) {
+    word ^= 1u << 14;
+    std::printf("planted: bit 14 of word %" PRIu64 " read from sdram a flipped at device cycle %" PRId64 "\n",
+                bench->reads_a, d.cycle() - 1);
+  }
   *value = static_cast<int>(word);
   if (!written && word != 0) {
     if (bench->unwritten_reads[device]++ == 0) {
@@ -807,6 +853,16 @@ int tb_source_fault(int word, int* value) {
 }
 
 void tb_core_reset() { bench->checker.core_reset(); }
+
+void tb_corrupt_read(long long word) { bench->corrupt_read = static_cast<uint64_t>(word); }
+
+// a packet that the board cuts short after its header: the store aborts it and counts a link drop
+void tb_cut_packet(int sequence) { bench->checker.link_fault(sequence, 1); }
+
+// the source is in an idle period after the given packet of the file (0 the first)
+int tb_source_idle_after(int packet) {
+  return bench->source.packet() == packet && bench->source.record() < 0;
+}
 
 void tb_plant() {
   planting = true;
@@ -893,6 +949,7 @@ int tb_report() {
   std::printf("link: %d record periods sent from the packet file, %d packets\n", bench->source.file_periods(),
               bench->source.packets());
   c.report();
+  c.rate_report();
   for (int i = 0; i < 2; ++i) bench->sdram[i]->report(stdout);
   for (const auto& note : bench->notes) std::printf("%s: %lld\n", note.first.c_str(), static_cast<long long>(note.second));
   std::printf("wall time %.1f s\n", wall_seconds());

@@ -30,6 +30,9 @@ module tb_top;
   import "DPI-C" function int tb_packets_from(input int first);
   import "DPI-C" function int tb_source_packets();
   import "DPI-C" function void tb_plant();
+  import "DPI-C" function void tb_corrupt_read(input longint word);
+  import "DPI-C" function void tb_cut_packet(input int packet);
+  import "DPI-C" function int tb_source_idle_after(input int packet);
 
   // +plant makes every check of the new cases fail once on a wrong expectation or a bench fault
   bit plant;
@@ -143,13 +146,14 @@ module tb_top;
       tb_fail($sformatf("%s: %0d, expected %0d", name, value, expected));
   endtask
 
-  // a tx or mem reset makes the core drop weight writes and the tx framer drop elements before the
-  // next START; the Interface chapter does not say whether either is counted, so neither is judged
+  // a tx or mem reset makes the core drop weight writes, which the Interface chapter does not count
+  // or exclude, so they are not judged; the tx framer drops the elements before the next START
+  // without a format error (Link chapter, Transmit)
   task automatic counters();
     bit other_resets;
     other_resets = tx_resets + mem_resets > 0;
     counter("store full drops", longint'(`TB_TOP.store_full_drops), tb_store_drops());
-    if (ring_limited && `TB_TOP.store_full_drops == 0)
+    if (ring_limited && !ring_fill_unchecked && `TB_TOP.store_full_drops == 0)
       tb_fail("the store never ran full with the ring limited");
     counter("link drops", longint'(`TB_TOP.link_drops), tb_link_drops());
     counter("core reset drops", longint'(`TB_TOP.core_reset_drops), tb_reset_drops());
@@ -166,7 +170,7 @@ module tb_top;
     if (`TB_TOP.frames_poisoned > core_resets + tx_resets + mem_resets)
       tb_fail($sformatf("%0d tx frames poisoned after %0d resets", `TB_TOP.frames_poisoned,
                         core_resets + tx_resets + mem_resets));
-    counter("tx frame format errors", longint'(`TB_TOP.frame_format_errors), other_resets ? -1 : 0);
+    counter("tx frame format errors", longint'(`TB_TOP.frame_format_errors), 0);
     counter("sdram lockstep fault", longint'(`TB_TOP.sdram_lockstep_fault), 0);
     counter("link retrains", longint'(`TB_TOP.supervisor.retrain_count), faults);
     counter("link retrain budget misses", longint'(`TB_TOP.supervisor.budget_miss_count), 0);
@@ -244,9 +248,13 @@ module tb_top;
       $display("%10.3f us  supervisor state %0d", $time / 1.0e6, supervisor_state);
     end
 
-  // ring size below the record region, written over usb, so that a short run fills the store
+  // ring size below the record region, written over usb, so that a short run fills the store; the
+  // offered-load sweep writes it for every load and judges the drops itself
   int ring_register = 0;
   bit ring_limited = 1'b0;
+  bit ring_fill_unchecked;
+
+  initial ring_fill_unchecked = $test$plusargs("ring_fill_unchecked");
 
   // register map
   localparam int USB = 0, CORE = 1, MEM = 2, RX = 3, TX = 4;
@@ -833,11 +841,102 @@ module tb_top;
       tb_fail($sformatf("usb: longest retrain %0d mem cycles, more than %0d", value, plant ? 10000 : 12500));
   endtask
 
+  // Beat 0 of every record that the core takes carries the record type and its index within that
+  // type: 0 for the header, 0 to 3 for the HT-LTF records, k for data record k (Formats chapter,
+  // Replay beats). A reset flushes the replay FIFO, and the count starts again at the next header.
+  int  replay_ltf = -1, replay_data = -1, replay_position = -1, replay_checked = 0, replay_wrong = 0;
+  bit  store_flags;
+
+  always @(posedge `TB_CORE.clk)
+    if (!`TB_CORE.rst_n || `TB_TOP.replay_flush) begin
+      replay_ltf = -1;
+      replay_data = -1;
+      replay_position = -1;
+    end else if (`TB_REPLAY_VALID && `TB_REPLAY_READY && `TB_REPLAY_FIRST) begin
+      int expected;
+      expected = -1;
+      if (`TB_REPLAY_TYPE == 1) begin
+        replay_ltf = 0;
+        replay_data = 1;
+        replay_position = 0;
+        expected = 0;
+      end else if (`TB_REPLAY_TYPE == 2 && replay_ltf >= 0) begin
+        expected = replay_ltf;
+        replay_ltf++;
+      end else if (`TB_REPLAY_TYPE == 3 && replay_data >= 0) begin
+        expected = replay_data;
+        replay_data++;
+      end
+      if (replay_position >= 0 && `TB_REPLAY_TYPE != 1) replay_position++;
+      if (plant && store_flags && replay_position >= 0) expected = replay_position;
+      if (expected >= 0) begin
+        replay_checked++;
+        if (int'(`TB_REPLAY_INDEX) != expected) begin
+          if (replay_wrong == 0)
+            tb_fail($sformatf("replay beat 0 of a record of type %0d carries index %0d, expected %0d",
+                              `TB_REPLAY_TYPE, `TB_REPLAY_INDEX, expected));
+          replay_wrong++;
+        end
+      end
+    end
+
+  // Store status over usb: mem register 0x09 shows the store's protocol error after packet 1 of the
+  // file is cut short and the sequence restart after packets 2 to 19 are left out, and 0x02 reads the
+  // ring size in use, which changes only once the ring is empty.
+  int cut_packet;
+
+  initial store_flags = $test$plusargs("store_flags");
+
+  task automatic store_flags_before();
+    expect_register(MEM, 8'h09, 32'h1, "store status before the first packet");
+    host.write_ok(MEM, 8'h02, 32'd3);
+    expect_register(MEM, 8'h02, plant ? 32'd3 : 32'd6, "ring size in use after a write of 3");
+    host.write_ok(MEM, 8'h02, 32'd65535);
+    expect_register(MEM, 8'h02, RING_RECORDS_MAX, "ring size in use after a write of 65,535");
+  endtask
+
+  initial
+    if ($test$plusargs("store_flags")) begin
+      logic [31:0] value;
+      scenarios++;
+      wait (start_packets);
+
+      // a new size written while packet 0 is in the ring waits until the ring is empty
+      while (tb_frame_seen(0, 2) == 0)
+        #100000;
+      host.write_ok(MEM, 8'h02, 32'd20000);
+      expect_register(MEM, 8'h02, plant ? 32'd20000 : RING_RECORDS_MAX, "ring size in use with packet 0 in the ring");
+
+      // the cut packet is behind, the header after the left-out packets not yet sent
+      while (!tb_source_idle_after(1))
+        #100000;
+      #(8 * 1000000);
+      host.read_ok(MEM, 8'h09, value);
+      $display("%10.3f us  store status 0x%02x after the cut packet", $time / 1.0e6, value[3:0]);
+      if (value[3:2] != (plant ? 2'b11 : 2'b01))
+        tb_fail($sformatf("usb: store status 0x%02x after the cut packet, expected the protocol error alone",
+                          value[3:0]));
+      scenarios--;
+    end
+
+  task automatic store_flags_after();
+    logic [31:0] value;
+    host.read_ok(MEM, 8'h09, value);
+    tb_note("usb read of the store status", longint'(value));
+    if (value[3:2] != {`TB_TOP.sequence_restart, `TB_TOP.store_protocol_error})
+      tb_fail($sformatf("usb: store status 0x%02x over usb, protocol error %0d and restart %0d in the design",
+                        value[3:0], `TB_TOP.store_protocol_error, `TB_TOP.sequence_restart));
+    if (value[3:0] != (plant ? 4'b0101 : 4'b1101))
+      tb_fail($sformatf("usb: store status 0x%02x at the end, expected both flags and the SDRAM initialized",
+                        value[3:0]));
+    expect_register(MEM, 8'h02, 32'd20000, "ring size in use at the end");
+  endtask
+
   // run
   string  packets, dump, clock_losses, slips;
   int     flip_frame, bound_cycles, timed_out, ready_periods;
   real    startup_limit_us;
-  longint start_ps, file_done_ps, drain_limit_ps, start_periods;
+  longint start_ps, file_done_ps, drain_limit_ps, start_periods, corrupt_read;
   bit     use_host, trace_readout;
 
   initial begin
@@ -852,11 +951,13 @@ module tb_top;
     if ($value$plusargs("trace_windows=%s", trace_argument)) parse_windows(trace_argument);
     trace_readout = $value$plusargs("trace_out=%s", trace_out);
     use_host = ring_register > 0 || trace_probe.size() > 0 || $test$plusargs("domain_reset") ||
-               $test$plusargs("replay_reset") || $test$plusargs("rx_poll");
+               $test$plusargs("replay_reset") || $test$plusargs("rx_poll") || store_flags;
     if (tb_init(packets, dump, flip_frame, bound_cycles, CORE_PERIOD_PS, clock_losses, slips) != 0) begin
       $display("FAIL top: bench set-up");
       $fatal(1);
     end
+    if ($value$plusargs("corrupt_read=%d", corrupt_read)) tb_corrupt_read(corrupt_read);
+    if ($value$plusargs("cut_packet=%d", cut_packet)) tb_cut_packet(cut_packet);
 
     #300000 board_reset_n = 1'b1;
 
@@ -879,6 +980,7 @@ module tb_top;
     // host set-up over usb before the first packet
     if (use_host) begin
       identify();
+      if (store_flags) store_flags_before();
       if (ring_register > 0) ring_size_register();
       if (trace_probe.size() > 0) arm_windows();
       tb_note("host set-up, us", ($time - start_ps) / 1000000);
@@ -902,6 +1004,10 @@ module tb_top;
     if (trace_readout) read_trace();
     if (faults > 0 && rx_poll) retrain_registers();
     if (use_host) usb_counters();
+    if (store_flags) store_flags_after();
+    tb_note("replay records checked for their type and index", replay_checked);
+    if (replay_checked == 0)
+      tb_fail("no replay record was checked for its type and index");
 
     tb_note("run, us", $time / 1000000);
     tb_close(timed_out);
