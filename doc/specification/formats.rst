@@ -148,8 +148,10 @@ The replay reader gives the core 80 beats of 128 bits per record, two stored
 words per beat with the lower-addressed word in bits 63 to 0. Beats 0 to 15
 are the decision lane payload and beats 16 to 79 are the tone vectors of
 positions 0 to 63, chain ``c`` in bits ``32c + 31`` to ``32c``. Beat 0 is
-marked with the record type, the record index in its packet (0 for the
-header) and the replay epoch.
+marked with the record type, the replay epoch and an index that counts the
+records of that type in the packet: 0 for the header, 0 to 3 for the four
+HT-LTF records and ``k`` for data record ``k``, so the index of a data record
+is the symbol index of its received vector.
 
 Weight frame
 ------------
