@@ -248,7 +248,9 @@ table lists every crossing of ``lm_fpga_top`` by its flattened instance name.
      - request and acknowledge
      - usb
      - mem
-     - mem and rx register accesses, block read starts
+     - mem and rx register accesses, block read starts; the store's counters,
+       status flags and ring size in use are read in mem and cross as the
+       response, held until the acknowledge
    * - ``core.host.crossing[2].access``
      - request and acknowledge
      - usb

@@ -178,8 +178,15 @@ synchronizer. ``board_reset_n`` and the PLL locks assert them all.
        empties its ring
    * - tx
      - framer and ring cleared, lanes send zeros, then idle words
-     - the weight FIFO is flushed on both sides; the core's frames during
-       the reset are lost
+     - the weight FIFO is flushed on both sides. The reset loses the frame
+       on the lanes when it is asserted, the next frame if its START is
+       already in the FIFO or the framer, and every frame whose START the
+       core writes before the FIFO's write side opens again after the
+       release, so a reset shorter than the shortest slot (336 core cycles)
+       loses at most three frames. The first frame started after that
+       leaves whole. Lost frames count neither as packet drops nor as format
+       errors, because the framer drops the elements that arrive before its
+       first START after the reset without a count
    * - usb
      - host bridge protocol state
      - a register access in flight ends on the target side without effect
@@ -297,5 +304,7 @@ Where requests meet
      - the store takes a written size only while its ring is empty and idle,
        and every pointer then starts again at record 0; a packet that
        arrives while the ring holds packets is admitted or refused by the old
-       size (Packet store chapter, Ring size). A mem reset returns the
-       register and the store to 39,321 records
+       size (Packet store chapter, Ring size). A read of the register
+       returns the size in use, so it shows a written value only once the
+       store has taken it. A mem reset returns the register and the store to
+       39,321 records

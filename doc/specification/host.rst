@@ -374,10 +374,11 @@ update fall in the same target cycle.
    * - 0x02
      - RW
      - 39,321
-     - ring size in records (``ring_records``); a larger value is stored as
-       39,321, the whole 48 MB record region, and a value below 6 is stored
-       as written and used as 6. A read returns the value written, not the
-       size in use
+     - ring size in records. A write sets ``ring_records``, and a larger
+       value is stored as 39,321, the whole 48 MB record region. A read
+       returns the size that the packet store has in use (``ring_size``),
+       which follows a write once the ring is empty, and a written value
+       below 6 is used and read as 6
      - the packet store takes a written value only while its ring is empty
        and idle, and uses it at the earliest from the third mem cycle after
        the cycle of the write (Packet store chapter, Ring size); until then
@@ -393,7 +394,9 @@ update fall in the same target cycle.
    * - 0x09
      - R
      - 0
-     - bit 0 SDRAM initialized, bit 1 lockstep fault
+     - bit 0 SDRAM initialized, bit 1 lockstep fault, bit 2 store protocol
+       error (``store_protocol_error``), bit 3 sequence restart
+       (``sequence_restart``); bits 1 to 3 are sticky until the mem reset
      - as 0x03
    * - 0x0A
      - R
@@ -557,7 +560,9 @@ Windows
 
 A window is a start symbol and a length. Probe 3 compares the tag in place
 of the symbol. A probe captures only while enabled, and arming it puts it in
-state armed and clears its counters. The first record whose symbol is in the
+state armed and clears its counters. The counters then count every record
+of every window until the next arm or core reset, so a window that closes
+and re-arms in repeat mode keeps them. The first record whose symbol is in the
 window opens it and fixes its packet. While open, records of that packet
 with symbols in the window are captured. The window closes at a record of
 another packet or with a symbol more than one beyond the window's end
@@ -1000,10 +1005,6 @@ Limitations
 Records dropped at the end of a window leave no gap bit in the region,
 because no later record of that window is captured. Only the probe's drop
 count (core register 0x42 + 4p) shows them.
-
-The packet store's sticky ``store_protocol_error`` and ``sequence_restart``
-bits are outputs of ``lm_packet_store`` that no register reads yet. Bits 2
-and 3 of mem register 0x09 are free for them.
 
 The TXE# hold of three cycles is an assumed chip figure. Everything here was
 run in simulation of the RTL only. The path from the core's probes through
