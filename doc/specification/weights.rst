@@ -339,7 +339,8 @@ The internal sum is below 3 x 2^17 x (2^16 + 1), so it fits 36 bits with the
 rounding half.
 
 Fourteen fraction bits in the array and 16 in the coefficients were chosen by
-the model (``test_qr --table 1000``, seed 1). At 30 dB the median weight SQNR
+the model (``test_qr --table 1000 --set givens=1``, seed 1, commit 70d4f48,
+with ``--set array_frac=13`` or ``--set coef_frac=14`` for the variants). At 30 dB the median weight SQNR
 of the correlated and rank-two classes is 55.6 and 56.0 dB and the mean SINR
 loss 0.045 and 0.044 dB, against 53.8 and 53.4 dB and 0.042 and 0.056 dB for
 the CORDIC passes on s24.17 words. With 13 fraction bits in the array (a
@@ -675,7 +676,8 @@ of the worst row of each tone. The SINR loss of a stream is its output SINR
 with the reference weights minus that with the fixed-point weights.
 
 The table was produced by ``make -C model`` and
-``build/model/tests/test_qr --table 5000 --set givens=1`` (seed 1).
+``build/model/tests/test_qr --table 5000 --set givens=1`` (seed 1) at commit
+70d4f48.
 
 .. list-table:: Weight accuracy against the direct double solution
    :header-rows: 1
@@ -881,6 +883,14 @@ of 1, c within 2^-15, d within 1.25 LSB, no saturation) and the array range
 (no saturation for column norms below 7.992). The double Givens update must
 match the direct solution to a relative error of 1e-9. With the table slopes
 left out of every rotation, the same bars fail (Rayleigh median 44.6 dB).
+
+The implementation loss with this arithmetic (``make loss`` with
+``LOSS_FLAGS="--set qr.givens=1"``, 500 channels, seed 1, commit 70d4f48) is
+0.36 dB for four streams of 256-QAM rate 3/4 and -0.01 dB for two streams of
+16-QAM rate 1/2, against 0.29 and -0.02 dB with the CORDIC passes at the same
+commit. On seeds 2 and 3 the four-stream figures are 0.17 and -0.02 dB,
+against 0.18 and -0.04 dB for the CORDIC passes at commit e3664a8, so the
+two arithmetics are not told apart by the study.
 
 At 40 dB the weights of ill-conditioned tones reach the s16.10 range, which
 gives the saturations in the table (at most 21 per 5,000 tones, all in the

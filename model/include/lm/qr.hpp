@@ -127,6 +127,7 @@ struct qr_fixed_tone {
     cplx h[4][4];
     int64_t sigma = 0;
 
+    // R as the array holds it, in state_frac()
     cplx r_cordic[4][4];
     cplx r[4][4];
     int64_t mantissa[4] = {};
