@@ -397,14 +397,28 @@ The store adds one stall and no bypass:
 * a free takes effect at the end of the cycle in which the taken count
   reaches the packet end.
 
-At the ports of ``lm_packet_store`` three register stages add fixed
-latencies to these rules, and a fourth lies between the reader and the
+At the ports of ``lm_packet_store`` four register stages add fixed
+latencies to these rules, and a fifth lies between the reader and the
 writer. The writer acts on an entry in the cycle after ``record_ready`` has
-taken it. ``replay_space`` falls asynchronously when a core reset flushes
-the replay FIFO, so it passes three capture registers before the taken
-count is formed from it, and a free takes effect seven cycles after the port
-shows the space that completes a packet. A core reset is acted on one cycle
-after ``core_in_reset`` is seen.
+taken it. The reader acts on a read word in the cycle after
+``read_data_valid`` shows it, so a run ends, and its beat enters the replay
+FIFO, one cycle later than the port shows it. ``replay_space`` falls
+asynchronously when a core reset flushes the replay FIFO, so it passes three
+capture registers before the taken count is formed from it, and a free
+takes effect seven cycles after the port shows the space that completes a
+packet. A core reset is acted on one cycle after ``core_in_reset`` is seen.
+
+The record FIFO lies by the rx link and the SDRAM controllers along the top
+edge, far from most of the store. ``record_valid`` therefore feeds only
+registers of the writer (the entry register, its flags and the drain
+counters), ``read_data_valid`` only the reader's edge register, and
+``write_data_ready`` comes from a register of the SDRAM store (SDRAM
+chapter). The drain is decided from registers only, and in a cycle in which
+it can happen ``record_ready`` is low. No entry can arrive by then, because
+the drain waits until the rx domain has been in reset for longer than an
+entry takes to cross, and an assertion in ``lm_record_writer`` checks that
+none is at the FIFO's output in the drain cycle. One that came anyway would
+be taken after the drain and dropped as an entry of the old epoch.
 
 The writer keeps its own registered copy of the lap bit of
 ``free_pointer`` and of the admission limits that follow it. The reader's

@@ -121,6 +121,11 @@ words come back in address order. Runs are served in the order in which
 they are accepted, over all ports, so a read accepted after a write to the
 same words returns the new data.
 
+``cmd_ready``, ``wr_ready`` and ``rd_valid`` are registers of the arbiter.
+``wr_ready`` is formed from the controller's pull of the next cycle, so it
+shows the pull of its own cycle without a route back from the pins before
+the client's logic.
+
 Arbitration
 -----------
 

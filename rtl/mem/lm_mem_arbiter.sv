@@ -23,6 +23,8 @@ module lm_mem_arbiter (
 
   input  logic             ctrl_wr_pull,
   input  logic [1:0]       ctrl_wr_tag,
+  input  logic             ctrl_wr_pull_next,
+  input  logic [1:0]       ctrl_wr_tag_next,
   output logic [63:0]      ctrl_wr_data,
 
   input  logic             ctrl_rd_valid,
@@ -113,10 +115,20 @@ module lm_mem_arbiter (
   end
 
   // write data goes straight from the port to the controllers' pin registers
-  always_comb begin
-    wr_ready = ctrl_wr_pull ? (4'b0001 << ctrl_wr_tag) : 4'b0000;
-    ctrl_wr_data = wr_data[ctrl_wr_tag];
+  // wr_ready is formed from the controller's next pull and tag, so it is a register that shows the
+  // pull of this cycle, and the writers act on it without the route back from the pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) wr_ready <= '0;
+    else wr_ready <= ctrl_wr_pull_next ? (4'b0001 << ctrl_wr_tag_next) : 4'b0000;
   end
+
+  assign ctrl_wr_data = wr_data[ctrl_wr_tag];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    assert (wr_ready == (ctrl_wr_pull ? (4'b0001 << ctrl_wr_tag) : 4'b0000))
+      else $error("lm_mem_arbiter: registered wr_ready differs from the controller's pull");
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) rd_valid <= '0;

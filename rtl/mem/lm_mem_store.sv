@@ -52,8 +52,8 @@ module lm_mem_store #(
   logic [1:0] burst_tag;
   logic [1:0] burst_ready;
 
-  logic [1:0] wr_pull;
-  logic [1:0][1:0] wr_tag;
+  logic [1:0] wr_pull, wr_pull_next;
+  logic [1:0][1:0] wr_tag, wr_tag_next;
   logic [63:0] wr_word;
 
   logic [1:0] ctrl_rd_valid;
@@ -81,6 +81,8 @@ module lm_mem_store #(
     .burst_tag,
     .ctrl_wr_pull(wr_pull[0]),
     .ctrl_wr_tag(wr_tag[0]),
+    .ctrl_wr_pull_next(wr_pull_next[0]),
+    .ctrl_wr_tag_next(wr_tag_next[0]),
     .ctrl_wr_data(wr_word),
     .ctrl_rd_valid(ctrl_rd_valid[0]),
     .ctrl_rd_tag(ctrl_rd_tag[0]),
@@ -104,6 +106,8 @@ module lm_mem_store #(
     .burst_tag,
     .wr_pull(wr_pull[0]),
     .wr_tag(wr_tag[0]),
+    .wr_pull_next(wr_pull_next[0]),
+    .wr_tag_next(wr_tag_next[0]),
     .wr_data(wr_word[31:0]),
     .rd_valid(ctrl_rd_valid[0]),
     .rd_tag(ctrl_rd_tag[0]),
@@ -133,6 +137,8 @@ module lm_mem_store #(
     .burst_tag,
     .wr_pull(wr_pull[1]),
     .wr_tag(wr_tag[1]),
+    .wr_pull_next(wr_pull_next[1]),
+    .wr_tag_next(wr_tag_next[1]),
     .wr_data(wr_word[63:32]),
     .rd_valid(ctrl_rd_valid[1]),
     .rd_tag(ctrl_rd_tag[1]),

@@ -62,12 +62,12 @@ module lm_record_writer
   // entry register, with its kind and epoch check decoded on the way in
   record_entry_t entry;
   logic          entry_valid, entry_word, entry_stale, entry_header_sync;
-  logic          take;
+  logic          take, drain_due;
   logic          fill_blocked;
   logic          epoch;
 
   assign take = entry_valid && !(entry_word && fill_blocked);
-  assign record_ready = ready_delay[1] && (!entry_valid || take);
+  assign record_ready = ready_delay[1] && (!entry_valid || take) && !drain_due;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -180,11 +180,16 @@ module lm_record_writer
   );
 
   // drain after a link fault
+  // The drain is decided from registers alone, because the record FIFO sits by the rx link and
+  // its valid would otherwise reach every pointer of the writer in one cycle. No entry can arrive
+  // once DRAIN_WAIT has passed, and the FIFO is not read in a cycle that may drain, so an entry
+  // that came anyway is taken after the drain as one of the old epoch.
   logic [$clog2(DRAIN_WAIT + 1)-1:0]  fault_age;
   logic [$clog2(DRAIN_QUIET + 1)-1:0] quiet;
   logic                               drain, drain_ready;
 
-  assign drain = link_fault && !record_drained && !record_valid && !entry_valid && drain_ready;
+  assign drain_due = link_fault && !record_drained && drain_ready;
+  assign drain = drain_due && !entry_valid;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -686,6 +691,8 @@ module lm_record_writer
         else $error("lm_record_writer: write data pulled while the output is reloaded");
       assert (!(first_word && !restore && start_pointer != write_pointer))
         else $error("lm_record_writer: a header arrives with a packet in flight");
+      assert (!(drain && record_valid))
+        else $error("lm_record_writer: an entry reached the record FIFO's output in the cycle of the drain");
       assert (!(write_cmd_ready && !write_cmd_valid))
         else $error("lm_record_writer: write run accepted without a request");
       assert (!(ring_restart && (store_word || commit || abort || restore || slot_held != 2'b00)))

@@ -45,6 +45,20 @@ module lm_replay_reader
     limits_t     limits;
   } packet_end_t;
 
+  // read data from the port's registers, registered again at the reader's edge, because the
+  // arbiter sits by the SDRAM pins and the reader's decode spans the store
+  logic        returned_valid;
+  logic [63:0] returned_word;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      returned_valid <= 1'b0;
+    else
+      returned_valid <= read_data_valid;
+
+  always_ff @(posedge clk)
+    returned_word <= read_data;
+
   // replay fifo as seen from mem
   // replay_space drops to 0 asynchronously when a core reset flushes the fifo, so it passes a
   // synchronizer stage before any logic, and the count is taken only from stages that were
@@ -155,8 +169,8 @@ module lm_replay_reader
   assign discard_next = reset_event ? runs_out + 4'(read_cmd_ready) - 4'(run_done)
                                     : discard_runs + 4'(read_cmd_ready && request_discard) -
                                       4'(run_done && discarding);
-  assign run_done = read_data_valid && run_word == 7'd79;
-  assign keep = read_data_valid && !discarding;
+  assign run_done = returned_valid && run_word == 7'd79;
+  assign keep = returned_valid && !discarding;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -228,7 +242,7 @@ module lm_replay_reader
       else if (read_cmd_ready)
         request_discard <= 1'b0;
 
-      if (read_data_valid)
+      if (returned_valid)
         run_word <= run_done ? 7'd0 : run_word + 7'd1;
     end
 
@@ -290,7 +304,7 @@ module lm_replay_reader
           if (position_first) begin
             record_type <= RECORD_HEADER;
             record_index <= '0;
-            last_position <= 13'(read_data[27:16]) + 13'd4;
+            last_position <= 13'(returned_word[27:16]) + 13'd4;
           end else if (position <= 13'd4) begin
             record_type <= RECORD_LTF;
             record_index <= 12'(position - 13'd1);
@@ -320,9 +334,9 @@ module lm_replay_reader
   always_ff @(posedge clk)
     if (keep) begin
       if (!record_word[0])
-        low_word <= read_data;
+        low_word <= returned_word;
       else
-        replay_entry <= {epoch, record_word == 8'd1, record_type, record_index, read_data, low_word};
+        replay_entry <= {epoch, record_word == 8'd1, record_type, record_index, returned_word, low_word};
     end
 
   // end of each packet, from its header's first word, in four steps
@@ -365,7 +379,7 @@ module lm_replay_reader
     end1_first <= beat_number;
     end2_first <= end1_first;
     end3_first <= end2_first;
-    end1_records <= read_data[27:16];
+    end1_records <= returned_word[27:16];
     end2_lap <= end1_header.lap;
     end2_sum <= 17'(end1_header.index) + 17'(end1_records);
     end2_length <= 13'(end1_records) + 13'd5;
@@ -497,7 +511,7 @@ module lm_replay_reader
       assert (!(read_cmd_ready && !read_cmd_valid))
         else $error("lm_replay_reader: read run accepted without a request");
       assert (!(keep && record_word == 8'd0 && position == 13'd0 &&
-                (read_data[31:28] != 4'd0 || read_data[27:16] == 12'd0)))
+                (returned_word[31:28] != 4'd0 || returned_word[27:16] == 12'd0)))
         else $error("lm_replay_reader: header with N out of range at record %0d", return_pointer.index);
       assert (!(replay_write && replay_held))
         else $error("lm_replay_reader: replay beat written while replay is held");

@@ -26,6 +26,8 @@ module lm_sdram_ctrl #(
 
   output logic        wr_pull,
   output logic [1:0]  wr_tag,
+  output logic        wr_pull_next,
+  output logic [1:0]  wr_tag_next,
   input  logic [31:0] wr_data,
 
   output logic        rd_valid,
@@ -314,6 +316,9 @@ module lm_sdram_ctrl #(
   end
 
   // write data, pulled one cycle ahead of the pin register
+  assign wr_pull_next = (col_fire && col_write) || (pull_left > 1);
+  assign wr_tag_next = col_fire && col_write ? col_tag : wr_tag;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pull_left <= '0;
@@ -322,13 +327,13 @@ module lm_sdram_ctrl #(
     end else begin
       if (col_fire && col_write) pull_left <= 4'(BURST);
       else if (pull_left != 0) pull_left <= pull_left - 1'b1;
-      wr_pull <= (col_fire && col_write) || (pull_left > 1);
+      wr_pull <= wr_pull_next;
       sdram_dq_oe <= wr_pull;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (col_fire && col_write) wr_tag <= col_tag;
+    wr_tag <= wr_tag_next;
     if (wr_pull) sdram_dq_out <= wr_data;
   end
 
