@@ -932,9 +932,9 @@ was constrained a third above its frequency: usb 80 MHz, core 67 MHz, mem
      - 2
      - 1,800 LUTs, 2 EBR
    * - ``lm_trace``
-     - 3,207
-     - 2,231 and 367
-     - 4,354
+     - 3,210
+     - 2,232 and 368
+     - 8,459
      - 46
      - 2,800 LUTs, 48 EBR
 
@@ -969,15 +969,22 @@ was constrained a third above its frequency: usb 80 MHz, core 67 MHz, mem
    * - ``lm_trace``
      - core
      - 50
-     - 87.4
-     - 103.8
+     - 93.8
+     - 101.2
    * - ``lm_trace``
      - mem
      - 125
-     - 172.3
-     - 189.7
+     - 164.6
+     - 184.9
 
-Every clock keeps a third of margin on every seed. Three measures keep the
+The ``lm_host`` figures were placed at commit 8992ffd, which gave the same
+figures as commit a686e3d, and the ``lm_trace`` figures at commit 4e2d794,
+with the probe stages (run record of 2026-12-21 on long paths out of
+context).
+Every clock keeps a third of margin on every seed except the mem clock of
+trace capture on one seed, where the spill FIFO's empty compare reaches its
+block RAM's enable across the die (164.6 MHz on seed 1, and 141.6 MHz on
+seed 4 before the probe stages). Three measures keep the
 mem side short. The readout registers the readout FIFO's count before its
 room compare, which the two cycles it settles in idle already allow, and
 keeps the conditions on its FIFO writes as flags. The register files decode
@@ -996,8 +1003,9 @@ In trace capture, about 770 LUTs multiplex the tail rows into the buffers
 (probe 1 alone about 380, because its loop state spans three rows), each
 probe's window, pointers and counters take about 230, the trace register
 file about 330 and the spill writer about 400, of which 64 select the word
-register that enters the stage. The registers are mostly the boundary
-registers of the probe buses (2,060) and the tail registers.
+register that enters the stage. The registers are mostly the two probe
+stages and the boundary registers of the probe buses (2,048 and 2,060 bits
+a stage) and the tail registers.
 
 Limitations
 -----------
