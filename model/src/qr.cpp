@@ -4,6 +4,7 @@
 #include <cmath>
 #include <stdexcept>
 #include <utility>
+#include <vector>
 
 namespace lm {
 
@@ -50,6 +51,33 @@ int64_t qr_sqrt_slope(int index)
     check_index(index);
     auto fine = [](int i) { return round_sqrt(int64_t(i) << 42); };
     return fine(index + 1) - fine(index);
+}
+
+qr_table_read qr_interpolate(int64_t x, bool slope)
+{
+    struct entry {
+        int64_t rsqrt_base, rsqrt_slope, sqrt_base, sqrt_slope;
+    };
+    static const std::vector<entry> table = [] {
+        std::vector<entry> entries(qr_table_size);
+        for (int n = qr_table_first; n < qr_table_size; ++n)
+            entries[n] = {qr_rsqrt_base(n), qr_rsqrt_slope(n), qr_sqrt_base(n), qr_sqrt_slope(n)};
+        return entries;
+    }();
+
+    const int index = int(x >> 24);
+    check_index(index);
+    const entry &e = table[index];
+    const int64_t fraction = (x >> 7) & ((int64_t(1) << qr_table_frac_bits) - 1);
+    qr_table_read read;
+    read.y = e.rsqrt_base;
+    read.root = e.sqrt_base;
+    if (slope) {
+        const int64_t coarse = fraction >> qr_slope_drop;
+        read.y -= round_shift((e.rsqrt_slope >> qr_slope_drop) * coarse, qr_slope_shift);
+        read.root += round_shift((e.sqrt_slope >> qr_slope_drop) * coarse, qr_slope_shift);
+    }
+    return read;
 }
 
 void qr_counts::add(const qr_counts &other)
@@ -159,16 +187,12 @@ qr_rotation qr_boundary(const qr_format &format, int64_t diagonal, cplx v, uint6
     const int64_t re_n = v.re << shift;
     const int64_t im_n = v.im << shift;
 
-    // x in [2^(2 msb), 3 2^(2 msb + 2)), so index = x / 2^(2 msb - 8) lies in the tables
+    // x in [2^(2 msb), 3 2^(2 msb + 2)), the range of the tables for msb = 16
     const int64_t x = r_n * r_n + re_n * re_n + im_n * im_n;
-    const int low = 2 * msb - 8;
-    const int index = int(x >> low);
-    const int64_t fraction = (x >> (low - qr_table_frac_bits)) & ((int64_t(1) << qr_table_frac_bits) - 1);
-    const bool slope = !format.drop_slope;
-    const int64_t y = qr_rsqrt_base(index) -
-                      (slope ? round_shift(qr_rsqrt_slope(index) * fraction, qr_slope_shift) : 0);
-    const int64_t root = qr_sqrt_base(index) +
-                         (slope ? round_shift(qr_sqrt_slope(index) * fraction, qr_slope_shift) : 0);
+    if (msb != 16) throw std::invalid_argument("qr rotation tables need 18-bit array words");
+    const qr_table_read read = qr_interpolate(x, !format.drop_slope);
+    const int64_t y = read.y;
+    const int64_t root = read.root;
 
     // 1 / sqrt(x) = y 2^-(17 + msb) and sqrt(x) = root 2^(msb - 16)
     const int coef_shift = qr_table_frac_bits + msb - format.coef_frac;

@@ -335,22 +335,17 @@ void test_tables(const qr_format &format)
         if (qr_sqrt_slope(n) < 0 || qr_sqrt_slope(n) >= limit) in_range = false;
     }
 
-    // y = 2^33 / sqrt(x) and root = sqrt(x) for x in [2^32, 3 2^34)
-    std::mt19937_64 rng(5);
+    // y = 2^33 / sqrt(x) and root = sqrt(x) for x in [2^32, 3 2^34): every entry and every
+    // coarse fraction, at both ends of the bits of x that the interpolation drops
     double worst_y = 0.0, worst_root = 0.0;
-    for (int k = 0; k < 2000000; ++k) {
-        const int64_t x = (int64_t(1) << 32) + int64_t(rng() % (3 * (int64_t(1) << 34) - (int64_t(1) << 32)));
-        const int index = int(x >> 24);
-        const int64_t fraction = (x >> 7) & ((int64_t(1) << qr_table_frac_bits) - 1);
-        const bool slope = !format.drop_slope;
-        const int64_t y = qr_rsqrt_base(index) -
-                          (slope ? round_shift(qr_rsqrt_slope(index) * fraction, qr_slope_shift) : 0);
-        const int64_t root = qr_sqrt_base(index) +
-                             (slope ? round_shift(qr_sqrt_slope(index) * fraction, qr_slope_shift) : 0);
-        const double exact = std::sqrt(double(x));
-        worst_y = std::max(worst_y, std::abs(double(y) - std::ldexp(1.0, 33) / exact));
-        worst_root = std::max(worst_root, std::abs(double(root) - exact));
-    }
+    const int64_t dropped = int64_t(1) << (7 + qr_slope_drop);
+    for (int64_t start = int64_t(1) << 32; start < 3 * (int64_t(1) << 34); start += dropped)
+        for (const int64_t x : {start, start + dropped - 1}) {
+            const qr_table_read read = qr_interpolate(x, !format.drop_slope);
+            const double exact = std::sqrt(double(x));
+            worst_y = std::max(worst_y, std::abs(double(read.y) - std::ldexp(1.0, 33) / exact));
+            worst_root = std::max(worst_root, std::abs(double(read.root) - exact));
+        }
     check(in_range && worst_y <= 2.0 && worst_root <= 2.0, "rotation tables",
           format_text("entries within their widths %s, worst error of y %.3f lsb, of the root %.3f lsb "
                       "(bar 2)", in_range ? "yes" : "no", worst_y, worst_root));

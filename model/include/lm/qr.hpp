@@ -49,7 +49,10 @@ enum : int { qr_givens_cordic = 0, qr_givens_multiply = 1 };
 constexpr int qr_table_first = 256;
 constexpr int qr_table_size = 3072;
 constexpr int qr_table_frac_bits = 17;
-constexpr int qr_slope_shift = 26;
+// the interpolation products take the slope and the fraction with their low 6 bits
+// dropped (11 x 11 bits, built in luts), so the product is rounded by 26 - 2 x 6
+constexpr int qr_slope_drop = 6;
+constexpr int qr_slope_shift = 14;
 
 // round(2^17 / sqrt(u)), at most 2^17 - 1
 int64_t qr_rsqrt_base(int index);
@@ -59,6 +62,15 @@ int64_t qr_rsqrt_slope(int index);
 int64_t qr_sqrt_base(int index);
 // round(2^25 sqrt(u + 1/256)) - round(2^25 sqrt(u))
 int64_t qr_sqrt_slope(int index);
+
+// interpolated table read for a sum of squares x in [2^32, 3 2^34): y stands for
+// 2^33 / sqrt(x) and root for sqrt(x); without the slopes the bases alone are read
+struct qr_table_read {
+    int64_t y = 0;
+    int64_t root = 0;
+};
+
+qr_table_read qr_interpolate(int64_t x, bool slope = true);
 
 struct qr_format {
     int h_frac = 14;
