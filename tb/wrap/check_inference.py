@@ -21,6 +21,10 @@ CASES = [
      {"DP16KD": 1, "LUT4": 0, "TRELLIS_FF": 0}),
     ("sram_32x4096", "lm_sram_dp", ["lm_sram_dp"], {"WIDTH": 32, "DEPTH": 4096},
      {"DP16KD": 8, "TRELLIS_FF": None, "LUT4": None}),
+    ("sram_64x512_output_register", "lm_sram_dp", ["lm_sram_dp"],
+     {"WIDTH": 64, "DEPTH": 512, "OUTPUT_REGISTER": 1}, {"DP16KD": 4, "LUT4": 0, "TRELLIS_FF": 0}),
+    ("sram_32x512_output_register", "lm_sram_dp", ["lm_sram_dp"],
+     {"WIDTH": 32, "DEPTH": 512, "OUTPUT_REGISTER": 1}, {"DP16KD": 2, "LUT4": 0, "TRELLIS_FF": 0}),
     ("rom_18x1024", "lm_rom", ["lm_rom"], {"WIDTH": 18, "DEPTH": 1024, "INIT_FILE": "@rom"},
      {"DP16KD": 1, "LUT4": 0, "TRELLIS_FF": 0}),
     ("fifo_72x512", "lm_async_fifo", ["lm_sram_dp", "lm_sync2", "lm_reset_sync", "lm_async_fifo"],
@@ -28,6 +32,28 @@ CASES = [
     ("sync2_8", "lm_sync2", ["lm_sync2"], {"WIDTH": 8}, {"TRELLIS_FF": 16, "LUT4": 1}),
     ("reset_sync", "lm_reset_sync", ["lm_reset_sync"], {}, {"TRELLIS_FF": 2, "LUT4": 1}),
 ]
+
+# each must fail an output register case
+PLANTED = [
+    ("lm_sram_dp.sv", "localparam bit PLACE_CELLS = OUTPUT_REGISTER;", "localparam bit PLACE_CELLS = 1'b0;"),
+    ("lm_sram_dp.sv", '.REGMODE_B    ("OUTREG")', '.REGMODE_B    ("NOREG")'),
+    ("lm_sram_dp.sv", ".OCEB (output_enable)", ".OCEB (1'b1)"),
+]
+
+
+def planted():
+    caught = 0
+    for file, old, new in PLANTED:
+        result = subprocess.run([sys.executable, __file__, "--mutate", str(WRAP / file), old, new],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        failed = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+        if result.returncode != 0 and any("output_register" in line for line in failed):
+            caught += 1
+            print(f"PASS planted {new!r}: {failed[0]}")
+        else:
+            print(f"FAIL planted {new!r}: not caught (exit {result.returncode})\n{result.stdout[-1500:]}")
+    print(f"inference planted: {caught} caught, {len(PLANTED) - caught} missed")
+    sys.exit(0 if caught == len(PLANTED) else 1)
 
 
 def cells_of(netlist, top):
@@ -41,7 +67,10 @@ def cells_of(netlist, top):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mutate", nargs=3, metavar=("FILE", "OLD", "NEW"))
+    parser.add_argument("--planted", action="store_true")
     args = parser.parse_args()
+    if args.planted:
+        planted()
 
     build = ROOT / "build" / "wrap" / "inference"
     if build.exists():
@@ -82,6 +111,17 @@ def main():
         unexpected = set(counts) - set(expected)
         if unexpected:
             problems.append("unexpected cells " + ", ".join(sorted(unexpected)))
+        # the read data must leave through the block ram's own register, enabled from the port
+        if "output_register" in name:
+            for cell_name, cell in module["cells"].items():
+                if cell["type"] != "DP16KD":
+                    continue
+                if cell["parameters"].get("REGMODE_B") != "OUTREG":
+                    problems.append(f"{cell_name} REGMODE_B {cell['parameters'].get('REGMODE_B')}")
+                if cell["connections"].get("OCEB") != module["ports"]["output_enable"]["bits"]:
+                    problems.append(f"{cell_name} OCEB not driven by output_enable")
+                if cell["connections"].get("CEB") != module["ports"]["read_enable"]["bits"]:
+                    problems.append(f"{cell_name} CEB not driven by read_enable")
         if name.startswith("rom"):
             for cell in module["cells"].values():
                 if cell["type"] == "DP16KD":

@@ -39,7 +39,11 @@ PLANTED = {
         ("lm_req_ack.sv", "acknowledge_seen && echo_tag == request_tag", "acknowledge_seen"),
         ("lm_req_ack.sv", "RESET_VALUE(1'b1)) target_sync", "RESET_VALUE(1'b0)) target_sync"),
     ],
-    "lm_sram_dp": [("lm_sram_dp.sv", "    if (read_enable)", "    if (1'b1)")],
+    "lm_sram_dp": [
+        ("lm_sram_dp.sv", "if (read_enable)\n          read_data <=", "if (1'b1)\n          read_data <="),
+        ("lm_sram_dp.sv", "if (output_enable)", "if (1'b1)"),
+        ("lm_sram_dp.sv", "read_data <= latch;", "read_data <= storage[read_address];"),
+    ],
     "lm_rom": [("lm_rom.sv", "data <= contents[address];", "data <= contents[address + 1'b1];")],
     "lm_sync2": [("lm_sync2.sv", "settled <= capture;", "settled <= async_in;")],
     "lm_reset_sync": [("lm_reset_sync.sv", "chain <= {chain[STAGES-2:0], 1'b1};", "chain <= '1;")],
