@@ -3,6 +3,7 @@ BUILD ?= $(ROOT)/build/qr/tb
 SEED ?= 1
 COUNT ?= 2000
 LANE ?= rtl
+GIVENS ?= 0
 
 ifeq ($(LANE),reference)
 sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(CURDIR)/lm_qr_lane_reference.sv
@@ -11,7 +12,7 @@ sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(wildcard $(ROOT)/rtl/core/qr/*.s
 endif
 
 bench := $(BUILD)/$(LANE)/tb_qr_lane
-vectors := $(BUILD)/vectors_$(SEED)_$(COUNT).txt
+vectors := $(BUILD)/vectors_$(SEED)_$(COUNT)_$(GIVENS).txt
 writer := $(BUILD)/model/bin/qr_vectors
 
 .PHONY: test build clean
@@ -29,7 +30,7 @@ $(writer): $(ROOT)/model/tools/qr_vectors.cpp $(ROOT)/model/src/qr.cpp $(ROOT)/m
 
 $(vectors): $(writer)
 	@mkdir -p $(BUILD)
-	$(writer) $(SEED) $(COUNT) > $@.tmp
+	$(writer) $(SEED) $(COUNT) $(GIVENS) > $@.tmp
 	mv $@.tmp $@
 
 $(bench): $(sources) tb_qr_lane.cpp
