@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it: rates, buffer depths, clock crossings, resources and pins. Each row gives
 the failing case found, its severity, the fix taken and the test or run that
 covers it. A row whose test does not exist yet says so. Rows R11 onwards come
-from a second review of the plan.
+from a second review of the plan, and rows R14 onwards from the review of the
+weight lane's multiplier design (Weights chapter).
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,89 @@ from a second review of the plan.
        skips the update and sends tag 2 from the same estimate.
      - Model test ``test_lms`` (tags 1 to N+1, tags 1 and 2 equal); core
        smoke and top-level testbench check every frame's tag bit for bit.
+   * - R14
+     - Multipliers: 55 per weight lane make 155 of the device's 156 with the
+       45 of the other units, and the 1024-QAM growth of the re-modulator
+       and the tracker (a tenth of their 40) does not fit. The free count
+       per lane is 33.5, not 34.
+     - high
+     - The two interpolation products of the rotation tables take the slope
+       and the table fraction with their low 6 bits dropped (11 x 11 bits,
+       rounded by 14) and are built in LUTs: 53 per lane, 106 for two, 155
+       of 156 with a reserve of 4 (Weights chapter, device totals). The
+       model follows bit for bit.
+     - Model test ``test_qr --set givens=1``: exhaustive table sweep, y
+       within 1.49 LSB and root within 1.16 LSB (bar 2), weight bars met;
+       implementation loss run of 2026-12-21 with ``qr.givens=1``. The
+       MULT18X18D count of the lane's netlist is checked by the lane's
+       out-of-context run once the lane RTL exists.
+   * - R15
+     - The rotation table (contents built at elaboration) sits directly in
+       DP16KD and the delay lines are distributed RAM, so the ASIC RTL holds
+       FPGA mappings and an SRAM with power-up contents.
+     - medium
+     - The table is a ROM behind the ``lm_rom`` wrapper, loaded from a
+       generated hex file. The delay lines are flops.
+     - Lane testbench (``tb/qr``) bit-exact against the model with
+       ``givens = 1``, once the lane RTL exists; not yet run.
+   * - R16
+     - The weight range ends near 36 dB: W is bounded by 1 / (2 sigma), 50
+       at 40 dB against the s16.10 limit of 32. At 40 dB the correlated and
+       rank-two classes lose 0.61 and 0.58 dB of SINR on average, with 13
+       and 21 saturations in 5,000 tones.
+     - medium
+     - Open. The weight format belongs to the Formats chapter and the tx
+       link and predates this design, so it is not changed here.
+     - Accuracy table of the Weights chapter (``test_qr --table 5000 --set
+       givens=1``), rows at 40 dB.
+   * - R17
+     - Two diagonals meet at the reciprocal: R_ii taken at 43, 59 and 75
+       and R_33 at 91 put R_33 of tone n and R_00 of tone n + 4 in phase 7,
+       and the final d at 38 + 16i is overwritten at 41 + 16i before it is
+       taken, which needs a hold register the budget lacks.
+     - low
+     - Each R_ii is taken into its own register at 38 + 16i (phases 2, 6,
+       10), R_33 at 91 (phase 7), and the reciprocal reads them at 45, 60,
+       76 and 92.
+     - Lane testbench (``tb/qr``) with ``givens = 1``, once the lane RTL
+       exists; not yet run.
+   * - R18
+     - The lane latency of 134 cycles is not one number: the wait for the
+       next frame is 1 to 12 cycles, and the frame phase after reset is not
+       defined.
+     - low
+     - Frames start at the first cycle with rst_n high. A tone starts at the
+       next frame, and out_valid follows its start by 123 cycles, so the
+       latency is 123 to 134 cycles.
+     - Lane testbench, exact output cycle of every tone and both ends of
+       the range, once the lane RTL exists; not yet run.
+   * - R19
+     - The array range held only for sqrt(sigma_d^2 + norm(h_j)^2) below
+       7.992: H[0][0] = 7.95 with a full noise word saturates R_00. The
+       growth is about 96 LSB plus 8.5 LSB of rounding, not a few LSB; D
+       reaches 2^37 + 2^28; above a norm of 8 the weights are wrong, not
+       clipped.
+     - low
+     - The Weights chapter states the range on that norm, the growth, the
+       bound of D, and that weights after an array saturation are only
+       bit-exact.
+     - Model test ``test_qr --set givens=1``: array range (20,000 tones) and
+       array corners (R_00 saturates to 131,071; full-scale H gives R_01 at
+       131,071 and R_11 at 2 LSB).
+   * - R20
+     - The rotation table was counted as 18 DP16KD, where its 68 bits need
+       17.
+     - low
+     - The stored slopes are 11 and 10 bits, so the word is 56 bits in 14
+       DP16KD of 4,096 x 4. Every lane keeps its own table.
+     - DP16KD count of the lane's out-of-context run, once the lane RTL
+       exists.
+   * - R21
+     - The delay lines of v were budgeted at 150 LUT4, where three 36 x 16
+       distributed RAMs take 162 LUT4 sites (324 with the H rows).
+     - low
+     - The three v delay lines are four-stage flop chains with a clock
+       enable (no LUT4), and the rows of H are read from the H store twice
+       instead of delayed.
+     - LUT4 count of the lane's out-of-context run, once the lane RTL
+       exists.

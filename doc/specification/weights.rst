@@ -134,11 +134,11 @@ The rotation does not depend on the scale of its inputs, so the cell brings
    largest magnitude is at least 2^16.
 3. Sum of squares x = R_n^2 + a^2 + b^2, exact, with
    2^32 <= x < 3 x 2^34.
-4. Table read at n = x >> 24 (256 to 3071), with f the 17 bits 23 to 7 of x:
+4. Table read at n = x >> 24 (256 to 3071), with f the 11 bits 23 to 13 of x:
 
-   y = qr_rsqrt_base(n) - round_shift(qr_rsqrt_slope(n) f, 26)
+   y = qr_rsqrt_base(n) - round_shift((qr_rsqrt_slope(n) >> 6) f, 14)
 
-   root = qr_sqrt_base(n) + round_shift(qr_sqrt_slope(n) f, 26)
+   root = qr_sqrt_base(n) + round_shift((qr_sqrt_slope(n) >> 6) f, 14)
 
    Then y stands for 2^33 / sqrt(x) and root for sqrt(x).
 5. c = round_shift(R_n y, 17), Re s = round_shift(a y, 17) and
@@ -146,13 +146,16 @@ The rotation does not depend on the scale of its inputs, so the cell brings
 6. d = sat(round_shift(root, k), 18).
 
 Because R is never negative, R_n is below 2^17, so x stays below 3 x 2^34
-and n below 3072. In the model test the worst errors are 1.46 LSB for y and
-1.01 LSB for root over two million random values of x, and 6.7e-5 for
-c^2 + (Re s)^2 + (Im s)^2 - 1, 2.2e-5 for c against
-R / sqrt(R^2 + (Re v)^2 + (Im v)^2) and 0.99 LSB for d over a million random
-rotations with magnitudes spread over the whole range. These are samples,
-not an exhaustive sweep. The coefficients never saturate, because the magnitudes of
-R_n y, a y and b y stay below 2^34.
+and n below 3072. The two interpolation products take 11 bits of the slope
+and 11 bits of x, so they are built in LUTs rather than on multipliers. The
+model test (``test_qr --set givens=1``, commit 7d06795) sweeps every table
+entry and every f, at both ends of the 13 low bits of x that the products
+drop, and finds worst errors of 1.49 LSB for y and 1.16 LSB for root. Over a
+million random rotations with magnitudes spread over the whole range the
+worst errors are 6.7e-5 for c^2 + (Re s)^2 + (Im s)^2 - 1, 2.3e-5 for c
+against R / sqrt(R^2 + (Re v)^2 + (Im v)^2) and 0.98 LSB for d. These
+rotations are samples, not an exhaustive sweep. The coefficients never
+saturate, because the magnitudes of R_n y, a y and b y stay below 2^34.
 
 Rotation tables
 ---------------
@@ -182,10 +185,15 @@ the RTL can build the same contents when it is elaborated.
      - h(n + 1) - h(n) with h(n) = round(2^25 u^1/2) = round_sqrt(2^42 n)
      - 18,920 to 65,472
 
-The slopes and f are multiplier operands and fit 18 bits signed. The bases
-enter only the adders. The four tables are read at one address and are held
-as one word of 72 bits and 4,096 entries in 18 DP16KD (4,096 x 4 each), of
-which entries 0 to 255 are never read.
+The four tables are read at one address. The stored word is 56 bits:
+``qr_rsqrt_base(n)`` in 17 bits, ``qr_rsqrt_slope(n) >> 6`` in 11 bits (at
+most 2,042), ``qr_sqrt_base(n)`` in 18 bits and ``qr_sqrt_slope(n) >> 6``
+in 10 bits (at most 1,023), in this order from the most significant bit.
+The table is a ROM of 4,096 words behind the ROM wrapper (``lm_rom``), which
+maps it to 14 DP16KD of 4,096 x 4 on the FPGA and to a ROM macro on an ASIC.
+Entries 0 to 255 are zero and never read. The contents are a hex file that
+a script writes from the integer definitions above, committed with the
+script. Every lane has its own table, so the lanes share no block RAM.
 
 Reciprocals
 -----------
@@ -281,9 +289,17 @@ Word lengths
      - exact
      - 2^32 to 3 x 2^34
    * - table fraction f
-     - u17
-     - bits 23 to 7 of x
+     - u11
+     - bits 23 to 13 of x
      - fraction of the table step
+   * - stored slopes
+     - u11 and u10
+     - qr_rsqrt_slope(n) >> 6 and qr_sqrt_slope(n) >> 6
+     - at most 2,042 and 1,023
+   * - interpolation products
+     - u22
+     - exact, in LUTs
+     - below 2^22
    * - y
      - u17, 2^33 / sqrt(x)
      - table and slope, rounded
@@ -295,7 +311,7 @@ Word lengths
    * - column 3 sum D
      - u38.28
      - exact
-     - sigma_d^2 plus column norm squared, below 2^37
+     - sigma_d^2 plus column norm squared, 2^37 + 2^28 at full scale
    * - R into substitutions
      - s18.14
      - the array word
@@ -327,33 +343,47 @@ Word lengths
 
 The array range follows from the invariant of the update. For every column
 j, the squared magnitudes of R_0j to R_jj and of v_j sum to sigma_d^2 plus
-the squared magnitudes of H_0j to H_rj after row r, at any column, so no part
-of any array word exceeds the final column norm
-sqrt(sigma_d^2 + norm(h_j)^2). The words can saturate only when that norm
-reaches 8, where R into the substitutions saturated in the CORDIC lane as
-well. Rounding (half an LSB per part) and the coefficient error
-(c^2 + (Re s)^2 + (Im s)^2 within 2^-13 of 1, a growth below 2^-14 of the
-magnitude) add a few LSB at most over four rows. The model test rotates
-20,000 tones whose column norms are spread up to 7.992 without a saturation.
-The internal sum is below 3 x 2^17 x (2^16 + 1), so it fits 36 bits with the
-rounding half.
+the squared magnitudes of H_0j to H_rj after row r, at any column. No part of
+an array word therefore exceeds the final norm sqrt(sigma_d^2 + norm(h_j)^2),
+which counts sigma_d as well as the column of H. While that norm stays below
+7.992 no word saturates. The margin of 131 LSB up to the s18.14 limit covers
+the growth by the coefficient error, at most 2^-14 of the magnitude for each
+of the up to 12 rotations that touch a word (about 96 LSB at full scale), and
+the rounding of about 8.5 LSB. The model test rotates 20,000 tones whose
+norms are spread up to 7.992 without a saturation.
+
+A column of H alone below 8 does not keep the array in range. H[0][0] = 7.95
+(130,253 LSB) with a noise power word of 2^32 - 1 (sigma_d = 16,384) gives
+d = 8.013, and R_00 saturates at 131,071. Above a norm of 8, which a legal H
+exceeds (up to 22.6 with every part at -8), the array words saturate and the
+weights are wrong rather than clipped. With every part of H at -2^17 and a
+noise power of zero, R_01 is 131,071 where the exact value is 22.6 x 2^14,
+and R_11 is 2 LSB where it is 0. Weights after an array saturation are
+bit-exact with the model and nothing more, and the saturation is counted.
+The column 3 sum reaches D = 2^37 + 2^28 with every part of column 3 at
+-2^17, the other columns zero and a full noise power word. The rotations
+cannot raise it by more than their small growth, so it fits u38. The internal sum is below 3 x 2^17 x (2^16 + 1), so it fits 36 bits
+with the rounding half. The cases of this paragraph were run through
+``qr_fixed`` with ``givens = 1`` at commit 7d06795.
 
 Fourteen fraction bits in the array and 16 in the coefficients were chosen by
-the model (``test_qr --table 1000 --set givens=1``, seed 1, commit 70d4f48,
+the model (``test_qr --table 1000 --set givens=1``, seed 1, commit 7d06795,
 with ``--set array_frac=13`` or ``--set coef_frac=14`` for the variants). At 30 dB the median weight SQNR
-of the correlated and rank-two classes is 55.6 and 56.0 dB and the mean SINR
-loss 0.045 and 0.044 dB, against 53.8 and 53.4 dB and 0.042 and 0.056 dB for
-the CORDIC passes on s24.17 words. With 13 fraction bits in the array (a
-range of 16) the same figures are 50.0 and 49.5 dB and 0.13 and 0.16 dB.
-With 14 fraction bits in the coefficients they are 55.2 and 54.9 dB and
-0.061 and 0.053 dB, and 15 bits give the figures of 16 within 0.4 dB and
-0.001 dB. The wider coefficient costs no multiplier.
+of the correlated and rank-two classes is 55.8 and 56.2 dB and the mean SINR
+loss 0.042 and 0.044 dB, against 53.8 and 53.4 dB and 0.042 and 0.056 dB for
+the CORDIC passes on s24.17 words (commit 70d4f48). With 13 fraction bits in
+the array (a range of 16) the same figures are 50.1 and 49.5 dB and 0.13 and
+0.15 dB. With 14 fraction bits in the coefficients they are 55.2 and 55.0 dB
+and 0.057 and 0.051 dB, and 15 bits give 55.7 and 55.6 dB and 0.045 and
+0.042 dB. The wider coefficient costs no multiplier.
 
 Z = R^-H H^H satisfies Z^H Z = H (H^H H + sigma^2 I)^-1 H^H, whose
 eigenvalues are below 1, so no entry of Z exceeds 1 and the forward
 numerator R_ii z stays below R_ii. The weights are bounded by 1 / (2 sigma),
-50 at a noise power of 1e-4, so s16.10 can saturate only above an SNR of
-about 36 dB. The back numerator R_ii w has no closed bound. Its format was
+50 at a noise power of 1e-4, so s16.10 can saturate from sigma = 1/64, an
+SNR of about 36 dB. The weight format is that of the Formats chapter and of
+the tx link, so the range is not widened with this arithmetic, and the rows
+at 40 dB in the accuracy table show the saturations that follow. The back numerator R_ii w has no closed bound. Its format was
 set by measurement: with s18.12 it saturated once at 30 dB and about a
 hundred times at 40 dB in 5,000 tones of the rank-two class, with s18.11 never
 up to 30 dB.
@@ -369,8 +399,8 @@ Lane structure
      - DP16KD
      - Work in each 12-cycle frame
    * - boundary pipeline of columns 0 to 2
-     - 8 (3 squares, 2 interpolations, 3 coefficients)
-     - 18 (rotation tables)
+     - 6 (3 squares, 3 coefficients)
+     - 14 (rotation tables)
      - 12 rotations, one per cycle
    * - internal cells (0, 1) to (2, 3)
      - 4 each, 24
@@ -385,14 +415,25 @@ Lane structure
      - 21
      - as in the CORDIC lane of commit e4f24d0
    * - lane
-     - 55
-     - 39
+     - 53
+     - 35
      -
 
 No product is wider than 18 x 18, so no product is split over two
 multipliers. Each multiplier has its input and output registers in the
 MULT18X18D, so a product is in its register two cycles after its operands
-are selected.
+are selected. The two interpolation products of the boundary pipeline are
+11 x 11 bits in LUTs with the same two registers, so they keep the timing
+of a multiplier.
+
+Words that wait for a later cycle are held in flops. The v_j that leave
+cell (i, j) for cell (i + 1, j + 1) or further, (0, 2) to (1, 2),
+(0, 3) to (1, 3) and (1, 3) to (2, 3), wait in three delay lines of four
+36-bit registers that shift once every three cycles. The rows of H need no
+delay line, because each row is read from the H store twice, column 0 for
+the boundary and columns 1 to 3 nine cycles later for the internal cells.
+The rotation table is the ``lm_rom`` above, and the H, reciprocal and W
+stores stay the two-port RAMs (``qr_ram``) of the CORDIC lane.
 
 The boundary pipeline serves columns 0 to 2 in turn. Its normalized parts
 wait in registers for the coefficient products, and the three coefficients
@@ -441,9 +482,11 @@ result bits a cycle after the last row.
 Schedule
 --------
 
-Cycle numbers count from the start of the 12-cycle frame in which the tone
-starts. A tone offered in any cycle starts at the next frame. A quantity "at"
-a cycle is in a register during that cycle.
+Frame phase 0 is the first cycle with rst_n high and every twelfth cycle
+after it. A tone offered in a cycle of phase p starts 12 - p cycles later, in
+the next cycle of phase 0, which is cycle 0 of its schedule. Cycle numbers
+below count from there. A quantity "at" a cycle is in a register during that
+cycle.
 
 .. list-table:: Events of one tone (row r, column i)
    :header-rows: 1
@@ -539,11 +582,16 @@ No two uses of a unit meet. The frame phases (cycle modulo 12) are:
 - Coefficient buses: a column's rotations come every three cycles and each
   fills its bus for three cycles.
 
-The substitutions take R_ii at 43 + 16i and R_ij at 44 + 16i, and R_33 at 91,
-as in the CORDIC lane, so their schedule and the lane latency stay as they
-were. The weights of a tone leave 134 cycles after it was offered (as the lane
-testbench measures it), of which up to 12 cycles are the wait for the next
-frame.
+The substitutions take each final R_ii into a register of its own in the
+cycle it leaves the boundary pipeline, 38 + 16i (phases 2, 6 and 10), R_33
+at 91 (phase 7) and R_ij at 44 + 16i. Each register holds its word for 12
+cycles. The reciprocal reads the four diagonals at 45, 60, 76 and 92
+(phases 9, 0, 4 and 8), one diagonal per cycle, and the substitutions keep
+the schedule of the CORDIC lane. The weights of the last chain are written
+at 119, and out_valid is high at 123 with out_index and out_w. Counted from
+the clock edge that takes a tone to the edge that raises its out_valid, the
+latency is 134 - p cycles for a tone offered at phase p, so 123 to 134
+cycles.
 
 Resources
 ---------
@@ -561,13 +609,13 @@ widths above. They are to be replaced by an out-of-context run of the lane.
      - LUT4
      - Basis of the LUT4 estimate
    * - boundary pipeline
-     - 8
-     - 18
-     - 900
+     - 6
+     - 14
+     - 1,160
      - input selection 90, detection 55, three normalizing shifters 250,
-       sum of squares 72, interpolation sums 36, coefficient rounding and
-       override 86, d shift, rounding and saturation 130, serializers 108,
-       control 40
+       sum of squares 72, two 11 x 11 interpolation products 260,
+       interpolation sums 36, coefficient rounding and override 86, d shift,
+       rounding and saturation 130, serializers 108, control 40
    * - internal cells
      - 24
      - 0
@@ -580,11 +628,12 @@ widths above. They are to be replaced by an out-of-context run of the lane.
      - 260
      - operand selection 36, sum with three registers by frame 114, root 90,
        control 20
-   * - delays of H rows and of v between columns
+   * - delays of v between columns
      - 0
      - 0
-     - 150
-     - distributed RAM, 36 bits by 16
+     - 0
+     - three lines of four 36-bit registers with a common enable, 432 flops
+       and no LUT4, since every flop has its own clock enable
    * - H stores, reciprocal, substitutions, Z and W stores, release
      - 22
      - 21
@@ -592,14 +641,43 @@ widths above. They are to be replaced by an out-of-context run of the lane.
      - 4,100 for the substitutions and 500 for staging and release in the
        CORDIC lane, less its five R rounding chains
    * - lane
-     - 55
-     - 39
-     - 8,110
+     - 53
+     - 35
+     - 8,220
      -
 
 The lane limit is 11,000 LUT4 at 67 MHz out of context on four seeds. Two
-lanes take 110 MULT18X18D (66 more than the CORDIC lanes), 78 DP16KD (36
-more) and about 16,200 LUT4 (about 15,100 fewer).
+lanes take 106 MULT18X18D (62 more than the CORDIC lanes), 70 DP16KD (28
+more) and about 16,400 LUT4 (about 14,900 fewer). This is above the
+requirements' estimate for the weight engine (40 multipliers and 16 RAMs),
+so the device totals decide.
+
+.. list-table:: Device totals with two lanes
+   :header-rows: 1
+
+   * - Part
+     - MULT18X18D
+     - DP16KD
+   * - every unit but the weight lanes
+     - 45
+     - 83
+   * - two weight lanes
+     - 106
+     - 70
+   * - reserve for the 1024-QAM growth of the re-modulator and the tracker
+     - 4
+     - 3
+   * - total
+     - 155
+     - 156
+   * - LFE5U-85F
+     - 156
+     - 208
+
+The first row is the whole-design synthesis of CI run 5271799 (89 MULT18X18D
+and 125 DP16KD) less its two CORDIC lanes (22 and 21 each). The reserve is a
+tenth of the requirements' estimates for the re-modulator and the tracker
+(40 multipliers, 24 RAMs), rounded up. One multiplier is left over.
 
 Choice of arithmetic
 --------------------
@@ -640,7 +718,8 @@ Choice of arithmetic
      - 70
      - 21
      - each product takes two multipliers (upper 18 bits and lower 5 bits of
-       the word), 48 for the internal cells against the 34 free per lane
+       the word), 48 for the internal cells against the 33 free per lane
+       ((156 - 45) / 2 - 22 = 33.5)
    * - internal rotations on multipliers, s18.14 words, CORDIC vectoring
        with two rotations of a constant for (c, s) and the phase factor
      - about 11,000
@@ -648,10 +727,17 @@ Choice of arithmetic
      - 21
      - at the limit, five 18-bit CORDIC pipelines remain
    * - all rotations on multipliers, boundary by sum of squares and
-       tables, s18.14 words (this chapter)
-     - about 8,100
+       tables, s18.14 words, 18 x 18 interpolation products
+     - about 7,960
      - 55
      - 39
+     - two lanes take 155 of the 156 multipliers, with no room for the
+       1024-QAM growth
+   * - the same with the interpolation products on 11 x 11 bits in LUTs
+       (this chapter)
+     - about 8,220
+     - 53
+     - 35
      - chosen
 
 Accuracy
@@ -677,7 +763,7 @@ with the reference weights minus that with the fixed-point weights.
 
 The table was produced by ``make -C model`` and
 ``build/model/tests/test_qr --table 5000 --set givens=1`` (seed 1) at commit
-70d4f48.
+7d06795.
 
 .. list-table:: Weight accuracy against the direct double solution
    :header-rows: 1
@@ -703,7 +789,7 @@ The table was produced by ``make -C model`` and
    * - Rayleigh
      - 10
      - 59.1
-     - 54.0
+     - 54.1
      - 50.2
      - 51.0
      - 0.0001
@@ -713,33 +799,33 @@ The table was produced by ``make -C model`` and
      - 20
      - 61.4
      - 54.5
-     - 42.0
+     - 42.1
      - 52.5
      - 0.0012
-     - 0.0060
+     - 0.0061
      - 0
    * - Rayleigh
      - 30
      - 61.5
-     - 53.6
+     - 53.7
      - 35.5
      - 52.2
-     - 0.0130
-     - 0.0736
+     - 0.0129
+     - 0.0735
      - 0
    * - Rayleigh
      - 40
      - 61.6
-     - 53.5
+     - 53.6
      - 37.6
      - 52.4
-     - 0.1292
-     - 0.6862
+     - 0.1285
+     - 0.6860
      - 0
    * - Correlated
      - 0
      - 50.0
-     - 45.8
+     - 45.9
      - 43.0
      - 41.5
      - 0.0000
@@ -748,52 +834,52 @@ The table was produced by ``make -C model`` and
    * - Correlated
      - 10
      - 58.0
-     - 54.3
-     - 51.9
-     - 47.9
+     - 54.4
+     - 51.5
+     - 47.8
      - 0.0001
-     - 0.0006
+     - 0.0005
      - 0
    * - Correlated
      - 20
-     - 57.7
-     - 50.4
-     - 47.2
-     - 44.6
+     - 57.8
+     - 50.5
+     - 47.3
+     - 44.2
      - 0.0012
-     - 0.0110
+     - 0.0107
      - 0
    * - Correlated
      - 30
      - 56.0
-     - 40.2
-     - 31.4
+     - 40.1
+     - 32.4
      - 38.3
-     - 0.0425
-     - 0.4666
+     - 0.0408
+     - 0.4348
      - 0
    * - Correlated
      - 40
      - 55.5
-     - 36.6
+     - 36.7
      - 16.2
      - 36.1
-     - 0.6209
-     - 6.8181
+     - 0.6111
+     - 6.8594
      - 13
    * - Rank two
      - 0
      - 50.3
-     - 46.9
+     - 47.0
      - 45.5
-     - 40.9
+     - 41.0
      - 0.0000
      - 0.0003
      - 0
    * - Rank two
      - 10
      - 56.5
-     - 52.1
+     - 52.0
      - 48.7
      - 46.7
      - 0.0001
@@ -801,34 +887,34 @@ The table was produced by ``make -C model`` and
      - 0
    * - Rank two
      - 20
-     - 57.7
+     - 57.8
      - 50.8
-     - 47.5
+     - 45.7
      - 44.2
      - 0.0013
-     - 0.0100
+     - 0.0096
      - 0
    * - Rank two
      - 30
      - 56.2
      - 40.5
-     - 32.9
-     - 38.6
-     - 0.0414
-     - 0.3909
+     - 31.1
+     - 38.3
+     - 0.0405
+     - 0.3937
      - 0
    * - Rank two
      - 40
-     - 55.8
+     - 55.9
      - 37.7
      - 14.8
      - 37.6
-     - 0.5953
-     - 5.9545
+     - 0.5826
+     - 5.8396
      - 21
    * - Fewer streams
      - 0
-     - 54.0
+     - 53.9
      - 50.6
      - 48.1
      - 49.6
@@ -884,9 +970,10 @@ of 1, c within 2^-15, d within 1.25 LSB, no saturation) and the array range
 match the direct solution to a relative error of 1e-9. With the table slopes
 left out of every rotation, the same bars fail (Rayleigh median 44.6 dB).
 
-The implementation loss with this arithmetic (``make loss`` with
-``LOSS_FLAGS="--set qr.givens=1"``, 500 channels, seed 1, commit 70d4f48) is
-0.36 dB for four streams of 256-QAM rate 3/4 and -0.01 dB for two streams of
+The implementation loss was measured before the interpolation products
+were cut to 11 x 11 bits (``make loss`` with
+``LOSS_FLAGS="--set qr.givens=1"``, 500 channels, seed 1, commit 70d4f48). It
+is 0.36 dB for four streams of 256-QAM rate 3/4 and -0.01 dB for two streams of
 16-QAM rate 1/2, against 0.29 and -0.02 dB with the CORDIC passes at the same
 commit. On seeds 2 and 3 the four-stream figures are 0.17 and -0.02 dB,
 against 0.18 and -0.04 dB for the CORDIC passes at commit e3664a8, so the
@@ -919,7 +1006,8 @@ latency.
 
 While rst_n is low the lane accepts no tone and asserts no out_valid, and
 the tones in flight are lost. A tone offered in the first cycle with rst_n
-high is taken.
+high is taken. That cycle is at phase 0, so the tone leaves 134 cycles later
+(section Schedule).
 
 .. list-table:: Ports of one lane (lm_qr_lane)
    :header-rows: 1

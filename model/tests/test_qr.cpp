@@ -413,6 +413,32 @@ void test_array_range(const qr_format &format, int count)
                       (unsigned long long)saturations));
 }
 
+// corner tones of the Weights chapter: a column of H below 8 whose norm with sigma_d is not,
+// and a full-scale H whose array saturates into wrong but model-exact words
+void test_array_corners(const qr_format &format)
+{
+    const int64_t top = (int64_t(1) << (format.array_width - 1)) - 1;
+    const int64_t full_noise = (int64_t(1) << format.noise_width) - 1;
+
+    qr_fixed_tone seeded;
+    seeded.h[0][0] = {130253, 0};
+    seeded.sigma = qr_sigma(format, full_noise);
+    qr_fixed(format, seeded);
+
+    qr_fixed_tone corner;
+    for (auto &row : corner.h)
+        for (cplx &part : row) part = {-(top + 1), -(top + 1)};
+    qr_fixed(format, corner);
+
+    const bool good = seeded.r[0][0].re == top && seeded.counts.array == 1 && corner.r[0][1].re == top &&
+                      corner.r[1][1].re == 2 && corner.counts.array > 0;
+    check(good, "array corners",
+          format_text("H[0][0] 7.95 with full noise: R_00 %lld, %llu saturations (expected %lld, 1); "
+                      "H at -2^17, no noise: R_01 %lld, R_11 %lld (expected %lld, 2)",
+                      (long long)seeded.r[0][0].re, (unsigned long long)seeded.counts.array, (long long)top,
+                      (long long)corner.r[0][1].re, (long long)corner.r[1][1].re, (long long)top));
+}
+
 void test_float(int count, uint64_t seed)
 {
     double worst_w = 0.0, worst_gram = 0.0;
@@ -458,6 +484,7 @@ void run_checks(const qr_format &format, uint64_t seed)
         test_tables(format);
         test_boundary(format);
         test_array_range(format, 20000);
+        test_array_corners(format);
     } else {
         test_no_wrap(format, 3000);
     }
