@@ -156,7 +156,12 @@ trace: $(sim) $(BUILD)/trace/packets.txt $(MODEL)/bin/dump_compare
 		open(sys.argv[2], 'w').write('\n'.join(w) + '\n')" $(BUILD)/trace/words.txt $(BUILD)/trace/flipped.txt
 	python3 $(ROOT)/rtl/trace/trace_to_dump.py --text $(BUILD)/trace/flipped.txt $(BUILD)/trace/flipped.dump
 	! $(MODEL)/bin/dump_compare $(BUILD)/trace/expected.dump $(BUILD)/trace/flipped.dump $(trace_tags) > /dev/null
-	@echo "PASS trace: the records read over usb match the model, and one flipped bit is caught"
+	python3 $(CURDIR)/trace_expect.py $(BUILD)/trace/model.dump $(BUILD)/trace/repeat.dump --windows $(trace_windows) \
+		--last-window $(BUILD)/trace/repeat.counts > /dev/null
+	! python3 $(CURDIR)/trace_expect.py $(BUILD)/trace/model.dump $(BUILD)/trace/repeat.dump \
+		--windows $(trace_windows) --counts $(BUILD)/trace/repeat.counts > $(BUILD)/trace/repeat.log
+	grep "^FAIL probe 0" $(BUILD)/trace/repeat.log
+	@echo "PASS trace: records match the model, a flipped bit and counters cleared by a repeat window are caught"
 
 # the full-store run under its second name, after the ring size register that it writes
 ring: full

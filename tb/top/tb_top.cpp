@@ -322,10 +322,12 @@ class Checker {
     void_issues(void_until);
   }
 
-  // a tx reset loses the frame on the lanes and those whose START the flushed weight fifo held
-  void tx_reset(int64_t void_until) {
+  // A tx reset loses the frame on the lanes, the next if its START waits, and every frame whose START
+  // the core writes before the weight fifo opens again, taken as 200 ns after the release (Interface
+  // chapter, Resets); frames are at least one shortest slot of 336 core cycles apart.
+  void tx_reset(int64_t void_until, int hold_ns) {
     ++tx_resets_;
-    const size_t frames = planting ? 0 : tx_loss_frames;
+    const size_t frames = planting ? 0 : 2 + static_cast<size_t>((hold_ns + 200 + 6719) / 6720);
     for (size_t i = next_; i < next_ + frames && i < expected_.size(); ++i) tx_loss_.insert(i);
     for (TxLane& lane : lanes_) lane.reset();
     for (auto& queue : done_) queue.clear();
@@ -358,8 +360,6 @@ class Checker {
     }
     return static_cast<int>(sequences.size());
   }
-
-  static constexpr size_t tx_loss_frames = 3;
 
   void edge(int bits, int64_t time) {
     if (time >= quiet_from_ && time < quiet_to_ && bits != 0) ++quiet_bits_;
@@ -871,7 +871,7 @@ void tb_plant() {
 
 void tb_core_reset_uncounted(long long void_until_ps) { bench->checker.core_reset_uncounted(void_until_ps); }
 
-void tb_tx_reset(long long void_until_ps) { bench->checker.tx_reset(void_until_ps); }
+void tb_tx_reset(long long void_until_ps, int hold_ns) { bench->checker.tx_reset(void_until_ps, hold_ns); }
 
 void tb_tx_quiet(long long from_ps, long long to_ps) { bench->checker.tx_quiet(from_ps, to_ps); }
 

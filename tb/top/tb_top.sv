@@ -22,7 +22,7 @@ module tb_top;
   import "DPI-C" function void tb_allow_store_drops();
   import "DPI-C" function void tb_progress(input longint time_ps, input int leds, input longint periods);
   import "DPI-C" function void tb_core_reset_uncounted(input longint void_until_ps);
-  import "DPI-C" function void tb_tx_reset(input longint void_until_ps);
+  import "DPI-C" function void tb_tx_reset(input longint void_until_ps, input int hold_ns);
   import "DPI-C" function void tb_tx_quiet(input longint from_ps, input longint to_ps);
   import "DPI-C" function void tb_mem_reset(input longint void_until_ps);
   import "DPI-C" function void tb_source_pause(input int paused);
@@ -448,7 +448,7 @@ module tb_top;
         force `TB_CORE_RESET = 1'b0;
       end
       TX: begin
-        tb_tx_reset($time + longint'(hold_ns) * 1000 + 20 * 1000000);
+        tb_tx_reset($time + longint'(hold_ns) * 1000 + 20 * 1000000, hold_ns);
         tb_tx_quiet(plant ? $time - 2000000 : $time + 200000, 64'h7FFFFFFFFFFFFFFF);
         tx_resets++;
         force `TB_TX_RESET = 1'b0;

@@ -54,6 +54,8 @@ def main():
     parser.add_argument("--windows", required=True, help="probe:start:length, several separated by /")
     parser.add_argument("--counts", help="probe counters read over usb, checked against the expected records")
     parser.add_argument("--actual", help="the dump read back, for a table of records per packet")
+    parser.add_argument("--last-window", help="write the counters of a probe that a repeat window clears, "
+                        "the records of its last window alone, so that --counts can be seen to fail")
     args = parser.parse_args()
 
     ranges = {}
@@ -71,6 +73,15 @@ def main():
                 continue
             out.write(f"packet {packet}\n")
             out.writelines(lines)
+
+    last = [0, 0, 0, 0]
+    for lines in packets.values():
+        counts = probe_records(lines)[0]
+        last = [c if c else l for c, l in zip(counts, last)]
+    if args.last_window:
+        with open(args.last_window, "w") as out:
+            for probe in range(4):
+                out.write(f"probe {probe} captured {last[probe]} dropped 0\n")
 
     actual = read_dump(args.actual, ranges)[1] if args.actual else {}
     print("packet  expected records per probe  read back")

@@ -26,7 +26,8 @@ The rx lanes carry idle records from the start. The packet file starts once the 
 | n+2 deadline | for tone n of the frame tagged k + 1, the end of its last bit on the tx pins is at most 368 core cycles (16 + 352) after tone n of slot k entered the tone pipeline (`tone_issue_valid` of `lm_core`); the smallest margin and largest latency are reported |
 | slots | the first tones of consecutive data slots of a packet at most 400 core cycles apart; shortest, longest and mean reported |
 | sdram | no device timing violation, no write word from an undriven bus, no read of a word never written |
-| status | store, link, core and tx counters, each against the count the run expects; link retrains equal to the faults planted, each within 100 us from the fault on the wire to the supervisor back in its up state |
+| status | store, link, core and tx counters, each against the count the run expects, the tx format errors 0 in every run (also after a tx or mem reset); link retrains equal to the faults planted, each within 100 us from the fault on the wire to the supervisor back in its up state |
+| replay index | beat 0 of every record the core takes carries its type and the index within that type, 0 for the header, 0 to 3 for the HT-LTF records and k for data record k (Formats chapter, Replay beats), counted again from each header after a reset; a run that checks no record fails |
 
 Runs that use the host add these checks, which report under status:
 
@@ -35,11 +36,12 @@ Runs that use the host add these checks, which report under status:
 | USB pins | the fpga never drives the bus while the chip's OE# is low, RD# is low only with OE#, WR# only with the bus driven by the fpga; while the usb domain is in reset every strobe is high and the bus released, and no byte is taken |
 | replies | every reply opens with its opcode, has the length of its command and a status byte below 4; a register reply is complete within 2T + 200 usb cycles of the command's last byte (T = 1,024, Host chapter, Register access) |
 | registers | identification of the usb, core, mem and tx domains; the store, core, tx and rx counters read over USB equal the design's at the end of the run; the bridge's counts of replies with status 1, 2 and 3 equal those the host received since the last usb reset, and no byte was taken after a refused one |
-| trace | every record read back from the trace region over USB equals the model's record of the same tag, packet, symbol, tone and chain, bit for bit (`dump_compare`), for the windows of all four probes in every packet; each probe's captured count equals the records expected and none is dropped; one flipped bit in the words read back must fail the comparison |
-| ring size | a write of 65,535 reads back as 39,321, a write of 24 reads back as 24, and the store then runs full |
+| trace | every record read back from the trace region over USB equals the model's record of the same tag, packet, symbol, tone and chain, bit for bit (`dump_compare`), for the windows of all four probes in every packet; each probe's captured count equals the records expected over all the repeat windows since the arm and none is dropped; one flipped bit in the words read back must fail the comparison, and so must counters that hold only the last window's records, as a repeat that cleared them would leave |
+| ring size | the register reads the size in use: a write of 65,535 reads back as 39,321, a write of 24 reads back as 24, and the store then runs full |
+| store status | mem register 0x09 reads 0x1 before the first packet; a write of 3 to 0x02 reads back as 6; a size of 20,000 written while packet 0 is in the ring reads as 39,321 until the ring is empty and as 20,000 at the end; 8 us after the cut packet's last record 0x09 shows the protocol error (bit 2) without the sequence restart (bit 3), and at the end both, equal to the design's `store_protocol_error` and `sequence_restart`; the cut packet is counted as one link drop, the 18 packets left out as none |
 | reset of one domain | before the reset the scratch register reads what was written; while the domain is in reset its bit of usb register 0x03 is set (rx with mem) and a write and a read of the scratch register fail, the read with zero data; four commands (write, read, write, read of the scratch register) wait in the chip and the reset is released in the usb cycle in which the bridge takes the first command's last byte, so that access starts as the reset ends. A write then either ends with status 1 and has no effect or with status 0 and has it, a read returns the last effective write since the reset (the reset value 0 before one) or status 1 with zero data, and the last write and read must end with status 0 |
 | core reset | as the faults run: the packet in process dropped and counted; the probe 3 window and control registers read their reset values after it |
-| tx reset | every tx lane carries zeros from 200 ns after the reset is asserted until it is released, every lane sends idle words before its next frame, at most three frames are lost (the one on the lanes and those whose START the flushed weight FIFO held), and none is counted as a packet drop |
+| tx reset | every tx lane carries zeros from 200 ns after the reset is asserted until it is released, every lane sends idle words before its next frame, at most 2 + ceil((T + 200 ns) / 6.72 us) frames are lost for a reset of T, three for the 1 us reset of the run (the frame on the lanes, the next if its START waits, and those whose START the core writes before the weight FIFO opens again, Interface chapter, Resets), none is counted as a packet drop, and the format error count stays 0 |
 | usb reset | asserted while a block read's reply is half sent; after it the host drops the cut reply, the waiting commands are served in order, echo answers, the usb registers 0x04 to 0x07 read 0, the trace readout is idle, and a new block read returns the same words as the one before the reset; no frame is lost |
 | mem reset | the SDRAMs see no command while mem is in reset; right after it the SDRAMs are not initialized, the ring size reads 39,321 and the committed count 0; the link and the store are ready again within 3 ms, the packets sent after that all arrive, and the committed and replayed counts equal their number; every packet from the one in process to the last sent before the link came back may be lost and none is counted (the store's counters restart and the expected sequence is invalid, Packet store chapter); each SDRAM shows exactly one refresh gap and at most 8 write words from an undriven bus per mem reset (SDRAM chapter, Reset) |
 | replay reset | the core is reset once the next packet's header beat has waited 40 core cycles at the core's replay port, after the core took every beat of the packet before it; that packet may lose its last frames without a count, the next packet arrives whole and the core-reset drop count is 0 (Packet store chapter, Core reset) |
@@ -62,13 +64,15 @@ A run fails on any of these, on an assertion in the design, on a time-out, and w
 | `make -C tb/top reset-mem-record` | as `reset-mem` | mem reset in the core cycle after the core took the first beat of data record 3 of packet 1 |
 | `make -C tb/top replay-reset` | four packets back to back | core reset for 1 us with the header beat of packet 2 waiting at the replay port |
 | `make -C tb/top outage` | a packet, five shortest packets and a last packet, the first six back to back | forwarded clock stopped for 61 us from 4 us into packet 1, so that packets 1 to 4 overlap the outage |
-| `make -C tb/top planted-cases` | the `resets`, `reset-mem` and `outage` runs with `+plant` | every check of these runs and of the ring size given a wrong expectation or a bench fault; each listed message must appear |
+| `make -C tb/top store-flags` | packets 0 and 1 back to back, packet 1 cut after its second HT-LTF record, packets 2 to 19 left out, packets 20 and 21 | ring size 3, 65,535 and, with packet 0 in the ring, 20,000 written over USB |
+| `make -C tb/top planted-cases` | the `resets`, `reset-mem`, `outage` and `store-flags` runs with `+plant` | every check of these runs and of the ring size given a wrong expectation or a bench fault; each listed message must appear |
+| `make -C tb/top rates` | release runs outside CI (`rates.py`): two packets of 4,095 data records at half air rate with the whole ring, and 32 packets of 7 to 35 records at six offered loads with a ring of 64 records | two planted misses: the half load with a ring of 40 records, and one word read from SDRAM A with a flipped bit |
 
 `AREA=name` puts the build and the runs under `build/name`, so that groups of runs can be made side by side.
 
 A packet hit by a link fault must be dropped whole and counted, and a fault in the idle period after a packet must leave that packet committed. After a core reset the packets from the one in process on may be cut short, they must be consecutive and their number must equal the store's count. With the short ring, packets may be missing only whole, their number must equal the store-full count, and at least one must be missing.
 
-Plusargs select the faults: `+clock_loss=P,R,W,NS[,C]` stops the forwarded clock for NS ns at word W of record R (0 the header) of packet P, C the number of packets from P on that the outage covers (1 by default), `+slip=P,R,W,L` delays lane L by one bit from there on, record -1 meaning the first idle period after packet P, several faults separated by `/`. `+core_reset=P,T,NS` holds the core domain's reset for NS ns once frame T of packet P has left. `+domain_reset=D,P,T,NS` resets domain D (core, mem, tx or usb) for at least NS ns with the register accesses above, once frame T of packet P has left, or for T below 0 in the cycle after the core took the first beat of data record -T of packet P; several separated by `/`. `+replay_reset=S,C,NS` resets the core once the header beat of packet S has waited C core cycles at the replay port. `+ring_register=N` writes the ring size over USB. `+trace_windows=P:S:L/...` arms trace windows, `+trace_out=FILE` reads the region back into FILE and the probe counters into FILE.counts. `+rx_poll` reads the rx status during a retrain. `+plant` plants the faults of `planted-cases`. `+progress_us=N` and `+trace_link` print progress and link events.
+Plusargs select the faults: `+clock_loss=P,R,W,NS[,C]` stops the forwarded clock for NS ns at word W of record R (0 the header) of packet P, C the number of packets from P on that the outage covers (1 by default), `+slip=P,R,W,L` delays lane L by one bit from there on, record -1 meaning the first idle period after packet P, several faults separated by `/`. `+core_reset=P,T,NS` holds the core domain's reset for NS ns once frame T of packet P has left. `+domain_reset=D,P,T,NS` resets domain D (core, mem, tx or usb) for at least NS ns with the register accesses above, once frame T of packet P has left, or for T below 0 in the cycle after the core took the first beat of data record -T of packet P; several separated by `/`. `+replay_reset=S,C,NS` resets the core once the header beat of packet S has waited C core cycles at the replay port. `+ring_register=N` writes the ring size over USB. `+trace_windows=P:S:L/...` arms trace windows, `+trace_out=FILE` reads the region back into FILE and the probe counters into FILE.counts. `+rx_poll` reads the rx status during a retrain. `+store_flags` runs the store status case, `+cut_packet=S` expects packet S cut short by the board and counted as a link drop, `+ring_fill_unchecked` lets a run with the ring size written end without a full store, and `+corrupt_read=N` flips bit 14 of the N-th word read from SDRAM A. `+plant` plants the faults of `planted-cases`. `+progress_us=N` and `+trace_link` print progress and link events.
 
 ## Results
 
