@@ -8,7 +8,6 @@ import pathlib
 import re
 import subprocess
 import sys
-import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
@@ -71,8 +70,17 @@ def keep_weights(source, target):
                 out.write(line)
 
 
+def point_folder(point, build):
+    return build / point["name"].replace(" ", "_")
+
+
+def run_command(point, folder, sim):
+    return [str(sim), f"+packets={folder / 'packets.txt'}", f"+dump={folder / 'model.dump'}", "+progress_us=5000",
+            *point["args"]]
+
+
 def run_point(point, build, sim, lm_gen, seed):
-    folder = build / point["name"].replace(" ", "_")
+    folder = point_folder(point, build)
     (folder / "gen").mkdir(parents=True, exist_ok=True)
     command = [str(lm_gen), "--out", str(folder / "gen"), "--seed", str(seed), "--idle", "1"]
     for spec in point["specs"]:
@@ -84,15 +92,19 @@ def run_point(point, build, sim, lm_gen, seed):
     keep_weights(folder / "gen" / "model.dump", folder / "model.dump")
     (folder / "gen" / "model.dump").unlink()
 
-    command = [str(sim), f"+packets={folder / 'packets.txt'}", f"+dump={folder / 'model.dump'}", "+progress_us=5000",
-               *point["args"]]
-    start = time.time()
     with open(folder / "run.log", "w") as log:
-        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
-    figures = parse(folder / "run.log")
-    figures.update(name=point["name"], load=point["load"], ring=point["ring"], exit=result.returncode,
-                   packets_offered=len(point["specs"]), seconds=round(time.time() - start, 1),
-                   command=" ".join(command))
+        result = subprocess.run(run_command(point, folder, sim), cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    return collect(point, build, sim, result.returncode)
+
+
+def collect(point, build, sim, returncode=None):
+    """The figures of a point from its run log; without an exit status the log's last verdict stands for it."""
+    folder = point_folder(point, build)
+    figures = parse(folder / "run.log") if (folder / "run.log").exists() else {}
+    if returncode is None:
+        returncode = 0 if figures.get("top") == "PASS" else 1
+    figures.update(name=point["name"], load=point["load"], ring=point["ring"], exit=returncode,
+                   packets_offered=len(point["specs"]), command=" ".join(run_command(point, folder, sim)))
     return figures
 
 
@@ -179,6 +191,8 @@ def main():
                         help="any of sustained, sweep, planted, or point names, separated by commas")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--report-only", action="store_true",
+                        help="judge the run logs already in the build folder, without simulating")
     args = parser.parse_args()
 
     chosen = set(args.points.split(","))
@@ -196,10 +210,13 @@ def main():
         planted.append((sweep_point("planted corrupt word", 0.75, extra=("+corrupt_read=1652",)), "elements differ"))
 
     args.build.mkdir(parents=True, exist_ok=True)
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_point, p, args.build, args.sim, args.lm_gen, args.seed)
-                   for p in points + [p for p, _ in planted]]
-        results = [f.result() for f in futures]
+    every = points + [p for p, _ in planted]
+    if args.report_only:
+        results = [collect(p, args.build, args.sim) for p in every]
+    else:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = [pool.submit(run_point, p, args.build, args.sim, args.lm_gen, args.seed) for p in every]
+            results = [f.result() for f in futures]
 
     failed = False
     for figures in results:
