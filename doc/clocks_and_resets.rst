@@ -499,6 +499,49 @@ status 2 may still be carried out once the target's clock returns. An access
 that ends with status 1 may have been carried out before the reset, whose
 own effect then applies.
 
+Hold timing
+-----------
+
+nextpnr analyses hold only in its timing report after routing, so a
+placement-only run gives no hold result. The analysis covers register to
+register paths inside one clock, and paths between two clocks only where it
+traces both back through combinational cells to one common driver. No pair of
+the five fabric clocks has one: mem and core leave PLL 1 on separate
+outputs, and rx_sclk, tx_sclk and usb have sources of their own. On a clock
+that runs on the primary clock network the analysis counts no clock skew, so
+a path inside one clock fails hold only if it is shorter than the capturing
+flop's hold time.
+
+``fpga/flow/pnr.sh`` fails on any hold violation. nextpnr itself exits with
+an error when it finds one, unless a trial run passes
+``--timing-allow-fail``, and ``fpga/flow/summary.py`` reads the count from
+the log of every run. It fails on a violation, and also on a log without the
+post-route timing report, because nextpnr prints the count only when it is
+not zero. The check is shown to fail in ``tests/cases/hold``, where a flop
+on a clock delayed through eight LUTs feeds a flop on the direct clock.
+
+The following is not analysed for hold:
+
+- the I/O timing at the pins. The ports carry no input or output delay
+  constraint and nextpnr times them as unconstrained paths. The hold at the
+  USB input registers rests on their ``SCLK_ZEROHOLD`` delays (Pins and
+  banks, I/O registers) and that of the rx lanes on the ``DELAYF`` taps
+  found at link training. The SDRAM input and output hold is not analysed
+  at all.
+- every crossing between the clocks. Their clocks are asynchronous, so a
+  crossing has no hold relation, and ``fpga/flow/crossings.py`` bounds their
+  delays from above only (Crossings, Checking).
+- the transfers between an edge clock and its divided clock inside the DDR
+  I/O cells, whose phase is set by the restart order.
+- the skew of the primary clock network.
+
+The direction of nextpnr's check between related clocks is the reverse of
+the physical race. In the test above it flags the path from the delayed
+clock into the direct one and passes the path from the direct clock into
+the delayed one, whose capture edge comes after the launch edge and is the
+path that would race. Related clocks with skew must therefore not rely on
+this check.
+
 Simulation models
 -----------------
 

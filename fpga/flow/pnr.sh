@@ -6,6 +6,7 @@ seed=${SEED:-1}
 router=${ROUTER:-router1}
 placer=${PLACER:-static}
 netlist=${NETLIST:-build/fpga/lm_fpga_top.json}
+lpf=${LPF:-fpga/constraints/lm.lpf}
 # extra nextpnr options for trial runs, e.g. PNR_OPTS="--timing-allow-fail"
 # to keep a routed result that misses a clock; a release run takes none
 opts=${PNR_OPTS:-}
@@ -18,11 +19,12 @@ python3 fpga/constraints/check_pins.py --planted
 # check_pins.py has already required a FREQUENCY for every clock.
 nextpnr-ecp5 -q --85k --package CABGA756 --speed 8 \
   --json "$netlist" \
-  --lpf fpga/constraints/lm.lpf \
+  --lpf "$lpf" \
   --placer "$placer" --router "$router" $opts --seed "$seed" --freq 50 \
   --report "$out/report.json" \
   --textcfg "$out/lm_fpga_top.config" \
-  --log "$out/pnr.log" > /dev/null 2>&1 || { tail -25 "$out/pnr.log"; exit 1; }
+  --log "$out/pnr.log" > "$out/pnr.out" 2>&1 || { tail -25 "$out/pnr.log" "$out/pnr.out"; exit 1; }
 
 python3 fpga/flow/placement_png.py "$out/lm_fpga_top.config" "$out/placement.png"
-python3 fpga/flow/summary.py "$out/report.json" | tee "$out/summary.txt"
+# the hold analysis runs only after routing, and its result is only in the log
+python3 fpga/flow/summary.py --log "$out/pnr.log" "$out/report.json" | tee "$out/summary.txt"

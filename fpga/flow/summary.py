@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Prints utilization and each clock's achieved against target frequency from a nextpnr report."""
+"""Prints utilization, each clock's achieved against target frequency and the hold result of a nextpnr run."""
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 RESOURCES = [
@@ -24,11 +25,40 @@ def clock_name(name):
     return name
 
 
+def hold_result(log_path):
+    """Hold violations that nextpnr lists after routing, or None when no post-route report is in the log."""
+    path = pathlib.Path(log_path)
+    if not path.exists():
+        return None
+    lines = path.read_text(errors="replace").splitlines()
+    routed = [index for index, line in enumerate(lines) if line.startswith("Info: Routing complete.")]
+    if not routed:
+        return None
+    report = lines[routed[-1]:]
+    if not any(line.startswith("Info: Critical path report for ") for line in report):
+        return None
+
+    # nextpnr prints the count and the paths only when there is a violation
+    count = 0
+    paths = []
+    for line in report:
+        match = re.match(r"Info: (\d+) Hold/min time violations", line)
+        if match:
+            count = int(match.group(1))
+        match = re.match(r"(?:ERROR|Warning): Hold/min time violation for (.*):$", line)
+        if match:
+            paths.append(match.group(1))
+    if count and not paths:
+        sys.exit(f"FAIL {count} hold violations counted but no path parsed in {path}")
+    return count, paths
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("--no-io", action="store_true", help="out-of-context run, no i/o")
     parser.add_argument("--utilization-only", action="store_true", help="packed design, not yet timed")
+    parser.add_argument("--log", help="nextpnr log of a routed run, for its hold analysis")
     args = parser.parse_args()
 
     path = pathlib.Path(args.report)
@@ -66,6 +96,19 @@ def main():
         verdict = "met" if achieved >= target else "MISSED"
         failed = failed or achieved < target
         print(f"  {clock_name(name):<27} target {target:8.2f}  achieved {achieved:8.2f}  {verdict}")
+
+    if args.log:
+        print("hold (nextpnr, after routing)")
+        result = hold_result(args.log)
+        if result is None:
+            print(f"  no post-route timing report in {args.log}, hold not analysed")
+            failed = True
+        else:
+            count, paths = result
+            print(f"  {'violations':<27} {count:>6}  {'MISSED' if count else 'met'}")
+            for path in paths:
+                print(f"    {path}")
+            failed = failed or count > 0
 
     if failed:
         sys.exit("FAIL summary")
