@@ -3,13 +3,14 @@ BUILD ?= $(ROOT)/build/qr/tb
 SEED ?= 1
 COUNT ?= 2000
 LANE ?= rtl
-GIVENS ?= 0
 
 ifeq ($(LANE),reference)
+GIVENS ?= 1
 sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(CURDIR)/lm_qr_lane_reference.sv
 else
 sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(wildcard $(ROOT)/rtl/core/qr/*.sv)
 endif
+GIVENS ?= 0
 
 bench := $(BUILD)/$(LANE)/tb_qr_lane
 vectors := $(BUILD)/vectors_$(SEED)_$(COUNT)_$(GIVENS).txt

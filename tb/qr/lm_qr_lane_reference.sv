@@ -1,10 +1,201 @@
-// Behavioural stand-in for lm_qr_lane, written from the weight engine chapter
-// with the shared primitives. It only serves to prove the testbench, so it
-// computes each tone in one step and delays the result by LATENCY cycles.
+package lm_qr_reference_pkg;
+
+  import lm_fixed_pkg::*;
+
+  localparam int ARRAY_WIDTH = 18;
+  localparam int COEF_FRAC = 16;
+  localparam int FRACTION_LOW = 13;
+  localparam int FRACTION_BITS = 11;
+  localparam int SLOPE_DROP = 6;
+  localparam int PRODUCT_SHIFT = 14;
+
+  typedef struct packed {
+    fx_t c;
+    cplx s;
+    fx_t d;
+  } rotation;
+
+  typedef struct packed {
+    cplx r;
+    cplx v;
+  } cell_pair;
+
+  // weight engine primitives
+
+  function automatic fx_t isqrt(input fx_t value);
+    fx_t root;
+    fx_t remainder;
+    fx_t trial;
+    root = 0;
+    remainder = 0;
+    if (value <= 0) return 0;
+    for (int pair = 31; pair >= 0; pair--) begin
+      remainder = (remainder <<< 2) | ((value >>> (2 * pair)) & 3);
+      trial = (root <<< 2) | 1;
+      root = root <<< 1;
+      if (remainder >= trial) begin
+        remainder = remainder - trial;
+        root = root | 1;
+      end
+    end
+    return root;
+  endfunction
+
+  function automatic fx_t round_sqrt(input fx_t value);
+    return (isqrt(4 * value) + 1) >>> 1;
+  endfunction
+
+  function automatic int leading_shift(input fx_t value, input int msb);
+    int shift;
+    shift = 0;
+    while (shift <= msb && (value <<< shift) < (fx_t'(1) <<< msb)) shift++;
+    return shift;
+  endfunction
+
+  function automatic fx_t ones(input fx_t value);
+    return value < 0 ? ~value : value;
+  endfunction
+
+  // rotation tables
+
+  function automatic fx_t qr_rsqrt_base(input fx_t n);
+    fx_t entry;
+    entry = (isqrt((fx_t'(1) <<< 44) / n) + 1) >>> 1;
+    return entry > 131071 ? 131071 : entry;
+  endfunction
+
+  function automatic fx_t rsqrt_step(input fx_t n);
+    return (isqrt((fx_t'(1) <<< 62) / n) + 1) >>> 1;
+  endfunction
+
+  function automatic fx_t qr_rsqrt_slope(input fx_t n);
+    return rsqrt_step(n) - rsqrt_step(n + 1);
+  endfunction
+
+  function automatic fx_t qr_sqrt_base(input fx_t n);
+    return round_sqrt(n <<< 24);
+  endfunction
+
+  function automatic fx_t qr_sqrt_slope(input fx_t n);
+    return round_sqrt((n + 1) <<< 42) - round_sqrt(n <<< 42);
+  endfunction
+
+  // boundary cell
+
+  function automatic rotation boundary(input fx_t diagonal, input cplx v);
+    rotation result;
+    int shift;
+    fx_t r_norm, a, b, x, n, f, y, root;
+
+    if (v.re == 0 && v.im == 0) begin
+      result.c = fx_t'(1) <<< COEF_FRAC;
+      result.s = make_cplx(0, 0);
+      result.d = diagonal;
+      return result;
+    end
+
+    shift = leading_shift(ones(diagonal) | ones(v.re) | ones(v.im), 16);
+    r_norm = diagonal <<< shift;
+    a = v.re <<< shift;
+    b = v.im <<< shift;
+
+    x = r_norm * r_norm + a * a + b * b;
+    n = x >>> 24;
+    f = (x >>> FRACTION_LOW) & ((fx_t'(1) <<< FRACTION_BITS) - 1);
+    y = qr_rsqrt_base(n) - round_shift((qr_rsqrt_slope(n) >>> SLOPE_DROP) * f, PRODUCT_SHIFT);
+    root = qr_sqrt_base(n) + round_shift((qr_sqrt_slope(n) >>> SLOPE_DROP) * f, PRODUCT_SHIFT);
+
+    result.c = round_shift(r_norm * y, 17);
+    result.s = make_cplx(round_shift(a * y, 17), round_shift(b * y, 17));
+    result.d = sat(round_shift(root, shift), ARRAY_WIDTH);
+    return result;
+  endfunction
+
+  // internal cell
+
+  function automatic fx_t cell_word(input fx_t sum);
+    return sat(round_shift(sum, COEF_FRAC), ARRAY_WIDTH);
+  endfunction
+
+  function automatic cell_pair internal(input rotation rot, input cplx r, input cplx v);
+    cell_pair result;
+    result.r.re = cell_word(rot.c * r.re + rot.s.re * v.re + rot.s.im * v.im);
+    result.r.im = cell_word(rot.c * r.im + rot.s.re * v.im - rot.s.im * v.re);
+    result.v.re = cell_word(rot.c * v.re - rot.s.re * r.re + rot.s.im * r.im);
+    result.v.im = cell_word(rot.c * v.im - rot.s.re * r.im - rot.s.im * r.re);
+    return result;
+  endfunction
+
+  function automatic fx_t recip(input fx_t value, input int frac_in, input int frac_out,
+                                input int width);
+    return sat((fx_t'(1) <<< (frac_in + frac_out)) / value, width);
+  endfunction
+
+  // one tone
+
+  function automatic void weights(input cplx h [4][4], input fx_t sigma, output cplx r [4][4],
+                                  output int exponent [4], output fx_t mantissa [4],
+                                  output cplx z [4][4], output cplx w [4][4]);
+    cplx v [4];
+    cplx w_internal [4][4];
+    rotation rot;
+    cell_pair pair;
+    fx_t sigma_d, column_sum, diagonal;
+    cplx t, num, product;
+
+    // givens update
+    sigma_d = round_shift(sigma, 2);
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 4; j++) r[i][j] = make_cplx(i == j ? sigma_d : 0, 0);
+    column_sum = sigma_d * sigma_d;
+
+    for (int row = 0; row < 4; row++) begin
+      for (int s = 0; s < 4; s++) v[s] = h[row][s];
+      for (int i = 0; i < 3; i++) begin
+        rot = boundary(r[i][i].re, v[i]);
+        r[i][i].re = rot.d;
+        for (int j = i + 1; j < 4; j++) begin
+          pair = internal(rot, r[i][j], v[j]);
+          r[i][j] = pair.r;
+          v[j] = pair.v;
+        end
+      end
+      column_sum = column_sum + cmag2(v[3]);
+    end
+    r[3][3].re = sat(round_sqrt(column_sum), ARRAY_WIDTH);
+
+    // reciprocals
+    for (int i = 0; i < 4; i++) begin
+      diagonal = r[i][i].re < 1 ? 1 : r[i][i].re;
+      exponent[i] = leading_shift(diagonal, 16);
+      mantissa[i] = recip(diagonal <<< exponent[i], 16, 16, 18);
+    end
+
+    // forward substitution
+    for (int i = 0; i < 4; i++)
+      for (int c = 0; c < 4; c++) begin
+        t = make_cplx(h[c][i].re <<< 16, -(h[c][i].im <<< 16));
+        for (int j = 0; j < i; j++) t = csub(t, cmul_conj(z[j][c], r[j][i]));
+        num = crequant(t, 30, 14, 18);
+        z[i][c] = crequant(cscale(num, mantissa[i]), 32 - exponent[i], 16, 18);
+      end
+
+    // back substitution
+    for (int i = 3; i >= 0; i--)
+      for (int c = 0; c < 4; c++) begin
+        t = make_cplx(z[i][c].re <<< 10, z[i][c].im <<< 10);
+        for (int j = i + 1; j < 4; j++) t = csub(t, cmul(r[i][j], w_internal[j][c]));
+        num = crequant(t, 26, 11, 18);
+        product = cscale(num, mantissa[i]);
+        w_internal[i][c] = crequant(product, 29 - exponent[i], 12, 18);
+        w[i][c] = crequant(product, 29 - exponent[i], 10, 16);
+      end
+  endfunction
+
+endpackage
 
 module lm_qr_lane #(
-  parameter int SIGMA_WIDTH = 18,
-  parameter int LATENCY = 37
+  parameter int SIGMA_WIDTH = 18
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -20,160 +211,76 @@ module lm_qr_lane #(
 );
 
   import lm_fixed_pkg::*;
+  import lm_qr_reference_pkg::*;
 
-  localparam int CORDIC_WIDTH = 24;
-  localparam int CORDIC_FRAC = 17;
-  localparam int STORE_WIDTH = CORDIC_WIDTH - 1;
-  localparam int ITERATIONS = 16;
-  localparam int GAIN_FRAC = 18;
-  localparam fx_t GAIN_CONST = 159188;
+  localparam longint unsigned FRAME = 12;
+  localparam longint unsigned OUT_CYCLE = 123;
 
   typedef struct packed {
-    cordic_pair pair;
-    logic [63:0] dirs;
-  } vector_result;
+    longint unsigned  leave;
+    logic [5:0]       index;
+    logic [16*32-1:0] w;
+  } pending_tone;
 
-  function automatic vector_result vector_pass(input cordic_pair p);
-    vector_result result;
-    logic [1:0] quadrant;
-    logic cw;
-    quadrant = cordic_quadrant(p);
-    result.dirs = 64'(quadrant);
-    p = cordic_prerotate(p, quadrant);
-    for (int i = 0; i < ITERATIONS; i++) begin
-      cw = p.y >= 0;
-      result.dirs[2+i] = cw;
-      p = cordic_step(p, i, cw, CORDIC_WIDTH);
-    end
-    result.pair = p;
-    return result;
-  endfunction
-
-  function automatic cordic_pair rotate_pass(input cordic_pair p, input logic [63:0] dirs);
-    p = cordic_prerotate(p, dirs[1:0]);
-    for (int i = 0; i < ITERATIONS; i++) p = cordic_step(p, i, dirs[2+i], CORDIC_WIDTH);
-    return p;
-  endfunction
-
-  function automatic fx_t gain(input fx_t value);
-    return sat(cordic_gain(value, GAIN_CONST, GAIN_FRAC), STORE_WIDTH);
-  endfunction
-
-  function automatic int leading_shift(input fx_t value, input int msb);
-    int shift;
-    shift = 0;
-    while (shift <= msb && ((value <<< shift) >>> msb) == 0) shift++;
-    return shift;
-  endfunction
-
-  function automatic fx_t part(input logic [16*36-1:0] bits, input int e, input bit imag);
-    logic signed [17:0] word;
-    word = imag ? bits[36*e +: 18] : bits[36*e + 18 +: 18];
-    return fx_t'(word);
-  endfunction
-
-  function automatic logic [16*32-1:0] weights(input logic [16*36-1:0] h_bits, input fx_t sigma);
+  function automatic logic [16*32-1:0] lane_weights(input logic [16*36-1:0] h_bits,
+                                                    input logic [15:0] sigma);
     cplx h [4][4];
-    cplx rc [4][4];
     cplx r [4][4];
-    cplx z [4][4];
-    cplx w_int [4][4];
-    cplx v [4];
+    int exponent [4];
     fx_t mantissa [4];
-    int recip_frac [4];
+    cplx z [4][4];
+    cplx w [4][4];
     logic [16*32-1:0] result;
-    vector_result phi, theta;
-    cordic_pair turned, real_pair, imag_pair;
-    fx_t a, b, diagonal;
-    int exponent;
-    cplx acc, num, product;
 
     for (int row = 0; row < 4; row++)
-      for (int s = 0; s < 4; s++) begin
-        h[row][s] = '{re: part(h_bits, 4*row + s, 1'b0), im: part(h_bits, 4*row + s, 1'b1)};
-        rc[row][s] = '{re: 0, im: 0};
-      end
-
-    // seed and rows
-    for (int i = 0; i < 4; i++) rc[i][i].re = sat(round_shift(sigma, 16 - CORDIC_FRAC), STORE_WIDTH);
-
-    for (int row = 0; row < 4; row++) begin
       for (int s = 0; s < 4; s++)
-        v[s] = '{re: round_shift(h[row][s].re, 14 - CORDIC_FRAC),
-                 im: round_shift(h[row][s].im, 14 - CORDIC_FRAC)};
-      for (int i = 0; i < 4; i++) begin
-        phi = vector_pass('{x: v[i].re, y: v[i].im});
-        a = gain(phi.pair.x);
-        theta = vector_pass('{x: rc[i][i].re, y: a});
-        rc[i][i].re = gain(theta.pair.x);
-        for (int j = i + 1; j < 4; j++) begin
-          turned = rotate_pass('{x: v[j].re, y: v[j].im}, phi.dirs);
-          a = gain(turned.x);
-          b = gain(turned.y);
-          real_pair = rotate_pass('{x: rc[i][j].re, y: a}, theta.dirs);
-          imag_pair = rotate_pass('{x: rc[i][j].im, y: b}, theta.dirs);
-          rc[i][j] = '{re: gain(real_pair.x), im: gain(imag_pair.x)};
-          v[j] = '{re: gain(real_pair.y), im: gain(imag_pair.y)};
-        end
-      end
-    end
+        h[row][s] = make_cplx(fx_t'($signed(h_bits[36*(4*row + s) + 18 +: 18])),
+                              fx_t'($signed(h_bits[36*(4*row + s) +: 18])));
 
-    for (int i = 0; i < 4; i++)
-      for (int j = 0; j < 4; j++)
-        r[i][j] = j < i ? '{re: 0, im: 0} : crequant(rc[i][j], CORDIC_FRAC, 14, 18);
+    weights(h, fx_t'({48'd0, sigma}), r, exponent, mantissa, z, w);
 
-    // reciprocals
-    for (int i = 0; i < 4; i++) begin
-      diagonal = r[i][i].re < 1 ? 1 : r[i][i].re;
-      exponent = leading_shift(diagonal, 16);
-      mantissa[i] = sat((fx_t'(1) <<< 32) / (diagonal <<< exponent), 18);
-      recip_frac[i] = 16 + 16 - 14 - exponent;
-    end
-
-    // forward substitution
-    for (int i = 0; i < 4; i++)
-      for (int c = 0; c < 4; c++) begin
-        acc = '{re: h[c][i].re <<< 16, im: -(h[c][i].im <<< 16)};
-        for (int j = 0; j < i; j++) acc = csub(acc, cmul_conj(z[j][c], r[j][i]));
-        num = crequant(acc, 30, 14, 18);
-        z[i][c] = crequant(cscale(num, mantissa[i]), 14 + recip_frac[i], 16, 18);
-      end
-
-    // back substitution
-    for (int i = 3; i >= 0; i--)
-      for (int c = 0; c < 4; c++) begin
-        acc = '{re: z[i][c].re <<< 10, im: z[i][c].im <<< 10};
-        for (int j = i + 1; j < 4; j++) acc = csub(acc, cmul(r[i][j], w_int[j][c]));
-        num = crequant(acc, 26, 11, 18);
-        product = cscale(num, mantissa[i]);
-        w_int[i][c] = crequant(product, 11 + recip_frac[i], 12, 18);
-        result[32*(4*i + c) + 16 +: 16] = 16'(requant(product.re, 11 + recip_frac[i], 10, 16));
-        result[32*(4*i + c) +: 16] = 16'(requant(product.im, 11 + recip_frac[i], 10, 16));
-      end
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < 4; c++)
+        result[32*(4*s + c) +: 32] = {w[s][c].re[15:0], w[s][c].im[15:0]};
     return result;
   endfunction
 
-  logic             valid_q [LATENCY];
-  logic [5:0]       index_q [LATENCY];
-  logic [16*32-1:0] w_q [LATENCY];
+  // frame phase 0 is the first cycle with rst_n high
+  longint unsigned phase;
+  longint unsigned cycle;
+  longint unsigned last_taken;
+  logic taken_any;
+  pending_tone pending [$];
 
+  // a tone's weights are formed when it is taken and held until cycle 123 of its schedule
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < LATENCY; k++) valid_q[k] <= 1'b0;
+      phase <= 0;
+      cycle <= 0;
+      taken_any <= 1'b0;
+      pending.delete();
+      out_valid <= 1'b0;
     end else begin
-      valid_q[0] <= in_valid;
-      index_q[0] <= in_index;
-      if (in_valid) w_q[0] <= weights(in_h, fx_t'({1'b0, in_sigma}));
-      for (int k = 1; k < LATENCY; k++) begin
-        valid_q[k] <= valid_q[k-1];
-        index_q[k] <= index_q[k-1];
-        w_q[k] <= w_q[k-1];
+      phase <= phase == FRAME - 1 ? 0 : phase + 1;
+      cycle <= cycle + 1;
+
+      if (in_valid) begin
+        if (taken_any && cycle - last_taken < FRAME)
+          $error("tone taken %0d cycles after the previous one", cycle - last_taken);
+        taken_any <= 1'b1;
+        last_taken <= cycle;
+        pending.push_back('{leave: cycle + FRAME - phase + OUT_CYCLE, index: in_index,
+                            w: lane_weights(in_h, in_sigma[15:0])});
+      end
+
+      out_valid <= 1'b0;
+      if (pending.size() != 0 && pending[0].leave == cycle + 1) begin
+        out_valid <= 1'b1;
+        out_index <= pending[0].index;
+        out_w <= pending[0].w;
+        void'(pending.pop_front());
       end
     end
   end
-
-  assign out_valid = valid_q[LATENCY-1];
-  assign out_index = index_q[LATENCY-1];
-  assign out_w = w_q[LATENCY-1];
 
 endmodule
