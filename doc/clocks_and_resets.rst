@@ -437,6 +437,12 @@ missing from the delay file, and a netlist that is not routed::
     PNR_OPTS="--write build/fpga/seed1/routed.json" make pnr
     python3 fpga/flow/crossings.py build/fpga/seed1/routed.json
 
+No routed netlist of the full device has been checked yet. On the
+placement estimate of commit 8992ffd, seed 1, every row of the table is found,
+no crossing is left over and every bound holds, the largest share being
+3.37 ns of the 6.67 ns of the rx link's levels (run record of the release
+documents, 2026-12-21).
+
 ``tests/cases/crossing/run.sh`` routes a small design with one crossing of
 each wrapper and checks it, and shows that a tightened bound, a faster
 clock, a row left out, a row that names nothing, a turned direction, a
