@@ -30,8 +30,8 @@ with nextpnr's placement estimates in place of routed delays
 | 01ff784, run 4 H, seed 1 | all 27 | 0 | 2.07 ns of 8 ns, replay FIFO core to mem | 3.06 ns of 6.67 ns, rx link levels | 5.51 ns of 33.3 ns, tx response |
 | 8992ffd, seed 1 | all 27 | 0 | 1.51 ns of 6.67 ns, record FIFO mem to rx_sclk and weight FIFO core to tx_sclk | 3.37 ns of 6.67 ns, rx link levels | 4.84 ns of 33.3 ns, mem response |
 
-Each row's largest share of its bound is a level into rx_sclk, about half
-of it. The reset paths from the board reset pin take 11.8 to 12.6 ns to the
+In both netlists the rx link's levels take the largest share of a bound,
+about half of 6.67 ns. The reset paths from the board reset pin take 11.8 to 12.6 ns to the
 core and mem reset synchronizers, which is unbounded and harmless.
 
 The first version of the table also listed the tx link's synchronizer of the
