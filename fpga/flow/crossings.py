@@ -183,7 +183,6 @@ class Design:
         self.cells = module["cells"]
         self.driver = {}
         self.sinks = {}
-        self.input_ports = set()
         self.net_name = {}
         for name, net in module["netnames"].items():
             for bit in net["bits"]:
@@ -192,7 +191,6 @@ class Design:
         for name, port in module.get("ports", {}).items():
             for bit in port["bits"]:
                 if port["direction"] == "input" and isinstance(bit, int):
-                    self.input_ports.add(bit)
                     self.net_name[bit] = name
         for name, cell in self.cells.items():
             directions = cell.get("port_directions", {})
