@@ -970,14 +970,14 @@ of 1, c within 2^-15, d within 1.25 LSB, no saturation) and the array range
 match the direct solution to a relative error of 1e-9. With the table slopes
 left out of every rotation, the same bars fail (Rayleigh median 44.6 dB).
 
-The implementation loss was measured before the interpolation products
-were cut to 11 x 11 bits (``make loss`` with
-``LOSS_FLAGS="--set qr.givens=1"``, 500 channels, seed 1, commit 70d4f48). It
-is 0.36 dB for four streams of 256-QAM rate 3/4 and -0.01 dB for two streams of
-16-QAM rate 1/2, against 0.29 and -0.02 dB with the CORDIC passes at the same
-commit. On seeds 2 and 3 the four-stream figures are 0.17 and -0.02 dB,
-against 0.18 and -0.04 dB for the CORDIC passes at commit e3664a8, so the
-two arithmetics are not told apart by the study.
+The implementation loss with this arithmetic (``make loss`` with
+``LOSS_FLAGS="--set qr.givens=1"``, 500 channels, seed 1, commit 7d06795) is
+0.32 dB for four streams of 256-QAM rate 3/4 and -0.01 dB for two streams of
+16-QAM rate 1/2. On seeds 2 and 3 the four-stream figures are 0.15 and
+-0.04 dB. With 18 x 18 interpolation products (commit 70d4f48) they were
+0.36, 0.17 and -0.02 dB, and with the CORDIC passes 0.29, 0.18 and -0.04 dB
+(commits 70d4f48 and e3664a8), so the study does not tell the three
+arithmetics apart.
 
 At 40 dB the weights of ill-conditioned tones reach the s16.10 range, which
 gives the saturations in the table (at most 21 per 5,000 tones, all in the

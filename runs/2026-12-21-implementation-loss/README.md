@@ -82,3 +82,41 @@ study. Both stay below the 0.5 dB limit on every seed.
   equals the after rows only if that lane is bit-exact with `givens = 1`.
 - Only the two stated modes were run, at 30 data symbols and 25 Hz Jakes
   drift, as in the 2026-12-20 record.
+
+## Interpolation products on 11 x 11 bits
+
+The two interpolation products of the rotation tables were then cut to 11 x 11
+bits (slope >> 6 times bits 23 to 13 of the sum of squares, rounded by 14), so
+that they fit in LUTs and free two multipliers per lane (Weights chapter).
+The same study was run on commit `7d06795`, exported with `git archive` into
+an empty folder, with the same commands and four threads:
+
+```
+make -f model/loss.mk loss LOSS_FLAGS="--set qr.givens=1" LOSS_THREADS=4 LOSS_OUT=build/loss-multiply
+build/model/bin/lm_loss --mode 4,8 --snr 34:46:1 --symbols 30 --channels 500 --seed N --threads 4 \
+  --limit 0.5 --set qr.givens=1        (N = 2 and 3)
+```
+
+Both targets met the limit and exited 0, wall time 5 min 39 s with the build
+on a loaded machine.
+
+| Mode | Seed | 18 x 18 products (70d4f48) | 11 x 11 products (7d06795) |
+|---|---|---|---|
+| 4 streams 256-QAM 3/4 | 1 | 0.36 dB | 0.32 dB |
+| 4 streams 256-QAM 3/4 | 2 | 0.17 dB | 0.15 dB |
+| 4 streams 256-QAM 3/4 | 3 | -0.02 dB | -0.04 dB |
+| 2 streams 16-QAM 1/2 | 1 | -0.01 dB | -0.01 dB |
+
+```
+  snr_db  per_fixed  per_float     (11 x 11 products, seed 1)
+   38.00     0.1960     0.1960
+   39.00     0.1180     0.1140
+   40.00     0.0920     0.0780
+   41.00     0.0480     0.0460
+fixed 10% point: 39.66 dB
+float 10% point: 39.35 dB
+implementation loss: 0.32 dB
+```
+
+The narrower products move the loss by 0.04 dB or less, inside the spread
+between seeds. As before, no RTL result enters these figures.
