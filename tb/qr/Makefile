@@ -13,7 +13,7 @@ endif
 GIVENS ?= 0
 
 bench := $(BUILD)/$(LANE)/tb_qr_lane
-vectors := $(BUILD)/vectors_$(SEED)_$(COUNT)_$(GIVENS).txt
+vectors := $(BUILD)/vectors_$(SEED)_$(COUNT)$(if $(filter 1,$(GIVENS)),_givens).txt
 writer := $(BUILD)/model/bin/qr_vectors
 
 .PHONY: test build clean
