@@ -48,8 +48,9 @@ Rates
 
 A lane word takes four rx_sclk cycles, so a record period of 150 words is
 600 rx_sclk cycles (4 us). The framer writes at most 162 entries per period
-(SYNC, 160 WORD, END), which is 27% of the rx_sclk cycles and 2.56 Gb/s of
-stored words. A weight frame is 228 words per lane, 912 tx_sclk cycles
+(SYNC, 160 WORD, END), which is 2.56 Gb/s of stored words. It writes at most
+in every second cycle, so the entries of a period take at least 324 of the
+600 cycles. A weight frame is 228 words per lane, 912 tx_sclk cycles
 (6.08 us) against the shortest slot of 352 core cycles (7.04 us), so the tx
 lanes are 86% busy at the shortest slot. Sixteen weight FIFO entries per
 tone every 6 core cycles is 133 M entries per second against one entry per
@@ -137,15 +138,20 @@ decision lane, or word 1 for an idle record. A period gives exactly one of:
 Stored words are assembled as the Formats chapter states. Sample column
 ``p`` (index ``p + 1``) gives words ``32 + 2p`` and ``33 + 2p``, and every
 fourth decision word completes one of words 0 to 31. The words go into one
-half of a two-half record buffer (``lm_sram_dp``, 512 x 64, two DP16KD),
-while the other half is read out to the FIFO. A period's entries therefore
-leave between word 129 of that period and about word 21 of the next. All
+half of a two-half record buffer (``lm_sram_dp``, 512 x 64, four DP16KD read
+through their output registers), while the other half is read out to the
+FIFO. A period's entries therefore leave between word 129 of that period and
+about word 61 of the next. All
 other fields of SYNC, END and BADSYNC entries are zero, and every entry
 carries the epoch bit as the supervisor sets it.
 
 The FIFO write port is ``record_write``, ``record_data`` and
-``record_full``. An entry is written when ``record_write`` is high, which is
-never while ``record_full`` is high. A full FIFO stalls the framer. When a
+``record_full``. An entry is written when ``record_write`` is high. The
+framer registers ``record_full`` before using it, and it writes only in a
+cycle that follows one in which ``record_full`` was low and nothing was
+written, because the FIFO cannot have filled since then. ``record_write`` is
+therefore never high in two consecutive cycles or while ``record_full`` is
+high, and a full FIFO stalls the framer. When a
 record period ends while both buffer halves or both places of the two-deep
 period queue are still taken, the framer raises ``overflow``, which the
 supervisor treats as lost framing. At the specified rates this does not
@@ -350,15 +356,15 @@ first good END of an enabled period. Retrains over 12,500 mem cycles
    * - aligned status to mem, enable back to rx
      - 0.5 us
    * - first enabled period, its last CRC word and its END on mem
-     - 8.0 us
+     - 9.1 us
    * - total
-     - 63.3 us
+     - 64.4 us
 
 After a clock loss the detection takes 0.5 us and the drain runs while the
 clock is away. From the return of the forwarded clock the retrain takes at
-most 0.5 + 29.1 = 29.6 us (the heartbeat check and the steps from the
-restart on), so an outage of up to 70 us retrains within 100 us of the
-loss. A longer outage retrains within 29.6 us of the clock's return.
+most 0.5 + 30.2 = 30.7 us (the heartbeat check and the steps from the
+restart on), so an outage of up to 69 us retrains within 100 us of the
+loss. A longer outage retrains within 30.7 us of the clock's return.
 
 Resets and crossings
 --------------------
@@ -611,13 +617,20 @@ rx_sclk and tx_sclk. The sequencers of the tap controller and the supervisor
 keep one flop per state and act on events and thresholds registered a cycle
 ahead, such as a timer's end, a lane's tail fit or a window comparison, and
 a lane checks for a sync word as the word is registered. Apart from the rx
-reset register, none of this moves the behaviour above by a cycle.
+reset register and the framer's write cadence, none of this moves the
+behaviour above by a cycle.
 
-The record buffer and the tone ring are read through ``lm_sram_dp``, whose
-block RAM has no output register. Its clock-to-output time (4.26 ns in the
-speed grade 8 model) and the route from some output pins to the nearest
-flop (0.85 ns) keep both links near 195 MHz out of context. The block RAM
-output register would remove this path.
+The record buffer and the tone ring are read through the block RAM's own
+output register (``lm_sram_dp`` with ``OUTPUT_REGISTER``), which takes the
+place of the framer's word register and of the ring's capture register at
+the same latency. Its clock-to-output time is 0.72 ns in the speed grade 8
+model, against 4.26 ns from the read latch. The buffer's output register is
+enabled when the emitter takes a word, and the ring's in every cycle.
+
+The record FIFO's full flag is registered in the framer before it gates
+the emitter, as stated under Record framing, so that the FIFO's pointer
+compare and the emitter's state never form one path, wherever the two are
+placed on the device.
 
 Ports
 -----

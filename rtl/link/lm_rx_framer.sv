@@ -171,11 +171,23 @@ module lm_rx_framer
   assign any_fail           = fail_group != '0;
   assign closes_open_record = column_valid && in_first[0] && in_record;
 
+  logic             all_good;
+
   always_comb begin
     checks_seen_next = checks_seen | column_checks;
     checks_good_next = (checks_good & ~column_checks) | (column_check_good & column_checks);
-    all_checks       = checks_seen_next == '1;
   end
+
+  // The record's verdicts are formed as the column is registered. The period state they read only
+  // changes a cycle after a column, and columns are at least two cycles apart.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      all_checks <= 1'b0;
+      all_good   <= 1'b0;
+    end else if (column_valid) begin
+      all_checks <= (checks_seen | in_check) == '1;
+      all_good   <= ((checks_good & ~in_check) | (in_check_good & in_check)) == '1;
+    end
 
   // the three sources of a descriptor are registered apart and merged a cycle later. they are at
   // least a cycle apart, because columns come every fourth cycle
@@ -213,7 +225,7 @@ module lm_rx_framer
       complete_value.badsync     <= 1'b0;
       complete_value.record_type <= record_type;
       complete_value.half        <= fill_half;
-      complete_value.good        <= checks_good_next == '1 && record_stored;
+      complete_value.good        <= all_good && record_stored;
       complete_value.lanes       <= ~checks_good_next;
     end
 
@@ -341,7 +353,7 @@ module lm_rx_framer
         if (all_checks) begin
           in_record     <= 1'b0;
           end_event     <= 1'b1;
-          end_good      <= checks_good_next == '1 && record_stored;
+          end_good      <= all_good && record_stored;
           end_lane_fail <= ~checks_good_next;
           if (record_type != RECORD_IDLE && record_stored)
             fill_half <= !fill_half;
@@ -421,9 +433,13 @@ module lm_rx_framer
   logic [8:0]  buffer_read_address;
   logic [63:0] buffer_read_data;
 
+  logic        buffer_output;
+
+  // the block ram's output register holds the word in the entry register
   lm_sram_dp #(
-    .WIDTH (64),
-    .DEPTH (512)
+    .WIDTH           (64),
+    .DEPTH           (512),
+    .OUTPUT_REGISTER (1'b1)
   ) buffer (
     .write_clk     (clk),
     .write_enable  (buffer_write),
@@ -432,6 +448,7 @@ module lm_rx_framer
     .read_clk      (clk),
     .read_enable   (buffer_read),
     .read_address  (buffer_read_address),
+    .output_enable (buffer_output),
     .read_data     (buffer_read_data)
   );
 
@@ -446,11 +463,27 @@ module lm_rx_framer
   logic        out_valid;
   logic [7:0]  out_head;
   logic        out_is_word;
-  logic [63:0] out_word;
   logic [8:0]  out_other;
   logic        ready;
 
-  assign ready = !out_valid || !record_full;
+  // The fifo's full flag is registered before use, so its compare does not reach the emitter. A
+  // write therefore waits for a cycle in which the flag was low and nothing was written, because
+  // then the fifo cannot have filled since: its reader only frees words.
+  logic full_seen;
+  logic wrote;
+  logic write_now;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      full_seen <= 1'b1;
+      wrote     <= 1'b0;
+    end else begin
+      full_seen <= record_full;
+      wrote     <= write_now;
+    end
+
+  assign write_now = out_valid && !full_seen && !wrote;
+  assign ready     = !out_valid || write_now;
   assign pop   = emit_state == E_IDLE && queue_count != 2'd0 && enable;
 
   descriptor_t head;
@@ -460,6 +493,7 @@ module lm_rx_framer
   assign buffer_read_address = {current.half, next_read};
   assign buffer_read         = ready && ((emit_state == E_SYNC && current.record_type != RECORD_IDLE) ||
                                          (emit_state == E_WORDS && !last_word));
+  assign buffer_output       = emit_state == E_WORDS && ready;
   assign release_half        = emit_state == E_WORDS && ready && last_word;
   assign release_which       = current.half;
 
@@ -472,13 +506,12 @@ module lm_rx_framer
       out_valid   <= 1'b0;
       out_head    <= '0;
       out_is_word <= 1'b0;
-      out_word    <= '0;
       out_other   <= '0;
     end else if (!enable) begin
       emit_state <= E_IDLE;
       out_valid  <= 1'b0;
     end else begin
-      if (out_valid && !record_full)
+      if (write_now)
         out_valid <= 1'b0;
       if (buffer_read)
         next_read <= next_read + 8'd1;
@@ -517,13 +550,11 @@ module lm_rx_framer
               emit_state <= E_WORDS;
           end
 
-        // the block ram output goes straight into out_word, because its clock-to-output time is long
         E_WORDS:
           if (ready) begin
             out_valid   <= 1'b1;
             out_head    <= {epoch, ENTRY_WORD, 4'd0};
             out_is_word <= 1'b1;
-            out_word    <= buffer_read_data;
             word        <= word + 8'd1;
             last_word   <= word == 8'(STORED_WORDS - 2);
             if (last_word)
@@ -544,7 +575,17 @@ module lm_rx_framer
       endcase
     end
 
-  assign record_write = out_valid && !record_full;
-  assign record_data  = {out_head, out_is_word ? out_word : {55'd0, out_other}};
+  assign record_write = write_now;
+  assign record_data  = {out_head, out_is_word ? buffer_read_data : {55'd0, out_other}};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n) begin
+      if (record_write && record_full)
+        $error("lm_rx_framer: record fifo written while full");
+      if (column_valid && column_q_valid)
+        $error("lm_rx_framer: columns in consecutive cycles");
+    end
+`endif
 
 endmodule

@@ -92,11 +92,13 @@ module lm_tx_framer
   logic [8:0]  ring_write_address;
   logic        ring_read;
   logic [8:0]  ring_read_address;
-  logic [31:0] ring_read_data;
+  logic [31:0] capture;
 
+  // capture is the block ram's output register
   lm_sram_dp #(
-    .WIDTH (32),
-    .DEPTH (512)
+    .WIDTH           (32),
+    .DEPTH           (512),
+    .OUTPUT_REGISTER (1'b1)
   ) ring (
     .write_clk     (clk),
     .write_enable  (ring_write),
@@ -105,7 +107,8 @@ module lm_tx_framer
     .read_clk      (clk),
     .read_enable   (ring_read),
     .read_address  (ring_read_address),
-    .read_data     (ring_read_data)
+    .output_enable (1'b1),
+    .read_data     (capture)
   );
 
   // writer
@@ -191,7 +194,6 @@ module lm_tx_framer
   logic        step1_valid;
   logic [3:0]  step1_element;
   logic        step1_blank;
-  logic [31:0] capture;
   logic        step2_shift;
   logic        step2_blank;
   logic [5:0]  next_tone;
@@ -328,8 +330,7 @@ module lm_tx_framer
     end
 
   // staging
-  // the ring is read every cycle and only the reads that the steps mark are kept. its output is
-  // registered once next to the ram, because its clock-to-output time is long
+  // the ring is read every cycle and only the reads that the steps mark are kept
   assign ring_read         = 1'b1;
   assign ring_read_address = staging_active ? {staging_slot, staging_element} : {read_slot[4:0], 4'd0};
 
@@ -362,9 +363,8 @@ module lm_tx_framer
       end
     end
 
-  // elements 0 to 14 shift through staging, so that capture has few loads and sits by the ram
+  // elements 0 to 14 shift through staging, so that capture has few loads
   always_ff @(posedge clk) begin
-    capture <= ring_read_data;
     if (step2_shift) begin
       for (int e = 0; e < 14; e++)
         staging[e] <= staging[e + 1];

@@ -27,7 +27,7 @@ module tb_rx_framer;
 
   logic             record_write;
   logic [71:0]      record_data;
-  logic             record_full = 1'b0;
+  logic             record_full;
   logic             sync_event;
   logic             sync_good;
   logic [1:0]       sync_record_type;
@@ -97,13 +97,19 @@ module tb_rx_framer;
   longint   bit_time = 0;
   int       full_percent = 0;
 
+  // a four-entry fifo whose reader takes a word in a cycle with the chance of 100 - full_percent
+  int       fifo_fill = 0;
+
+  assign record_full = fifo_fill >= 4;
+
   always @(posedge clk) begin
     for (int l = 0; l < LANES; l++)
       for (int b = 0; b < 4; b++)
         nibble[l][3 - b] <= channel.sampled_bit(l, bit_time + b);
     bit_time     <= bit_time + 4;
     period_count <= period_count == 10'd599 ? 10'd0 : period_count + 10'd1;
-    record_full  <= $urandom_range(99) < full_percent;
+    fifo_fill    <= fifo_fill + int'(record_write) -
+                    int'(fifo_fill > 0 && $urandom_range(99) >= full_percent);
   end
 
   // entry scoreboard
