@@ -99,6 +99,17 @@ struct Options {
   bool expect_violation = false;
   Violation expected = Violation::count;
   int64_t log_cycles = 0;
+  std::string plant;
+};
+
+// what the bench sees of one device's pins: the write burst in progress, whether a reset cut it,
+// and whether refresh has started on an initialized device
+struct PinWatch {
+  int burst_left = 0;
+  bool cut = false;
+  bool mode_loaded = false;
+  bool refreshing = false;
+  uint64_t stray_undriven = 0;
 };
 
 class Harness {
@@ -123,6 +134,8 @@ class Harness {
   void receive(int p, uint64_t data);
   SdramPins pins(bool a) const;
   void log_pins() const;
+  void step_device(int d);
+  void plant_pins(int d, SdramPins& p);
   int random(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng); }
 
   Options options;
@@ -146,6 +159,13 @@ class Harness {
   uint64_t fairness_breaks = 0;
   int64_t longest_wait = 0;
   int64_t log_left = 0;
+
+  std::array<PinWatch, 2> watch;
+  int64_t plant_from = -1;
+  bool planted = false;
+  bool plant_caught = false;
+  bool devices_ended = false;
+  uint64_t assertion_failures = 0;
 };
 
 void Harness::error(const char* format, ...) {
@@ -245,8 +265,8 @@ void Harness::cycle() {
     log_pins();
     --log_left;
   }
-  device_a.step(pins(true));
-  device_b.step(pins(false));
+  step_device(0);
+  step_device(1);
   uint32_t value = 0;
   device_a.capture(now, value);
   top->a_dq_in = value;
@@ -268,6 +288,51 @@ void Harness::cycle() {
   ++now;
   top->clk = 0;
   top->eval();
+  if (Verilated::threadContextp()->gotError()) {
+    ++assertion_failures;
+    error("design assertion failed");
+    Verilated::threadContextp()->gotError(false);
+  }
+}
+
+// a write word sampled from an undriven bus is allowed only in the rest of a burst cut by a reset
+void Harness::step_device(int d) {
+  SdramDevice& device = d == 0 ? device_a : device_b;
+  PinWatch& w = watch[d];
+  SdramPins p = pins(d == 0);
+  if (!options.plant.empty()) plant_pins(d, p);
+  unsigned code = (p.ras_n ? 4u : 0u) | (p.cas_n ? 2u : 0u) | (p.we_n ? 1u : 0u);
+  if (!p.cs_n) {
+    if (code == 4 || code == 5) {
+      w.burst_left = code == 4 ? SdramDevice::burst_length : 0;
+      w.cut = false;
+    }
+    if (code == 0) w.mode_loaded = true;
+    if (code == 1 && w.mode_loaded) w.refreshing = true;
+  }
+
+  uint64_t undriven = device.undriven_words();
+  device.step(p);
+  if (device.undriven_words() != undriven && !w.cut) {
+    ++w.stray_undriven;
+    error("sdram %c: write word from an undriven bus outside a burst cut by a reset", 'a' + d);
+  }
+  if (w.burst_left > 0 && --w.burst_left == 0) w.cut = false;
+}
+
+// planted faults on the pins the devices see, from plant_from on: one refresh hidden from both
+// devices, or the last word of one write burst to sdram a left undriven
+void Harness::plant_pins(int d, SdramPins& p) {
+  if (plant_from < 0 || now < plant_from || planted) return;
+  unsigned code = (p.ras_n ? 4u : 0u) | (p.cas_n ? 2u : 0u) | (p.we_n ? 1u : 0u);
+  if (options.plant == "refresh" && !p.cs_n && code == 1) {
+    p.cs_n = true;
+    if (d == 1) planted = true;
+  }
+  if (options.plant == "undriven" && d == 0 && watch[0].burst_left == 1 && !watch[0].cut) {
+    p.oe = false;
+    planted = true;
+  }
 }
 
 void Harness::accept(int p) {
@@ -503,20 +568,15 @@ class Saturate : public Traffic {
   }
 };
 
-bool device_clean(Harness& h, const SdramDevice& d, bool allow_refresh_gaps, uint64_t expected_gaps) {
+bool device_clean(Harness& h, const SdramDevice& d) {
   bool clean = true;
   for (int i = 0; i < static_cast<int>(Violation::count); ++i) {
     Violation v = static_cast<Violation>(i);
-    uint64_t n = d.violations(v);
-    if (v == Violation::t_refi && allow_refresh_gaps) {
-      if (n != expected_gaps) {
-        std::printf("FAIL %" PRIu64 " tREFI gaps, %" PRIu64 " expected from the resets\n", n,
-                    expected_gaps);
-        clean = false;
-      }
-      continue;
-    }
-    if (n != 0 && !(h.options.expect_violation && v == h.options.expected)) clean = false;
+    if (d.violations(v) != 0 && !(h.options.expect_violation && v == h.options.expected)) clean = false;
+  }
+  if (d.undriven_words() != 0) {
+    std::printf("FAIL %" PRIu64 " write words from an undriven bus\n", d.undriven_words());
+    clean = false;
   }
   return clean;
 }
@@ -543,13 +603,21 @@ void print_ports(Harness& h, const std::array<uint64_t, 4>& window_words, int64_
   }
 }
 
-int finish(Harness& h, bool pass) {
+// the end-of-run refresh check, once, before the devices are judged
+void end_devices(Harness& h) {
+  if (h.devices_ended) return;
+  h.devices_ended = true;
   h.device_a.finish();
   h.device_b.finish();
+}
+
+int finish(Harness& h, bool pass) {
+  end_devices(h);
   h.device_a.report(stdout);
   h.device_b.report(stdout);
   if (h.errors != 0) {
-    std::printf("FAIL %" PRIu64 " testbench errors (%" PRIu64 " data mismatches)\n", h.errors, h.mismatches);
+    std::printf("FAIL %" PRIu64 " testbench errors (%" PRIu64 " data mismatches, %" PRIu64 " design assertions)\n",
+                h.errors, h.mismatches, h.assertion_failures);
     pass = false;
   }
   if (h.options.expect_violation) {
@@ -557,6 +625,11 @@ int finish(Harness& h, bool pass) {
     std::printf("%s planted %s violation %s\n", caught ? "PASS" : "FAIL", lm::violation_name(h.options.expected),
                 caught ? "caught by the device model" : "not caught");
     return caught ? 0 : 1;
+  }
+  if (!h.options.plant.empty()) {
+    std::printf("%s planted %s fault %s\n", h.plant_caught ? "PASS" : "FAIL", h.options.plant.c_str(),
+                h.plant_caught ? "caught by the resets rule" : "not caught");
+    return h.plant_caught ? 0 : 1;
   }
   std::printf("%s\n", pass ? "PASS" : "FAIL");
   return pass ? 0 : 1;
@@ -631,8 +704,8 @@ int run_full_load(Harness& h) {
     std::printf("FAIL a rate-limited port fell behind its offered load\n");
     pass = false;
   }
-  if (h.device_a.undriven_words() + h.device_b.undriven_words() != 0) pass = false;
-  if (!device_clean(h, h.device_a, false, 0) || !device_clean(h, h.device_b, false, 0)) pass = false;
+  end_devices(h);
+  if (!device_clean(h, h.device_a) || !device_clean(h, h.device_b)) pass = false;
   return finish(h, pass);
 }
 
@@ -661,8 +734,8 @@ int run_saturate(Harness& h) {
   for (const Port& p : h.ports) {
     if (p.grants == 0) pass = false;
   }
-  if (h.device_a.undriven_words() + h.device_b.undriven_words() != 0) pass = false;
-  if (!device_clean(h, h.device_a, false, 0) || !device_clean(h, h.device_b, false, 0)) pass = false;
+  end_devices(h);
+  if (!device_clean(h, h.device_a) || !device_clean(h, h.device_b)) pass = false;
   return finish(h, pass);
 }
 
@@ -686,8 +759,6 @@ int run_resets(Harness& h) {
   for (int i = 0; i < 10; ++i) h.cycle();
   h.reset = false;
 
-  uint64_t expected_gaps = 0;
-  uint64_t refreshes_at_reset = 0;
   int64_t trigger_at = -1;
   auto triggered = [&](int k) {
     unsigned cmd = h.top->a_cmd;
@@ -712,7 +783,9 @@ int run_resets(Harness& h) {
   };
 
   bool pass = true;
-  std::printf("reset             at cycle  length  init done  first grants (cycles after init done)\n");
+  std::array<uint64_t, 2> expected_gaps{};
+  std::array<uint64_t, 2> cut_words{};
+  std::printf("reset             at cycle  length  cut words  init done  first grants (cycles after init done)\n");
   for (int k = 0; k < plans; ++k) {
     int64_t limit = h.now + 200000;
     while (!triggered(k)) {
@@ -723,7 +796,16 @@ int run_resets(Harness& h) {
       h.cycle();
     }
 
-    if (h.device_a.operating() && h.device_a.refreshes() != refreshes_at_reset) ++expected_gaps;
+    // a reset of an initialized store stops refresh for the new initialization and may cut one
+    // write burst, whose remaining words come from an undriven bus (SDRAM chapter, Reset)
+    int cut = h.watch[0].burst_left;
+    for (int d = 0; d < 2; ++d) {
+      PinWatch& w = h.watch[d];
+      if (w.refreshing) ++expected_gaps[d];
+      w.refreshing = false;
+      w.cut = w.burst_left > 0;
+      cut_words[d] += w.burst_left;
+    }
     int64_t at = h.now;
     h.reset = true;
     h.traffic_on = false;
@@ -733,7 +815,6 @@ int run_resets(Harness& h) {
     h.reset = false;
     h.ready_since = -1;
     trigger_at = -1;
-    refreshes_at_reset = h.device_a.refreshes();
 
     // first cycle after the reset: every port asks at once
     int64_t release = h.now;
@@ -763,35 +844,65 @@ int run_resets(Harness& h) {
       if (all) break;
     }
     if (interrupted) {
-      std::printf("%-17s %9" PRId64 "  %6d  %9s  reset again during init\n", plan[k].name, at, plan[k].length, "-");
+      std::printf("%-17s %9" PRId64 "  %6d  %9d  %9s  reset again during init\n", plan[k].name, at, plan[k].length,
+                  cut, "-");
       for (int p = 0; p < 4; ++p) {
         if (h.ports[p].grants != grants_before[p]) h.error("port %d granted before init ended", p);
       }
       continue;
     }
-    std::printf("%-17s %9" PRId64 "  %6d  %9" PRId64 "  %" PRId64 " %" PRId64 " %" PRId64 " %" PRId64 "\n",
-                plan[k].name, at, plan[k].length, h.ready_since, first[0], first[1], first[2], first[3]);
+    std::printf("%-17s %9" PRId64 "  %6d  %9d  %9" PRId64 "  %" PRId64 " %" PRId64 " %" PRId64 " %" PRId64 "\n",
+                plan[k].name, at, plan[k].length, cut, h.ready_since, first[0], first[1], first[2], first[3]);
     for (int p = 0; p < 4; ++p) {
       if (first[p] < 0) h.error("port %d never granted after the reset", p);
     }
   }
+  h.plant_from = h.now + 5000;
   for (int64_t i = 0; i < 50000; ++i) h.cycle();
   run_until_drained(h, 100000);
+  if (!h.options.plant.empty() && !h.planted) h.error("planted %s fault never applied", h.options.plant.c_str());
 
   std::printf("longest grant wait after init %" PRId64 " cycles, bound %" PRId64 "\n", h.longest_wait,
               h.options.wait_bound);
-  std::printf("write words lost to resets in mid-burst: %" PRIu64 "\n", h.device_a.undriven_words());
-  if (!device_clean(h, h.device_a, true, expected_gaps) || !device_clean(h, h.device_b, true, expected_gaps)) {
+  end_devices(h);
+  bool gaps_held = true;
+  bool undriven_held = true;
+  for (int d = 0; d < 2; ++d) {
+    const SdramDevice& device = d == 0 ? h.device_a : h.device_b;
+    const PinWatch& w = h.watch[d];
+    uint64_t gaps = device.violations(Violation::t_refi);
+    std::printf("sdram %c: %" PRIu64 " refresh gaps, %" PRIu64 " expected from the resets of an initialized store; "
+                "%" PRIu64 " write words from an undriven bus, at most %" PRIu64 " left in bursts cut by resets\n",
+                'a' + d, gaps, expected_gaps[d], device.undriven_words(), cut_words[d]);
+    if (gaps != expected_gaps[d]) {
+      std::printf("FAIL sdram %c: %" PRIu64 " refresh gaps, %" PRIu64 " expected\n", 'a' + d, gaps, expected_gaps[d]);
+      gaps_held = false;
+    }
+    if (w.stray_undriven != 0 || device.undriven_words() > cut_words[d]) {
+      std::printf("FAIL sdram %c: %" PRIu64 " write words from an undriven bus outside the bursts cut by resets\n",
+                  'a' + d, w.stray_undriven);
+      undriven_held = false;
+    }
+    if (device.total_violations() != gaps) {
+      std::printf("FAIL sdram %c: %" PRIu64 " violations other than the refresh gaps\n", 'a' + d,
+                  device.total_violations() - gaps);
+      pass = false;
+    }
+  }
+  if (expected_gaps[0] == 0 || cut_words[0] == 0) {
+    std::printf("FAIL the resets did not include one of an initialized store and one in a write burst\n");
     pass = false;
   }
-  return finish(h, pass);
+
+  h.plant_caught = h.options.plant == "refresh" ? !gaps_held : !undriven_held;
+  return finish(h, pass && gaps_held && undriven_held);
 }
 
 void usage() {
   std::fprintf(stderr,
                "usage: store_harness efficiency|saturate|resets [--seed N] [--window CYCLES]\n"
                "       [--min-efficiency X] [--wait-bound CYCLES] [--expect-violation NAME]\n"
-               "       [--log-commands CYCLES]\n");
+               "       [--log-commands CYCLES] [--plant refresh|undriven]\n");
 }
 
 }  // namespace
@@ -830,6 +941,12 @@ int main(int argc, char** argv) {
       }
     } else if (a == "--log-commands") {
       options.log_cycles = std::stoll(v);
+    } else if (a == "--plant") {
+      if (v != "refresh" && v != "undriven") {
+        std::fprintf(stderr, "unknown plant %s (refresh, undriven)\n", v.c_str());
+        return 2;
+      }
+      options.plant = v;
     } else if (a == "--expect-violation") {
       options.expect_violation = true;
       if (!lm::violation_from_name(v, options.expected)) {
@@ -845,6 +962,12 @@ int main(int argc, char** argv) {
     std::fprintf(stderr, "the efficiency window must be at least 500000 cycles (4 ms)\n");
     return 2;
   }
+
+  if (!options.plant.empty() && options.mode != "resets") {
+    std::fprintf(stderr, "--plant is for the resets run\n");
+    return 2;
+  }
+  Verilated::threadContextp()->fatalOnError(false);
 
   Harness h(options);
   // reset asserted from power-up, before the clock runs

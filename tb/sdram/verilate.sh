@@ -7,7 +7,7 @@ shift
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/sdram/$name
 mkdir -p "$out"
-verilator --cc --exe --build -j 0 -Wall -Wno-fatal \
+verilator --cc --exe --build -j 2 --assert -Wall -Wno-fatal \
   --top-module lm_sdram_tb_top --Mdir "$out/obj" -o ../store_harness \
   -CFLAGS "-O2 -std=c++17 -I$root/tb/sdram" "$@" \
   "$root/rtl/mem/lm_sdram_ctrl.sv" "$root/rtl/mem/lm_mem_arbiter.sv" "$root/rtl/mem/lm_mem_store.sv" \
