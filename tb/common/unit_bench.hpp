@@ -10,6 +10,7 @@
 
 #include "lm/fixed.hpp"
 #include "verilated.h"
+#include "coverage.hpp"
 
 namespace unit {
 
@@ -97,7 +98,11 @@ protected:
         top_ = std::make_unique<Top>(context_.get());
     }
 
-    ~clocked_bench() { top_->final(); }
+    ~clocked_bench()
+    {
+        top_->final();
+        write_coverage(*top_);
+    }
 
     // four cycles of reset with the inputs as the caller left them
     void reset()

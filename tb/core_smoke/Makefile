@@ -17,6 +17,9 @@ bench := $(BUILD)/tb_core_smoke
 beats := $(BUILD)/beats.txt
 expected := $(BUILD)/gen/model.dump
 
+# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
+coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+
 .PHONY: test gaps timeline overflow reset planted long intake build clean
 # probe records grouped by the sequence number the core gives with them, and the weights of
 # probe 3 against the model's weight records
@@ -60,7 +63,7 @@ $(beats): $(BUILD)/replay_beats $(expected)
 
 $(bench): $(sources) $(CURDIR)/tb_core_smoke.cpp
 	@mkdir -p $(BUILD)/obj
-	verilator --cc --exe --build -j 4 -Wno-fatal --assert -O2 --top-module lm_core \
+	verilator --cc --exe --build -j 4 -Wno-fatal --assert -O2 $(coverage) --top-module lm_core \
 		-Mdir $(BUILD)/obj -o $(bench) $(sources) $(CURDIR)/tb_core_smoke.cpp
 
 clean:

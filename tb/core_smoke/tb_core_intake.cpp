@@ -10,6 +10,7 @@
 
 #include "Vlm_core_intake.h"
 #include "verilated.h"
+#include "../common/coverage.hpp"
 
 namespace {
 
@@ -149,6 +150,7 @@ public:
             if (!options_.malformed && extra > 2L * options_.packets) fail("more than two idle cycles a packet");
         }
         top_->final();
+        write_coverage(*top_);
         std::printf("%s tb_core_intake, %ld failures\n", failures_ ? "FAIL" : "PASS", failures_);
         return failures_ ? 1 : 0;
     }

@@ -15,6 +15,7 @@
 
 #include "Vlm_core.h"
 #include "verilated.h"
+#include "../common/coverage.hpp"
 
 namespace {
 
@@ -545,6 +546,7 @@ int bench::run(const std::vector<record> &records)
     if (options_.full_at < 0 && top_->weight_overflow) fail("weight overflow flagged");
     if (top_->packet_drop_count) fail("packets dropped");
     top_->final();
+    write_coverage(*top_);
     std::printf("%s bench, %ld failures\n", failures_ ? "FAIL" : "PASS", failures_);
     return failures_ ? 1 : 0;
 }

@@ -24,6 +24,10 @@ host_bench := $(BUILD)/host/tb_host
 beats := $(BUILD)/beats.txt
 model_dump := $(BUILD)/gen/model.dump
 
+# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
+coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+coverage_run = $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/$(notdir $<)-XXXXXX.dat))
+
 .PHONY: test trace trace-packets trace-drops unit unit-region readout host planted clean
 test: host unit unit-region readout trace trace-packets trace-drops
 
@@ -65,7 +69,7 @@ trace-drops: $(trace_bench) $(BUILD)/drops/beats.txt
 	python3 $(ROOT)/rtl/trace/trace_to_dump.py --text --allow-gaps $(BUILD)/trace/drops.txt $(BUILD)/trace/drops.dump
 
 host: $(host_bench)
-	cd $(ROOT) && $(host_bench)
+	cd $(ROOT) && $(host_bench) $(coverage_run)
 
 $(MODEL)/bin/lm_gen $(MODEL)/bin/dump_compare $(MODEL)/liblm.a: $(wildcard $(ROOT)/model/src/*.cpp) \
 		$(wildcard $(ROOT)/model/include/lm/*.hpp) $(wildcard $(ROOT)/model/tools/*.cpp)
@@ -82,7 +86,7 @@ $(beats): $(BUILD)/replay_beats $(model_dump)
 
 $(trace_bench): $(core_sources) $(wrap_sources) $(trace_sources) $(CURDIR)/tb_trace_top.sv $(CURDIR)/tb_trace.cpp
 	@mkdir -p $(BUILD)/trace/obj
-	verilator --cc --exe --build -j 4 -Wno-fatal --assert -O2 --top-module tb_trace_top \
+	verilator --cc --exe --build -j 4 -Wno-fatal --assert -O2 $(coverage) --top-module tb_trace_top \
 		-Mdir $(BUILD)/trace/obj -o $(trace_bench) $(core_sources) $(wrap_sources) $(trace_sources) \
 		$(CURDIR)/tb_trace_top.sv $(CURDIR)/tb_trace.cpp
 
@@ -94,40 +98,40 @@ readout_bench := $(BUILD)/readout/tb_readout
 
 # trace capture and host bridge together, the region read back through the FIFO chip and converted
 readout: $(readout_bench)
-	cd $(ROOT) && $(readout_bench) +trace=$(BUILD)/readout/trace.bin
+	cd $(ROOT) && $(readout_bench) $(coverage_run) +trace=$(BUILD)/readout/trace.bin
 	python3 $(ROOT)/rtl/trace/trace_to_dump.py $(BUILD)/readout/trace.bin $(BUILD)/readout/trace.dump \
 		| tee $(BUILD)/readout/reader.log
 	grep -q "^454 records (probes 112 114 114 114), 0 cut, 0 after a drop" $(BUILD)/readout/reader.log
 
 $(readout_bench): $(wrap_sources) $(trace_sources) $(host_sources) $(CURDIR)/tb_readout.sv
 	@mkdir -p $(BUILD)/readout
-	verilator --binary --timing -Wno-fatal --assert -O1 --top-module tb_readout -Mdir $(BUILD)/readout/obj \
+	verilator --binary --timing -Wno-fatal --assert -O1 $(coverage) --top-module tb_readout -Mdir $(BUILD)/readout/obj \
 		-o $(readout_bench) $(ROOT)/rtl/wrap/lm_sram_dp.sv $(wrap_sources) $(trace_sources) $(host_sources) \
 		$(CURDIR)/tb_readout.sv
 
 # trace capture alone: windows, repeats, drops with their counts, a core reset in the spill
 unit: $(unit_bench)
-	cd $(ROOT) && $(unit_bench)
+	cd $(ROOT) && $(unit_bench) $(coverage_run)
 
 $(unit_bench): $(wrap_sources) $(trace_sources) $(CURDIR)/tb_trace_unit.sv
 	@mkdir -p $(BUILD)/unit
-	verilator --binary --timing -Wno-fatal --assert -O1 --top-module tb_trace_unit -Mdir $(BUILD)/unit/obj \
+	verilator --binary --timing -Wno-fatal --assert -O1 $(coverage) --top-module tb_trace_unit -Mdir $(BUILD)/unit/obj \
 		-o $(unit_bench) $(ROOT)/rtl/wrap/lm_sram_dp.sv $(wrap_sources) $(trace_sources) $(CURDIR)/tb_trace_unit.sv
 
 # trace capture with a region of 1,024 words, filled to its end
 region_bench := $(BUILD)/unit-region/tb_trace_unit
 unit-region: $(region_bench)
-	cd $(ROOT) && $(region_bench)
+	cd $(ROOT) && $(region_bench) $(coverage_run)
 
 $(region_bench): $(wrap_sources) $(trace_sources) $(CURDIR)/tb_trace_unit.sv
 	@mkdir -p $(BUILD)/unit-region
-	verilator --binary --timing -Wno-fatal --assert -O1 --top-module tb_trace_unit -GREGION_WORDS=1024 \
+	verilator --binary --timing -Wno-fatal --assert -O1 $(coverage) --top-module tb_trace_unit -GREGION_WORDS=1024 \
 		-Mdir $(BUILD)/unit-region/obj -o $(region_bench) $(ROOT)/rtl/wrap/lm_sram_dp.sv $(wrap_sources) \
 		$(trace_sources) $(CURDIR)/tb_trace_unit.sv
 
 $(host_bench): $(wrap_sources) $(host_sources) $(CURDIR)/tb_host.sv
 	@mkdir -p $(BUILD)/host
-	verilator --binary --timing -Wno-fatal --assert -O1 --top-module tb_host -Mdir $(BUILD)/host/obj \
+	verilator --binary --timing -Wno-fatal --assert -O1 $(coverage) --top-module tb_host -Mdir $(BUILD)/host/obj \
 		-o $(host_bench) $(ROOT)/rtl/wrap/lm_sram_dp.sv $(wrap_sources) $(host_sources) $(CURDIR)/tb_host.sv
 
 # each planted fault must make its bench fail

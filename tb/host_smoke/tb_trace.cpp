@@ -12,6 +12,7 @@
 
 #include "Vtb_trace_top.h"
 #include "verilated.h"
+#include "../common/coverage.hpp"
 
 namespace {
 
@@ -314,6 +315,7 @@ int bench::run(const std::vector<record> &records)
         out << text;
     }
     top_->final();
+    write_coverage(*top_);
     std::printf("%s trace bench, %ld failures\n", failures_ ? "FAIL" : "PASS", failures_);
     return failures_ ? 1 : 0;
 }

@@ -48,10 +48,10 @@ for bench in "${selected[@]}"; do
     fi
     continue
   fi
-  if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
+  if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style ${COVERAGE:+--coverage-line -DSYNTHESIS} \
        -Mdir "$build/$bench.obj" --top-module "$bench" -o "$bench" \
        $common ${sources[$bench]} "tb/link/$bench.sv" >"$log" 2>&1 \
-     && "$build/$bench.obj/$bench" >>"$log" 2>&1 \
+     && "$build/$bench.obj/$bench" ${COVERAGE:++verilator+coverage+file+$COVERAGE/$bench-$$.dat} >>"$log" 2>&1 \
      && grep -q "^$bench: 1 passed, 0 failed" "$log"; then
     passed=$((passed + 1))
     echo "PASS $bench"

@@ -11,6 +11,9 @@ sources := $(RTL)/common/lm_fixed_pkg.sv $(RTL)/wrap/lm_sram_dp.sv $(RTL)/core/l
 	$(RTL)/core/power/isqrt.sv $(RTL)/core/power/lm_power.sv $(CURDIR)/tb_lms_top.sv
 bench := $(BUILD)/Vtb_lms_top
 
+# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
+coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+
 .PHONY: test long planted build clean
 
 test: $(bench)
@@ -34,7 +37,7 @@ $(library): $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/lm/*.hpp)
 
 $(bench): $(sources) tb_lms.cpp $(helpers) $(library)
 	@mkdir -p $(dir $@)
-	verilator --cc --exe --build -j 0 --assert -Wno-fatal -CFLAGS "$(cflags)" \
+	verilator --cc --exe --build -j 0 --assert -Wno-fatal $(coverage) -CFLAGS "$(cflags)" \
 		--top-module tb_lms_top -Mdir $(dir $@) $(sources) $(CURDIR)/tb_lms.cpp $(library)
 
 clean:

@@ -14,6 +14,9 @@ bench := $(BUILD)/tb_lms_smoke
 writer := $(BUILD)/lms_vectors
 vectors := $(BUILD)/vectors_$(SEED)_$(PACKETS)_$(SLOTS).txt
 
+# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
+coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+
 .PHONY: test stall-check assertions reset-check build clean
 test: $(bench) $(vectors)
 	$(bench) $(vectors) --stall $(STALL)
@@ -58,7 +61,7 @@ $(vectors): $(writer)
 
 $(bench): $(sources) $(CURDIR)/tb_lms_smoke.cpp
 	@mkdir -p $(BUILD)/obj
-	verilator --cc --exe --build -j 0 -Wno-fatal --assert --top-module lms_tracker_smoke \
+	verilator --cc --exe --build -j 0 -Wno-fatal --assert $(coverage) --top-module lms_tracker_smoke \
 		-Mdir $(BUILD)/obj -o $(bench) $(sources) $(CURDIR)/tb_lms_smoke.cpp
 
 clean:

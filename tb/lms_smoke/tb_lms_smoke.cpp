@@ -12,6 +12,7 @@
 
 #include "Vlms_tracker_smoke.h"
 #include "verilated.h"
+#include "../common/coverage.hpp"
 
 namespace {
 
@@ -193,6 +194,7 @@ public:
     {
         top_ = std::make_unique<Vlms_tracker_smoke>();
     }
+    ~bench() { write_coverage(*top_); }
 
     int run(const std::vector<packet_vector> &packets);
 

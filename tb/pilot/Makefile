@@ -12,6 +12,9 @@ sources := $(RTL)/common/lm_fixed_pkg.sv $(RTL)/wrap/lm_rom.sv $(RTL)/core/qr/ad
 	$(wildcard $(RTL)/core/pilot/*.sv)
 bench := $(BUILD)/Vlm_pilot
 
+# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
+coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+
 .PHONY: test long planted build clean
 
 test: $(bench)
@@ -35,7 +38,7 @@ $(library): $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/lm/*.hpp)
 
 $(bench): $(sources) $(table) tb_pilot.cpp $(helpers) $(library)
 	@mkdir -p $(dir $@)
-	verilator --cc --exe --build -j 0 --assert -Wno-fatal -CFLAGS "$(cflags)" \
+	verilator --cc --exe --build -j 0 --assert -Wno-fatal $(coverage) -CFLAGS "$(cflags)" \
 		-GTABLE_FILE='"$(table)"' --top-module lm_pilot -Mdir $(dir $@) $(sources) $(CURDIR)/tb_pilot.cpp $(library)
 
 clean:

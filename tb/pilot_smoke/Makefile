@@ -10,6 +10,9 @@ sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(ROOT)/rtl/wrap/lm_rom.sv $(ROOT)
 model := $(addprefix $(ROOT)/model/src/,pilot.cpp lms.cpp modes.cpp)
 flags := -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include" -GTABLE_FILE='"$(table)"'
 
+# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
+coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+
 bench := $(BUILD)/latency1/tb_pilot_smoke
 bench2 := $(BUILD)/latency2/tb_pilot_smoke
 derotate := $(BUILD)/derotate/tb_derotate
@@ -26,7 +29,7 @@ test: $(bench) $(bench2) $(derotate)
 
 $(derotate): $(derotate_sources) tb_derotate.cpp $(model)
 	@mkdir -p $(dir $@)
-	verilator --cc --exe --build -j 0 -Wno-fatal --assert --top-module lm_pilot_derotate $(flags) \
+	verilator --cc --exe --build -j 0 -Wno-fatal --assert $(coverage) --top-module lm_pilot_derotate $(flags) \
 		-Mdir $(dir $@)obj -o $@ $(derotate_sources) $(CURDIR)/tb_derotate.cpp $(model)
 
 # the generated table must be what its generator writes today
@@ -36,12 +39,12 @@ table:
 
 $(bench): $(sources) tb_pilot_smoke.cpp $(model)
 	@mkdir -p $(dir $@)
-	verilator --cc --exe --build -j 0 -Wno-fatal --assert --top-module lm_pilot $(flags) \
+	verilator --cc --exe --build -j 0 -Wno-fatal --assert $(coverage) --top-module lm_pilot $(flags) \
 		-Mdir $(dir $@)obj -o $@ $(sources) $(CURDIR)/tb_pilot_smoke.cpp $(model)
 
 $(bench2): $(sources) tb_pilot_smoke.cpp $(model)
 	@mkdir -p $(dir $@)
-	verilator --cc --exe --build -j 0 -Wno-fatal --assert --top-module lm_pilot $(flags) -GSTORE_LATENCY=2 \
+	verilator --cc --exe --build -j 0 -Wno-fatal --assert $(coverage) --top-module lm_pilot $(flags) -GSTORE_LATENCY=2 \
 		-Mdir $(dir $@)obj -o $@ $(sources) $(CURDIR)/tb_pilot_smoke.cpp $(model)
 
 # every hazard the unit checks must stop the bench with its own message

@@ -9,6 +9,7 @@
 #include "verilated.h"
 
 #include "lm/pilot.hpp"
+#include "../common/coverage.hpp"
 
 namespace {
 
@@ -99,6 +100,7 @@ int main(int argc, char **argv)
         top->eval();
     }
     top->final();
+    write_coverage(*top);
     std::printf("derotations %d, of which %d on rounding boundaries, %d mismatches\n", total, boundary, errors);
     const bool ok = errors == 0;
     std::printf("%s lm_pilot_derotate, seed %u\n", ok ? "PASS" : "FAIL", seed);

@@ -21,6 +21,7 @@
 #include "lm/lms.hpp"
 #include "lm/modes.hpp"
 #include "lm/pilot.hpp"
+#include "../common/coverage.hpp"
 
 namespace {
 
@@ -109,6 +110,7 @@ public:
     ~bench()
     {
         top_->final();
+        write_coverage(*top_);
 #if VM_TRACE
         if (trace_) trace_->close();
 #endif

@@ -16,6 +16,9 @@ bench := $(BUILD)/$(LANE)/tb_qr_lane
 vectors := $(BUILD)/vectors_$(SEED)_$(COUNT)$(if $(filter 1,$(GIVENS)),_givens).txt
 writer := $(BUILD)/model/bin/qr_vectors
 
+# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
+coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+
 .PHONY: test build clean
 test: $(bench) $(vectors)
 	$(bench) $(vectors)
@@ -36,7 +39,7 @@ $(vectors): $(writer)
 
 $(bench): $(sources) tb_qr_lane.cpp
 	@mkdir -p $(BUILD)/$(LANE)/obj
-	verilator --cc --exe --build -j 0 -Wno-fatal --top-module lm_qr_lane \
+	verilator --cc --exe --build -j 0 -Wno-fatal $(coverage) --top-module lm_qr_lane \
 		-Mdir $(BUILD)/$(LANE)/obj -o $(bench) $(sources) $(CURDIR)/tb_qr_lane.cpp
 
 clean:

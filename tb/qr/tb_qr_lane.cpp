@@ -12,6 +12,7 @@
 
 #include "Vlm_qr_lane.h"
 #include "verilated.h"
+#include "../common/coverage.hpp"
 
 namespace {
 
@@ -314,6 +315,7 @@ int main(int argc, char **argv)
     }
 
     lane->final();
+    write_coverage(*lane);
     if (errors) {
         std::printf("FAIL lm_qr_lane: %d mismatched tones, %zu of %zu received, %d errors\n",
                     mismatched_tones, received, tones.size() - dropped, errors);

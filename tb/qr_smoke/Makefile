@@ -6,9 +6,13 @@ sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(QR)/add_subtract.sv $(QR)/pass_o
 	$(QR)/cordic_rotate.sv $(QR)/cordic_gain.sv $(QR)/recip.sv $(QR)/qr_scale.sv $(CURDIR)/tb_qr_smoke.sv
 bench := $(BUILD)/tb_qr_smoke
 
+# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
+coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+coverage_run := $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/tb_qr_smoke-XXXXXX.dat))
+
 .PHONY: test fault exhaustive clean
 test: $(bench)
-	$(bench)
+	$(bench) $(coverage_run)
 
 # the same run with one reference altered must fail
 fault: $(bench)
@@ -17,7 +21,7 @@ fault: $(bench)
 
 $(bench): $(sources)
 	@mkdir -p $(BUILD)
-	verilator --binary -j 0 -Wno-fatal --top-module tb_qr_smoke -Mdir $(BUILD)/obj -o $(bench) $(sources)
+	verilator --binary -j 0 -Wno-fatal $(coverage) --top-module tb_qr_smoke -Mdir $(BUILD)/obj -o $(bench) $(sources)
 
 clean:
 	rm -rf $(BUILD)

@@ -12,6 +12,7 @@
 #include "lm/modes.hpp"
 #include "lm/reenc.hpp"
 #include "verilated.h"
+#include "../common/coverage.hpp"
 
 namespace {
 
@@ -51,7 +52,11 @@ public:
         tick();
     }
 
-    ~bench() { top_->final(); }
+    ~bench()
+    {
+        top_->final();
+        write_coverage(*top_);
+    }
 
     int errors = 0;
     int checked = 0;

@@ -7,6 +7,7 @@
 
 #include "Vlm_symbol_store.h"
 #include "verilated.h"
+#include "../common/coverage.hpp"
 
 namespace {
 
@@ -31,7 +32,11 @@ public:
         tick();
     }
 
-    ~bench() { top_->final(); }
+    ~bench()
+    {
+        top_->final();
+        write_coverage(*top_);
+    }
 
     int errors = 0;
     int checked = 0;

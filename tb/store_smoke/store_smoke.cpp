@@ -14,6 +14,7 @@
 
 #include "Vstore_smoke_top.h"
 #include "sdram_device.hpp"
+#include "../common/coverage.hpp"
 
 using lm::SdramDevice;
 using lm::SdramPins;
@@ -216,6 +217,7 @@ class Bench {
         top(std::make_unique<Vstore_smoke_top>()),
         device_a("sdram a", SdramTiming()),
         device_b("sdram b", SdramTiming()) {}
+  ~Bench() { write_coverage(*top); }
 
   void error(const char* format, ...) __attribute__((format(printf, 2, 3)));
   void mem_cycle();

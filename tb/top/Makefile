@@ -103,12 +103,17 @@ bench_cpp := $(CURDIR)/tb_top.cpp $(ROOT)/tb/sdram/sdram_device.cpp
 sim := $(BUILD)/obj/tb_top
 DEFINES ?=
 
+# line coverage when COVERAGE names a folder for the counts, a file a run, without the code kept from
+# synthesis
+coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+coverage_run := $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/tb_top-XXXXXX.dat))
+
 .PHONY: test long faults full planted trace ring resets reset-mem reset-mem-record replay-reset outage planted-cases \
 	store-flags rates rates-sustained rates-sweep rates-planted build clean
 short_args := +packets=$(BUILD)/short/packets.txt +dump=$(BUILD)/short/model.dump
 
 test: $(sim) $(BUILD)/short/packets.txt
-	cd $(ROOT) && $(sim) $(short_args) | tee $(BUILD)/short/run.log
+	cd $(ROOT) && $(sim) $(short_args) $(coverage_run) | tee $(BUILD)/short/run.log
 	grep -q "^PASS top" $(BUILD)/short/run.log
 
 # a flipped bit in one expected word, and a deadline one cycle shorter than the largest latency
@@ -128,12 +133,12 @@ planted: $(sim) $(BUILD)/short/packets.txt
 	@echo "PASS planted: both faults caught"
 
 long: $(sim) $(BUILD)/long/packets.txt
-	cd $(ROOT) && $(sim) +packets=$(BUILD)/long/packets.txt +dump=$(BUILD)/long/model.dump \
+	cd $(ROOT) && $(sim) +packets=$(BUILD)/long/packets.txt +dump=$(BUILD)/long/model.dump $(coverage_run) \
 		| tee $(BUILD)/long/run.log
 	grep -q "^PASS top" $(BUILD)/long/run.log
 
 faults: $(sim) $(BUILD)/faults/packets.txt
-	cd $(ROOT) && $(sim) +packets=$(BUILD)/faults/packets.txt +dump=$(BUILD)/faults/model.dump $(faults_args) \
+	cd $(ROOT) && $(sim) +packets=$(BUILD)/faults/packets.txt +dump=$(BUILD)/faults/model.dump $(faults_args) $(coverage_run) \
 		| tee $(BUILD)/faults/run.log
 	grep -q "^PASS top" $(BUILD)/faults/run.log
 
@@ -141,7 +146,7 @@ full: $(sim) $(BUILD)/full/packets.txt
 	$(call run,full)
 	grep -q "^PASS top" $(BUILD)/full/run.log
 
-run = cd $(ROOT) && $(sim) +packets=$(BUILD)/$(1)/packets.txt +dump=$(BUILD)/$(1)/model.dump $($(1)_args) \
+run = cd $(ROOT) && $(sim) +packets=$(BUILD)/$(1)/packets.txt +dump=$(BUILD)/$(1)/model.dump $($(1)_args) $(coverage_run) \
 	| tee $(BUILD)/$(1)/run.log
 
 # every record read back over usb equals the model's, packet by packet; one flipped bit must fail
@@ -261,7 +266,7 @@ $(BUILD)/%/packets.txt: $(MODEL)/bin/lm_gen $(CURDIR)/idle_gaps.py $(CURDIR)/Mak
 
 $(sim): $(rtl_sources) $(models) $(bench_sv) $(bench_cpp) $(CURDIR)/tb_paths.svh $(MODEL)/liblm.a
 	@mkdir -p $(BUILD)/obj
-	verilator --binary --timing --assert -O2 -j 4 -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style -Wno-ZERODLY \
+	verilator --binary --timing --assert -O2 -j 4 $(coverage) -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style -Wno-ZERODLY \
 		-Wno-MULTIDRIVEN --top-module tb_top -Mdir $(BUILD)/obj -o tb_top $(DEFINES) \
 		-I$(CURDIR) -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/sdram" \
 		-LDFLAGS "$(MODEL)/liblm.a" \

@@ -6,6 +6,7 @@ the text OLD of FILE is replaced by NEW, and the run is expected to fail.
 With --planted every fault listed for the test below is run that way.
 """
 import argparse
+import os
 import pathlib
 import shutil
 import subprocess
@@ -97,7 +98,9 @@ def main():
             sys.exit(f"{target} is not a source of {args.test}")
 
     top = f"{args.test}_tb"
+    coverage = os.environ.get("COVERAGE")
     command = ["verilator", "--binary", "--timing", *WARNINGS, "-j", "4",
+               *(["--coverage-line", "-DSYNTHESIS"] if coverage else []),
                "--top-module", top, "-Mdir", str(build / "obj"), "-o", "sim",
                str(ROOT / "tb" / "wrap" / f"{top}.sv"), *map(str, sources)]
     if args.test == "lm_rom":
@@ -108,7 +111,8 @@ def main():
         print(built.stdout)
         sys.exit(f"FAIL {args.test}: verilator exit {built.returncode}")
 
-    run = subprocess.run([str(build / "obj" / "sim"), f"+seed={args.seed}"],
+    plusargs = [f"+verilator+coverage+file+{coverage}/{top}-{os.getpid()}.dat"] if coverage else []
+    run = subprocess.run([str(build / "obj" / "sim"), f"+seed={args.seed}", *plusargs],
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
     lines = [line for line in run.stdout.splitlines() if not line.startswith("- ")]
     print("\n".join(lines[-5:]))
