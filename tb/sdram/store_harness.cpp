@@ -291,7 +291,9 @@ void Harness::cycle() {
   if (Verilated::threadContextp()->gotError()) {
     ++assertion_failures;
     error("design assertion failed");
+    // vl_stop also sets gotFinish, which would hide every later assertion
     Verilated::threadContextp()->gotError(false);
+    Verilated::threadContextp()->gotFinish(false);
   }
 }
 

@@ -14,7 +14,7 @@ bench := $(BUILD)/Vtb_store_top
 cases := $(ROOT)/tests/cases/store
 extra := $(CURDIR)/cases
 
-.PHONY: test untimed cases random sdram long planted build clean
+.PHONY: test untimed cases random sdram long planted planted-drain-assertion build clean
 
 # cycles from replay_space to the store's free, from taking an entry to acting on it, and from a
 # free to the admission that sees it beyond the previous cycle, as the Packet store chapter's
@@ -53,6 +53,14 @@ planted: $(bench)
 	$(ROOT)/scripts/expect_fail.sh $(bench) --seed $(SEED) --case $(cases)/last_record_bad.txt --plant memory
 	$(ROOT)/scripts/expect_fail.sh $(bench) --seed $(SEED) --case $(cases)/drain_commits_complete_packet.txt \
 		--plant early-drain
+
+# a fault planted in a copy of the rtl must fire the writer's drain assertion
+planted-drain-assertion:
+	cd $(ROOT) && tb/sdram/plant_rtl.sh drain-wait mem/lm_record_writer.sv \
+		's/parameter int DRAIN_WAIT = 24,/parameter int DRAIN_WAIT = 0,/' \
+		"an entry reached the record FIFO's output in the cycle of the drain" \
+		'make -C tb/store --no-print-directory build RTL=$$PLANTED_RTL BUILD=$$PLANTED_BUILD/obj && \
+		 $$PLANTED_BUILD/obj/Vtb_store_top --seed $(SEED) --random 5000000'
 
 build: $(bench)
 

@@ -959,7 +959,9 @@ void Bench::cycle() {
   top->eval();
   if (Verilated::threadContextp()->gotError()) {
     fail("assertion in the design (message above)");
+    // vl_stop also sets gotFinish, which would hide every later assertion
     Verilated::threadContextp()->gotError(false);
+    Verilated::threadContextp()->gotFinish(false);
     if (++design_errors >= 20) {
       fail("run stopped after 20 assertions in the design");
       aborted = true;
