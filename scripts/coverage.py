@@ -7,6 +7,11 @@ The counts are merged with verilator_coverage and a table per unit is written. T
 fails when a run fails, when a run's counts are missing or when the total is below the
 threshold. --planted runs the check on the stored counts with a threshold above the measured
 total and with one counts file left out, and passes only if both fail.
+
+The coverage builds turn the design's assertions off (--no-assert): under --coverage-line
+Verilator orders the combinational blocks differently, and the micro-rotation assertion of
+lm_pilot_angle then samples a stage before it has settled. The lines of the simulation-only
+blocks (`ifndef SYNTHESIS) are left out of the figures.
 """
 import argparse
 import collections
@@ -174,21 +179,35 @@ def line_counts(info):
     return lines
 
 
-# lines that no bench is expected to reach, with the reason given in the coverage document
-EXCLUDED = []
+def simulation_only(path):
+    # line ranges of the `ifndef SYNTHESIS blocks, up to their `else or `endif
+    ranges, start, depth = [], None, 0
+    for number, line in enumerate((ROOT / path).read_text().splitlines(), 1):
+        word = line.strip().split(" ")[0]
+        if start is None:
+            if line.strip() == "`ifndef SYNTHESIS":
+                start, depth = number, 1
+        elif word in ("`ifdef", "`ifndef"):
+            depth += 1
+        elif word == "`endif" and depth > 1:
+            depth -= 1
+        elif word in ("`else", "`endif"):
+            ranges.append((start, number))
+            start = None
+    if start is not None:
+        sys.exit(f"FAIL coverage: unterminated `ifndef SYNTHESIS in {path} at line {start}")
+    return ranges
 
 
 def apply_exclusions(lines):
     excluded = collections.defaultdict(set)
-    for path, pattern, reason in EXCLUDED:
-        if path not in lines:
-            sys.exit(f"FAIL coverage: exclusion for {path}, which has no counted line")
-        text = (ROOT / path).read_text().splitlines()
-        hits = [number for number in lines[path] if re.search(pattern, text[number - 1])]
-        if not hits:
-            sys.exit(f"FAIL coverage: exclusion {pattern!r} matches no counted line of {path}")
-        excluded[path].update(hits)
-    return excluded
+    regions = []
+    for path in sorted(lines):
+        for first, last in simulation_only(path):
+            hits = {number for number in lines[path] if first <= number <= last}
+            excluded[path].update(hits)
+            regions.append((path, first, last, len(hits)))
+    return excluded, regions
 
 
 def table(lines, excluded):
@@ -236,7 +255,7 @@ def check(counts, selected, threshold, left_out=(), quiet=False):
     if not files:
         return ["no counts file"], None
     lines = line_counts(merge(files, BUILD))
-    excluded = apply_exclusions(lines)
+    excluded, regions = apply_exclusions(lines)
     text, count, covered = table(lines, excluded)
     problems += [f"{path}: procedural code but no coverage point" for path in uncounted(lines)]
     total = 100.0 * covered / count if count else 0.0
@@ -244,7 +263,9 @@ def check(counts, selected, threshold, left_out=(), quiet=False):
         problems.append(f"total {total:.2f}% below {threshold}%")
     if not quiet:
         print(text)
-        print(f"{len(files)} counts files, {sum(len(v) for v in excluded.values())} lines excluded")
+        print(f"{len(files)} counts files, {sum(len(v) for v in excluded.values())} simulation-only lines left out:")
+        for path, first, last, hits in regions:
+            print(f"  {path} lines {first} to {last}: {hits} counted lines")
         (BUILD / "table.txt").write_text(text + "\n")
     return problems, total
 

@@ -17,8 +17,8 @@ bench := $(BUILD)/tb_core_smoke
 beats := $(BUILD)/beats.txt
 expected := $(BUILD)/gen/model.dump
 
-# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
-coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+# line coverage when COVERAGE names a folder for the counts, design assertions off
+coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 
 .PHONY: test gaps timeline overflow reset planted long intake build clean
 # probe records grouped by the sequence number the core gives with them, and the weights of

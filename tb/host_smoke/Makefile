@@ -24,8 +24,8 @@ host_bench := $(BUILD)/host/tb_host
 beats := $(BUILD)/beats.txt
 model_dump := $(BUILD)/gen/model.dump
 
-# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
-coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+# line coverage when COVERAGE names a folder for the counts, design assertions off
+coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 coverage_run = $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/$(notdir $<)-XXXXXX.dat))
 
 .PHONY: test trace trace-packets trace-drops unit unit-region readout host planted clean

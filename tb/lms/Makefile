@@ -11,8 +11,8 @@ sources := $(RTL)/common/lm_fixed_pkg.sv $(RTL)/wrap/lm_sram_dp.sv $(RTL)/core/l
 	$(RTL)/core/power/isqrt.sv $(RTL)/core/power/lm_power.sv $(CURDIR)/tb_lms_top.sv
 bench := $(BUILD)/Vtb_lms_top
 
-# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
-coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+# line coverage when COVERAGE names a folder for the counts, design assertions off
+coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 
 .PHONY: test long planted build clean
 

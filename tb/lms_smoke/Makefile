@@ -14,8 +14,8 @@ bench := $(BUILD)/tb_lms_smoke
 writer := $(BUILD)/lms_vectors
 vectors := $(BUILD)/vectors_$(SEED)_$(PACKETS)_$(SLOTS).txt
 
-# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
-coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+# line coverage when COVERAGE names a folder for the counts, design assertions off
+coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 
 .PHONY: test stall-check assertions reset-check build clean
 test: $(bench) $(vectors)

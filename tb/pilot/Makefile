@@ -12,8 +12,8 @@ sources := $(RTL)/common/lm_fixed_pkg.sv $(RTL)/wrap/lm_rom.sv $(RTL)/core/qr/ad
 	$(wildcard $(RTL)/core/pilot/*.sv)
 bench := $(BUILD)/Vlm_pilot
 
-# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
-coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+# line coverage when COVERAGE names a folder for the counts, design assertions off
+coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 
 .PHONY: test long planted build clean
 

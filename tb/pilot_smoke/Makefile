@@ -10,8 +10,8 @@ sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(ROOT)/rtl/wrap/lm_rom.sv $(ROOT)
 model := $(addprefix $(ROOT)/model/src/,pilot.cpp lms.cpp modes.cpp)
 flags := -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include" -GTABLE_FILE='"$(table)"'
 
-# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
-coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+# line coverage when COVERAGE names a folder for the counts, design assertions off
+coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 
 bench := $(BUILD)/latency1/tb_pilot_smoke
 bench2 := $(BUILD)/latency2/tb_pilot_smoke

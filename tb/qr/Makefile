@@ -16,8 +16,8 @@ bench := $(BUILD)/$(LANE)/tb_qr_lane
 vectors := $(BUILD)/vectors_$(SEED)_$(COUNT)$(if $(filter 1,$(GIVENS)),_givens).txt
 writer := $(BUILD)/model/bin/qr_vectors
 
-# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
-coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+# line coverage when COVERAGE names a folder for the counts, design assertions off
+coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 
 .PHONY: test build clean
 test: $(bench) $(vectors)

@@ -6,8 +6,8 @@ sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(QR)/add_subtract.sv $(QR)/pass_o
 	$(QR)/cordic_rotate.sv $(QR)/cordic_gain.sv $(QR)/recip.sv $(QR)/qr_scale.sv $(CURDIR)/tb_qr_smoke.sv
 bench := $(BUILD)/tb_qr_smoke
 
-# line coverage when COVERAGE names a folder for the counts, without the code kept from synthesis
-coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+# line coverage when COVERAGE names a folder for the counts, design assertions off
+coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 coverage_run := $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/tb_qr_smoke-XXXXXX.dat))
 
 .PHONY: test fault exhaustive clean

@@ -15,6 +15,7 @@
 
 #include "Vlm_sdram_tb_top.h"
 #include "sdram_device.hpp"
+#include "../common/coverage.hpp"
 
 using lm::SdramDevice;
 using lm::SdramPins;
@@ -123,6 +124,7 @@ class Harness {
     shadow.assign(store_words, 0);
     shadow_valid.assign(store_words, 0);
   }
+  ~Harness() { write_coverage(*top); }
 
   void error(const char* format, ...) __attribute__((format(printf, 2, 3)));
   void preload(uint32_t addr, uint64_t value);

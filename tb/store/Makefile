@@ -14,6 +14,9 @@ bench := $(BUILD)/Vtb_store_top
 cases := $(ROOT)/tests/cases/store
 extra := $(CURDIR)/cases
 
+# line coverage when COVERAGE names a folder for the counts, design assertions off
+coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+
 .PHONY: test untimed cases random sdram long planted planted-drain-assertion build clean
 
 # cycles from replay_space to the store's free, from taking an entry to acting on it, and from a
@@ -66,7 +69,7 @@ build: $(bench)
 
 $(bench): $(depends) $(io_registers) tb_store_top.sv tb_store.cpp $(ROOT)/tb/sdram/sdram_device.cpp $(ROOT)/tb/sdram/sdram_device.hpp
 	@mkdir -p $(BUILD)
-	verilator --cc --exe --build -j 4 $(ASSERT) -Wno-fatal -CFLAGS "-std=c++17 -O2 -I$(ROOT)/tb/sdram" \
+	verilator --cc --exe --build -j 4 $(ASSERT) -Wno-fatal $(coverage) -CFLAGS "-std=c++17 -O2 -I$(ROOT)/tb/sdram" \
 		--top-module tb_store_top -Mdir $(BUILD) $(libraries) $(sources) $(CURDIR)/tb_store.cpp $(ROOT)/tb/sdram/sdram_device.cpp
 
 clean:

@@ -20,6 +20,7 @@
 #include <verilated.h>
 
 #include "Vtb_store_top.h"
+#include "../common/coverage.hpp"
 #include "sdram_device.hpp"
 
 namespace {
@@ -459,6 +460,7 @@ struct Expectations {
 class Bench {
  public:
   explicit Bench(const Options& options) : options(options), top(std::make_unique<Vtb_store_top>()) {}
+  ~Bench() { write_coverage(*top); }
 
   // results over the whole invocation
   int runs_passed = 0;

@@ -103,9 +103,9 @@ bench_cpp := $(CURDIR)/tb_top.cpp $(ROOT)/tb/sdram/sdram_device.cpp
 sim := $(BUILD)/obj/tb_top
 DEFINES ?=
 
-# line coverage when COVERAGE names a folder for the counts, a file a run, without the code kept from
-# synthesis
-coverage := $(if $(COVERAGE),--coverage-line -DSYNTHESIS --build-jobs 4)
+# line coverage when COVERAGE names a folder for the counts, a file a run, design
+# assertions off
+coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 coverage_run := $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/tb_top-XXXXXX.dat))
 
 .PHONY: test long faults full planted trace ring resets reset-mem reset-mem-record replay-reset outage planted-cases \
