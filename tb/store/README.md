@@ -42,6 +42,7 @@ A run fails on any mismatch, a design assertion, a time-out, an unmet case preco
 | `make -C tb/store test` | every case, two random runs of 5 M cycles on the model and one on the SDRAM pair | 15 s |
 | `make -C tb/store untimed` | as `test`, leaving out the five cases that line up a free or the flag with the store to the cycle | 13 s |
 | `make -C tb/store planted` | a counter off by one, a flipped expected bit, a flipped bit in the memory model, `record_drained` forced with the fault, each of which must fail | 1 s |
+| `make -C tb/store planted-drain-assertion` | the bench built on a copy of the RTL with `DRAIN_WAIT` of 0 in `lm_record_writer`, whose random run must fail on the writer's drain assertion (`tb/sdram/plant_rtl.sh`) | 16 s |
 | `make -C tb/store sdram` | every case and a random run on the SDRAM pair | 5 s |
 | `make -C tb/store long` | longer random runs, and one on the full 39,321-record ring | 70 s |
 
