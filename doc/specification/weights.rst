@@ -596,9 +596,14 @@ cycles.
 Resources
 ---------
 
-The LUT4 figures are estimates from the unit costs of the CORDIC lane's
-netlist (attempt 12 of its out-of-context run, commit e4f24d0) and from the
-widths above. They are to be replaced by an out-of-context run of the lane.
+The LUT4 figures of the budget are estimates from the unit costs of the
+CORDIC lane's netlist (attempt 12 of its out-of-context run, commit e4f24d0)
+and from the widths above. The lane as built (attempt 13 of the same run
+record, ``fpga/ooc/qr/run.sh`` at 67 MHz, seeds 1 to 4) takes 8,572 LUT4, 53
+MULT18X18D and 34 DP16KD, of which yosys gives 13 to the rotation table, and
+reaches 72.4 to 75.9 MHz. By unit it takes 1,370 LUT4 in the boundary
+pipeline, 2,270 in the internal cells, 351 in column 3, 3,857 in the
+substitutions and about 720 in the stores, buses, delay lines and release.
 
 .. list-table:: Budget of one lane
    :header-rows: 1
@@ -1044,7 +1049,7 @@ Vector files
 
 ``qr_vectors <seed> <count> [givens]`` writes the inputs, the intermediate
 words and the outputs of ``count`` tones to standard output as text, in the
-arithmetic that ``givens`` selects (0 when it is left out). Lines that begin
+arithmetic that ``givens`` selects (the model's default, 1, when it is left out). Lines that begin
 with ``#`` are comments. Each tone is a block of eight lines, each a tag and
 fields separated by single spaces. Words are two's complement hex, cut to
 their width, in as many digits as the width needs (5 for 18 bits, 4 for 16,
@@ -1090,22 +1095,35 @@ mid-traffic at tone 1,000 (a tone is offered during the reset and the next
 one in the first cycle after it). Between tones the inputs carry changing
 values with in_valid low. Every out_w and out_index is compared bit for bit
 with the file in order, and each mismatching tone is reported with its
-number, the count of differing words and the first of them. A run fails on
-any mismatch, an output during reset or outside a tone in flight, a tone
-missing 2,000 cycles after the last activity, a vector line that does not
-parse, or an incomplete file. ``LANE=reference`` builds a behavioural
-stand-in from this chapter and the shared primitives instead of the RTL,
-which checks the testbench itself.
+number, the count of differing words and the first of them. The cycle of
+every out_valid is checked against cycle 123 of the tone's schedule, from the
+frame phase counted since rst_n rose, and the run with gaps must see both
+ends of the latency range, 123 and 134 cycles. A run fails on any mismatch or
+late or early output, an output during reset or outside a tone in flight, a
+tone missing 2,000 cycles after the last activity, a vector line that does
+not parse, or an incomplete file. Before the runs, every word of the rotation
+table file is compared with the model's table functions. ``GIVENS`` passes
+the arithmetic to ``qr_vectors`` (the model's default when it is left out),
+and ``LANE=reference`` builds a behavioural stand-in from this chapter and
+the shared primitives instead of the RTL, which checks the testbench itself.
+``make -C tb/qr planted`` builds the RTL three more times, each with one fault
+planted in a copy of the sources, and fails unless the bench fails on each.
+
+``make -C tb/qr_smoke test`` drives the boundary pipeline with 200,000
+rotations (corners first, then magnitudes spread over every normalizing
+shift) against the model's ``qr_boundary``, an internal cell with 66,666 row
+windows against the exact three-product sums, the column 3 unit against
+``round_sqrt`` of its sum for every tone, and the reciprocal and the scaling
+unit against their primitives. Its ``fault`` target alters one expected word
+and must fail.
 
 Model arithmetic in use
 -----------------------
 
-The model keeps the arithmetic of the CORDIC lane as its default
-(``givens = 0``), because the lane RTL and its behavioural stand-in at commit
-8992ffd implement it: CORDIC passes on s24.17 words with 16 micro-rotations
-and a gain correction after every pass, as this chapter described it up to
-that commit. The lane, core and top-level testbenches compare against that
-default. ``givens = 1`` selects the arithmetic of this chapter, through
-``--set givens=1`` for ``test_qr``, ``--set qr.givens=1`` for ``lm_loss``
-(``make loss LOSS_FLAGS="--set qr.givens=1"``) and the third argument of
-``qr_vectors``. The default changes to 1 with the lane RTL of this chapter.
+The model's default is the arithmetic of this chapter (``givens = 1``),
+which the lane RTL implements, so the lane, core and top-level testbenches
+and the loss study compare against it. ``givens = 0`` keeps the CORDIC
+passes on s24.17 words with 16 micro-rotations and a gain correction after
+every pass, which the lane RTL implemented up to commit 8219347, through
+``--set givens=0`` for ``test_qr``, ``--set qr.givens=0`` for ``lm_loss`` and
+the third argument of ``qr_vectors``.

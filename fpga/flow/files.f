@@ -20,20 +20,16 @@ rtl/core/pilot/lm_pilot_table.sv
 rtl/core/power/isqrt.sv
 rtl/core/power/lm_power.sv
 rtl/core/qr/add_subtract.sv
-rtl/core/qr/cordic_gain.sv
-rtl/core/qr/cordic_rotate.sv
-rtl/core/qr/cordic_vector.sv
 rtl/core/qr/lm_qr_lane.sv
-rtl/core/qr/pass_or_negate.sv
-rtl/core/qr/qr_boundary_cell.sv
-rtl/core/qr/qr_boundary_shared.sv
+rtl/core/qr/qr_boundary.sv
 rtl/core/qr/qr_delay.sv
-rtl/core/qr/qr_r_round.sv
-rtl/core/qr/qr_internal_cell.sv
+rtl/core/qr/qr_last_diagonal.sv
 rtl/core/qr/qr_ram.sv
+rtl/core/qr/qr_rotate_cell.sv
 rtl/core/qr/qr_scale.sv
 rtl/core/qr/qr_substitute.sv
 rtl/core/qr/recip.sv
+rtl/core/qr/restart_add_subtract.sv
 rtl/core/qr/select_add_subtract.sv
 rtl/core/reenc/lm_reenc.sv
 rtl/core/reenc/lm_reenc_bcc.sv

@@ -23,7 +23,13 @@ struct tone {
     uint32_t h[32] = {};
     uint32_t w[32] = {};
     uint64_t sent_cycle = 0;
+    uint64_t due_cycle = 0;
 };
+
+// frames start at the first cycle with rst_n high; a tone offered at phase p starts
+// 12 - p cycles later and its out_valid is high in cycle 123 after that start
+constexpr uint64_t frame_cycles = 12;
+constexpr uint64_t release_cycle = 123;
 
 bool read_words(std::istringstream &line, uint32_t *words, int count, int width)
 {
@@ -192,6 +198,7 @@ int main(int argc, char **argv)
         }
     }
     lane->rst_n = 1;
+    uint64_t frame_origin = cycle;
 
     std::mt19937_64 gaps(gap_seed);
     std::deque<size_t> pending;
@@ -223,6 +230,7 @@ int main(int argc, char **argv)
                         (unsigned long long)cycle, pending.size(), tones[next_in].number);
             pending.clear();
             lane->rst_n = 1;
+            frame_origin = cycle;
             next_send = cycle + 1;
             last_activity = cycle;
         }
@@ -239,6 +247,7 @@ int main(int argc, char **argv)
                 put_field(lane->in_h, 36 * e, 18, t.h[2 * e + 1]);
             }
             t.sent_cycle = cycle + 1;
+            t.due_cycle = cycle + frame_cycles - (cycle - frame_origin) % frame_cycles + release_cycle;
             pending.push_back(next_in++);
             next_send = cycle + 1 + uint64_t(spacing) + (gap_seed ? gaps() % 5 : 0);
             last_activity = cycle + 1;
@@ -266,6 +275,12 @@ int main(int argc, char **argv)
             const uint64_t latency = cycle - t.sent_cycle;
             latency_min = std::min(latency_min, latency);
             latency_max = std::max(latency_max, latency);
+            if (cycle != t.due_cycle) {
+                ++errors;
+                if (printed++ < 20)
+                    std::printf("LATE tone %ld: out_valid in cycle %llu, due in cycle %llu\n", t.number,
+                                (unsigned long long)cycle, (unsigned long long)t.due_cycle);
+            }
 
             int differ = 0, first = -1;
             uint32_t got[32];
@@ -312,6 +327,15 @@ int main(int argc, char **argv)
                         (unsigned long long)cycle);
             ++errors;
         }
+    }
+
+    // with random gaps tones meet every frame phase, so both ends of the latency range show
+    if (gap_seed && errors == 0 &&
+        (latency_min != release_cycle || latency_max != release_cycle + frame_cycles - 1)) {
+        std::printf("FAIL latency %llu to %llu cycles with random gaps, expected %llu to %llu\n",
+                    (unsigned long long)latency_min, (unsigned long long)latency_max,
+                    (unsigned long long)release_cycle, (unsigned long long)(release_cycle + frame_cycles - 1));
+        ++errors;
     }
 
     lane->final();

@@ -7,13 +7,9 @@ module tb_qr_exhaustive;
   logic clk = 1'b0;
   always #5 clk = ~clk;
 
-  logic signed [23:0] gain_in;
-  logic signed [22:0] gain_out;
   logic signed [17:0] recip_in;
   logic [17:0]        recip_mantissa;
   logic [4:0]         recip_exponent;
-
-  cordic_gain gain (.clk, .in_value(gain_in), .out_value(gain_out));
 
   recip #(.WIDTH(18), .STEPS_PER_STAGE(4)) divider (
     .clk, .in_value(recip_in), .out_mantissa(recip_mantissa), .out_exponent(recip_exponent)
@@ -27,7 +23,7 @@ module tb_qr_exhaustive;
     return sat((fx_t'(1) <<< 32) / (diagonal <<< exponent), 18);
   endfunction
 
-  // every gain input and every reciprocal input, one per cycle
+  // every reciprocal input, one per cycle
   longint cycle = 0;
   longint errors = 0;
   bit     fault;
@@ -35,23 +31,13 @@ module tb_qr_exhaustive;
   initial fault = $test$plusargs("fault");
 
   always @(posedge clk) begin
-    gain_in <= 24'(cycle);
     recip_in <= 18'(cycle);
-
-    if (cycle >= 3 && cycle - 3 < (1 << 24)) begin
-      automatic fx_t value = fx_t'($signed(24'(cycle - 3)));
-      automatic fx_t want = sat(cordic_gain(value, 159188, 18), 23);
-      if (fault && cycle - 3 == 12345) want++;
-      if (fx_t'(gain_out) != want) begin
-        if (errors < 10) $display("FAIL gain %0d: got %0d, expected %0d", value, gain_out, want);
-        errors++;
-      end
-    end
 
     if (cycle >= RECIP_LATENCY + 1 && cycle - RECIP_LATENCY - 1 < (1 << 18)) begin
       automatic fx_t value = fx_t'($signed(18'(cycle - RECIP_LATENCY - 1)));
       automatic int exponent;
       automatic fx_t want = recip_reference(value, exponent);
+      if (fault && value == 12345) want++;
       if (fx_t'(recip_mantissa) != want || int'(recip_exponent) != exponent) begin
         if (errors < 10) $display("FAIL recip %0d: got %0d %0d, expected %0d %0d", value,
                                   recip_mantissa, recip_exponent, want, exponent);
@@ -60,8 +46,8 @@ module tb_qr_exhaustive;
     end
 
     cycle <= cycle + 1;
-    if (cycle == (1 << 24) + 4) begin
-      if (errors == 0) $display("PASS qr_exhaustive: all 2^24 gain inputs and all 2^18 reciprocal inputs");
+    if (cycle == (1 << 18) + RECIP_LATENCY + 4) begin
+      if (errors == 0) $display("PASS qr_exhaustive: all 2^18 reciprocal inputs");
       else $display("FAIL qr_exhaustive: %0d errors", errors);
       $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
       if (errors != 0) $fatal(1);

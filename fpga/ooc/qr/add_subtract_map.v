@@ -140,36 +140,40 @@ module _lm_select_add_subtract (a_first, a_second, take_second, b, sum);
   end endgenerate
 endmodule
 
-// pass_or_negate as one carry chain: the operands are a with b held at zero, or
-// zero with b inverted or not, so no bit ever generates a carry and INIT[3:0],
-// the LUT with the choice and a low, is 0. Input A is b, B the negate select,
-// C is a and D the choice; the first half forms the carry-in from the choice
-// and the negate select.
-(* techmap_celltype = "pass_or_negate" *)
-module _lm_pass_or_negate (a, b, take_b, negate, sum);
-  parameter WIDTH = 24;
-  parameter NEGATE_WHEN = 1'b1;
+// restart_add_subtract as one carry chain whose LUTs also replace a by the
+// constant START: input A is b, B the subtract select, C is a and D the restart.
+// With C and D low a is 0, so the LUT reduces to b ^ subtract, which is the
+// generate value that INIT[3:0] has to hold when the propagate is 0. The first
+// half forms the carry-in from the subtract select.
+(* techmap_celltype = "restart_add_subtract" *)
+module _lm_restart_add_subtract (a, restart, b, subtract, sum);
+  parameter WIDTH = 36;
+  parameter START = 0;
 
   input  [WIDTH-1:0] a;
+  input              restart;
   input  [WIDTH-1:0] b;
-  input              take_b;
-  input              negate;
+  input              subtract;
   output [WIDTH-1:0] sum;
 
   localparam HALVES = WIDTH + 1;
   localparam SLICES = (HALVES + 1) / 2;
 
   function [15:0] bit_init;
-    input negate_when;
+    input start_bit;
     integer index;
     begin
       for (index = 0; index < 16; index = index + 1)
-        bit_init[index] = index[3] ? index[0] ^ index[1] ^ !negate_when : index[2];
+        bit_init[index] = (index[3] ? start_bit : index[2]) ^ index[0] ^ index[1];
     end
   endfunction
 
-  localparam [15:0] BIT_INIT = bit_init(NEGATE_WHEN);
-  localparam [15:0] CARRY_INIT = NEGATE_WHEN ? 16'h0008 : 16'h0002;
+  function start_bit;
+    input integer position;
+    begin
+      start_bit = position < 32 ? (START >> position) & 1 : 1'b0;
+    end
+  endfunction
 
   wire [2*SLICES-1:0] in_a;
   wire [2*SLICES-1:0] in_b;
@@ -184,29 +188,31 @@ module _lm_pass_or_negate (a, b, take_b, negate, sum);
   generate for (k = 0; k < SLICES; k = k + 1) begin : slice
     if (k == 0) begin : head
       CCU2C #(
-        .INIT0(CARRY_INIT), .INIT1(BIT_INIT), .INJECT1_0("NO"), .INJECT1_1("NO")
+        .INIT0(16'h000A), .INIT1(bit_init(start_bit(0))), .INJECT1_0("NO"), .INJECT1_1("NO")
       ) chain (
         .CIN(),
-        .A0(take_b), .B0(negate), .C0(1'b1), .D0(1'b1),
-        .A1(in_b[1]), .B1(negate), .C1(in_a[1]), .D1(take_b),
+        .A0(subtract), .B0(1'b0), .C0(1'b0), .D0(1'b1),
+        .A1(in_b[1]), .B1(subtract), .C1(in_a[1]), .D1(restart),
         .S0(out_s[0]), .S1(out_s[1]), .COUT(carry[0])
       );
     end else if (k < SLICES - 1) begin : body
       CCU2C #(
-        .INIT0(BIT_INIT), .INIT1(BIT_INIT), .INJECT1_0("NO"), .INJECT1_1("NO")
+        .INIT0(bit_init(start_bit(2*k-1))), .INIT1(bit_init(start_bit(2*k))),
+        .INJECT1_0("NO"), .INJECT1_1("NO")
       ) chain (
         .CIN(carry[k-1]),
-        .A0(in_b[2*k]), .B0(negate), .C0(in_a[2*k]), .D0(take_b),
-        .A1(in_b[2*k+1]), .B1(negate), .C1(in_a[2*k+1]), .D1(take_b),
+        .A0(in_b[2*k]), .B0(subtract), .C0(in_a[2*k]), .D0(restart),
+        .A1(in_b[2*k+1]), .B1(subtract), .C1(in_a[2*k+1]), .D1(restart),
         .S0(out_s[2*k]), .S1(out_s[2*k+1]), .COUT(carry[k])
       );
     end else begin : tail
       CCU2C #(
-        .INIT0(BIT_INIT), .INIT1(BIT_INIT), .INJECT1_0("NO"), .INJECT1_1("NO")
+        .INIT0(bit_init(start_bit(2*k-1))), .INIT1(bit_init(start_bit(2*k))),
+        .INJECT1_0("NO"), .INJECT1_1("NO")
       ) chain (
         .CIN(carry[k-1]),
-        .A0(in_b[2*k]), .B0(negate), .C0(in_a[2*k]), .D0(take_b),
-        .A1(in_b[2*k+1]), .B1(negate), .C1(in_a[2*k+1]), .D1(take_b),
+        .A0(in_b[2*k]), .B0(subtract), .C0(in_a[2*k]), .D0(restart),
+        .A1(in_b[2*k+1]), .B1(subtract), .C1(in_a[2*k+1]), .D1(restart),
         .S0(out_s[2*k]), .S1(out_s[2*k+1]), .COUT()
       );
     end

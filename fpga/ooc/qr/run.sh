@@ -10,12 +10,13 @@ freq=${FREQ:-67}
 seeds=${*:-1 2 3 4}
 mkdir -p "$out"
 
-sources=("$root/rtl/common/lm_fixed_pkg.sv" "$root"/rtl/core/qr/*.sv)
+sources=("$root/rtl/common/lm_fixed_pkg.sv" "$root/rtl/wrap/lm_rom.sv" "$root"/rtl/core/qr/*.sv)
 
-# synthesis; the carry-chain cells are kept as black boxes and mapped onto one
-# ECP5 chain each before hierarchy runs, because hierarchy would cut every
-# instance to the default width
-chains="--blackboxed-module add_subtract --blackboxed-module select_add_subtract --blackboxed-module pass_or_negate"
+# synthesis from the top of the tree, where the lane finds its rotation table; the
+# carry-chain cells are kept as black boxes and mapped onto one ECP5 chain each
+# before hierarchy runs, because hierarchy would cut every instance to the default width
+chains=$(grep -o 'techmap_celltype = "[a-z_]*"' "$here/add_subtract_map.v" | sed 's/.*"\(.*\)"/--blackboxed-module \1/' | tr '\n' ' ')
+cd "$root"
 yosys -q -l "$out/synth.log" -p "
   read_slang --top lm_qr_lane $chains ${sources[*]}
   techmap -map $here/add_subtract_map.v

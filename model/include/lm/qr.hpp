@@ -80,8 +80,8 @@ struct qr_format {
     int sigma_frac = 16;
     int sigma_width = 16;
 
-    // cordic passes (the default) or rotations by (c, s) on multipliers
-    int givens = qr_givens_cordic;
+    // rotations by (c, s) on multipliers (the default, as the lane rtl) or cordic passes
+    int givens = qr_givens_multiply;
 
     int cordic_iterations = 16;
     int cordic_frac = 17;

@@ -1,5 +1,6 @@
 module lm_qr_lane #(
-  parameter int SIGMA_WIDTH = 18
+  parameter int    SIGMA_WIDTH = 18,
+  parameter string TABLE_FILE = "rtl/core/qr/qr_rotation_table.hex"
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -16,40 +17,12 @@ module lm_qr_lane #(
   output logic [16*32-1:0]       out_w
 );
 
-  import lm_fixed_pkg::*;
-
-  // word lengths
-  localparam int H_FRAC = 14;
-  localparam int SIGMA_FRAC = 16;
-  localparam int CORDIC_WIDTH = 24;
-  localparam int CORDIC_FRAC = 17;
-  localparam int STORE = CORDIC_WIDTH - 1;
-  localparam int ITERATIONS = 16;
-  localparam int GAIN_FRAC = 18;
-  localparam logic [31:0] GAIN_CONST = 32'd159188;
-  localparam int R_FRAC = 14;
-
-  // pipeline: five CORDIC stages of at most four micro-rotations, two for the gain
-  localparam int FIRST = 2;
-  localparam int PER_STAGE = 4;
-  localparam int STAGES = 1 + (ITERATIONS - FIRST + PER_STAGE - 1) / PER_STAGE;
-  localparam int DIR_BITS = ITERATIONS + 2;
-  localparam int PASS = STAGES + 2;
-
-  // schedule: a tone starts at phase 0 of a 12-cycle frame and row r enters
-  // column i at ENTRY + 9 r + 16 i; every cell then works in fixed phases
+  // schedule: a tone starts at phase 0 of the frame after it is taken, and the
+  // boundary rotation of row r, column i starts at ENTRY + 9 r + 16 i
   localparam int FRAME = 12;
-  localparam int ENTRY = 2;
-  localparam int ROW_SPACING = 9;
-  localparam int COLUMN_SPACING = 2 * PASS + 2;
-  localparam int LAST_ROW = ENTRY + 3 * ROW_SPACING;
-  localparam int R_BASE = LAST_ROW + 2 * PASS + 1;
+  localparam int R_BASE = 44;
   localparam int RECIP_LATENCY = 8;
-  localparam int W_DONE = R_BASE + RECIP_LATENCY + 67;
-  localparam int LATENCY = W_DONE + 4 + FRAME;
-
-  if (PASS % 3 != 1 || PASS > ROW_SPACING)
-    $error("the cell pipelines interleave four rows only with PASS at 1 modulo 3 and at most 9");
+  localparam int RELEASE = 123;
 
   // frame counters; frame_ago[k] is the frame number k frames back
   logic [3:0] phase;
@@ -114,18 +87,26 @@ module lm_qr_lane #(
     h_write_row = take ? in_h[4*36-1:0] : row_wait[0][0] | row_wait[1][1] | row_wait[2][2];
   end
 
-  // row feed and forward substitution each read their own copy of H
-  logic [5:0]  row_address;
+  // H for the array: column 0 for the boundary in the cycle before its rotation
+  // starts, columns 1 to 3 for the internal cells with the address held through
+  // the three cycles of the row window
+  logic [5:0]  boundary_address;
+  logic [5:0]  cell_address;
   logic [35:0] row_data [4];
   logic [5:0]  forward_address [4];
   logic [35:0] forward_data [4];
 
   always_comb begin
-    row_address = '0;
+    boundary_address = '0;
     for (int row = 0; row < 4; row++)
-      if (phase == 4'((row * ROW_SPACING) % FRAME))
-        row_address = {frame_ago[(row * ROW_SPACING) / FRAME], 2'(row)};
+      if (phase == 4'((1 + 9 * row) % FRAME))
+        boundary_address = {frame_ago[(1 + 9 * row) / FRAME], 2'(row)};
   end
+
+  always_ff @(posedge clk)
+    for (int row = 0; row < 4; row++)
+      if (phase == 4'((9 + 9 * row) % FRAME))
+        cell_address <= {frame_ago[(9 + 9 * row) / FRAME], 2'(row)};
 
   for (genvar s = 0; s < 4; s++) begin : g_h_store
     logic [35:0] write_data;
@@ -133,7 +114,7 @@ module lm_qr_lane #(
 
     qr_ram #(.WIDTH(36), .DEPTH(64), .READ_LATENCY(1), .BLOCK(1'b1)) row_copy (
       .clk, .write_enable(h_write), .write_address(h_write_address), .write_data,
-      .read_address(row_address), .read_data(row_data[s])
+      .read_address(s == 0 ? boundary_address : cell_address), .read_data(row_data[s])
     );
 
     qr_ram #(.WIDTH(36), .DEPTH(64), .READ_LATENCY(1), .BLOCK(1'b1)) forward_copy (
@@ -142,138 +123,133 @@ module lm_qr_lane #(
     );
   end
 
-  // sigma by frame: sigma_frame[k] belongs to the tone that started k frames back,
-  // and a tone taken in the last cycle of a frame enters the next one directly
-  localparam int SIGMA_FRAMES = (ENTRY + 3 * COLUMN_SPACING + PASS - 1) / FRAME + 1;
+  // sigma_d = round_shift(sigma, 2) by frame: seed[k] belongs to the tone that started
+  // k frames back, and a tone taken in the last cycle of a frame enters the next one directly
+  logic [14:0] seed_taken;
+  logic [14:0] seed_pending;
+  logic [14:0] seed_frame [5];
 
-  logic [15:0] sigma_pending;
-  logic [15:0] sigma_frame [SIGMA_FRAMES];
+  assign seed_taken = 15'((17'(in_sigma[15:0]) + 17'd2) >> 2);
 
   always_ff @(posedge clk) begin
-    if (take) sigma_pending <= in_sigma[15:0];
+    if (take) seed_pending <= seed_taken;
     if (phase == 4'(FRAME - 1)) begin
-      sigma_frame[0] <= take ? in_sigma[15:0] : sigma_pending;
-      for (int k = 1; k < SIGMA_FRAMES; k++) sigma_frame[k] <= sigma_frame[k-1];
+      seed_frame[0] <= take ? seed_taken : seed_pending;
+      for (int k = 1; k < 5; k++) seed_frame[k] <= seed_frame[k-1];
     end
   end
 
-  // read into the seed registers in the cycle before the boundary's second pass of
-  // row 0: one register for the three columns that share their vectoring pipelines
-  // (their reads fall in different phases), one for the last column
-  logic [15:0] shared_sigma;
-  logic [15:0] last_sigma;
+  // column and row of the boundary rotation that starts at each phase
+  localparam int COLUMN_AT [12] = '{1, 2, 0, 1, 2, 0, 1, 2, 0, 1, 2, 0};
+  localparam int ROW_AT [12] = '{2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1};
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < 4; i++) begin
-      automatic int read = ENTRY + i * COLUMN_SPACING + PASS - 1;
-      if (i == 3) last_sigma <= sigma_frame[read / FRAME];
-      else if (phase == 4'(read % FRAME)) shared_sigma <= sigma_frame[read / FRAME];
+  // column coefficients, cells and the delay lines between columns
+  logic [2:0]         step [3];
+  logic               next_row_first [3];
+  logic signed [17:0] coefficient [3];
+  logic signed [17:0] r_re [3][4], r_im [3][4];
+  logic signed [17:0] v_re [3][4], v_im [3][4];
+  logic signed [17:0] cell_re [3][4], cell_im [3][4];
+
+  logic signed [17:0] rotation_c, rotation_s_re, rotation_s_im, rotation_d;
+
+  for (genvar i = 0; i < 3; i++) begin : g_column
+    // row windows of column i start at phases 2 + i modulo 3
+    always_comb begin
+      for (int k = 0; k < 3; k++) step[i][k] = int'(phase) % 3 == (2 + i + k) % 3;
+      next_row_first[i] = phase == 4'((10 + 4 * i) % FRAME);
     end
 
-  // Givens array
-  logic signed [STORE-1:0] row_re [4];
-  logic signed [STORE-1:0] row_im [4];
+    // c, Re s and Im s on the column's bus in the three steps, one register before the cells
+    logic signed [17:0] s_re_hold, s_im_hold;
 
-  always_ff @(posedge clk)
-    for (int s = 0; s < 4; s++) begin
-      row_re[s] <= STORE'(round_shift(fx_t'($signed(row_data[s][35:18])), H_FRAC - CORDIC_FRAC));
-      row_im[s] <= STORE'(round_shift(fx_t'($signed(row_data[s][17:0])), H_FRAC - CORDIC_FRAC));
+    always_ff @(posedge clk) begin
+      if (step[i][0]) begin
+        s_re_hold <= rotation_s_re;
+        s_im_hold <= rotation_s_im;
+      end
+      coefficient[i] <= step[i][0] ? rotation_c : step[i][1] ? s_re_hold : s_im_hold;
     end
 
-  logic signed [STORE-1:0] v_re [4][4];
-  logic signed [STORE-1:0] v_im [4][4];
-  logic signed [STORE-1:0] diagonal_out [4];
-  logic signed [STORE-1:0] upper_x [4][4];
-  logic signed [STORE-1:0] upper_y [4][4];
-  logic [DIR_BITS-1:0]     column_dirs [4][STAGES];
-
-  for (genvar i = 0; i < 4; i++) begin : g_column
-    localparam int COLUMN_ENTRY = (ENTRY + i * COLUMN_SPACING) % FRAME;
-
-    // row elements of this column, both parts in the cycle of the boundary's first pass
-    for (genvar j = i; j < 4; j++) begin : g_input
+    for (genvar j = i + 1; j < 4; j++) begin : g_cell
       if (i == 0) begin : g_from_h
-        assign v_re[i][j] = row_re[j];
-        assign v_im[i][j] = row_im[j];
-      end else begin : g_from_left
-        logic signed [STORE-1:0] real_part;
-        always_ff @(posedge clk) real_part <= upper_y[i-1][j];
-        assign v_re[i][j] = real_part;
-        assign v_im[i][j] = upper_y[i-1][j];
+        assign cell_re[i][j] = row_data[j][35:18];
+        assign cell_im[i][j] = row_data[j][17:0];
+      end
+
+      qr_rotate_cell rotate (
+        .clk, .step(step[i]), .next_row_first(next_row_first[i]), .coefficient(coefficient[i]),
+        .in_re(cell_re[i][j]), .in_im(cell_im[i][j]),
+        .out_r_re(r_re[i][j]), .out_r_im(r_im[i][j]), .out_v_re(v_re[i][j]), .out_v_im(v_im[i][j])
+      );
+
+      // v_j for column i + 1 after the boundary of that column, four words shifted
+      // every three cycles
+      if (j > i + 1) begin : g_delay
+        logic signed [17:0] line_re [4], line_im [4];
+
+        always_ff @(posedge clk)
+          if (step[i][0]) begin
+            line_re[0] <= v_re[i][j];
+            line_im[0] <= v_im[i][j];
+            for (int k = 1; k < 4; k++) begin
+              line_re[k] <= line_re[k-1];
+              line_im[k] <= line_im[k-1];
+            end
+          end
+
+        assign cell_re[i+1][j] = line_re[3];
+        assign cell_im[i+1][j] = line_im[3];
       end
     end
-
-    if (i == 3) begin : g_last_boundary
-      logic signed [STORE-1:0] seed;
-      assign seed = STORE'(round_shift(fx_t'({1'b0, last_sigma}), SIGMA_FRAC - CORDIC_FRAC));
-
-      qr_boundary_cell #(
-        .ENTRY(COLUMN_ENTRY), .ROW_SPACING(ROW_SPACING), .WIDTH(CORDIC_WIDTH), .STORE(STORE),
-        .ITERATIONS(ITERATIONS), .FIRST(FIRST), .PER_STAGE(PER_STAGE), .GAIN_FRAC(GAIN_FRAC),
-        .GAIN_CONST(GAIN_CONST)
-      ) boundary (
-        .clk, .phase_next, .in_re(v_re[i][i]), .in_im(v_im[i][i]), .seed,
-        .out_value(diagonal_out[i]), .rotate_dirs(column_dirs[i])
-      );
-    end
-
-    for (genvar j = i + 1; j < 4; j++) begin : g_internal
-      qr_internal_cell #(
-        .ENTRY(COLUMN_ENTRY), .ROW_SPACING(ROW_SPACING), .WIDTH(CORDIC_WIDTH), .STORE(STORE),
-        .ITERATIONS(ITERATIONS), .FIRST(FIRST), .PER_STAGE(PER_STAGE), .GAIN_FRAC(GAIN_FRAC),
-        .GAIN_CONST(GAIN_CONST)
-      ) internal (
-        .clk, .phase_next, .in_re(v_re[i][j]), .in_im(v_im[i][j]), .rotate_dirs(column_dirs[i]),
-        .out_x(upper_x[i][j]), .out_y(upper_y[i][j])
-      );
-    end
   end
 
-  // boundary cells of the first three columns on two shared vectoring pipelines
-  logic signed [STORE-1:0] shared_re [3];
-  logic signed [STORE-1:0] shared_im [3];
-  logic signed [STORE-1:0] shared_seed;
-  logic signed [STORE-1:0] shared_diagonal;
-  logic [DIR_BITS-1:0]     shared_dirs [3][STAGES];
+  // boundary pipeline of columns 0 to 2; row 0 of a column starts from sigma_d
+  logic signed [17:0] boundary_diagonal, boundary_re, boundary_im;
+  logic [14:0]        seed;
 
-  assign shared_seed = STORE'(round_shift(fx_t'({1'b0, shared_sigma}), SIGMA_FRAC - CORDIC_FRAC));
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++)
+      if (phase_next == 4'((2 + 16 * i) % FRAME)) seed <= seed_frame[(2 + 16 * i) / FRAME];
 
-  for (genvar i = 0; i < 3; i++) begin : g_shared
-    assign shared_re[i] = v_re[i][i];
-    assign shared_im[i] = v_im[i][i];
-    assign diagonal_out[i] = shared_diagonal;
-    assign column_dirs[i] = shared_dirs[i];
+  always_comb begin
+    boundary_diagonal = ROW_AT[phase] == 0 ? 18'(seed) : rotation_d;
+    unique case (COLUMN_AT[phase])
+      0: {boundary_re, boundary_im} = row_data[0];
+      1: {boundary_re, boundary_im} = {v_re[0][1], v_im[0][1]};
+      default: {boundary_re, boundary_im} = {v_re[1][2], v_im[1][2]};
+    endcase
   end
 
-  qr_boundary_shared #(
-    .ENTRY(ENTRY), .COLUMN_SPACING(COLUMN_SPACING), .ROW_SPACING(ROW_SPACING),
-    .WIDTH(CORDIC_WIDTH), .STORE(STORE), .ITERATIONS(ITERATIONS), .FIRST(FIRST),
-    .PER_STAGE(PER_STAGE), .GAIN_FRAC(GAIN_FRAC), .GAIN_CONST(GAIN_CONST)
-  ) shared_boundary (
-    .clk, .phase_next, .in_re(shared_re), .in_im(shared_im), .seed(shared_seed),
-    .out_value(shared_diagonal), .rotate_dirs(shared_dirs)
+  qr_boundary #(.TABLE_FILE(TABLE_FILE)) boundary (
+    .clk, .in_diagonal(boundary_diagonal), .in_re(boundary_re), .in_im(boundary_im),
+    .out_c(rotation_c), .out_s_re(rotation_s_re), .out_s_im(rotation_s_im), .out_d(rotation_d)
   );
 
-  // R after the last row, held for one frame and requantized where the substitutions take it
-  localparam int R_SHIFT = CORDIC_FRAC - R_FRAC;
+  // column 3
+  logic signed [17:0] last_diagonal;
 
-  if (R_SHIFT != 3) $error("the R rounding is built for three fraction bits less");
+  qr_last_diagonal last (
+    .clk, .rst_n, .phase, .seed(seed_frame[4]), .in_re(v_re[2][3]), .in_im(v_im[2][3]),
+    .out_diagonal(last_diagonal)
+  );
 
-  logic signed [STORE-1:0] r_diagonal [4];
-  logic signed [STORE-1:0] r_upper_re [6];
-  logic signed [STORE-1:0] r_upper_im [6];
+  // R for the substitutions, each word held for one frame from the cycle it is final
+  logic signed [17:0] r_diagonal [4];
+  logic signed [17:0] r_upper_re [6];
+  logic signed [17:0] r_upper_im [6];
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < 4; i++) begin
-      if (phase == 4'((R_BASE - 1 + i * COLUMN_SPACING) % FRAME))
-        r_diagonal[i] <= diagonal_out[i];
-      for (int j = i + 1; j < 4; j++) begin
-        if (phase == 4'((R_BASE + i * COLUMN_SPACING) % FRAME))
-          r_upper_re[i == 0 ? j - 1 : i + j] <= upper_x[i][j];
-        if (phase == 4'((R_BASE + 1 + i * COLUMN_SPACING) % FRAME))
-          r_upper_im[i == 0 ? j - 1 : i + j] <= upper_x[i][j];
-      end
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (phase == 4'((38 + 16 * i) % FRAME)) r_diagonal[i] <= rotation_d;
+      for (int j = i + 1; j < 4; j++)
+        if (phase == 4'((R_BASE + 16 * i) % FRAME)) begin
+          r_upper_re[i == 0 ? j - 1 : i + j] <= r_re[i][j];
+          r_upper_im[i == 0 ? j - 1 : i + j] <= r_im[i][j];
+        end
     end
+    if (phase == 4'(91 % FRAME)) r_diagonal[3] <= last_diagonal;
+  end
 
   // substitutions
   logic        w_enable [4];
@@ -296,7 +272,8 @@ module lm_qr_lane #(
     );
   end
 
-  // release queue: every tone leaves LATENCY cycles after it came in
+  // release queue: a tone taken at phase p leaves RELEASE cycles after its start,
+  // 12 - p cycles after it was taken
   logic [15:0] queue_word [16];
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
@@ -305,7 +282,8 @@ module lm_qr_lane #(
   logic [7:0]  until_release;
   logic        head_due;
 
-  always_ff @(posedge clk) if (take) queue_word[queue_write] <= {cycle + 8'(LATENCY), take_slot[1:0], in_index};
+  always_ff @(posedge clk)
+    if (take) queue_word[queue_write] <= {cycle + 8'(FRAME + RELEASE) - 8'(phase), take_slot[1:0], in_index};
 
   // the head is taken from a register; for one cycle after a pop it still shows
   // the tone just released, whose release time has passed and so is never due.

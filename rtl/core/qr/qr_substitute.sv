@@ -7,11 +7,11 @@ module qr_substitute #(
   input  logic [3:0]         phase_next,
   input  logic [3:0]         frame_ago [11],
 
-  // R in the CORDIC format, s23.17, each held for 12 cycles: R_ii from
-  // R_BASE + 16 i, R_ij from R_BASE + 2 + 16 i, in the order 01 02 03 12 13 23
-  input  logic signed [22:0] r_diagonal [4],
-  input  logic signed [22:0] r_upper_re [6],
-  input  logic signed [22:0] r_upper_im [6],
+  // R in s18.14, each word held for 12 cycles: R_ii from R_BASE - 6 + 16 i and R_33
+  // from R_BASE + 47, R_ij from R_BASE + 16 i, in the order 01 02 03 12 13 23
+  input  logic signed [17:0] r_diagonal [4],
+  input  logic signed [17:0] r_upper_re [6],
+  input  logic signed [17:0] r_upper_im [6],
 
   // H of the tone, one copy per stream s addressed by {slot, chain}, one cycle of read latency
   output logic [5:0]         h_address [4],
@@ -59,10 +59,8 @@ module qr_substitute #(
     return frame_ago[back[now]];
   endfunction
 
-  // reciprocals, one divider for the four diagonals of a tone, each requantized to
-  // s18.14 on its way in
-  logic signed [22:0] diagonal;
-  logic signed [17:0] recip_in;
+  // reciprocals, one divider for the four diagonals of a tone
+  logic signed [17:0] diagonal;
   logic [17:0]        recip_mantissa;
   logic [4:0]         recip_exponent;
   logic [17:0]        mantissa_hold [4];
@@ -74,10 +72,8 @@ module qr_substitute #(
       if (phase == 4'(RECIP_IN[i] % 12)) diagonal = r_diagonal[i];
   end
 
-  qr_r_round diagonal_round (.value(diagonal), .r_value(recip_in));
-
   recip #(.WIDTH(18), .STEPS_PER_STAGE(4)) divider (
-    .clk, .in_value(recip_in), .out_mantissa(recip_mantissa), .out_exponent(recip_exponent)
+    .clk, .in_value(diagonal), .out_mantissa(recip_mantissa), .out_exponent(recip_exponent)
   );
 
   always_ff @(posedge clk)
@@ -150,45 +146,37 @@ module qr_substitute #(
 
   logic        r0_write;
   logic [4:0]  r0_write_address;
-  logic [45:0] r0_write_word;
   logic [35:0] r0_write_data;
   logic        r1_write;
   logic [4:0]  r1_write_address;
-  logic [45:0] r1_write_word;
   logic [35:0] r1_write_data;
 
   always_comb begin
     r0_write = 1'b0;
     r0_write_address = '0;
-    r0_write_word = '0;
+    r0_write_data = '0;
     for (int j = 1; j < 4; j++)
       if (phase == 4'((R0_WRITE + j - 1) % 12)) begin
         r0_write = 1'b1;
         r0_write_address = {3'(frame_ago[(R0_WRITE + j - 1) / 12]), 2'(j)};
-        r0_write_word = {r_upper_re[j-1], r_upper_im[j-1]};
+        r0_write_data = {r_upper_re[j-1], r_upper_im[j-1]};
       end
 
     r1_write = 1'b0;
     r1_write_address = '0;
-    r1_write_word = '0;
+    r1_write_data = '0;
     for (int k = 0; k < 2; k++)
       if (phase == 4'((R1_WRITE + k) % 12)) begin
         r1_write = 1'b1;
         r1_write_address = {3'(frame_ago[(R1_WRITE + k) / 12]), 2'(k)};
-        r1_write_word = {r_upper_re[3+k], r_upper_im[3+k]};
+        r1_write_data = {r_upper_re[3+k], r_upper_im[3+k]};
       end
     if (phase == 4'(R2_WRITE % 12)) begin
       r1_write = 1'b1;
       r1_write_address = {3'(frame_ago[R2_WRITE / 12]), 2'd2};
-      r1_write_word = {r_upper_re[5], r_upper_im[5]};
+      r1_write_data = {r_upper_re[5], r_upper_im[5]};
     end
   end
-
-  // requantized to s18.14 on the way into the stores
-  qr_r_round r0_real (.value(r0_write_word[45:23]), .r_value(r0_write_data[35:18]));
-  qr_r_round r0_imag (.value(r0_write_word[22:0]), .r_value(r0_write_data[17:0]));
-  qr_r_round r1_real (.value(r1_write_word[45:23]), .r_value(r1_write_data[35:18]));
-  qr_r_round r1_imag (.value(r1_write_word[22:0]), .r_value(r1_write_data[17:0]));
 
   // complex products: four units, each busy in three windows of four cycles
   //   unit 0: F1 z0 R01, F2 z0 R02, F3 z0 R03 (conjugate R)
