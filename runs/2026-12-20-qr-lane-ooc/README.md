@@ -69,6 +69,7 @@ differs between them.
 | 10 | ea32d4c | 16,939 | 9,373 | 22 | 21 | 13 | 73.3 / 74.6 / 71.9 / 71.1 |
 | 11 | 88afb46 | 15,672 | 8,965 | 22 | 21 | 13 | 73.5 / 74.7 / 70.6 / 71.5 |
 | 12 | e4f24d0 | 15,652 | 8,973 | 22 | 21 | 13 | 75.8 / 73.9 / 73.8 / 75.6 |
+| 13 | 443f1d8 | 8,572 | 9,252 | 53 | 34 | 33 | 72.6 / 72.4 / 75.9 / 72.5 |
 
 Attempt 1 also carried the port connections of `qr_sum_step` that landed
 with attempt 2. Attempt 5 meets 67 MHz on seed 2 only and misses by up to
@@ -245,9 +246,66 @@ into each chain held at 0. That netlist keeps the stores in registers, so it
 does not model block RAM. `make -C tb/core_smoke test` passes with the lane of attempt 12 (9 tags,
 0 differences).
 
+## Attempt 13
+
+The lane was rebuilt for the multiplier arithmetic of the Weights chapter:
+no CORDIC pipeline and no gain correction. A shared nine-stage boundary
+pipeline serves columns 0 to 2 (normalizing shift, three squares on
+MULT18X18D, the rotation tables in a 4,096 x 56 ROM behind `lm_rom`, the two
+11 x 11 interpolation products in LUTs, three coefficient products), six
+internal cells form each output part as the exact sum of three 18 x 18
+products on one multiplier with an accumulator, and column 3 squares v_3 on
+one multiplier and takes a two-bit-per-cycle square root. The reciprocal,
+the substitutions, the stores and the release are those of attempt 12, fed
+with s18.14 words, so their five R rounding chains are gone. The accumulator
+of a cell is a new carry-chain cell (`restart_add_subtract`) whose LUTs also
+replace the sum by the rounding half at the start of a row, one LUT4 per bit;
+it is mapped by `add_subtract_map.v` like the other chain cells, and
+`pass_or_negate` left the map with the CORDIC passes.
+
+The run is `fpga/ooc/qr/run.sh 1 2` and `fpga/ooc/qr/run.sh 3 4` at 67 MHz
+on the lane of commit 443f1d8 (seeds 1 and 2 on the same RTL before one
+function of the boundary pipeline was renamed for lint; both netlists have
+the same cell counts). The synthesized netlist has 53
+MULT18X18D, the budget of the Weights chapter, and the rotation table takes 13
+of the 34 DP16KD (yosys packs the 56-bit word as three columns of 1,024 x 18
+in four banks and one of 8,192 x 2), against 14 in the chapter's count.
+
+    Info: 	        TRELLIS_COMB:    8572/  83640    10%
+    Info: 	          MULT18X18D:      53/    156    33%
+    Info: Max frequency for clock 'clk': 72.60 MHz (PASS at 67.00 MHz)
+    Info: Max frequency for clock 'clk': 75.88 MHz (PASS at 67.00 MHz)
+
+The worst path of seeds 1 and 2 (13.8 ns, 8.7 ns of it routing) is the one
+of attempt 12: a window register of the substitutions through the mantissa
+selection into a scaling multiplier and its shifter. Of the 8,572 LUT4, by
+the names in the routed netlist of seed 1, the substitutions take 3,857, the
+six internal cells 2,270, the boundary pipeline 1,370, column 3 351 and the
+H stores, column buses, delay lines and release about 720, against 4,500,
+2,300, 1,160, 260 and 0 in the chapter's estimate.
+
+| | Attempt 12 | Attempt 13 |
+|---|---|---|
+| LUT4 | 15,652 | 8,572 |
+| Registers | 8,973 | 9,252 |
+| MULT18X18D | 22 | 53 |
+| EBR | 21 | 34 |
+| Distributed RAM | 13 | 33 |
+| Worst seed | 73.8 MHz | 72.4 MHz |
+
+The lane is bit-exact against `qr_vectors 1 2000` with the multiplier
+arithmetic in all three runs of `make -C tb/qr` (latency 134, 123 to 134 with
+random gaps, 134 after the reset), and `make -C tb/qr_smoke test` passes.
+The generic netlist run (`make -C tb/qr_smoke netlist`) was not repeated for
+this lane, so the new chain cell is checked in simulation of its behavioural
+model only.
+
 ## Placement
 
 ![placement, attempt 12, seed 3](placement.png)
+
+The picture is still that of attempt 12; the placement of attempt 13 was
+drawn in the run folder and not committed.
 
 The picture (drawn by `fpga/ooc/qr/placement_png.py` from the routed
 netlist) shows logic slices in grey, multipliers in red and block RAM in
@@ -255,19 +313,14 @@ blue. The static placer still spreads the lane over half the device height.
 
 ## Open points
 
-- The lane needs 15,652 LUT4 and meets 67 MHz on all four seeds (73.8 to
-  75.8 MHz), out of context. The full device was not built with the lane, so
-  the loss of fmax in the full placement is not measured. Two lanes take 37%
-  of the device's LUT4 and 42 of its 208 EBR.
-- The lane uses 22 MULT18X18D, above the 20 of its budget: four
-  four-multiplier complex units and three two-multiplier scaling units, all
-  busy in every window. Three-multiplier complex products would need 19-bit
-  pre-sums of the 18-bit operands and a correction term per product to stay
-  exact. No gain correction was moved onto multipliers: one correction now
-  takes about 165 LUT4, and on two MULT18X18D (24 by 16 bits) it would still
-  need an adder of about 26 LUT4 and its saturation, so the 15 corrections
-  would save about 1,700 LUT4 for 30 blocks a lane, 60 for two lanes, which
-  is every spare multiplier of the device.
+- From attempt 13 the lane needs 8,572 LUT4 and meets 67 MHz on all four
+  seeds (72.4 to 75.9 MHz), out of context, inside the 11,000 LUT4 limit. The
+  full device was not built with this lane, so the loss of fmax in the full
+  placement is not measured. Two lanes take 20% of the device's LUT4, 106 of
+  its 156 MULT18X18D and 68 of its 208 EBR.
+- Up to attempt 12 the lane used 22 MULT18X18D, above the 20 of its budget;
+  the multiplier lane of attempt 13 uses 53 by design (Weights chapter,
+  device totals).
 - The block stores rely on no used read meeting a write of the same word,
   which the lane testbench checks in simulation only.
 - The H rows of a tone are staged on the assumption, stated in the weight
