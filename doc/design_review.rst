@@ -170,9 +170,9 @@ weight lane's multiplier design (Weights chapter).
        model follows bit for bit.
      - Model test ``test_qr --set givens=1``: exhaustive table sweep, y
        within 1.49 LSB and root within 1.16 LSB (bar 2), weight bars met;
-       implementation loss run of 2026-12-21 with ``qr.givens=1``. The
-       MULT18X18D count of the lane's netlist is checked by the lane's
-       out-of-context run once the lane RTL exists.
+       implementation loss run of 2026-12-21 with ``qr.givens=1``; the
+       lane's out-of-context run (attempt 13): 53 MULT18X18D in the
+       netlist.
    * - R15
      - The rotation table (contents built at elaboration) sits directly in
        DP16KD and the delay lines are distributed RAM, so the ASIC RTL holds
@@ -180,8 +180,8 @@ weight lane's multiplier design (Weights chapter).
      - medium
      - The table is a ROM behind the ``lm_rom`` wrapper, loaded from a
        generated hex file. The delay lines are flops.
-     - Lane testbench (``tb/qr``) bit-exact against the model with
-       ``givens = 1``, once the lane RTL exists; not yet run.
+     - Lane testbench (``tb/qr``) bit-exact against the model, with every
+       word of the table file compared with the model's table functions.
    * - R16
      - The weight range ends near 36 dB: W is bounded by 1 / (2 sigma), 50
        at 40 dB against the s16.10 limit of 32. At 40 dB the correlated and
@@ -201,8 +201,7 @@ weight lane's multiplier design (Weights chapter).
      - Each R_ii is taken into its own register at 38 + 16i (phases 2, 6,
        10), R_33 at 91 (phase 7), and the reciprocal reads them at 45, 60,
        76 and 92.
-     - Lane testbench (``tb/qr``) with ``givens = 1``, once the lane RTL
-       exists; not yet run.
+     - Lane testbench (``tb/qr``), bit-exact in all three runs.
    * - R18
      - The lane latency of 134 cycles is not one number: the wait for the
        next frame is 1 to 12 cycles, and the frame phase after reset is not
@@ -211,8 +210,8 @@ weight lane's multiplier design (Weights chapter).
      - Frames start at the first cycle with rst_n high. A tone starts at the
        next frame, and out_valid follows its start by 123 cycles, so the
        latency is 123 to 134 cycles.
-     - Lane testbench, exact output cycle of every tone and both ends of
-       the range, once the lane RTL exists; not yet run.
+     - Lane testbench (``tb/qr``): exact output cycle of every tone, and
+       both 123 and 134 cycles in the run with random gaps.
    * - R19
      - The array range held only for sqrt(sigma_d^2 + norm(h_j)^2) below
        7.992: H[0][0] = 7.95 with a full noise word saturates R_00. The
@@ -232,8 +231,8 @@ weight lane's multiplier design (Weights chapter).
      - low
      - The stored slopes are 11 and 10 bits, so the word is 56 bits in 14
        DP16KD of 4,096 x 4. Every lane keeps its own table.
-     - DP16KD count of the lane's out-of-context run, once the lane RTL
-       exists.
+     - Lane's out-of-context run (attempt 13): 34 DP16KD, 13 of them for
+       the table.
    * - R21
      - The delay lines of v were budgeted at 150 LUT4, where three 36 x 16
        distributed RAMs take 162 LUT4 sites (324 with the H rows).
@@ -241,5 +240,4 @@ weight lane's multiplier design (Weights chapter).
      - The three v delay lines are four-stage flop chains with a clock
        enable (no LUT4), and the rows of H are read from the H store twice
        instead of delayed.
-     - LUT4 count of the lane's out-of-context run, once the lane RTL
-       exists.
+     - Lane's out-of-context run (attempt 13): 8,572 LUT4 for the lane.

@@ -190,7 +190,8 @@ The four tables are read at one address. The stored word is 56 bits:
 most 2,042), ``qr_sqrt_base(n)`` in 18 bits and ``qr_sqrt_slope(n) >> 6``
 in 10 bits (at most 1,023), in this order from the most significant bit.
 The table is a ROM of 4,096 words behind the ROM wrapper (``lm_rom``), which
-maps it to 14 DP16KD of 4,096 x 4 on the FPGA and to a ROM macro on an ASIC.
+maps it to block RAM on the FPGA (14 DP16KD of 4,096 x 4, where yosys finds
+a packing into 13) and to a ROM macro on an ASIC.
 Entries 0 to 255 are zero and never read. The contents are a hex file that
 a script writes from the integer definitions above, committed with the
 script. Every lane has its own table, so the lanes share no block RAM.
@@ -432,8 +433,8 @@ cell (i, j) for cell (i + 1, j + 1) or further, (0, 2) to (1, 2),
 36-bit registers that shift once every three cycles. The rows of H need no
 delay line, because each row is read from the H store twice, column 0 for
 the boundary and columns 1 to 3 nine cycles later for the internal cells.
-The rotation table is the ``lm_rom`` above, and the H, reciprocal and W
-stores stay the two-port RAMs (``qr_ram``) of the CORDIC lane.
+The rotation table is the ``lm_rom`` above, and the H, R, z, reciprocal and
+W stores stay the two-port RAMs (``qr_ram``) of the CORDIC lane.
 
 The boundary pipeline serves columns 0 to 2 in turn. Its normalized parts
 wait in registers for the coefficient products, and the three coefficients
