@@ -48,9 +48,8 @@ Rates
 
 A lane word takes four rx_sclk cycles, so a record period of 150 words is
 600 rx_sclk cycles (4 us). The framer writes at most 162 entries per period
-(SYNC, 160 WORD, END), which is 2.56 Gb/s of stored words. It writes at most
-in every second cycle, so the entries of a period take at least 324 of the
-600 cycles. A weight frame is 228 words per lane, 912 tx_sclk cycles
+(SYNC, 160 WORD, END), which is 27% of the rx_sclk cycles and 2.56 Gb/s of
+stored words. A weight frame is 228 words per lane, 912 tx_sclk cycles
 (6.08 us) against the shortest slot of 352 core cycles (7.04 us), so the tx
 lanes are 86% busy at the shortest slot. Sixteen weight FIFO entries per
 tone every 6 core cycles is 133 M entries per second against one entry per
@@ -59,14 +58,16 @@ tx_sclk cycle.
 Receive lanes
 -------------
 
-Lane ``l`` takes ``rx_nibbles[4l+3:4l]``, bit ``4l+3`` first. The last 35
+Lane ``l`` takes ``rx_nibbles[4l+3:4l]``, bit ``4l+3`` first. The last 19
 received bits are kept, and in every cycle the word ending at each of the
-four bit positions of the newest nibble is compared with the sync words,
-so all sixteen word alignments are examined at once and no bit slip is
-stepped through. A candidate is a sync word (``0xF0C`` and one type bit)
-immediately preceded by the idle word ``0x5A5A``. Every record period ends
-with idle words on every lane, so a candidate is found within one period,
-and 28 fixed bits make a false candidate in payload unlikely.
+four bit positions of the newest nibble is compared with the sync words and
+the idle word, so all sixteen word alignments are examined at once and no
+bit slip is stepped through. Each idle comparison is kept for four cycles,
+until the word that follows it has arrived. A candidate is a sync word
+(``0xF0C`` and one type bit) immediately preceded by the idle word
+``0x5A5A``. Every record period ends with idle words on every lane, so a
+candidate is found within one period, and 28 fixed bits make a false
+candidate in payload unlikely.
 
 .. list-table:: Lane alignment states
    :header-rows: 1
@@ -141,17 +142,18 @@ fourth decision word completes one of words 0 to 31. The words go into one
 half of a two-half record buffer (``lm_sram_dp``, 512 x 64, four DP16KD read
 through their output registers), while the other half is read out to the
 FIFO. A period's entries therefore leave between word 129 of that period and
-about word 61 of the next. All
+about word 21 of the next. All
 other fields of SYNC, END and BADSYNC entries are zero, and every entry
 carries the epoch bit as the supervisor sets it.
 
 The FIFO write port is ``record_write``, ``record_data`` and
-``record_full``. An entry is written when ``record_write`` is high. The
-framer registers ``record_full`` before using it, and it writes only in a
-cycle that follows one in which ``record_full`` was low and nothing was
-written, because the FIFO cannot have filled since then. ``record_write`` is
-therefore never high in two consecutive cycles or while ``record_full`` is
-high, and a full FIFO stalls the framer. When a
+``record_full``. An entry is written when ``record_write`` is high, which is
+never while ``record_full`` is high. The entry register that drives the
+port has a spill register behind it. An entry that finds the FIFO full
+moves there while the next one is taken, and the FIFO is given the spill
+register first. The emitter therefore stops on registered state, one entry
+after the FIFO fills, and ``record_full`` reaches only the two registers. A
+full FIFO stalls the framer. When a
 record period ends while both buffer halves or both places of the two-deep
 period queue are still taken, the framer raises ``overflow``, which the
 supervisor treats as lost framing. At the specified rates this does not
@@ -356,15 +358,15 @@ first good END of an enabled period. Retrains over 12,500 mem cycles
    * - aligned status to mem, enable back to rx
      - 0.5 us
    * - first enabled period, its last CRC word and its END on mem
-     - 9.1 us
+     - 8.0 us
    * - total
-     - 64.4 us
+     - 63.3 us
 
 After a clock loss the detection takes 0.5 us and the drain runs while the
 clock is away. From the return of the forwarded clock the retrain takes at
-most 0.5 + 30.2 = 30.7 us (the heartbeat check and the steps from the
-restart on), so an outage of up to 69 us retrains within 100 us of the
-loss. A longer outage retrains within 30.7 us of the clock's return.
+most 0.5 + 29.1 = 29.6 us (the heartbeat check and the steps from the
+restart on), so an outage of up to 70 us retrains within 100 us of the
+loss. A longer outage retrains within 29.6 us of the clock's return.
 
 Resets and crossings
 --------------------
@@ -433,8 +435,10 @@ The rx registers are in the supervisor and answer two cycles after a
 request at any time, also while rx_sclk is stopped. The supervisor registers
 the request and its fields on entry, so that the bridge's request and the
 register decode do not form one path across the device. Counters saturate,
-except the two 32-bit record counters, which wrap. A read of an unused
-address returns zero.
+except the two 32-bit record counters, which wrap. The lane CRC error
+counters share one incrementer and are updated one lane per cycle, so a
+failure reaches its counter up to nine mem cycles after the status that
+reports it. A read of an unused address returns zero.
 
 .. list-table:: Supervisor register port, mem clock
    :header-rows: 1
@@ -617,8 +621,7 @@ rx_sclk and tx_sclk. The sequencers of the tap controller and the supervisor
 keep one flop per state and act on events and thresholds registered a cycle
 ahead, such as a timer's end, a lane's tail fit or a window comparison, and
 a lane checks for a sync word as the word is registered. Apart from the rx
-reset register and the framer's write cadence, none of this moves the
-behaviour above by a cycle.
+reset register, none of this moves the behaviour above by a cycle.
 
 The record buffer and the tone ring are read through the block RAM's own
 output register (``lm_sram_dp`` with ``OUTPUT_REGISTER``), which takes the
@@ -627,10 +630,10 @@ the same latency. Its clock-to-output time is 0.72 ns in the speed grade 8
 model, against 4.26 ns from the read latch. The buffer's output register is
 enabled when the emitter takes a word, and the ring's in every cycle.
 
-The record FIFO's full flag is registered in the framer before it gates
-the emitter, as stated under Record framing, so that the FIFO's pointer
-compare and the emitter's state never form one path, wherever the two are
-placed on the device.
+The emitter of the framer stops on its own registers, and the record
+FIFO's full flag only steers the entry and spill registers (Record
+framing), so that the FIFO's pointer compare and the emitter's state never
+form one path, wherever the two are placed on the device.
 
 Ports
 -----

@@ -275,10 +275,8 @@ module lm_link_supervisor
       record_bad_count    <= '0;
       badsync_count       <= '0;
       overflow_count      <= '0;
-      for (int l = 0; l < LANES; l++) begin
-        lane_crc_errors[l] <= '0;
-        lane_state[l]      <= '0;
-      end
+      for (int l = 0; l < LANES; l++)
+        lane_state[l] <= '0;
     end else begin
       timer          <= timer == '1 ? timer : timer + 19'd1;
       timer_zero     <= 1'b0;
@@ -302,9 +300,6 @@ module lm_link_supervisor
             record_good_count <= record_good_count + 32'd1;
           if (!status.end_good)
             record_bad_count <= record_bad_count + 32'd1;
-          for (int l = 0; l < LANES; l++)
-            if (end_lane_fail[l])
-              lane_crc_errors[l] <= bump16(lane_crc_errors[l]);
         end
         if (rx_enable && status.overflow)
           overflow_count <= bump16(overflow_count);
@@ -336,8 +331,6 @@ module lm_link_supervisor
         record_bad_count    <= '0;
         badsync_count       <= '0;
         overflow_count      <= '0;
-        for (int l = 0; l < LANES; l++)
-          lane_crc_errors[l] <= '0;
       end
 
       if (at[S_COLD]) begin
@@ -526,6 +519,58 @@ module lm_link_supervisor
       if (search_request)
         need_search <= 1'b1;
     end
+
+  // Lane crc errors are counted one lane a cycle through one incrementer. A failure waits at most
+  // nine cycles, and the next status capture is at least 50 cycles away. A clear loads zero into all
+  // nine at once. The counter of the next lane in turn is picked a cycle ahead, which is safe
+  // because only the lane in turn is written, or all of them by a clear.
+  logic [LANES-1:0] crc_turn;
+  logic [LANES-1:0] crc_next;
+  logic [LANES-1:0] crc_pending;
+  logic [LANES-1:0] crc_failed;
+  logic [15:0]      crc_upcoming;
+  logic [15:0]      crc_count;
+  logic [15:0]      crc_value;
+  logic             crc_saturated;
+  logic             crc_count_now;
+
+  assign crc_failed = status_valid && rx_enable && status.end_seen ? end_lane_fail : '0;
+  assign crc_next   = {crc_turn[LANES-2:0], crc_turn[LANES-1]};
+
+  always_comb begin
+    crc_upcoming = '0;
+    for (int l = 0; l < LANES; l++)
+      crc_upcoming = crc_upcoming | (lane_crc_errors[l] & {16{crc_next[l]}});
+    crc_count_now = (crc_pending & crc_turn) != '0;
+    crc_value     = clear_request ? '0 : crc_saturated ? crc_count : crc_count + 16'd1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      crc_turn      <= LANES'(1);
+      crc_pending   <= '0;
+      crc_count     <= '0;
+      crc_saturated <= 1'b0;
+      for (int l = 0; l < LANES; l++)
+        lane_crc_errors[l] <= '0;
+    end else begin
+      crc_turn      <= crc_next;
+      crc_count     <= clear_request ? '0 : crc_upcoming;
+      crc_saturated <= !clear_request && crc_upcoming == '1;
+      for (int l = 0; l < LANES; l++)
+        if (clear_request || (crc_turn[l] && crc_count_now))
+          lane_crc_errors[l] <= crc_value;
+      if (clear_request)
+        crc_pending <= '0;
+      else
+        crc_pending <= (crc_pending & ~crc_turn) | crc_failed;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n && (crc_pending & ~crc_turn & crc_failed) != '0)
+      $error("lm_link_supervisor: lane crc failure arrived before the last one was counted");
+`endif
 
   // register access
   logic [31:0] read_value;

@@ -178,15 +178,22 @@ module lm_rx_framer
     checks_good_next = (checks_good & ~column_checks) | (column_check_good & column_checks);
   end
 
-  // The record's verdicts are formed as the column is registered. The period state they read only
-  // changes a cycle after a column, and columns are at least two cycles apart.
+  // The record's verdicts, and whether the column continues an open record, are formed as the
+  // column is registered. The period state they read only changes a cycle after a column, and
+  // columns are at least two cycles apart.
+  logic column_step;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      all_checks <= 1'b0;
-      all_good   <= 1'b0;
-    end else if (column_valid) begin
-      all_checks <= (checks_seen | in_check) == '1;
-      all_good   <= ((checks_good & ~in_check) | (in_check_good & in_check)) == '1;
+      all_checks  <= 1'b0;
+      all_good    <= 1'b0;
+      column_step <= 1'b0;
+    end else begin
+      column_step <= column_valid && !in_first[0] && in_record;
+      if (column_valid) begin
+        all_checks <= (checks_seen | in_check) == '1;
+        all_good   <= ((checks_good & ~in_check) | (in_check_good & in_check)) == '1;
+      end
     end
 
   // the three sources of a descriptor are registered apart and merged a cycle later. they are at
@@ -220,7 +227,7 @@ module lm_rx_framer
       badsync_value.badsync      <= 1'b1;
       badsync_value.lanes        <= lane_fail;
 
-      complete_push              <= column_q_valid && in_record && !first_q && all_checks &&
+      complete_push              <= column_step && all_checks &&
                                     record_armed && enable;
       complete_value.badsync     <= 1'b0;
       complete_value.record_type <= record_type;
@@ -321,7 +328,7 @@ module lm_rx_framer
           end
         end else
           in_record <= 1'b0;
-      end else if (column_q_valid && in_record) begin
+      end else if (column_step) begin
         index       <= index + 8'd1;
         checks_seen <= checks_seen_next;
         checks_good <= checks_good_next;
@@ -361,7 +368,7 @@ module lm_rx_framer
       end
 
       // a column's three writes
-      if (column_q_valid && in_record && !opens)
+      if (column_step)
         write_step <= 2'd1;
       else if (write_step != 2'd0)
         write_step <= write_step == 2'd3 ? 2'd0 : write_step + 2'd1;
@@ -466,25 +473,42 @@ module lm_rx_framer
   logic [8:0]  out_other;
   logic        ready;
 
-  // The fifo's full flag is registered before use, so its compare does not reach the emitter. A
-  // write therefore waits for a cycle in which the flag was low and nothing was written, because
-  // then the fifo cannot have filled since: its reader only frees words.
-  logic full_seen;
-  logic wrote;
-  logic write_now;
+  // The emitter's ready is formed from registers, so the fifo's full flag does not reach it. An
+  // entry that meets a full fifo in the entry register moves to the spill register, and the fifo
+  // takes the spill register first.
+  logic        spill_valid;
+  logic [7:0]  spill_head;
+  logic        spill_is_word;
+  logic [8:0]  spill_other;
+  logic [63:0] spill_word;
+  logic        write_now;
+  logic        take;
+
+  assign ready     = !out_valid || !spill_valid;
+  assign take      = enable && ready && (emit_state == E_BADSYNC || emit_state == E_SYNC ||
+                                           emit_state == E_WORDS || emit_state == E_END);
+  assign write_now = (out_valid || spill_valid) && !record_full;
+  assign pop       = emit_state == E_IDLE && queue_count != 2'd0 && enable;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      full_seen <= 1'b1;
-      wrote     <= 1'b0;
-    end else begin
-      full_seen <= record_full;
-      wrote     <= write_now;
+      spill_valid   <= 1'b0;
+      spill_head    <= '0;
+      spill_is_word <= 1'b0;
+      spill_other   <= '0;
+      spill_word    <= '0;
+    end else if (!enable)
+      spill_valid <= 1'b0;
+    else if (spill_valid) begin
+      if (!record_full)
+        spill_valid <= 1'b0;
+    end else if (out_valid && record_full && take) begin
+      spill_valid   <= 1'b1;
+      spill_head    <= out_head;
+      spill_is_word <= out_is_word;
+      spill_other   <= out_other;
+      spill_word    <= buffer_read_data;
     end
-
-  assign write_now = out_valid && !full_seen && !wrote;
-  assign ready     = !out_valid || write_now;
-  assign pop   = emit_state == E_IDLE && queue_count != 2'd0 && enable;
 
   descriptor_t head;
   assign head = queue[0];
@@ -511,7 +535,7 @@ module lm_rx_framer
       emit_state <= E_IDLE;
       out_valid  <= 1'b0;
     end else begin
-      if (write_now)
+      if (out_valid && !spill_valid && !record_full)
         out_valid <= 1'b0;
       if (buffer_read)
         next_read <= next_read + 8'd1;
@@ -576,7 +600,8 @@ module lm_rx_framer
     end
 
   assign record_write = write_now;
-  assign record_data  = {out_head, out_is_word ? buffer_read_data : {55'd0, out_other}};
+  assign record_data  = spill_valid ? {spill_head, spill_is_word ? spill_word : {55'd0, spill_other}}
+                                    : {out_head, out_is_word ? buffer_read_data : {55'd0, out_other}};
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n)

@@ -31,7 +31,7 @@ module lm_rx_lane
   typedef enum logic [1:0] {HUNT, CONFIRM, LOCKED} state_t;
 
   state_t      state;
-  logic [34:0] history;
+  logic [18:0] history;
   logic [3:0]  nibble_previous;
   logic [1:0]  offset;
   logic [1:0]  phase;
@@ -46,7 +46,7 @@ module lm_rx_lane
       nibble_previous <= '0;
       idle_match      <= 1'b0;
     end else begin
-      history         <= {history[30:0], nibble};
+      history         <= {history[14:0], nibble};
       nibble_previous <= nibble;
       idle_match      <= nibble == ~nibble_previous && idle_nibble(nibble);
     end
@@ -54,10 +54,25 @@ module lm_rx_lane
   // candidates at four bit offsets
   logic [3:0] candidate;
   logic [1:0] candidate_offset;
+  logic [3:0] sync_at;
+  logic [3:0] idle_at;
+  logic [3:0] idle_before [4];
+
+  // the idle word before a sync word ended four cycles earlier, so its compare is delayed, not repeated
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      for (int o = 0; o < 4; o++)
+        idle_before[o] <= '0;
+    else
+      for (int o = 0; o < 4; o++)
+        idle_before[o] <= {idle_before[o][2:0], idle_at[o]};
 
   always_comb begin
-    for (int o = 0; o < 4; o++)
-      candidate[o] = history[o+16 +: 16] == IDLE_WORD && sync_valid(history[o +: 16]);
+    for (int o = 0; o < 4; o++) begin
+      sync_at[o]   = sync_valid(history[o +: 16]);
+      idle_at[o]   = history[o +: 16] == IDLE_WORD;
+      candidate[o] = idle_before[o][3] && sync_at[o];
+    end
     candidate_offset = '0;
     for (int o = 3; o >= 0; o--)
       if (candidate[o])
@@ -81,9 +96,28 @@ module lm_rx_lane
   logic [7:0]  next_index;
   logic [15:0] word_now;
 
-  assign boundary   = state != HUNT && phase == 2'd0;
-  assign next_index = index == 8'(PERIOD_WORDS - 1) ? 8'd0 : index + 8'd1;
-  assign word_now   = history[{4'd0, offset} +: 16];
+  // The bits of each cycle are aligned as they arrive, so only the newest nibble needs the offset
+  // select. After a new offset the older three nibbles are stale for three cycles, which is long
+  // before the next sync slot is checked.
+  logic [3:0]  aligned_nibble;
+  logic [11:0] aligned;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      aligned <= '0;
+    else
+      aligned <= {aligned[7:0], aligned_nibble};
+
+  assign aligned_nibble = history[{3'd0, offset} +: 4];
+  assign boundary       = state != HUNT && phase == 2'd0;
+  assign next_index     = index == 8'(PERIOD_WORDS - 1) ? 8'd0 : index + 8'd1;
+  assign word_now       = {aligned, aligned_nibble};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n && boundary && state == LOCKED && word_now != history[{3'd0, offset} +: 16])
+      $error("lm_rx_lane: aligned word differs from the bit history");
+`endif
 
   // registered word
   logic        word_q_valid;
@@ -111,7 +145,7 @@ module lm_rx_lane
       // position flags
       if (boundary) begin
         word_q      <= word_now;
-        word_sync   <= sync_valid(word_now);
+        word_sync   <= sync_at[offset];
         index_q     <= next_index;
         at_sync     <= index == 8'(PERIOD_WORDS - 1);
         at_check    <= index == check_before;
@@ -203,6 +237,17 @@ module lm_rx_lane
     return result;
   endfunction
 
+  // one nibble step serves the sync word, the first nibble of a word and the three after it
+  logic [15:0] crc_base;
+  logic [3:0]  crc_bits;
+  logic        crc_step;
+
+  always_comb begin
+    crc_base = word_q_valid && at_sync ? 16'hFFFF : crc;
+    crc_bits = word_q_valid ? word_q[15:12] : word_q[4*crc_nibble +: 4];
+    crc_step = word_q_valid ? at_sync || (record_open && !at_check) : crc_busy;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       crc           <= '1;
@@ -212,10 +257,11 @@ module lm_rx_lane
       crc_nibble    <= '0;
       crc_busy      <= 1'b0;
     end else begin
+      if (crc_step)
+        crc <= crc16_nibble(crc_base, crc_bits);
       if (word_q_valid) begin
         crc_nibble <= 2'd2;
         if (at_sync) begin
-          crc           <= crc16_nibble(16'hFFFF, word_q[15:12]);
           crc_busy      <= sync_seen;
           record_open   <= sync_seen;
           period_synced <= sync_seen;
@@ -223,12 +269,9 @@ module lm_rx_lane
         end else if (record_open && at_check) begin
           record_open <= 1'b0;
           crc_busy    <= 1'b0;
-        end else if (record_open) begin
-          crc      <= crc16_nibble(crc, word_q[15:12]);
+        end else if (record_open)
           crc_busy <= 1'b1;
-        end
       end else if (crc_busy) begin
-        crc        <= crc16_nibble(crc, word_q[4*crc_nibble +: 4]);
         crc_nibble <= crc_nibble - 2'd1;
         if (crc_nibble == 2'd0)
           crc_busy <= 1'b0;
@@ -251,6 +294,16 @@ module lm_rx_lane
       end
     end
 
+  // The tap controller's limit reaches all nine lanes, so each lane compares against its own copy.
+  // It changes only with the tracked lane, well before that lane can launch a probe.
+  logic [8:0] limit_here;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      limit_here <= '0;
+    else
+      limit_here <= tail_limit;
+
   // idle tail and sync position
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -269,7 +322,7 @@ module lm_rx_lane
           tail_fits  <= 1'b0;
         end else if (period_synced && !record_open && past_check) begin
           tail_words <= 8'(PERIOD_WORDS - 1) - index_q;
-          tail_fits  <= !tail_limit[8] && index_q <= tail_limit[7:0];
+          tail_fits  <= !limit_here[8] && index_q <= limit_here[7:0];
         end else begin
           tail_words <= '0;
           tail_fits  <= 1'b0;

@@ -296,6 +296,36 @@ module tb_link_supervisor;
     register_read(8'h00, value);
     check(value[4] == 1'b1, "link up again after the requested retrain");
 
+    // one crc error on lane 5, then the counters cleared by register
+    begin
+      logic [15:0] counted [LANES];
+      for (int l = 0; l < LANES; l++) begin
+        register_read(8'h10 + 8'(l), value);
+        counted[l] = value[15:0];
+      end
+      channel.corrupt_crc_lane = 5;
+      channel.corrupt_period   = bit_time / PERIOD_BITS + 3;
+      #(30us);
+      for (int l = 0; l < LANES; l++) begin
+        register_read(8'h10 + 8'(l), value);
+        check(value[15:0] == counted[l] + 16'(l == 5),
+              $sformatf("lane %0d crc errors %0d, %0d before", l, value[15:0], counted[l]));
+      end
+      @(negedge mem_clk);
+      reg_address    = 8'h01;
+      reg_write      = 1'b1;
+      reg_write_data = 32'hC;
+      reg_request    = 1'b1;
+      @(negedge mem_clk);
+      reg_request = 1'b0;
+      reg_write   = 1'b0;
+      repeat (2) @(negedge mem_clk);
+      for (int l = 0; l < LANES; l++) begin
+        register_read(8'h10 + 8'(l), value);
+        check(value == 0, $sformatf("lane %0d crc errors %0d after the clear", l, value));
+      end
+    end
+
     if (errors == 0)
       $display("tb_link_supervisor: 1 passed, 0 failed");
     else
