@@ -36,6 +36,16 @@ module lm_pilot_correct #(
     return 6'(subcarrier);
   endfunction
 
+  // the map is a table at elaboration, because the chain of compares and increments
+  // in the function builds one long carry path from the tone index
+  function automatic logic [63:0][5:0] subcarrier_table();
+    logic [63:0][5:0] entries;
+    for (int n = 0; n < 64; n++) entries[n] = subcarrier_of(6'(n));
+    return entries;
+  endfunction
+
+  localparam logic [63:0][5:0] SUBCARRIER = subcarrier_table();
+
   // loop values per half in a ring of chains, turned by one chain on every write and
   // on every read, so that the head is always the chain wanted next
   logic [23:0] theta [2][4];
@@ -79,7 +89,7 @@ module lm_pilot_correct #(
   always_ff @(posedge clk)
     if (tone_valid) begin
       tone_half_held <= tone_half;
-      subcarrier <= subcarrier_of(tone_index);
+      subcarrier <= SUBCARRIER[tone_index];
       y_held <= tone_y;
     end
 
