@@ -22,11 +22,7 @@ module lm_sram_dp #(
 
 `ifdef SYNTHESIS
   localparam bit PLACE_CELLS = OUTPUT_REGISTER;
-`else
-  localparam bit PLACE_CELLS = 1'b0;
-`endif
 
-`ifdef SYNTHESIS
   if (PLACE_CELLS) begin : g_cells
     // Yosys infers no block ram output register, so the cells are placed here. Each one is a
     // 1024 x 18 true dual-port DP16KD with port A writing and port B reading through its output
@@ -87,6 +83,8 @@ module lm_sram_dp #(
       );
     end
   end
+`else
+  localparam bit PLACE_CELLS = 1'b0;
 `endif
 
   if (!PLACE_CELLS) begin : g_inferred
@@ -97,7 +95,7 @@ module lm_sram_dp #(
       if (write_enable)
         storage[write_address] <= write_data;
 
-    // read_data holds while read_enable is low, like the block ram output latch
+    // read_data holds while its enable is low, like the block ram's output latch and register
     if (OUTPUT_REGISTER) begin : g_output_register
       logic [WIDTH-1:0] latch;
 
