@@ -239,13 +239,19 @@ def percent(covered, count):
 
 
 def uncounted(lines):
-    # rtl files with procedural code but no coverage point: built by no bench
-    result = []
+    # rtl files with procedural code but no coverage point: built by no bench, except packages,
+    # whose functions Verilator does not instrument
+    missing, packages = [], []
     for path in sorted(ROOT.glob("rtl/**/*.sv")):
         relative = str(path.relative_to(ROOT))
-        if relative not in lines and re.search(r"\b(always\w*|initial|function|task)\b", path.read_text()):
-            result.append(relative)
-    return result
+        text = path.read_text()
+        if relative in lines or not re.search(r"\b(always\w*|initial|function|task)\b", text):
+            continue
+        if re.search(r"^\s*package\b", text, re.M):
+            packages.append(relative)
+        else:
+            missing.append(relative)
+    return missing, packages
 
 
 def check(counts, selected, threshold, left_out=(), quiet=False):
@@ -257,7 +263,8 @@ def check(counts, selected, threshold, left_out=(), quiet=False):
     lines = line_counts(merge(files, BUILD))
     excluded, regions = apply_exclusions(lines)
     text, count, covered = table(lines, excluded)
-    problems += [f"{path}: procedural code but no coverage point" for path in uncounted(lines)]
+    missing, packages = uncounted(lines)
+    problems += [f"{path}: procedural code but no coverage point" for path in missing]
     total = 100.0 * covered / count if count else 0.0
     if total < threshold:
         problems.append(f"total {total:.2f}% below {threshold}%")
@@ -266,6 +273,7 @@ def check(counts, selected, threshold, left_out=(), quiet=False):
         print(f"{len(files)} counts files, {sum(len(v) for v in excluded.values())} simulation-only lines left out:")
         for path, first, last, hits in regions:
             print(f"  {path} lines {first} to {last}: {hits} counted lines")
+        print(f"packages not instrumented: {', '.join(packages)}")
         (BUILD / "table.txt").write_text(text + "\n")
     return problems, total
 
