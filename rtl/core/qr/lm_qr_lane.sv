@@ -282,13 +282,19 @@ module lm_qr_lane #(
   logic [7:0]  until_release;
   logic        head_due;
 
+  logic [15:0] queue_entry;
+
+  assign queue_entry = {cycle + 8'(FRAME + RELEASE) - 8'(phase), take_slot[1:0], in_index};
+
   always_ff @(posedge clk)
-    if (take) queue_word[queue_write] <= {cycle + 8'(FRAME + RELEASE) - 8'(phase), take_slot[1:0], in_index};
+    if (take) queue_word[queue_write] <= queue_entry;
 
   // the head is taken from a register; for one cycle after a pop it still shows
   // the tone just released, whose release time has passed and so is never due.
+  // A tone taken into the slot under the head goes to the head directly, because
+  // the slot still holds an old entry whose stale release time can look due.
   // The weight stores are read a cycle ahead of each column
-  always_ff @(posedge clk) head <= queue_word[queue_read];
+  always_ff @(posedge clk) head <= take && queue_write == queue_read ? queue_entry : queue_word[queue_read];
   assign until_release = head[15:8] - cycle;
   assign head_due = queue_count != 0 && until_release >= 8'd1 && until_release <= 8'd4;
   assign release_address = {head[7:6], 2'(3'd5 - until_release[2:0])};
