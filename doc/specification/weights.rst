@@ -1090,10 +1090,11 @@ Unit testbench
 --------------
 
 ``make -C tb/qr`` builds the lane in Verilator with a C++ driver, writes
-``qr_vectors 1 2000`` and runs the lane three times: one tone every 12
-cycles, the same with random gaps of 0 to 4 cycles, and with a reset in
+``qr_vectors 1 2000`` and runs the lane four times: one tone every 12
+cycles, the same with random gaps of 0 to 4 cycles, with a reset in
 mid-traffic at tone 1,000 (a tone is offered during the reset and the next
-one in the first cycle after it). Between tones the inputs carry changing
+one in the first cycle after it), and with an idle time of 200 to 455 cycles
+before every tone, so that the lane runs empty each time. Between tones the inputs carry changing
 values with in_valid low. Every out_w and out_index is compared bit for bit
 with the file in order, and each mismatching tone is reported with its
 number, the count of differing words and the first of them. The cycle of
@@ -1107,8 +1108,10 @@ table file is compared with the model's table functions. ``GIVENS`` passes
 the arithmetic to ``qr_vectors`` (the model's default when it is left out),
 and ``LANE=reference`` builds a behavioural stand-in from this chapter and
 the shared primitives instead of the RTL, which checks the testbench itself.
-``make -C tb/qr planted`` builds the RTL three more times, each with one fault
-planted in a copy of the sources, and fails unless the bench fails on each.
+``make -C tb/qr planted`` builds the RTL four more times, each with one fault
+planted in a copy of the sources (a sign in an internal cell, the rounding
+of the root interpolation, the start of the column 3 sum, the release queue's
+head after an empty queue), and fails unless the idle run fails on each.
 
 ``make -C tb/qr_smoke test`` drives the boundary pipeline with 200,000
 rotations (corners first, then magnitudes spread over every normalizing

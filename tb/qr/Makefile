@@ -28,6 +28,7 @@ test: $(bench) $(vectors) $(table_check)
 	cd $(ROOT) && $(bench) $(vectors)
 	cd $(ROOT) && $(bench) $(vectors) --gaps $(SEED)
 	cd $(ROOT) && $(bench) $(vectors) --reset-at $$(( $(COUNT) / 2 ))
+	cd $(ROOT) && $(bench) $(vectors) --idles 2000
 
 build: $(bench)
 

@@ -144,14 +144,16 @@ int main(int argc, char **argv)
     uint64_t gap_seed = 0;
     int max_latency = 2000;
     long reset_tone = -1;
+    long idles = 0;
     for (int a = 1; a < argc; ++a) {
         if (!std::strcmp(argv[a], "--spacing") && a + 1 < argc) spacing = std::atoi(argv[++a]);
         else if (!std::strcmp(argv[a], "--gaps") && a + 1 < argc) gap_seed = std::strtoull(argv[++a], nullptr, 0);
         else if (!std::strcmp(argv[a], "--max-latency") && a + 1 < argc) max_latency = std::atoi(argv[++a]);
         else if (!std::strcmp(argv[a], "--reset-at") && a + 1 < argc) reset_tone = std::atol(argv[++a]);
+        else if (!std::strcmp(argv[a], "--idles") && a + 1 < argc) idles = std::atol(argv[++a]);
         else if (argv[a][0] != '-' && !vectors) vectors = argv[a];
         else if (argv[a][0] != '+') {
-            std::printf("usage: tb_qr_lane <vector file> [--spacing n] [--gaps seed] [--max-latency n] [--reset-at tone]\n");
+            std::printf("usage: tb_qr_lane <vector file> [--spacing n] [--gaps seed] [--max-latency n] [--reset-at tone] [--idles n]\n");
             return 2;
         }
     }
@@ -201,6 +203,7 @@ int main(int argc, char **argv)
     uint64_t frame_origin = cycle;
 
     std::mt19937_64 gaps(gap_seed);
+    std::mt19937_64 idle_lengths(7);
     std::deque<size_t> pending;
     size_t next_in = 0;
     size_t received = 0;
@@ -250,6 +253,8 @@ int main(int argc, char **argv)
             t.due_cycle = cycle + frame_cycles - (cycle - frame_origin) % frame_cycles + release_cycle;
             pending.push_back(next_in++);
             next_send = cycle + 1 + uint64_t(spacing) + (gap_seed ? gaps() % 5 : 0);
+            // the lane runs empty before each of the first tones, for random lengths modulo 256
+            if (long(next_in) < idles) next_send += 200 + idle_lengths() % 256;
             last_activity = cycle + 1;
         } else {
             // noise on the inputs between tones shows up a lane that samples without in_valid
@@ -345,9 +350,9 @@ int main(int argc, char **argv)
                     mismatched_tones, received, tones.size() - dropped, errors);
         return 1;
     }
-    std::printf("PASS lm_qr_lane: %zu tones bit-exact at one tone every %d cycles%s%s, latency "
+    std::printf("PASS lm_qr_lane: %zu tones bit-exact at one tone every %d cycles%s%s%s, latency "
                 "%llu to %llu cycles\n",
-                received, spacing, gap_seed ? " plus random gaps" : "",
+                received, spacing, gap_seed ? " plus random gaps" : "", idles ? " after idle periods" : "",
                 dropped ? " and a reset in mid-traffic" : "",
                 (unsigned long long)latency_min, (unsigned long long)latency_max);
     return 0;
