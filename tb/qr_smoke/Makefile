@@ -31,7 +31,7 @@ clean:
 	rm -rf $(BUILD)
 
 # every input of the reciprocal, with the altered reference run
-exhaustive_sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(QR)/recip.sv $(CURDIR)/tb_qr_exhaustive.sv
+exhaustive_sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(QR)/add_subtract.sv $(QR)/recip.sv $(CURDIR)/tb_qr_exhaustive.sv
 exhaustive_bench := $(BUILD)/tb_qr_exhaustive
 
 exhaustive: $(exhaustive_bench)
