@@ -127,13 +127,17 @@ counter rotation that stops were each caught.
 
 ## Checks run
 
-- `bash tb/link/run_smoke.sh`: 7 passed, 0 failed (tree of `ec2f532`).
-- `make -C tb/top faults`: `PASS top: 0 failures` (same tree).
-- `python3 tb/wrap/run.py lm_sram_dp` and `--planted` (three faults, two of
-  them in the option), `python3 tb/wrap/check_inference.py` and `--planted`
-  (three faults), all passed at `417989b`.
-- The suite groups link, wrap, fpga, top, top-host and top-resets on a clean
-  clone of `6646be5`: 27 passed, 1 failed (`top-level-faults`, above).
+- `python3 scripts/run_suite.py` with the groups link, wrap, fpga, top,
+  top-host and top-resets on a clean clone of `ec2f532`: `suite: 29 passed,
+  0 failed`, the link's planted faults 11 caught, 0 missed. On `6646be5` the
+  same run gave 27 passed, 1 failed (`top-level-faults`, above).
+- `python3 tb/wrap/run.py lm_sram_dp --planted` (three faults, two of them
+  in the option) and `python3 tb/wrap/check_inference.py --planted` (three
+  faults): all caught, on a clean clone of `1e7a380`, which only tidies
+  `lm_sram_dp`; the inference check, the sram-dp bench and lint pass there.
+- `bash fpga/flow/synth.sh` on a clean clone of `ec2f532`: the whole design
+  synthesizes (38,607 LUT4 and 154 DP16KD in its statistics, with other
+  units' changes of the same tree), and `bash fpga/flow/pack_only.sh` packs it.
 
 Not run: hold timing (nextpnr reports none), seeds beyond 4, a full-device
 place and route, so the full-device effect of the framer's registered ready
