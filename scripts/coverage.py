@@ -27,6 +27,9 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "coverage"
 
+# the copy that the counts were made in, read for the figures
+TREE = BUILD / "tree"
+
 # suite entry: counts files expected from its runs, by the name that starts the file
 EXPECTED = {
     "async-fifo": {"lm_async_fifo_tb": 1},
@@ -182,7 +185,7 @@ def line_counts(info):
 def simulation_only(path):
     # line ranges of the `ifndef SYNTHESIS blocks, up to their `else or `endif
     ranges, start, depth = [], None, 0
-    for number, line in enumerate((ROOT / path).read_text().splitlines(), 1):
+    for number, line in enumerate((TREE / path).read_text().splitlines(), 1):
         word = line.strip().split(" ")[0]
         if start is None:
             if line.strip() == "`ifndef SYNTHESIS":
@@ -242,8 +245,8 @@ def uncounted(lines):
     # rtl files with procedural code but no coverage point: built by no bench, except packages,
     # whose functions Verilator does not instrument
     missing, packages = [], []
-    for path in sorted(ROOT.glob("rtl/**/*.sv")):
-        relative = str(path.relative_to(ROOT))
+    for path in sorted(TREE.glob("rtl/**/*.sv")):
+        relative = str(path.relative_to(TREE))
         text = path.read_text()
         if relative in lines or not re.search(r"\b(always\w*|initial|function|task)\b", text):
             continue
@@ -267,7 +270,7 @@ def check(counts, selected, threshold, left_out=(), quiet=False):
     problems += [f"{path}: procedural code but no coverage point" for path in missing]
     total = 100.0 * covered / count if count else 0.0
     if total < threshold:
-        problems.append(f"total {total:.2f}% below {threshold}%")
+        problems.append(f"total {total:.2f}% below {threshold:.2f}%")
     if not quiet:
         print(text)
         print(f"{len(files)} counts files, {sum(len(v) for v in excluded.values())} simulation-only lines left out:")
@@ -314,11 +317,12 @@ def main():
 
     failures = []
     if not args.merge_only:
-        tree = BUILD / "tree"
         if counts.exists():
             shutil.rmtree(counts)
-        copy_tree(tree)
-        failures = run_entries(tree, counts, selected, args.jobs, BUILD / "logs")
+        copy_tree(TREE)
+        failures = run_entries(TREE, counts, selected, args.jobs, BUILD / "logs")
+    elif not TREE.is_dir():
+        sys.exit(f"FAIL coverage: no tree of a previous run in {TREE}")
     problems, total = check(counts, selected, args.threshold)
     problems = failures + problems
     for problem in problems:
