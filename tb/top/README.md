@@ -107,6 +107,12 @@ In the resets run the core, tx and mem accesses raised as the reset ended all to
 
 In the reset-mem-record run the mem reset cuts data record 3 of packet 1 after its first beat. At commit dae2ca2 the core completed the cut record about 700 us later with the next packet's beats and issued the slot tagged 4 of the lost packet, whose frame never left, so the run failed on the slot spacing and the n+2 deadline and stood in the suite as a known miss. From commit 5271799 on, the core's replay intake drops what it holds while the replay FIFO is in flush, and the run passes: 12 frames, 21,504 elements, smallest n+2 margin 132.33 cycles (run on a clean clone of commit 24c8e40 with the RTL and bench change of 5271799 applied, `make -C tb/top reset-mem-record`). A reset between two records (the reset-mem run) failed the same way at commit 2d58c3a, whose intake first held beats across the flush, and passes again at 5271799.
 
+## Results of the store status case and the rate runs
+
+The store-flags run was made on a clean clone of commit 3cbd717 (`make -C tb/top store-flags AREA=tb_top_host`, after the suite's top-host group). It passed in 62.6 s: 18 frames compared, mem register 0x09 read 0x1 before the first packet, 0x5 8 us after the cut packet and 0xd at the end, the ring size read 6 after a write of 3, 39,321 after a write of 20,000 with packet 0 in the ring and 20,000 at the end, the cut packet counted as one link drop, and 30 replay records checked for their type and index.
+
+The rate runs of `make -C tb/top rates` are recorded in `runs/2026-12-21-rates` (commit 425054e): two packets of 4,095 data records at half air rate gave 8,192 bit-exact frames, 8.0003 M tone positions a second over the packet period, 9.38 M at the mean data slot and a smallest n+2 margin of 131.33 cycles in 5,102 s, and the sweep showed no drop up to half load and whole, counted drops above it.
+
 ## How each new check was seen to fail
 
 `make -C tb/top planted-cases` runs the resets, reset-mem and outage runs with `+plant`, which gives each check a wrong expectation or a bench fault, and passes only if every run fails with each listed message:
@@ -129,6 +135,8 @@ In the reset-mem-record run the mem reset cuts data record 3 of packet 1 after i
 | rx status, retrain count and longest retrain expectations | `rx status never showed`, `rx retrain count reads`, `more than 10000` |
 | a ring size read-back of 65,535, and a ring of 20,000 that never fills | `ring size after a write of 65,535 reads`, `the store never ran full` |
 | a replay reset waiting for packet 9 | `header of packet 9 never waited` |
+| ring size 3 read back as written, 20,000 read during packet 0 as written, the restart flag after the cut packet, the protocol error alone at the end (store-flags run) | `ring size in use after a write of 3`, `ring size in use with packet 0 in the ring`, `store status 0x05 after the cut packet`, `store status 0x0d at the end` |
+| the replay index taken as the record's position in its packet (store-flags run) | `replay beat 0 of a record of type 2` |
 
-The other checks failed once as follows. The trace comparison failed on the design before probe records carried their packet sequence (all 908 records read back under packet 0, `record 224 expected remod_x packet 1`), and a flipped bit in the words read back is caught in every `trace` run. The probe counters check failed on a wrong expectation that counted dump lines instead of records. The ring size run failed on the design before the register reached the store (`the store never ran full`), and the replay reset run before the replay FIFO counted a beat as read only when the core took it (packet 2 dropped, `core reset drops: 1, expected 0`). Two changes to `lm_host_usb_fifo`, made in a copy and undone, were caught on the pins: OE# never lowered gave `RD# low without OE#`, and the bus enable never raised gave `WR# low with the bus not driven by the fpga`. In the planted reset-mem run the reset, 2 us later, cut a write burst (7 words on each SDRAM), and a limit of zero undriven words caught it; the runs of the suite cut none, so the limit of 8 words per mem reset is not reached there.
+The other checks failed once as follows. The store-flags run failed on the register file of commit 05994da's parent, whose 0x02 read the written value and whose 0x09 had no store flags, with `ring size in use after a write of 3 reads 3, expected 6`, `ring size in use with packet 0 in the ring reads 20000, expected 39321` and `store status 0x01 after the cut packet` (run on a clone of 6646be5 with that register file). The format error count, judged 0 in every run, failed in the resets run on the tx framer before commit 05994da, which counted the elements left over from the tx reset: `tx frame format errors: 588, expected 0` (a clone of 2442eeb with that framer). The trace run feeds its counter check the counts of the last window alone, as counters cleared by a repeat window would read, and it fails with `FAIL probe 0: 56 records captured and 0 dropped, 224 and 0 expected`. The rates script's two planted misses are in the run record. The trace comparison failed on the design before probe records carried their packet sequence (all 908 records read back under packet 0, `record 224 expected remod_x packet 1`), and a flipped bit in the words read back is caught in every `trace` run. The probe counters check failed on a wrong expectation that counted dump lines instead of records. The ring size run failed on the design before the register reached the store (`the store never ran full`), and the replay reset run before the replay FIFO counted a beat as read only when the core took it (packet 2 dropped, `core reset drops: 1, expected 0`). Two changes to `lm_host_usb_fifo`, made in a copy and undone, were caught on the pins: OE# never lowered gave `RD# low without OE#`, and the bus enable never raised gave `WR# low with the bus not driven by the fpga`. In the planted reset-mem run the reset, 2 us later, cut a write burst (7 words on each SDRAM), and a limit of zero undriven words caught it; the runs of the suite cut none, so the limit of 8 words per mem reset is not reached there.
 
