@@ -751,17 +751,27 @@ module lm_core_slot #(
   logic        pilot_skip;
   logic        pilot_go;
 
-  // pilot signs of a slot, worked out from its descriptor in the cycle after the open, so
-  // that the polarity arithmetic does not sit between the pilot walk and the pilot unit
+  // pilot signs of a slot, worked out in the cycle after the open so that the polarity
+  // arithmetic does not sit between the pilot walk and the pilot unit. The open latches the
+  // symbol and stream count apart from the descriptor, because a descriptor select in front
+  // of the arithmetic made it the slowest path of the core.
   logic [1:0]       signs_slot;
   logic             signs_due;
+  logic [2:0]       signs_streams;
+  logic [11:0]      signs_symbol;
   logic [15:0]      signs;
   logic [15:0]      slot_pilot_negative [SLOTS];
   logic [SLOTS-1:0] slot_signs_set;
 
+  always_ff @(posedge clk)
+    if (open_now) begin
+      signs_streams <= packet_n_ss;
+      signs_symbol <= replay_index - 12'd1;
+    end
+
   lm_reenc_pilots pilot_signs (
-    .streams(slot_n_ss[signs_slot]),
-    .symbol(slot_symbol[signs_slot] - 12'd1),
+    .streams(signs_streams),
+    .symbol(signs_symbol),
     .negative(signs)
   );
 
