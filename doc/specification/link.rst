@@ -599,7 +599,9 @@ The core is never stalled. The same happens to a frame in progress when the
 core enters reset (the synchronized ``core_in_reset``), which also empties
 the ring and the start queue. A START in the middle of a frame is counted as
 a format error, poisons the frame being sent and empties the ring before it
-is taken. An ELEMENT outside a frame is dropped and counted.
+is taken. An ELEMENT outside a frame is dropped and counted, except before
+the first START after the tx reset, which the Interface chapter's Resets
+section covers.
 
 .. list-table:: ``lm_tx_link`` status outputs
    :header-rows: 1
