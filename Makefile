@@ -1,7 +1,7 @@
 BUILD := build
 SEED ?= 1
 
-.PHONY: all ci lint test model-tests model synth pack pnr bitstream seeds loss mutants release clean
+.PHONY: all ci lint test model-tests model synth pack pnr bitstream seeds loss rates mutants release clean
 
 all: ci
 
@@ -43,10 +43,14 @@ seeds: synth
 loss:
 	$(MAKE) -f model/loss.mk loss
 
+# full-length top-level runs: sustained rate and the offered-load sweep (about 85 min)
+rates:
+	$(MAKE) -C tb/top rates
+
 mutants:
 	python3 scripts/mutants.py run
 
-release: ci model loss seeds bitstream
+release: ci model loss rates seeds bitstream
 
 clean:
 	rm -rf $(BUILD)/*
