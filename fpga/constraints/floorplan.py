@@ -115,7 +115,8 @@ def apply(context):
             chosen = votes.most_common(1)[0][0] if votes else None
             for member in chain:
                 regions[member.name] = chosen
-        elif str(cell.type) == "TRELLIS_RAMW" or net_of(cell, "WRE") is not None:
+        elif "$DPRAM" in cell_name:
+            # the cells of one distributed ram are placed together and go by their instance name
             regions[cell_name] = region_by_name(cell_name)
         else:
             regions[cell_name] = logic_region(cell, flops)

@@ -98,19 +98,17 @@ def main():
         print(f"| {unit} | {len(spots)} | {statistics.mean(xs):.0f}, {statistics.mean(ys):.0f} | "
               f"{xs[low]} to {xs[high]} | {ys[low]} to {ys[high]} |")
 
+    outside = 0
     if floorplan:
         print()
         print("| Region | Box x | Box y | Cells | Outside |")
         print("|---|---|---|---|---|")
-        outside = 0
         for region, (x0, y0, x1, y1) in floorplan.BOXES.items():
             counts = held[region]
             if not counts:
                 sys.exit(f"FAIL no cells of region {region}")
             print(f"| {region} | {x0} to {x1} | {y0} to {y1} | {sum(counts.values())} | {counts['outside']} |")
             outside += counts["outside"]
-        if outside:
-            sys.exit(f"FAIL {outside} cells outside their region")
 
     if args.png:
         columns = 1 + max(x for x, _ in tiles)
@@ -130,6 +128,9 @@ def main():
                 for x in (x0 * SCALE, (x1 + 1) * SCALE - 1):
                     rows[y][3 * x:3 * x + 3] = [0, 0, 0]
         write_png(args.png, columns * SCALE, lines * SCALE, rows)
+
+    if outside:
+        sys.exit(f"FAIL {outside} cells outside their region")
 
 
 if __name__ == "__main__":
