@@ -312,9 +312,7 @@ Cell models
      - the platform's models in ``fpga/sim``
 
 Verilator keeps the first declaration of a module, so the project's DP16KD
-and TRELLIS_IO are read ahead of ``cells_sim.v``. The cells are kept as
-modules (``-fno-inline``): with every cell inlined, Verilator writes about
-280 MB of C++ for the netlist, which takes hours to compile with four jobs. The DP16KD model covers the
+and TRELLIS_IO are read ahead of ``cells_sim.v``. The DP16KD model covers the
 uses in the netlist: a 36-bit or 18-bit write port with byte enables, a read
 port of 36, 18, 9 or 4 bits, with the output register where REGMODE_B is
 OUTREG, the 36-bit word as two 18-bit slots and the 4-bit word skipping the
@@ -358,9 +356,11 @@ The smoke test has not been run to the end, so this check is not met. With
 the cells inlined, Verilator elaborated the testbench with the netlist, the
 probe and the cell models without error and wrote 284 MB of C++ in 10
 minutes; after 5 minutes of compiling with four jobs, 6 of 270 files were
-done, and that build was stopped. With ``-fno-inline`` the Verilator run
-had not finished after 35 minutes and 7 GB of memory when this was
-recorded. Neither the passing run nor the planted LUT fault
+done, and that build was stopped. With the cells kept as modules
+(``-fno-inline``) Verilator ran for 49 minutes in 7 GB and wrote 486 MB of
+C++ in 4,214 files, more than inlined, and that build was stopped as well.
+A netlist run needs a build of several hours, or a simulator that does not
+compile the netlist to C++. Neither the passing run nor the planted LUT fault
 (``make -C tb/netlist planted``) has been seen. The DP16KD model has been
 run only in the four-state run, where the RTL places its 18-bit cells with
 the output register.

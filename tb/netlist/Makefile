@@ -56,9 +56,8 @@ $(planted_netlist): $(netlist) $(CURDIR)/plant_lut.py
 $(BUILD)/short/packets.txt $(MODEL)/liblm.a:
 	$(MAKE) -C $(TOP) AREA=tb_netlist MAKEFLAGS= $(BUILD)/short/packets.txt $(MODEL)/liblm.a
 
-# The cells are kept as modules rather than inlined, because the inlined netlist is about 280 MB of
-# C++ that takes hours to compile.
-verilate = verilator --binary --timing --assert -O2 -fno-inline -j 4 -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style \
+# The netlist becomes about 280 MB of C++, which takes hours to compile with four jobs.
+verilate = verilator --binary --timing --assert -O2 -j 4 -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style \
 	-Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-MODDUP --timescale 1ps/1ps --top-module tb_top -Mdir $(dir $(2)) -o tb_top \
 	-I$(CURDIR) -I$(TOP) -I$(cells) -CFLAGS "-O1 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/sdram" \
 	-LDFLAGS "$(MODEL)/liblm.a" $(models) $(1) $(filter %.sv,$(probe)) $(bench_sv) $(bench_cpp) \
