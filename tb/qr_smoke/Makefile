@@ -10,7 +10,7 @@ bench := $(BUILD)/tb_qr_smoke
 
 # line coverage when COVERAGE names a folder for the counts, design assertions off
 coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
-coverage_run := $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/tb_qr_smoke-XXXXXX.dat))
+coverage_run = $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/$(notdir $<)-XXXXXX.dat))
 
 # the boundary pipeline reads its rotation table from a path relative to the top of the tree
 .PHONY: test fault exhaustive clean
@@ -35,13 +35,13 @@ exhaustive_sources := $(ROOT)/rtl/common/lm_fixed_pkg.sv $(QR)/add_subtract.sv $
 exhaustive_bench := $(BUILD)/tb_qr_exhaustive
 
 exhaustive: $(exhaustive_bench)
-	$(exhaustive_bench)
+	$(exhaustive_bench) $(coverage_run)
 	@if $(exhaustive_bench) +fault > /dev/null; then echo "FAIL the altered reference went unnoticed"; exit 1; \
 	else echo "PASS the altered reference was caught"; fi
 
 $(exhaustive_bench): $(exhaustive_sources)
 	@mkdir -p $(BUILD)
-	verilator --binary -j 0 -O3 -Wno-fatal --top-module tb_qr_exhaustive -Mdir $(BUILD)/exhaustive_obj \
+	verilator --binary -j 0 -O3 -Wno-fatal $(coverage) --top-module tb_qr_exhaustive -Mdir $(BUILD)/exhaustive_obj \
 		-o $(exhaustive_bench) $(exhaustive_sources)
 
 # the lane after synthesis to generic gates, with add_subtract mapped onto carry
