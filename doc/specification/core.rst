@@ -215,9 +215,11 @@ power unit's finishing time less the cycles between issue and the first
 update, and the RTL reports it. The slot must stay within 400 cycles, the
 slot of 8 million tone updates a second.
 
-A header slot starts the power unit from a register, one cycle after the
-header issues, because the start clears the sums through their adders. No
-tone is in flight at a header, so the cycle changes no result.
+A header slot starts the power unit, clears the pilot loops and frees a
+store buffer left by a packet cut short from registers, one cycle after the
+header issues, so that the issue decision ends at the slot controller. No
+tone is in flight and no pilot loop runs at a header, so the cycle changes
+no result.
 
 Probes
 ------

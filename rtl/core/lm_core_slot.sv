@@ -533,17 +533,30 @@ module lm_core_slot #(
       end
     end
 
-  // the power unit starts a cycle after the header issues, registered because its sums are
-  // cleared through their adders
+  // The power unit, the pilot unit's loop clear and the release of an orphan store buffer
+  // start from registers a cycle after the header issues, so that the issue decision does
+  // not reach into those units. The power unit also clears its sums through their adders.
+  logic       header_issued;
+  logic       orphan_release;
+  logic [1:0] orphan_buffer;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) power_start_valid <= 1'b0;
-    else power_start_valid <= header_now;
+    if (!rst_n) begin
+      header_issued <= 1'b0;
+      orphan_release <= 1'b0;
+    end else begin
+      header_issued <= header_now;
+      orphan_release <= header_now && slot_orphan[issue_slot];
+    end
 
   always_ff @(posedge clk)
     if (header_now) begin
       power_start_noise <= slot_header_noise[issue_slot];
       power_start_n_ss <= slot_n_ss[issue_slot];
+      orphan_buffer <= slot_orphan_buffer[issue_slot];
     end
+
+  assign power_start_valid = header_issued;
 
   // tone stage, one stage per cycle from the issue
   typedef struct packed {
@@ -594,9 +607,6 @@ module lm_core_slot #(
   // buffer releases after the last read of a slot
   logic       store_release_next;
   logic [1:0] store_release_slot;
-  logic       header_release;
-
-  assign header_release = header_now && slot_orphan[issue_slot];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -607,9 +617,8 @@ module lm_core_slot #(
       store_release_slot <= stage[0].slot;
     end
 
-  assign store_release_valid = store_release_next || header_release;
-  assign store_release_buffer = header_release ? slot_orphan_buffer[issue_slot]
-                                               : slot_read_buffer[store_release_slot];
+  assign store_release_valid = store_release_next || orphan_release;
+  assign store_release_buffer = orphan_release ? orphan_buffer : slot_read_buffer[store_release_slot];
 
   assign reenc_release_valid = reenc_read_enable && stage[X_READ_AT-1].index == 6'(TONES - 1);
   assign reenc_release_half = reenc_read_half;
@@ -751,29 +760,27 @@ module lm_core_slot #(
   logic        pilot_skip;
   logic        pilot_go;
 
-  // pilot signs of a slot, worked out in the cycle after the open so that the polarity
-  // arithmetic does not sit between the pilot walk and the pilot unit. The open latches the
-  // symbol and stream count apart from the descriptor, because a descriptor select in front
-  // of the arithmetic made it the slowest path of the core.
+  // pilot signs of a slot, registered at the open and written to the descriptor a cycle
+  // later, so that the polarity arithmetic sits between the replay intake and a register
+  // and not between the pilot walk and the pilot unit. The arithmetic takes the replay
+  // index before the open's registers, because the re-encoder's own copy of the same
+  // arithmetic works from those registers and synthesis would otherwise share the two
+  // across the device.
   logic [1:0]       signs_slot;
   logic             signs_due;
-  logic [2:0]       signs_streams;
-  logic [11:0]      signs_symbol;
+  logic [15:0]      open_signs;
   logic [15:0]      signs;
   logic [15:0]      slot_pilot_negative [SLOTS];
   logic [SLOTS-1:0] slot_signs_set;
 
-  always_ff @(posedge clk)
-    if (open_now) begin
-      signs_streams <= packet_n_ss;
-      signs_symbol <= replay_index - 12'd1;
-    end
-
   lm_reenc_pilots pilot_signs (
-    .streams(signs_streams),
-    .symbol(signs_symbol),
-    .negative(signs)
+    .streams(packet_n_ss),
+    .symbol(replay_index - 12'd1),
+    .negative(open_signs)
   );
+
+  always_ff @(posedge clk)
+    if (open_now) signs <= open_signs;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -795,8 +802,8 @@ module lm_core_slot #(
   assign pilot_go = pilot_behind != '0 && slot_kind[pilot_slot] == KIND_DATA && !pilot_running &&
                     slot_signs_set[pilot_slot] && pilot_loop_ready && estimate_ready && estimate_slot == pilot_slot - 2'd1;
 
-  assign pilot_slot_start = pilot_go || header_now;
-  assign pilot_slot_kind = header_now ? KIND_HEADER : KIND_DATA;
+  assign pilot_slot_start = pilot_go || header_issued;
+  assign pilot_slot_kind = header_issued ? KIND_HEADER : KIND_DATA;
   assign pilot_slot_n_ss = slot_n_ss[pilot_slot];
   assign pilot_slot_pilot_negative = slot_pilot_negative[pilot_slot];
   assign pilot_slot_store_buffer = slot_read_buffer[pilot_slot];
@@ -1065,6 +1072,10 @@ module lm_core_slot #(
       assert (start_owed == reenc_slot_start)
         else $error("lm_core_slot: re-encoder start %s", start_owed ? "lost" : "without a slot");
 
+      assert (!(pilot_go && header_issued))
+        else $error("lm_core_slot: pilot loop start in the cycle of a header's loop clear");
+      assert (!(store_release_next && orphan_release))
+        else $error("lm_core_slot: orphan buffer release meets the release of a slot's last read");
       if (pilot_go)
         assert (slot_pilot_negative[pilot_slot] == signs_expected)
           else $error("lm_core_slot: pilot loop of slot %0d started with the pilot signs of another symbol", pilot_slot);
