@@ -1,7 +1,7 @@
 BUILD := build
 SEED ?= 1
 
-.PHONY: all ci lint test model-tests model synth pack pnr bitstream seeds loss rates mutants release clean
+.PHONY: all ci lint test model-tests model synth pack pnr bitstream seeds loss rates coverage fourstate netlist mutants release clean
 
 all: ci
 
@@ -43,6 +43,19 @@ seeds: synth
 loss:
 	$(MAKE) -f model/loss.mk loss
 
+# line coverage of the RTL over the suite's Verilator runs, at least 90% (about 50 min)
+coverage:
+	python3 scripts/coverage.py
+	python3 scripts/coverage.py --planted
+
+# four-state run of the whole top in Icarus, no unknown control output after reset
+fourstate:
+	$(MAKE) -C tb/fourstate test planted
+
+# top-level smoke test on the synthesized netlist with the cell models
+netlist: synth
+	$(MAKE) -C tb/netlist test planted
+
 # full-length top-level runs: sustained rate and the offered-load sweep (about 85 min)
 rates:
 	$(MAKE) -C tb/top rates
@@ -50,7 +63,7 @@ rates:
 mutants:
 	python3 scripts/mutants.py run
 
-release: ci model loss rates seeds bitstream
+release: ci model loss rates coverage fourstate netlist seeds bitstream
 
 clean:
 	rm -rf $(BUILD)/*
