@@ -4,133 +4,193 @@ Floorplan
 The device is laid out by its pins. The rx link and the record writer sit by
 bank 6 on the left edge, the tx link by bank 3 on the right edge and the
 SDRAM controllers with the packet store along banks 0 and 1 on the top edge.
-The core fills the middle, where the multiplier and block RAM rows run
-across the whole width. The host bridge was planned by bank 4 at the bottom,
-beside the USB FIFO pins.
+The usb side of the host bridge sits by bank 4 at the bottom, beside the USB
+FIFO pins. The core fills the middle, where the multiplier and block RAM
+rows run across the whole width.
 
-No region constraint is applied. nextpnr's static placer, which gives less
-wire and a shorter run than the default placer on this design, honours a
-region only when it legalizes a cell, after the global placement has put
-every cell where its nets pull it. The default placer with a lower density
-target (``--placer heap --placer-heap-beta 0.75``, commit dbec2fa, seed 1)
-left about twice as many arcs unrouted as the static placer at the same point
-of routing and was stopped. The layout below is therefore the one that the
-pins and the nets give, and it is checked after every full-device placement
-with ``fpga/flow/unit_spread.py``.
+Regions
+-------
 
-Placement of commit 01ff784
----------------------------
+``fpga/flow/pnr.sh`` runs ``fpga/constraints/floorplan.py`` before
+placement (``--pre-place``), because nextpnr's LPF reader takes no region
+statement. The script creates one rectangular region per interface and ties
+logic cells, flops and distributed RAM write cells to it. A flop goes to the
+region of its clock (rx_sclk, tx_sclk or usb_clk) or, on another clock, to
+the region of its instance name. A LUT goes where the first flop it feeds
+goes, and otherwise by its instance name. A carry chain takes the region of
+most of its cells, and a distributed RAM goes by its instance name, because
+nextpnr places each of them as one cluster and cannot legalize a cluster
+whose cells disagree. Block RAMs, multipliers and the constant drivers stay
+free. Each tied cell carries its region in the attribute
+``floorplan_region`` of the placed design.
 
-Static placer, seed 2, from ``fpga/flow/unit_spread.py`` on the placed
-design. x runs from 0 on the left edge to 125 on the right edge, y from 0 on
-the top edge to 95 on the bottom edge. Cells are logic cells, registers,
-block RAMs and multipliers.
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clock
+     - Takes
+     - Box x
+     - Box y
+   * - rx
+     - rx_sclk
+     - rx_sclk flops and their LUTs, the rx link
+     - 2 to 26
+     - 36 to 93
+   * - record_writer
+     - mem
+     - the record writer
+     - 2 to 30
+     - 2 to 60
+   * - sdram
+     - mem
+     - SDRAM controllers and arbiter, the rest of the packet store
+     - 2 to 124
+     - 2 to 20
+   * - tx
+     - tx_sclk
+     - tx_sclk flops and their LUTs, the tx link, the weight unpacker
+     - 100 to 124
+     - 44 to 88
+   * - usb
+     - usb
+     - usb flops and their LUTs
+     - 74 to 124
+     - 78 to 93
+
+x counts tiles from 0 on the left edge to 126 on the right edge and y from 0
+on the top edge to 95 on the bottom edge. Logic tiles span x 2 to 124 and
+y 2 to 93. The rx pins lie at y 47 to 77 on the left edge, the tx pins at
+y 59 to 83 on the right edge, SDRAM A at x 4 to 60 and SDRAM B at x 63 to
+121 on the top edge and the USB FIFO pins at x 96 to 110 on the bottom edge.
+The mem side of the host bridge and the link supervisor stay free, next to
+the registers and the link they serve. A region keeps only the cells tied to
+it in its box and does not keep other cells out.
+
+``fpga/flow/unit_spread.py --regions fpga/constraints/floorplan.py`` counts
+the tied cells that lie outside their box in a placed design and fails on
+any.
+
+Placers and regions
+-------------------
+
+nextpnr 0.11.1 honours a region in each of its placers, but at different
+stages. This was established from its source and with a small design of
+four chained adder pipelines whose second pipeline was tied to a box in a
+corner (run record of 2026-12-21, floorplan):
+
+- The heap placer clamps every solved position of a tied cell into the
+  bounding box of its region and legalizes it inside. The other pipelines
+  followed the tied one into the corner, and the design reached 246 MHz.
+- The static placer ignores regions in its global placement. Its legalizer
+  starts at the global position and widens a square search until it finds a
+  bel of the region. The tied pipeline ended in its box, but the pipelines
+  after it stayed at the bottom edge, 60 tiles away, and the design reached
+  171 MHz.
+- Both placers end with the simulated-annealing refinement of the ``sa``
+  placer. It draws the new bel of a moving cell inside that cell's region,
+  but checks no region for the cell that the move displaces, so a tied cell
+  can be swapped out of its box.
+
+The static placer is used with the floorplan, because on this design its
+global placement already pulls most of each interface towards its pins, so
+few cells must be moved into their boxes. A first floorplan that tied the
+whole host bridge, including its mem side, to the usb box left 3,706 cells
+about 60 tiles from their box, and the static legalizer had not placed them
+after 30 minutes. The heap placer holds the floorplan as well, but its
+placement of this design has a third more wire and routes several times
+slower (run record). ``pnr.sh`` lifts the heap placer's limit of 10,000
+legalization attempts per cell when it applies the floorplan, because a
+distributed RAM cell of the USB FIFO exceeds it.
+
+Placement with and without the floorplan
+----------------------------------------
+
+Commit 8992ffd, static placer, seed 1, placement only (run record of
+2026-12-21, floorplan). Without the floorplan the static placer puts the
+host bridge in the upper right corner next to the packet store, spreads the
+record writer along the top edge and leaves the tx side of the weight FIFO
+in the middle of the device. With it every interface sits by its pins, and
+3 of the 18,407 tied cells lie outside their boxes after the refinement.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Centre x, y
-     - Middle 80% x
-     - Middle 80% y
-   * - weight lane 0
-     - 24,738
-     - 89, 67
-     - 65 to 116
-     - 49 to 86
-   * - weight lane 1
-     - 24,771
-     - 50, 70
-     - 19 to 100
-     - 47 to 90
-   * - tracker lane 0
-     - 8,250
-     - 28, 25
-     - 4 to 59
-     - 9 to 52
-   * - tracker lane 1
-     - 7,321
-     - 32, 36
-     - 11 to 54
-     - 27 to 48
-   * - power unit
-     - 2,007
-     - 66, 35
-     - 53 to 78
-     - 30 to 41
-   * - pilot loops
-     - 11,614
-     - 65, 30
-     - 38 to 117
-     - 8 to 65
-   * - re-encoder
-     - 5,872
-     - 32, 9
-     - 12 to 47
-     - 3 to 20
-   * - slot controller
-     - 1,729
-     - 77, 28
-     - 55 to 108
-     - 16 to 36
-   * - weight writer
-     - 2,968
-     - 98, 43
-     - 82 to 112
-     - 30 to 55
-   * - trace capture
-     - 6,472
-     - 79, 32
-     - 49 to 107
-     - 18 to 52
-   * - trace spill
-     - 1,425
-     - 83, 9
-     - 62 to 104
-     - 3 to 15
+     - Without: centre x, y
+     - With: centre x, y
    * - rx link
-     - 7,245
-     - 7, 67
-     - 2 to 13
-     - 47 to 88
-   * - link supervisor
-     - 2,806
-     - 19, 42
-     - 8 to 28
-     - 36 to 48
+     - 9, 73
+     - 9, 64
+   * - record writer
+     - 48, 11
+     - 21, 14
    * - packet store
-     - 4,109
-     - 86, 13
-     - 35 to 120
-     - 3 to 31
+     - 86, 5
+     - 24, 9
    * - SDRAM controllers
-     - 1,155
-     - 102, 4
-     - 57 to 119
-     - 2 to 7
-   * - host bridge
-     - 3,483
-     - 108, 17
-     - 93 to 118
-     - 9 to 25
+     - 95, 4
+     - 35, 7
+   * - host bridge, both sides
+     - 106, 17
+     - 88, 68
    * - tx link
-     - 3,692
-     - 119, 56
-     - 115 to 124
-     - 40 to 74
+     - 114, 65
+     - 118, 73
+   * - weight lane 0
+     - 90, 69
+     - 90, 68
+   * - weight lane 1
+     - 56, 66
+     - 33, 57
 
-The links and the SDRAM side follow the plan. The two weight lanes take the
-lower two thirds of the middle, the trackers and the re-encoder the upper
-left and the pilot loops, slot controller and trace capture the upper
-middle. The host bridge lands in the upper right, next to the SDRAM
-controllers and the packet store whose registers it serves, not by bank 4.
-Its USB paths therefore cross the device from the bottom edge, which the
-60 MHz usb clock allows (placement estimate 93 MHz for this run). The pilot
-loops and the packet store are the most stretched units. The pilot loops
-reach from the trackers to the weight lanes, and the packet store runs along
-the top edge from the record writer's side to the reader's side, so the mem
-clock's worst paths are broadcasts inside the store (see the run record).
+nextpnr's placement estimates in MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Without
+     - With
+   * - core_clk
+     - 50
+     - 53.95
+     - 54.16
+   * - mem_clk
+     - 125
+     - 74.09
+     - 72.36
+   * - rx_sclk
+     - 150
+     - 133.73
+     - 141.84
+   * - tx_sclk
+     - 150
+     - 74.33
+     - 112.16
+   * - usb_clk
+     - 60
+     - 87.10
+     - 74.27
+
+tx gains most, because its worst path without the floorplan ran from the tx
+framer through the read side of the weight FIFO in the middle of the device
+and back. usb loses but keeps its target: its worst path now starts at the
+readout FIFO's block RAM, which stays free and was placed at y 46, 32 rows
+above the usb box. The placement has less wire with the floorplan (668,978
+against 716,511 in the refinement's measure) and took 25 minutes against 34.
+
+Routing
+-------
+
+router1 needs about four hours for this design. In the one finished route
+(run A of the full-device run 4) a routing costs six times more at the end
+than at the start, and half of the late routings rip up another arc, so
+fewer than one arc in ten is finished per routing over the last 30,000 arcs.
+Both come from routing demand above the fabric's supply where the two weight
+lanes meet. The floorplan lowers the early rip-up rate, but no route of it
+had finished when recorded (run record of 2026-12-21, floorplan).
 
 Clock lines
 -----------

@@ -10,12 +10,12 @@ lpf=${LPF:-fpga/constraints/lm.lpf}
 # extra nextpnr options for trial runs, e.g. PNR_OPTS="--timing-allow-fail"
 # to keep a routed result that misses a clock; a release run takes none
 opts=${PNR_OPTS:-}
-# the interface regions (Floorplan chapter) hold only with the heap placer, which must not give up
-# on a cell after its default 10,000 attempts
-floorplan=${FLOORPLAN:-none}
+# interface regions (Floorplan chapter); FLOORPLAN=none for a design without them. The heap
+# placer must not give up on a tied cell after its default 10,000 attempts.
+floorplan=${FLOORPLAN:-fpga/constraints/floorplan.py}
 if [ "$floorplan" != none ]; then
-  [ "$placer" = heap ] || { echo "FLOORPLAN needs PLACER=heap"; exit 1; }
-  opts="--pre-place $floorplan --placer-heap-cell-placement-timeout 0 $opts"
+  opts="--pre-place $floorplan $opts"
+  [ "$placer" != heap ] || opts="--placer-heap-cell-placement-timeout 0 $opts"
 fi
 out=${PNR_DIR:-build/fpga/seed$seed}
 mkdir -p "$out"
