@@ -77,15 +77,16 @@ Placers and regions
 nextpnr 0.11.1 honours a region in each of its placers, but at different
 stages. This was established from its source and with a small design of
 four chained adder pipelines whose second pipeline was tied to a box in a
-corner (run record of 2026-12-21, floorplan):
+corner (run record of 2026-12-21, floorplan, seed 1):
 
 - The heap placer clamps every solved position of a tied cell into the
   bounding box of its region and legalizes it inside. The other pipelines
-  followed the tied one into the corner, and the design reached 246 MHz.
+  followed the tied one into the corner, and the placement estimate was
+  246 MHz.
 - The static placer ignores regions in its global placement. Its legalizer
   starts at the global position and widens a square search until it finds a
   bel of the region. The tied pipeline ended in its box, but the pipelines
-  after it stayed at the bottom edge, 60 tiles away, and the design reached
+  after it stayed at the bottom edge, 60 tiles away, and the estimate was
   171 MHz.
 - Both placers end with the simulated-annealing refinement of the ``sa``
   placer. It draws the new bel of a moving cell inside that cell's region,
@@ -98,8 +99,9 @@ few cells must be moved into their boxes. A first floorplan that tied the
 whole host bridge, including its mem side, to the usb box left 3,706 cells
 about 60 tiles from their box, and the static legalizer had not placed them
 after 30 minutes. The heap placer holds the floorplan as well, but its
-placement of this design has a third more wire and routes several times
-slower (run record). ``pnr.sh`` lifts the heap placer's limit of 10,000
+placement of this design has 44% more wire (966,526 against 668,978 in the
+refinement's measure), loses the core clock (47.56 MHz estimated) and routes
+several times slower (run record). ``pnr.sh`` lifts the heap placer's limit of 10,000
 legalization attempts per cell when it applies the floorplan, because a
 distributed RAM cell of the USB FIFO exceeds it.
 
@@ -184,10 +186,10 @@ against 716,511 in the refinement's measure) and took 25 minutes against 34.
 Routing
 -------
 
-router1 needs about four hours for this design. In the one finished route
-(run A of the full-device run 4) a routing costs six times more at the end
-than at the start, and half of the late routings rip up another arc, so
-fewer than one arc in ten is finished per routing over the last 30,000 arcs.
+The one finished route of this design (run A of the full-device run 4) took
+router1 4 h 5 min. A routing cost six times more at its end than at its
+start, and half of the late routings ripped up another arc, so at most one
+arc in ten was finished per routing over the last 40,000 arcs.
 Both come from routing demand above the fabric's supply where the two weight
 lanes meet. The floorplan lowers the early rip-up rate, but no route of it
 had finished when recorded (run record of 2026-12-21, floorplan).
