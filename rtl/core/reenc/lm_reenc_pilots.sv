@@ -40,7 +40,7 @@ module lm_reenc_pilots
         logic [3:0] bits;
         logic [1:0] place;
         bits = pattern(streams, 2'(i));
-        place = 2'(symbol - 12'd1 + 12'(m));
+        place = symbol[1:0] - 2'd1 + 2'(m);
         negative[4*m+i] = 32'(i) < 32'(streams) && (bits[place] ^ flip);
       end
 
