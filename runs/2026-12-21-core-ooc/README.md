@@ -32,12 +32,13 @@ place than the rest of the core. The core ports are not timed
 | subcarrier table | `0f4dbfb` | 71.69 | 69.10 | **66.74** | 70.07 |
 | signs from latched symbol | `728563e` | 80.69 | 73.45 | 89.15 | 83.18 |
 | signs before the open registers | `728563e` and the sign part of `028f474` | 70.25 | 84.27 | 80.52 | 73.63 |
-| after | `028f474` | | | | |
+| after | `028f474` | 77.85 | 81.83 | 80.26 | 76.63 |
+| pattern position on two bits | `69c3ea0` | | | | |
 
 Figures in bold miss 67 MHz. Each run is a clean clone of the main branch
 at the time with the change in place, and no other commit in between
 touched a file that the run reads. The design has 24,184 to 24,433
-TRELLIS_COMB cells, 23,197 to 23,213 registers, 20 DP16KD and 45
+TRELLIS_COMB cells, 23,197 to 23,216 registers, 20 DP16KD and 45
 MULT18X18D in every run.
 
 ## Paths and fixes
@@ -81,6 +82,16 @@ loop starts in the cycle of the clear, the orphan release never meets the
 release of a slot's last read), each caught by a planted fault in
 `tb/core_smoke/planted.py`.
 
+At `028f474` every seed meets 67 MHz by 9.6 to 14.8 MHz, and every seed is
+limited by the same arithmetic, now between the replay intake's output
+register and the slot controller's sign register:
+
+    seed 4  intake.out_word_TRELLIS_FF_Q_128.Q -> slot.pilot_signs -> slot.open_signs  13.05 ns (4.44 logic, 8.63 routing)
+
+Its longest part was the position of a pilot in its stream pattern, formed
+as a 12-bit sum of which only the two low bits are used. `69c3ea0` forms it
+on two bits.
+
 ## Tried and reverted
 
 The re-encoder forms its own pilot signs from the slot values that the slot
@@ -94,12 +105,24 @@ complete. The change was not committed and the path remains.
 
 ## Checks
 
-Before each commit the suite groups named below passed in a clean clone
-with the change: core (smoke, gaps, long, reset, overflow and the planted
-faults, 14 of 14 caught with the two new ones), units, reenc, lms and pilot.
-The core benches stay bit-exact with the model (9 tags, 0 differences) and
-the timeline figures of the smoke test are unchanged (tone issue to weight
-FIFO 165 to 178 cycles, data slots 336 to 341 cycles, step stall 5 cycles).
+Before each commit the suite groups core (smoke, gaps, long, reset,
+overflow and the planted faults, 14 of 14 caught with the two new ones),
+units, reenc, lms and pilot passed in a clean clone with the change. The
+core benches stay bit-exact with the model (9 tags, 0 differences) and the
+timeline figures of the smoke test are unchanged (tone issue to weight FIFO
+165 to 178 cycles, data slots 336 to 341 cycles, step stall 5 cycles).
+
+The groups top, top-host and top-resets passed in a clean clone of
+`fea67c9`, which holds `028f474` (13 of 13, run one after another). The
+smallest n+2 margin is 131.67 core cycles against 368 (`top-level-long`,
+7,784 tones, and `top-level-full-store`) and 132.33 in `top-level-faults`,
+as before. An earlier run of the same groups side by side (`--jobs 3`) in a
+clean clone of `1892592`, which holds `728563e`, failed
+`top-level-planted-cases` once (its planted mem reset never reported a
+command in reset, and the SDRAM models reported a refresh gap). The same
+target passed when run again alone in that clone, and in a clone without
+the core changes, so the miss is not traced to the core and its cause was
+not found.
 
 ## Not met or not run
 
