@@ -175,9 +175,9 @@ needs in slot k. Pilot values are +1 or -1 per stream, so the predictions
 slot k the pilot unit reads the four pilot positions of y_(k-1) from the
 store, corrects them with the predicted loop values, forms the correlations
 and angles and updates the loops, all before the slot's tone issue begins.
-The slot controller works out the slot's pilot signs in the cycle after the
-slot opens, from the symbol index and stream count that it latched at the
-open, so the loops start one cycle after the re-encoder.
+The slot controller works out the slot's pilot signs from the record index
+as the slot opens, registers them and writes them into the descriptor in the
+next cycle, so the loops start one cycle after the re-encoder.
 
 Hazards
 -------
