@@ -207,13 +207,57 @@ module lm_host #(
   );
 
   // space is reserved before each run, so the fifo is never full when a word arrives
+  logic        fifo_block_valid, fifo_block_ready, fifo_block_flush;
+  logic [67:0] fifo_block_data;
+
   lm_async_fifo #(.WIDTH(68), .DEPTH(512)) readout_fifo (
     .write_clk(mem_clk), .write_arst_n(mem_rst_n),
     .write_valid(readout_write_valid), .write_ready(), .write_data(readout_write_data),
     .write_flush(readout_write_flush), .write_used(readout_used),
     .read_clk(usb_clk), .read_arst_n(usb_rst_n),
-    .read_valid(block_valid), .read_ready(block_ready), .read_data(block_data), .read_flush(block_flush)
+    .read_valid(fifo_block_valid), .read_ready(fifo_block_ready), .read_data(fifo_block_data),
+    .read_flush(fifo_block_flush)
   );
+
+  // block word buffer, two words on usb
+  // The fifo's read side lies by the block ram and the protocol by the pins, so
+  // the fifo is read on a registered ready and its words and flush reach the
+  // protocol through registers. Words still held when the fifo flushes are
+  // dropped, like the word in the fifo's output latch.
+  logic        spare_valid;
+  logic [67:0] spare_data;
+
+  assign fifo_block_ready = !spare_valid;
+
+  always_ff @(posedge usb_clk or negedge usb_rst_n)
+    if (!usb_rst_n) begin
+      block_flush <= 1'b1;
+      block_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      block_flush <= fifo_block_flush;
+      if (fifo_block_flush) begin
+        block_valid <= 1'b0;
+        spare_valid <= 1'b0;
+      end else begin
+        if (block_valid && block_ready) begin
+          block_valid <= spare_valid || fifo_block_valid;
+          spare_valid <= 1'b0;
+        end else if (fifo_block_valid && fifo_block_ready) begin
+          block_valid <= 1'b1;
+          spare_valid <= block_valid;
+        end
+      end
+    end
+
+  always_ff @(posedge usb_clk) begin
+    if (block_valid && block_ready)
+      block_data <= spare_valid ? spare_data : fifo_block_data;
+    else if (!block_valid)
+      block_data <= fifo_block_data;
+    if (!(block_valid && block_ready) && block_valid && !spare_valid)
+      spare_data <= fifo_block_data;
+  end
 
   // tx registers
   logic        tx_request, tx_write, tx_ack;

@@ -41,15 +41,29 @@ module lm_host_core_registers (
   always_ff @(posedge clk)
     select <= reg_address[7:3] == '0 ? reg_address[2:0] : 3'h7;
 
+  // status from the core is sampled into the bridge every cycle
+  logic [31:0] slots;
+  logic [15:0] stall_max, overflow_count, drop_count;
+  logic        overflow, mode;
+
+  always_ff @(posedge clk) begin
+    slots <= slot_count;
+    stall_max <= step_stall_max;
+    overflow <= weight_overflow;
+    overflow_count <= weight_overflow_count;
+    drop_count <= packet_drop_count;
+    mode <= mode_error;
+  end
+
   always_comb
     case (select)
       3'd0: read_value = IDENTITY;
       3'd1: read_value = scratch;
-      3'd2: read_value = slot_count;
-      3'd3: read_value = {16'd0, step_stall_max};
-      3'd4: read_value = {weight_overflow, 15'd0, weight_overflow_count};
-      3'd5: read_value = {16'd0, packet_drop_count};
-      3'd6: read_value = {31'd0, mode_error};
+      3'd2: read_value = slots;
+      3'd3: read_value = {16'd0, stall_max};
+      3'd4: read_value = {overflow, 15'd0, overflow_count};
+      3'd5: read_value = {16'd0, drop_count};
+      3'd6: read_value = {31'd0, mode};
       default: read_value = '0;
     endcase
 

@@ -59,19 +59,38 @@ module lm_host_mem_registers #(
   always_ff @(posedge clk)
     select <= reg_address[7:4] == '0 ? reg_address[3:0] : 4'hF;
 
+  // status from the store and the readout is sampled into the bridge every cycle
+  logic [15:0] size, full_drops, fault_drops, reset_drops, committed, replayed, records;
+  logic [3:0]  flags;
+  logic        busy;
+  logic [16:0] words_left;
+
+  always_ff @(posedge clk) begin
+    size <= ring_size;
+    full_drops <= store_full_drops;
+    fault_drops <= link_drops;
+    reset_drops <= core_reset_drops;
+    committed <= committed_packets;
+    replayed <= replayed_packets;
+    records <= records_in_store;
+    flags <= {sequence_restart, store_protocol_error, sdram_lockstep_fault, sdram_init_done};
+    busy <= readout_busy;
+    words_left <= readout_words_left;
+  end
+
   always_comb
     case (select)
       4'h0: read_value = IDENTITY;
       4'h1: read_value = scratch;
-      4'h2: read_value = {16'd0, ring_size};
-      4'h3: read_value = {16'd0, store_full_drops};
-      4'h4: read_value = {16'd0, link_drops};
-      4'h5: read_value = {16'd0, core_reset_drops};
-      4'h6: read_value = {16'd0, committed_packets};
-      4'h7: read_value = {16'd0, replayed_packets};
-      4'h8: read_value = {16'd0, records_in_store};
-      4'h9: read_value = {28'd0, sequence_restart, store_protocol_error, sdram_lockstep_fault, sdram_init_done};
-      4'hA: read_value = {readout_busy, 14'd0, readout_words_left};
+      4'h2: read_value = {16'd0, size};
+      4'h3: read_value = {16'd0, full_drops};
+      4'h4: read_value = {16'd0, fault_drops};
+      4'h5: read_value = {16'd0, reset_drops};
+      4'h6: read_value = {16'd0, committed};
+      4'h7: read_value = {16'd0, replayed};
+      4'h8: read_value = {16'd0, records};
+      4'h9: read_value = {28'd0, flags};
+      4'hA: read_value = {busy, 14'd0, words_left};
       default: read_value = '0;
     endcase
 

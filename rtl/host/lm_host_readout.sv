@@ -51,10 +51,11 @@ module lm_host_readout #(
 
   // The run ends at the next 64-word boundary, so it stays inside the region.
   // Its length, the fifo count and the room for the run are registered, and a
-  // run is asked for only after two cycles in idle, when all three have caught
-  // up with the last run. The count is taken a cycle late to keep the gray
-  // decode of the fifo off the compare; the last word of a run reaches it in
-  // time, and words read out since only make it err high.
+  // run is asked for only after three cycles in idle, when all three have
+  // caught up with the last run. The count is taken a cycle late to keep the
+  // gray decode of the fifo off the compare; the last word of a run, written a
+  // cycle after it arrives, reaches it in time, and words read out since only
+  // make it err high.
   logic [3:0] to_boundary;
   logic [1:0] settle;
   logic       begin_block;
@@ -72,7 +73,7 @@ module lm_host_readout #(
       run_bursts <= {4'd0, bursts_left} < 18'(to_boundary) ? bursts_left[3:0] : to_boundary;
       used <= fifo_used;
       room <= {1'b0, used} + (USED_WIDTH+1)'({run_bursts, 3'd0}) <= (USED_WIDTH+1)'(FIFO_DEPTH);
-      settle <= readout_state != READOUT_IDLE || begin_block ? 2'd0 : settle == 2'd2 ? settle : settle + 1'b1;
+      settle <= readout_state != READOUT_IDLE || begin_block ? 2'd0 : settle == 2'd3 ? settle : settle + 1'b1;
     end
 
   assign cmd_valid = readout_state == READOUT_REQUEST;
@@ -81,12 +82,33 @@ module lm_host_readout #(
   assign cmd_addr = REGION_BASE | {2'b00, fetch_burst, 3'd0};
   assign busy = readout_state != READOUT_IDLE || queued;
 
+  // store read data in and fifo words out pass registers, since the store's
+  // port and the fifo's block ram lie apart
+  logic        rd_valid_q;
+  logic [63:0] rd_data_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      rd_valid_q <= 1'b0;
+    else
+      rd_valid_q <= rd_valid;
+
+  always_ff @(posedge clk)
+    rd_data_q <= rd_data;
+
   // skip_done and pending follow skip == 0 and words_left != 0, to keep the
   // wide compare off the fifo's write enable
   logic deliver;
-  assign deliver = readout_state == READOUT_RECEIVE && rd_valid && !aborted && skip_done && pending;
-  assign fifo_valid = deliver && !fifo_flush;
-  assign fifo_data = {tag, rd_data};
+  assign deliver = readout_state == READOUT_RECEIVE && rd_valid_q && !aborted && skip_done && pending;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      fifo_valid <= 1'b0;
+    else
+      fifo_valid <= deliver && !fifo_flush;
+
+  always_ff @(posedge clk)
+    fifo_data <= {tag, rd_data_q};
 
   // a block begins in idle, from a start in the same cycle or from the queue
   logic [20:0] begin_address;
@@ -131,7 +153,7 @@ module lm_host_readout #(
             words_left <= {1'b0, begin_count} + 17'd1;
             pending <= 1'b1;
             bursts_left <= 14'(span >> 3);
-          end else if (bursts_left != '0 && room && settle == 2'd2)
+          end else if (bursts_left != '0 && room && settle == 2'd3)
             readout_state <= READOUT_REQUEST;
 
         READOUT_REQUEST: begin
@@ -150,7 +172,7 @@ module lm_host_readout #(
         end
 
         default: begin
-          if (rd_valid) begin
+          if (rd_valid_q) begin
             run_words_left <= run_words_left - 1'b1;
             if (!skip_done) begin
               skip <= skip - 1'b1;
@@ -176,7 +198,7 @@ module lm_host_readout #(
             queued_address <= start_address;
             queued_count <= start_count;
           end
-          if ((start || fifo_flush) && !(rd_valid && run_words_left == 7'd1)) aborted <= 1'b1;
+          if ((start || fifo_flush) && !(rd_valid_q && run_words_left == 7'd1)) aborted <= 1'b1;
           if (fifo_flush) queued <= 1'b0;
         end
       endcase

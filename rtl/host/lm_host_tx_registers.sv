@@ -25,13 +25,22 @@ module lm_host_tx_registers (
   always_ff @(posedge clk)
     select <= reg_address[7:3] == '0 ? reg_address[2:0] : 3'h7;
 
+  // status from the tx framer is sampled into the bridge every cycle
+  logic [15:0] sent, poisoned, errors;
+
+  always_ff @(posedge clk) begin
+    sent <= frames_sent;
+    poisoned <= frames_poisoned;
+    errors <= format_errors;
+  end
+
   always_comb
     case (select)
       3'd0: read_value = IDENTITY;
       3'd1: read_value = scratch;
-      3'd2: read_value = {16'd0, frames_sent};
-      3'd3: read_value = {16'd0, frames_poisoned};
-      3'd4: read_value = {16'd0, format_errors};
+      3'd2: read_value = {16'd0, sent};
+      3'd3: read_value = {16'd0, poisoned};
+      3'd4: read_value = {16'd0, errors};
       default: read_value = '0;
     endcase
 

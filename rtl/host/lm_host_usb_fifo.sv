@@ -56,20 +56,26 @@ module lm_host_usb_fifo (
   assign received = !rd_late2 && !rxf_n;
   assign rx_used = rx_write - rx_read;
   assign rx_reserved = rx_used + 3'(!rd_n) + 3'(!rd_late1) + 3'(!rd_late2);
-  assign rx_valid = rx_used != '0;
   assign rx_data = rx_store[rx_read[1:0]];
 
   always_ff @(posedge clk)
     if (received)
       rx_store[rx_write[1:0]] <= data_in;
 
+  // rx_valid is formed from the next pointers, so the protocol sees a register
+  logic [2:0] rx_write_next, rx_read_next;
+  assign rx_write_next = rx_write + 3'(received);
+  assign rx_read_next = rx_read + 3'(rx_valid && rx_ready);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rx_write <= '0;
       rx_read <= '0;
+      rx_valid <= 1'b0;
     end else begin
-      if (received) rx_write <= rx_write + 1'b1;
-      if (rx_valid && rx_ready) rx_read <= rx_read + 1'b1;
+      rx_write <= rx_write_next;
+      rx_read <= rx_read_next;
+      rx_valid <= rx_write_next != rx_read_next;
     end
 
   // transmit buffer, four bytes
@@ -84,7 +90,11 @@ module lm_host_usb_fifo (
 
   assign accepted = !wr_late2 && !txe_n && discard == '0;
   assign refused = !wr_late2 && txe_n && discard == '0;
-  assign tx_ready = tx_fill - tx_sent != 3'd4;
+
+  // tx_ready likewise comes from the next pointers
+  logic [2:0] tx_fill_next, tx_sent_next;
+  assign tx_fill_next = tx_fill + 3'(tx_valid && tx_ready);
+  assign tx_sent_next = tx_sent + 3'(accepted);
 
   always_ff @(posedge clk)
     if (tx_valid && tx_ready) begin
@@ -116,6 +126,7 @@ module lm_host_usb_fifo (
       siwu_n <= 1'b1;
       tx_fill <= '0;
       tx_sent <= '0;
+      tx_ready <= 1'b1;
       tx_launch <= '0;
       discard <= '0;
       pending_end <= 1'b0;
@@ -123,17 +134,16 @@ module lm_host_usb_fifo (
     end else begin
       siwu_n <= 1'b1;
       order_error <= 1'b0;
-      if (tx_valid && tx_ready) tx_fill <= tx_fill + 1'b1;
+      tx_fill <= tx_fill_next;
+      tx_sent <= tx_sent_next;
+      tx_ready <= tx_fill_next - tx_sent_next != 3'd4;
 
       // outcome of the strobe driven two cycles ago
       if (discard != '0) begin
         discard <= discard - 1'b1;
         if (!wr_late2 && !txe_n) order_error <= 1'b1;
       end
-      if (accepted) begin
-        tx_sent <= tx_sent + 1'b1;
-        if (tx_last[tx_sent[1:0]]) pending_end <= 1'b1;
-      end
+      if (accepted && tx_last[tx_sent[1:0]]) pending_end <= 1'b1;
       if (refused) begin
         tx_launch <= tx_sent;
         discard <= 2'(!wr_late1) + 2'(!wr_n);
