@@ -95,7 +95,8 @@ module tb_qr_smoke;
   );
 
   qr_scale scale (
-    .clk, .value(scale_value), .mantissa(scale_mantissa), .shift(scale_shift), .scaled18, .scaled16
+    .clk, .value(scale_value), .mantissa(scale_mantissa), .shift(scale_shift), .scaled18,
+    .scaled18_next(), .scaled16
   );
 
   // rotation cell: one row window every three cycles, R from the cell's own result

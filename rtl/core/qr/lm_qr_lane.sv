@@ -96,11 +96,12 @@ module lm_qr_lane #(
   logic [5:0]  forward_address [4];
   logic [35:0] forward_data [4];
 
-  always_comb begin
-    boundary_address = '0;
+  // decoded a cycle ahead into a register, which keeps the frame counters off the block RAM port
+  always_ff @(posedge clk) begin
+    boundary_address <= '0;
     for (int row = 0; row < 4; row++)
-      if (phase == 4'((1 + 9 * row) % FRAME))
-        boundary_address = {frame_ago[(1 + 9 * row) / FRAME], 2'(row)};
+      if (phase == 4'((9 * row) % FRAME))
+        boundary_address <= {frame_ago[(9 * row) / FRAME], 2'(row)};
   end
 
   always_ff @(posedge clk)
@@ -257,7 +258,7 @@ module lm_qr_lane #(
   logic [31:0] w_data [4];
 
   qr_substitute #(.R_BASE(R_BASE), .RECIP_LATENCY(RECIP_LATENCY)) substitute (
-    .clk, .phase, .phase_next, .frame_ago, .r_diagonal, .r_upper_re, .r_upper_im,
+    .clk, .rst_n, .frame_ago, .r_diagonal, .r_upper_re, .r_upper_im,
     .h_address(forward_address), .h_data(forward_data), .w_enable, .w_address, .w_data
   );
 

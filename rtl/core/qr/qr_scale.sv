@@ -6,9 +6,11 @@ module qr_scale (
   input  logic signed [17:0] mantissa,
   input  logic [4:0]         shift,
 
-  // sat(round_shift(num m, shift), 18) two cycles later, and sat(round_shift(num m,
-  // shift + 2), 16) unregistered a cycle later, for the input register of a block RAM
+  // sat(round_shift(num m, shift), 18) two cycles later, the same word unregistered a
+  // cycle later, and sat(round_shift(num m, shift + 2), 16) unregistered a cycle later,
+  // for the input register of a block RAM
   output logic signed [17:0] scaled18,
+  output logic signed [17:0] scaled18_next,
   output logic signed [15:0] scaled16
 );
 
@@ -77,11 +79,13 @@ module qr_scale (
     .a(twice[18:3]), .b({15'd0, twice[2]}), .subtract(1'b0), .sum(eighth)
   );
 
-  always_ff @(posedge clk)
+  always_comb
     if (!fits_q || (!twice[18] && half[17]))
-      scaled18 <= negative ? -18'sd131072 : 18'sd131071;
+      scaled18_next = negative ? -18'sd131072 : 18'sd131071;
     else
-      scaled18 <= half;
+      scaled18_next = half;
+
+  always_ff @(posedge clk) scaled18 <= scaled18_next;
 
   always_comb
     if (!fits_q || (!twice[18] && eighth[15]))

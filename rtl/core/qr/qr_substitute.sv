@@ -3,8 +3,7 @@ module qr_substitute #(
   parameter int RECIP_LATENCY = 8
 ) (
   input  logic               clk,
-  input  logic [3:0]         phase,
-  input  logic [3:0]         phase_next,
+  input  logic               rst_n,
   input  logic [3:0]         frame_ago [11],
 
   // R in s18.14, each word held for 12 cycles: R_ii from R_BASE - 6 + 16 i and R_33
@@ -22,6 +21,15 @@ module qr_substitute #(
   output logic [3:0]         w_address [4],
   output logic [31:0]        w_data [4]
 );
+
+  // phase counter of its own, which spares the lane's counter the fanout of the
+  // window decoding below; it runs exactly as the lane's
+  logic [3:0] phase;
+  logic [3:0] phase_next;
+
+  assign phase_next = !rst_n || phase == 4'd11 ? '0 : phase + 1'b1;
+
+  always_ff @(posedge clk) phase <= phase_next;
 
   // schedule, in cycles after the tone's frame start; every window takes the
   // four chains on four consecutive cycles
@@ -90,23 +98,24 @@ module qr_substitute #(
   logic [4:0]  recip_read_address;
   logic [22:0] recip_kept;
 
-  always_comb begin
-    recip_write = 1'b0;
-    recip_write_row = '0;
-    recip_write_slot = '0;
+  // every store address and enable is decoded a cycle ahead into a register, from the
+  // window that starts a cycle earlier, so that no phase decoding sits in front of a
+  // block RAM port
+  always_ff @(posedge clk) begin
+    recip_write <= 1'b0;
+    recip_write_row <= '0;
+    recip_write_slot <= '0;
     for (int i = 0; i < 4; i++)
-      if (phase == 4'((RECIP_IN[i] + RECIP_LATENCY) % 12)) begin
-        recip_write = 1'b1;
-        recip_write_row = 2'(i);
-        recip_write_slot = 3'(frame_ago[(RECIP_IN[i] + RECIP_LATENCY) / 12]);
+      if (phase == 4'((RECIP_IN[i] + RECIP_LATENCY - 1) % 12)) begin
+        recip_write <= 1'b1;
+        recip_write_row <= 2'(i);
+        recip_write_slot <= 3'(frame_ago[(RECIP_IN[i] + RECIP_LATENCY - 1) / 12]);
       end
-  end
 
-  always_comb begin
-    recip_read_address = '0;
+    recip_read_address <= '0;
     for (int i = 0; i < 3; i++)
-      if (in_window(phase, SCALE_B[i] - 2))
-        recip_read_address = {3'(tone_frame(phase, SCALE_B[i] - 2)), 2'(i)};
+      if (in_window(phase, SCALE_B[i] - 3))
+        recip_read_address <= {3'(tone_frame(phase, SCALE_B[i] - 3)), 2'(i)};
   end
 
   qr_ram #(.WIDTH(23), .DEPTH(32), .READ_LATENCY(2), .BLOCK(1'b1)) recip_store (
@@ -125,7 +134,7 @@ module qr_substitute #(
   logic signed [18:0] h_minus_im;
 
   for (genvar s = 0; s < 4; s++) begin : g_h
-    assign h_address[s] = {tone_frame(phase, H_READ[s]), chain(phase, H_READ[s])};
+    always_ff @(posedge clk) h_address[s] <= {tone_frame(phase, H_READ[s] - 1), chain(phase, H_READ[s] - 1)};
   end
 
   always_ff @(posedge clk) begin
@@ -151,30 +160,31 @@ module qr_substitute #(
   logic [4:0]  r1_write_address;
   logic [35:0] r1_write_data;
 
-  always_comb begin
-    r0_write = 1'b0;
-    r0_write_address = '0;
-    r0_write_data = '0;
+  // the R words are held for 12 cycles, so they can be taken a cycle before their write
+  always_ff @(posedge clk) begin
+    r0_write <= 1'b0;
+    r0_write_address <= '0;
+    r0_write_data <= '0;
     for (int j = 1; j < 4; j++)
-      if (phase == 4'((R0_WRITE + j - 1) % 12)) begin
-        r0_write = 1'b1;
-        r0_write_address = {3'(frame_ago[(R0_WRITE + j - 1) / 12]), 2'(j)};
-        r0_write_data = {r_upper_re[j-1], r_upper_im[j-1]};
+      if (phase == 4'((R0_WRITE + j - 2) % 12)) begin
+        r0_write <= 1'b1;
+        r0_write_address <= {3'(frame_ago[(R0_WRITE + j - 2) / 12]), 2'(j)};
+        r0_write_data <= {r_upper_re[j-1], r_upper_im[j-1]};
       end
 
-    r1_write = 1'b0;
-    r1_write_address = '0;
-    r1_write_data = '0;
+    r1_write <= 1'b0;
+    r1_write_address <= '0;
+    r1_write_data <= '0;
     for (int k = 0; k < 2; k++)
-      if (phase == 4'((R1_WRITE + k) % 12)) begin
-        r1_write = 1'b1;
-        r1_write_address = {3'(frame_ago[(R1_WRITE + k) / 12]), 2'(k)};
-        r1_write_data = {r_upper_re[3+k], r_upper_im[3+k]};
+      if (phase == 4'((R1_WRITE + k - 1) % 12)) begin
+        r1_write <= 1'b1;
+        r1_write_address <= {3'(frame_ago[(R1_WRITE + k - 1) / 12]), 2'(k)};
+        r1_write_data <= {r_upper_re[3+k], r_upper_im[3+k]};
       end
-    if (phase == 4'(R2_WRITE % 12)) begin
-      r1_write = 1'b1;
-      r1_write_address = {3'(frame_ago[R2_WRITE / 12]), 2'd2};
-      r1_write_data = {r_upper_re[5], r_upper_im[5]};
+    if (phase == 4'((R2_WRITE - 1) % 12)) begin
+      r1_write <= 1'b1;
+      r1_write_address <= {3'(frame_ago[(R2_WRITE - 1) / 12]), 2'd2};
+      r1_write_data <= {r_upper_re[5], r_upper_im[5]};
     end
   end
 
@@ -184,7 +194,7 @@ module qr_substitute #(
   //   unit 2: B w3 R13, B w2 R12, F3 z2 R23
   //   unit 3: B w3 R03, B w2 R02, B w1 R01
   logic signed [17:0] z_value [4][2];
-  logic signed [17:0] wint_value [4][2];
+  logic signed [17:0] wint_next [4][2];
   logic [4:0]         r_address [4];
   logic signed [17:0] operand_re [4];
   logic signed [17:0] operand_im [4];
@@ -194,9 +204,9 @@ module qr_substitute #(
   logic signed [35:0] product_bc [4];
 
   // z kept by {slot, chain} in block RAM and read by window: z0 for unit 0, z1 for
-  // unit 1 and z2 for unit 2, two cycles ahead, and all three a cycle earlier still
-  // for the back starting values (z0 from a copy of its own, its unit's windows
-  // taking every phase)
+  // unit 1 and z2 for unit 2, two cycles ahead into the operand registers, and all
+  // three a cycle earlier still for the back starting values (z0 from a copy of its
+  // own, its unit's windows taking every phase)
   localparam int BACK_READ = PRODUCT_B[3] + 1 - 3;
 
   logic signed [35:0] z_operand [3];
@@ -210,19 +220,20 @@ module qr_substitute #(
     logic [4:0] read_address;
     logic [4:0] back_address;
 
-    assign write = in_window(phase, READY);
-    assign write_address = {3'(tone_frame(phase, READY)), chain(phase, READY)};
+    always_ff @(posedge clk) begin
+      write <= in_window(phase, READY - 1);
+      write_address <= {3'(tone_frame(phase, READY - 1)), chain(phase, READY - 1)};
 
-    always_comb begin
-      read_address = '0;
+      read_address <= '0;
       for (int i = j + 1; i < 4; i++)
-        if (in_window(phase, PRODUCT_F[i] - 2))
-          read_address = {3'(tone_frame(phase, PRODUCT_F[i] - 2)), chain(phase, PRODUCT_F[i] - 2)};
-      back_address = {3'(tone_frame(phase, BACK_READ)), chain(phase, BACK_READ)};
-      if (j != 0 && in_window(phase, BACK_READ)) read_address = back_address;
+        if (in_window(phase, PRODUCT_F[i] - 3))
+          read_address <= {3'(tone_frame(phase, PRODUCT_F[i] - 3)), chain(phase, PRODUCT_F[i] - 3)};
+      if (j != 0 && in_window(phase, BACK_READ - 1))
+        read_address <= {3'(tone_frame(phase, BACK_READ - 1)), chain(phase, BACK_READ - 1)};
+      back_address <= {3'(tone_frame(phase, BACK_READ - 1)), chain(phase, BACK_READ - 1)};
     end
 
-    qr_ram #(.WIDTH(36), .DEPTH(32), .READ_LATENCY(2), .BLOCK(1'b1)) z_store (
+    qr_ram #(.WIDTH(36), .DEPTH(32), .READ_LATENCY(1), .BLOCK(1'b1)) z_store (
       .clk, .write_enable(write), .write_address, .write_data({z_value[j][0], z_value[j][1]}),
       .read_address, .read_data(z_operand[j])
     );
@@ -233,73 +244,81 @@ module qr_substitute #(
         .read_address(back_address), .read_data(z_back[j])
       );
     end else begin : g_back_stage
-      always_ff @(posedge clk) z_back[j] <= z_operand[j];
+      logic signed [35:0] z_read;
+
+      always_ff @(posedge clk) begin
+        z_read <= z_operand[j];
+        z_back[j] <= z_read;
+      end
     end
   end
 
-  // R is read two cycles ahead of each window into a register
-  always_comb begin
-    for (int u = 0; u < 4; u++) r_address[u] = '0;
+  // R is read two cycles ahead of each window into the operand register of its multipliers
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) r_address[u] <= '0;
 
     for (int i = 1; i < 4; i++)
-      if (in_window(phase, PRODUCT_F[i] - 2))
-        r_address[0] = {3'(tone_frame(phase, PRODUCT_F[i] - 2)), 2'(i)};
+      if (in_window(phase, PRODUCT_F[i] - 3))
+        r_address[0] <= {3'(tone_frame(phase, PRODUCT_F[i] - 3)), 2'(i)};
 
-    if (in_window(phase, PRODUCT_B[3] - 2))
-      r_address[1] = {3'(tone_frame(phase, PRODUCT_B[3] - 2)), 2'd2};
-    if (in_window(phase, PRODUCT_F[2] - 2))
-      r_address[1] = {3'(tone_frame(phase, PRODUCT_F[2] - 2)), 2'd0};
-    if (in_window(phase, PRODUCT_F[3] - 2))
-      r_address[1] = {3'(tone_frame(phase, PRODUCT_F[3] - 2)), 2'd1};
+    if (in_window(phase, PRODUCT_B[3] - 3))
+      r_address[1] <= {3'(tone_frame(phase, PRODUCT_B[3] - 3)), 2'd2};
+    if (in_window(phase, PRODUCT_F[2] - 3))
+      r_address[1] <= {3'(tone_frame(phase, PRODUCT_F[2] - 3)), 2'd0};
+    if (in_window(phase, PRODUCT_F[3] - 3))
+      r_address[1] <= {3'(tone_frame(phase, PRODUCT_F[3] - 3)), 2'd1};
 
-    if (in_window(phase, PRODUCT_B[3] - 2))
-      r_address[2] = {3'(tone_frame(phase, PRODUCT_B[3] - 2)), 2'd1};
-    if (in_window(phase, PRODUCT_B[2] - 2))
-      r_address[2] = {3'(tone_frame(phase, PRODUCT_B[2] - 2)), 2'd0};
-    if (in_window(phase, PRODUCT_F[3] - 2))
-      r_address[2] = {3'(tone_frame(phase, PRODUCT_F[3] - 2)), 2'd2};
+    if (in_window(phase, PRODUCT_B[3] - 3))
+      r_address[2] <= {3'(tone_frame(phase, PRODUCT_B[3] - 3)), 2'd1};
+    if (in_window(phase, PRODUCT_B[2] - 3))
+      r_address[2] <= {3'(tone_frame(phase, PRODUCT_B[2] - 3)), 2'd0};
+    if (in_window(phase, PRODUCT_F[3] - 3))
+      r_address[2] <= {3'(tone_frame(phase, PRODUCT_F[3] - 3)), 2'd2};
 
     for (int k = 1; k < 4; k++)
-      if (in_window(phase, PRODUCT_B[k] - 2))
-        r_address[3] = {3'(tone_frame(phase, PRODUCT_B[k] - 2)), 2'(k)};
+      if (in_window(phase, PRODUCT_B[k] - 3))
+        r_address[3] <= {3'(tone_frame(phase, PRODUCT_B[k] - 3)), 2'(k)};
   end
 
-  // operand selection by window
-  always_comb begin
-    for (int u = 0; u < 4; u++) begin
-      operand_re[u] = '0;
-      operand_im[u] = '0;
-    end
+  // the operands are loaded a cycle ahead of their window, z as it leaves its store
+  // and w' before the output register of its scaling unit. Every unit's windows tile
+  // the frame, so each operand register takes one of two words
+  function automatic bit tiled(input int first, input int second, input int third);
+    for (int p = 0; p < 12; p++)
+      if (!in_window(4'(p), first) && !in_window(4'(p), second) && !in_window(4'(p), third)) return 1'b0;
+    return 1'b1;
+  endfunction
 
-    for (int i = 1; i < 4; i++)
-      if (in_window(phase, PRODUCT_F[i])) begin
-        {operand_re[0], operand_im[0]} = z_operand[0];
-      end
+  if (!tiled(PRODUCT_F[1], PRODUCT_F[2], PRODUCT_F[3]) || !tiled(PRODUCT_B[3], PRODUCT_F[2], PRODUCT_F[3])
+      || !tiled(PRODUCT_B[3], PRODUCT_B[2], PRODUCT_F[3]) || !tiled(PRODUCT_B[3], PRODUCT_B[2], PRODUCT_B[1]))
+    $error("the windows of every product unit must tile the frame");
 
-    if (in_window(phase, PRODUCT_B[3])) begin
-      {operand_re[1], operand_im[1]} = {wint_value[3][0], wint_value[3][1]};
-    end
-    if (in_window(phase, PRODUCT_F[2])) begin
-      {operand_re[1], operand_im[1]} = z_operand[1];
-    end
-    if (in_window(phase, PRODUCT_F[3])) begin
-      {operand_re[1], operand_im[1]} = z_operand[1];
-    end
+  logic take_w3 [1:3];
+  logic take_w2 [2:3];
 
-    if (in_window(phase, PRODUCT_B[3])) begin
-      {operand_re[2], operand_im[2]} = {wint_value[3][0], wint_value[3][1]};
-    end
-    if (in_window(phase, PRODUCT_B[2])) begin
-      {operand_re[2], operand_im[2]} = {wint_value[2][0], wint_value[2][1]};
-    end
-    if (in_window(phase, PRODUCT_F[3])) begin
-      {operand_re[2], operand_im[2]} = z_operand[2];
-    end
+  always_ff @(posedge clk) begin
+    for (int u = 1; u < 4; u++) take_w3[u] <= in_window(phase, PRODUCT_B[3] - 2);
+    for (int u = 2; u < 4; u++) take_w2[u] <= in_window(phase, PRODUCT_B[2] - 2);
+  end
 
-    for (int k = 1; k < 4; k++)
-      if (in_window(phase, PRODUCT_B[k])) begin
-        {operand_re[3], operand_im[3]} = {wint_value[k][0], wint_value[k][1]};
-      end
+  always_ff @(posedge clk) begin
+    {operand_re[0], operand_im[0]} <= z_operand[0];
+
+    {operand_re[1], operand_im[1]} <= take_w3[1] ? {wint_next[3][0], wint_next[3][1]} : z_operand[1];
+
+    if (take_w3[2])
+      {operand_re[2], operand_im[2]} <= {wint_next[3][0], wint_next[3][1]};
+    else if (take_w2[2])
+      {operand_re[2], operand_im[2]} <= {wint_next[2][0], wint_next[2][1]};
+    else
+      {operand_re[2], operand_im[2]} <= z_operand[2];
+
+    if (take_w3[3])
+      {operand_re[3], operand_im[3]} <= {wint_next[3][0], wint_next[3][1]};
+    else if (take_w2[3])
+      {operand_re[3], operand_im[3]} <= {wint_next[2][0], wint_next[2][1]};
+    else
+      {operand_re[3], operand_im[3]} <= {wint_next[1][0], wint_next[1][1]};
   end
 
   for (genvar u = 0; u < 4; u++) begin : g_product
@@ -418,10 +437,17 @@ module qr_substitute #(
   qr_delay #(.WIDTH(2 * SW), .DEPTH(CARRY_OVER)) carry_over_3 (
     .clk, .in_data({sum_re[3], sum_im[3]}), .out_data({carried_re[3], carried_im[3]}));
 
-  // starting values and signs, in the cycle the products of a window arrive
+  // starting values and signs, in the cycle the products of a window arrive; the two
+  // back window flags are decoded a cycle ahead, one copy per unit
+  logic back_window [1:3];
+  logic back_second;
+
+  always_ff @(posedge clk) begin
+    for (int u = 1; u < 4; u++) back_window[u] <= in_window(phase, PRODUCT_B[3]);
+    back_second <= in_window(phase, PRODUCT_B[2]);
+  end
+
   always_comb begin
-    logic back_window;
-    back_window = in_window(phase, PRODUCT_B[3] + 1);
 
     first_start_re[0] = SW'($signed({h_re, 1'b1, 15'd0}));
     first_start_im[0] = SW'($signed({h_minus_im, 1'b1, 15'd0}));
@@ -441,9 +467,9 @@ module qr_substitute #(
 
     take_second[0] = 1'b0;
     back[0] = 1'b0;
-    for (int u = 1; u < 4; u++) take_second[u] = back_window;
-    back[1] = back_window;
-    back[2] = back_window || in_window(phase, PRODUCT_B[2] + 1);
+    for (int u = 1; u < 4; u++) take_second[u] = back_window[u];
+    back[1] = back_window[1];
+    back[2] = back_window[2] || back_second;
     back[3] = 1'b1;
   end
 
@@ -587,16 +613,18 @@ module qr_substitute #(
   logic signed [17:0] scaled18_im [3];
   logic signed [15:0] scaled16_re [3];
   logic signed [15:0] scaled16_im [3];
+  logic signed [17:0] next18_re [3];
+  logic signed [17:0] next18_im [3];
 
   for (genvar k = 0; k < 3; k++) begin : g_scale
     qr_scale real_part (
       .clk, .value(scale_re[k]), .mantissa(scale_mantissa[k]), .shift(scale_shift[k]),
-      .scaled18(scaled18_re[k]), .scaled16(scaled16_re[k])
+      .scaled18(scaled18_re[k]), .scaled18_next(next18_re[k]), .scaled16(scaled16_re[k])
     );
 
     qr_scale imag_part (
       .clk, .value(scale_im[k]), .mantissa(scale_mantissa[k]), .shift(scale_shift[k]),
-      .scaled18(scaled18_im[k]), .scaled16(scaled16_im[k])
+      .scaled18(scaled18_im[k]), .scaled18_next(next18_im[k]), .scaled16(scaled16_im[k])
     );
   end
 
@@ -606,18 +634,21 @@ module qr_substitute #(
   assign z_value[2] = '{scaled18_re[1], scaled18_im[1]};
   assign z_value[3] = '{scaled18_re[2], scaled18_im[2]};
 
-  assign wint_value[0] = '{scaled18_re[1], scaled18_im[1]};
-  assign wint_value[1] = '{scaled18_re[1], scaled18_im[1]};
-  assign wint_value[2] = '{scaled18_re[2], scaled18_im[2]};
-  assign wint_value[3] = '{scaled18_re[2], scaled18_im[2]};
+  assign wint_next[0] = '{next18_re[1], next18_im[1]};
+  assign wint_next[1] = '{next18_re[1], next18_im[1]};
+  assign wint_next[2] = '{next18_re[2], next18_im[2]};
+  assign wint_next[3] = '{next18_re[2], next18_im[2]};
 
   // the weights go to their stores a cycle before the s18 words are registered
   for (genvar i = 0; i < 4; i++) begin : g_weights
     localparam int UNIT = i < 2 ? 1 : 2;
     localparam int READY = SCALE_B[i] + 1;
 
-    assign w_enable[i] = in_window(phase, READY);
-    assign w_address[i] = {2'(tone_frame(phase, READY)), chain(phase, READY)};
+    always_ff @(posedge clk) begin
+      w_enable[i] <= in_window(phase, READY - 1);
+      w_address[i] <= {2'(tone_frame(phase, READY - 1)), chain(phase, READY - 1)};
+    end
+
     assign w_data[i] = {scaled16_re[UNIT], scaled16_im[UNIT]};
   end
 
