@@ -67,29 +67,32 @@ module lm_trace_capture (
       valid_q[3] <= probe3_valid;
     end
 
+  // symbol and sequence entering the boundary registers, for the probes' window compares
+  logic [12:0] next_symbol [4];
+  logic [15:0] next_sequence [4];
+
+  assign next_symbol = '{{1'b0, probe0_data[129:118]}, {1'b0, probe1_data[593:582]}, {1'b0, probe2_data[721:710]},
+                         probe3_data[530:518]};
+  assign next_sequence = '{probe0_sequence, probe1_sequence, probe2_sequence, probe3_sequence};
+
   always_ff @(posedge clk) begin
+    symbol_q <= next_symbol;
+    sequence_q <= next_sequence;
+
     kind_q[0] <= 1'b0;
-    symbol_q[0] <= {1'b0, probe0_data[129:118]};
     index_q[0] <= probe0_data[117:112];
-    sequence_q[0] <= probe0_sequence;
     payload0_q <= {16'd0, probe0_data[111:0]};
 
     kind_q[1] <= probe1_kind;
-    symbol_q[1] <= {1'b0, probe1_data[593:582]};
     index_q[1] <= probe1_data[581:576];
-    sequence_q[1] <= probe1_sequence;
     payload1_q <= probe1_data[575:0];
 
     kind_q[2] <= probe2_kind;
-    symbol_q[2] <= {1'b0, probe2_data[721:710]};
     index_q[2] <= probe2_data[709:704];
-    sequence_q[2] <= probe2_sequence;
     payload2_q <= words_from_top(probe2_data[703:0], 11);
 
     kind_q[3] <= probe3_kind;
-    symbol_q[3] <= probe3_data[530:518];
     index_q[3] <= probe3_data[517:512];
-    sequence_q[3] <= probe3_sequence;
     payload3_q <= 512'(words_from_top({192'd0, probe3_data[511:0]}, 8));
   end
 
@@ -115,6 +118,7 @@ module lm_trace_capture (
     .clk, .rst_n,
     .probe_valid(valid_q[0]), .probe_kind(kind_q[0]), .probe_symbol(symbol_q[0]), .probe_index(index_q[0]),
     .probe_sequence(sequence_q[0]), .probe_payload(payload0_q),
+    .next_symbol(next_symbol[0]), .next_sequence(next_sequence[0]),
     .enable(enable[0]), .repeat_window(repeat_window[0]), .window_start(window_start[0]),
     .window_end(window_end[0]), .arm(arm[0]), .disarm(disarm[0]),
     .state(state[0]), .window_sequence(window_sequence[0]), .captured(captured[0]), .dropped(dropped[0]),
@@ -127,6 +131,7 @@ module lm_trace_capture (
     .clk, .rst_n,
     .probe_valid(valid_q[1]), .probe_kind(kind_q[1]), .probe_symbol(symbol_q[1]), .probe_index(index_q[1]),
     .probe_sequence(sequence_q[1]), .probe_payload(payload1_q),
+    .next_symbol(next_symbol[1]), .next_sequence(next_sequence[1]),
     .enable(enable[1]), .repeat_window(repeat_window[1]), .window_start(window_start[1]),
     .window_end(window_end[1]), .arm(arm[1]), .disarm(disarm[1]),
     .state(state[1]), .window_sequence(window_sequence[1]), .captured(captured[1]), .dropped(dropped[1]),
@@ -139,6 +144,7 @@ module lm_trace_capture (
     .clk, .rst_n,
     .probe_valid(valid_q[2]), .probe_kind(kind_q[2]), .probe_symbol(symbol_q[2]), .probe_index(index_q[2]),
     .probe_sequence(sequence_q[2]), .probe_payload(payload2_q),
+    .next_symbol(next_symbol[2]), .next_sequence(next_sequence[2]),
     .enable(enable[2]), .repeat_window(repeat_window[2]), .window_start(window_start[2]),
     .window_end(window_end[2]), .arm(arm[2]), .disarm(disarm[2]),
     .state(state[2]), .window_sequence(window_sequence[2]), .captured(captured[2]), .dropped(dropped[2]),
@@ -151,6 +157,7 @@ module lm_trace_capture (
     .clk, .rst_n,
     .probe_valid(valid_q[3]), .probe_kind(kind_q[3]), .probe_symbol(symbol_q[3]), .probe_index(index_q[3]),
     .probe_sequence(sequence_q[3]), .probe_payload(payload3_q),
+    .next_symbol(next_symbol[3]), .next_sequence(next_sequence[3]),
     .enable(enable[3]), .repeat_window(repeat_window[3]), .window_start(window_start[3]),
     .window_end(window_end[3]), .arm(arm[3]), .disarm(disarm[3]),
     .state(state[3]), .window_sequence(window_sequence[3]), .captured(captured[3]), .dropped(dropped[3]),
@@ -242,7 +249,9 @@ module lm_trace_capture (
     end
 
   // register file
-  logic [31:0] read_value;
+  // A read is answered from registers that every probe and the group fill in
+  // each cycle from the held address, so the answer's enable meets only them.
+  logic [31:0] read_value, probe_value [4], group_value;
   logic [1:0]  probe_field;
   logic        write_here, group;
 
@@ -250,24 +259,22 @@ module lm_trace_capture (
   assign group = reg_address[4];
   assign write_here = reg_request && reg_write && reg_address[7:5] == 3'b010;
 
-  always_comb begin
-    read_value = '0;
-    if (!group)
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++)
       case (reg_address[1:0])
-        2'd0: read_value = {3'd0, window_length[probe_field], 3'd0, window_start[probe_field]};
-        2'd1: read_value = {window_sequence[probe_field], 2'd0, rows_used[probe_field], state[probe_field],
-                            repeat_window[probe_field], enable[probe_field]};
-        2'd2: read_value = {dropped[probe_field], captured[probe_field]};
-        default: ;
+        2'd0: probe_value[p] <= {3'd0, window_length[p], 3'd0, window_start[p]};
+        2'd1: probe_value[p] <= {window_sequence[p], 2'd0, rows_used[p], state[p], repeat_window[p], enable[p]};
+        2'd2: probe_value[p] <= {dropped[p], captured[p]};
+        default: probe_value[p] <= '0;
       endcase
-    else
-      case (reg_address[3:0])
-        4'h0: read_value = {22'd0, record_ready == '0 && reader_idle, reader_idle,
-                            state[3], state[2], state[1], state[0]};
-        4'h1: read_value = spilled_words;
-        default: ;
-      endcase
+    case (reg_address[3:0])
+      4'h0: group_value <= {22'd0, record_ready == '0 && reader_idle, reader_idle, state[3], state[2], state[1], state[0]};
+      4'h1: group_value <= spilled_words;
+      default: group_value <= '0;
+    endcase
   end
+
+  assign read_value = group ? group_value : probe_value[probe_field];
 
   always_comb begin
     arm_write = '0;
@@ -285,7 +292,8 @@ module lm_trace_capture (
   // An arm or disarm acts one cycle after its register write, so that the bridge's request does
   // not reach the probes' take and buffer addressing in the same cycle. The answer waits a cycle
   // more, so that a read right behind the write sees the new state, and the read takes the
-  // address that the bridge holds for the whole access.
+  // address that the bridge holds for the whole access. The values answered are those of the
+  // request's cycle.
   logic answer_due;
 
   always_ff @(posedge clk or negedge rst_n)

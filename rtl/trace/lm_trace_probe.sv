@@ -19,6 +19,10 @@ module lm_trace_probe #(
   input  logic [15:0]                  probe_sequence,
   input  logic [64*PAYLOAD_WORDS-1:0]  probe_payload,
 
+  // symbol and sequence of the record entering the boundary register
+  input  logic [12:0]                  next_symbol,
+  input  logic [15:0]                  next_sequence,
+
   // window
   input  logic                         enable,
   input  logic                         repeat_window,
@@ -58,13 +62,24 @@ module lm_trace_probe #(
   end
 
   // window
+  // The compares are made a cycle ahead on the record entering the boundary
+  // register, so the take decision starts at registers. A record that opens
+  // or reopens the window loads window_sequence in its own cycle, so the next
+  // record is compared with that record's sequence instead.
   logic        in_range, beyond, same_packet, offered, capture;
+  logic        same_window, same_last, window_load, window_loaded;
 
   logic before_end;
-  assign before_end = {1'b0, probe_symbol} < window_end;
-  assign in_range = probe_symbol >= window_start && before_end;
-  assign beyond = !before_end && {1'b0, probe_symbol} != window_end;
-  assign same_packet = probe_sequence == window_sequence;
+  assign before_end = {1'b0, next_symbol} < window_end;
+
+  always_ff @(posedge clk) begin
+    in_range <= next_symbol >= window_start && before_end;
+    beyond <= !before_end && {1'b0, next_symbol} != window_end;
+    same_window <= next_sequence == window_sequence;
+    same_last <= next_sequence == probe_sequence;
+  end
+
+  assign same_packet = window_loaded ? same_last : same_window;
 
   // a host action in the same cycle as a record wins, and that record is not counted
   assign offered = probe_valid && enable && !arm && !disarm;
@@ -155,48 +170,62 @@ module lm_trace_probe #(
     if (take && needs_tail)
       tail <= probe_payload[64*PAYLOAD_WORDS-1:64*(ROW_WORDS-1)];
 
-  // window state and counters
+  // window state
+  assign window_load = offered && ((state == STATE_ARMED && in_range) || reopen);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state <= STATE_IDLE;
       window_sequence <= '0;
+      window_loaded <= 1'b0;
       serial <= '0;
       gap <= 1'b0;
-      captured <= '0;
-      dropped <= '0;
-    end else if (arm) begin
-      state <= STATE_ARMED;
-      serial <= '0;
-      gap <= 1'b0;
-      captured <= '0;
-      dropped <= '0;
-    end else if (disarm) begin
-      state <= STATE_IDLE;
-    end else if (offered) begin
-      case (state)
-        STATE_ARMED:
-          if (in_range) begin
-            state <= STATE_OPEN;
-            window_sequence <= probe_sequence;
-          end
-        STATE_OPEN:
-          if (reopen) begin
-            state <= !repeat_window ? STATE_DONE : in_range ? STATE_OPEN : STATE_ARMED;
-            window_sequence <= probe_sequence;
-          end
-        default: ;
-      endcase
-      if (reopen) begin
+    end else begin
+      window_loaded <= window_load;
+      if (arm) begin
+        state <= STATE_ARMED;
         serial <= '0;
         gap <= 1'b0;
-      end
-      if (capture) begin
-        serial <= record_serial + 1'b1;
-        if (take) begin
+      end else if (disarm) begin
+        state <= STATE_IDLE;
+      end else if (offered) begin
+        case (state)
+          STATE_ARMED:
+            if (in_range) state <= STATE_OPEN;
+          STATE_OPEN:
+            if (reopen) state <= !repeat_window ? STATE_DONE : in_range ? STATE_OPEN : STATE_ARMED;
+          default: ;
+        endcase
+        if (window_load) window_sequence <= probe_sequence;
+        if (reopen) begin
+          serial <= '0;
           gap <= 1'b0;
-          if (captured != '1) captured <= captured + 1'b1;
-        end else begin
-          gap <= 1'b1;
+        end
+        if (capture) begin
+          serial <= record_serial + 1'b1;
+          gap <= !take;
+        end
+      end
+    end
+
+  // counters, a cycle after the decision; an arm clears them and drops a count still due
+  logic counted, missed;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      counted <= 1'b0;
+      missed <= 1'b0;
+      captured <= '0;
+      dropped <= '0;
+    end else begin
+      counted <= capture && take;
+      missed <= capture && !take;
+      if (arm) begin
+        captured <= '0;
+        dropped <= '0;
+      end else begin
+        if (counted && captured != '1) captured <= captured + 1'b1;
+        if (missed) begin
           if (dropped != '1) dropped <= dropped + 1'b1;
         end
       end

@@ -55,7 +55,7 @@ plant tail-row-off-by-one trace lm_trace_probe.sv \
 plant drop-not-counted trace lm_trace_probe.sv \
   "if (dropped != '1) dropped <= dropped + 1'b1;" "if (dropped != '1) dropped <= dropped;" tb_trace_unit
 plant window-end-inclusive trace lm_trace_probe.sv \
-  "assign before_end = {1'b0, probe_symbol} < window_end;" "assign before_end = {1'b0, probe_symbol} <= window_end;" tb_trace_unit
+  "assign before_end = {1'b0, next_symbol} < window_end;" "assign before_end = {1'b0, next_symbol} <= window_end;" tb_trace_unit
 plant spill-word-slot-ignored trace lm_trace_spill.sv \
   "entry_second <= held_read;" "entry_second <= 1'b0;" tb_trace_unit
 plant region-end-ignored trace lm_trace_spill.sv \

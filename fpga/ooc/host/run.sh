@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# usage: fpga/ooc/host/run.sh [SEEDS]   (UNITS="lm_host lm_trace", JOBS=3 from the environment)
+# usage: fpga/ooc/host/run.sh [SEEDS]   (UNITS="lm_host lm_trace", JOBS=2 from the environment)
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 out=${BUILD:-build/host/ooc}
 seeds=${1:-1 2 3 4}
 units=${UNITS:-lm_host lm_trace}
-jobs=${JOBS:-3}
+jobs=${JOBS:-2}
 mkdir -p "$out"
 
 wrap="rtl/wrap/lm_sram_dp.sv rtl/wrap/lm_sync2.sv rtl/wrap/lm_reset_sync.sv rtl/wrap/lm_async_fifo.sv rtl/wrap/lm_req_ack.sv"
