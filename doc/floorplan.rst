@@ -191,8 +191,10 @@ router1 4 h 5 min. A routing cost six times more at its end than at its
 start, and half of the late routings ripped up another arc, so at most one
 arc in ten was finished per routing over the last 40,000 arcs.
 Both come from routing demand above the fabric's supply where the two weight
-lanes meet. The floorplan lowers the early rip-up rate, but no route of it
-had finished when recorded (run record of 2026-12-21, floorplan).
+lanes meet. With the floorplan router1 had 100,368 arcs left after 1,993 s,
+against 116,253 without it (commit 8992ffd, seed 1), but neither route had
+finished when recorded, so the two-hour target for a full route is not
+shown to be met (run record of 2026-12-21, floorplan).
 
 Clock lines
 -----------

@@ -23,7 +23,7 @@ record. The placement estimates are nextpnr's own, printed after placement.
 | F2s | static | `floorplan.py` | placed in 25 min 26 s |
 | R0 | route of P0 | none | stopped after 3,991 s, 76,561 of 310,982 arcs left |
 | R2 | route of F2h | `floorplan.py` | stopped after 741 s, 295,495 of 310,750 arcs left |
-| R3 | route of F2s | `floorplan.py` | routing when recorded, 249,337 of 311,146 arcs left after 165 s |
+| R3 | route of F2s | `floorplan.py` | still routing when recorded, 99,630 of 311,146 arcs left after 2,058 s |
 
 ## The floorplan holds with the static placer
 
@@ -119,7 +119,7 @@ routings that ripped up another arc and the arcs finished per routing.
 | A (run 4, dbec2fa) | 311,107 | 245,243 | 160,879 | 104,506 | 81,680 | 63,613 | 2.90, 13%, 0.64 |
 | R0 (P0) | 310,982 | 238,084 | 167,978 | 116,253 | 94,476 | 76,561 | 2.01, 24%, 0.49 |
 | R2 (F2h) | 310,750 | 300,593 |  |  |  |  | 7.60, 43%, 0.26 |
-| R3 (F2s) | 311,146 |  |  |  |  |  | 1.70, 16%, 0.63 |
+| R3 (F2s) | 311,146 | 226,091 | 148,718 | 100,368 |  |  | 2.04, 19%, 0.58 |
 
 Run A of run 4 (commit dbec2fa, static, seed 1) shows what makes router1
 slow. A routing costs six times more at the end than at the start (17.65 s
@@ -137,14 +137,22 @@ routings and 43% rip-ups in its first 300 s).
 
 No route finished, so the two-hour target for a full route is not met by
 any run here. R3, the flow as committed (static placer with the floorplan),
-had 249,337 arcs left after 165 s, where R0 without the floorplan had
-262,115 left after 165 s, and R3 still ran when recorded. Its
-routings start cheaper and with fewer rip-ups than R0's; whether it ends
+had 99,630 arcs left after 2,058 s, against 114,214 for R0 without the
+floorplan at 2,058 s and 101,716 for run A at 2,053 s. Its
+routings start with fewer rip-ups and finish more arcs each than R0's, and it
+stays ahead of both, but its cost per routing rises in the same way, so whether it ends
 within two hours is open.
+
+The committed flow on the netlist of 78dfa98, which carries the smaller
+weight engine (`SEED=1 PNR_OPTS="--no-route --timing-allow-fail --write ..."
+bash fpga/flow/pnr.sh` in a clean clone), placed in 14 min 30 s with 8 of
+18,657 tied cells outside their boxes and estimates core 47.18, mem 84.45,
+rx 127.29, tx 109.87 and usb 62.42 MHz. No run without the floorplan was
+made on that netlist.
 
 ## Hold
 
-`tests/cases/hold/run.sh`, in a clean clone of db70356 as suite entry
+`tests/cases/hold/run.sh`, in clean clones of db70356 and 78dfa98 as suite entry
 `fpga | hold-planted`: the clean design passes, the planted one fails with
 
     hold (nextpnr, after routing)
@@ -174,8 +182,9 @@ to the box x 2 to 15, y 2 to 15 by `tie_corner.py` (743 cells):
 ## Not run or open
 
 - No full-device route of the floorplan finished when recorded.
-- A full route on the netlist with the new weight engine; the clean clone
-  of db70356 packs it at 56,536 LUT4 (67.6%) and 151 of 156 multipliers.
+- A route, and a placement without the floorplan, of the netlist with the
+  smaller weight engine; the clean clone of 78dfa98 packs it at 56,592 LUT4
+  (67.7%) and 151 of 156 multipliers.
 - Ties for block RAMs by the clock of their ports (the readout FIFO's RAM
   behind the worst usb path), a box for the core, and router2 or
   `--tmg-ripup` on the floorplan's placement.
