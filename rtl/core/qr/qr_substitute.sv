@@ -84,12 +84,23 @@ module qr_substitute #(
     .clk, .in_value(diagonal), .out_mantissa(recip_mantissa), .out_exponent(recip_exponent)
   );
 
+  // the held words as they will be in the next cycle, for the scaling operand registers
+  logic [3:0]  hold_load;
+  logic [17:0] mantissa_next [4];
+  logic [4:0]  exponent_next [4];
+
   always_ff @(posedge clk)
-    for (int i = 0; i < 4; i++)
-      if (phase == 4'((RECIP_IN[i] + RECIP_LATENCY) % 12)) begin
-        mantissa_hold[i] <= recip_mantissa;
-        exponent_hold[i] <= recip_exponent;
-      end
+    for (int i = 0; i < 4; i++) begin
+      hold_load[i] <= phase == 4'((RECIP_IN[i] + RECIP_LATENCY - 1) % 12);
+      mantissa_hold[i] <= mantissa_next[i];
+      exponent_hold[i] <= exponent_next[i];
+    end
+
+  always_comb
+    for (int i = 0; i < 4; i++) begin
+      mantissa_next[i] = hold_load[i] ? recip_mantissa : mantissa_hold[i];
+      exponent_next[i] = hold_load[i] ? recip_exponent : exponent_hold[i];
+    end
 
   // reciprocals kept for the back substitution
   logic [2:0]  recip_write_slot;
@@ -118,7 +129,8 @@ module qr_substitute #(
         recip_read_address <= {3'(tone_frame(phase, SCALE_B[i] - 3)), 2'(i)};
   end
 
-  qr_ram #(.WIDTH(23), .DEPTH(32), .READ_LATENCY(2), .BLOCK(1'b1)) recip_store (
+  // read a cycle ahead of the back windows into the scaling operand registers
+  qr_ram #(.WIDTH(23), .DEPTH(32), .READ_LATENCY(1), .BLOCK(1'b1)) recip_store (
     .clk,
     .write_enable(recip_write), .write_address({recip_write_slot, recip_write_row}),
     .write_data({recip_mantissa, recip_exponent}),
@@ -293,12 +305,20 @@ module qr_substitute #(
       || !tiled(PRODUCT_B[3], PRODUCT_B[2], PRODUCT_F[3]) || !tiled(PRODUCT_B[3], PRODUCT_B[2], PRODUCT_B[1]))
     $error("the windows of every product unit must tile the frame");
 
-  logic take_w3 [1:3];
-  logic take_w2 [2:3];
+  // units 1 to 3 decode their flags from phase counters of their own, because synthesis
+  // merges flags decoded from one counter, and one back window flag would then drive
+  // the accumulators of three units
+  logic [3:0] unit_phase [1:3];
+  logic       take_w3 [1:3];
+  logic       take_w2 [2:3];
+
+  for (genvar u = 1; u < 4; u++) begin : g_unit_phase
+    always_ff @(posedge clk) unit_phase[u] <= !rst_n || unit_phase[u] == 4'd11 ? '0 : unit_phase[u] + 1'b1;
+  end
 
   always_ff @(posedge clk) begin
-    for (int u = 1; u < 4; u++) take_w3[u] <= in_window(phase, PRODUCT_B[3] - 2);
-    for (int u = 2; u < 4; u++) take_w2[u] <= in_window(phase, PRODUCT_B[2] - 2);
+    for (int u = 1; u < 4; u++) take_w3[u] <= in_window(unit_phase[u], PRODUCT_B[3] - 2);
+    for (int u = 2; u < 4; u++) take_w2[u] <= in_window(unit_phase[u], PRODUCT_B[2] - 2);
   end
 
   always_ff @(posedge clk) begin
@@ -437,14 +457,14 @@ module qr_substitute #(
   qr_delay #(.WIDTH(2 * SW), .DEPTH(CARRY_OVER)) carry_over_3 (
     .clk, .in_data({sum_re[3], sum_im[3]}), .out_data({carried_re[3], carried_im[3]}));
 
-  // starting values and signs, in the cycle the products of a window arrive; the two
-  // back window flags are decoded a cycle ahead, one copy per unit
+  // starting values and signs, in the cycle the products of a window arrive, with the
+  // back window flags decoded a cycle ahead
   logic back_window [1:3];
   logic back_second;
 
   always_ff @(posedge clk) begin
-    for (int u = 1; u < 4; u++) back_window[u] <= in_window(phase, PRODUCT_B[3]);
-    back_second <= in_window(phase, PRODUCT_B[2]);
+    for (int u = 1; u < 4; u++) back_window[u] <= in_window(unit_phase[u], PRODUCT_B[3]);
+    back_second <= in_window(unit_phase[2], PRODUCT_B[2]);
   end
 
   always_comb begin
@@ -477,7 +497,6 @@ module qr_substitute #(
   logic signed [SW-1:0] first_re, first_im, other1_re, other1_im, other2_re, other2_im;
   logic signed [SW-1:0] pair_re, pair_im, forward_re, forward_im;
   logic signed [17:0]   num_row [2];
-  logic signed [17:0]   num_f0 [2];
 
   always_ff @(posedge clk) begin
     first_re <= sum_re[0];
@@ -506,8 +525,6 @@ module qr_substitute #(
   always_ff @(posedge clk) begin
     num_row[0] <= sat18(forward_re >>> 16);
     num_row[1] <= sat18(forward_im >>> 16);
-    num_f0[0] <= h0_re;
-    num_f0[1] <= sat18(SW'(h0_minus_im));
   end
 
   // numerators wait for their reciprocal; rows 2 and 3 wait equally long, row 1 a cycle more
@@ -517,22 +534,25 @@ module qr_substitute #(
   if (SCALE_F[3] - NUM_READY[3] != NUM_WAIT || SCALE_F[1] - NUM_READY[1] != NUM_WAIT + 1)
     $error("the forward rows must wait for their reciprocals as the numerator delay assumes");
 
+  // the numerators a cycle before their window, for the scaling operand registers
+  logic [35:0]        num_early;
   logic [35:0]        num_late;
-  logic [35:0]        num_later;
-  logic signed [17:0] num_f_late [4][2];
+  logic signed [17:0] num_f_next [4][2];
 
-  qr_delay #(.WIDTH(36), .DEPTH(NUM_WAIT)) wait_recip (
-    .clk, .in_data({num_row[0], num_row[1]}), .out_data(num_late));
+  qr_delay #(.WIDTH(36), .DEPTH(NUM_WAIT - 1)) wait_recip (
+    .clk, .in_data({num_row[0], num_row[1]}), .out_data(num_early));
 
-  always_ff @(posedge clk) num_later <= num_late;
+  always_ff @(posedge clk) num_late <= num_early;
 
-  assign num_f_late[0] = num_f0;
-  assign num_f_late[1] = '{num_later[35:18], num_later[17:0]};
-  assign num_f_late[2] = '{num_late[35:18], num_late[17:0]};
-  assign num_f_late[3] = '{num_late[35:18], num_late[17:0]};
+  assign num_f_next[0][0] = h0_re;
+  assign num_f_next[0][1] = sat18(SW'(h0_minus_im));
+  assign num_f_next[1] = '{num_late[35:18], num_late[17:0]};
+  assign num_f_next[2] = '{num_early[35:18], num_early[17:0]};
+  assign num_f_next[3] = '{num_early[35:18], num_early[17:0]};
 
-  // back numerators: rows 2, 1 and 0 from units 1, 2 and 3, row 3 from z alone
-  logic signed [17:0] num_b [4][2];
+  // back numerators: rows 2, 1 and 0 from units 1, 2 and 3, row 3 from z alone, each
+  // unregistered into the scaling operand registers
+  logic signed [17:0] num_b_next [4][2];
   logic signed [14:0] z3_quarter_re, z3_quarter_im;
   logic signed [14:0] z3_quarter_re_q, z3_quarter_im_q;
 
@@ -545,11 +565,14 @@ module qr_substitute #(
   always_ff @(posedge clk) begin
     z3_quarter_re_q <= z3_quarter_re;
     z3_quarter_im_q <= z3_quarter_im;
-    num_b[3][0] <= 18'(z3_quarter_re_q >>> 1);
-    num_b[3][1] <= 18'(z3_quarter_im_q >>> 1);
+  end
+
+  always_comb begin
+    num_b_next[3][0] = 18'(z3_quarter_re_q >>> 1);
+    num_b_next[3][1] = 18'(z3_quarter_im_q >>> 1);
     for (int j = 0; j < 3; j++) begin
-      num_b[j][0] <= sat18(sum_re[3-j] >>> 15);
-      num_b[j][1] <= sat18(sum_im[3-j] >>> 15);
+      num_b_next[j][0] = sat18(sum_re[3-j] >>> 15);
+      num_b_next[j][1] = sat18(sum_im[3-j] >>> 15);
     end
   end
 
@@ -562,52 +585,61 @@ module qr_substitute #(
   logic signed [17:0] scale_mantissa [3];
   logic [4:0]         scale_shift [3];
 
-  // the windows of the scaling units are decoded a cycle ahead into registers, which
-  // keeps the frame counter's routes off the multiplier inputs
-  logic [3:0] forward_now;
-  logic [3:0] direct_now;
-  logic [3:0] back_now;
+  // the scaling operands are loaded into registers a cycle ahead of their window, with
+  // the windows decoded a cycle before that. In the first cycle of a forward window
+  // the reciprocal comes straight from the divider, the only selection left in front
+  // of the multiplier
+  logic [3:0]         forward_ahead;
+  logic [3:0]         back_ahead;
+  logic               direct [3];
+  logic signed [17:0] mantissa_kept [3];
+  logic [4:0]         shift_kept [3];
 
   always_ff @(posedge clk)
     for (int i = 0; i < 4; i++) begin
-      forward_now[i] <= in_window(phase_next, SCALE_F[i]);
-      direct_now[i] <= phase_next == 4'(SCALE_F[i] % 12) && SCALE_F[i] == RECIP_IN[i] + RECIP_LATENCY;
-      back_now[i] <= in_window(phase_next, SCALE_B[i]);
+      forward_ahead[i] <= in_window(phase, SCALE_F[i] - 2);
+      back_ahead[i] <= in_window(phase, SCALE_B[i] - 2);
     end
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      scale_re[k] = '0;
-      scale_im[k] = '0;
-      scale_mantissa[k] = '0;
-      scale_shift[k] = '0;
-    end
-
-    // forward: z = round_shift(num m, 16 - e); back: w' and W from round_shift(num m, 17 - e)
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) direct[k] <= 1'b0;
     for (int i = 0; i < 4; i++)
-      if (forward_now[i]) begin
+      if (phase == 4'((SCALE_F[i] - 1) % 12) && SCALE_F[i] == RECIP_IN[i] + RECIP_LATENCY)
+        direct[i < 2 ? 0 : i == 2 ? 1 : 2] <= 1'b1;
+  end
+
+  // forward: z = round_shift(num m, 16 - e); back: w' and W from round_shift(num m, 17 - e)
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++)
+      if (forward_ahead[i]) begin
         automatic int k = i < 2 ? 0 : i == 2 ? 1 : 2;
-        scale_re[k] = num_f_late[i][0];
-        scale_im[k] = num_f_late[i][1];
-        scale_mantissa[k] = direct_now[i] ? recip_mantissa : mantissa_hold[i];
-        scale_shift[k] = 5'd16 - (direct_now[i] ? recip_exponent : exponent_hold[i]);
+        scale_re[k] <= num_f_next[i][0];
+        scale_im[k] <= num_f_next[i][1];
+        mantissa_kept[k] <= mantissa_next[i];
+        shift_kept[k] <= 5'd16 - exponent_next[i];
       end
 
-    if (back_now[3]) begin
-      scale_re[2] = num_b[3][0];
-      scale_im[2] = num_b[3][1];
-      scale_mantissa[2] = mantissa_hold[3];
-      scale_shift[2] = 5'd17 - exponent_hold[3];
+    if (back_ahead[3]) begin
+      scale_re[2] <= num_b_next[3][0];
+      scale_im[2] <= num_b_next[3][1];
+      mantissa_kept[2] <= mantissa_next[3];
+      shift_kept[2] <= 5'd17 - exponent_next[3];
     end
     for (int i = 0; i < 3; i++)
-      if (back_now[i]) begin
+      if (back_ahead[i]) begin
         automatic int k = i == 2 ? 2 : 1;
-        scale_re[k] = num_b[i][0];
-        scale_im[k] = num_b[i][1];
-        scale_mantissa[k] = recip_kept[22:5];
-        scale_shift[k] = 5'd17 - recip_kept[4:0];
+        scale_re[k] <= num_b_next[i][0];
+        scale_im[k] <= num_b_next[i][1];
+        mantissa_kept[k] <= recip_kept[22:5];
+        shift_kept[k] <= 5'd17 - recip_kept[4:0];
       end
   end
+
+  always_comb
+    for (int k = 0; k < 3; k++) begin
+      scale_mantissa[k] = direct[k] ? recip_mantissa : mantissa_kept[k];
+      scale_shift[k] = direct[k] ? 5'd16 - recip_exponent : shift_kept[k];
+    end
 
   logic signed [17:0] scaled18_re [3];
   logic signed [17:0] scaled18_im [3];
