@@ -33,7 +33,7 @@ place than the rest of the core. The core ports are not timed
 | signs from latched symbol | `728563e` | 80.69 | 73.45 | 89.15 | 83.18 |
 | signs before the open registers | `728563e` and the sign part of `028f474` | 70.25 | 84.27 | 80.52 | 73.63 |
 | after | `028f474` | 77.85 | 81.83 | 80.26 | 76.63 |
-| pattern position on two bits | `69c3ea0` | | | | |
+| pattern position on two bits | `69c3ea0` | 74.63 | 81.52 | 83.61 | 85.80 |
 
 Figures in bold miss 67 MHz. Each run is a clean clone of the main branch
 at the time with the change in place, and no other commit in between
@@ -88,9 +88,16 @@ register and the slot controller's sign register:
 
     seed 4  intake.out_word_TRELLIS_FF_Q_128.Q -> slot.pilot_signs -> slot.open_signs  13.05 ns (4.44 logic, 8.63 routing)
 
-Its longest part was the position of a pilot in its stream pattern, formed
-as a 12-bit sum of which only the two low bits are used. `69c3ea0` forms it
-on two bits.
+The position of a pilot in its stream pattern was written as a 12-bit sum
+of which only the two low bits are used, and `69c3ea0` forms it on two
+bits. The change is exact but gained nothing measurable: the path at
+`69c3ea0` is the same arithmetic (11.65 to 13.40 ns), the seeds moved by
+-3.2 to +9.2 MHz, and the cell count rose by 43 TRELLIS_COMB. What is left
+is the symbol less one, the increment by two, the fold modulo 127 and the
+polarity table, with up to 2.9 ns of routing from the intake's output
+register, which also drives the open decision.
+
+    seed 1  slot.open_half (intake index bit 0) (61,39) -> (66,80) -> slot.pilot_signs -> slot.open_signs  13.40 ns (4.26 logic, 9.15 routing)
 
 ## Tried and reverted
 
@@ -113,7 +120,8 @@ timeline figures of the smoke test are unchanged (tone issue to weight FIFO
 165 to 178 cycles, data slots 336 to 341 cycles, step stall 5 cycles).
 
 The groups top, top-host and top-resets passed in a clean clone of
-`fea67c9`, which holds `028f474` (13 of 13, run one after another). The
+`fea67c9`, which holds `028f474`, and again in one of `9613ad3`, which holds
+`69c3ea0` (13 of 13 each, run one after another). The
 smallest n+2 margin is 131.67 core cycles against 368 (`top-level-long`,
 7,784 tones, and `top-level-full-store`) and 132.33 in `top-level-faults`,
 as before. An earlier run of the same groups side by side (`--jobs 3`) in a
@@ -125,6 +133,10 @@ the core changes, so the miss is not traced to the core and its cause was
 not found.
 
 ## Not met or not run
+
+- The worst seed leaves 7.6 MHz above 67 MHz (74.63 MHz, seed 1 at
+  `69c3ea0`). A sign arithmetic without adders, from a polarity index
+  counted per packet, was not tried.
 
 - The weight lanes are not in the figure. The whole core with both lanes
   was not placed.
