@@ -20,9 +20,9 @@ device. Its inputs pass some logic before its first registers (a 2:1 select
 of the H row into its H memory, a 17-bit rounding add of sigma, the
 enables of `take`), which the figure leaves out, so a path such as the
 slot controller's sigma select into that add is timed here only up to the
-port. Nothing inside the lanes is timed, because
-their multiplier rebuild was under way and a lane alone takes longer to
-place than the rest of the core. The core ports are not timed
+port. Nothing inside the lanes is timed, because their multiplier rebuild
+was under way and a lane alone takes longer to place than the rest of the
+core. The core ports are not timed
 (`--out-of-context`). All figures are nextpnr's routed maximum frequency
 (nextpnr 0.11.1, `--placer static`).
 
@@ -36,8 +36,11 @@ place than the rest of the core. The core ports are not timed
 | pattern position on two bits | `69c3ea0` | 74.63 | 81.52 | 83.61 | 85.80 |
 
 Figures in bold miss 67 MHz. Each run is a clean clone of the main branch
-at the time with the change in place, and no other commit in between
-touched a file that the run reads. The design has 24,184 to 24,433
+at the time with the change in place. Other commits in between changed two
+files that the runs read, neither in a way that reaches the lane-less core:
+the carry-chain map `fpga/ooc/qr/add_subtract_map.v` (a cell used only in
+the lanes) and `rtl/wrap/lm_sram_dp.sv` (`1e7a380`, preprocessor branches
+only). The design has 24,184 to 24,453
 TRELLIS_COMB cells, 23,197 to 23,216 registers, 20 DP16KD and 45
 MULT18X18D in every run.
 
