@@ -594,6 +594,23 @@ the clock edge that takes a tone to the edge that raises its out_valid, the
 latency is 134 - p cycles for a tone offered at phase p, so 123 to 134
 cycles.
 
+Every multiplier of the substitutions is fed from registers. The operand
+register of a product unit is loaded in the cycle before the unit's window,
+with z as it leaves its store (one cycle of read latency) or with w' before
+the output register of its scaling unit, and R comes from the second
+register behind its store, so each product is in its register a cycle after
+its window cycle. The value, mantissa and shift registers of a scaling unit
+are loaded in the same way, from the numerators before their last register,
+the held reciprocals as they will be in the next cycle and the reciprocal
+store at one cycle of read latency. Only in the first cycle of the forward
+windows of rows 0, 2 and 3 is the mantissa selected in front of the
+multiplier, because that reciprocal leaves the divider in the same cycle.
+Every store address, write enable and window flag of the substitutions is
+decoded a cycle ahead into a register, and the substitutions and product
+units 1 to 3 each count the frame phase in a copy of the phase counter of
+their own, so that no window decoding is shared across the lane. None of
+these registers moves an event of the schedule above.
+
 Resources
 ---------
 
