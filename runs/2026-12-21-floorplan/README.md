@@ -23,7 +23,7 @@ record. The placement estimates are nextpnr's own, printed after placement.
 | F2s | static | `floorplan.py` | placed in 25 min 26 s |
 | R0 | route of P0 | none | stopped after 3,991 s, 76,561 of 310,982 arcs left |
 | R2 | route of F2h | `floorplan.py` | stopped after 741 s, 295,495 of 310,750 arcs left |
-| R3 | route of F2s | `floorplan.py` | still routing when recorded, 99,630 of 311,146 arcs left after 2,058 s |
+| R3 | route of F2s | `floorplan.py` | stopped after 2,586 s, 81,071 of 311,146 arcs left |
 
 ## The floorplan holds with the static placer
 
@@ -137,11 +137,11 @@ routings and 43% rip-ups in its first 300 s).
 
 No route finished, so the two-hour target for a full route is not met by
 any run here. R3, the flow as committed (static placer with the floorplan),
-had 99,630 arcs left after 2,058 s, against 114,214 for R0 without the
-floorplan at 2,058 s and 101,716 for run A at 2,053 s. Its
-routings start with fewer rip-ups and finish more arcs each than R0's, and it
-stays ahead of both, but its cost per routing rises in the same way, so whether it ends
-within two hours is open.
+had 81,071 arcs left after 2,586 s, against 103,252 for R0 without the
+floorplan at 2,582 s and 88,772 for run A at 2,582 s, when it was stopped.
+Its routings start with fewer rip-ups and finish more arcs each than R0's,
+and it stays ahead of both, but its cost per routing rises in the same way,
+so whether it ends within two hours is open.
 
 The committed flow on the netlist of 78dfa98, which carries the smaller
 weight engine (`SEED=1 PNR_OPTS="--no-route --timing-allow-fail --write ..."
