@@ -30,7 +30,7 @@ nextpnr-ecp5 -q --85k --package CABGA756 --speed 8 \
   --placer "$placer" --router "$router" $opts --seed "$seed" --freq 50 \
   --report "$out/report.json" \
   --textcfg "$out/lm_fpga_top.config" \
-  --log "$out/pnr.log" > "$out/pnr.out" 2>&1 || { tail -25 "$out/pnr.log" "$out/pnr.out"; exit 1; }
+  --log "$out/pnr.log" > "$out/pnr.out" 2>&1 || { tail -n 25 "$out/pnr.log" "$out/pnr.out"; exit 1; }
 
 python3 fpga/flow/placement_png.py "$out/lm_fpga_top.config" "$out/placement.png"
 # the hold analysis runs only after routing, and its result is only in the log
