@@ -118,8 +118,9 @@ ring.
 A ring that never empties, as at full offered load with the core behind,
 never takes a new size, so the host writes the register while no packet
 arrives, for example after the mem reset and before the link comes up. The
-size in use is the ``ring_size`` output of ``lm_packet_store``. The register
-itself reads back the value written. A mem reset returns both to 39,321.
+size in use is the ``ring_size`` output of ``lm_packet_store``, and a read
+of the register returns it, so the host sees when a written size has been
+taken (Host chapter, mem registers). A mem reset returns both to 39,321.
 With the register at its minimum of 6 the ring holds one shortest packet,
 which is how the store-full tests reach a full store in a few records.
 
