@@ -607,8 +607,10 @@ third above the 125 MHz clock.
 Limitations
 -----------
 
-The I/O budget rests on assumed figures for the devices, the board and the
-FPGA's I/O cells, and has not been checked against the tool's I/O timing.
+The I/O budget rests on assumed figures for the devices and the board, and on
+the speed grade's I/O register figures (Pins and banks, Interface timing).
+nextpnr does not analyse I/O timing, so the budget is held by keeping every
+SDRAM pin on an I/O register of its own clock, which the packing step checks.
 The arbiter trusts its ports for the run length, and a run longer than 10
 bursts breaks the wait bound. The store's contents do not survive a mem
 reset. Only one controller's handshakes drive the arbiter, and a difference
