@@ -217,14 +217,26 @@ data cannot wait, and asks for runs of at most eight bursts that never cross
 a 64-word boundary, so that no run leaves the trace region. A new block
 queues behind the run in flight, whose words are dropped.
 
+The store's read data and the FIFO's write each pass a register on mem, so a
+word enters the FIFO two mem cycles after the store delivers it, and a run is
+asked for only after three idle cycles, by which time the FIFO count has
+caught up with the last run. On usb the FIFO is read on a registered ready
+into a buffer of two words, from which the protocol takes them, and the
+FIFO's flush reaches the protocol one usb cycle late. Words in that buffer
+when the FIFO flushes are dropped. These registers add latency to block words
+only, which no reply bound depends on.
+
 Register map
 ------------
 
 Addresses are eight bits within a domain. Registers not listed read as zero
 and ignore writes, with status 0. Every access is served in one cycle of the
-target clock, so a read returns the value of that cycle. The column "When
-two requests meet" gives the outcome when a host access and a hardware
-update fall in the same target cycle.
+target clock. Status that comes from another unit (the core's counts, the
+packet store's counts and flags, the readout and the tx framer's counts) is
+sampled into the bridge in every cycle, so a read of it returns the value of
+the cycle before the access. The column "When two requests meet" gives the
+outcome when a host access and a hardware update fall in the same target
+cycle.
 
 .. list-table:: usb domain (0)
    :header-rows: 1
@@ -297,8 +309,8 @@ update fall in the same target cycle.
      - R
      - 0
      - slots processed (``slot_count``)
-     - the read returns the count of that core cycle, an update in it shows
-       in the next read
+     - the read returns the count of the core cycle before the access, an
+       update in that cycle or the access's cycle shows in the next read
    * - 0x03
      - R
      - 0
@@ -324,7 +336,8 @@ update fall in the same target cycle.
      - 0x00010001
      - window of probe p: bits 12 to 0 start symbol, bits 28 to 16 length
        in symbols
-     - a write while the window is open applies from the next record on
+     - a write applies to the records that reach the window logic from the
+       second core cycle after the write on, also while the window is open
    * - 0x41 + 4p
      - RW
      - 0
@@ -389,8 +402,8 @@ update fall in the same target cycle.
      - packet store: packets dropped for a full store, packets dropped for a
        link fault, packets dropped for a core reset, packets committed,
        packets replayed, records in the store (16 bits each)
-     - the read returns the value of that mem cycle, an update in it shows
-       in the next read
+     - the read returns the value of the mem cycle before the access, an
+       update in that cycle or the access's cycle shows in the next read
    * - 0x09
      - R
      - 0
@@ -494,7 +507,7 @@ its place.
      - R
      - 0
      - weight frames sent, frames poisoned, frame format errors
-     - the read returns the value of that tx cycle
+     - the read returns the value of the tx cycle before the access
 
 Trace capture
 -------------
@@ -513,7 +526,12 @@ three cycles by default. Records keep their order and spacing, so the
 latency shows only against register writes. An arm or disarm that acts in
 core cycle t meets the record that the probe point gave in cycle
 t - ``PROBE_STAGES`` - 1, which is not counted, and every later record sees
-the new state.
+the new state. Each probe compares the symbol and sequence number with its
+window one cycle ahead, as the record enters the boundary register, so that
+the decision to capture starts at registers. The record right after one that
+opens or reopens a window is compared with that record's sequence number,
+which the window takes in the same cycle. The captured and dropped counts
+follow one cycle after the decision.
 
 .. list-table:: Records by probe and kind
    :header-rows: 1
@@ -849,7 +867,8 @@ faulty copy fails its bench.
    * - ``unit``
      - trace capture alone with synthetic records at the shortest-slot
        cadence; every header field and payload word checked in the region;
-       windows, repeated windows, a stalled store with drops whose counts
+       windows, repeated windows, a record in the cycle after the one that
+       opens a window, a stalled store with drops whose counts
        add up and whose records are skipped by serial number, a core reset
        and a mem reset during the spill (cut markers, region from word 0,
        the record in progress read again), a register access in the first
@@ -896,12 +915,16 @@ faulty copy fails its bench.
      - ``host``, wrong block word
    * - readout start skip ends a word early
      - ``host``, wrong block word
+   * - second word of the usb block buffer lost
+     - ``host``, block read status 2
    * - tail row one row off
      - ``unit``, payload word differs
    * - dropped records not counted
      - ``unit``, no drop counted
    * - window end inclusive
      - ``unit``, extra record
+   * - record after a window load compared with the old window sequence
+     - ``unit``, record missing
    * - spill word register select ignored
      - ``unit``, payload word differs
    * - end of the trace region ignored
@@ -914,7 +937,7 @@ Both units were synthesized alone with Yosys (``synth_ecp5 -nowidelut``) and
 placed and routed out of context on the LFE5U-85F, speed grade 8, with
 nextpnr's static placer on seeds 1 to 4 (``fpga/ooc/host/run.sh``). Each clock
 was constrained a third above its frequency: usb 80 MHz, core 67 MHz, mem
-167 MHz and tx 200 MHz.
+167 MHz and tx 200 MHz. The figures below are those of commit 82b5e5b.
 
 .. list-table:: Size
    :header-rows: 1
@@ -926,15 +949,15 @@ was constrained a third above its frequency: usb 80 MHz, core 67 MHz, mem
      - DP16KD
      - Budget
    * - ``lm_host``
-     - 1,980
-     - 1,514 and 168
-     - 1,498
+     - 2,053
+     - 1,597 and 165
+     - 2,037
      - 2
      - 1,800 LUTs, 2 EBR
    * - ``lm_trace``
-     - 3,210
-     - 2,232 and 368
-     - 8,459
+     - 3,291
+     - 2,311 and 369
+     - 8,647
      - 46
      - 2,800 LUTs, 48 EBR
 
@@ -949,63 +972,70 @@ was constrained a third above its frequency: usb 80 MHz, core 67 MHz, mem
    * - ``lm_host``
      - usb
      - 60
-     - 99.2
-     - 105.9
+     - 130.5
+     - 135.5
    * - ``lm_host``
      - core
      - 50
-     - 217.6
-     - 280.9
+     - 252.0
+     - 292.5
    * - ``lm_host``
      - mem
      - 125
-     - 184.5
-     - 194.3
+     - 182.4
+     - 198.7
    * - ``lm_host``
      - tx
      - 150
-     - 277.6
-     - 298.2
+     - 277.5
+     - 305.4
    * - ``lm_trace``
      - core
      - 50
-     - 93.8
-     - 101.2
+     - 105.7
+     - 108.4
    * - ``lm_trace``
      - mem
      - 125
-     - 164.6
-     - 184.9
+     - 178.1
+     - 181.9
 
-The ``lm_host`` figures were placed at commit 8992ffd, which gave the same
-figures as commit a686e3d, and the ``lm_trace`` figures at commit 4e2d794,
-with the probe stages (run record of 2026-12-21 on long paths out of
-context).
-Every clock keeps a third of margin on every seed except the mem clock of
-trace capture on one seed, where the spill FIFO's empty compare reaches its
-block RAM's enable across the die (164.6 MHz on seed 1, and 141.6 MHz on
-seed 4 before the probe stages). Three measures keep the
-mem side short. The readout registers the readout FIFO's count before its
-room compare, which the two cycles it settles in idle already allow, and
-keeps the conditions on its FIFO writes as flags. The register files decode
+Every clock keeps a third of margin on every seed. The units are also built
+so that no path between two of their parts depends on where the placer puts
+those parts in the full device, where the bridge spans the USB pins, the
+SDRAM side and the tx link, and trace capture the core. Store read data,
+readout FIFO writes, block words on usb and the status that the register
+files read all pass a register at the boundary. The register files decode
 the address in the cycle before the request, because ``lm_host_target``
 holds the request fields from then on, which an assertion in
-``lm_host_target`` checks in every bench. In the spill writer the spill
-FIFO's block RAM output drives only the two word registers, and the enable
-of the 512 stage registers comes from a register or the store's strobe. The
-slowest mem paths left are inside the asynchronous FIFOs (the gray decode of
-the readout FIFO's count, and the empty compare that enables the spill
-FIFO's block RAM) and the spill FIFO's block RAM output into the word
-registers, whose clock-to-output of 4.26 ns leaves about 1.7 ns for routing.
+``lm_host_target`` checks in every bench. The readout registers the readout
+FIFO's count before its room compare. In trace capture, the window compares
+are made a cycle ahead, the counts follow the capture decision by a cycle
+and register reads are answered from registers filled every cycle. In the
+spill writer the spill FIFO's block RAM output drives only the two word
+registers, and the enable of the 512 stage registers comes from a register
+or the store's strobe.
 
-Trace capture is 15% above its LUT budget and the bridge 10% above its own.
+The slowest paths left out of context are the bridge's protocol state into
+the usb side of a register crossing (7.4 to 7.7 ns), the readout's run
+bookkeeping on mem (5.0 to 5.5 ns), a probe buffer's block RAM output into
+the spill FIFO's block RAM (9.2 to 9.5 ns, 4.6 ns of it the RAM's
+clock-to-output) and, on mem, the spill FIFO's block RAM output into the
+word registers and its empty compare into its block RAM's enable (5.5 to
+5.6 ns). The spill FIFO's empty compare lies inside the asynchronous FIFO,
+and at commit 9613ad3, with the same mem logic, it limited seed 4 to
+147.0 MHz.
+
+Trace capture is 18% above its LUT budget and the bridge 14% above its own.
 In trace capture, about 770 LUTs multiplex the tail rows into the buffers
 (probe 1 alone about 380, because its loop state spans three rows), each
 probe's window, pointers and counters take about 230, the trace register
 file about 330 and the spill writer about 400, of which 64 select the word
 register that enters the stage. The registers are mostly the two probe
 stages and the boundary registers of the probe buses (2,048 and 2,060 bits
-a stage) and the tail registers.
+a stage) and the tail registers. Against commit 9613ad3, the boundary
+registers added 539 registers and 94 LUT4 after placement to the bridge, and
+188 registers and 83 LUT4 to trace capture.
 
 Limitations
 -----------

@@ -50,12 +50,16 @@ plant readout-skip-lost host lm_host_readout.sv \
   "skip <= begin_address[2:0];" "skip <= '0;" tb_host
 plant readout-skip-short host lm_host_readout.sv \
   "skip_done <= skip == 3'd1;" "skip_done <= skip == 3'd2;" tb_host
+plant block-spare-lost host lm_host.sv \
+  "spare_valid <= block_valid;" "spare_valid <= 1'b0;" tb_host
 plant tail-row-off-by-one trace lm_trace_probe.sv \
   "tail_row <= allocate_row + 1'b1;" "tail_row <= allocate_row + 2'd2;" tb_trace_unit
 plant drop-not-counted trace lm_trace_probe.sv \
   "if (dropped != '1) dropped <= dropped + 1'b1;" "if (dropped != '1) dropped <= dropped;" tb_trace_unit
 plant window-end-inclusive trace lm_trace_probe.sv \
   "assign before_end = {1'b0, next_symbol} < window_end;" "assign before_end = {1'b0, next_symbol} <= window_end;" tb_trace_unit
+plant window-load-ignored trace lm_trace_probe.sv \
+  "assign same_packet = window_loaded ? same_last : same_window;" "assign same_packet = same_window;" tb_trace_unit
 plant spill-word-slot-ignored trace lm_trace_spill.sv \
   "entry_second <= held_read;" "entry_second <= 1'b0;" tb_trace_unit
 plant region-end-ignored trace lm_trace_spill.sv \

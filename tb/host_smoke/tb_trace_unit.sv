@@ -206,6 +206,19 @@ module tb_trace_unit #(
         end
   endtask
 
+  // two records of one packet in consecutive cycles, the first opening the window; probe 0
+  // gives only the first, because its second would find the tail register in use
+  task automatic back_to_back(input int packet);
+    @(negedge core_clk);
+    for (int p = 0; p < 4; p++) offer(p, 0, packet, window_start[p], 1, 1'b1);
+    @(negedge core_clk);
+    probe_valid[0] = 1'b0;
+    for (int p = 1; p < 4; p++) offer(p, 1, packet, window_start[p], 0, 1'b1);
+    @(negedge core_clk);
+    for (int p = 0; p < 4; p++) probe_valid[p] = 1'b0;
+    repeat (4) @(negedge core_clk);
+  endtask
+
   // the trace region from its start, walked record by record
   int region_words;
 
@@ -395,6 +408,14 @@ module tb_trace_unit #(
     restart_region();
     set_windows(1, 1, 4, 1, 1'b1);
     run_packets(20, 3, 3);
+    drain();
+    check_region(1'b0, 1'b0, 0);
+
+    // the record right behind the one that opens a window belongs to its packet, which is not
+    // the packet of the last window
+    restart_region();
+    set_windows(2, 1, 2, 1, 1'b0);
+    back_to_back(70);
     drain();
     check_region(1'b0, 1'b0, 0);
 
