@@ -155,10 +155,14 @@ module lm_qr_lane #(
   logic signed [17:0] rotation_c, rotation_s_re, rotation_s_im, rotation_d;
 
   for (genvar i = 0; i < 3; i++) begin : g_column
-    // row windows of column i start at phases 2 + i modulo 3
-    always_comb begin
-      for (int k = 0; k < 3; k++) step[i][k] = int'(phase) % 3 == (2 + i + k) % 3;
-      next_row_first[i] = phase == 4'((10 + 4 * i) % FRAME);
+    // row windows of column i start at phases 2 + i modulo 3. Each column steps a one-hot
+    // ring of its own, set by the reset to the step of phase 0, because a step decoded
+    // from the phase counter reached every accumulator of the array through a modulo
+    localparam logic [2:0] STEP_AT_RESET = 3'(1 << ((4 - i) % 3));
+
+    always_ff @(posedge clk) begin
+      step[i] <= !rst_n ? STEP_AT_RESET : {step[i][1:0], step[i][2]};
+      next_row_first[i] <= phase_next == 4'((10 + 4 * i) % FRAME);
     end
 
     // c, Re s and Im s on the column's bus in the three steps, one register before the cells
