@@ -104,6 +104,21 @@ Trace capture's mem side is the same RTL before and after. Its miss on seed
 enable, inside `lm_async_fifo`, which this work may not change; the after
 placement happens to keep it short (5.62 ns on seed 3 is the worst).
 
+## Tried and left out
+
+Each word that the trace reader pushes was passed through a register before
+the spill FIFO, and the reader pushed on a registered FIFO count that kept
+eight words free, so that the probe buffers' block RAM outputs and the
+FIFO's full compare would no longer meet in one cycle. The unit and readout
+benches passed, and a margin of one word was caught by an assertion that the
+FIFO takes every word. Out of context (seeds 1 to 4, one nextpnr at a time)
+the core clock was no faster, 100.92, 106.07, 103.22 and 107.24 MHz, now
+limited by probe 1's window flags through the take into its buffer's write
+data (9.91 ns on seed 1). The mem clock, whose logic the step did not touch,
+missed on seeds 3 and 4 (148.85 and 159.69 MHz) at the spill FIFO's empty
+compare into its block RAM's enable (6.72 ns) and its block RAM output into
+the word registers (6.26 ns). The step was reverted.
+
 ## Checks
 
 Commit `82b5e5b`, clean clone, `python3 scripts/run_suite.py --group host
