@@ -126,7 +126,10 @@ Commit `82b5e5b`, clean clone, `python3 scripts/run_suite.py --group host
 faults, full-store, planted, trace-readout, outage, replay-reset,
 store-flags, resets, reset-mem and reset-mem-record passed. The two host
 entries failed in that run because the disk filled up while their benches
-were built (`No space left on device`), so they were run again (below).
+were built (`No space left on device`). They were run again with `--group
+host` on a clean clone of `896bdac`, which adds the bench case and planted
+faults below to `82b5e5b`, and passed (`suite: 2 passed, 0 failed`, 12
+planted faults caught).
 
 In the working tree of `82b5e5b`, `make -C tb/host_smoke test` passed (host,
 unit, unit-region, readout, trace with 10 tags and 0 differences,
