@@ -70,6 +70,8 @@ differs between them.
 | 11 | 88afb46 | 15,672 | 8,965 | 22 | 21 | 13 | 73.5 / 74.7 / 70.6 / 71.5 |
 | 12 | e4f24d0 | 15,652 | 8,973 | 22 | 21 | 13 | 75.8 / 73.9 / 73.8 / 75.6 |
 | 13 | 443f1d8 | 8,572 | 9,252 | 53 | 34 | 33 | 72.6 / 72.4 / 75.9 / 72.5 |
+| 14 | a1c27d0 | 8,657 | 9,531 | 53 | 34 | 33 | 86.7 / 86.8 / 86.3 / 94.3 |
+| 15 | 1d138d5 | 8,632 | 9,543 | 53 | 34 | 33 | 89.8 / 92.8 / 86.5 / 87.4 |
 
 Attempt 1 also carried the port connections of `qr_sum_step` that landed
 with attempt 2. Attempt 5 meets 67 MHz on seed 2 only and misses by up to
@@ -300,12 +302,124 @@ The generic netlist run (`make -C tb/qr_smoke netlist`) was not repeated for
 this lane, so the new chain cell is checked in simulation of its behavioural
 model only.
 
+## Attempts 14 and 15
+
+A heap placement of the full device at commit 41683a1 (seed 1, placement
+only, estimates of `fpga/flow/placed_paths.py`) put the two lanes' logic over
+every multiplier row and estimated the core at 39 to 45 MHz. Its worst core
+paths all ran from the lane's phase counter through the window decoding of
+the R and reciprocal store addresses, whose LUTs synthesis shared with the
+operand multiplexers of the product units, into a MULT18X18D:
+
+    25.56 ns  core.core.engine[0].lane.substitute.product_ad[0]_TRELLIS_FF_Q_30.M
+        0.40  (92, 69)  lane.phase_TRELLIS_FF_Q_2.Q
+        4.72  (80, 40)  substitute.g_product[1].g_rows12.r_store.read_address_LUT4_Z_2.F
+       15.74  (63, 54)  substitute.operand_re_LUT4_Z_63.F
+       21.82  (62, 34)  substitute.product_ad[0]_TRELLIS_FF_Q_DI_MULT18X18D_P9.P30
+
+Every multiplier of the substitutions is now fed from registers that are
+loaded a cycle ahead of the window, so the schedule and the latency stay as
+they were (commits cdbaeae and a1c27d0). A product unit takes z as it leaves
+its store, which now has one cycle of read latency, or w' before the output
+register of its scaling unit. A scaling unit takes its numerator before the
+numerator's last register, its reciprocal from the held words as they will
+be in the next cycle or from the kept-reciprocal store at one cycle of read
+latency. Only in the first cycle of the forward windows of rows 0, 2 and 3
+does the mantissa come straight from the divider, through one LUT. Every
+store address, write enable and window flag of the substitutions is decoded
+a cycle ahead into a register, and the boundary's H read address as well.
+The substitutions count the frame phase in a copy of the phase counter of
+their own, and product units 1 to 3 each in one more, because synthesis
+merged the per-unit back-window flags into one flop with 384 loads. Attempt
+15 (commit 1d138d5) also gives each array column a one-hot step ring set by
+the reset, because the step decode from the phase counter went through a
+modulo 3 built from carry cells into every accumulator of the array, the
+worst path of seed 1 in attempt 14:
+
+    Info:   clk-to-q  0.40  0.40 Source phase_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  11.54 Source g_column[2].g_cell[3].rotate.sum[3]_TRELLIS_FF_Q_35.DI
+    Info: 4.26 ns logic, 7.28 ns routing
+
+The logic in front of the multiplier inputs and block RAM ports was counted
+in the synthesized netlist of `fpga/ooc/qr/run.sh` by `logic_levels.py` in
+this folder (LUT4 as one level, each CCU2C on the path as a carry cell),
+before the change at commit 9613ad3 and after it at 1d138d5. The W store
+data keeps its 2 LUT levels and 9 carry cells from the scaling unit, which
+the block RAM's input register takes.
+
+| Worst path into | 9613ad3 | 1d138d5 |
+|---|---|---|
+| product unit operand (MULT18X18D A) | 5 LUT levels and 1 carry cell, from the phase counter | 0, from the operand register |
+| product unit R (MULT18X18D B) | 0 | 0 |
+| scaling unit value (MULT18X18D A) | 3 LUT levels, from a window register | 0 |
+| scaling unit mantissa (MULT18X18D B) | 4 LUT levels, from a window register | 1, the direct reciprocal |
+| substitution store address, enable or R write word (DP16KD) | 5 LUT levels (R write word), 4 and 1 carry cell (reciprocal read address) | 0 |
+| boundary H read address (DP16KD) | 4 LUT levels | 0 |
+
+The longest path from a store address to a multiplier input without a
+register was phase, R or reciprocal read-address decode, operand
+multiplexer, multiplier (the path above). At 1d138d5 no such path is left,
+since every store address is a register and every product-unit operand is a
+register. The work moved in front of those registers: the address registers
+are up to 5 LUT levels behind the phase counter copy and the frame numbers,
+the product operand registers 3 LUT levels and the 18-bit rounding chain
+behind a scaling unit, and the scaling numerator registers 5 LUT levels and
+20 carry cells (two 40-bit accumulator chains) behind the product registers.
+
+The runs are `fpga/ooc/qr/run.sh 1 2` and `fpga/ooc/qr/run.sh 3 4` at 67 MHz
+in clean clones holding the lane of each commit.
+
+    Info: 	        TRELLIS_COMB:    8632/  83640    10%
+    Info: Max frequency for clock 'clk': 89.82 MHz (PASS at 67.00 MHz)
+    Info: Max frequency for clock 'clk': 86.54 MHz (PASS at 67.00 MHz)
+
+In attempt 15 the worst path of every seed runs from a quotient register of
+the divider through the direct mantissa select into a scaling multiplier and
+its shifter, 10.78 to 11.56 ns with 6.24 to 6.90 ns of routing. In attempt
+14 it was the same path on seeds 2 to 4 and the array step on seed 1.
+Two runs of the working tree on the way, seeds 1 and 2 only, are not in the
+table: with the product-unit operands registered and before the phase copy
+and the boundary address register 79.92 and 77.71 MHz, with the scaling
+operands registered too and before the per-unit counters 92.12 and 87.93 MHz.
+
+| | Attempt 13 | Attempt 15 |
+|---|---|---|
+| LUT4 | 8,572 | 8,632 |
+| Registers | 9,252 | 9,543 |
+| MULT18X18D | 53 | 53 |
+| EBR | 34 | 34 |
+| Distributed RAM | 33 | 33 |
+| Worst seed | 72.4 MHz | 86.5 MHz |
+
+The out-of-context placement shows the same path in small. The figures
+below are estimates of `fpga/flow/placed_paths.py`, which are rough and only
+rank paths, on the routed netlist of seed 1 of the same flow. At 9613ad3
+(74.53 MHz routed on seed 1) the worst estimated path of the lane runs from
+the phase counter through the reciprocal store address decode and the
+operand multiplexer into a product unit's multiplier, 15.96 ns. At 1d138d5
+the worst path into a product register starts at its operand register.
+
+| Estimated worst path into, seed 1 | 9613ad3 | 1d138d5 |
+|---|---|---|
+| product register (behind a product unit's multiplier) | 15.96 ns, from the phase counter | 9.62 ns, from an operand register |
+| product unit operand register | none | 6.68 ns |
+| scaling unit shifter register | 15.40 ns | 12.83 ns |
+| any register of the lane | 15.96 ns | 12.83 ns |
+
+The lane is bit-exact against `qr_vectors 1 2000` in all four runs of `make
+-C tb/qr` at each commit (latency 134, 123 to 134 with random gaps and with
+idle periods, 134 after the reset), and `make -C tb/qr_smoke test` and `make
+-C tb/core_smoke test` pass. The suite groups qr, core, top, top-host and
+top-resets pass in clean clones at 1b41fe1 (lane of a1c27d0) and at 1d138d5,
+25 of 25 each, with the n+2 margin of the top-level case unchanged at 131.67
+core cycles against 368. The full device was not placed again,
+so the 25.56 ns path is shown removed in the netlist and in the
+out-of-context placement only, which spreads the lane less than the full
+device does.
+
 ## Placement
 
-![placement, attempt 12, seed 3](placement.png)
-
-The picture is still that of attempt 12; the placement of attempt 13 was
-drawn in the run folder and not committed.
+![placement, attempt 15, seed 1](placement.png)
 
 The picture (drawn by `fpga/ooc/qr/placement_png.py` from the routed
 netlist) shows logic slices in grey, multipliers in red and block RAM in
@@ -313,11 +427,17 @@ blue. The static placer still spreads the lane over half the device height.
 
 ## Open points
 
-- From attempt 13 the lane needs 8,572 LUT4 and meets 67 MHz on all four
-  seeds (72.4 to 75.9 MHz), out of context, inside the 11,000 LUT4 limit. The
-  full device was not built with this lane, so the loss of fmax in the full
-  placement is not measured. Two lanes take 20% of the device's LUT4, 106 of
-  its 156 MULT18X18D and 68 of its 208 EBR.
+- From attempt 15 the lane needs 8,632 LUT4 and meets 67 MHz on all four
+  seeds (86.5 to 92.8 MHz), out of context, inside the 11,000 LUT4 limit.
+  The full device was not placed again with this lane, so its core estimate
+  against the 39 to 45 MHz of 41683a1 is not measured. Two lanes take 20% of
+  the device's LUT4, 106 of its 156 MULT18X18D and 68 of its 208 EBR.
+- The direct reciprocal select in front of the scaling multipliers is the
+  worst path of every seed of attempt 15. Removing it needs the divider's
+  result a cycle earlier or the forward windows of rows 0, 2 and 3 a cycle
+  later; neither was tried.
+- The frame numbers (`frame_ago`) are still shared by every address decode
+  of the lane, with up to 21 loads per bit.
 - Up to attempt 12 the lane used 22 MULT18X18D, above the 20 of its budget;
   the multiplier lane of attempt 13 uses 53 by design (Weights chapter,
   device totals).
