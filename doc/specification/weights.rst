@@ -608,8 +608,10 @@ multiplier, because that reciprocal leaves the divider in the same cycle.
 Every store address, write enable and window flag of the substitutions is
 decoded a cycle ahead into a register, and the substitutions and product
 units 1 to 3 each count the frame phase in a copy of the phase counter of
-their own, so that no window decoding is shared across the lane. None of
-these registers moves an event of the schedule above.
+their own, so that no window decoding is shared across the lane. Each
+column of the array steps its three-cycle row windows in a one-hot ring of
+its own, which the reset sets to the step of phase 0. None of these
+registers moves an event of the schedule above.
 
 Resources
 ---------
