@@ -221,9 +221,11 @@ The store's read data and the FIFO's write each pass a register on mem, so a
 word enters the FIFO two mem cycles after the store delivers it, and a run is
 asked for only after three idle cycles, by which time the FIFO count has
 caught up with the last run. On usb the FIFO is read on a registered ready
-into a buffer of two words, from which the protocol takes them, and the
-FIFO's flush reaches the protocol one usb cycle late. Words in that buffer
-when the FIFO flushes are dropped. These registers add latency to block words
+into a buffer of two words, and the FIFO's flush reaches the protocol one usb
+cycle late. Words in that buffer when the FIFO flushes are dropped. The
+protocol takes a word of its block from the buffer into a register of its
+own when it starts to send the word's bytes, so that its handshake with the
+chip does not reach the buffer. These registers add latency to block words
 only, which no reply bound depends on.
 
 Register map

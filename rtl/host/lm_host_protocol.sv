@@ -92,14 +92,21 @@ module lm_host_protocol #(
       default: local_value = '0;
     endcase
 
-  // block words: stale tags are dropped at any time, the block's own word after its last byte
-  logic block_own, block_sending, block_word_sent;
+  // block words: stale tags are dropped at any time, the block's own word when its bytes start
+  // The word is copied into block_word as it is taken, so that the chip's tx_ready, which
+  // comes from the pins, never reaches the word buffer by the readout fifo.
+  logic block_own, block_sending, block_take;
+  logic [63:0] block_word;
   logic [7:0] block_byte, reply_byte;
   assign block_own = block_valid && block_data[67:64] == tag;
-  assign block_word_sent = state == S_REPLY_DATA && block_sending && bytes_left == 4'd1 && tx_ready;
-  assign block_ready = block_valid && (!block_own || block_word_sent);
-  assign block_byte = status == STATUS_OK ? block_data[8*(bytes_left-4'd1) +: 8] : 8'd0;
+  assign block_take = state == S_BLOCK_WORD && words_left != '0 && (status != STATUS_OK || block_own);
+  assign block_ready = block_valid && (!block_own || block_take);
+  assign block_byte = block_word[8*(bytes_left-4'd1) +: 8];
   assign reply_byte = reply_word[8*(bytes_left-4'd1) +: 8];
+
+  always_ff @(posedge clk)
+    if (block_take)
+      block_word <= status == STATUS_OK ? block_data[63:0] : '0;
 
   assign rx_ready = state == S_OPCODE || state == S_ARGS;
 
@@ -246,7 +253,7 @@ module lm_host_protocol #(
         S_BLOCK_WORD:
           if (words_left == '0)
             state <= S_REPLY_STATUS;
-          else if (status != STATUS_OK || block_own) begin
+          else if (block_take) begin
             block_sending <= 1'b1;
             bytes_left <= 4'd8;
             words_left <= words_left - 1'b1;
