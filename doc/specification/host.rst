@@ -939,7 +939,8 @@ Both units were synthesized alone with Yosys (``synth_ecp5 -nowidelut``) and
 placed and routed out of context on the LFE5U-85F, speed grade 8, with
 nextpnr's static placer on seeds 1 to 4 (``fpga/ooc/host/run.sh``). Each clock
 was constrained a third above its frequency: usb 80 MHz, core 67 MHz, mem
-167 MHz and tx 200 MHz. The figures below are those of commit 82b5e5b.
+167 MHz and tx 200 MHz. The figures below are those of commit fc048b4 for
+``lm_host`` and 82b5e5b for ``lm_trace``.
 
 .. list-table:: Size
    :header-rows: 1
@@ -951,9 +952,9 @@ was constrained a third above its frequency: usb 80 MHz, core 67 MHz, mem
      - DP16KD
      - Budget
    * - ``lm_host``
-     - 2,053
-     - 1,597 and 165
-     - 2,037
+     - 2,055
+     - 1,589 and 168
+     - 2,101
      - 2
      - 1,800 LUTs, 2 EBR
    * - ``lm_trace``
@@ -974,23 +975,23 @@ was constrained a third above its frequency: usb 80 MHz, core 67 MHz, mem
    * - ``lm_host``
      - usb
      - 60
-     - 130.5
-     - 135.5
+     - 131.8
+     - 137.3
    * - ``lm_host``
      - core
      - 50
-     - 252.0
-     - 292.5
+     - 245.9
+     - 293.9
    * - ``lm_host``
      - mem
      - 125
-     - 182.4
-     - 198.7
+     - 180.0
+     - 195.1
    * - ``lm_host``
      - tx
      - 150
-     - 277.5
-     - 305.4
+     - 265.0
+     - 291.8
    * - ``lm_trace``
      - core
      - 50
@@ -1018,9 +1019,9 @@ spill writer the spill FIFO's block RAM output drives only the two word
 registers, and the enable of the 512 stage registers comes from a register
 or the store's strobe.
 
-The slowest paths left out of context are the bridge's protocol state into
-the usb side of a register crossing (7.4 to 7.7 ns), the readout's run
-bookkeeping on mem (5.0 to 5.5 ns), a probe buffer's block RAM output into
+The slowest paths left out of context are the bridge's protocol and USB
+FIFO logic on usb (7.3 to 7.6 ns), the readout's run bookkeeping on mem (5.1
+to 5.6 ns), a probe buffer's block RAM output into
 the spill FIFO's block RAM (9.2 to 9.5 ns, 4.6 ns of it the RAM's
 clock-to-output) and, on mem, the spill FIFO's block RAM output into the
 word registers and its empty compare into its block RAM's enable (5.5 to
@@ -1036,7 +1037,7 @@ file about 330 and the spill writer about 400, of which 64 select the word
 register that enters the stage. The registers are mostly the two probe
 stages and the boundary registers of the probe buses (2,048 and 2,060 bits
 a stage) and the tail registers. Against commit 9613ad3, the boundary
-registers added 539 registers and 94 LUT4 after placement to the bridge, and
+registers added 603 registers and 96 LUT4 after placement to the bridge, and
 188 registers and 83 LUT4 to trace capture.
 
 Limitations

@@ -104,6 +104,41 @@ Trace capture's mem side is the same RTL before and after. Its miss on seed
 enable, inside `lm_async_fifo`, which this work may not change; the after
 placement happens to keep it short (5.62 ns on seed 3 is the worst).
 
+The bridge of commit `fc048b4` (next section) gives, out of context on
+seeds 1 to 4, usb
+131.79, 135.74, 137.29, 135.41 MHz, mem 189.50, 195.08, 179.95, 186.43,
+tx 270.56, 291.80, 265.04, 284.33 and core 245.88, 293.94, 274.73, 292.31,
+with 2,055 LUT4 after placement and 2,101 registers.
+
+## Full device, after
+
+    bash fpga/flow/synth.sh
+    SEED=1 PLACER=heap FLOORPLAN=none PNR_OPTS="--no-route --timing-allow-fail \
+      --write <run>/placed.json" bash fpga/flow/pnr.sh
+    python3 fpga/flow/placed_paths.py <run>/placed.json 3000
+
+Commit `82b5e5b` on a clean clone, synthesis 433 s, placement and the rest
+of `pnr.sh` 1,992 s in all. The worst path that starts or ends in the bridge
+or trace capture, per clock, in the same rough estimate as the table above:
+
+| Clock, target | Before (`41683a1`) | After (`82b5e5b`) | Worst such path after |
+|---|---|---|---|
+| usb, 16.7 ns | 19.75 ns | 17.77 ns | `usb_fifo` tx register (107,79) through the protocol (39,73) to the usb block buffer's data (38,50) |
+| mem, 8 ns | 14.59 ns (bridge) | 13.38 ns (trace spill), 9.49 ns (bridge) | spill writer's `shift` (36,56) through `entry_taken` (56,7) to a stage register's reset input |
+| tx, 6.67 ns | 10.49 ns | 4.88 ns | tx register file select into its read data |
+| core, 20 ns | 24.89 ns | 18.10 ns | probe 1's window flags (72,86) through its take (75,29) into its buffer's write data (67,9) |
+
+The tx and core paths of the brief are gone and the bridge's mem path is
+under 9.5 ns. The usb path still crossed the die twice: the chip's
+`tx_ready` at the pins reached the protocol, whose `block_ready` then chose
+the buffer's next word by the readout FIFO. Commit `fc048b4` has the
+protocol copy a block word into a register of its own when it starts the
+word's bytes and take it from the buffer then, so that `block_ready` depends
+on the protocol's state and the buffer's tag only. That commit was not
+placed on the full device. The trace spill writer's stage path on mem is a
+path of trace capture that no change here touched, the worst mem path of
+the placement, and is left open.
+
 ## Tried and left out
 
 Each word that the trace reader pushes was passed through a register before
