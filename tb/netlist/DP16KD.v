@@ -91,9 +91,10 @@ module DP16KD (
 
   // The uses that synthesis and lm_sram_dp make of the block: port A writes 36 bits with four byte
   // enables on ADA3..ADA0 or 18 bits with two on ADA1..ADA0, port B reads 36, 18, 9 or 4 bits,
-  // through the output register when REGMODE_B is OUTREG. The array is 1,024 slots of 18 bits as
-  // INITVAL lays them out, a 36-bit word is two slots with DIA and DOA in the lower one, and a
-  // 4-bit word skips the ninth bit of each byte. Any other use stops the simulation.
+  // through the output register when REGMODE_B is OUTREG, and a ROM reads 18 or 9 bits on port A
+  // without its output register. The array is 1,024 slots of 18 bits as INITVAL lays them out, a
+  // 36-bit word is two slots with DIA and DOA in the lower one, and a 4-bit word skips the ninth
+  // bit of each byte. Any other use stops the simulation.
   reg [17:0] slots [0:1023];
   reg [17:0] low = 18'd0;
   reg [17:0] high = 18'd0;
@@ -170,7 +171,7 @@ module DP16KD (
     load(8'h3D, INITVAL_3D);
     load(8'h3E, INITVAL_3E);
     load(8'h3F, INITVAL_3F);
-    if ((DATA_WIDTH_A != 36 && DATA_WIDTH_A != 18) || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")
+    if ((REGMODE_B != "NOREG" && REGMODE_B != "OUTREG") || REGMODE_A != "NOREG"
         || CSDECODE_A != "0b000" || CSDECODE_B != "0b000"
         || CLKAMUX != "CLKA" || CLKBMUX != "CLKB"
         || (DATA_WIDTH_B != 36 && DATA_WIDTH_B != 18 && DATA_WIDTH_B != 9 && DATA_WIDTH_B != 4)) begin
@@ -188,11 +189,40 @@ module DP16KD (
 
   always @(posedge CLKA)
     if (CEA && WEA && {CSA2, CSA1, CSA0} == 3'b000) begin
+      if (DATA_WIDTH_A != 36 && DATA_WIDTH_A != 18) begin
+        $fatal(1, "DP16KD: a write of %0d bits on port A is not modelled", DATA_WIDTH_A);
+      end
       if (ada[0]) slots[write_slot][8:0] <= dia[8:0];
       if (ada[1]) slots[write_slot][17:9] <= dia[17:9];
       if (DATA_WIDTH_A == 36 && ada[2]) slots[write_slot + 10'd1][8:0] <= dib[8:0];
       if (DATA_WIDTH_A == 36 && ada[3]) slots[write_slot + 10'd1][17:9] <= dib[17:9];
     end
+
+  // port A read, for a ROM
+  reg [17:0] port_a = 18'd0;
+
+  generate
+    if (RESETMODE == "ASYNC") begin : g_async_a
+      always @(posedge CLKA or posedge RSTA)
+        if (RSTA) port_a <= 18'd0;
+        else if (CEA && !WEA && DATA_WIDTH_A != 36) read_a;
+    end else begin : g_sync_a
+      always @(posedge CLKA)
+        if (RSTA) port_a <= 18'd0;
+        else if (CEA && !WEA && DATA_WIDTH_A != 36) read_a;
+    end
+  endgenerate
+
+  task read_a;
+    if ({CSA2, CSA1, CSA0} != 3'b000) begin
+      $fatal(1, "DP16KD: a chip select on port A is not modelled");
+    end
+    case (DATA_WIDTH_A)
+      18: port_a <= slots[ada[13:4]];
+      9: port_a <= {9'd0, ada[3] ? slots[ada[13:4]][17:9] : slots[ada[13:4]][8:0]};
+      default: $fatal(1, "DP16KD: a read of %0d bits on port A is not modelled", DATA_WIDTH_A);
+    endcase
+  endtask
 
   // read port
   wire [17:0] nibbles = slots[adb[13:4]];
@@ -254,7 +284,7 @@ module DP16KD (
   endtask
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
-    REGMODE_B == "OUTREG" ? low_out : low;
+    DATA_WIDTH_B != 36 ? port_a : REGMODE_B == "OUTREG" ? low_out : low;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
     REGMODE_B == "OUTREG" ? high_out : high;
 
