@@ -412,7 +412,9 @@ idle periods, 134 after the reset), and `make -C tb/qr_smoke test` and `make
 -C tb/core_smoke test` pass. The suite groups qr, core, top, top-host and
 top-resets pass in clean clones at 1b41fe1 (lane of a1c27d0) and at 1d138d5,
 25 of 25 each, with the n+2 margin of the top-level case unchanged at 131.67
-core cycles against 368. The full device was not placed again,
+core cycles against 368. The generic netlist run (`make -C tb/qr_smoke
+netlist`, in a clean clone at 1d138d5) is bit-exact on the 2,000 tones with
+random gaps, the first run of it since attempt 12. The full device was not placed again,
 so the 25.56 ns path is shown removed in the netlist and in the
 out-of-context placement only, which spreads the lane less than the full
 device does.
