@@ -166,6 +166,10 @@ host` on a clean clone of `896bdac`, which adds the bench case and planted
 faults below to `82b5e5b`, and passed (`suite: 2 passed, 0 failed`, 12
 planted faults caught).
 
+The final state was run the same way, all four groups on a clean clone of
+`40cb1b4` (which holds `6b5a140`): `suite: 15 passed, 0 failed`, top-level
+trace readout 175.3 s and store-flags 22.0 s among them.
+
 In the working tree of `82b5e5b`, `make -C tb/host_smoke test` passed (host,
 unit, unit-region, readout, trace with 10 tags and 0 differences,
 trace-packets, trace-drops) and `make lint` found no problem.
