@@ -45,6 +45,9 @@ planted_netlist := $(BUILD)/planted/lm_fpga_top_netlist.v
 planted_flat := $(BUILD)/planted/lm_fpga_top_flat.v
 planted_sim := $(BUILD)/planted/obj/tb_top
 
+# the netlist and the planted copy are flattened, built and run side by side
+MAKEFLAGS += -j2
+
 .PHONY: test planted netlist build clean
 
 # the short run of the top-level bench, four packets, on the netlist
@@ -86,7 +89,7 @@ $(planted_netlist): $(netlist) $(CURDIR)/plant_lut.py
 $(planted_flat): $(planted_netlist) $(CURDIR)/netlist_bind.sv $(CURDIR)/probe_nets.py
 	$(call flatten,$<,$@)
 
-$(BUILD)/short/packets.txt $(MODEL)/liblm.a:
+$(BUILD)/short/packets.txt $(MODEL)/liblm.a &:
 	$(MAKE) -C $(TOP) AREA=tb_netlist MAKEFLAGS= $(BUILD)/short/packets.txt $(MODEL)/liblm.a
 
 verilate = verilator --binary --timing -O2 -j 4 --x-assign fast --x-initial fast -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style \
