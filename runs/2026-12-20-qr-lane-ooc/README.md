@@ -414,10 +414,21 @@ top-resets pass in clean clones at 1b41fe1 (lane of a1c27d0) and at 1d138d5,
 25 of 25 each, with the n+2 margin of the top-level case unchanged at 131.67
 core cycles against 368. The generic netlist run (`make -C tb/qr_smoke
 netlist`, in a clean clone at 1d138d5) is bit-exact on the 2,000 tones with
-random gaps, the first run of it since attempt 12. The full device was not placed again,
-so the 25.56 ns path is shown removed in the netlist and in the
-out-of-context placement only, which spreads the lane less than the full
-device does.
+random gaps, the first run of it since attempt 12. The full device was placed once with the lane of 1d138d5 (commit b0f27f1,
+`fpga/flow/synth.sh`, then `nextpnr-ecp5 --placer heap --seed 1 --no-route`
+without the floorplan, estimates of `placed_paths.py`). The path of 41683a1
+is gone, but the core estimate is worse, 29.56 ns (33.8 MHz) against 25.56
+ns, because the placer puts the lanes' multipliers up to 100 tiles from
+their logic. The worst path now runs from a window register through the
+direct mantissa select into a scaling multiplier at (18, 34) and back to the
+shifter at (108, 60). The worst path into a product register is 20.41 ns,
+from an operand register at (76, 65) to a multiplier at (9, 34), so the
+operand registers were not placed beside their multipliers.
+
+    29.56 ns  core.core.engine[1].lane.substitute.g_scale[1].imag_part.twice_TRELLIS_FF_Q_7.DI
+        0.40  (114, 56)  substitute.hold_load_TRELLIS_FF_Q_2.Q
+       15.74  (18, 34)   substitute.g_scale[1].imag_part.product_MULT18X18D_P9.P23
+       29.23  (106, 63)  substitute.g_scale[1].imag_part.by1_LUT4_Z_8.F
 
 ## Placement
 
@@ -431,9 +442,14 @@ blue. The static placer still spreads the lane over half the device height.
 
 - From attempt 15 the lane needs 8,632 LUT4 and meets 67 MHz on all four
   seeds (86.5 to 92.8 MHz), out of context, inside the 11,000 LUT4 limit.
-  The full device was not placed again with this lane, so its core estimate
-  against the 39 to 45 MHz of 41683a1 is not measured. Two lanes take 20% of
-  the device's LUT4, 106 of its 156 MULT18X18D and 68 of its 208 EBR.
+  Two lanes take 20% of the device's LUT4, 106 of its 156 MULT18X18D and 68
+  of its 208 EBR.
+- On the full device (heap placement, seed 1, no floorplan) the core
+  estimate is 33.8 MHz, because fabric registers in front of and behind a
+  multiplier are placed far from it. The input and output registers inside
+  the MULT18X18D were not used. The scaling units need their product
+  registered behind the multiplier, which the four-cycle back-substitution
+  loop only allows if the shifter, rounding and saturation share one cycle.
 - The direct reciprocal select in front of the scaling multipliers is the
   worst path of every seed of attempt 15. Removing it needs the divider's
   result a cycle earlier or the forward windows of rows 0, 2 and 3 a cycle
