@@ -22,7 +22,8 @@ This is the test command. `.ci/run` installs the Debian packages it needs
 it. `make ci` lints the RTL, runs the test suite listed in
 `tests/suite.txt` (model tests, unit testbenches against the model, smoke
 tests, platform checks, each planted fault of a check), synthesizes the whole
-design, packs it for the device with nextpnr's packer and runs the
+design, packs it for the device with nextpnr's packer, checks that every
+SDRAM and USB pin sits on an I/O register of its own clock, and runs the
 planted-fault table `tests/mutants.tsv`. The suite ends with a line
 `suite: N passed, N failed`.
 
@@ -33,13 +34,17 @@ planted-fault table `tests/mutants.tsv`. The suite ends with a line
 | `lint` | Verilator lint of the design (`scripts/lint.py`) | yes |
 | `test` | the test suite (`scripts/run_suite.py`) | yes |
 | `synth` | Yosys synthesis of `lm_fpga_top` | yes |
-| `pack` | nextpnr packing of the synthesized design with the constraints | yes |
+| `pack` | nextpnr packing with the constraints, then the I/O register check (`fpga/flow/io_registers.py`) | yes |
 | `mutants` | planted faults from `tests/mutants.tsv`, each must be caught | yes |
-| `pnr` | full place and route, `SEED=n` | no |
+| `pnr` | full place and route with the floorplan, `SEED=n`; fails on a missed clock or a hold violation | no |
 | `seeds` | place and route on seeds 1 to 4 | no |
 | `bitstream` | place and route and `ecppack` | no |
 | `model` | both Murphi models of the packet store (installs rumur) | no |
 | `loss` | implementation loss study, 500 channels per mode | no |
+| `rates` | full-length top-level runs: sustained rate and offered-load sweep | no |
+| `coverage` | line coverage of the RTL over the suite's Verilator runs, at least 90% | no |
+| `fourstate` | Icarus run of the whole top, no unknown control output after reset | no |
+| `netlist` | top-level smoke test on the synthesized netlist | no |
 | `release` | every result above from a clean checkout | no |
 
 `build/` holds every output. It is not committed.
@@ -60,118 +65,150 @@ planted-fault table `tests/mutants.tsv`. The suite ends with a line
 
 ## Status
 
-The figures below name the run that made them. "CI run 5271799" is
-`bash .ci/run` on a clean clone of commit 5271799 with an empty HOME, on a
-machine that was also running four place-and-route jobs: it took 21 min
-27 s and ended with `suite: 62 passed, 0 failed`, no known miss, and all
-eight planted faults caught. Later commits change only documents, run
-records and this file. "CI run a0decac" and "CI run 94f0b1f" are the same
-run on earlier commits (21 min 38 s, 61 passed and one known miss; 14 min
-17 s, 49 passed).
+The figures below name the run that made them. "CI run 5c8ac9f" is `bash
+.ci/run` on a clean clone of commit 5c8ac9f with an empty HOME: 16 min 47 s,
+`suite: 74 passed, 0 failed`, and all eight open planted faults of
+`tests/mutants.tsv` caught (five rows are listed as equivalent). Later
+commits change only run records and this file. "CI run 20b4113" is the
+same run on an earlier commit of this session (25 min 49 s on a loaded
+machine, 74 passed, 6 planted faults caught and two rows whose lines had
+moved, since replaced).
 
 | Requirement | Status | Figure, run |
 |---|---|---|
 | bit-exact fixed-point model, shared primitives | met | `model/`, `rtl/common/lm_fixed_pkg.sv` |
-| implementation loss at most 0.5 dB at 10% packet error over 500 channels | met | 0.29 dB for 4 streams of 256-QAM 3/4, -0.02 dB for 2 streams of 16-QAM 1/2 (`runs/2026-12-20-implementation-loss`, commit e3664a8) |
-| packet store model-checked before its RTL | met | 13.0 M and 1.6 M states, no error, eight planted faults caught (`make model`, Packet store chapter) |
-| every unit at full size, bit-exact with the model at its boundary | met for the re-encoder, tracker lanes, power unit, pilot unit, weight lanes, core, trace capture | unit benches `tb/reenc`, `tb/lms`, `tb/pilot`, `tb/qr`, `tb/core_smoke`, `tb/host_smoke` |
-| top-level testbench on the pins, bit-exact weights, n+2 loop | met | `tb/top`, CI run 5271799: 139 of 139 frames bit-exact in the long run (249,088 words, 95 back-to-back data slots), smallest n+2 margin 132.33 core cycles against 368 |
-| retrain within 100 us, only the packet in flight dropped | met in simulation | CI run 5271799: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four and the link is up 26.7 us after the clock returns (`top-level-outage`); 63.3 us computed worst case (Link chapter) |
-| each domain reset alone in mid-traffic, first access after it | met | core, tx, usb and mem resets alone (`top-level-resets`, `top-level-reset-mem`), a mem reset inside a replay record (`top-level-reset-mem-record`), a core reset with the next header waiting (`top-level-replay-reset`), CI run 5271799 |
+| implementation loss at most 0.5 dB at 10% packet error over 500 channels | met | with the weight engine on multipliers: 0.32 dB for 4 streams of 256-QAM 3/4 (seed 1; 0.15 and -0.04 dB on seeds 2 and 3), -0.01 dB for 2 streams of 16-QAM 1/2 (`runs/2026-12-21-implementation-loss`, commit 7d06795) |
+| packet store model-checked before its RTL | met | 13.0 M and 1.6 M states, no error, eight planted faults caught (`make model`, Packet store chapter); not re-run after the store's edge registers of bd54742 (known issue 13) |
+| every unit at full size, bit-exact with the model at its boundary | met | unit benches `tb/reenc`, `tb/lms`, `tb/pilot`, `tb/qr` (weight lane on multipliers, every output cycle checked), `tb/core_smoke`, `tb/host_smoke`, CI run 5c8ac9f |
+| weight lane at most 11,000 LUT4 and 67 MHz out of context | met | 8,632 LUT4, 53 MULT18X18D, 34 DP16KD, 89.8, 92.8, 86.5, 87.4 MHz on seeds 1 to 4 (attempt 15 of `runs/2026-12-20-qr-lane-ooc`, commit 1d138d5; 15,652 LUT4 and 73.8 to 75.8 MHz in attempt 12 with CORDIC) |
+| every unit a third above its clock out of context | met but for one seed | weight lane 86.5 to 92.8 MHz against 67 (attempt 15, 1d138d5); links rx 200.48 to 213.31 and tx 210.17 to 224.52 against 200 (`runs/2026-12-21-link-ooc`, ec2f532); core without the weight lanes 74.63 to 85.80 against 67 (`runs/2026-12-21-core-ooc`, 69c3ea0); host bridge usb 131.79 to 137.29 against 80, mem 179.95 to 195.08 against 167, tx 265.04 to 291.80 against 200, trace capture core 105.66 to 108.37 and mem 178.06 to 181.88 (`runs/2026-12-21-host-paths`, fc048b4 and 82b5e5b); packet store 166.1 to 176.6 against 167 (`runs/2026-12-21-paths-ooc`, seed 1 misses, known issue 5) |
+| top-level testbench on the pins, bit-exact weights, n+2 loop | met | `tb/top`, CI run 5c8ac9f: 139 of 139 frames bit-exact in the long run (95 back-to-back data slots of 336 to 341 core cycles), smallest n+2 margin 131.67 core cycles against 368, largest latency 236.33 |
+| full-length runs sustain 8 M tone updates a second, drops only above half load | met in simulation | `runs/2026-12-21-rates` (commit 425054e): two packets of 4,095 data records back to back at half air rate, 8,192 frames bit-exact, 8.0003 M tone positions a second over the packet period and 9.38 M while records wait, slots 336 to 341 core cycles, smallest n+2 margin 131.33 cycles, no drop; sweep at loads 0.25, 0.488 and 0.5 without a drop, at 0.6, 0.75 and 1.0 with 4, 4 and 8 whole packets dropped and counted and every other packet bit-exact |
+| retrain within 100 us, only the packet in flight dropped | met in simulation | CI run 5c8ac9f: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four (`top-level-outage`); 63.3 us computed worst case (Link chapter) |
+| each domain reset alone in mid-traffic, first access after it | met | core, tx, usb and mem resets alone, a mem reset inside a replay record, a core reset with the next header waiting, CI run 5c8ac9f |
 | SDRAM efficiency at least 70% at full offered load | met | 96.1% (`sdram-efficiency`, SDRAM chapter) |
-| traces through trace capture and the host bridge match the model | met | CI run 5271799: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit (`top-level-trace-readout`); `tb/host_smoke` trace-packets run 908 records, 0 differences |
-| whole design synthesized and packed in CI | met | CI run 5271799: 71,248 LUT4 (85.2%), 53,611 registers, 125 DP16KD, 89 MULT18X18D, 142 I/O cells for 161 pins |
-| full-device place and route meeting every clock | routed, not met | run A of `runs/2026-12-20-full-device-4` (commit dbec2fa, seed 1) routed in 14,675 s: core 47.99 MHz (target 50), mem 80.85 (125), rx 103.49 (150), tx 133.23 (150), usb 87.00 (60, met); later commits, whose routes had not finished when recorded, place at core 41.2 to 46.9, mem 67.8 to 88.7, rx 102.9 to 146.9, tx 75.5 to 111.4, usb 83.9 to 100.7 MHz (placement estimates of d18ad78 and dc4c7bc); runs 1 to 3 in `runs/2026-12-20-full-device-1` to `-3` |
-| 1024-QAM | not built | a later change; the formats and tables have room for it |
+| traces through trace capture and the host bridge match the model | met | CI run 5c8ac9f: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit, 10 tags, 0 differences (`top-level-trace-readout`), with a flipped bit and counters cleared by a repeat window caught |
+| whole design synthesized and packed in CI, every pin registered at the I/O | met | CI run 5c8ac9f: 56,904 LUT4 (68.0%), 59,825 registers, 154 DP16KD, 151 of 156 MULT18X18D, 142 I/O cells for 161 pins; every one of the 116 SDRAM and USB pins on an I/O register of its own clock, four planted faults caught (`fpga/flow/io_registers.py`) |
+| full-device place and route meeting every clock, setup and hold, on the committed seed and one of three others | not met | no route of this session's design has finished (known issue 1, `runs/2026-12-21-full-device`); placement estimates of 5eb3cae with the floorplan, seed 1: core 47.18, mem 84.45, rx 127.29, tx 109.87, usb 62.42 MHz; of f595fc0, heap, seed 1: core 40.30, mem 88.72, rx 158.45, tx 105.49, usb 71.46 MHz; the last routed run (run A of `runs/2026-12-20-full-device-4`, dbec2fa) reached core 47.99, mem 80.85, rx 103.49, tx 133.23, usb 87.00 MHz with 0 hold violations |
+| line coverage at least 90% | met on an earlier commit | 95.86% of 5,629 lines (`scripts/coverage.py` on a clean clone of ccfa51c, before the weight lane on multipliers; Verification document) |
+| smoke test on the synthesized netlist | met on an earlier netlist | `make netlist` on the netlist of fea67c9: 14 of 14 frames, 25,088 weight elements bit-exact, 784 tones within the n+2 bound, a planted inverted LUT caught; 22 min 39 s for both builds and runs (Verification document) |
+| four-state run of the whole top, no unknown control output after reset | met | 250 us after reset, 67 control signals and pin groups, 0 unknown (`make fourstate`, RTL of 009ef20, Verification document) |
+| every clock crossing listed and bounded in the routed delays | listed; checked on placement estimates | 27 crossings (Clocks and resets), `fpga/flow/crossings.py` on the placement of 8992ffd: every row found, every bound held, largest share 3.37 of 6.67 ns; no routed full-device netlist to check |
+| timing budget of every external interface | written | Pins and banks, Interface timing; smallest margin 0.49 ns (USB strobe setup), assumed figures marked |
+| bitstream packs | met on run A | `make bitstream` packs only a routed configuration; run A's packs to 1,744,727 bytes (`runs/2026-12-21-release-docs`) |
+| 1024-QAM | not built | a later change; four multipliers are reserved for it |
 
 ## Known issues
 
-1. **The design does not close timing on the device.** The first routed
-   run (`runs/2026-12-20-full-device-4`, run A, commit dbec2fa) reaches
-   core 47.99 MHz against 50, mem 80.85 against 125, rx 103.49 and tx
-   133.23 against 150; usb meets 60 MHz. Routing took 4 h 5 min, because
-   the device is 84% full of logic cells, carry cells are 39% of the LUTs
-   and router1 slows to a few hundred arcs per 200 s over its last 30,000
-   arcs; the congestion sits where the two weight lanes meet. The domain
-   resets now run on the clock network, which took about 10,000 long arcs
-   out of the fabric and made routing faster, and the worst routed paths of
-   core, mem and tx have since been cut or reworked, but no route of those
-   commits had finished when recorded. The weight engine dominates the
-   device: one lane is 15,652 LUT4 out of context
-   (`runs/2026-12-20-qr-lane-ooc`, attempt 12), against the architecture's
-   9,000 to 11,000 (review R10), with 22 multipliers against about 20. No
-   region constraint is applied (Floorplan document).
-2. **The rx and tx links reach 193.5 to 195.7 MHz out of context against
-   about 200 MHz** (a third above 150 MHz) on all four seeds, bounded by the
-   block RAM's clock-to-output of 4.26 ns in the record buffer and the tone
-   ring (`runs/2026-12-20-link-ooc`). The block RAM's own output register
-   would remove it, but `lm_sram_dp` has no option for it yet, and yosys
-   does not move a fabric register into the block RAM. The link as a whole
-   is about 8,700 LUT4 against the estimate of 4,800.
-3. **Trace capture and the host bridge are 15% and 10% above their LUT
-   estimates** (3,207 and 1,980 LUT4 against 2,800 and 1,800,
-   `runs/2026-12-20-host-trace-ooc`). Their clocks now keep a third of margin
-   out of context on all four seeds.
-4. **The core's front end adds a cycle at the replay port and the
-   re-encoder.** The replay beats now enter through `lm_core_intake` and the
-   slot controller registers its outputs to the re-encoder, so a slot opens
-   a cycle later and its first tone follows beat 0 by at most 49 cycles
-   (Core and Timeline chapters). Its effect on the full device is not yet
-   measured by a routed run; the front end alone reaches 88.8 MHz out of
-   context on seed 1 (commit 24c8e40), now bounded by the interleaver's
-   chunk plan.
-5. **The store's protocol-error and sequence-restart flags and the size in
-   use reach no register.** `lm_packet_store` has the outputs
-   (`store_protocol_error`, `sequence_restart`, `ring_size`), but the host
-   bridge's mem register 0x09 does not carry them yet, and 0x02 reads back
-   the value written rather than the size in use.
-6. **Top-level cases still missing:** a lane eye with jitter (the tap search
-   relies on jitter at the eye's edges), a usb reset during a register
-   access, the access right after an rx reset (rx status is polled every
-   2 us instead), and a sweep of reset points (each domain is reset at one
-   or two points). Each domain is reset alone by forcing its reset
-   synchronizer's input, since no board pin resets one domain alone.
-7. **Specification points found open by the top-level cases** (listed in
-   `tb/top/README.md`): whether elements dropped by the tx framer after a
-   tx reset count as format errors and how many frames a tx reset may lose
-   (the bench allows three), whether the repeat mode of a trace window
-   clears the probe counters, and the index carried in replay beat 0 (the
-   Formats chapter says the record's index in its packet, the design and
-   the Core chapter use an index per record type).
-8. **Release checks not made yet:** four-seed full-device timing with hold,
-   the routed delays of every clock crossing, 90% line coverage, the smoke
-   test on the synthesized netlist, an Icarus four-state run of the whole
-   top (the link's and the tracker's own four-state runs exist), the
-   bitstream. nextpnr reports no hold figures and does not analyse I/O
-   timing, so the SDRAM and USB budgets rest on the assumed figures of the
-   SDRAM chapter and the Host chapter.
-9. **Assumed primitive behaviour.** DELAYF stepping, the ECLKSYNCB and
+1. **The design does not close timing on the device, and no route of this
+   session's design has finished** (`runs/2026-12-21-full-device`). The
+   weight engine is half its former size (two lanes of 8,632 LUT4 on
+   multipliers, the whole design 68% of the logic cells against 85.2%), and
+   the links, the packet store's edges, the trace probes, the core's front
+   end, the host bridge and trace capture were pipelined, each unit out of
+   context with a third of margin but the packet store on one seed. On the
+   device the estimates still miss
+   every clock but usb (5eb3cae, floorplan, seed 1: core 47.18, mem 84.45,
+   rx 127.29, tx 109.87 MHz; f595fc0, heap, seed 1: core 40.30, mem 88.72,
+   rx 158.45, tx 105.49, usb 71.46 MHz). The cause is spread: the two weight lanes use
+   106 of the 156 multipliers, so the placer takes a multiplier wherever one
+   is free, up to about 100 tiles from the registers that feed it, and the
+   lanes' registered operands did not bring the core estimate down (40.30
+   MHz at f595fc0 against 45.08 at 41683a1, both heap, seed 1; worst path at
+   b0f27f1 a scaling multiplier into its shifter). The multipliers' own input and
+   output registers are not used yet. Without the floorplan the static
+   placer did not finish legalizing on two seeds in 70 minutes, and with it
+   it legalized 5eb3cae in minutes but not f595fc0 in 20. The two-hour route
+   is not shown: the one route of the floorplan (8992ffd) had 81,071 arcs
+   left after 2,580 s when stopped. Hold is analysed only after routing, and
+   only run A (0 violations) has been checked.
+2. **Weights saturate from about 36 dB SNR.** The bound 1/(2 sigma) passes the
+   s16.10 weight format's limit of 32 at sigma = 1/64 (design review R16).
+   The format is the Formats chapter's and the tx link's, and is not changed.
+3. **Multipliers are nearly used up:** 151 of 156, of which four of the five
+   left are reserved for the 1024-QAM growth of the re-modulator and tracker.
+4. **The link is 7,443 LUT4 in synthesis against the estimate of 4,800**
+   (rx lanes 1,931, tap control 992, tx framer 1,600, supervisor 1,789;
+   `runs/2026-12-21-link-ooc`). Nothing cheaper was found without removing a
+   counter, a check or a register. rx keeps 0.5 MHz of margin on seed 1 and
+   the supervisor 2.7 MHz at worst. Trace capture (3,291 LUT4) and the host
+   bridge (2,055 LUT4) are 18% and 14% above their estimates
+   (`runs/2026-12-21-host-paths`).
+5. **One out-of-context miss of a third of margin:** the packet store
+   reaches 166.1 MHz on seed 1 against 167, in the writer's protocol flag
+   (`runs/2026-12-21-paths-ooc`). The core's figure leaves out the weight
+   lanes and the lanes' input select; its worst remaining path is the pilot
+   sign arithmetic (11.65 to 13.40 ns), and the re-encoder's own pilot sign
+   path (12.42 ns) could not be moved a cycle later
+   (`runs/2026-12-21-core-ooc`). Trace capture's mem side depends on where
+   the spill FIFO's block RAM lands (147.02 MHz on one seed at 9613ad3,
+   178.06 to 181.88 at 82b5e5b with the same mem logic).
+6. **Release checks left:** the netlist smoke test passed on the netlist of fea67c9 only, a short case
+   in which the status counters are not judged; coverage was measured
+   before the weight lane moved onto multipliers; the crossing bounds and
+   the bitstream wait for a route that meets timing; the four-state run
+   carries no packets (the link does not come up on a random lane stream)
+   and runs on RTL converted by yosys, because Icarus does not parse the
+   RTL's array parameters, named assignment patterns, `inside` and automatic
+   variables in static blocks.
+7. **Top-level cases still missing:** a lane eye with jitter, a usb reset
+   during a register access, the access right after an rx reset, and a sweep
+   of reset points. Each domain is reset alone by forcing its reset
+   synchronizer's input, since no board pin resets one domain alone. The
+   offered-load sweep uses a 64-record ring, and the tx-reset loss rule is
+   exercised only with a 1 us reset.
+8. **Assumed primitive behaviour.** DELAYF stepping, the ECLKSYNCB and
    CLKDIVF restart order, the IDDRX2F and ODDRX2F bit order and the
    zero-hold delay are modelled from documented behaviour, not checked on a
-   device. `ecppll` does not reproduce PLL 1's 750 MHz setting, which was
-   set by hand.
-10. **Assumed USB chip figure.** The bridge resends a refused byte on the
-    assumption that TXE#, once high, stays high for at least three cycles.
+   device; the DELAYG model gives 2.5 ns where the device's 59 taps give
+   about 1.48 ns at the assumed 25 ps step. `ecppll` does not reproduce PLL
+   1's 750 MHz setting, which was set by hand.
+9. **Interface budgets rest on assumed figures.** The bridge resends a
+   refused byte on the assumption that TXE#, once high, stays high for at
+   least three cycles. The smallest interface margin, 0.49 ns of USB strobe
+   setup, shrinks with the clock insertion delay to bank 4, which is not
+   measured. nextpnr does not analyse I/O timing, so the budgets are held by
+   the I/O register check and the assumed figures.
+10. **Hold and floorplan limits.** nextpnr's hold analysis leaves out I/O,
+    clock crossings, the DDR I/O gearboxes and clock-network skew, and
+    between two related clocks it flags the late-to-early path and passes the
+    early-to-late one (Clocks and resets, Hold timing). The floorplan's
+    regions are not hard: the refinement moves a few tied cells out (8 of
+    18,657 at 78dfa98), and the readout FIFO's block RAM is not tied.
 11. **Lint warnings waived by class.** Unused signal bits, unnamed generate
-    blocks, the CORDIC stage arrays and two mixed synchronous and
-    asynchronous uses of a reset are waived per file in
-    `scripts/lint_waivers.txt`, each with its reason, not removed.
-12. **Packet store latencies.** The store acts on an entry one cycle after
-    taking it, sees the replay FIFO's space seven cycles late, lets
-    admission see a free one cycle late and puts a new ring size in use
-    from the third cycle after the register changes. The Packet store
-    chapter states these latencies at the ports; the Murphi models do not
-    contain them. No case covers a core reset in the same cycle as a
-    ring-size restart; the chapter argues that it is harmless. The store's
-    worst mem paths in a full-device placement now start at its edges (the
-    record FIFO's valid into the writer's drain and commit, the SDRAM
-    controller's write-data ready, the read-data valid), about 13 ns
-    against 8 ns by `fpga/flow/placed_paths.py`.
-13. **Test-bench weaknesses.** The `sdram-resets` run passes while it
-    prints three tREFI violations and five words read from an undriven bus
-    around the resets; its pass rule does not judge them. The link's
-    lockstep bench (`tb/link/run_lockstep.sh`, the new link units against
-    those of commit 7086281 cycle for cycle) needs the git history and is
-    not in the suite. The core smoke reset target compares only `weight_w`.
-    The link lockstep bench, the store and store-smoke tops and the unit
-    benches still repeat some set-up code.
+    blocks and two mixed synchronous and asynchronous uses of a reset are
+    waived per file in `scripts/lint_waivers.txt`, each with its reason.
+12. **Design weaknesses found and not removed.** `lm_tx_clock_start` decodes
+    STOP and the divider reset from its state register without a register,
+    which can glitch on two state steps (judged harmless, not proven). The
+    rx link's level synchronizer takes each bit alone, so epoch and enable
+    can arrive one rx_sclk cycle apart. The weight lane's H, R, z,
+    reciprocal and W stores are the lane's own `qr_ram`, not `lm_sram_dp`.
+    `crossings.py` assigns a flop to a crossing by its name and source file,
+    and state registers that synthesis re-encodes by name only. Verilator
+    5.046 drops a saturation written inside an assignment pattern; the one
+    such place in the weight lane was rewritten, and no other was found in
+    `rtl/`.
+13. **Packet store latencies.** The store acts on an entry one cycle after
+    taking it, sees the replay FIFO's space seven cycles late, lets admission
+    see a free one cycle late and puts a new ring size in use from the third
+    cycle after the register changes; since bd54742 the writer's drain is
+    decided from registers and the reader registers its read word. The Packet
+    store chapter states these latencies at the ports; the Murphi models do
+    not contain them and were not run again. No case covers a core reset in
+    the same cycle as a ring-size restart; the chapter argues that it is
+    harmless.
+14. **Test-bench weaknesses.** The link's lockstep bench no longer matches
+    commit 7086281, because of intended latency changes (the supervisor's
+    registered reads, the framer's output register), and is not in the
+    suite. The core smoke reset target compares only `weight_w`, although all
+    nine tags match. `top-level-planted-cases` missed its planted mem reset
+    once when three top-level groups ran side by side, and passed when run
+    again; the cause is not known. Weight writes that the core drops during
+    a tx or mem reset are counted but not judged. The model's decoder leaves
+    decision errors in 4,095-symbol packets, which the rate runs do not
+    judge. The other C++ benches were not checked for the uncounted
+    assertion that `tb_store.cpp` had. The planted faults of the weight
+    lane's reference model were run by hand only. No bench fills the host
+    readout FIFO to within a word of full, so a run started after one idle
+    cycle instead of three is not caught.
