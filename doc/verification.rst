@@ -285,12 +285,54 @@ Netlist smoke test
 ------------------
 
 ``tb/netlist`` runs the top-level testbench ``tb/top/tb_top.sv`` on the
-netlist that ``fpga/flow/synth.sh`` writes (``build/fpga/lm_fpga_top.json``,
-converted by ``yosys write_verilog -noattr``). The testbench, the packets and
-the model dump are those of the short run of ``make -C tb/top test``: four
-packets, QPSK to 256-QAM, one to four streams, the last three back to back.
-Every weight word that leaves the tx lanes is compared with the model bit for
-bit, as in the RTL run.
+netlist that ``fpga/flow/synth.sh`` writes (``build/fpga/lm_fpga_top.json``).
+The testbench, the packets and the model dump are those of the short run of
+``make -C tb/top test``: four packets, QPSK to 256-QAM, one to four streams,
+the last three back to back, after the link start-up. Every weight word that
+leaves the tx lanes is compared with the model bit for bit, as in the RTL
+run. ``make netlist`` synthesizes the design and then runs
+``make -C tb/netlist test planted``.
+
+Flow
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Tool
+     - Output
+   * - netlist as Verilog
+     - ``yosys read_json``, ``write_verilog -noattr``
+     - ``build/tb_netlist/lm_fpga_top_netlist.v`` (80 MB, deleted after use)
+   * - flattening
+     - ``yosys``: ``proc``, ``flatten``, ``opt_clean -purge``, ``opt -full``
+     - ``build/tb_netlist/lm_fpga_top_flat.v``
+   * - testbench
+     - ``verilator --binary --timing``, four build jobs
+     - ``build/tb_netlist/obj/tb_top``
+   * - planted copy
+     - ``plant_lut.py`` on the Verilog netlist, then the same two steps
+     - ``build/tb_netlist/planted/obj/tb_top``
+
+Verilator cannot build the netlist as cell instances in useful time. With
+the cells inlined it wrote 284 MB of C++, of which 6 of 270 files were
+compiled after 5 minutes with four jobs. With the cells kept as modules
+(``-fno-inline``) it ran for 49 minutes in 7 GB before any compiling.
+Yosys therefore reads the installed ``ecp5/cells_sim.v`` together with the
+netlist and flattens the LUT4, CCU2C and TRELLIS_FF cells into plain gates
+and flip-flops, which ``opt -full`` reduces with the INIT values as
+constants. Every internal net is renamed except the ports and the nets
+that the probe reads. The flattened netlist is the same logic as the cell
+instances under Yosys's own semantics of the models; its flip-flops keep the
+start values of ``TRELLIS_FF``.
+
+The two builds and the two runs go side by side (the makefile sets
+``-j2``), so that compiling takes at most eight jobs. The tb/netlist
+makefile stops with ``FAIL netlist`` when the netlist is missing or older
+than any file that synthesis reads (``synth.sh``, ``files.f`` and the RTL it
+lists, the carry and global buffer maps, ``open_chain_ends.py`` and the
+table files).
 
 Cell models
 ~~~~~~~~~~~
@@ -300,8 +342,10 @@ Cell models
 
    * - Cells
      - Model
-   * - LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4
-     - the installed ``ecp5/cells_sim.v`` of Yosys, used where it lies
+   * - LUT4, CCU2C, TRELLIS_FF
+     - the installed ``ecp5/cells_sim.v`` of Yosys, flattened by Yosys
+   * - TRELLIS_DPR16X4
+     - the installed ``ecp5/cells_sim.v``, kept as instances
    * - DP16KD
      - ``tb/netlist/DP16KD.v``; the installed file has the block RAM as a black box
    * - TRELLIS_IO
@@ -315,55 +359,112 @@ Verilator keeps the first declaration of a module, so the project's DP16KD
 and TRELLIS_IO are read ahead of ``cells_sim.v``. The DP16KD model covers the
 uses in the netlist: a 36-bit or 18-bit write port with byte enables, a read
 port of 36, 18, 9 or 4 bits, with the output register where REGMODE_B is
-OUTREG, the 36-bit word as two 18-bit slots and the 4-bit word skipping the
-ninth bit of each byte. Any other configuration stops the run.
+OUTREG, and a ROM read on port A of 18 or 9 bits without the output register
+(the weight lanes' rotation tables). A 36-bit word is two 18-bit slots, and
+the 4-bit word skips the ninth bit of each byte. Any other configuration,
+and a write on port A of another width, stops the run. All 151 multipliers
+are unregistered with constant SIGNEDA and SIGNEDB.
 
-The netlist holds the global buffers and the carry chains as the flow maps
-them. Each ``lm_global_buffer`` is a DCCA through
-``fpga/flow/global_buffer_map.v``, and each ``add_subtract`` (kept a black box
-until the map runs) is a chain of CCU2C cells. The carry ends that
-``open_chain_ends.py`` opens are written as ``1'hx``; an open carry-out is
-left unconnected for Verilator, and an open carry-in is never seen by its
-first half.
+Each ``lm_global_buffer`` is a DCCA through ``fpga/flow/global_buffer_map.v``,
+and each ``add_subtract`` is a chain of CCU2C cells. The carry ends that
+``open_chain_ends.py`` opens are written as ``1'hx``. An open carry-out is
+left unconnected, and an open carry-in is never seen by its first half.
 
 Signals the netlist does not keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench reads some signals inside the design. ``tb/netlist`` gives them
-through ``netlist_probe``, which is bound into the netlist's ``lm_fpga_top``
-and rebuilt from its nets: the core clock, the weight tone issue
-(``slot.tone_now`` with the weights bit of ``slot.issued``, ``slot.issue_slot``,
-``slot.slot_tag``, ``tone_issue_index``), the supervisor state (its encoding
-is kept), the core slot count and the tristate controls of the SDRAM and USB
-data pins. Synthesis keeps no named net for the status counters of the store,
-tx link and core (drops, committed and replayed packets, frames sent and
-poisoned, format errors, overflows, the step stall maximum, the mode error and
-lockstep flags), for the supervisor's retrain counts and for the replay port.
-The probe holds these at zero and the bench does not judge them in a netlist
-run. For the same reason the runs that reset one domain or follow replay
-records (``resets``, ``reset-mem``, ``replay-reset``) are not made on the
-netlist.
+through ``netlist_probe``, which is bound into the flattened
+``lm_fpga_top`` and rebuilt from its nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench signal
+     - In the netlist run
+   * - core clock, supervisor state, SDRAM and USB data tristate controls
+     - the nets of the same name
+   * - weight tone issue
+     - ``slot.tone_now`` with the kind of the issuing slot (``slot.slot_kind``, ``slot.issue_slot``), ``slot.slot_tag``, ``tone_issue_index``
+   * - replay beats taken by the core
+     - a step of the replay FIFO's ``taken_gray``, with ``replay_first``, ``replay_type``, ``replay_index`` and ``replay_data`` held from the cycle before, so one core cycle late
+   * - status counters of store, tx link and core, the core slot count, the supervisor's retrain counts, core reset and replay flush
+     - held at zero or inactive, not judged
+
+Synthesis drops the weights flag of the issued tone, which only the bench
+reads, so the probe works it out from the slot kind as the slot controller
+does (last HT-LTF, first data and data records send weights). Some names
+survive on bits that lost their driver when synthesis moved the logic, for
+example ``slot.issued[0]`` and 31 of the 32 bits of ``core.slot_count``.
+``probe_nets.py`` therefore refuses any probed net that the netlist lacks
+or that has a bit without a driver, and the flattening stops on it. Forcing a
+reset input has no effect on the netlist, so the runs that reset a domain
+(``resets``, ``reset-mem``, ``replay-reset``) are not made on it.
 
 Results
 ~~~~~~~
 
-The netlist of the RTL of commit 009ef20 (``bash fpga/flow/synth.sh``,
-16 min 27 s on the shared machine) holds 111,150 cells: 35,898 LUT4, 16,790
-CCU2C, 57,979 TRELLIS_FF, 137 TRELLIS_DPR16X4, 128 DP16KD, 89 MULT18X18D,
-72 TRELLIS_IO and 8 DCCA. Its Verilog is 98 MB.
+``make netlist`` was run on a clean clone of commit 5c8ac9f and passed in
+30 min 20 s on the shared machine (load 4 to 17). Synthesis took 6 min, the
+Verilog netlist and the two flattenings 5 min 15 s, the two Verilator builds
+side by side 16 min 30 s (4.5 GB at most), and the two runs side by side
+2 min 36 s (99.6 s for the passing run).
 
-The smoke test has not been run to the end, so this check is not met. With
-the cells inlined, Verilator elaborated the testbench with the netlist, the
-probe and the cell models without error and wrote 284 MB of C++ in 10
-minutes; after 5 minutes of compiling with four jobs, 6 of 270 files were
-done, and that build was stopped. With the cells kept as modules
-(``-fno-inline``) Verilator ran for 49 minutes in 7 GB and wrote 486 MB of
-C++ in 4,214 files, more than inlined, and that build was stopped as well.
-A netlist run needs a build of several hours, or a simulator that does not
-compile the netlist to C++. Neither the passing run nor the planted LUT fault
-(``make -C tb/netlist planted``) has been seen. The DP16KD model has been
-run only in the four-state run, where the RTL places its 18-bit cells with
-the output register.
+The netlist holds 107,400 cells: 38,882 LUT4, 7,824 CCU2C, 60,083
+TRELLIS_FF, 177 TRELLIS_DPR16X4, 154 DP16KD, 151 MULT18X18D, 72 TRELLIS_IO
+and 8 DCCA. Flattened, it is 23.0 MB of Verilog with 220,457 cells, which
+Verilator turns into 128 MB of C++ and headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist given to Verilator
+     - C++
+     - Build
+   * - cell instances, inlined (commit 1e40b00)
+     - 284 MB
+     - 6 of 270 files compiled after 5 min with four jobs, stopped
+   * - cell instances as modules (commit 1e40b00)
+     - 486 MB, after 49 min of Verilator in 7 GB
+     - not compiled
+   * - flattened by Yosys (commit 5c8ac9f)
+     - 128 MB
+     - 16 min 30 s for both builds side by side
+
+The short run on the netlist gave:
+
+.. code-block:: text
+
+   frames: 14 expected, 14 received, 14 compared, 0 missing, 0 unexpected, 0 with a bad crc
+   weight elements: 25088 compared bit for bit, 0 differ
+   n+2 deadline: 784 tones checked against 368 core cycles, smallest margin 131.67 cycles (packet 1 tag 3 tone 0), largest latency 236.33 cycles, 0 misses, 0 voided by core resets
+   data slots: 6 back to back, shortest 336, longest 341, mean 337.7 core cycles
+   replay records checked for their type and index: 30
+   PASS top: 0 failures
+
+The planted copy inverts the LUT that drives bit 28 of the tx framer's
+output word (``INIT 16'hf3c0 now 16'h0c3f``). Lane 6 then never frames, no
+frame is assembled across the lanes, and the run fails with
+``FAIL frames: 0 received, 0 weight elements compared`` and 25 failures in
+all. The probe check was seen to fail on the earlier probe connections with the
+netlist of commit fea67c9: ``probe_nets.py`` refused ``core.core.slot.issued`` (bit 0 without a driver)
+and ``core.core.slot_count`` (31 bits without a driver). A missing netlist
+(``json=`` a file that does not exist) and an RTL file touched after
+synthesis each stopped ``make -C tb/netlist test`` with ``FAIL netlist``.
+
+The run covers the synthesized logic of the whole platform top as Yosys maps
+it to LUT, carry and flip-flop cells: the link start-up through the
+supervisor, four packets through the rx link, the store and both SDRAM
+controllers, the replay into the core, the weight lanes and the tx link,
+with every weight element bit-exact against the model. It does not cover
+timing (the simulation has no delays and no placement or routing), the
+nextpnr netlist, the block RAM, multiplier, I/O and clock cells beyond the
+project's models, or four-state behaviour (Verilator has two states). The
+flattening and ``opt -full`` are trusted and no equivalence check against
+the cell netlist is made. The short run makes no USB traffic, so the host
+bridge is only seen idle, and the status counters, retrain counts, domain
+resets, link faults and the long and trace cases are not run on the netlist.
+
 
 Four-state run
 --------------
