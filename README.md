@@ -91,7 +91,7 @@ moved, since replaced).
 | whole design synthesized and packed in CI, every pin registered at the I/O | met | CI run 5c8ac9f: 56,904 LUT4 (68.0%), 59,825 registers, 154 DP16KD, 151 of 156 MULT18X18D, 142 I/O cells for 161 pins; every one of the 116 SDRAM and USB pins on an I/O register of its own clock, four planted faults caught (`fpga/flow/io_registers.py`) |
 | full-device place and route meeting every clock, setup and hold, on the committed seed and one of three others | not met | no route of this session's design has finished (known issue 1, `runs/2026-12-21-full-device`); placement estimates of 5eb3cae with the floorplan, seed 1: core 47.18, mem 84.45, rx 127.29, tx 109.87, usb 62.42 MHz; of f595fc0, heap, seed 1: core 40.30, mem 88.72, rx 158.45, tx 105.49, usb 71.46 MHz; the last routed run (run A of `runs/2026-12-20-full-device-4`, dbec2fa) reached core 47.99, mem 80.85, rx 103.49, tx 133.23, usb 87.00 MHz with 0 hold violations |
 | line coverage at least 90% | met on an earlier commit | 95.86% of 5,629 lines (`scripts/coverage.py` on a clean clone of ccfa51c, before the weight lane on multipliers; Verification document) |
-| smoke test on the synthesized netlist | met on an earlier netlist | `make netlist` on the netlist of fea67c9: 14 of 14 frames, 25,088 weight elements bit-exact, 784 tones within the n+2 bound, a planted inverted LUT caught; 22 min 39 s for both builds and runs (Verification document) |
+| smoke test on the synthesized netlist | met | `make netlist` on a clean clone of 5c8ac9f (30 min 20 s): 14 of 14 frames, 25,088 weight elements bit-exact, 784 tones within the n+2 bound, a planted inverted LUT caught (Verification document) |
 | four-state run of the whole top, no unknown control output after reset | met | 250 us after reset, 67 control signals and pin groups, 0 unknown (`make fourstate`, RTL of 009ef20, Verification document) |
 | every clock crossing listed and bounded in the routed delays | listed; checked on placement estimates | 27 crossings (Clocks and resets), `fpga/flow/crossings.py` on the placement of 8992ffd: every row found, every bound held, largest share 3.37 of 6.67 ns; no routed full-device netlist to check |
 | timing budget of every external interface | written | Pins and banks, Interface timing; smallest margin 0.49 ns (USB strobe setup), assumed figures marked |
@@ -143,8 +143,11 @@ moved, since replaced).
    (`runs/2026-12-21-core-ooc`). Trace capture's mem side depends on where
    the spill FIFO's block RAM lands (147.02 MHz on one seed at 9613ad3,
    178.06 to 181.88 at 82b5e5b with the same mem logic).
-6. **Release checks left:** the netlist smoke test passed on the netlist of fea67c9 only, a short case
-   in which the status counters are not judged; coverage was measured
+6. **Release checks left:** the netlist smoke test is a short case without USB traffic, in which the
+   status counters are held at zero and not judged, synthesis leaves names on
+   nets that lost their driver (so `probe_nets.py` checks every probed net),
+   and the flattened netlist is not proved equal to the cell netlist;
+   coverage was measured
    before the weight lane moved onto multipliers; the crossing bounds and
    the bitstream wait for a route that meets timing; the four-state run
    carries no packets (the link does not come up on a random lane stream)
