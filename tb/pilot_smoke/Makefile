@@ -92,7 +92,7 @@ planted: $(bench)
 	done; exit $$status
 
 # the same bench on the synthesized netlist, with the installed Yosys cell models for
-# LUTs, carries, flip-flops and distributed RAM and this folder's block RAM and multiplier
+# LUTs, carries, flip-flops and distributed RAM, the netlist bench's block RAM and this folder's multiplier
 cells := $(shell yosys-config --datdir)/lattice
 netlist_json := $(BUILD)/netlist/lm_pilot.json
 netlist_bench := $(BUILD)/netlist/tb_pilot_netlist
@@ -103,11 +103,11 @@ $(netlist_json): $(sources) $(table) $(ROOT)/fpga/ooc/pilot/synth.ys
 		&& yosys -q -l $(BUILD)/netlist/synth.log $(BUILD)/netlist/synth.ys
 	yosys -q -p "read_json $@; rename -hide w:* x:* %d; write_verilog -noattr $(BUILD)/netlist/lm_pilot_netlist.v"
 
-$(netlist_bench): $(netlist_json) tb_pilot_smoke.cpp $(model) netlist/DP16KD.v netlist/MULT18X18D.v
+$(netlist_bench): $(netlist_json) tb_pilot_smoke.cpp $(model) $(ROOT)/tb/netlist/DP16KD.v netlist/MULT18X18D.v
 	verilator --cc --exe --build -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module lm_pilot -I$(cells) \
 		-CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include" -Mdir $(BUILD)/netlist/obj -o $@ \
 		$(BUILD)/netlist/lm_pilot_netlist.v $(cells)/common_sim.vh $(cells)/ccu2c_sim.vh \
-		$(CURDIR)/netlist/DP16KD.v $(CURDIR)/netlist/MULT18X18D.v $(CURDIR)/tb_pilot_smoke.cpp $(model)
+		$(ROOT)/tb/netlist/DP16KD.v $(CURDIR)/netlist/MULT18X18D.v $(CURDIR)/tb_pilot_smoke.cpp $(model)
 
 netlist: $(netlist_bench)
 	$(netlist_bench) --table $(table) --seed $(SEED) --packets $(PACKETS) --symbols $(SYMBOLS)
