@@ -2,9 +2,12 @@
 """Planted-fault runs: draws mutant rows into tests/mutants.tsv and checks that each is caught.
 
 draw: picks lines of the target files with a seeded generator and one operator each from
-the fixed list below, and appends the rows to the table. Rows are never rewritten.
-run: applies each row to a fresh copy of the tracked tree and runs the row's checks there.
-A row passes when at least one of its checks fails on the copy.
+the fixed list below, and appends the rows to the table.
+locate: finds each row's line by its text, which must match exactly one whole line of the file,
+and with --write puts the found numbers into the table's line column.
+run: applies each row to a fresh copy of the tracked tree at its found line and runs the row's
+checks there. A row passes when at least one of its checks fails on the copy.
+selftest: runs the line matching on the cases of tests/cases/mutants.
 """
 import argparse
 import pathlib
@@ -13,6 +16,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tempfile
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutants.tsv"
@@ -83,19 +87,71 @@ def code_line(line, constraints):
                 or text.startswith("input") or text.startswith("output") or text.startswith("`"))
 
 
-def read_table():
+def read_table(table=TABLE):
     rows = []
-    if not TABLE.exists():
+    if not table.exists():
         return rows
-    lines = TABLE.read_text().splitlines()
+    lines = table.read_text().splitlines()
     if not lines or lines[0] != HEADER:
-        sys.exit(f"{TABLE}: missing or wrong header line")
+        sys.exit(f"{table}: missing or wrong header line")
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         if len(fields) != 7:
-            sys.exit(f"{TABLE}:{number}: expected 7 tab-separated fields")
+            sys.exit(f"{table}:{number}: expected 7 tab-separated fields")
+        if not re.fullmatch(r"\d+", fields[2]):
+            sys.exit(f"{table}:{number}: line number {fields[2]!r} is not a number")
         rows.append(dict(zip(HEADER.split("\t"), fields)))
     return rows
+
+
+def find_line(row, root=ROOT):
+    target = root / row["file"]
+    if not target.is_file():
+        return None, f"{row['id']} FILE GONE {row['file']}: the row must be removed from the table"
+    found = [number for number, line in enumerate(target.read_text().splitlines(), 1) if line == row["original"]]
+    if not found:
+        return None, f"{row['id']} LINE GONE {row['file']} (table {row['line']}): its text is in no line, the row must be removed from the table"
+    if len(found) > 1:
+        lines = ", ".join(str(number) for number in found)
+        return None, f"{row['id']} LINE AMBIGUOUS {row['file']} (table {row['line']}): its text matches lines {lines}"
+    return found[0], None
+
+
+def place(row, number):
+    where = f"{row['file']}:{number}"
+    return where if str(number) == row["line"] else f"{where} (table {row['line']})"
+
+
+def locate_table(table, root, write):
+    rows = read_table(table)
+    if not rows:
+        return {}, [f"{table}: no mutant rows"]
+    found = {}
+    problems = []
+    for row in rows:
+        number, problem = find_line(row, root)
+        if problem:
+            problems.append(problem)
+            print(problem)
+        else:
+            found[row["id"]] = number
+            print(f"{row['id']} {place(row, number)}")
+    if problems or not write:
+        return found, problems
+
+    moved = [row for row in rows if str(found[row["id"]]) != row["line"]]
+    for row in moved:
+        row["line"] = str(found[row["id"]])
+    text = HEADER + "\n" + "".join("\t".join(row[key] for key in HEADER.split("\t")) + "\n" for row in rows)
+    table.write_text(text)
+    print(f"{table}: {len(moved)} of {len(rows)} line numbers rewritten")
+    return found, problems
+
+
+def locate(args):
+    _, problems = locate_table(pathlib.Path(args.table).resolve(), ROOT, args.write)
+    if problems:
+        sys.exit(f"locate failed: {len(problems)} rows without exactly one line" + ("; table left unchanged" if args.write else ""))
 
 
 def draw(args):
@@ -111,7 +167,7 @@ def draw(args):
         lines = (ROOT / target).read_text().splitlines()
         candidates = []
         for number, line in enumerate(lines, 1):
-            if not code_line(line, constraints):
+            if not code_line(line, constraints) or lines.count(line) > 1:
                 continue
             for operator in operators:
                 if mutate(line, operator) not in (None, line):
@@ -162,18 +218,18 @@ def run(args):
         sys.exit("no mutant rows")
     commands = suite_commands()
     work = ROOT / "build" / "mutants"
-    caught = survived = gone = 0
+    caught = survived = equivalent = 0
     constraint_caught = 0
+    problems = []
     for row in rows:
-        if row["status"].startswith("equivalent"):
-            print(f"{row['id']} listed as equivalent: {row['status']}")
+        number, problem = find_line(row)
+        if problem:
+            print(problem)
+            problems.append(problem)
             continue
-        target = ROOT / row["file"]
-        lines = target.read_text().splitlines() if target.exists() else []
-        number = int(row["line"])
-        if number > len(lines) or lines[number - 1] != row["original"]:
-            print(f"{row['id']} LINE GONE {row['file']}:{number}: the row must be removed from the table")
-            gone += 1
+        if row["status"].startswith("equivalent"):
+            print(f"{row['id']} listed as equivalent: {place(row, number)}: {row['status']}")
+            equivalent += 1
             continue
         copy = work / row["id"]
         copy_tree(copy)
@@ -203,14 +259,60 @@ def run(args):
         if failed_checks:
             caught += 1
             constraint_caught += row["file"].endswith(".lpf")
-            print(f"{row['id']} caught by {failed_checks[0]}: {row['file']}:{number} {row['operator']}: {new.strip() or '(line dropped)'}")
+            print(f"{row['id']} caught by {failed_checks[0]}: {place(row, number)} {row['operator']}: {new.strip() or '(line dropped)'}")
         else:
             survived += 1
-            print(f"{row['id']} SURVIVED: {row['file']}:{number} {row['operator']}: {new.strip() or '(line dropped)'}")
+            print(f"{row['id']} SURVIVED: {place(row, number)} {row['operator']}: {new.strip() or '(line dropped)'}")
         shutil.rmtree(copy, ignore_errors=True)
-    print(f"mutants: {caught} caught, {survived} survived, {gone} with their line gone")
+    print(f"mutants: {caught} caught, {survived} survived, {equivalent} listed as equivalent, "
+          f"{len(problems)} without exactly one line")
+    if problems:
+        sys.exit("mutant run failed: every row's text must match exactly one line of its file")
     if survived or caught < 3 or constraint_caught < 1:
         sys.exit("mutant run failed: every mutant must be caught, at least three, one in the constraints")
+
+
+SELFTEST_CASES = [
+    ("moved.tsv", {"M1": 19, "M2": 17}, None),
+    ("gone.tsv", {"M1": 19}, "M2 LINE GONE read_latch.sv (table 18)"),
+    ("twice.tsv", {"M1": 19}, "M2 LINE AMBIGUOUS read_latch.sv (table 12): its text matches lines 12, 14"),
+]
+
+
+def selftest(args):
+    cases = ROOT / "tests" / "cases" / "mutants"
+    wrong = 0
+    for name, expected_found, expected_problem in SELFTEST_CASES:
+        with tempfile.TemporaryDirectory() as folder:
+            table = pathlib.Path(folder) / name
+            shutil.copyfile(cases / name, table)
+            before = table.read_text()
+            found, problems = locate_table(table, cases, write=True)
+            after = table.read_text()
+
+        errors = []
+        if found != expected_found:
+            errors.append(f"found {found}, expected {expected_found}")
+        if expected_problem is None:
+            if problems:
+                errors.append(f"failed on a good table: {problems}")
+            expected_text = before.replace("\t16\t", "\t19\t", 1)
+            if after != expected_text:
+                errors.append("the written table is not the case table with the found numbers")
+        else:
+            if len(problems) != 1 or not problems[0].startswith(expected_problem):
+                errors.append(f"reported {problems}, expected one problem starting {expected_problem!r}")
+            if after != before:
+                errors.append("the table was written although a row has no single line")
+
+        if errors:
+            wrong += 1
+            print(f"selftest {name}: WRONG: " + "; ".join(errors))
+        else:
+            print(f"selftest {name}: as expected")
+    print(f"mutants selftest: {len(SELFTEST_CASES) - wrong} of {len(SELFTEST_CASES)} cases as expected")
+    if wrong:
+        sys.exit(1)
 
 
 def main():
@@ -219,9 +321,14 @@ def main():
     drawer = sub.add_parser("draw")
     drawer.add_argument("--seed", type=int, required=True)
     drawer.add_argument("file", nargs="+")
+    locator = sub.add_parser("locate")
+    locator.add_argument("--table", default=str(TABLE))
+    locator.add_argument("--write", action="store_true", help="put the found line numbers into the table")
     sub.add_parser("run")
+    sub.add_parser("selftest")
     args = parser.parse_args()
-    draw(args) if args.command == "draw" else run(args)
+    commands = {"draw": draw, "locate": locate, "run": run, "selftest": selftest}
+    commands[args.command](args)
 
 
 if __name__ == "__main__":
