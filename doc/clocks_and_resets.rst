@@ -4,9 +4,12 @@ Clocks and resets
 All fabric clocks but two come from the 25 MHz board reference through two
 PLLs. The rx link brings its own forwarded clock and the USB FIFO chip its
 own 60 MHz clock. The rx and tx edge clocks are divided by CLKDIVF cells,
-which are the only divided clocks in the fabric. Each of the five clock
-domains has its own reset, asserted asynchronously and released on its own
-clock.
+which are the only divided clocks in the fabric. A lower rate within one
+domain is made by the wrapper ``lm_clock_enable`` instead, whose ``enable``
+is high in the last cycle of every DIVIDE cycles while ``phase`` counts 0 to
+DIVIDE - 1 from the release of ``arst_n``. No unit instantiates it at
+present. Each of the five clock domains has its own reset, asserted
+asynchronously and released on its own clock.
 
 Clocks
 ------
@@ -581,7 +584,12 @@ figures:
      - 25 ps per step (plusarg ``delay_tap_ps``), 0 to 127, starting at
        DEL_VALUE. LOADN loads DEL_VALUE, a falling MOVE steps up for
        DIRECTION 0 and down for 1, and CFLAG shows the end in the current
-       direction.
+       direction. Icarus delays every edge of A, as IEEE 1800 defines the
+       nonblocking assignment with an intra-assignment delay. Verilator
+       5.046 loses every edge that arrives while an earlier one is still
+       delayed, so above 66 taps of 25 ps (one 1.67 ns bit) the output is
+       wrong and a top-level simulation in Verilator finds no eye wider
+       than one unit interval.
    * - DELAYG
      - ``SCLK_ZEROHOLD`` is 2.5 ns (plusarg ``zero_hold_ps``). The device
        gets the 59 taps that nextpnr writes for this mode, 1.48 ns at the

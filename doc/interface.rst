@@ -84,14 +84,17 @@ Ports
      - out
      - LVCMOS33
      - ``usb_clk``
-     - FIFO strobes; ``usb_siwu_n`` is held high
+     - FIFO strobes, with ``usb_siwu_n`` pulsed low after a reply (Host
+       chapter, USB FIFO interface)
    * - ``led``
      - 4
      - out
      - LVCMOS33
      - static
-     - 0 link up, 1 SDRAMs initialized, 2 core slot counter bit 12,
-       3 a drop or a lockstep fault seen since the mem reset
+     - 0 ``link_fault`` low (from the lanes' enable in FIRST_GOOD to the
+       next fault, one state ahead of rx STATUS bit 4), 1 SDRAMs
+       initialized, 2 core slot counter bit 12, 3 a drop or a lockstep
+       fault seen since the mem reset
 
 Every SDRAM and USB input and output is registered in its I/O cell.
 
@@ -251,8 +254,10 @@ Where requests meet
    * - usb 0x04 to 0x06
      - a host clear and a reply count
      - cannot meet, because the bridge carries out one command at a time
-   * - link supervisor counters (rx 0x04 to 0x0F, 0x10 to 0x18)
-     - a clear (rx 0x01 bit 3) and a count in the same mem cycle
+   * - link supervisor counters (rx 0x04 to 0x06, 0x08 to 0x0F, 0x10 to
+       0x18)
+     - a clear (rx 0x01 bit 3), which acts on these and leaves STARTUP
+       (rx 0x07) at its value, and a count in the same mem cycle
      - the count can win, leaving the counter at its old value plus one, so
        a host that needs zero reads the counter back
    * - trace probe p (core 0x41 + 4p, 0x50)

@@ -136,8 +136,13 @@ A slot issues its 56 processed tones in processing order, one every six
 cycles. Tone n goes to tracker lane and weight lane n mod 2, so each lane
 takes a tone every 12 cycles. Issue starts when the slot's decision beats
 have been taken, the pilot unit has finished the slot's loop update, and the
-previous slot has issued its last tone, so the shortest slot is 16 + 56 x 6 =
-352 cycles. For each tone the pipeline:
+previous slot has issued its last tone at least six cycles before. A slot's
+record can be taken while the slot before it issues, so the shortest slot,
+from one slot's first tone to the next, is 56 x 6 = 336 cycles. A data slot
+that follows a data slot takes at least 341 cycles, because of the step
+stall (Power and sigma). The sustained rate run at commit 425054e
+(``make -C tb/top rates-sustained``) measured data slots of 336 to 341
+cycles. For each tone the pipeline:
 
 1. reads y_(k-1) at the tone's position from the store and x_(k-1) at its
    processing index from the re-encoder's half;

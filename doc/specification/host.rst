@@ -88,8 +88,9 @@ are both low.
      - write strobe
    * - ``usb_siwu_n``
      - out
-     - send immediate, pulsed low for one cycle after the last byte of a
-       reply has been taken
+     - send immediate, pulsed low for one cycle once the last byte of a
+       reply has been taken and the transmit buffer is empty, so replies
+       sent back to back share one pulse
 
 A read opens with OE# low for one cycle with RD# high, after which RD# is
 held low while RXF# is low, the four-byte receive buffer has room for every
@@ -135,7 +136,8 @@ a time in the order received.
      - start[20:16], start[15:8], start[7:0], count[15:8], count[7:0]
      - B, 8 x count data bytes, status
      - block read of count words (0 means 65,536) from word start of the
-       trace region, each word most significant byte first
+       trace region, each word most significant byte first. After the
+       region's last word a block continues at word 0
    * - ``0x45`` (E)
      -
      - E, status
@@ -310,7 +312,8 @@ cycle.
    * - 0x02
      - R
      - 0
-     - slots processed (``slot_count``)
+     - slots processed (``slot_count``), one per record of a packet, the
+       header's included, so N + 5 for a packet of N data records
      - the read returns the count of the core cycle before the access, an
        update in that cycle or the access's cycle shows in the next read
    * - 0x03
@@ -321,7 +324,8 @@ cycle.
    * - 0x04
      - R
      - 0
-     - bit 31 weight overflow seen, bits 15 to 0 weight writes dropped
+     - bits 15 to 0 weight writes dropped because the weight FIFO was
+       full, bit 31 set at the first of them
      - as 0x02
    * - 0x05
      - R
@@ -357,7 +361,7 @@ cycle.
      - arm wins over a count of the same cycle
    * - 0x50
      - RW
-     - 0
+     - 0x300
      - write: bits 3 to 0 arm probes, bits 7 to 4 disarm probes (arm wins).
        Read: bits 7 to 0 the four states, bit 8 spill reader idle, bit 9 all
        buffers empty and the reader idle

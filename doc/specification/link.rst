@@ -50,8 +50,8 @@ A lane word takes four rx_sclk cycles, so a record period of 150 words is
 600 rx_sclk cycles (4 us). The framer writes at most 162 entries per period
 (SYNC, 160 WORD, END), which is 27% of the rx_sclk cycles and 2.56 Gb/s of
 stored words. A weight frame is 228 words per lane, 912 tx_sclk cycles
-(6.08 us) against the shortest slot of 352 core cycles (7.04 us), so the tx
-lanes are 86% busy at the shortest slot. Sixteen weight FIFO entries per
+(6.08 us) against the shortest slot of 336 core cycles (6.72 us), so the tx
+lanes are 90% busy at the shortest slot. Sixteen weight FIFO entries per
 tone every 6 core cycles is 133 M entries per second against one entry per
 tx_sclk cycle.
 
@@ -284,8 +284,9 @@ ECLKSYNCB ``STOP`` and CLKDIVF ``RST`` inputs directly.
    * - ALIGN
      - taps, word lock and lane alignment run in the rx domain
      - taps ready and lanes aligned: ``rx_enable`` set, ``link_fault``
-       cleared; clock lost, search failed or time-out (2.5 ms after a
-       search, 60 us after a reload): rx reset, full search due, WAIT_CLOCK
+       cleared; clock lost: rx reset, WAIT_CLOCK; search failed or time-out
+       (2.5 ms after a search, 60 us after a reload): rx reset, full search
+       due, WAIT_CLOCK
    * - FIRST_GOOD
      - waits for the first good END of an enabled period
      - good END: retrain time recorded, UP; a fault or 40 us without one:
@@ -484,7 +485,7 @@ reports it. A read of an unused address returns zero.
      - 15:0, mem cycles, reset 4,000
    * - 0x04
      - RETRAIN_COUNT
-     - 15:0
+     - 15:0, faults while the link is up
    * - 0x05
      - LAST_RETRAIN
      - 23:0, mem cycles
@@ -496,10 +497,10 @@ reports it. A read of an unused address returns zero.
      - 23:0, mem cycles from the mem reset to the first good record
    * - 0x08
      - CLOCK_LOSS_COUNT
-     - 15:0
+     - 15:0, clock losses while the link is up
    * - 0x09
      - FRAMING_LOSS_COUNT
-     - 15:0, every fault other than a clock loss
+     - 15:0, faults other than a clock loss while the link is up
    * - 0x0A
      - BUDGET_MISS_COUNT
      - 15:0, retrains over 12,500 mem cycles

@@ -90,6 +90,12 @@ Index  N_SS  Modulation  R    N_BPSCS  N_DBPS  N_CBPS  N_CBPSS  N_ES  Enabled
 58     4     1024-QAM    3/4  10       1560    2080    520      1     no
 =====  ====  ==========  ===  =======  ======  ======  =======  ====  =======
 
+A packet whose header names an index of 0 to 63 that is no valid mode is
+committed and replayed like any other. Its N + 1 frames carry weights that
+are not defined, the core's count of dropped packets (core register 0x05)
+does not count it, and the mode error (core register 0x06, bit 0) is set at
+its first data slot that re-encodes, so never for N = 1.
+
 Encoder parser
 --------------
 

@@ -2,11 +2,11 @@ Timeline
 ========
 
 The core works in slots. A slot begins when beat 0 of a record reaches the
-core's replay port, and each HT-LTF or data record of a packet opens one slot.
-Slot k belongs to data record k, and slot 0 to the fourth HT-LTF record.
-Every slot from slot 0 on sends exactly one weight frame, tagged with the
-data symbol that the weights are for, so a packet with N data records gives
-N + 1 frames with tags 1 to N + 1.
+core's replay port, and every record of a packet, the header included, opens
+one slot. Slot k belongs to data record k, and slot 0 to the fourth HT-LTF
+record. Every slot from slot 0 on sends exactly one weight frame, tagged
+with the data symbol that the weights are for, so a packet with N data
+records gives N + 1 frames with tags 1 to N + 1.
 
 Slot k reads the decision block of record k, which holds the decisions of
 symbol k - 1, and the received vector y_k. It processes symbol k - 1 against
@@ -26,12 +26,12 @@ Slots
      - Work
      - Frame
    * - header
-     - none
+     - unnumbered
      - mode, N and the initial noise power are latched for the packet; the
        loop state is cleared
      - none
    * - HT-LTF 1 to 3
-     - none
+     - unnumbered
      - the signed sums of the LTF initialization are accumulated per tone
      - none
    * - HT-LTF 4
@@ -61,11 +61,16 @@ to the core, so symbol N is never tracked.
 Within slot k
 -------------
 
-The cycle counts below are core cycles from the start of the slot at the
-shortest slot of 352 cycles, as set out in the architecture. The replay
-intake and the registered inputs of the re-encoder (Core datapath chapter,
-Replay intake) put the slot's opening in cycle 1, the re-encoder's start in
-cycle 2 and the pilot loops' start in cycle 3.
+The cycle counts below are core cycles from the start of the slot, with
+slots that begin one shortest slot of 336 cycles apart (Core datapath
+chapter, Tone pipeline). When records wait in the replay FIFO, slot k + 1
+begins as soon as slot k has issued its first tone and the re-encoder and
+the buffers that slot k + 1 writes are free. Its decision beats, re-encode
+and y_(k+1) then come earlier than shown, and its loop update waits for the
+pilot estimates of slot k. The replay intake and the registered inputs of
+the re-encoder (Core datapath chapter, Replay intake) put the slot's opening
+in cycle 1, the re-encoder's start in cycle 2 and the pilot loops' start in
+cycle 3.
 
 .. list-table::
    :header-rows: 1
@@ -86,25 +91,28 @@ cycle 2 and the pilot loops' start in cycle 3.
        prediction, error and update, noise and signal sums, QR and
        substitution
    * - 379
-     - the last tone (n = 55) enters, after slot k + 1 has begun at 352
+     - the last tone (n = 55) enters, after slot k + 1 has begun at 336
    * - 49 + 292 + 6n
      - at the latest, tone n of the frame tagged k + 1 has left the device
 
 The pilot loop update must finish before the first tone is corrected at
 cycle 49. It reads the pilot elements of H written by slot k - 1. The last
-pilot of slot k - 1 entered the tone pipeline 285 cycles before slot k
+pilot of slot k - 1 entered the tone pipeline 269 cycles before slot k
 begins, so the LMS part of the pipeline must have written it back by then.
 
-The last tone of slot k - 1 enters the tone pipeline 22 cycles before the
+The last tone of slot k - 1 enters the tone pipeline 6 cycles before the
 first tone of slot k. The error and signal sums of symbol k - 2 must be
-finished, smoothed and turned into the step of slot k within that gap, at
-the stage where slot k's first tone needs them. This is the only place where
-one symbol's result feeds the next slot's tones directly.
+finished, smoothed and turned into the step of slot k by the stage where
+slot k's first tone needs it, which is 11 cycles after that last tone. When
+slot k - 1 is a data slot, the first tone of slot k therefore waits 5 cycles
+and the slot is 341 cycles long (Core datapath chapter, Power and sigma).
+This is the only place where one symbol's result feeds the next slot's tones
+directly.
 
 Values held per slot
 --------------------
 
-At the shortest slot the last tone of slot k enters the tone pipeline 27
+At the shortest slot the last tone of slot k enters the tone pipeline 43
 cycles after slot k + 1 has begun, and it leaves the pipeline long after
 that. Every value that a slot's tones read is therefore either held for that
 slot or kept in a buffer with one copy per slot in flight.
@@ -123,16 +131,16 @@ slot or kept in a buffer with one copy per slot in flight.
    * - x_(k-1), data tones and pilots
      - cycles 18 to 49
      - cycle 379 and the pipeline depth
-     - two buffers, because slot k + 1 writes x_k from cycle 370
+     - two buffers, because slot k + 1 writes x_k from cycle 354
    * - y_(k-1) in the delayed-symbol store
      - slot k - 1
      - cycle 379 and the correction depth
      - ring of three symbols, because slot k writes y_k and slot k + 1
-       writes y_(k+1) from cycle 369 while slot k still reads y_(k-1)
+       writes y_(k+1) from cycle 353 while slot k still reads y_(k-1)
    * - loop phase and slope per chain
      - cycles 3 to 46
      - cycle 379
-     - latched per slot, because slot k + 1 updates the loops from cycle 355
+     - latched per slot, because slot k + 1 updates the loops from cycle 339
    * - step exponent m
      - at the first tone, from the powers finished with symbol k - 2
      - cycle 379
@@ -144,14 +152,15 @@ slot or kept in a buffer with one copy per slot in flight.
    * - error and signal sums E and S
      - every tone
      - finish after the last tone
-     - one pair of accumulators, handed over and cleared in the 22-cycle gap
+     - one pair of accumulators, handed over and cleared in the gap before
+       the next slot's first tone
    * - smoothed powers P_e and P_s
      - finish of symbol k - 1, after the last tone
      - next slot's latch
      - one register each
    * - H of a tone
      - LMS update of that tone
-     - the same tone in slot k + 1, 352 cycles later
+     - the same tone in slot k + 1, at least 336 cycles later
      - the estimate store, read and written once per tone and slot
 
 Tags and noise power

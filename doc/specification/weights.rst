@@ -360,7 +360,8 @@ exceeds (up to 22.6 with every part at -8), the array words saturate and the
 weights are wrong rather than clipped. With every part of H at -2^17 and a
 noise power of zero, R_01 is 131,071 where the exact value is 22.6 x 2^14,
 and R_11 is 2 LSB where it is 0. Weights after an array saturation are
-bit-exact with the model and nothing more, and the saturation is counted.
+bit-exact with the model and nothing more. The model counts the saturation,
+and the RTL does not.
 The column 3 sum reaches D = 2^37 + 2^28 with every part of column 3 at
 -2^17, the other columns zero and a full noise power word. The rotations
 cannot raise it by more than their small growth, so it fits u38. The internal sum is below 3 x 2^17 x (2^16 + 1), so it fits 36 bits
