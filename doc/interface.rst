@@ -258,8 +258,11 @@ Where requests meet
        0x18)
      - a clear (rx 0x01 bit 3), which acts on these and leaves STARTUP
        (rx 0x07) at its value, and a count in the same mem cycle
-     - the count can win, leaving the counter at its old value plus one, so
-       a host that needs zero reads the counter back
+     - the clear wins for every counter but RETRAIN_COUNT,
+       CLOCK_LOSS_COUNT, FRAMING_LOSS_COUNT, BUDGET_MISS_COUNT and
+       DRAIN_TIMEOUT_COUNT, where the count wins and leaves the old value
+       plus one, and LAST_RETRAIN and MAX_RETRAIN, which take the retrain's
+       time, so a host that needs zero reads the counter back
    * - trace probe p (core 0x41 + 4p, 0x50)
      - an arm or disarm and a probe record in the same core cycle
      - the arm or disarm acts in the core cycle after its write and wins;

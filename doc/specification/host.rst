@@ -325,7 +325,7 @@ cycle.
      - R
      - 0
      - bits 15 to 0 weight writes dropped because the weight FIFO was
-       full, bit 31 set at the first of them
+       full, saturating at 65,535, bit 31 set at the first of them
      - as 0x02
    * - 0x05
      - R

@@ -94,7 +94,10 @@ A packet whose header names an index of 0 to 63 that is no valid mode is
 committed and replayed like any other. Its N + 1 frames carry weights that
 are not defined, the core's count of dropped packets (core register 0x05)
 does not count it, and the mode error (core register 0x06, bit 0) is set at
-its first data slot that re-encodes, so never for N = 1.
+its first data slot that re-encodes, so never for N = 1. A header whose
+16-bit mode word is 64 or more is not taken by the core. The store commits
+and replays the packet, and the core drops its header and records, sends no
+frame and sets neither core register 0x05 nor 0x06 for it.
 
 Encoder parser
 --------------
