@@ -33,8 +33,8 @@ gaps: $(bench) $(beats)
 	cd $(ROOT) && $(bench) $(beats) $(BUILD)/gaps.dump --gaps
 	$(MODEL)/bin/dump_compare $(expected) $(BUILD)/gaps.dump $(tags)
 
-# records on the port every 352 cycles, the shortest slot: each slot's first tone at most 49
-# cycles after beat 0 of its record (Timeline chapter), the same results
+# records on the port every 352 cycles, so that no record waits: each slot's first tone at most
+# 49 cycles after beat 0 of its record (Timeline chapter), the same results
 timeline: $(bench) $(beats)
 	cd $(ROOT) && $(bench) $(beats) $(BUILD)/timeline.dump --spacing 352 --first-tone 49
 	$(MODEL)/bin/dump_compare $(expected) $(BUILD)/timeline.dump $(tags)

@@ -245,7 +245,7 @@ private:
     std::deque<std::pair<int, long>> arrivals_;
     long front_min_ = 1L << 40, front_max_ = 0;
     int last_tag_ = 0;
-    static constexpr long shortest_slot = 352;
+    static constexpr long slot_budget = 352;
     long slot_min_ = 1L << 40, slot_max_ = 0;
 
     void fail(const std::string &text)
@@ -322,7 +322,7 @@ void bench::sample()
     if (top_->tone_issue_valid) {
         const long key = (long(top_->tone_issue_tag) << 6) | top_->tone_issue_index;
         issued_[key] = cycle_;
-        // data slots of one packet, back to back, must keep the shortest slot
+        // data slots of one packet, back to back, must keep the slot budget
         if (top_->tone_issue_index == 0) {
             const int tag = top_->tone_issue_tag;
             if (arrivals_.empty() || arrivals_.front().first != tag) {
@@ -339,9 +339,9 @@ void bench::sample()
                 const long length = cycle_ - last_first_issue_;
                 slot_min_ = std::min(slot_min_, length);
                 slot_max_ = std::max(slot_max_, length);
-                if (!options_.gaps && options_.spacing <= shortest_slot && length > shortest_slot)
+                if (!options_.gaps && options_.spacing <= slot_budget && length > slot_budget)
                     fail("slot tagged " + std::to_string(tag) + " began " + std::to_string(length) +
-                         " cycles after the last, more than the shortest slot");
+                         " cycles after the last, more than the slot budget of 352");
             }
             last_first_issue_ = cycle_;
             last_tag_ = tag;
