@@ -107,7 +107,7 @@ module lm_host_mem_registers #(
         if (reg_write && select == 4'h1)
           scratch <= reg_write_data;
         if (reg_write && select == 4'h2)
-          ring_records <= reg_write_data[15:0] > RING_RECORDS_MAX ? RING_RECORDS_MAX : reg_write_data[15:0];
+          ring_records <= reg_write_data > 32'(RING_RECORDS_MAX) ? RING_RECORDS_MAX : reg_write_data[15:0];
       end
     end
 
