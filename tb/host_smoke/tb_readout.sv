@@ -214,6 +214,63 @@ module tb_readout;
     end
   endtask
 
+  // registers of the Register map by domain; rx is left out, its supervisor is not in this bench
+  int domains [4] = '{0, 1, 2, 4};
+
+  function automatic bit listed(input int domain, input int address);
+    case (domain)
+      0: return address <= 8'h07;
+      1: return address <= 8'h06 || (address >= 8'h40 && address <= 8'h4F && address[1:0] != 2'd3) ||
+                address == 8'h50 || address == 8'h51;
+      2: return address <= 8'h0A || (address >= 8'h40 && address <= 8'h44);
+      default: return address <= 8'h04;
+    endcase
+  endfunction
+
+  // the writable registers hold a value of their own while every unlisted address is written
+  // with ones and then read
+  task automatic unlisted_addresses();
+    logic [31:0] value;
+    int unlisted;
+    write_register(0, 8'h02, 32'h5A000000);
+    write_register(1, 8'h01, 32'h5A000001);
+    write_register(1, 8'h44, 32'h00070005);
+    write_register(1, 8'h45, 32'h00000002);
+    write_register(2, 8'h01, 32'h5A000002);
+    write_register(2, 8'h02, 32'd24);
+    write_register(4, 8'h01, 32'h5A000004);
+    unlisted = 0;
+    foreach (domains[d])
+      for (int address = 0; address < 256; address++)
+        if (!listed(domains[d], address)) begin
+          write_register(domains[d], address, '1);
+          unlisted++;
+        end
+    foreach (domains[d])
+      for (int address = 0; address < 256; address++)
+        if (!listed(domains[d], address)) begin
+          read_register(domains[d], address, value);
+          if (value != 0) fail($sformatf("unlisted register %0d:%02x reads %08x", domains[d], address, value));
+        end
+    read_register(0, 8'h02, value);
+    if (value != 32'h5A000000) fail($sformatf("usb scratch reads %08x after the unlisted writes", value));
+    read_register(1, 8'h01, value);
+    if (value != 32'h5A000001) fail($sformatf("core scratch reads %08x after the unlisted writes", value));
+    read_register(1, 8'h44, value);
+    if (value != 32'h00070005) fail($sformatf("probe 1 window reads %08x after the unlisted writes", value));
+    read_register(1, 8'h45, value);
+    if (value != 32'h00000002) fail($sformatf("probe 1 control reads %08x after the unlisted writes", value));
+    read_register(1, 8'h50, value);
+    if (value != 32'h00000300) fail($sformatf("probe states read %08x after the unlisted writes", value));
+    read_register(2, 8'h01, value);
+    if (value != 32'h5A000002) fail($sformatf("mem scratch reads %08x after the unlisted writes", value));
+    read_register(2, 8'h02, value);
+    if (value != 32'd24) fail($sformatf("ring size reads %0d after the unlisted writes", value));
+    read_register(4, 8'h01, value);
+    if (value != 32'h5A000004) fail($sformatf("tx scratch reads %08x after the unlisted writes", value));
+    $display("unlisted addresses written and read: %0d", unlisted);
+  endtask
+
   logic [31:0] value, words;
   byte unsigned bytes [$];
   logic [63:0] received [$];
@@ -228,6 +285,9 @@ module tb_readout;
     repeat (5) @(posedge usb_clk);
     {usb_rst_n, core_rst_n, mem_rst_n, tx_rst_n} = '1;
     repeat (20) @(posedge usb_clk);
+
+    // unlisted addresses of every domain but rx read as zero and ignore writes
+    unlisted_addresses();
 
     // windows on symbols 2 and 3 of every probe, tags 4 and 5 of probe 3, armed together
     for (int p = 0; p < 4; p++) begin
