@@ -346,7 +346,7 @@ cycle.
      - control and state of probe p. Write: bit 0 enable, bit 1 repeat,
        bit 4 arm, bit 5 disarm. Read: bit 0 enable, bit 1 repeat, bits 3 to
        2 state (0 idle, 1 armed, 2 open, 3 done), bits 13 to 4 buffer rows
-       in use, bits 31 to 16 packet sequence of the window
+       in use, bits 31 to 16 packet sequence of the window opened last
      - an arm or disarm acts in the core cycle after its write and wins
        over a record of that cycle, which is neither captured nor counted
    * - 0x42 + 4p
@@ -531,8 +531,8 @@ t - ``PROBE_STAGES`` - 1, which is not counted, and every later record sees
 the new state. Each probe compares the symbol and sequence number with its
 window one cycle ahead, as the record enters the boundary register, so that
 the decision to capture starts at registers. The record right after one that
-opens or reopens a window is compared with that record's sequence number,
-which the window takes in the same cycle. The captured and dropped counts
+opens a window is compared with that record's sequence number, which the
+window takes in the same cycle. The captured and dropped counts
 follow one cycle after the decision.
 
 .. list-table:: Records by probe and kind

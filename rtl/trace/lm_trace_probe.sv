@@ -64,8 +64,8 @@ module lm_trace_probe #(
   // window
   // The compares are made a cycle ahead on the record entering the boundary
   // register, so the take decision starts at registers. A record that opens
-  // or reopens the window loads window_sequence in its own cycle, so the next
-  // record is compared with that record's sequence instead.
+  // a window loads window_sequence in its own cycle, so the next record is
+  // compared with that record's sequence instead.
   logic        in_range, beyond, same_packet, offered, capture;
   logic        same_window, same_last, window_load, window_loaded;
 
@@ -171,7 +171,7 @@ module lm_trace_probe #(
       tail <= probe_payload[64*PAYLOAD_WORDS-1:64*(ROW_WORDS-1)];
 
   // window state
-  assign window_load = offered && ((state == STATE_ARMED && in_range) || reopen);
+  assign window_load = offered && in_range && (state == STATE_ARMED || (reopen && repeat_window));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -95,6 +95,13 @@ store_flags_gaps := 1,0,10,2,3
 store_flags_edit := --cut 1:3 --leave-out 2-19
 store_flags_args := +store_flags +cut_packet=1
 
+# window sequence: packet 0 reaches neither window, packets 1 to 3 back to back (probe 3 tag 4 once,
+# probe 2 symbol 2 in repeat mode)
+window_sequence_packets := --packet "mode=1,3 symbols=1 snr=30" --packet "mode=4,8 symbols=3 snr=35" \
+	--packet "mode=4,8 symbols=3 snr=35" --packet "mode=2,3 symbols=2 snr=30"
+window_sequence_gaps := 1,3,0,0,3
+window_sequence_args := +window_sequence
+
 rtl_sources := $(shell sed -n 's|^\([^/ ].*\.sv\)$$|$(ROOT)/\1|p' $(ROOT)/fpga/flow/files.f | grep -v ecp5_cells.sv)
 models := $(filter-out %_tb.sv,$(wildcard $(ROOT)/fpga/sim/*.v))
 bench_sv := $(CURDIR)/lvds_source.sv $(CURDIR)/lvds_sink.sv $(CURDIR)/sdram_model.sv $(CURDIR)/usb_host.sv \
@@ -109,7 +116,7 @@ coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 coverage_run := $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/tb_top-XXXXXX.dat))
 
 .PHONY: test long faults full planted trace ring resets reset-mem reset-mem-record replay-reset outage planted-cases \
-	store-flags rates rates-sustained rates-sweep rates-planted build clean
+	store-flags window-sequence rates rates-sustained rates-sweep rates-planted build clean
 short_args := +packets=$(BUILD)/short/packets.txt +dump=$(BUILD)/short/model.dump
 
 test: $(sim) $(BUILD)/short/packets.txt
@@ -194,6 +201,10 @@ outage: $(sim) $(BUILD)/outage/packets.txt
 store-flags: $(sim) $(BUILD)/store_flags/packets.txt
 	$(call run,store_flags)
 	grep -q "^PASS top" $(BUILD)/store_flags/run.log
+
+window-sequence: $(sim) $(BUILD)/window_sequence/packets.txt
+	$(call run,window_sequence)
+	grep -q "^PASS top" $(BUILD)/window_sequence/run.log
 
 # every check of the new cases given a wrong expectation or a bench fault, four runs; each listed
 # message must appear and each run must fail

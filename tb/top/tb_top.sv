@@ -932,6 +932,44 @@ module tb_top;
     expect_register(MEM, 8'h02, 32'd20000, "ring size in use at the end");
   endtask
 
+  // Window sequence: probe 3 on tag 4 once, probe 2 on symbol 2 in repeat mode, armed during packet 0,
+  // which reaches neither window. Packet 1 opens both, and packets 2 and 3 follow back to back. The
+  // first record of packet 2 closes the probe 3 window, and the first probe 2 record of packet 3
+  // closes that probe's second window without opening another. A window's sequence is the packet
+  // that opened it.
+  initial
+    if ($test$plusargs("window_sequence")) begin
+      logic [31:0] value;
+      scenarios++;
+      wait (start_packets);
+      host.write_ok(CORE, 8'h4C, 32'h00010004);
+      host.write_ok(CORE, 8'h4D, 32'h11);
+      host.write_ok(CORE, 8'h48, 32'h00010002);
+      host.write_ok(CORE, 8'h49, 32'h13);
+      host.read_ok(CORE, 8'h50, value);
+      if (value[7:4] != 4'b0101)
+        tb_fail($sformatf("usb: probe states 0x%02x after arming, expected probes 2 and 3 armed", value[7:0]));
+
+      while (tb_frame_seen(3, 3) == 0)
+        #1000000;
+      #(20 * 1000000);
+      host.read_ok(CORE, 8'h4D, value);
+      $display("%10.3f us  probe 3 control 0x%08x", $time / 1.0e6, value);
+      if (value[31:16] != 16'd1 || value[3:0] != 4'b1101)
+        tb_fail($sformatf("usb: probe 3 control reads 0x%08x, expected sequence 1, done, enabled", value));
+      host.read_ok(CORE, 8'h4E, value);
+      if (value != 32'd57)
+        tb_fail($sformatf("usb: probe 3 counts read 0x%08x, expected 57 captured", value));
+      host.read_ok(CORE, 8'h49, value);
+      $display("%10.3f us  probe 2 control 0x%08x", $time / 1.0e6, value);
+      if (value[31:16] != 16'd2 || value[3:0] != 4'b0111)
+        tb_fail($sformatf("usb: probe 2 control reads 0x%08x, expected sequence 2, armed, repeat, enabled", value));
+      host.read_ok(CORE, 8'h4A, value);
+      if (value != 32'd114)
+        tb_fail($sformatf("usb: probe 2 counts read 0x%08x, expected 114 captured", value));
+      scenarios--;
+    end
+
   // run
   string  packets, dump, clock_losses, slips;
   int     flip_frame, bound_cycles, timed_out, ready_periods;

@@ -45,6 +45,7 @@ Runs that use the host add these checks, which report under status:
 | usb reset | asserted while a block read's reply is half sent; after it the host drops the cut reply, the waiting commands are served in order, echo answers, the usb registers 0x04 to 0x07 read 0, the trace readout is idle, and a new block read returns the same words as the one before the reset; no frame is lost |
 | mem reset | the SDRAMs see no command while mem is in reset; right after it the SDRAMs are not initialized, the ring size reads 39,321 and the committed count 0; the link and the store are ready again within 3 ms, the packets sent after that all arrive, and the committed and replayed counts equal their number; every packet from the one in process to the last sent before the link came back may be lost and none is counted (the store's counters restart and the expected sequence is invalid, Packet store chapter); each SDRAM shows exactly one refresh gap and at most 8 write words from an undriven bus per mem reset (SDRAM chapter, Reset) |
 | replay reset | the core is reset once the next packet's header beat has waited 40 core cycles at the core's replay port, after the core took every beat of the packet before it; that packet may lose its last frames without a count, the next packet arrives whole and the core-reset drop count is 0 (Packet store chapter, Core reset) |
+| window sequence (`+window_sequence`) | probe 3 on tag 4 without repeat and probe 2 on symbol 2 in repeat mode, armed over USB during a packet that reaches neither; after the last packet, probe 3 reads done with the sequence of the packet that opened its window (1) and 57 records captured, and probe 2 reads armed with the sequence of the packet that opened its last window (2) and 114 captured, although a record of the next packet closed each window |
 | outage | the packets named as covered by a clock loss are dropped whole and counted as link drops, all others arrive; rx register reads during the retrain end with status 0 and show the link fault and rx in reset; after it the retrain and clock-loss counts are 1, the budget-miss count 0 and the longest retrain at most 12,500 mem cycles, all read over USB |
 
 A run fails on any of these, on an assertion in the design, on a time-out, and when no weight word, no tone or no slot was checked. The last lines are PASS or FAIL per check and `PASS top` or `FAIL top`.
@@ -65,6 +66,7 @@ A run fails on any of these, on an assertion in the design, on a time-out, and w
 | `make -C tb/top replay-reset` | four packets back to back | core reset for 1 us with the header beat of packet 2 waiting at the replay port |
 | `make -C tb/top outage` | a packet, five shortest packets and a last packet, the first six back to back | forwarded clock stopped for 61 us from 4 us into packet 1, so that packets 1 to 4 overlap the outage |
 | `make -C tb/top store-flags` | packets 0 and 1 back to back, packet 1 cut after its second HT-LTF record, packets 2 to 19 left out, packets 20 and 21 | ring size 3, 65,535 and, with packet 0 in the ring, 20,000 written over USB |
+| `make -C tb/top window-sequence` | a packet of one data symbol, then two of three and one of two back to back | none; trace windows on probes 2 and 3 closed by the next packet's first record |
 | `make -C tb/top planted-cases` | the `resets`, `reset-mem`, `outage` and `store-flags` runs with `+plant` | every check of these runs and of the ring size given a wrong expectation or a bench fault; each listed message must appear |
 | `make -C tb/top rates` | release runs outside CI (`rates.py`): two packets of 4,095 data records at half air rate with the whole ring, and 32 packets of 7 to 35 records at six offered loads with a ring of 64 records | two planted misses: the half load with a ring of 40 records, and one word read from SDRAM A with a flipped bit |
 
