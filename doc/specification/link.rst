@@ -246,8 +246,9 @@ The supervisor watches two signals from the rx domain through
 synchronizers: a heartbeat that toggles every four rx_sclk cycles, and a
 status toggle that changes every 64 rx_sclk cycles together with a held
 status word. The status word carries the lock, alignment and tap state,
-the sync and END results of the last record period and one lane's tap,
-eye width and sync position, the lane changing at every update. It stays
+the lanes that failed a finished search, the sync and END results of the
+last record period and one lane's tap, eye width and sync position, the
+lane changing at every update. It stays
 unchanged for 64 rx_sclk cycles after its toggle, and the supervisor takes
 it two to three mem cycles after the toggle changes.
 
@@ -524,11 +525,19 @@ reports it. A read of an unused address returns zero.
    * - 0x20 + l
      - LANE_STATE
      - 6:0 kept tap, 14:8 eye width, 25:16 sync position, 28 narrow, 29
-       search failed, 30 delay line at a range end; refreshed every 576
-       rx_sclk cycles
+       search failed, 30 delay line at a range end; all but bit 29
+       refreshed every 576 rx_sclk cycles while rx is out of reset
 
 The counters of record results count only periods written while
 ``rx_enable`` was set.
+
+A search that fails sets STATUS bit 7 and bit 29 of LANE_STATE for each
+lane without a run of 8 good taps. The supervisor keeps these bits itself,
+because the rx reset that follows the failure clears the rx status word.
+They hold until the next search ends, which clears them when it chooses
+taps and sets them again for its own failed lanes when it fails, and a mem
+reset clears them. A STATUS read that shows bit 9 (taps ready) after a
+search therefore shows bit 7 clear.
 
 Header fields
 -------------

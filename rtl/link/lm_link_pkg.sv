@@ -57,6 +57,7 @@ package lm_link_pkg;
     logic             taps_ready;
     logic             searching;
     logic             search_failed;
+    logic [LANES-1:0] failed_lanes;
     logic [LANES-1:0] locked;
     logic             aligned;
     logic             armed;
@@ -74,7 +75,6 @@ package lm_link_pkg;
     logic [6:0]       detail_width;
     logic [9:0]       detail_position;
     logic             detail_narrow;
-    logic             detail_failed;
     logic             detail_limit;
   } rx_status_t;
 

@@ -148,6 +148,8 @@ module lm_link_supervisor
   logic [15:0] overflow_count;
   logic [15:0] lane_crc_errors [LANES];
   logic [31:0] lane_state [LANES];
+  logic [LANES-1:0] failed_lanes;
+  logic [LANES-1:0] failed_lanes_next;
 
   // sequencer
   logic [18:0] timer;
@@ -284,11 +286,15 @@ module lm_link_supervisor
       if (retrain_timer != '1)
         retrain_timer <= retrain_timer + 24'd1;
 
+      // The rx reset clears the status word and toggle, and the word that this makes the supervisor
+      // take is not a lane's report, so lane details are taken only while rx is out of reset.
+      if (status_valid && rx_arst_n)
+        lane_state[status.detail_lane] <= {1'b0, status.detail_limit, 1'b0, status.detail_narrow, 2'b00,
+                                           status.detail_position, 1'b0, status.detail_width, 1'b0,
+                                           status.detail_tap};
+
       // period result counters
       if (status_valid) begin
-        lane_state[status.detail_lane] <= {1'b0, status.detail_limit, status.detail_failed,
-                                           status.detail_narrow, 2'b00, status.detail_position,
-                                           1'b0, status.detail_width, 1'b0, status.detail_tap};
         if (rx_enable && status.sync_seen) begin
           record_is_idle <= status.sync_record_type == RECORD_IDLE;
           if (!status.sync_good)
@@ -520,6 +526,24 @@ module lm_link_supervisor
         need_search <= 1'b1;
     end
 
+  // The rx reset that follows a failed search clears the rx status, so the failed lanes are kept
+  // here from that result until the next search gives its own.
+  always_comb begin
+    failed_lanes_next = failed_lanes;
+    if (at[S_ALIGN] && status_valid) begin
+      if (status.search_failed)
+        failed_lanes_next = status.failed_lanes;
+      else if (searched && status.taps_ready)
+        failed_lanes_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      failed_lanes <= '0;
+    else
+      failed_lanes <= failed_lanes_next;
+
   // Lane crc errors are counted one lane a cycle through one incrementer. A failure waits at most
   // nine cycles, and the next status capture is at least 50 cycles away. A clear loads zero into all
   // nine at once. The counter of the next lane in turn is picked a cycle ahead, which is safe
@@ -601,7 +625,7 @@ module lm_link_supervisor
       status_word <= '0;
     else
       status_word <= {10'd0, !clock_lost, link_fault, status.locked, need_search,
-                      status.taps_ready, status.aligned, status.search_failed,
+                      status.taps_ready, status.aligned, failed_lanes_next != '0,
                       status.searching, !rx_arst_n, at[S_UP], state};
 
   always_comb begin
@@ -627,7 +651,7 @@ module lm_link_supervisor
         if (access_address[7:4] == 4'h1 && access_address[3:0] < 4'(LANES))
           read_value = {16'd0, lane_crc_errors[access_address[3:0]]};
         else if (access_address[7:4] == 4'h2 && access_address[3:0] < 4'(LANES))
-          read_value = lane_state[access_address[3:0]];
+          read_value = lane_state[access_address[3:0]] | {2'b00, failed_lanes[access_address[3:0]], 29'd0};
     endcase
   end
 

@@ -250,7 +250,7 @@ module lm_rx_link
   logic [6:0] detail_tap;
   logic [6:0] detail_width;
   logic [9:0] detail_position;
-  logic [2:0] detail_flags;
+  logic [1:0] detail_flags;
 
   always_ff @(posedge rx_sclk or negedge rst_n)
     if (!rst_n) begin
@@ -262,8 +262,7 @@ module lm_rx_link
       detail_tap      <= tap_pick;
       detail_width    <= width_pick;
       detail_position <= position_pick;
-      detail_flags    <= {(narrow & detail_select) != '0, (failed & detail_select) != '0,
-                          (limit & detail_select) != '0};
+      detail_flags    <= {(narrow & detail_select) != '0, (limit & detail_select) != '0};
     end
 
   always_ff @(posedge rx_sclk or negedge rst_n)
@@ -294,7 +293,9 @@ module lm_rx_link
 
         status.taps_ready       <= taps_ready;
         status.searching        <= searching;
-        status.search_failed    <= failed != '0;
+        // the failed lanes are complete once the search has ended
+        status.search_failed    <= !searching && failed != '0;
+        status.failed_lanes     <= searching ? '0 : failed;
         status.locked           <= locked;
         status.aligned          <= aligned;
         status.armed            <= armed;
@@ -311,8 +312,7 @@ module lm_rx_link
         status.detail_tap       <= detail_tap;
         status.detail_width     <= detail_width;
         status.detail_position  <= detail_position;
-        status.detail_narrow    <= detail_flags[2];
-        status.detail_failed    <= detail_flags[1];
+        status.detail_narrow    <= detail_flags[1];
         status.detail_limit     <= detail_flags[0];
 
         pending_sync         <= 1'b0;

@@ -95,6 +95,11 @@ store_flags_gaps := 1,0,10,2,3
 store_flags_edit := --cut 1:3 --leave-out 2-19
 store_flags_args := +store_flags +cut_packet=1
 
+# start-up with lane 2 held low until the first tap search has failed, rx registers read over usb
+dead_lane_packets := --packet "mode=2,3 symbols=2 snr=30" --packet "mode=4,5 symbols=2 snr=32"
+dead_lane_gaps := 1,0,3
+dead_lane_args := +dead_lane=2
+
 rtl_sources := $(shell sed -n 's|^\([^/ ].*\.sv\)$$|$(ROOT)/\1|p' $(ROOT)/fpga/flow/files.f | grep -v ecp5_cells.sv)
 models := $(filter-out %_tb.sv,$(wildcard $(ROOT)/fpga/sim/*.v))
 bench_sv := $(CURDIR)/lvds_source.sv $(CURDIR)/lvds_sink.sv $(CURDIR)/sdram_model.sv $(CURDIR)/usb_host.sv \
@@ -109,7 +114,7 @@ coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 coverage_run := $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/tb_top-XXXXXX.dat))
 
 .PHONY: test long faults full planted trace ring resets reset-mem reset-mem-record replay-reset outage planted-cases \
-	store-flags rates rates-sustained rates-sweep rates-planted build clean
+	store-flags dead-lane rates rates-sustained rates-sweep rates-planted build clean
 short_args := +packets=$(BUILD)/short/packets.txt +dump=$(BUILD)/short/model.dump
 
 test: $(sim) $(BUILD)/short/packets.txt
@@ -194,6 +199,10 @@ outage: $(sim) $(BUILD)/outage/packets.txt
 store-flags: $(sim) $(BUILD)/store_flags/packets.txt
 	$(call run,store_flags)
 	grep -q "^PASS top" $(BUILD)/store_flags/run.log
+
+dead-lane: $(sim) $(BUILD)/dead_lane/packets.txt
+	$(call run,dead_lane)
+	grep -q "^PASS top" $(BUILD)/dead_lane/run.log
 
 # every check of the new cases given a wrong expectation or a bench fault, four runs; each listed
 # message must appear and each run must fail

@@ -70,9 +70,12 @@ module tb_top;
   logic        usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
   logic [3:0]  led;
 
+  // lanes that the run holds low on their way to the pins
+  logic [8:0] lanes_held_low = '0;
+
   lm_fpga_top dut (
     .ref_clk, .board_reset_n,
-    .rx_clk_p, .rx_lane_p,
+    .rx_clk_p, .rx_lane_p(rx_lane_p & ~lanes_held_low),
     .tx_clk_p, .tx_lane_p,
     .sdram_a_clk, .sdram_a_cs_n, .sdram_a_ras_n, .sdram_a_cas_n, .sdram_a_we_n,
     .sdram_a_ba, .sdram_a_addr, .sdram_a_dq,
@@ -931,6 +934,82 @@ module tb_top;
                         value[3:0]));
     expect_register(MEM, 8'h02, 32'd20000, "ring size in use at the end");
   endtask
+
+  // A start-up search with one lane held low fails. From then until the next search gives its
+  // result, rx STATUS bit 7 and bit 29 of that lane's LANE_STATE must read set (Link chapter,
+  // Registers); the lane is let go when the supervisor leaves ALIGN, so the next search succeeds and
+  // both must read clear once STATUS shows the taps ready. Each pair reads LANE_STATE before STATUS,
+  // so a pair whose STATUS shows the taps not yet ready was read wholly before that result.
+  localparam int SUPERVISOR_WAIT_CLOCK = 1, SUPERVISOR_ALIGN = 8;
+
+  int     dead_lane = -1, dead_held = 0, dead_wrong = 0, dead_cleared = 0;
+  longint dead_failed_ps = -1;
+
+  initial
+    if ($value$plusargs("dead_lane=%d", dead_lane)) begin
+      lanes_held_low[dead_lane] = 1'b1;
+      while (int'(`TB_TOP.supervisor.state) != SUPERVISOR_ALIGN)
+        #100000;
+      while (int'(`TB_TOP.supervisor.state) == SUPERVISOR_ALIGN)
+        #100000;
+      dead_failed_ps = $time;
+      $display("%10.3f us  supervisor left ALIGN for state %0d with lane %0d held low", $time / 1.0e6,
+               int'(`TB_TOP.supervisor.state), dead_lane);
+      if (int'(`TB_TOP.supervisor.state) != SUPERVISOR_WAIT_CLOCK || `TB_TOP.supervisor.need_search !== 1'b1)
+        tb_fail($sformatf("the search with lane %0d held low did not fail", dead_lane));
+      lanes_held_low = '0;
+    end
+
+  initial
+    if ($test$plusargs("dead_lane")) begin
+      logic [31:0] lane_value, status_value, value;
+      longint      issued;
+      int          status;
+      bit          others_read;
+      #(20 * 1000000);
+      others_read = 1'b0;
+      while (dead_cleared < 2 && $time < 2000 * 1000000) begin
+        issued = $time;
+        host.read_register(RX, 8'h20 + dead_lane, lane_value, status);
+        if (status != 0) tb_fail($sformatf("usb: LANE_STATE read ended with status %0d", status));
+        host.read_register(RX, 8'h00, status_value, status);
+        if (status != 0) tb_fail($sformatf("usb: STATUS read ended with status %0d", status));
+        if (dead_failed_ps < 0 || issued <= dead_failed_ps) begin
+          #(2 * 1000000);
+          continue;
+        end
+        if (status_value[9]) begin
+          if (status_value[7] || (dead_cleared > 0 && lane_value[29])) begin
+            tb_fail($sformatf("rx STATUS 0x%08x, LANE_STATE %0d 0x%08x after the next search chose its taps",
+                              status_value, dead_lane, lane_value));
+            dead_wrong++;
+          end
+          dead_cleared++;
+        end else if (status_value[7] && lane_value[29]) begin
+          dead_held++;
+          if (!others_read) begin
+            for (int l = 0; l < 9; l++) begin
+              host.read_ok(RX, 8'h20 + l, value);
+              if (l != dead_lane && value[29])
+                tb_fail($sformatf("rx LANE_STATE %0d 0x%08x shows a failed search on a good lane", l, value));
+            end
+            others_read = 1'b1;
+          end
+        end else begin
+          if (dead_wrong == 0)
+            tb_fail($sformatf("rx STATUS 0x%08x, LANE_STATE %0d 0x%08x %0.2f us after the failed search, before the next result",
+                              status_value, dead_lane, lane_value, (issued - dead_failed_ps) / 1.0e6));
+          dead_wrong++;
+        end
+        #(2 * 1000000);
+      end
+      tb_note("rx reads with the failed search held", dead_held);
+      tb_note("rx reads without it before the next result", dead_wrong);
+      tb_note("rx reads after the next result", dead_cleared);
+      if (dead_held == 0 || dead_wrong > 0 || dead_cleared < 2)
+        tb_fail($sformatf("rx failed search: %0d reads held it, %0d lost it, %0d after the next result",
+                          dead_held, dead_wrong, dead_cleared));
+    end
 
   // run
   string  packets, dump, clock_losses, slips;
