@@ -465,6 +465,14 @@ came from. The write side counts a word as read once the reader has taken it
 out of the output register, not when it is fetched into it, so a FIFO holds
 exactly its depth counting the word waiting there.
 
+The flush reaches the flops of a side at slightly different times, so for
+up to a clock period ``write_used`` can read any value while ``write_flush``
+is still low. A decision on the write side therefore takes the count from a
+register and uses it only when ``write_flush`` is low at the next edge as
+well. ``lm_top`` forms the weight FIFO's full flag this way, so a tx reset
+never counts a weight write as dropped, and the replay reader treats
+``replay_space`` the same way (Packet store chapter).
+
 A written word becomes visible to the reader after the write pointer passes
 its two synchronizer stages, and a freed place to the writer after the read
 pointer does the same. DEPTH must be a power of two of at least 4. The storage

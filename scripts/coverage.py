@@ -70,6 +70,7 @@ EXPECTED = {
     "top-level-reset-mem-record": {"tb_top": 1},
     "top-level-store-flags": {"tb_top": 1},
     "top-level-dead-lane": {"tb_top": 1},
+    "top-level-tx-reset-skew": {"tb_top": 1},
     "host-smoke": {"tb_host": 1, "tb_trace_unit": 2, "tb_readout": 1, "Vtb_trace_top": 3},
     "store-bench": {"Vtb_store_top": 1},
     "store-bench-untimed": {"Vtb_store_top": 1},

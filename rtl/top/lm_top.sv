@@ -264,19 +264,31 @@ module lm_top (
   logic         weight_word_valid, weight_word_ready;
   logic [139:0] weight_word;
   logic [8:0]   weight_used;
+  logic         weight_write_flush;
   logic         weight_entry_valid, weight_entry_ready;
   logic [33:0]  weight_entry;
 
   lm_async_fifo #(.WIDTH(140), .DEPTH(256)) weight_fifo (
     .write_clk(core_clk), .write_arst_n(core_rst_n),
     .write_valid(weight_valid[0]), .write_ready(), .write_data({weight_valid, weight_data}),
-    .write_flush(), .write_used(weight_used),
+    .write_flush(weight_write_flush), .write_used(weight_used),
     .read_clk(tx_sclk), .read_arst_n(tx_rst_n),
     .read_valid(weight_word_valid), .read_ready(weight_word_ready), .read_data(weight_word), .read_flush()
   );
 
-  // two words of headroom, because the core sees the flag a cycle late
-  assign weight_full = weight_used >= 9'd254;
+  // A tx reset clears the count's flops asynchronously and not all at once, so the count is sampled
+  // and used only if the fifo is still open at the next sample. Four words of headroom cover the
+  // three cycles that the count takes to reach the core's decision.
+  (* async_reg = "true" *) logic [8:0] weight_used_seen;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      weight_used_seen <= '0;
+      weight_full      <= 1'b0;
+    end else begin
+      weight_used_seen <= weight_used;
+      weight_full      <= !weight_write_flush && weight_used_seen >= 9'd252;
+    end
 
   lm_weight_unpack weight_unpack (
     .clk(tx_sclk), .rst_n(tx_rst_n),

@@ -100,6 +100,13 @@ dead_lane_packets := --packet "mode=2,3 symbols=2 snr=30" --packet "mode=4,5 sym
 dead_lane_gaps := 1,0,3
 dead_lane_args := +dead_lane=2
 
+# tx reset for 1 us while the core writes a frame after frame 1 of packet 1 has left, the reset
+# reaching the weight fifo's read pointer synchronizer a core cycle late
+tx_skew_packets := --packet "mode=2,3 symbols=3 snr=30" --packet "mode=4,5 symbols=4 snr=32" \
+	--packet "mode=3,5 symbols=3 snr=32" --packet "mode=1,3 symbols=2 snr=30"
+tx_skew_gaps := 1,0,0,0,3
+tx_skew_args := +tx_reset_skew=1,1,1000
+
 rtl_sources := $(shell sed -n 's|^\([^/ ].*\.sv\)$$|$(ROOT)/\1|p' $(ROOT)/fpga/flow/files.f | grep -v ecp5_cells.sv)
 models := $(filter-out %_tb.sv,$(wildcard $(ROOT)/fpga/sim/*.v))
 bench_sv := $(CURDIR)/lvds_source.sv $(CURDIR)/lvds_sink.sv $(CURDIR)/sdram_model.sv $(CURDIR)/usb_host.sv \
@@ -114,7 +121,7 @@ coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
 coverage_run := $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/tb_top-XXXXXX.dat))
 
 .PHONY: test long faults full planted trace ring resets reset-mem reset-mem-record replay-reset outage planted-cases \
-	store-flags dead-lane rates rates-sustained rates-sweep rates-planted build clean
+	store-flags dead-lane tx-skew rates rates-sustained rates-sweep rates-planted build clean
 short_args := +packets=$(BUILD)/short/packets.txt +dump=$(BUILD)/short/model.dump
 
 test: $(sim) $(BUILD)/short/packets.txt
@@ -203,6 +210,10 @@ store-flags: $(sim) $(BUILD)/store_flags/packets.txt
 dead-lane: $(sim) $(BUILD)/dead_lane/packets.txt
 	$(call run,dead_lane)
 	grep -q "^PASS top" $(BUILD)/dead_lane/run.log
+
+tx-skew: $(sim) $(BUILD)/tx_skew/packets.txt
+	$(call run,tx_skew)
+	grep -q "^PASS top" $(BUILD)/tx_skew/run.log
 
 # every check of the new cases given a wrong expectation or a bench fault, four runs; each listed
 # message must appear and each run must fail

@@ -149,12 +149,9 @@ module tb_top;
       tb_fail($sformatf("%s: %0d, expected %0d", name, value, expected));
   endtask
 
-  // a tx or mem reset makes the core drop weight writes, which the Interface chapter does not count
-  // or exclude, so they are not judged; the tx framer drops the elements before the next START
-  // without a format error (Link chapter, Transmit)
+  // weight writes lost to a tx or mem reset are not overflows, and the tx framer drops the elements
+  // before the next START without a format error (Link chapter, Transmit)
   task automatic counters();
-    bit other_resets;
-    other_resets = tx_resets + mem_resets > 0;
     counter("store full drops", longint'(`TB_TOP.store_full_drops), tb_store_drops());
     if (ring_limited && !ring_fill_unchecked && `TB_TOP.store_full_drops == 0)
       tb_fail("the store never ran full with the ring limited");
@@ -164,7 +161,7 @@ module tb_top;
             mem_resets > 0 ? tb_packets_from(resumed_from) + longint'(plant) : -1);
     counter("replayed packets", longint'(`TB_TOP.replayed_packets), mem_resets > 0 ? tb_packets_from(resumed_from) : -1);
     counter("core packet drops", longint'(`TB_TOP.packet_drop_count), mem_resets > 0 ? -1 : 0);
-    counter("weight fifo overflows", longint'(`TB_TOP.weight_overflow_count), other_resets ? -1 : 0);
+    counter("weight fifo overflows", longint'(`TB_TOP.weight_overflow_count), 0);
     counter("core mode errors", longint'(`TB_TOP.mode_error), 0);
     counter("core step stall, most cycles", longint'(`TB_TOP.step_stall_max));
     counter("core slots", longint'(`TB_TOP.slot_count));
@@ -1011,6 +1008,56 @@ module tb_top;
                           dead_held, dead_wrong, dead_cleared));
     end
 
+  // A tx reset while the core writes a frame, with the reset reaching the weight FIFO's read pointer
+  // synchronizer a core cycle after the write counter, as a skewed reset tree may. It is asserted
+  // after a core edge at which the core writes and the pointer seen on the write side is 1 to 258,
+  // so that the write counter cleared alone gives a count of 254 or more. Core 0x04 must read 0.
+  int tx_skew_packet, tx_skew_tag, tx_skew_ns;
+
+  function automatic int gray_to_binary(input logic [8:0] gray);
+    logic [8:0] binary;
+    binary[8] = gray[8];
+    for (int b = 7; b >= 0; b--) binary[b] = binary[b + 1] ^ gray[b];
+    return int'(binary);
+  endfunction
+
+  initial
+    if ($test$plusargs("tx_reset_skew")) begin
+      string       argument;
+      logic [8:0]  pointer_seen;
+      logic [31:0] value;
+      longint      asserted;
+      void'($value$plusargs("tx_reset_skew=%s", argument));
+      if ($sscanf(argument, "%d,%d,%d", tx_skew_packet, tx_skew_tag, tx_skew_ns) != 3)
+        tb_fail($sformatf("bad tx reset skew %s", argument));
+      scenarios++;
+      wait (start_packets);
+      while (tb_frame_seen(tx_skew_packet, tx_skew_tag) == 0)
+        #100000;
+      do begin
+        @(posedge `TB_CORE.clk);
+        #500;
+        pointer_seen = `TB_TOP.weight_fifo.read_gray_seen;
+      end while (!(`TB_CORE.writer.write != '0 && gray_to_binary(pointer_seen) >= 1 &&
+                   gray_to_binary(pointer_seen) <= 258));
+      assert_reset(TX, tx_skew_ns);
+      asserted = $time;
+      force `TB_TOP.weight_fifo.read_gray_seen = pointer_seen;
+      @(posedge `TB_CORE.clk);
+      #1000;
+      release `TB_TOP.weight_fifo.read_gray_seen;
+      $display("%10.3f us  weight fifo read pointer %0d held on the write side for a core cycle of the tx reset",
+               $time / 1.0e6, gray_to_binary(pointer_seen));
+      #(longint'(tx_skew_ns) * 1000 - ($time - asserted));
+      release_reset(TX);
+      #(20 * 1000000);
+      host.read_ok(CORE, 8'h04, value);
+      tb_note("usb read of core 0x04 after the tx reset", longint'(value));
+      if (value != 0)
+        tb_fail($sformatf("usb: core 0x04 reads 0x%08x after the tx reset, expected 0", value));
+      scenarios--;
+    end
+
   // run
   string  packets, dump, clock_losses, slips;
   int     flip_frame, bound_cycles, timed_out, ready_periods;
@@ -1030,7 +1077,8 @@ module tb_top;
     if ($value$plusargs("trace_windows=%s", trace_argument)) parse_windows(trace_argument);
     trace_readout = $value$plusargs("trace_out=%s", trace_out);
     use_host = ring_register > 0 || trace_probe.size() > 0 || $test$plusargs("domain_reset") ||
-               $test$plusargs("replay_reset") || $test$plusargs("rx_poll") || store_flags;
+               $test$plusargs("replay_reset") || $test$plusargs("rx_poll") || store_flags ||
+               $test$plusargs("tx_reset_skew");
     if (tb_init(packets, dump, flip_frame, bound_cycles, CORE_PERIOD_PS, clock_losses, slips) != 0) begin
       $display("FAIL top: bench set-up");
       $fatal(1);
