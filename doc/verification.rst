@@ -34,7 +34,7 @@ Line coverage
 ``scripts/coverage.py`` copies the tree to ``build/coverage/tree`` and runs
 the suite entries listed in the script there, with ``COVERAGE`` naming a
 folder for the counts of each entry. Every bench makefile and run script
-then builds with ``--coverage-line --no-assert``, and every run writes its
+then builds with ``--coverage-line``, and every run writes its
 own counts file: the ``--binary`` benches through
 ``+verilator+coverage+file+``, the C++ benches through
 ``tb/common/coverage.hpp`` before their model is deleted. The counts are
@@ -43,11 +43,13 @@ merged with ``verilator_coverage``, which also writes the annotated sources
 least one run executes it once. The files of ``rtl/`` are counted, and the
 platform files of ``fpga/`` are not.
 
-The coverage builds turn the design's assertions off. Under
-``--coverage-line`` Verilator orders the combinational blocks differently,
-and the micro-rotation assertion of ``lm_pilot_angle`` then samples a stage
-before it has settled and stops the run. The assertions are checked by the
-ordinary suite runs.
+The coverage builds keep the design's assertions on. Every assertion of
+the RTL is evaluated at a clock edge, because Verilator orders the
+combinational blocks differently under ``--coverage-line``, and an immediate
+assertion in a combinational block can then run before its inputs have
+settled. The suite's ``top-level-coverage-assertions`` entry (``make -C
+tb/top coverage-assertions``) runs the short top-level case in such a
+build.
 
 The check fails when a run fails or times out, when an entry writes fewer
 counts files than the script expects from it, when an RTL file with

@@ -8,10 +8,8 @@ fails when a run fails, when a run's counts are missing or when the total is bel
 threshold. --planted runs the check on the stored counts with a threshold above the measured
 total and with one counts file left out, and passes only if both fail.
 
-The coverage builds turn the design's assertions off (--no-assert): under --coverage-line
-Verilator orders the combinational blocks differently, and the micro-rotation assertion of
-lm_pilot_angle then samples a stage before it has settled. The lines of the simulation-only
-blocks (`ifndef SYNTHESIS) are left out of the figures.
+The coverage builds keep the design's assertions on, so a run that trips one fails. The lines
+of the simulation-only blocks (`ifndef SYNTHESIS) are left out of the figures.
 """
 import argparse
 import collections

@@ -18,7 +18,7 @@ beats := $(BUILD)/beats.txt
 expected := $(BUILD)/gen/model.dump
 
 # line coverage when COVERAGE names a folder for the counts, design assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 
 .PHONY: test gaps timeline overflow reset planted long intake build clean
 # probe records grouped by the sequence number the core gives with them, and the weights of

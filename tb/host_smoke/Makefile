@@ -25,7 +25,7 @@ beats := $(BUILD)/beats.txt
 model_dump := $(BUILD)/gen/model.dump
 
 # line coverage when COVERAGE names a folder for the counts, design assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 coverage_run = $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/$(notdir $<)-XXXXXX.dat))
 
 .PHONY: test trace trace-packets trace-drops unit unit-region readout host planted clean

@@ -48,7 +48,7 @@ for bench in "${selected[@]}"; do
     fi
     continue
   fi
-  if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style ${COVERAGE:+--coverage-line --no-assert} \
+  if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style ${COVERAGE:+--coverage-line} \
        -Mdir "$build/$bench.obj" --top-module "$bench" -o "$bench" \
        $common ${sources[$bench]} "tb/link/$bench.sv" >"$log" 2>&1 \
      && "$build/$bench.obj/$bench" ${COVERAGE:++verilator+coverage+file+$COVERAGE/$bench-$$.dat} >>"$log" 2>&1 \

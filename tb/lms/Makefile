@@ -12,7 +12,7 @@ sources := $(RTL)/common/lm_fixed_pkg.sv $(RTL)/wrap/lm_sram_dp.sv $(RTL)/core/l
 bench := $(BUILD)/Vtb_lms_top
 
 # line coverage when COVERAGE names a folder for the counts, design assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 
 .PHONY: test long planted build clean
 

@@ -15,7 +15,7 @@ writer := $(BUILD)/lms_vectors
 vectors := $(BUILD)/vectors_$(SEED)_$(PACKETS)_$(SLOTS).txt
 
 # line coverage when COVERAGE names a folder for the counts, design assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 
 .PHONY: test stall-check assertions reset-check build clean
 test: $(bench) $(vectors)

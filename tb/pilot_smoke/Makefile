@@ -11,7 +11,7 @@ model := $(addprefix $(ROOT)/model/src/,pilot.cpp lms.cpp modes.cpp)
 flags := -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include" -GTABLE_FILE='"$(table)"'
 
 # line coverage when COVERAGE names a folder for the counts, design assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 
 bench := $(BUILD)/latency1/tb_pilot_smoke
 bench2 := $(BUILD)/latency2/tb_pilot_smoke

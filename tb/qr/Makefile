@@ -19,7 +19,7 @@ table_check := $(BUILD)/model/bin/table_check
 model_sources := $(ROOT)/model/src/qr.cpp $(ROOT)/model/include/lm/qr.hpp $(ROOT)/model/include/lm/fixed.hpp
 
 # line coverage when COVERAGE names a folder for the counts, design assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 
 # the lane reads its rotation table from a path relative to the top of the tree
 .PHONY: test build planted clean

@@ -9,7 +9,7 @@ model := $(CURDIR)/qr_smoke_model.cpp $(ROOT)/model/src/qr.cpp
 bench := $(BUILD)/tb_qr_smoke
 
 # line coverage when COVERAGE names a folder for the counts, design assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 coverage_run = $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/$(notdir $<)-XXXXXX.dat))
 
 # the boundary pipeline reads its rotation table from a path relative to the top of the tree

@@ -10,7 +10,7 @@ reenc_sources := $(RTL)/core/reenc/lm_reenc_tables_pkg.sv $(RTL)/wrap/lm_sram_dp
 	$(filter-out %_pkg.sv,$(wildcard $(RTL)/core/reenc/*.sv))
 store_sources := $(RTL)/wrap/lm_sram_dp.sv $(RTL)/core/store/lm_symbol_store.sv
 # line coverage when COVERAGE names a folder for the counts, design assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 verilate := verilator --cc --exe --build -j 4 --assert -Wno-fatal $(coverage) \
 	-CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -I$(ROOT)/tb/common"
 

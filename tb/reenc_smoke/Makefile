@@ -7,7 +7,7 @@ reenc_sources := $(ROOT)/rtl/core/reenc/lm_reenc_tables_pkg.sv $(ROOT)/rtl/wrap/
 store_sources := $(ROOT)/rtl/wrap/lm_sram_dp.sv $(ROOT)/rtl/core/store/lm_symbol_store.sv
 model_sources := $(ROOT)/model/src/reenc.cpp $(ROOT)/model/src/modes.cpp
 # line coverage when COVERAGE names a folder for the counts, design assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 verilate := verilator --cc --exe --build -j 4 --assert -Wno-fatal $(coverage) -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include"
 
 .PHONY: test tables reenc store planted netlist clean

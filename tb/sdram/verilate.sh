@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL:-$root/rtl}
 out=$root/build/sdram/$name
 mkdir -p "$out"
-verilator --cc --exe --build -j 2 --assert -Wall -Wno-fatal ${COVERAGE:+--coverage-line --no-assert} \
+verilator --cc --exe --build -j 2 --assert -Wall -Wno-fatal ${COVERAGE:+--coverage-line} \
   --top-module lm_sdram_tb_top --Mdir "$out/obj" -o ../store_harness \
   -CFLAGS "-O2 -std=c++17 -I$root/tb/sdram" "$@" \
   "$rtl/mem/lm_sdram_ctrl.sv" "$rtl/mem/lm_mem_arbiter.sv" "$rtl/mem/lm_mem_store.sv" \

@@ -15,7 +15,7 @@ cases := $(ROOT)/tests/cases/store
 extra := $(CURDIR)/cases
 
 # line coverage when COVERAGE names a folder for the counts, design assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 
 .PHONY: test untimed cases random sdram long planted planted-drain-assertion build clean
 

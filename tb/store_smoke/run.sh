@@ -5,7 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/store/smoke
 mkdir -p "$out"
-verilator --cc --exe --build -j 4 --assert -Wall -Wno-fatal ${COVERAGE:+--coverage-line --no-assert} \
+verilator --cc --exe --build -j 4 --assert -Wall -Wno-fatal ${COVERAGE:+--coverage-line} \
   --top-module store_smoke_top --Mdir "$out/obj" -o ../store_smoke \
   -CFLAGS "-O2 -std=c++17 -I$root/tb/sdram" \
   "$root/rtl/link/lm_link_pkg.sv" "$root/rtl/mem/lm_store_pkg.sv" \

@@ -115,13 +115,12 @@ bench_cpp := $(CURDIR)/tb_top.cpp $(ROOT)/tb/sdram/sdram_device.cpp
 sim := $(BUILD)/obj/tb_top
 DEFINES ?=
 
-# line coverage when COVERAGE names a folder for the counts, a file a run, design
-# assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+# line coverage when COVERAGE names a folder for the counts, a file a run
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 coverage_run := $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/tb_top-XXXXXX.dat))
 
 .PHONY: test long faults full planted trace ring resets reset-mem reset-mem-record replay-reset outage planted-cases \
-	store-flags dead-lane tx-skew rates rates-sustained rates-sweep rates-planted build clean
+	store-flags dead-lane tx-skew coverage-assertions rates rates-sustained rates-sweep rates-planted build clean
 short_args := +packets=$(BUILD)/short/packets.txt +dump=$(BUILD)/short/model.dump
 
 test: $(sim) $(BUILD)/short/packets.txt
@@ -214,6 +213,11 @@ dead-lane: $(sim) $(BUILD)/dead_lane/packets.txt
 tx-skew: $(sim) $(BUILD)/tx_skew/packets.txt
 	$(call run,tx_skew)
 	grep -q "^PASS top" $(BUILD)/tx_skew/run.log
+
+# the short run in a build of its own with line coverage and the design's assertions on
+coverage-assertions:
+	mkdir -p $(BUILD)/coverage_assertions/counts
+	$(MAKE) test BUILD=$(BUILD)/coverage_assertions MODEL=$(MODEL) COVERAGE=$(BUILD)/coverage_assertions/counts
 
 # every check of the new cases given a wrong expectation or a bench fault, four runs; each listed
 # message must appear and each run must fail

@@ -100,7 +100,7 @@ def main():
     top = f"{args.test}_tb"
     coverage = os.environ.get("COVERAGE")
     command = ["verilator", "--binary", "--timing", *WARNINGS, "-j", "4",
-               *(["--coverage-line", "--no-assert"] if coverage else []),
+               *(["--coverage-line"] if coverage else []),
                "--top-module", top, "-Mdir", str(build / "obj"), "-o", "sim",
                str(ROOT / "tb" / "wrap" / f"{top}.sv"), *map(str, sources)]
     if args.test == "lm_rom":

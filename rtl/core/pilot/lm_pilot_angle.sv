@@ -142,7 +142,9 @@ module lm_pilot_angle #(
       );
 
 `ifndef SYNTHESIS
-      always_comb begin
+      // checked at the clock edge, because an immediate check in always_comb can run before the
+      // adder chain has settled
+      always_ff @(posedge clk) begin
         cordic_pair expected;
         expected = cordic_step('{x: fx_t'(x[j]), y: fx_t'(y[j])}, I, cw[j], CORDIC_WIDTH);
         assert (x[j+1] == CORDIC_WIDTH'(expected.x) && y[j+1] == CORDIC_WIDTH'(expected.y))
