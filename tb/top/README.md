@@ -140,3 +140,13 @@ The rate runs of `make -C tb/top rates` are recorded in `runs/2026-12-21-rates` 
 
 The other checks failed once as follows. The store-flags run failed on the register file of commit 05994da's parent, whose 0x02 read the written value and whose 0x09 had no store flags, with `ring size in use after a write of 3 reads 3, expected 6`, `ring size in use with packet 0 in the ring reads 20000, expected 39321` and `store status 0x01 after the cut packet` (run on a clone of 6646be5 with that register file). The format error count, judged 0 in every run, failed in the resets run on the tx framer before commit 05994da, which counted the elements left over from the tx reset: `tx frame format errors: 588, expected 0` (a clone of 2442eeb with that framer). The trace run feeds its counter check the counts of the last window alone, as counters cleared by a repeat window would read, and it fails with `FAIL probe 0: 56 records captured and 0 dropped, 224 and 0 expected`. The rates script's two planted misses are in the run record. The trace comparison failed on the design before probe records carried their packet sequence (all 908 records read back under packet 0, `record 224 expected remod_x packet 1`), and a flipped bit in the words read back is caught in every `trace` run. The probe counters check failed on a wrong expectation that counted dump lines instead of records. The ring size run failed on the design before the register reached the store (`the store never ran full`), and the replay reset run before the replay FIFO counted a beat as read only when the core took it (packet 2 dropped, `core reset drops: 1, expected 0`). Two changes to `lm_host_usb_fifo`, made in a copy and undone, were caught on the pins: OE# never lowered gave `RD# low without OE#`, and the bus enable never raised gave `WR# low with the bus not driven by the fpga`. In the planted reset-mem run the reset, 2 us later, cut a write burst (7 words on each SDRAM), and a limit of zero undriven words caught it; the runs of the suite cut none, so the limit of 8 words per mem reset is not reached there.
 
+
+## Failed search, tx reset skew and assertions under coverage
+
+| Target | Packets | Case | Checks |
+|---|---|---|---|
+| `make -C tb/top dead-lane` | two packets back to back | lane 2 held low from power-up and let go when the supervisor leaves ALIGN after the failed search (`+dead_lane=2`) | rx LANE_STATE 2 and STATUS read over USB back to back, every 2 us, from the failure until STATUS shows the taps ready: bit 29 and bit 7 set before that result and clear after it, bit 29 clear on the other lanes; the packets then arrive as in `test` |
+| `make -C tb/top tx-skew` | four packets back to back | a 1 us tx reset once frame 1 of packet 1 has left, asserted after a core edge at which the core writes and the weight FIFO's read pointer seen on the write side is 1 to 258, with that pointer (`read_gray_seen`) held for one core cycle of the reset as a late reset of its synchronizer would (`+tx_reset_skew=1,1,1000`) | core 0x04 reads 0 over USB 20 us after the release; the tx reset checks of `resets` |
+| `make -C tb/top coverage-assertions` | the short run | built in a folder of its own with `--coverage-line` and the design's assertions on | as `test` |
+
+The weight FIFO overflow count of the core is judged 0 in every run, also after tx and mem resets, because a write lost to a flush is not an overflow.
