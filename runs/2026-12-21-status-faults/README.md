@@ -75,7 +75,8 @@ bench's coverage flags.
 
 The before runs used this bench on a copy of the tree with the RTL of
 `e70bb14`. On a clean clone of `c53723e`, `python3 scripts/run_suite.py
---suite build/suite_status.txt --jobs 2` ran link-smoke, link-planted
+--suite FILE --jobs 2`, with a suite file of these entries, ran link-smoke,
+link-planted
 (11 of 11 caught), top-level, top-level-faults, top-level-outage,
 top-level-planted-cases, top-level-resets, top-level-reset-mem,
 top-level-reset-mem-record, pilot-smoke, pilot-bench, pilot-bench-planted,
@@ -84,6 +85,12 @@ The resets, reset-mem and reset-mem-record runs now judge the weight
 overflow count, and it read 0 in each. `bash fpga/flow/synth.sh` on the same
 clone synthesizes the design (38,912 LUT4 and 60,106 flip-flops in Yosys's
 statistics).
+
+With the assertions on, `python3 scripts/coverage.py --jobs 2` on the same
+clone, with every entry of its list but the two new top-level ones (not yet in
+`tests/suite.txt`), ran all 40 entries without a failure or a fired assertion
+in 17 min 25 s: 96.38% of 5,822 RTL lines, 76 counts files, 109
+simulation-only lines left out.
 
 ## Out of context
 
