@@ -102,6 +102,18 @@ window_sequence_packets := --packet "mode=1,3 symbols=1 snr=30" --packet "mode=4
 window_sequence_gaps := 1,3,0,0,3
 window_sequence_args := +window_sequence
 
+# start-up with lane 2 held low until the first tap search has failed, rx registers read over usb
+dead_lane_packets := --packet "mode=2,3 symbols=2 snr=30" --packet "mode=4,5 symbols=2 snr=32"
+dead_lane_gaps := 1,0,3
+dead_lane_args := +dead_lane=2
+
+# tx reset for 1 us while the core writes a frame after frame 1 of packet 1 has left, the reset
+# reaching the weight fifo's read pointer synchronizer a core cycle late
+tx_skew_packets := --packet "mode=2,3 symbols=3 snr=30" --packet "mode=4,5 symbols=4 snr=32" \
+	--packet "mode=3,5 symbols=3 snr=32" --packet "mode=1,3 symbols=2 snr=30"
+tx_skew_gaps := 1,0,0,0,3
+tx_skew_args := +tx_reset_skew=1,1,1000
+
 rtl_sources := $(shell sed -n 's|^\([^/ ].*\.sv\)$$|$(ROOT)/\1|p' $(ROOT)/fpga/flow/files.f | grep -v ecp5_cells.sv)
 models := $(filter-out %_tb.sv,$(wildcard $(ROOT)/fpga/sim/*.v))
 bench_sv := $(CURDIR)/lvds_source.sv $(CURDIR)/lvds_sink.sv $(CURDIR)/sdram_model.sv $(CURDIR)/usb_host.sv \
@@ -110,13 +122,12 @@ bench_cpp := $(CURDIR)/tb_top.cpp $(ROOT)/tb/sdram/sdram_device.cpp
 sim := $(BUILD)/obj/tb_top
 DEFINES ?=
 
-# line coverage when COVERAGE names a folder for the counts, a file a run, design
-# assertions off
-coverage := $(if $(COVERAGE),--coverage-line --no-assert --build-jobs 4)
+# line coverage when COVERAGE names a folder for the counts, a file a run
+coverage := $(if $(COVERAGE),--coverage-line --build-jobs 4)
 coverage_run := $(if $(COVERAGE),+verilator+coverage+file+$$(mktemp -u $(COVERAGE)/tb_top-XXXXXX.dat))
 
 .PHONY: test long faults full planted trace ring resets reset-mem reset-mem-record replay-reset outage planted-cases \
-	store-flags window-sequence rates rates-sustained rates-sweep rates-planted build clean
+	store-flags window-sequence dead-lane tx-skew coverage-assertions rates rates-sustained rates-sweep rates-planted build clean
 short_args := +packets=$(BUILD)/short/packets.txt +dump=$(BUILD)/short/model.dump
 
 test: $(sim) $(BUILD)/short/packets.txt
@@ -205,6 +216,19 @@ store-flags: $(sim) $(BUILD)/store_flags/packets.txt
 window-sequence: $(sim) $(BUILD)/window_sequence/packets.txt
 	$(call run,window_sequence)
 	grep -q "^PASS top" $(BUILD)/window_sequence/run.log
+
+dead-lane: $(sim) $(BUILD)/dead_lane/packets.txt
+	$(call run,dead_lane)
+	grep -q "^PASS top" $(BUILD)/dead_lane/run.log
+
+tx-skew: $(sim) $(BUILD)/tx_skew/packets.txt
+	$(call run,tx_skew)
+	grep -q "^PASS top" $(BUILD)/tx_skew/run.log
+
+# the short run in a build of its own with line coverage and the design's assertions on
+coverage-assertions:
+	mkdir -p $(BUILD)/coverage_assertions/counts
+	$(MAKE) test BUILD=$(BUILD)/coverage_assertions MODEL=$(MODEL) COVERAGE=$(BUILD)/coverage_assertions/counts
 
 # every check of the new cases given a wrong expectation or a bench fault, four runs; each listed
 # message must appear and each run must fail

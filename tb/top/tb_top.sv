@@ -70,9 +70,12 @@ module tb_top;
   logic        usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
   logic [3:0]  led;
 
+  // lanes that the run holds low on their way to the pins
+  logic [8:0] lanes_held_low = '0;
+
   lm_fpga_top dut (
     .ref_clk, .board_reset_n,
-    .rx_clk_p, .rx_lane_p,
+    .rx_clk_p, .rx_lane_p(rx_lane_p & ~lanes_held_low),
     .tx_clk_p, .tx_lane_p,
     .sdram_a_clk, .sdram_a_cs_n, .sdram_a_ras_n, .sdram_a_cas_n, .sdram_a_we_n,
     .sdram_a_ba, .sdram_a_addr, .sdram_a_dq,
@@ -146,12 +149,9 @@ module tb_top;
       tb_fail($sformatf("%s: %0d, expected %0d", name, value, expected));
   endtask
 
-  // a tx or mem reset makes the core drop weight writes, which the Interface chapter does not count
-  // or exclude, so they are not judged; the tx framer drops the elements before the next START
-  // without a format error (Link chapter, Transmit)
+  // weight writes lost to a tx or mem reset are not overflows, and the tx framer drops the elements
+  // before the next START without a format error (Link chapter, Transmit)
   task automatic counters();
-    bit other_resets;
-    other_resets = tx_resets + mem_resets > 0;
     counter("store full drops", longint'(`TB_TOP.store_full_drops), tb_store_drops());
     if (ring_limited && !ring_fill_unchecked && `TB_TOP.store_full_drops == 0)
       tb_fail("the store never ran full with the ring limited");
@@ -161,7 +161,7 @@ module tb_top;
             mem_resets > 0 ? tb_packets_from(resumed_from) + longint'(plant) : -1);
     counter("replayed packets", longint'(`TB_TOP.replayed_packets), mem_resets > 0 ? tb_packets_from(resumed_from) : -1);
     counter("core packet drops", longint'(`TB_TOP.packet_drop_count), mem_resets > 0 ? -1 : 0);
-    counter("weight fifo overflows", longint'(`TB_TOP.weight_overflow_count), other_resets ? -1 : 0);
+    counter("weight fifo overflows", longint'(`TB_TOP.weight_overflow_count), 0);
     counter("core mode errors", longint'(`TB_TOP.mode_error), 0);
     counter("core step stall, most cycles", longint'(`TB_TOP.step_stall_max));
     counter("core slots", longint'(`TB_TOP.slot_count));
@@ -970,6 +970,132 @@ module tb_top;
       scenarios--;
     end
 
+  // A start-up search with one lane held low fails. From then until the next search gives its
+  // result, rx STATUS bit 7 and bit 29 of that lane's LANE_STATE must read set (Link chapter,
+  // Registers); the lane is let go when the supervisor leaves ALIGN, so the next search succeeds and
+  // both must read clear once STATUS shows the taps ready. Each pair reads LANE_STATE before STATUS,
+  // so a pair whose STATUS shows the taps not yet ready was read wholly before that result.
+  localparam int SUPERVISOR_WAIT_CLOCK = 1, SUPERVISOR_ALIGN = 8;
+
+  int     dead_lane = -1, dead_held = 0, dead_wrong = 0, dead_cleared = 0;
+  longint dead_failed_ps = -1;
+
+  initial
+    if ($value$plusargs("dead_lane=%d", dead_lane)) begin
+      lanes_held_low[dead_lane] = 1'b1;
+      while (int'(`TB_TOP.supervisor.state) != SUPERVISOR_ALIGN)
+        #100000;
+      while (int'(`TB_TOP.supervisor.state) == SUPERVISOR_ALIGN)
+        #100000;
+      dead_failed_ps = $time;
+      $display("%10.3f us  supervisor left ALIGN for state %0d with lane %0d held low", $time / 1.0e6,
+               int'(`TB_TOP.supervisor.state), dead_lane);
+      if (int'(`TB_TOP.supervisor.state) != SUPERVISOR_WAIT_CLOCK || `TB_TOP.supervisor.need_search !== 1'b1)
+        tb_fail($sformatf("the search with lane %0d held low did not fail", dead_lane));
+      lanes_held_low = '0;
+    end
+
+  initial
+    if ($test$plusargs("dead_lane")) begin
+      logic [31:0] lane_value, status_value, value;
+      longint      issued;
+      int          status;
+      bit          others_read;
+      #(20 * 1000000);
+      others_read = 1'b0;
+      while (dead_cleared < 2 && $time < 2000 * 1000000) begin
+        issued = $time;
+        host.read_register(RX, 8'h20 + dead_lane, lane_value, status);
+        if (status != 0) tb_fail($sformatf("usb: LANE_STATE read ended with status %0d", status));
+        host.read_register(RX, 8'h00, status_value, status);
+        if (status != 0) tb_fail($sformatf("usb: STATUS read ended with status %0d", status));
+        if (dead_failed_ps < 0 || issued <= dead_failed_ps) begin
+          #(2 * 1000000);
+          continue;
+        end
+        if (status_value[9]) begin
+          if (status_value[7] || (dead_cleared > 0 && lane_value[29])) begin
+            tb_fail($sformatf("rx STATUS 0x%08x, LANE_STATE %0d 0x%08x after the next search chose its taps",
+                              status_value, dead_lane, lane_value));
+            dead_wrong++;
+          end
+          dead_cleared++;
+        end else if (status_value[7] && lane_value[29]) begin
+          dead_held++;
+          if (!others_read) begin
+            for (int l = 0; l < 9; l++) begin
+              host.read_ok(RX, 8'h20 + l, value);
+              if (l != dead_lane && value[29])
+                tb_fail($sformatf("rx LANE_STATE %0d 0x%08x shows a failed search on a good lane", l, value));
+            end
+            others_read = 1'b1;
+          end
+        end else begin
+          if (dead_wrong == 0)
+            tb_fail($sformatf("rx STATUS 0x%08x, LANE_STATE %0d 0x%08x %0.2f us after the failed search, before the next result",
+                              status_value, dead_lane, lane_value, (issued - dead_failed_ps) / 1.0e6));
+          dead_wrong++;
+        end
+        #(2 * 1000000);
+      end
+      tb_note("rx reads with the failed search held", dead_held);
+      tb_note("rx reads without it before the next result", dead_wrong);
+      tb_note("rx reads after the next result", dead_cleared);
+      if (dead_held == 0 || dead_wrong > 0 || dead_cleared < 2)
+        tb_fail($sformatf("rx failed search: %0d reads held it, %0d lost it, %0d after the next result",
+                          dead_held, dead_wrong, dead_cleared));
+    end
+
+  // A tx reset while the core writes a frame, with the reset reaching the weight FIFO's read pointer
+  // synchronizer a core cycle after the write counter, as a skewed reset tree may. It is asserted
+  // after a core edge at which the core writes and the pointer seen on the write side is 1 to 258,
+  // so that the write counter cleared alone gives a count of 254 or more. Core 0x04 must read 0.
+  int tx_skew_packet, tx_skew_tag, tx_skew_ns;
+
+  function automatic int gray_to_binary(input logic [8:0] gray);
+    logic [8:0] binary;
+    binary[8] = gray[8];
+    for (int b = 7; b >= 0; b--) binary[b] = binary[b + 1] ^ gray[b];
+    return int'(binary);
+  endfunction
+
+  initial
+    if ($test$plusargs("tx_reset_skew")) begin
+      string       argument;
+      logic [8:0]  pointer_seen;
+      logic [31:0] value;
+      longint      asserted;
+      void'($value$plusargs("tx_reset_skew=%s", argument));
+      if ($sscanf(argument, "%d,%d,%d", tx_skew_packet, tx_skew_tag, tx_skew_ns) != 3)
+        tb_fail($sformatf("bad tx reset skew %s", argument));
+      scenarios++;
+      wait (start_packets);
+      while (tb_frame_seen(tx_skew_packet, tx_skew_tag) == 0)
+        #100000;
+      do begin
+        @(posedge `TB_CORE.clk);
+        #500;
+        pointer_seen = `TB_TOP.weight_fifo.read_gray_seen;
+      end while (!(`TB_CORE.writer.write != '0 && gray_to_binary(pointer_seen) >= 1 &&
+                   gray_to_binary(pointer_seen) <= 258));
+      assert_reset(TX, tx_skew_ns);
+      asserted = $time;
+      force `TB_TOP.weight_fifo.read_gray_seen = pointer_seen;
+      @(posedge `TB_CORE.clk);
+      #1000;
+      release `TB_TOP.weight_fifo.read_gray_seen;
+      $display("%10.3f us  weight fifo read pointer %0d held on the write side for a core cycle of the tx reset",
+               $time / 1.0e6, gray_to_binary(pointer_seen));
+      #(longint'(tx_skew_ns) * 1000 - ($time - asserted));
+      release_reset(TX);
+      #(20 * 1000000);
+      host.read_ok(CORE, 8'h04, value);
+      tb_note("usb read of core 0x04 after the tx reset", longint'(value));
+      if (value != 0)
+        tb_fail($sformatf("usb: core 0x04 reads 0x%08x after the tx reset, expected 0", value));
+      scenarios--;
+    end
+
   // run
   string  packets, dump, clock_losses, slips;
   int     flip_frame, bound_cycles, timed_out, ready_periods;
@@ -989,7 +1115,8 @@ module tb_top;
     if ($value$plusargs("trace_windows=%s", trace_argument)) parse_windows(trace_argument);
     trace_readout = $value$plusargs("trace_out=%s", trace_out);
     use_host = ring_register > 0 || trace_probe.size() > 0 || $test$plusargs("domain_reset") ||
-               $test$plusargs("replay_reset") || $test$plusargs("rx_poll") || store_flags;
+               $test$plusargs("replay_reset") || $test$plusargs("rx_poll") || store_flags ||
+               $test$plusargs("tx_reset_skew");
     if (tb_init(packets, dump, flip_frame, bound_cycles, CORE_PERIOD_PS, clock_losses, slips) != 0) begin
       $display("FAIL top: bench set-up");
       $fatal(1);
