@@ -27,7 +27,11 @@ module lm_rx_framer
   output logic             overflow
 );
 
+  // a descriptor gives the SYNC or BADSYNC of a sync slot, or a record's WORD entries, its END or
+  // both
   typedef struct packed {
+    logic             words;
+    logic             closing;
     logic             badsync;
     logic [1:0]       record_type;
     logic             half;
@@ -133,9 +137,13 @@ module lm_rx_framer
     else
       fill_busy <= half_busy[fill_half];
 
-  // descriptor queue, two deep
-  descriptor_t queue [2];
-  logic [1:0]  queue_count;
+  // descriptor queue, two periods deep
+  localparam int QUEUE_DEPTH = 6;
+
+  descriptor_t queue [QUEUE_DEPTH];
+  logic [2:0]  queue_count;
+  logic        words_sent;
+  logic        accept;
   logic        push;
   descriptor_t push_value;
   logic        push_q;
@@ -196,39 +204,65 @@ module lm_rx_framer
       end
     end
 
-  // the three sources of a descriptor are registered apart and merged a cycle later. they are at
+  // A SYNC is queued as soon as its sync slot is judged and a record's words from the column of word
+  // WORDS_FROM on, before its check words, so that a packet's last END and the SYNC that commits it
+  // reach the record FIFO early in the next period. Stored word 31, the last to be filled, is written
+  // five cycles after the column of decision word 128 and read 36 cycles after the column of word
+  // WORDS_FROM, so 15 cycles later.
+  localparam int WORDS_FROM = 124;
+
+  logic words_due;
+
+  assign words_due = column_step && index == 8'(WORDS_FROM - 1) && !all_checks && record_type != RECORD_IDLE;
+
+  // the four sources of a descriptor are registered apart and merged a cycle later. they are at
   // least a cycle apart, because columns come every fourth cycle
   logic        close_push;
-  logic        badsync_push;
+  logic        slot_push;
+  logic        words_push;
   logic        complete_push;
   descriptor_t close_value;
-  descriptor_t badsync_value;
+  descriptor_t slot_value;
+  descriptor_t words_value;
   descriptor_t complete_value;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       close_push     <= 1'b0;
-      badsync_push   <= 1'b0;
+      slot_push      <= 1'b0;
+      words_push     <= 1'b0;
       complete_push  <= 1'b0;
       close_value    <= '0;
-      badsync_value  <= '0;
+      slot_value     <= '0;
+      words_value    <= '0;
       complete_value <= '0;
     end else begin
       // record cut short
       close_push                 <= closes_open_record && record_armed && enable;
+      close_value.words          <= !words_sent && record_type != RECORD_IDLE;
+      close_value.closing        <= 1'b1;
       close_value.badsync        <= 1'b0;
       close_value.record_type    <= record_type;
       close_value.half           <= fill_half;
       close_value.good           <= 1'b0;
       close_value.lanes          <= ~checks_seen;
 
-      badsync_push               <= opens && any_fail && enable;
-      badsync_value              <= '0;
-      badsync_value.badsync      <= 1'b1;
-      badsync_value.lanes        <= lane_fail;
+      slot_push                  <= opens && enable;
+      slot_value                 <= '0;
+      slot_value.badsync         <= any_fail;
+      slot_value.record_type     <= reference_type;
+      slot_value.lanes           <= lane_fail;
+
+      words_push                 <= words_due && record_armed && enable;
+      words_value                <= '0;
+      words_value.words          <= 1'b1;
+      words_value.record_type    <= record_type;
+      words_value.half           <= fill_half;
 
       complete_push              <= column_step && all_checks &&
                                     record_armed && enable;
+      complete_value.words       <= !words_sent && record_type != RECORD_IDLE;
+      complete_value.closing     <= 1'b1;
       complete_value.badsync     <= 1'b0;
       complete_value.record_type <= record_type;
       complete_value.half        <= fill_half;
@@ -236,13 +270,15 @@ module lm_rx_framer
       complete_value.lanes       <= ~checks_good_next;
     end
 
-  assign push       = close_push || badsync_push || complete_push;
-  assign push_value = close_push ? close_value : badsync_push ? badsync_value : complete_value;
+  assign push       = close_push || slot_push || words_push || complete_push;
+  assign push_value = close_push ? close_value : slot_push ? slot_value :
+                      words_push ? words_value : complete_value;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       in_record        <= 1'b0;
       index            <= '0;
+      words_sent       <= 1'b0;
       record_type      <= RECORD_IDLE;
       fill_half        <= 1'b0;
       record_armed     <= 1'b0;
@@ -283,12 +319,12 @@ module lm_rx_framer
       overflow     <= 1'b0;
       buffer_write <= 1'b0;
 
-      if (push_q && queue_count == 2'd2)
+      if (push_q && !accept)
         overflow <= 1'b1;
 
       if (release_half)
         half_busy[release_which] <= 1'b0;
-      if (push_q && queue_count != 2'd2 && !push_value_q.badsync && push_value_q.record_type != RECORD_IDLE)
+      if (accept && push_value_q.words)
         half_busy[push_value_q.half] <= 1'b1;
       if (!enable)
         half_busy <= '0;
@@ -306,6 +342,7 @@ module lm_rx_framer
       // period start
       if (opens) begin
         index            <= '0;
+        words_sent       <= 1'b0;
         sync_event       <= 1'b1;
         sync_good        <= !any_fail;
         sync_record_type <= reference_type;
@@ -330,6 +367,8 @@ module lm_rx_framer
           in_record <= 1'b0;
       end else if (column_step) begin
         index       <= index + 8'd1;
+        if (words_due)
+          words_sent <= 1'b1;
         checks_seen <= checks_seen_next;
         checks_good <= checks_good_next;
 
@@ -406,33 +445,22 @@ module lm_rx_framer
       push_value_q <= push_value;
     end
 
+  assign accept = push_q && queue_count != 3'(QUEUE_DEPTH);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       queue_count <= '0;
-      queue[0]    <= '0;
-      queue[1]    <= '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        queue[i] <= '0;
     end else if (!enable) begin
       queue_count <= '0;
     end else begin
-      case ({push_q && queue_count != 2'd2, pop})
-        2'b10: begin
-          queue[queue_count[0]] <= push_value_q;
-          queue_count           <= queue_count + 2'd1;
-        end
-        2'b01: begin
-          queue[0]    <= queue[1];
-          queue_count <= queue_count - 2'd1;
-        end
-        2'b11: begin
-          if (queue_count == 2'd1)
-            queue[0] <= push_value_q;
-          else begin
-            queue[0] <= queue[1];
-            queue[1] <= push_value_q;
-          end
-        end
-        default: ;
-      endcase
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        if (accept && 3'(i) == queue_count - 3'(pop))
+          queue[i] <= push_value_q;
+        else if (pop && i < QUEUE_DEPTH - 1)
+          queue[i] <= queue[i + 1];
+      queue_count <= queue_count + 3'(accept) - 3'(pop);
     end
 
   // record buffer, two halves
@@ -460,7 +488,7 @@ module lm_rx_framer
   );
 
   // emitter
-  typedef enum logic [2:0] {E_IDLE, E_BADSYNC, E_SYNC, E_WORDS, E_END} emit_state_t;
+  typedef enum logic [2:0] {E_IDLE, E_BADSYNC, E_SYNC, E_FETCH, E_WORDS, E_END} emit_state_t;
 
   emit_state_t emit_state;
   descriptor_t current;
@@ -488,7 +516,7 @@ module lm_rx_framer
   assign take      = enable && ready && (emit_state == E_BADSYNC || emit_state == E_SYNC ||
                                            emit_state == E_WORDS || emit_state == E_END);
   assign write_now = (out_valid || spill_valid) && !record_full;
-  assign pop       = emit_state == E_IDLE && queue_count != 2'd0 && enable;
+  assign pop       = emit_state == E_IDLE && queue_count != '0 && enable;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -515,8 +543,7 @@ module lm_rx_framer
 
   // read address one word ahead
   assign buffer_read_address = {current.half, next_read};
-  assign buffer_read         = ready && ((emit_state == E_SYNC && current.record_type != RECORD_IDLE) ||
-                                         (emit_state == E_WORDS && !last_word));
+  assign buffer_read         = ready && (emit_state == E_FETCH || (emit_state == E_WORDS && !last_word));
   assign buffer_output       = emit_state == E_WORDS && ready;
   assign release_half        = emit_state == E_WORDS && ready && last_word;
   assign release_which       = current.half;
@@ -545,7 +572,11 @@ module lm_rx_framer
           if (pop) begin
             next_read  <= '0;
             current    <= head;
-            if (head.badsync)
+            if (head.words)
+              emit_state <= E_FETCH;
+            else if (head.closing)
+              emit_state <= E_END;
+            else if (head.badsync)
               emit_state <= E_BADSYNC;
             else
               emit_state <= E_SYNC;
@@ -566,12 +597,15 @@ module lm_rx_framer
             out_head    <= {epoch, ENTRY_SYNC, 2'b00, current.record_type};
             out_is_word <= 1'b0;
             out_other   <= '0;
-            word        <= '0;
-            last_word   <= 1'b0;
-            if (current.record_type == RECORD_IDLE)
-              emit_state <= E_END;
-            else
-              emit_state <= E_WORDS;
+            emit_state  <= E_IDLE;
+          end
+
+        // first word into the buffer's read latch
+        E_FETCH:
+          if (ready) begin
+            word       <= '0;
+            last_word  <= 1'b0;
+            emit_state <= E_WORDS;
           end
 
         E_WORDS:
@@ -581,8 +615,10 @@ module lm_rx_framer
             out_is_word <= 1'b1;
             word        <= word + 8'd1;
             last_word   <= word == 8'(STORED_WORDS - 2);
-            if (last_word)
+            if (last_word && current.closing)
               emit_state <= E_END;
+            else if (last_word)
+              emit_state <= E_IDLE;
           end
 
         E_END:

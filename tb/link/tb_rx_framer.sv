@@ -121,6 +121,25 @@ module tb_rx_framer;
   logic [63:0] record_words [160];
   int  record_type;
 
+  // cycles from each armed sync slot to its SYNC or BADSYNC entry
+  longint cycle = 0;
+  longint slot_cycles [$];
+  longint sync_wait, sync_wait_max;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (sync_event && armed)
+      slot_cycles.push_back(cycle);
+    if (record_write && (record_data[70:68] == ENTRY_SYNC || record_data[70:68] == ENTRY_BADSYNC) &&
+        slot_cycles.size() != 0) begin
+      sync_wait = cycle - slot_cycles.pop_front();
+      if (sync_wait > sync_wait_max)
+        sync_wait_max = sync_wait;
+    end
+    if (!enable)
+      slot_cycles.delete();
+  end
+
   function automatic void check_record();
     // find the period whose stored words match
     bit found;
@@ -197,7 +216,7 @@ module tb_rx_framer;
   task automatic clear_counts();
     syncs = 0; ends = 0; badsyncs = 0; good_ends = 0; bad_ends = 0;
     records_checked = 0; word_mismatches = 0; idle_syncs = 0; order_errors = 0; epoch_errors = 0;
-    overflows = 0;
+    overflows = 0; sync_wait_max = 0;
   endtask
 
   initial begin
@@ -233,6 +252,8 @@ module tb_rx_framer;
     check(badsyncs == 0 && bad_ends == 0, "no BADSYNC or bad END on a clean link");
     check(records_checked >= 10 && word_mismatches == 0, "stored words in stored order");
     check(order_errors == 0 && epoch_errors == 0, "entry order and epoch");
+    $display("clean run: SYNC written at most %0d cycles after its sync slot", sync_wait_max);
+    check(sync_wait_max <= 80, "SYNC within 80 cycles of its sync slot");
 
     // a stalled fifo delays but loses nothing
     clear_counts();

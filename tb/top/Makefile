@@ -275,3 +275,25 @@ $(sim): $(rtl_sources) $(models) $(bench_sv) $(bench_cpp) $(CURDIR)/tb_paths.svh
 
 clean:
 	rm -rf $(BUILD)
+
+# Four packets back to back, A (packet 2) and B (packet 3) of one to three data records, then two
+# more after a long idle stretch. The forwarded clock stops in B's header record at word W, that is
+# W x 26.7 ns after the first bit of B's sync word, for NS ns, one run per stop W,NS. A must be
+# replayed whole and B alone counted as a link drop.
+following_sync_packets := --packet "mode=2,3 symbols=4 snr=30" --packet "mode=4,5 symbols=1 snr=32" \
+	--packet "mode=3,5 symbols=2 snr=32" --packet "mode=1,3 symbols=3 snr=30" \
+	--packet "mode=4,8 symbols=2 snr=35" --packet "mode=2,4 symbols=1 snr=30"
+following_sync_gaps := 1,0,0,0,14,0,3
+following_sync_stops := 23,42000 45,10000 68,2000 90,30000 112,20000
+
+.PHONY: following-sync
+following-sync: $(sim) $(BUILD)/following_sync/packets.txt
+	set -e; cd $(ROOT); for stop in $(following_sync_stops); do \
+		word=$${stop%,*}; log=$(BUILD)/following_sync/run_$$word.log; \
+		$(sim) +packets=$(BUILD)/following_sync/packets.txt +dump=$(BUILD)/following_sync/model.dump \
+			+clock_loss=3,0,$$stop +rx_poll $(coverage_run) > $$log || true; \
+		grep -E "^(link fault|frames:|packets dropped)" $$log || true; \
+		if grep -q "^PASS top" $$log; then echo "PASS stop at word $$word"; \
+		else grep "^ERROR" $$log | head -5; echo "FAIL stop at word $$word (log in $$log)"; exit 1; fi; \
+	done
+	@echo "PASS following-sync: packet 2 replayed whole and packet 3 alone counted at every stop"
