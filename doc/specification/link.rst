@@ -122,9 +122,13 @@ that loses lock empties all FIFOs until every lane is locked again.
 Record framing
 --------------
 
-The framer works on whole record periods and writes the entries of a
-period after its last CRC word has arrived, which is word 129 of the
-decision lane, or word 1 for an idle record. A period gives exactly one of:
+The framer judges the sync slot of each record period as its column
+arrives and queues the period's SYNC or BADSYNC at once. The WORD entries of
+a header, HT-LTF or data record are queued from the column of word 124 on,
+before its CRC words, and its END once the last CRC word has arrived, which
+is word 129 of the decision lane, or word 1 for an idle record. Entries
+leave in the order in which they were queued, and a period gives exactly
+one of:
 
 * SYNC (information = record type), the 160 WORD entries of a header,
   HT-LTF or data record in stored order, and END with data bit 0 set when
@@ -141,10 +145,20 @@ Stored words are assembled as the Formats chapter states. Sample column
 fourth decision word completes one of words 0 to 31. The words go into one
 half of a two-half record buffer (``lm_sram_dp``, 512 x 64, four DP16KD read
 through their output registers), while the other half is read out to the
-FIFO. A period's entries therefore leave between word 129 of that period and
-about word 21 of the next. All
-other fields of SYNC, END and BADSYNC entries are zero, and every entry
-carries the epoch bit as the supervisor sets it.
+FIFO. Stored word 31, the last to be filled, is written five cycles after
+the column of decision word 128. The emitter reads one word per cycle, and
+its read of word 31 comes 36 cycles after the column of word 124, which is
+15 cycles after the write. A record's WORD entries therefore leave between
+word 124 of its period and about word 16 of the next, its END follows them,
+and the next period's SYNC or BADSYNC follows the END. All other fields of
+SYNC, END and BADSYNC entries are zero, and every entry carries the epoch
+bit as the supervisor sets it.
+
+A packet commits at the SYNC that follows its last record (Packet store
+chapter). That SYNC is written right behind the packet's last END, so both
+are in the record FIFO at most 64 rx_sclk cycles after the next sync slot
+is judged (framer testbench, ``bash tb/link/run_smoke.sh tb_rx_framer`` at
+commit b0dbbb8), and a link fault from then on finds the packet whole.
 
 The FIFO write port is ``record_write``, ``record_data`` and
 ``record_full``. An entry is written when ``record_write`` is high, which is
@@ -153,11 +167,12 @@ port has a spill register behind it. An entry that finds the FIFO full
 moves there while the next one is taken, and the FIFO is given the spill
 register first. The emitter therefore stops on registered state, one entry
 after the FIFO fills, and ``record_full`` reaches only the two registers. A
-full FIFO stalls the framer. When a
-record period ends while both buffer halves or both places of the two-deep
-period queue are still taken, the framer raises ``overflow``, which the
-supervisor treats as lost framing. At the specified rates this does not
-happen.
+full FIFO stalls the framer. The framer raises ``overflow``, which the
+supervisor treats as lost framing, when a header, HT-LTF or data record
+begins while the buffer half that it would fill is still being read out, or
+when the queue of entries still to be written is full. That queue holds six
+groups (the SYNC or BADSYNC, the WORD entries and the END of two periods).
+At the specified rates neither happens.
 
 Nothing is written while ``enable`` is low. A period is written only if
 ``enable`` was high at its sync slot, so the first entry after a retrain is

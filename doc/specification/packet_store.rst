@@ -216,8 +216,13 @@ later returns the packet's data. A second commit while one is pending
 replaces the pending pointer, which also covers the first packet.
 
 The commit needs every record of the packet good on all nine lanes and the
-following sync word. A slip in the last record (a bad END) or a link fault
-before the next SYNC therefore aborts the packet.
+following sync word. A slip in the last record (a bad END), or a link fault
+before the framer has written the next SYNC, therefore aborts the packet.
+The framer writes that SYNC as soon as the sync slot is judged, right behind
+the packet's last END (Link chapter, Record framing). A packet that has
+arrived whole therefore commits when the forwarded clock stops 0.6 us or
+more after the first bit of the following sync word (``make -C tb/top
+following-sync`` at commit b0dbbb8, stops at 0.61 to 2.99 us).
 
 Abort
 ~~~~~
@@ -468,7 +473,7 @@ read request and the returning read, ``end_queue``, the taken count, the
 core reset sequence and the drop accounting, with the stall and the
 registered values listed under Cycle timing.
 
-.. list-table:: Model sizes and results (this machine, 15 threads)
+.. list-table:: Model sizes and results (``make -C formal/murphi`` at commit b0dbbb8, 15 threads)
    :header-rows: 1
 
    * - Model
@@ -481,21 +486,23 @@ registered values listed under Cycle timing.
        replay FIFO 2 records, 4 sequence numbers
      - 13,015,808
      - 61,433,744
-     - 157 to 182 s
+     - 220 to 267 s
    * - ``store_pipeline``
      - ``ring_size`` 3 in 4 physical records, packets of 1 or 2 records,
        record FIFO 1 entry, write buffer 2 records, read latency 1 cycle,
        3 sequence numbers
      - 1,625,706
      - 10,934,010
-     - 70 to 95 s
+     - 83 to 107 s
 
 The sizes are the smallest at which the requests meet: a second packet is
 refused while the first is held, a packet wraps with the ring full, the
 reader runs ahead into the next packet while the core is still in the
 previous one, and a commit is pending while further writes are buffered.
-The times are those of three runs each on a machine shared with other
-jobs, and most of each goes into the liveness proof.
+Both models found no error. The times are those of two runs on a machine
+shared with other jobs, in the slower of which the message model came
+within 33 s of the five-minute limit. Most of each goes into the liveness
+proof.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,6 +537,13 @@ therefore:
 * raises a core reset only while the reader holds records and no flush is
   pending;
 * has no BADSYNC in place of a header.
+
+Neither model contains the time from a sync word on the pins to its SYNC
+entry. The message model writes a period's SYNC as the period begins, and
+the framer writes it once the sync slot is judged and the entries before it
+have left (Link chapter, Record framing). A link fault in that time loses
+the packet before the sync word, and the top-level ``following-sync`` run
+shows that time to be under 0.6 us (Commit).
 
 The message model has the write-pointer crossing with any delay. The
 three-cycle wait in the drain is a pipeline figure that neither model

@@ -65,6 +65,7 @@ A run fails on any of these, on an assertion in the design, on a time-out, and w
 | `make -C tb/top replay-reset` | four packets back to back | core reset for 1 us with the header beat of packet 2 waiting at the replay port |
 | `make -C tb/top outage` | a packet, five shortest packets and a last packet, the first six back to back | forwarded clock stopped for 61 us from 4 us into packet 1, so that packets 1 to 4 overlap the outage |
 | `make -C tb/top store-flags` | packets 0 and 1 back to back, packet 1 cut after its second HT-LTF record, packets 2 to 19 left out, packets 20 and 21 | ring size 3, 65,535 and, with packet 0 in the ring, 20,000 written over USB |
+| `make -C tb/top following-sync` | six packets, the first four back to back, the last two after 14 idle periods | forwarded clock stopped in the header record of packet 3 at words 23, 45, 68, 90 and 112 (0.61 to 2.99 us after the first bit of its sync word) for 2 to 42 us, one run each; packet 2 must arrive whole and packet 3 alone be counted as a link drop |
 | `make -C tb/top planted-cases` | the `resets`, `reset-mem`, `outage` and `store-flags` runs with `+plant` | every check of these runs and of the ring size given a wrong expectation or a bench fault; each listed message must appear |
 | `make -C tb/top rates` | release runs outside CI (`rates.py`): two packets of 4,095 data records at half air rate with the whole ring, and 32 packets of 7 to 35 records at six offered loads with a ring of 64 records | two planted misses: the half load with a ring of 40 records, and one word read from SDRAM A with a flipped bit |
 
