@@ -80,7 +80,9 @@ them), the store bench, untimed, planted and planted-drain cases, the store
 smoke test, and the top-level short, long, faults, full-store, planted,
 trace, outage, replay-reset, store-flags and planted-cases runs, every weight
 frame bit-exact as before. `make -C tb/top following-sync AREA=tb_top_host`,
-the suite line proposed for the case, passed in 2 min 32 s.
+the suite line proposed for the case, passed in 2 min 32 s. The four-state
+run (`make -C tb/fourstate test`, 18 min 12 s) passed on `b0dbbb8`: 2,114,322
+samples over 250 us, 0 unknown, with no packets on the lanes.
 
 The Murphi models were run again (`make -C formal/murphi`). Their order of
 messages is unchanged: the message model already writes a period's SYNC as
@@ -93,8 +95,8 @@ two runs:
     store_messages: 13015808 states, 61433744 rules fired, 220 s, no error
     store_pipeline: 1625706 states, 10934010 rules fired, 83 s, no error
 
-The first run shared the machine with the suite of other work (load about
-7), the second less so (load about 2). `make -C formal/murphi mutants`
+The first run was made with the machine loaded by other jobs (load about
+7), the second with a load of about 2. `make -C formal/murphi mutants`
 caught all eight planted faults, among them the flush before the drain
 (`a complete packet followed by a good sync is aborted`, after 35,297
 states).
@@ -111,6 +113,11 @@ before figures of the rx link equal those of `runs/2026-12-21-link-ooc`.
 | `lm_rx_link` | 200.48 | 212.54 | 213.31 | 203.38 | 4,376, 4,472 | 3,364, 3,443 |
 | `lm_rx_framer` | 232.77 | 238.83 | 224.16 | 235.35 | 560, 662 | 793, 872 |
 
+With the hierarchy kept (`bash tb/link/lut_breakdown.sh`) the framer is
+637 LUT4 and 872 registers against 537 and 793, which puts the link at
+7,543 LUT4 against 7,443: the six-entry queue, the WORD group's push and
+the extra emitter state.
+
 All meet 200 MHz. The worst path of the rx link on seed 2 is now in the
 framer, 4.92 ns (1.29 ns logic, 3.62 ns routing) from `enable` through the
 queue's pop to the clock enable of a queue entry. On seed 1 it is the lane
@@ -119,9 +126,9 @@ CRC step, as before.
 ## Not checked
 
 A clock loss from B's sync word to 0.52 us after it still loses A, because
-A's words leave the rx domain at one entry per cycle after its last
-payload word. So does one in the idle tail of A's own last record, which
+A's words leave the rx domain at one entry per cycle from word 124 of its
+last record on. So does one in the idle tail of A's own last record, which
 the testbench counts as a fault in A. The sweep used one packet file and the
 default drift of the lane source. Not run: the full suite, the netlist smoke
-test, the four-state run, coverage, seeds 3 and 4, and the lockstep bench,
+test, coverage, seeds 3 and 4, and the lockstep bench,
 which now differs from every earlier revision in the framer's entry timing.
