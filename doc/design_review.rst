@@ -147,7 +147,9 @@ weight lane's multiplier design (Weights chapter).
        every entry already written and commits or aborts by the normal
        rules, and only then is the FIFO flushed and its pointers reset.
      - Store models, the case ``drain_commits_complete_packet`` in the
-       store bench, the supervisor smoke bench with a slow writer drain.
+       store bench, the supervisor smoke bench with a slow writer drain,
+       and the top-level ``following-sync`` run, which stops the forwarded
+       clock in the next packet's header record after its sync word.
    * - R13
      - No step produces weights for data symbols 1 and 2, whose decisions
        arrive too late, so the shortest packet returns no usable frame.
