@@ -456,7 +456,7 @@ module lm_rx_framer
       queue_count <= '0;
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++)
-        if (accept && 3'(i) == queue_count - 3'(pop))
+        if (accept && (pop ? 3'(i + 1) == queue_count : 3'(i) == queue_count))
           queue[i] <= push_value_q;
         else if (pop && i < QUEUE_DEPTH - 1)
           queue[i] <= queue[i + 1];
@@ -516,7 +516,7 @@ module lm_rx_framer
   assign take      = enable && ready && (emit_state == E_BADSYNC || emit_state == E_SYNC ||
                                            emit_state == E_WORDS || emit_state == E_END);
   assign write_now = (out_valid || spill_valid) && !record_full;
-  assign pop       = emit_state == E_IDLE && queue_count != '0 && enable;
+  assign pop       = emit_state == E_IDLE && queue_count != '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -132,3 +132,30 @@ the testbench counts as a fault in A. The sweep used one packet file and the
 default drift of the lane source. Not run: the full suite, the netlist smoke
 test, coverage, seeds 3 and 4, and the lockstep bench,
 which now differs from every earlier revision in the framer's entry timing.
+
+## Queue write select
+
+With the failed-search mask of `runs/2026-12-21-status-faults` in the same
+tree (merge of both at ac25077), the rx link placed at 217.25, 205.72, 207.13
+and 198.10 MHz on seeds 1 to 4, so seed 4 missed 200 MHz. Its worst path was
+the framer's queue, 5.05 ns from `enable` through the pop decision to the
+clock enable of a queue entry:
+
+    clk-to-q  0.40  0.40 Source framer.enable_TRELLIS_FF_Q.Q
+    routing   1.23  1.63 Net record_full_LUT4_C_1_Z[0] (44,30) -> (34,27)
+    ...
+    setup     0.00  5.05 Source framer.push_TRELLIS_FF_DI_Q_LUT4_A_Z_LUT4_D_Z_LUT4_Z_5_B_TRELLIS_FF_Q.CE
+    ERROR: Max frequency for clock 'rx_sclk': 198.10 MHz (FAIL at 200.00 MHz)
+
+The pop no longer carries `enable`, which the queue and the emitter already
+give priority, and each entry's write select compares the queue count with
+its own index, or its index plus one when a pop is taken, instead of with the
+count less the pop. Both changes leave the logic as it was. The link smoke
+test (7 of 7), the link planted faults and `make -C tb/top following-sync`
+pass after them.
+
+| `UNITS="lm_rx_link:200 lm_rx_framer:200" bash tb/link/synth_ooc.sh SEED` | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 |
+|---|---|---|---|---|---|
+| `lm_rx_link`, ac25077 | 217.25 | 205.72 | 207.13 | 198.10 | 4,494 |
+| `lm_rx_link`, write select | 219.06 | 215.42 | 214.50 | 209.56 | 4,484 |
+| `lm_rx_framer`, write select | 244.32 | 232.94 | 215.80 | 243.84 | 664 |
