@@ -29,7 +29,7 @@ FAULTS = [
      "written before its last read"),
     ("rtl/core/lm_core_slot.sv",
      [("ring_next <= ring_next == 2'd2 ? 2'd0", "ring_next <= ring_next == 2'd1 ? 2'd0")],
-     "more than the shortest slot"),
+     "more than the slot budget"),
     ("rtl/core/lm_core_slot.sv",
      [("slot_retired[s] + retire_count[s] == 6'(TONES))", "slot_retired[s] + retire_count[s] == 6'(TONES - 8))")],
      "retired for free descriptor"),

@@ -749,7 +749,7 @@ bool scenario_full(Bench& bench) {
   return bench.run(s, e, 13);
 }
 
-// many laps of a 24-record ring with the core at the shortest slot
+// many laps of a 24-record ring with the core taking a record every 352 cycles
 bool scenario_wrap(Bench& bench) {
   Script s;
   for (int k = 0; k < 24; ++k) {
@@ -856,7 +856,7 @@ bool scenario_waiting_soon(Bench& bench) {
   return bench.run(s, e, 39321);
 }
 
-// full offered load for 300 records with the core at the shortest slot, so a backlog builds
+// full offered load for 300 records with the core taking a record every 352 cycles, so a backlog builds
 bool scenario_rate(Bench& bench) {
   Script s;
   Expect e;
