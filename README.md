@@ -78,13 +78,13 @@ moved, since replaced).
 |---|---|---|
 | bit-exact fixed-point model, shared primitives | met | `model/`, `rtl/common/lm_fixed_pkg.sv` |
 | implementation loss at most 0.5 dB at 10% packet error over 500 channels | met | with the weight engine on multipliers: 0.32 dB for 4 streams of 256-QAM 3/4 (seed 1; 0.15 and -0.04 dB on seeds 2 and 3), -0.01 dB for 2 streams of 16-QAM 1/2 (`runs/2026-12-21-implementation-loss`, commit 7d06795) |
-| packet store model-checked before its RTL | met | 13.0 M and 1.6 M states, no error, eight planted faults caught (`make model`, Packet store chapter); not re-run after the store's edge registers of bd54742 (known issue 13) |
+| packet store model-checked before its RTL | met | 13.0 M and 1.6 M states, no error, eight planted faults caught (`make -C formal/murphi` at b0dbbb8, Packet store chapter, `runs/2026-12-21-link-fault-commit`); the models leave out the store's edge registers of bd54742 and the time from a sync word on the pins to its SYNC entry (known issue 13) |
 | every unit at full size, bit-exact with the model at its boundary | met | unit benches `tb/reenc`, `tb/lms`, `tb/pilot`, `tb/qr` (weight lane on multipliers, every output cycle checked), `tb/core_smoke`, `tb/host_smoke`, CI run 5c8ac9f |
 | weight lane at most 11,000 LUT4 and 67 MHz out of context | met | 8,632 LUT4, 53 MULT18X18D, 34 DP16KD, 89.8, 92.8, 86.5, 87.4 MHz on seeds 1 to 4 (attempt 15 of `runs/2026-12-20-qr-lane-ooc`, commit 1d138d5; 15,652 LUT4 and 73.8 to 75.8 MHz in attempt 12 with CORDIC) |
-| every unit a third above its clock out of context | met but for one seed | weight lane 86.5 to 92.8 MHz against 67 (attempt 15, 1d138d5); links rx 200.48 to 213.31 and tx 210.17 to 224.52 against 200 (`runs/2026-12-21-link-ooc`, ec2f532); core without the weight lanes 74.63 to 85.80 against 67 (`runs/2026-12-21-core-ooc`, 69c3ea0); host bridge usb 131.79 to 137.29 against 80, mem 179.95 to 195.08 against 167, tx 265.04 to 291.80 against 200, trace capture core 105.66 to 108.37 and mem 178.06 to 181.88 (`runs/2026-12-21-host-paths`, fc048b4 and 82b5e5b); packet store 166.1 to 176.6 against 167 (`runs/2026-12-21-paths-ooc`, seed 1 misses, known issue 5) |
+| every unit a third above its clock out of context | met but for one seed | weight lane 86.5 to 92.8 MHz against 67 (attempt 15, 1d138d5); links rx 209.56 to 219.06 against 200 (`runs/2026-12-21-link-fault-commit`, c018710), tx 210.17 to 224.52 against 200 (`runs/2026-12-21-link-ooc`, ec2f532), supervisor 166.06 to 176.99 against 166 (`runs/2026-12-21-status-faults`, c53723e); core without the weight lanes 74.63 to 85.80 against 67 (`runs/2026-12-21-core-ooc`, 69c3ea0); host bridge usb 131.79 to 137.29 against 80, mem 179.95 to 195.08 against 167, tx 265.04 to 291.80 against 200, trace capture core 105.66 to 108.37 and mem 178.06 to 181.88 (`runs/2026-12-21-host-paths`, fc048b4 and 82b5e5b), after the register mends core 102.87 and 106.24, mem 181.55 and 171.44 on seeds 1 and 2 (`runs/2026-12-21-register-faults`, 5927552); packet store 166.1 to 176.6 against 167 (`runs/2026-12-21-paths-ooc`, seed 1 misses, known issue 5) |
 | top-level testbench on the pins, bit-exact weights, n+2 loop | met | `tb/top`, CI run 5c8ac9f: 139 of 139 frames bit-exact in the long run (95 back-to-back data slots of 336 to 341 core cycles), smallest n+2 margin 131.67 core cycles against 368, largest latency 236.33 |
 | full-length runs sustain 8 M tone updates a second, drops only above half load | met in simulation | `runs/2026-12-21-rates` (commit 425054e): two packets of 4,095 data records back to back at half air rate, 8,192 frames bit-exact, 8.0003 M tone positions a second over the packet period and 9.38 M while records wait, slots 336 to 341 core cycles, smallest n+2 margin 131.33 cycles, no drop; sweep at loads 0.25, 0.488 and 0.5 without a drop, at 0.6, 0.75 and 1.0 with 4, 4 and 8 whole packets dropped and counted and every other packet bit-exact |
-| retrain within 100 us, only the packet in flight dropped | met in simulation | CI run 5c8ac9f: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four (`top-level-outage`); 63.3 us computed worst case (Link chapter) |
+| retrain within 100 us, only the packet in flight dropped | met in simulation | CI run 5c8ac9f: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four (`top-level-outage`); a complete packet is kept and only the next one dropped when the forwarded clock stops 0.6 to 3.0 us after the next packet's sync word (`top-level-following-sync`; 21 stop points from 0.53 to 3.01 us in `runs/2026-12-21-link-fault-commit`, b0dbbb8), but not within about 0.52 us of it (known issue 12); 63.3 us computed worst case (Link chapter) |
 | each domain reset alone in mid-traffic, first access after it | met | core, tx, usb and mem resets alone, a mem reset inside a replay record, a core reset with the next header waiting, CI run 5c8ac9f |
 | SDRAM efficiency at least 70% at full offered load | met | 96.1% (`sdram-efficiency`, SDRAM chapter) |
 | traces through trace capture and the host bridge match the model | met | CI run 5c8ac9f: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit, 10 tags, 0 differences (`top-level-trace-readout`), with a flipped bit and counters cleared by a repeat window caught |
@@ -92,7 +92,7 @@ moved, since replaced).
 | full-device place and route meeting every clock, setup and hold, on the committed seed and one of three others | not met | no route of this session's design has finished (known issue 1, `runs/2026-12-21-full-device`); placement estimates of 5eb3cae with the floorplan, seed 1: core 47.18, mem 84.45, rx 127.29, tx 109.87, usb 62.42 MHz; of f595fc0, heap, seed 1: core 40.30, mem 88.72, rx 158.45, tx 105.49, usb 71.46 MHz; the last routed run (run A of `runs/2026-12-20-full-device-4`, dbec2fa) reached core 47.99, mem 80.85, rx 103.49, tx 133.23, usb 87.00 MHz with 0 hold violations |
 | line coverage at least 90% | met on an earlier commit | 95.86% of 5,629 lines (`scripts/coverage.py` on a clean clone of ccfa51c, before the weight lane on multipliers; Verification document) |
 | smoke test on the synthesized netlist | met | `make netlist` on a clean clone of 5c8ac9f (30 min 20 s): 14 of 14 frames, 25,088 weight elements bit-exact, 784 tones within the n+2 bound, a planted inverted LUT caught (Verification document) |
-| four-state run of the whole top, no unknown control output after reset | met | 250 us after reset, 67 control signals and pin groups, 0 unknown (`make fourstate`, RTL of 009ef20, Verification document) |
+| four-state run of the whole top, no unknown control output after reset | met | 250 us after reset, 67 control signals and pin groups, 0 unknown (`make fourstate`, RTL of 009ef20, Verification document; passed again on b0dbbb8, `runs/2026-12-21-link-fault-commit`) |
 | every clock crossing listed and bounded in the routed delays | listed; checked on placement estimates | 27 crossings (Clocks and resets), `fpga/flow/crossings.py` on the placement of 8992ffd: every row found, every bound held, largest share 3.37 of 6.67 ns; no routed full-device netlist to check |
 | timing budget of every external interface | written | Pins and banks, Interface timing; smallest margin 0.49 ns (USB strobe setup), assumed figures marked |
 | bitstream packs | met on run A | `make bitstream` packs only a routed configuration; run A's packs to 1,744,727 bytes (`runs/2026-12-21-release-docs`) |
@@ -127,11 +127,13 @@ moved, since replaced).
    The format is the Formats chapter's and the tx link's, and is not changed.
 3. **Multipliers are nearly used up:** 151 of 156, of which four of the five
    left are reserved for the 1024-QAM growth of the re-modulator and tracker.
-4. **The link is 7,443 LUT4 in synthesis against the estimate of 4,800**
-   (rx lanes 1,931, tap control 992, tx framer 1,600, supervisor 1,789;
-   `runs/2026-12-21-link-ooc`). Nothing cheaper was found without removing a
-   counter, a check or a register. rx keeps 0.5 MHz of margin on seed 1 and
-   the supervisor 2.7 MHz at worst. Trace capture (3,291 LUT4) and the host
+4. **The link is 7,543 LUT4 in synthesis against the estimate of 4,800**
+   (rx lanes 1,931, tap control 992, tx framer 1,600, supervisor 1,789 in
+   `runs/2026-12-21-link-ooc`; the rx framer grew from 537 to 637 LUT4 with
+   its early SYNC and WORD entries, `runs/2026-12-21-link-fault-commit`).
+   Nothing cheaper was found without removing a counter, a check or a
+   register. rx keeps 9.56 MHz of margin at worst (c018710) and the
+   supervisor 0.06 MHz on seed 1 (c53723e, `runs/2026-12-21-status-faults`). Trace capture (3,291 LUT4) and the host
    bridge (2,055 LUT4) are 18% and 14% above their estimates
    (`runs/2026-12-21-host-paths`).
 5. **One out-of-context miss of a third of margin:** the packet store
@@ -165,7 +167,11 @@ moved, since replaced).
    zero-hold delay are modelled from documented behaviour, not checked on a
    device; the DELAYG model gives 2.5 ns where the device's 59 taps give
    about 1.48 ns at the assumed 25 ps step. `ecppll` does not reproduce PLL
-   1's 750 MHz setting, which was set by hand.
+   1's 750 MHz setting, which was set by hand. In Verilator 5.046 the DELAYF
+   model loses every edge that arrives while an earlier one is still
+   delayed, so above 66 taps its output is wrong and a top-level Verilator run
+   never sees an eye wider than one unit interval; Icarus runs it as written
+   (Clocks and resets, Simulation models).
 9. **Interface budgets rest on assumed figures.** The bridge resends a
    refused byte on the assumption that TXE#, once high, stays high for at
    least three cycles. The smallest interface margin, 0.49 ns of USB strobe
@@ -191,27 +197,47 @@ moved, since replaced).
     and state registers that synthesis re-encodes by name only. Verilator
     5.046 drops a saturation written inside an assignment pattern; the one
     such place in the weight lane was rewritten, and no other was found in
-    `rtl/`.
+    `rtl/`. A complete packet is still lost when the forwarded clock stops
+    within about 0.52 us after the first bit of the next packet's sync word,
+    or in the idle end of its own last record, because its 160 words leave
+    the rx domain one entry per cycle from word 124 of that record on (its
+    END is written 0.504 us and the next SYNC 0.517 us after that bit; stops
+    at 0.45 to 0.51 us lose it, 0.53 us keeps it;
+    `runs/2026-12-21-link-fault-commit`). A shorter time needs the words to
+    leave as they arrive, which the buffer's fill order does not allow. The
+    planted-fault runner counts any failing check as a catch and never
+    builds the unchanged tree itself, so a fault that does not build is
+    counted as caught; CI runs the suite on the unchanged tree first, and the
+    failures of M1, M4, M9 and M13 were read (`runs/2026-12-21-planted-faults`).
 13. **Packet store latencies.** The store acts on an entry one cycle after
     taking it, sees the replay FIFO's space seven cycles late, lets admission
     see a free one cycle late and puts a new ring size in use from the third
     cycle after the register changes; since bd54742 the writer's drain is
     decided from registers and the reader registers its read word. The Packet
-    store chapter states these latencies at the ports; the Murphi models do
-    not contain them and were not run again. No case covers a core reset in
+    store chapter states these latencies at the ports. The Murphi models do
+    not contain them, nor the time from a sync word on the pins to its SYNC
+    entry; they were run again, unchanged, at b0dbbb8. No case covers a core reset in
     the same cycle as a ring-size restart; the chapter argues that it is
     harmless.
 14. **Test-bench weaknesses.** The link's lockstep bench no longer matches
     commit 7086281, because of intended latency changes (the supervisor's
-    registered reads, the framer's output register), and is not in the
-    suite. The core smoke reset target compares only `weight_w`, although all
+    registered reads, the framer's output register, and since b0dbbb8 the
+    framer's early SYNC and WORD entries), and is not in the suite. The core smoke reset target compares only `weight_w`, although all
     nine tags match. `top-level-planted-cases` missed its planted mem reset
     once when three top-level groups ran side by side, and passed when run
-    again; the cause is not known. Weight writes that the core drops during
-    a tx or mem reset are counted but not judged. The model's decoder leaves
+    again; the cause is not known. The weight overflow count is judged zero
+    in every top-level run, tx and mem resets included, but `tx-skew`
+    emulates only one skew order (the read pointer's synchronizer released a
+    core cycle late), and `dead-lane` only one failed search followed by a
+    good one (not a second failure, a mem reset or LANE_STATE across an rx
+    reset). The model's decoder leaves
     decision errors in 4,095-symbol packets, which the rate runs do not
     judge. The other C++ benches were not checked for the uncounted
     assertion that `tb_store.cpp` had. The planted faults of the weight
     lane's reference model were run by hand only. No bench fills the host
     readout FIFO to within a word of full, so a run started after one idle
-    cycle instead of three is not caught.
+    cycle instead of three is not caught. `tb/lms`, `tb/lms_smoke`,
+    `tb/pilot` and `tb/pilot_smoke` build with `verilator -j 0`, which takes
+    every core of the machine. The link supervisor's registers are not swept
+    for unlisted addresses in simulation; their decode compares all eight
+    address bits.
