@@ -90,8 +90,8 @@ The four packages (``lm_fixed_pkg``, ``lm_reenc_tables_pkg``, ``lm_link_pkg``,
 instrument functions in packages. They are listed by the script and not
 counted.
 
-The simulation-only blocks of commit ccfa51c, with the lines that the
-merged counts held in each, 105 in all:
+The simulation-only blocks of commit faae501, with the lines that the
+merged counts held in each, 109 in all:
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ merged counts held in each, 105 in all:
      - 135 to 146
      - 2
    * - ``rtl/core/lm_core_slot.sv``
-     - 965 to 1096
+     - 982 to 1117
      - 32
    * - ``rtl/core/lm_weight_writer.sv``
      - 161 to 183
@@ -118,10 +118,10 @@ merged counts held in each, 105 in all:
      - 362 to 372
      - 2
    * - ``rtl/core/pilot/lm_pilot_angle.sv``
-     - 144 to 151
+     - 144 to 153
      - 0
    * - ``rtl/core/pilot/lm_pilot_correct.sv``
-     - 147 to 155
+     - 157 to 165
      - 2
    * - ``rtl/core/pilot/lm_pilot_estimate.sv``
      - 46 to 51
@@ -144,9 +144,15 @@ merged counts held in each, 105 in all:
    * - ``rtl/host/lm_host_target.sv``
      - 72 to 83
      - 4
+   * - ``rtl/link/lm_link_supervisor.sv``
+     - 593 to 597
+     - 2
    * - ``rtl/link/lm_rx_framer.sv``
-     - 581 to 589
+     - 642 to 650
      - 4
+   * - ``rtl/link/lm_rx_lane.sv``
+     - 116 to 120
+     - 2
    * - ``rtl/mem/lm_mem_arbiter.sv``
      - 127 to 131
      - 0
@@ -160,18 +166,17 @@ merged counts held in each, 105 in all:
      - 492 to 519
      - 2
    * - ``rtl/trace/lm_trace_probe.sv``
-     - 231 to 237
+     - 260 to 266
      - 2
 
 
 Results
 ~~~~~~~
 
-The counts were made by ``python3 scripts/coverage.py`` on a clean clone of
-commit ccfa51c (seed 1 in every bench, 47 minutes with one suite group at a
-time) and judged by ``python3 scripts/coverage.py --merge-only`` with the
-script of commit 0ddef95. The per-file table is written to
-``build/coverage/table.txt``.
+The counts were made by ``python3 scripts/coverage.py --jobs 2`` on a clean
+clone of commit faae501 (seed 1 in every bench, the design's assertions on,
+19 minutes 26 seconds with two suite groups side by side). No run failed.
+The per-file table is written to ``build/coverage/table.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -181,25 +186,25 @@ script of commit 0ddef95. The per-file table is written to
      - Covered
      - %
    * - ``rtl/core/``
-     - 533
-     - 514
-     - 96.4
+     - 539
+     - 520
+     - 96.5
    * - ``rtl/core/lms/``
      - 212
      - 193
      - 91.0
    * - ``rtl/core/pilot/``
-     - 327
-     - 327
-     - 100.0
+     - 331
+     - 317
+     - 95.8
    * - ``rtl/core/power/``
      - 139
      - 136
      - 97.8
    * - ``rtl/core/qr/``
-     - 491
-     - 475
-     - 96.7
+     - 534
+     - 530
+     - 99.3
    * - ``rtl/core/reenc/``
      - 408
      - 388
@@ -209,40 +214,35 @@ script of commit 0ddef95. The per-file table is written to
      - 17
      - 100.0
    * - ``rtl/host/``
-     - 417
-     - 398
-     - 95.4
+     - 480
+     - 466
+     - 97.1
    * - ``rtl/link/``
-     - 1,649
-     - 1,547
-     - 93.8
+     - 1,730
+     - 1,658
+     - 95.8
    * - ``rtl/mem/``
      - 880
      - 858
      - 97.5
    * - ``rtl/top/``
-     - 19
-     - 19
+     - 26
+     - 26
      - 100.0
    * - ``rtl/trace/``
-     - 373
-     - 360
-     - 96.5
+     - 378
+     - 376
+     - 99.5
    * - ``rtl/wrap/``
      - 164
      - 164
      - 100.0
    * - total
-     - 5,629
-     - 5,396
-     - 95.9
+     - 5,838
+     - 5,649
+     - 96.8
 
-The total is 95.86%, above the 90% threshold, but the check failed on that
-run: ``top-level-faults`` fails at commit ccfa51c with and without
-coverage (packet 4, whose clock loss lies in the idle period after it, is
-lost and counted as a link drop: 3 link drops against 2), so its counts
-file is missing. The figure above holds without that run. Eight files
-stay below 90%:
+The total is 96.76%, above the 90% threshold. Four files stay below 90%:
 
 .. list-table::
    :header-rows: 1
@@ -250,37 +250,23 @@ stay below 90%:
    * - File
      - Lines covered
      - Lines not reached
+   * - ``lm_pilot_correct.sv``
+     - 45 of 59
+     - the functions that build the subcarrier table, evaluated at elaboration
    * - ``lm_reenc_pilots.sv``
      - 11 of 22
      - a function evaluated only at elaboration, for constant tables
    * - ``lm_reenc_puncture.sv``
      - 12 of 18
      - the same, for the rates 2/3, 3/4 and 5/6
-   * - ``cordic_rotate.sv``, ``cordic_vector.sv``
-     - 6 of 10, 13 of 17
-     - the stage-boundary functions, evaluated at elaboration
-   * - ``qr_boundary_shared.sv``
-     - 42 of 50
-     - the schedule check function, evaluated at elaboration
-   * - ``lm_link_supervisor.sv``
-     - 314 of 367
-     - faults from an overflowed or misaligned status, the silence and alignment time-outs, a failed search, and the clear of its counters over the register bus
-   * - ``lm_host_readout.sv``
-     - 72 of 82
-     - a block start queued while another block read runs
-   * - ``lm_host_core_registers.sv``
-     - 21 of 24
-     - reads of core registers 0x03, 0x04 and 0x06
    * - ``lm_mem_store.sv``
      - 3 of 4
      - the SDRAM lockstep fault
 
-Showing the check fail: ``python3 scripts/coverage.py --planted`` (with every
-entry but ``top-level-faults``) judged the same counts against a threshold
-of 95.87% (``total 95.86% below 95.87%``) and without one counts file of
-``store-smoke`` (``9 of 10 counts files from Vstore_smoke_top``); both
-failed, and the run of every entry failed on the missing counts of
-``top-level-faults``.
+Showing the check fail: ``python3 scripts/coverage.py --planted`` judged the
+same counts against a threshold of 96.77% (``total 96.76% below 96.77%``)
+and without one counts file of ``store-smoke`` (``9 of 10 counts files from
+Vstore_smoke_top``), and both failed.
 
 
 Netlist smoke test
