@@ -96,6 +96,10 @@ module netlist_probe (
 
   netlist_supervisor supervisor (.state(supervisor_state));
 
+  // read only by the dead-lane and tx-skew runs, which are not made on the netlist
+  netlist_weight_fifo weight_fifo ();
+  netlist_writer writer ();
+
   initial
     $display("netlist: status counters, retrain counts, core reset, replay flush and domain reset inputs not in the netlist, not judged");
 
@@ -109,5 +113,18 @@ module netlist_supervisor (
   logic [15:0] budget_miss_count = '0;
   logic [23:0] max_retrain = '0;
   logic [23:0] startup_cycles = '0;
+  logic        need_search = 1'b0;
+
+endmodule
+
+module netlist_weight_fifo;
+
+  logic [8:0] read_gray_seen = '0;
+
+endmodule
+
+module netlist_writer;
+
+  logic [3:0] write = '0;
 
 endmodule
