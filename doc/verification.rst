@@ -430,6 +430,11 @@ The short run on the netlist gave:
    replay records checked for their type and index: 30
    PASS top: 0 failures
 
+The same run on a clean clone of commit faae501, with the placeholders of
+commit 5ecd204 in the probe for the names that the dead-lane and tx-skew
+runs read, gave the same figures, the smallest margin on packet 0, and its
+planted copy failed in the same way.
+
 The planted copy inverts the LUT that drives bit 28 of the tx framer's
 output word (``INIT 16'hf3c0 now 16'h0c3f``). Lane 6 then never frames, no
 frame is assembled across the lanes, and the run fails with
@@ -507,6 +512,8 @@ Results
 ``make -C tb/fourstate test`` was run on the RTL of commit 009ef20, which is
 unchanged up to commit 069672b that added the testbench. The last domain left
 reset 2.857 us after time zero and the run went on for 250 us beyond it.
+``make fourstate`` on a clean clone of commit 0d694de, whose RTL is that of
+faae501, gave the same samples, unknowns and USB bytes for both runs.
 
 .. list-table::
    :header-rows: 1
