@@ -69,8 +69,11 @@ The figures below name the run that made them. "CI run faae501" is `bash
 .ci/run` on a clean clone of commit faae501 with an empty HOME: 25 min 20 s
 on a machine that also ran the coverage measurement, `suite: 80 passed, 0
 failed`, and all twelve open planted faults of `tests/mutants.tsv` caught
-(17 rows, five listed as equivalent). Later commits change only documents
-and run records. "CI run 5c8ac9f" is the same run on an earlier commit (16 min
+(17 rows, five listed as equivalent). The same run on commit 5c4d6a6, which
+adds documents, run records and the netlist probe's placeholders, passed
+with the same counts in 28 min 14 s on an otherwise idle machine; the
+longest suite group (`top-host`) takes 14.6 min of it. Later commits
+change only this file. "CI run 5c8ac9f" is the same run on an earlier commit (16 min
 47 s, 74 passed, eight planted faults caught of a table of 13 rows, in which
 four rows whose lines had moved had been removed; the runner now finds a
 row's line by its text, `runs/2026-12-21-planted-faults`).
