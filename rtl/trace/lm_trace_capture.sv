@@ -253,28 +253,29 @@ module lm_trace_capture (
   // each cycle from the held address, so the answer's enable meets only them.
   logic [31:0] read_value, probe_value [4], group_value;
   logic [1:0]  probe_field;
-  logic        write_here, group;
+  logic        here, write_here, group;
 
   assign probe_field = reg_address[3:2];
   assign group = reg_address[4];
-  assign write_here = reg_request && reg_write && reg_address[7:5] == 3'b010;
+  assign here = reg_address[7:5] == 3'b010;
+  assign write_here = reg_request && reg_write && here;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++)
-      case ({reg_address[5], reg_address[1:0]})
-        3'd0: probe_value[p] <= {3'd0, window_length[p], 3'd0, window_start[p]};
-        3'd1: probe_value[p] <= {window_sequence[p], 2'd0, rows_used[p], state[p], repeat_window[p], enable[p]};
-        3'd2: probe_value[p] <= {dropped[p], captured[p]};
+      case (reg_address[1:0])
+        2'd0: probe_value[p] <= {3'd0, window_length[p], 3'd0, window_start[p]};
+        2'd1: probe_value[p] <= {window_sequence[p], 2'd0, rows_used[p], state[p], repeat_window[p], enable[p]};
+        2'd2: probe_value[p] <= {dropped[p], captured[p]};
         default: probe_value[p] <= '0;
       endcase
-    case (reg_address[5:0])
-      6'h10: group_value <= {22'd0, record_ready == '0 && reader_idle, reader_idle, state[3], state[2], state[1], state[0]};
-      6'h11: group_value <= spilled_words;
+    case (reg_address[3:0])
+      4'h0: group_value <= {22'd0, record_ready == '0 && reader_idle, reader_idle, state[3], state[2], state[1], state[0]};
+      4'h1: group_value <= spilled_words;
       default: group_value <= '0;
     endcase
   end
 
-  assign read_value = group ? group_value : probe_value[probe_field];
+  assign read_value = !here ? '0 : group ? group_value : probe_value[probe_field];
 
   always_comb begin
     arm_write = '0;

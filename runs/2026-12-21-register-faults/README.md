@@ -8,8 +8,10 @@ testbench case that failed on the RTL of `e70bb14` and passes on the mend.
 Core addresses 0x60 to 0x7F. `lm_host_core_registers` passes 0x40 to 0x7F to
 trace capture, whose writes decode bits 7 to 5 but whose read value was
 formed from bits 4 to 0 alone. The unlisted addresses 0x60 to 0x7F therefore
-read the probe and group registers at 0x40 to 0x5F. `lm_trace_capture` now
-includes bit 5 in both read decodes, so they answer zero (`64939fa`). The
+read the probe and group registers at 0x40 to 0x5F. `lm_trace_capture` first
+added bit 5 to both read decodes (`64939fa`); the read value is now gated by
+the same decode of bits 7 to 5 that the writes use, so reads and writes
+answer to one range and 0x60 to 0x7F read zero. The
 other register files were read for the same fault: the usb, core, mem and
 tx files and the link supervisor decode all eight bits, and the mem trace
 registers decode bits 5 to 0 of a range that is 64 addresses wide.
