@@ -227,6 +227,14 @@ module tb_readout;
     endcase
   endfunction
 
+  task automatic expect_held(input int domain, input int address, input logic [31:0] expected,
+                             input string name);
+    logic [31:0] value;
+    read_register(domain, address, value);
+    if (value != expected)
+      fail($sformatf("%s reads %08x after the unlisted writes, expected %08x", name, value, expected));
+  endtask
+
   // the writable registers hold a value of their own while every unlisted address is written
   // with ones and then read
   task automatic unlisted_addresses();
@@ -252,22 +260,14 @@ module tb_readout;
           read_register(domains[d], address, value);
           if (value != 0) fail($sformatf("unlisted register %0d:%02x reads %08x", domains[d], address, value));
         end
-    read_register(0, 8'h02, value);
-    if (value != 32'h5A000000) fail($sformatf("usb scratch reads %08x after the unlisted writes", value));
-    read_register(1, 8'h01, value);
-    if (value != 32'h5A000001) fail($sformatf("core scratch reads %08x after the unlisted writes", value));
-    read_register(1, 8'h44, value);
-    if (value != 32'h00070005) fail($sformatf("probe 1 window reads %08x after the unlisted writes", value));
-    read_register(1, 8'h45, value);
-    if (value != 32'h00000002) fail($sformatf("probe 1 control reads %08x after the unlisted writes", value));
-    read_register(1, 8'h50, value);
-    if (value != 32'h00000300) fail($sformatf("probe states read %08x after the unlisted writes", value));
-    read_register(2, 8'h01, value);
-    if (value != 32'h5A000002) fail($sformatf("mem scratch reads %08x after the unlisted writes", value));
-    read_register(2, 8'h02, value);
-    if (value != 32'd24) fail($sformatf("ring size reads %0d after the unlisted writes", value));
-    read_register(4, 8'h01, value);
-    if (value != 32'h5A000004) fail($sformatf("tx scratch reads %08x after the unlisted writes", value));
+    expect_held(0, 8'h02, 32'h5A000000, "usb scratch");
+    expect_held(1, 8'h01, 32'h5A000001, "core scratch");
+    expect_held(1, 8'h44, 32'h00070005, "probe 1 window");
+    expect_held(1, 8'h45, 32'h00000002, "probe 1 control");
+    expect_held(1, 8'h50, 32'h00000300, "probe states");
+    expect_held(2, 8'h01, 32'h5A000002, "mem scratch");
+    expect_held(2, 8'h02, 32'd24, "ring size");
+    expect_held(4, 8'h01, 32'h5A000004, "tx scratch");
     $display("unlisted addresses written and read: %0d", unlisted);
   endtask
 

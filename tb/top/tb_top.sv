@@ -957,16 +957,12 @@ module tb_top;
       $display("%10.3f us  probe 3 control 0x%08x", $time / 1.0e6, value);
       if (value[31:16] != 16'd1 || value[3:0] != 4'b1101)
         tb_fail($sformatf("usb: probe 3 control reads 0x%08x, expected sequence 1, done, enabled", value));
-      host.read_ok(CORE, 8'h4E, value);
-      if (value != 32'd57)
-        tb_fail($sformatf("usb: probe 3 counts read 0x%08x, expected 57 captured", value));
+      expect_register(CORE, 8'h4E, 32'd57, "probe 3 counts, captured");
       host.read_ok(CORE, 8'h49, value);
       $display("%10.3f us  probe 2 control 0x%08x", $time / 1.0e6, value);
       if (value[31:16] != 16'd2 || value[3:0] != 4'b0111)
         tb_fail($sformatf("usb: probe 2 control reads 0x%08x, expected sequence 2, armed, repeat, enabled", value));
-      host.read_ok(CORE, 8'h4A, value);
-      if (value != 32'd114)
-        tb_fail($sformatf("usb: probe 2 counts read 0x%08x, expected 114 captured", value));
+      expect_register(CORE, 8'h4A, 32'd114, "probe 2 counts, captured");
       scenarios--;
     end
 
