@@ -111,3 +111,12 @@ The rx domain was not swept in simulation, because the readout bench has no
 link supervisor; its decode was read. Seeds 3 and 4, a full-device
 placement, coverage, the netlist and four-state runs and the rest of the
 suite were not run.
+
+## Read gate of c00b6db
+
+With the read value gated by the writes' range decode, `UNITS="lm_trace"
+JOBS=2 bash fpga/ooc/host/run.sh "1 2"` gave core 104.58 and 90.19 MHz
+against 67, mem 186.05 and 169.00 against 167, 3,338 LUT4. The worst core
+path on seed 2 is probe 2's window compare (`in_range`, a carry chain from
+`allocate_row`), which the read gate does not reach; the drop from 106.24 on
+that seed is placement. Seeds 3 and 4 were not run.
