@@ -72,8 +72,12 @@ failed`, and all twelve open planted faults of `tests/mutants.tsv` caught
 (17 rows, five listed as equivalent). The same run on commit 5c4d6a6, which
 adds documents, run records and the netlist probe's placeholders, passed
 with the same counts in 28 min 14 s on an otherwise idle machine; the
-longest suite group (`top-host`) takes 14.6 min of it. Later commits
-change only this file. "CI run 5c8ac9f" is the same run on an earlier commit (16 min
+longest suite group (`top-host`) takes 14.6 min of it. "CI run a83e1e7"
+is the same run on commit a83e1e7, in which trace capture's reads are gated
+by the writes' range decode and two testbench checks go through shared
+tasks: 32 min 9 s, the same counts, and 57,032 LUT4 (68.2%) in the pack
+against 56,916 at faae501. Coverage, the netlist and four-state runs were
+not repeated on it. Later commits change only run records and this file. "CI run 5c8ac9f" is the same run on an earlier commit (16 min
 47 s, 74 passed, eight planted faults caught of a table of 13 rows, in which
 four rows whose lines had moved had been removed; the runner now finds a
 row's line by its text, `runs/2026-12-21-planted-faults`).
