@@ -56,6 +56,7 @@ rtl/trace/lm_trace_spill.sv
 rtl/link/lm_link_header_parse.sv
 rtl/link/lm_link_supervisor.sv
 rtl/link/lm_rx_deskew.sv
+rtl/link/lm_record_crossing.sv
 rtl/link/lm_rx_framer.sv
 rtl/link/lm_rx_lane.sv
 rtl/link/lm_rx_link.sv

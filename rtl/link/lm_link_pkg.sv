@@ -26,6 +26,21 @@ package lm_link_pkg;
 
   localparam int STORED_WORDS = 160;
 
+  // record buffer slots, and the record fifo's descriptor of one entry group
+  localparam int RECORD_SLOTS = 4;
+
+  typedef struct packed {
+    logic             epoch;
+    logic             words;
+    logic             stored;
+    logic             closing;
+    logic             badsync;
+    logic [1:0]       record_type;
+    logic [1:0]       slot;
+    logic             good;
+    logic [LANES-1:0] lanes;
+  } record_descriptor_t;
+
   // weight fifo entry kinds
   localparam logic [1:0] WEIGHT_START   = 2'd0;
   localparam logic [1:0] WEIGHT_ELEMENT = 2'd1;

@@ -20,10 +20,14 @@ module lm_rx_link
   output logic [LANES-1:0]      rx_delay_direction,
   input  logic [LANES-1:0]      rx_delay_cflag,
 
-  // record fifo write port
-  output logic                  record_write,
+  // record entries, mem side
+  input  logic                  mem_clk,
+  input  logic                  record_write_arst_n,
+  input  logic                  record_read_arst_n,
+  output logic                  record_valid,
+  input  logic                  record_ready,
   output logic [71:0]           record_data,
-  input  logic                  record_full,
+  output logic                  record_pending,
 
   // to the supervisor
   output logic                  heartbeat,
@@ -201,9 +205,13 @@ module lm_rx_link
     .epoch            (epoch_sync),
     .column_valid     (column_valid),
     .column           (column),
-    .record_write     (record_write),
-    .record_data      (record_data),
-    .record_full      (record_full),
+    .record_clk          (mem_clk),
+    .record_write_arst_n (record_write_arst_n),
+    .record_read_arst_n  (record_read_arst_n),
+    .record_valid        (record_valid),
+    .record_ready        (record_ready),
+    .record_data         (record_data),
+    .record_pending      (record_pending),
     .sync_event       (sync_event),
     .sync_good        (sync_good),
     .sync_record_type (sync_record_type),

@@ -4,10 +4,12 @@ module lm_packet_store
   input  logic         clk,
   input  logic         rst_n,
 
-  // record fifo read side, entries as the formats chapter gives them
+  // record entries as the formats chapter gives them; pending while the record fifo or the
+  // emitter behind it still holds any
   input  logic         record_valid,
   output logic         record_ready,
   input  logic [71:0]  record_data,
+  input  logic         record_pending,
 
   // link supervisor: a fault is held until the writer has drained the fifo
   input  logic         link_fault,
@@ -107,7 +109,7 @@ module lm_packet_store
 
   lm_record_writer writer (
     .clk, .rst_n, .ring_last, .ring_restart, .restart_limits(resize_limits),
-    .record_valid, .record_ready, .record_data,
+    .record_valid, .record_ready, .record_data, .record_pending,
     .link_fault, .record_drained,
     .free_pointer, .free_limits,
     .write_cmd_valid, .write_cmd_ready, .write_cmd_addr, .write_cmd_bursts,

@@ -13,10 +13,11 @@ module lm_record_writer
   input  logic        ring_restart,
   input  limits_t     restart_limits,
 
-  // record fifo read side; an entry is acted on in the cycle after record_ready takes it
+  // record entries; an entry is acted on in the cycle after record_ready takes it
   input  logic        record_valid,
   output logic        record_ready,
   input  logic [71:0] record_data,
+  input  logic        record_pending,
 
   input  logic        link_fault,
   output logic        record_drained,
@@ -204,10 +205,11 @@ module lm_record_writer
       record_drained <= 1'b0;
     end else begin
       drain_ready <= fault_age == ($bits(fault_age))'(DRAIN_WAIT) &&
-                     quiet == ($bits(quiet))'(DRAIN_QUIET) && !record_valid && !entry_valid;
+                     quiet == ($bits(quiet))'(DRAIN_QUIET) && !record_valid && !record_pending &&
+                     !entry_valid;
       if (fault_age != ($bits(fault_age))'(DRAIN_WAIT))
         fault_age <= fault_age + 1'b1;
-      if (record_valid || entry_valid)
+      if (record_valid || record_pending || entry_valid)
         quiet <= '0;
       else if (quiet != ($bits(quiet))'(DRAIN_QUIET))
         quiet <= quiet + 1'b1;

@@ -102,31 +102,18 @@ module lm_top (
     .reg_ack(supervisor_reg_ack), .reg_read_data(supervisor_reg_read_data)
   );
 
-  // rx link
-  logic        record_write, record_full;
-  logic [71:0] record_write_data;
+  // rx link; its record fifo is flushed by the supervisor only after the writer has drained it
+  logic        record_valid, record_ready, record_pending;
+  logic [71:0] record_data;
 
   lm_rx_link rx_link (
     .rx_sclk, .rx_arst_n, .rx_keep_arst_n,
     .full_search(rx_full_search), .epoch(rx_epoch), .enable(rx_enable), .track_enable(rx_track_enable),
     .rx_nibbles, .rx_delay_loadn, .rx_delay_move, .rx_delay_direction, .rx_delay_cflag,
-    .record_write, .record_data(record_write_data), .record_full,
+    .mem_clk, .record_write_arst_n(!record_fifo_flush), .record_read_arst_n(mem_rst_n && !record_fifo_flush),
+    .record_valid, .record_ready, .record_data, .record_pending,
     .heartbeat(rx_heartbeat), .status_toggle(rx_status_toggle), .status(rx_status)
   );
-
-  // record fifo, rx to mem; the supervisor flushes it only after the writer has drained it
-  logic        record_fifo_write_ready, record_valid, record_ready;
-  logic [71:0] record_data;
-
-  lm_async_fifo #(.WIDTH(72), .DEPTH(512)) record_fifo (
-    .write_clk(rx_sclk), .write_arst_n(!record_fifo_flush),
-    .write_valid(record_write), .write_ready(record_fifo_write_ready), .write_data(record_write_data),
-    .write_flush(), .write_used(),
-    .read_clk(mem_clk), .read_arst_n(mem_rst_n && !record_fifo_flush),
-    .read_valid(record_valid), .read_ready(record_ready), .read_data(record_data), .read_flush()
-  );
-
-  assign record_full = !record_fifo_write_ready;
 
   // packet store: record writer and replay reader
   logic [3:0]       store_cmd_valid, store_cmd_ready, store_cmd_write, store_wr_ready, store_rd_valid;
@@ -145,7 +132,7 @@ module lm_top (
 
   lm_packet_store packet_store (
     .clk(mem_clk), .rst_n(mem_rst_n),
-    .record_valid, .record_ready, .record_data,
+    .record_valid, .record_ready, .record_data, .record_pending,
     .link_fault, .record_drained,
     .core_in_reset(core_in_reset_mem),
     .write_cmd_valid(store_cmd_valid[0]), .write_cmd_ready(store_cmd_ready[0]),

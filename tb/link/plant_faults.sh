@@ -35,9 +35,10 @@ tb_rx_lane|lm_rx_lane.sv|s/16'h1021 : 16'h0000/16'h1023 : 16'h0000/
 tb_rx_lane|lm_rx_lane.sv|s/index_q <= limit_here\[7:0\]/index_q < limit_here[7:0]/
 tb_rx_tap_control|lm_rx_tap_control.sv|s/record.inner_start + record.inner_length\[7:1\]/record.inner_start/
 tb_rx_framer|lm_rx_framer.sv|s/{data_q\[2\], data_q\[3\], data_q\[0\]/{data_q\[3\], data_q\[2\], data_q\[0\]/
-tb_rx_framer|lm_rx_framer.sv|s/      spill_word    <= buffer_read_data;/      spill_word    <= '0;/
-tb_rx_framer|lm_rx_framer.sv|s/assign buffer_output       = emit_state == E_WORDS \&\& ready;/assign buffer_output = 1'b1;/
-tb_rx_framer|lm_rx_framer.sv|s/localparam int WORDS_FROM = 124;/localparam int WORDS_FROM = 120;/
+tb_rx_framer|lm_record_crossing.sv|s/      spill_word    <= buffer_read_data;/      spill_word    <= '0;/
+tb_rx_framer|lm_record_crossing.sv|s/assign buffer_output       = emit_state == E_WORDS \&\& ready;/assign buffer_output = 1'b1;/
+tb_rx_framer|lm_rx_framer.sv|s/      slot_push                  <= opens \&\& enable;/      slot_push <= column_step \&\& index == 8'd0 \&\& enable;/
+tb_rx_framer|lm_record_crossing.sv|s/assign slots_full    = held == 3'(RECORD_SLOTS);/assign slots_full = held != 3'd0;/
 tb_link_supervisor|lm_link_supervisor.sv|s/if (record_drained || (drain_expired \&\& !timer_zero)) begin/if (1'b1) begin/
 tb_link_supervisor|lm_link_supervisor.sv|s/crc_turn      <= crc_next;/crc_turn      <= crc_turn;/
 tb_tx_link|lm_tx_framer.sv|s/word\[l\] = poisoned ? ~crc_word\[l\] : crc_word\[l\];/word[l] = crc_word[l];/

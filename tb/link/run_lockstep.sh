@@ -20,7 +20,7 @@ for unit in $units; do
   reference+=("$build/reference/$unit.sv")
 done
 
-design="$link/lm_link_pkg.sv $link/lm_rx_lane.sv $link/lm_rx_tap_control.sv $link/lm_rx_deskew.sv
+design="$link/lm_link_pkg.sv $link/lm_rx_lane.sv $link/lm_rx_tap_control.sv $link/lm_rx_deskew.sv $link/lm_record_crossing.sv
         $link/lm_rx_framer.sv $link/lm_rx_link.sv $link/lm_link_supervisor.sv $link/lm_tx_framer.sv
         $link/lm_tx_serializer.sv $link/lm_tx_link.sv"
 wraps="rtl/wrap/lm_sync2.sv rtl/wrap/lm_reset_sync.sv rtl/wrap/lm_sram_dp.sv rtl/wrap/lm_async_fifo.sv"

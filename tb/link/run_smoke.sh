@@ -8,15 +8,15 @@ link=${LINK_RTL:-rtl/link}
 build=${SMOKE_BUILD:-build/link/smoke}
 mkdir -p "$build"
 
-common="$link/lm_link_pkg.sv rtl/wrap/lm_sync2.sv rtl/wrap/lm_reset_sync.sv rtl/wrap/lm_sram_dp.sv tb/link/lm_link_tb_pkg.sv"
-rx="$link/lm_rx_lane.sv $link/lm_rx_tap_control.sv $link/lm_rx_deskew.sv $link/lm_rx_framer.sv $link/lm_rx_link.sv"
+common="$link/lm_link_pkg.sv rtl/wrap/lm_sync2.sv rtl/wrap/lm_reset_sync.sv rtl/wrap/lm_sram_dp.sv rtl/wrap/lm_async_fifo.sv tb/link/lm_link_tb_pkg.sv"
+rx="$link/lm_rx_lane.sv $link/lm_rx_tap_control.sv $link/lm_rx_deskew.sv $link/lm_record_crossing.sv $link/lm_rx_framer.sv $link/lm_rx_link.sv"
 tx="$link/lm_tx_framer.sv $link/lm_tx_serializer.sv $link/lm_tx_link.sv"
 
 declare -A sources=(
   [tb_rx_lane]="$rx"
   [tb_rx_tap_control]="$rx"
   [tb_rx_framer]="$rx"
-  [tb_link_supervisor]="$rx $link/lm_link_supervisor.sv rtl/wrap/lm_async_fifo.sv"
+  [tb_link_supervisor]="$rx $link/lm_link_supervisor.sv"
   [tb_tx_link]="$tx"
   [tb_link_header_parse]="$link/lm_link_header_parse.sv"
   [tb_link_xcheck]="$rx $link/lm_link_supervisor.sv $tx"

@@ -7,8 +7,8 @@ seed=${1:-1}
 out=build/link/ooc/seed$seed
 mkdir -p "$out"
 
-wraps="rtl/wrap/lm_sync2.sv rtl/wrap/lm_reset_sync.sv rtl/wrap/lm_sram_dp.sv"
-rx="rtl/link/lm_rx_lane.sv rtl/link/lm_rx_tap_control.sv rtl/link/lm_rx_deskew.sv rtl/link/lm_rx_framer.sv rtl/link/lm_rx_link.sv"
+wraps="rtl/wrap/lm_sync2.sv rtl/wrap/lm_reset_sync.sv rtl/wrap/lm_sram_dp.sv rtl/wrap/lm_async_fifo.sv"
+rx="rtl/link/lm_rx_lane.sv rtl/link/lm_rx_tap_control.sv rtl/link/lm_rx_deskew.sv rtl/link/lm_record_crossing.sv rtl/link/lm_rx_framer.sv rtl/link/lm_rx_link.sv"
 tx="rtl/link/lm_tx_framer.sv rtl/link/lm_tx_serializer.sv rtl/link/lm_tx_link.sv"
 mem="rtl/link/lm_link_supervisor.sv rtl/link/lm_link_header_parse.sv"
 

@@ -25,9 +25,6 @@ module tb_link_supervisor;
   logic [35:0]      rx_nibbles;
   logic [LANES-1:0] rx_delay_loadn, rx_delay_move, rx_delay_direction;
   logic [LANES-1:0] rx_delay_cflag = '0;
-  logic             record_write;
-  logic [71:0]      record_data;
-  logic             write_ready;
   logic             heartbeat;
   logic             status_toggle;
   rx_status_t       status;
@@ -36,6 +33,12 @@ module tb_link_supervisor;
   logic reg_request = 1'b0, reg_write = 1'b0, reg_ack;
   logic [7:0]  reg_address = '0;
   logic [31:0] reg_write_data = '0, reg_read_data;
+
+  // record fifo read side, wired as in the top level
+  logic        read_valid;
+  logic        read_ready = 1'b0;
+  logic [71:0] read_data;
+  logic        read_pending;
 
   lm_rx_link rx (
     .rx_sclk            (rx_sclk),
@@ -50,9 +53,13 @@ module tb_link_supervisor;
     .rx_delay_move      (rx_delay_move),
     .rx_delay_direction (rx_delay_direction),
     .rx_delay_cflag     (rx_delay_cflag),
-    .record_write       (record_write),
-    .record_data        (record_data),
-    .record_full        (!write_ready),
+    .mem_clk            (mem_clk),
+    .record_write_arst_n(!record_fifo_flush),
+    .record_read_arst_n (mem_rst_n && !record_fifo_flush),
+    .record_valid       (read_valid),
+    .record_ready       (read_ready),
+    .record_data        (read_data),
+    .record_pending     (read_pending),
     .heartbeat          (heartbeat),
     .status_toggle      (status_toggle),
     .status             (status)
@@ -84,27 +91,6 @@ module tb_link_supervisor;
     .reg_read_data     (reg_read_data)
   );
 
-  // record fifo as the integrator wires it: the flush resets both halves, the rx domain reset does not
-  logic        read_valid;
-  logic        read_ready = 1'b0;
-  logic [71:0] read_data;
-  logic        write_flush, read_flush;
-
-  lm_async_fifo #(.WIDTH(72), .DEPTH(512)) record_fifo (
-    .write_clk    (rx_sclk),
-    .write_arst_n (rx_keep_arst_n),
-    .write_valid  (record_write),
-    .write_ready  (write_ready),
-    .write_data   (record_data),
-    .write_flush  (write_flush),
-    .read_clk     (mem_clk),
-    .read_arst_n  (mem_rst_n && !record_fifo_flush),
-    .read_valid   (read_valid),
-    .read_ready   (read_ready),
-    .read_data    (read_data),
-    .read_flush   (read_flush)
-  );
-
   // record writer model: reads every cycle and reports drained no sooner than 200 mem cycles
   // after a fault, as a writer busy with a long drain would
   int   empty_run;
@@ -114,7 +100,7 @@ module tb_link_supervisor;
 
   always @(posedge mem_clk) begin
     read_ready <= 1'b1;
-    empty_run  <= read_valid ? 0 : empty_run + 1;
+    empty_run  <= read_valid || read_pending ? 0 : empty_run + 1;
     fault_age  <= link_fault ? fault_age + 1 : 0;
     if (!link_fault)
       drained <= 1'b0;
@@ -165,7 +151,7 @@ module tb_link_supervisor;
     end
 
   always @(posedge rx_sclk)
-    if (record_write && write_ready && !rx_arst_n)
+    if (rx.framer.push_q && rx.framer.descriptor_ready && !rx_arst_n)
       writes_during_fault++;
 
   // handshake order: fault, then drained, then flush

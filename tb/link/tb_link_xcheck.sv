@@ -19,7 +19,7 @@ module tb_link_xcheck;
   logic link_fault, record_fifo_flush, record_epoch, reg_ack;
   logic [31:0] reg_read_data;
   logic [8:0] loadn, move, direction;
-  logic record_write;
+  logic record_valid, record_pending;
   logic [71:0] record_data;
   logic weight_ready;
   logic [31:0] tx_nibbles;
@@ -42,7 +42,9 @@ module tb_link_xcheck;
     .full_search(rx_full_search), .epoch(rx_epoch), .enable(rx_enable), .track_enable(rx_track_enable),
     .rx_nibbles(36'h5a5a5a5a5), .rx_delay_loadn(loadn), .rx_delay_move(move),
     .rx_delay_direction(direction), .rx_delay_cflag(9'd0),
-    .record_write(record_write), .record_data(record_data), .record_full(1'b0),
+    .mem_clk(mem_clk), .record_write_arst_n(!record_fifo_flush),
+    .record_read_arst_n(mem_rst_n && !record_fifo_flush), .record_valid(record_valid),
+    .record_ready(1'b1), .record_data(record_data), .record_pending(record_pending),
     .heartbeat(heartbeat), .status_toggle(status_toggle), .status(status)
   );
 
@@ -79,7 +81,8 @@ module tb_link_xcheck;
     look("loadn", loadn);
     look("move", move);
     look("direction", direction);
-    look("record_write", record_write);
+    look("record_valid", record_valid);
+    look("record_pending", record_pending);
     look("heartbeat", heartbeat);
     look("status_toggle", status_toggle);
     look("status", status);

@@ -25,9 +25,11 @@ module tb_rx_framer;
   logic             column_valid;
   lane_word_t       column [LANES];
 
-  logic             record_write;
+  logic             mem_clk = 1'b0;
+  logic             record_valid;
+  logic             record_ready = 1'b1;
   logic [71:0]      record_data;
-  logic             record_full;
+  logic             record_pending;
   logic             sync_event;
   logic             sync_good;
   logic [1:0]       sync_record_type;
@@ -38,7 +40,16 @@ module tb_rx_framer;
   logic             armed;
   logic             overflow;
 
-  always #3333 clk = !clk;
+  // the rx clock stops low while clk_hold is set; the mem clock runs on
+  logic clk_hold = 1'b0;
+
+  always begin
+    #3333;
+    if (!clk_hold || clk)
+      clk = !clk;
+  end
+
+  always #4000 mem_clk = !mem_clk;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     lm_rx_lane #(.DECISION(l == DECISION_LANE)) lane (
@@ -79,9 +90,13 @@ module tb_rx_framer;
     .epoch            (epoch),
     .column_valid     (column_valid),
     .column           (column),
-    .record_write     (record_write),
-    .record_data      (record_data),
-    .record_full      (record_full),
+    .record_clk          (mem_clk),
+    .record_write_arst_n (rst_n),
+    .record_read_arst_n  (rst_n),
+    .record_valid        (record_valid),
+    .record_ready        (record_ready),
+    .record_data         (record_data),
+    .record_pending      (record_pending),
     .sync_event       (sync_event),
     .sync_good        (sync_good),
     .sync_record_type (sync_record_type),
@@ -97,20 +112,20 @@ module tb_rx_framer;
   longint   bit_time = 0;
   int       full_percent = 0;
 
-  // a four-entry fifo whose reader takes a word in a cycle with the chance of 100 - full_percent
-  int       fifo_fill = 0;
-
-  assign record_full = fifo_fill >= 4;
-
   always @(posedge clk) begin
     for (int l = 0; l < LANES; l++)
       for (int b = 0; b < 4; b++)
         nibble[l][3 - b] <= channel.sampled_bit(l, bit_time + b);
     bit_time     <= bit_time + 4;
     period_count <= period_count == 10'd599 ? 10'd0 : period_count + 10'd1;
-    fifo_fill    <= fifo_fill + int'(record_write) -
-                    int'(fifo_fill > 0 && $urandom_range(99) >= full_percent);
   end
+
+  // the writer takes an entry in a mem cycle with the chance of 100 - full_percent
+  always @(posedge mem_clk)
+    record_ready <= $urandom_range(99) >= full_percent;
+
+  logic record_take;
+  assign record_take = record_valid && record_ready;
 
   // entry scoreboard
   record_entry_t entry;
@@ -120,21 +135,39 @@ module tb_rx_framer;
   int  state_kind;
   logic [63:0] record_words [160];
   int  record_type;
+  int  all_syncs, all_ends, all_slots;
+  logic [1:0] previous_type;
 
-  // cycles from each armed sync slot to its SYNC or BADSYNC entry
+  // rx cycles from each armed sync slot to its SYNC or BADSYNC in the record fifo, and whether
+  // every record opened before it has its END there by then
   longint cycle = 0;
   longint slot_cycles [$];
   longint sync_wait, sync_wait_max;
+  int     opened, closed, unclosed_at_slot, armed_slots;
+  record_descriptor_t written;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (sync_event && armed)
+    if (sync_event && armed) begin
       slot_cycles.push_back(cycle);
-    if (record_write && (record_data[70:68] == ENTRY_SYNC || record_data[70:68] == ENTRY_BADSYNC) &&
-        slot_cycles.size() != 0) begin
-      sync_wait = cycle - slot_cycles.pop_front();
-      if (sync_wait > sync_wait_max)
-        sync_wait_max = sync_wait;
+      armed_slots++;
+      all_slots++;
+      if (opened != closed)
+        unclosed_at_slot++;
+    end
+    if (framer.push_q && framer.descriptor_ready) begin
+      written = framer.push_value_q;
+      if (written.closing)
+        closed++;
+      else begin
+        if (!written.badsync)
+          opened++;
+        if (slot_cycles.size() != 0) begin
+          sync_wait = cycle - slot_cycles.pop_front();
+          if (sync_wait > sync_wait_max)
+            sync_wait_max = sync_wait;
+        end
+      end
     end
     if (!enable)
       slot_cycles.delete();
@@ -164,10 +197,12 @@ module tb_rx_framer;
     records_checked++;
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     if (overflow)
       overflows++;
-    if (record_write) begin
+
+  always @(posedge mem_clk) begin
+    if (record_take) begin
       entry = record_data;
       if (entry.epoch != epoch)
         epoch_errors++;
@@ -176,6 +211,7 @@ module tb_rx_framer;
           if (state_kind == 1)
             order_errors++;
           syncs++;
+          all_syncs++;
           record_type = entry.info;
           if (entry.info == 0)
             idle_syncs++;
@@ -193,6 +229,7 @@ module tb_rx_framer;
           if (state_kind != 1 || !(words == 0 && record_type == 0 || words == 160))
             order_errors++;
           ends++;
+          all_ends++;
           if (entry.data[0]) begin
             good_ends++;
             if (record_type != 0)
@@ -216,7 +253,7 @@ module tb_rx_framer;
   task automatic clear_counts();
     syncs = 0; ends = 0; badsyncs = 0; good_ends = 0; bad_ends = 0;
     records_checked = 0; word_mismatches = 0; idle_syncs = 0; order_errors = 0; epoch_errors = 0;
-    overflows = 0; sync_wait_max = 0;
+    overflows = 0; sync_wait_max = 0; unclosed_at_slot = 0; armed_slots = 0;
   endtask
 
   initial begin
@@ -252,8 +289,34 @@ module tb_rx_framer;
     check(badsyncs == 0 && bad_ends == 0, "no BADSYNC or bad END on a clean link");
     check(records_checked >= 10 && word_mismatches == 0, "stored words in stored order");
     check(order_errors == 0 && epoch_errors == 0, "entry order and epoch");
-    $display("clean run: SYNC written at most %0d cycles after its sync slot", sync_wait_max);
-    check(sync_wait_max <= 80, "SYNC within 80 cycles of its sync slot");
+    $display("clean run: SYNC in the record fifo at most %0d cycles after its sync slot, %0d of %0d slots with a record not yet ended",
+             sync_wait_max, unclosed_at_slot, armed_slots);
+    check(sync_wait_max <= 1, "SYNC in the record fifo a cycle after its sync slot");
+    check(unclosed_at_slot == 0, "every earlier record's END in the record fifo at its next sync slot");
+
+    // the rx clock stops two edges after a sync slot that follows a record; the mem side still
+    // gives that record's words, its END and the SYNC
+    clear_counts();
+    previous_type = RECORD_IDLE;
+    forever begin
+      @(posedge clk);
+      if (sync_event && armed) begin
+        if (sync_record_type != RECORD_IDLE && previous_type != RECORD_IDLE)
+          break;
+        previous_type = sync_record_type;
+      end
+    end
+    @(posedge clk);
+    clk_hold = 1'b1;
+    repeat (600) @(posedge mem_clk);
+    $display("clock stop: %0d SYNC and %0d END of %0d sync slots while the rx clock was stopped, pending %0d",
+             all_syncs, all_ends, all_slots, record_pending);
+    check(all_syncs == all_slots && all_ends == all_slots - 1 && state_kind == 1 && words == 0 && !record_pending,
+          "record, END and SYNC leave while the rx clock is stopped");
+    check(records_checked >= 1 && word_mismatches == 0 && order_errors == 0, "record whole across the clock stop");
+    clk_hold = 1'b0;
+    repeat (4 * 600) @(posedge clk);
+    check(word_mismatches == 0 && order_errors == 0 && overflows == 0, "records go on after the clock returns");
 
     // a stalled fifo delays but loses nothing
     clear_counts();
@@ -284,11 +347,12 @@ module tb_rx_framer;
     repeat (6 * 600) @(posedge clk);
     check(idle_syncs >= 5 && words == 0 && good_ends == ends, "idle records as SYNC and END");
 
-    // enable low stops the writes at once
-    clear_counts();
+    // enable low stops the descriptors at once; those already written still leave
     enable = 1'b0;
+    repeat (600) @(posedge clk);
+    clear_counts();
     repeat (3 * 600) @(posedge clk);
-    check(syncs + badsyncs + ends == 0, "no writes while disabled");
+    check(syncs + badsyncs + ends == 0 && !record_pending, "no entries while disabled");
 
     if (errors == 0)
       $display("tb_rx_framer: 1 passed, 0 failed");

@@ -78,7 +78,7 @@ module tb_store_top (
 
   lm_packet_store dut (
     .clk, .rst_n,
-    .record_valid, .record_ready, .record_data,
+    .record_valid, .record_ready, .record_data, .record_pending(1'b0),
     .link_fault, .record_drained(store_drained),
     .core_in_reset,
     .write_cmd_valid, .write_cmd_ready, .write_cmd_addr, .write_cmd_bursts,

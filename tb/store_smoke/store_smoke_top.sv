@@ -75,7 +75,7 @@ module store_smoke_top (
 
   lm_packet_store dut (
     .clk, .rst_n,
-    .record_valid, .record_ready, .record_data,
+    .record_valid, .record_ready, .record_data, .record_pending(1'b0),
     .link_fault, .record_drained,
     .core_in_reset(core_in_reset_mem),
     .write_cmd_valid, .write_cmd_ready(cmd_ready[0]),
