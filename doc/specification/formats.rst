@@ -174,9 +174,11 @@ forwarded tx clock runs without a break.
 Record FIFO entries
 -------------------
 
-The rx framer writes one entry stream into the record FIFO, which crosses
-from rx_sclk to mem. An entry is 72 bits: the epoch bit (71), the kind
-(70 to 68), an information field (67 to 64) and 64 data bits.
+The rx link gives the record writer one entry stream on mem. The record
+FIFO carries it from rx_sclk to mem as descriptors, which the emitter
+expands with the words of the record buffer (Link chapter, Record framing).
+An entry is 72 bits: the epoch bit (71), the kind (70 to 68), an
+information field (67 to 64) and 64 data bits.
 
 .. list-table:: Entry kinds
    :header-rows: 1

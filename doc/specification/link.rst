@@ -5,7 +5,8 @@ The link connects the companion board to the packet store and the core to
 the companion board. Nine receive lanes at 600 Mb/s arrive on the left side
 with a forwarded clock. The PHY gives four bits per lane and rx_sclk cycle
 (150 MHz), and the rx link aligns words, lanes and records on rx_sclk and
-writes record FIFO entries as the Formats chapter defines them. The link
+passes them to mem, where they leave as the record entries that the Formats
+chapter defines. The link
 supervisor runs on mem (125 MHz), because rx_sclk stops when the forwarded
 clock is lost. It restarts the edge clock, sequences every retrain and holds
 the rx registers. The tx link takes weight FIFO entries on tx_sclk (150 MHz)
@@ -28,7 +29,11 @@ and sends weight frames on eight lanes on the right side.
      - lane-to-lane alignment on the sync slot
    * - ``lm_rx_framer``
      - rx_sclk
-     - record buffer, SYNC, WORD, END and BADSYNC entries
+     - sync slot and record verdicts, record buffer writes, descriptors
+   * - ``lm_record_crossing``
+     - rx_sclk, mem
+     - record FIFO, record buffer, slot counts, emitter of the SYNC, WORD,
+       END and BADSYNC entries
    * - ``lm_rx_link``
      - rx_sclk
      - the above, reset and level synchronizers, status to mem
@@ -123,12 +128,7 @@ Record framing
 --------------
 
 The framer judges the sync slot of each record period as its column
-arrives and queues the period's SYNC or BADSYNC at once. The WORD entries of
-a header, HT-LTF or data record are queued from the column of word 124 on,
-before its CRC words, and its END once the last CRC word has arrived, which
-is word 129 of the decision lane, or word 1 for an idle record. Entries
-leave in the order in which they were queued, and a period gives exactly
-one of:
+arrives, and a period gives exactly one of:
 
 * SYNC (information = record type), the 160 WORD entries of a header,
   HT-LTF or data record in stored order, and END with data bit 0 set when
@@ -142,42 +142,81 @@ one of:
 
 Stored words are assembled as the Formats chapter states. Sample column
 ``p`` (index ``p + 1``) gives words ``32 + 2p`` and ``33 + 2p``, and every
-fourth decision word completes one of words 0 to 31. The words go into one
-half of a two-half record buffer (``lm_sram_dp``, 512 x 64, four DP16KD read
-through their output registers), while the other half is read out to the
-FIFO. Stored word 31, the last to be filled, is written five cycles after
-the column of decision word 128. The emitter reads one word per cycle, and
-its read of word 31 comes 36 cycles after the column of word 124, which is
-15 cycles after the write. A record's WORD entries therefore leave between
-word 124 of its period and about word 16 of the next, its END follows them,
-and the next period's SYNC or BADSYNC follows the END. All other fields of
-SYNC, END and BADSYNC entries are zero, and every entry carries the epoch
-bit as the supervisor sets it.
+fourth decision word completes one of words 0 to 31. The words of a header,
+HT-LTF or data record go into one of four slots of the record buffer
+(``lm_sram_dp``, 1024 x 64, four DP16KD), which is written on rx_sclk and
+read on mem. Stored word 31, the last to be filled, is written five cycles
+after the column of decision word 128.
+
+The record FIFO between the two clocks carries one descriptor per group of
+entries (``lm_record_crossing``). The framer writes the descriptor of a
+SYNC or BADSYNC two rx_sclk edges after the sync slot is judged, and the
+descriptor of a record's WORD entries and END once its last CRC word has
+arrived, which is word 129 of the decision lane, or word 1 for an idle
+record. The record's slot passes to the mem side with that descriptor, which
+is written at least one cycle after the slot's last write. On mem, the emitter takes the
+descriptors in order and gives their entries to the record writer, reading
+a record's words from its slot, and a slot is free again once its last word
+has been read.
+
+.. list-table:: Record FIFO descriptor
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``epoch``
+     - epoch bit of the entries, as the supervisor set it when the
+       descriptor was written
+   * - ``words``, ``stored``
+     - 160 WORD entries follow; they are read from ``slot`` when
+       ``stored`` is set and are zero otherwise
+   * - ``closing``
+     - an END follows, with data bit 0 = ``good``
+   * - ``badsync``, ``record_type``, ``lanes``
+     - BADSYNC with the failed lanes, or SYNC with the record type, when
+       neither ``words`` nor ``closing`` is set; ``lanes`` names the lanes
+       without a good CRC word in an END
+   * - ``slot``
+     - record buffer slot of the words
 
 A packet commits at the SYNC that follows its last record (Packet store
-chapter). That SYNC is written right behind the packet's last END, so both
-are in the record FIFO at most 64 rx_sclk cycles after the next sync slot
-is judged (framer testbench, ``bash tb/link/run_smoke.sh tb_rx_framer`` at
-commit b0dbbb8), and a link fault from then on finds the packet whole.
+chapter). That SYNC's descriptor is written right behind the one of the
+packet's last record, so both are in the record FIFO two rx_sclk edges after
+the next sync slot is judged, and everything after that runs on mem. A link
+fault from then on finds the packet whole, also when it stops rx_sclk. The
+framer testbench (``bash tb/link/run_smoke.sh tb_rx_framer``) checks the
+two edges, checks that every earlier record's descriptor is written by
+then, and stops rx_sclk right after them while the record, its END and the
+SYNC still arrive on mem.
 
-The FIFO write port is ``record_write``, ``record_data`` and
-``record_full``. An entry is written when ``record_write`` is high, which is
-never while ``record_full`` is high. The entry register that drives the
-port has a spill register behind it. An entry that finds the FIFO full
-moves there while the next one is taken, and the FIFO is given the spill
-register first. The emitter therefore stops on registered state, one entry
-after the FIFO fills, and ``record_full`` reaches only the two registers. A
-full FIFO stalls the framer. The framer raises ``overflow``, which the
-supervisor treats as lost framing, when a header, HT-LTF or data record
-begins while the buffer half that it would fill is still being read out, or
-when the queue of entries still to be written is full. That queue holds six
-groups (the SYNC or BADSYNC, the WORD entries and the END of two periods).
-At the specified rates neither happens.
+The entries leave on ``record_valid``, ``record_data`` and
+``record_ready``, and one is taken in each cycle in which ``record_valid``
+and ``record_ready`` are both high. The entry register has a spill register
+behind it. An entry that finds ``record_ready`` low moves there while the
+next one is taken, and the writer is given the spill register first. The
+emitter therefore stops on registered state, one entry after the writer
+stops taking, and ``record_ready`` reaches only the two registers.
+``record_pending`` is high while the FIFO, the emitter or either register
+still holds anything, and the writer's drain waits for it to fall.
+
+The framer counts the slots that it has passed on, and the emitter those
+that it has read out, each in three bits. The emitter's count crosses in
+Gray code, and a record finds a free slot when the two differ by less than
+four. Both counts are cleared with the FIFO's pointers. The framer raises
+``overflow``, which the supervisor treats as lost framing, when a header,
+HT-LTF or data record begins while all four slots are held, or when a
+descriptor finds the FIFO full. Such a record still gives 160 WORD entries,
+of zero, and a bad END. The three slots that the framer is not filling hold
+480 WORD entries, and the FIFO holds 32 descriptors, so at the specified
+rates neither happens (Packet store chapter).
 
 Nothing is written while ``enable`` is low. A period is written only if
 ``enable`` was high at its sync slot, so the first entry after a retrain is
-the SYNC or BADSYNC of a whole period. When ``enable`` falls, writing stops
-after the entry in progress, possibly in the middle of a record.
+the SYNC or BADSYNC of a whole period. When ``enable`` falls, the framer
+writes no further descriptor, so a record still arriving gives nothing
+after its SYNC, while the emitter still gives every entry of the
+descriptors already written. All other fields of SYNC, END and BADSYNC
+entries are zero, and every entry carries the epoch bit of its descriptor.
 
 Delay taps
 ----------
@@ -331,8 +370,8 @@ A fault is any of:
 * no record period result for 1,250 mem cycles (10 us) while up;
 * a retrain requested by register.
 
-The record writer sees ``link_fault`` as a level. It drains every entry
-already in the record FIFO, committing or aborting by the Packet store
+The record writer sees ``link_fault`` as a level. It drains every entry of
+the descriptors already in the record FIFO, committing or aborting by the Packet store
 chapter's rules, and then raises ``record_drained`` until ``link_fault``
 falls. The FIFO is flushed on both sides only after that, by
 ``record_fifo_flush``, which must be the only reset of the FIFO's write side.
@@ -396,10 +435,11 @@ reset one rx_sclk edge after the synchronizer, three edges after
 ``rx_arst_n`` rises. ``rx_keep_arst_n`` is low only while
 mem is in reset. It clears the kept taps and eye widths, the heartbeat and
 the level synchronizers. ``rx_arst_n`` is the retrain reset. It clears lane
-alignment and CRC state, the deskew FIFOs, the record buffer control, the
-period queue, the tap controller's sequence and the status word. It does not
-clear the kept taps, and it does not touch the record FIFO: entries written
-before it stay for the writer to drain, the framer writes nothing while in
+alignment and CRC state, the deskew FIFOs, the framer's period state, the
+tap controller's sequence and the status word. It does not clear the kept
+taps, and it does not touch the record FIFO, the record buffer, the slot
+counts or the emitter: descriptors written before it stay for the writer to
+drain, the framer writes nothing while in
 reset, and after the release it writes nothing until ``rx_enable`` is set
 again, which happens after the FIFO flush, so every later entry carries the
 new epoch.
@@ -438,9 +478,19 @@ framer then waits for a START entry and drops elements before it.
    * - ``rx_eclk_stop``, ``rx_div_rst``
      - mem, PHY
      - asynchronous control inputs of ECLKSYNCB and CLKDIVF
-   * - record entries
+   * - record descriptors
      - rx, mem
-     - ``lm_async_fifo``, 72 x 512, reset by ``record_fifo_flush``
+     - ``lm_async_fifo``, 19 x 32, reset by ``record_fifo_flush`` and the
+       mem reset
+   * - record buffer words
+     - rx, mem
+     - ``lm_sram_dp`` written on rx_sclk and read on mem; a slot is read
+       only after its descriptor has crossed, which is written at least one
+       rx_sclk cycle after the slot's last write, and written again only
+       after its release has crossed back
+   * - slot release count
+     - mem, rx
+     - three-bit Gray count, ``lm_sync2``, cleared with the FIFO
    * - ``core_in_reset``
      - core, tx
      - level, ``lm_sync2`` in ``lm_tx_link``, held set during the tx reset
@@ -657,10 +707,13 @@ the same latency. Its clock-to-output time is 0.72 ns in the speed grade 8
 model, against 4.26 ns from the read latch. The buffer's output register is
 enabled when the emitter takes a word, and the ring's in every cycle.
 
-The emitter of the framer stops on its own registers, and the record
-FIFO's full flag only steers the entry and spill registers (Record
-framing), so that the FIFO's pointer compare and the emitter's state never
-form one path, wherever the two are placed on the device.
+The emitter stops on its own registers, and ``record_ready`` only steers
+the entry and spill registers (Record framing), so that the writer's state
+and the emitter's never form one path, wherever the two are placed on the
+device. The emitter decodes a descriptor from its own register a cycle
+after taking it, because the FIFO's block RAM gives its data 4.1 ns after
+the clock. Out of context, ``lm_rx_link`` is built for 200 MHz on rx_sclk
+and 167 MHz on mem.
 
 Ports
 -----
@@ -690,12 +743,24 @@ Ports
    * - ``rx_delay_cflag[8:0]``
      - in
      - from the DELAYF of each lane
-   * - ``record_write``, ``record_data[71:0]``
-     - out
-     - record FIFO write
-   * - ``record_full``
+   * - ``mem_clk``
      - in
-     - the FIFO's ``write_ready`` inverted
+     - read clock of the record FIFO and buffer, and the emitter's clock
+   * - ``record_write_arst_n``
+     - in
+     - ``record_fifo_flush`` inverted
+   * - ``record_read_arst_n``
+     - in
+     - low during a mem reset or ``record_fifo_flush``
+   * - ``record_valid``, ``record_data[71:0]``
+     - out
+     - record entries, on mem
+   * - ``record_ready``
+     - in
+     - the record writer takes the entry
+   * - ``record_pending``
+     - out
+     - the record FIFO, the emitter or its registers hold an entry
    * - ``heartbeat``, ``status_toggle``, ``status``
      - out
      - to the supervisor
@@ -727,7 +792,8 @@ Ports
      - level from the record writer
    * - ``record_fifo_flush``
      - out
-     - resets both sides of the record FIFO
+     - resets both sides of the record FIFO, the slot counts and the
+       emitter
    * - ``record_epoch``
      - out
      - epoch of the entries written after the last flush

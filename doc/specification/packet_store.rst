@@ -127,7 +127,8 @@ which is how the store-full tests reach a full store in a few records.
 Record writer
 -------------
 
-The writer takes at most one entry per mem cycle from the record FIFO. The
+The writer takes at most one entry per mem cycle from the emitter behind
+the record FIFO (Link chapter, Record framing). The
 entry kinds are those of the Record FIFO entries section of the Formats
 chapter. The writer keeps a packet state (no packet, admitted, awaiting
 sync) and, inside a record, the disposition of that record (idle, header,
@@ -217,12 +218,13 @@ replaces the pending pointer, which also covers the first packet.
 
 The commit needs every record of the packet good on all nine lanes and the
 following sync word. A slip in the last record (a bad END), or a link fault
-before the framer has written the next SYNC, therefore aborts the packet.
-The framer writes that SYNC as soon as the sync slot is judged, right behind
-the packet's last END (Link chapter, Record framing). A packet that has
-arrived whole therefore commits when the forwarded clock stops 0.6 us or
-more after the first bit of the following sync word (``make -C tb/top
-following-sync`` at commit b0dbbb8, stops at 0.61 to 2.99 us).
+before the framer has written the descriptor of the next SYNC, therefore
+aborts the packet. The framer writes that descriptor two rx_sclk edges
+after the sync slot is judged, right behind the descriptor of the packet's
+last record, and the entries of both then leave on mem (Link chapter,
+Record framing). A packet that has arrived whole therefore commits when the
+forwarded clock stops 100 ns or more after the following sync word has
+ended on the last lane (FOLLOWING_SYNC_FIGURES).
 
 Abort
 ~~~~~
@@ -256,18 +258,21 @@ Link faults and the record FIFO flush
 A lost forwarded clock or lost framing is handled in this order:
 
 #. The link supervisor stops the framer and asserts the rx reset. The
-   framer stops writing the record FIFO, possibly in the middle of a
-   record. The FIFO's write side is not reset by the rx reset but by the
-   supervisor's ``record_fifo_flush``, so its pointer keeps its value.
-#. The writer takes every entry already in the FIFO and handles it by the
-   rules above, so a packet whose last record and following SYNC are in the
-   FIFO commits. The drain is over when the FIFO is empty and the
-   synchronized write pointer has not changed for three mem cycles after
-   the rx reset was asserted, which covers a pointer update still in the
-   synchronizer. The writer then asserts ``record_drained``.
+   framer stops writing descriptors, so a record still arriving gives
+   nothing after its SYNC. The FIFO's write side and the slot counts are
+   not reset by the rx reset but by the supervisor's
+   ``record_fifo_flush``, so they keep their values.
+#. The writer takes every entry of the descriptors already in the FIFO and
+   handles it by the rules above, so a packet whose last record and
+   following SYNC are in the FIFO commits, whether rx_sclk runs or not.
+   The drain is over when, from 24 mem cycles after ``link_fault`` rose,
+   no entry has been offered and ``record_pending`` has been low for six
+   mem cycles, which covers a pointer update still in the synchronizer.
+   The writer then asserts ``record_drained``.
 #. The flush aborts the packet in flight, if any, returns the writer to a
-   record boundary in the no-packet state and resets both FIFO pointers
-   together. The writer's expected epoch toggles.
+   record boundary in the no-packet state and resets both FIFO pointers,
+   the slot counts and the emitter together. The writer's expected epoch
+   toggles.
 #. The FIFO's read side is released first. The write side and the framer
    leave reset when the retrain releases the rx domain, and the framer's
    epoch bit toggles then.
@@ -283,15 +288,18 @@ packet in flight. It does not flush the FIFO.
 
 The supervisor also flushes when its drain timeout expires without
 ``record_drained``. That would lose complete packets still in the FIFO, so
-the timeout must exceed the longest drain. A full FIFO of 512 entries holds
-at most seven half records, and the writer may wait up to 374 cycles for
-each of their runs, so the drain takes at most 512 + 7 x 374 = 3,130 mem
-cycles.
+the timeout must exceed the longest drain. The record buffer holds at most
+four records, 640 WORD entries in eight half-record runs, and the FIFO at
+most 32 descriptors, each with one further entry and three cycles of the
+emitter's own. The writer may wait up to 374 cycles for each run, so the
+drain takes at most 640 + 32 + 3 x 32 + 8 x 374 = 3,760 mem cycles, under
+the default timeout of 4,000.
 
-The record FIFO must hold every entry that arrives while the writer stalls
-on a full write buffer. A record period of 500 mem cycles brings at most
-162 entries, so the grant wait bound of 374 cycles in the SDRAM store
-chapter needs at least 122 entries.
+The record buffer must hold every record that arrives while the writer
+stalls on a full write buffer. A record period of 500 mem cycles brings at
+most 162 entries, so the grant wait bound of 374 cycles in the SDRAM store
+chapter needs room for 122 entries besides the record being read out. The
+three slots that the framer is not filling hold 480.
 
 Replay and free
 ---------------
@@ -414,16 +422,17 @@ capture registers before the taken count is formed from it, and a free
 takes effect seven cycles after the port shows the space that completes a
 packet. A core reset is acted on one cycle after ``core_in_reset`` is seen.
 
-The record FIFO lies by the rx link and the SDRAM controllers along the top
-edge, far from most of the store. ``record_valid`` therefore feeds only
+The record FIFO and its emitter lie by the rx link and the SDRAM controllers
+along the top edge, far from most of the store. ``record_valid`` and
+``record_pending`` therefore feed only
 registers of the writer (the entry register, its flags and the drain
 counters), ``read_data_valid`` only the reader's edge register, and
 ``write_data_ready`` comes from a register of the SDRAM store (SDRAM
 chapter). The drain is decided from registers only, and in a cycle in which
 it can happen ``record_ready`` is low. No entry can arrive by then, because
-the drain waits until the rx domain has been in reset for longer than an
-entry takes to cross, and an assertion in ``lm_record_writer`` checks that
-none is at the FIFO's output in the drain cycle. One that came anyway would
+the drain waits until the rx domain has been in reset for longer than a
+descriptor takes to cross and until the emitter is empty, and an assertion
+in ``lm_record_writer`` checks that none is offered in the drain cycle. One that came anyway would
 be taken after the drain and dropped as an entry of the old epoch.
 
 The writer keeps its own registered copy of the lap bit of
@@ -539,15 +548,18 @@ therefore:
 * has no BADSYNC in place of a header.
 
 Neither model contains the time from a sync word on the pins to its SYNC
-entry. The message model writes a period's SYNC as the period begins, and
-the framer writes it once the sync slot is judged and the entries before it
-have left (Link chapter, Record framing). A link fault in that time loses
-the packet before the sync word, and the top-level ``following-sync`` run
-shows that time to be under 0.6 us (Commit).
+entry, or the record buffer. The message model writes a period's SYNC as
+the period begins, and the framer writes its descriptor two rx_sclk edges
+after the sync slot is judged (Link chapter, Record framing). A link fault
+in that time loses the packet before the sync word, and the top-level
+``following-sync`` run shows that time to end within 100 ns of the sync
+word's end on the last lane (Commit). The models' record FIFO carries
+entries, and the design's carries descriptors that the emitter expands on
+mem in the same order.
 
-The message model has the write-pointer crossing with any delay. The
-three-cycle wait in the drain is a pipeline figure that neither model
-checks, and the depth of ``end_queue`` is derived from the replay FIFO, not
+The message model has the write-pointer crossing with any delay. The waits
+of the drain (24 and six mem cycles) are pipeline figures that neither
+model checks, and the depth of ``end_queue`` is derived from the replay FIFO, not
 checked by a model (each model asserts that its own queue never
 overflows).
 

@@ -125,7 +125,7 @@ module lm_record_crossing
   );
 
   // emitter
-  typedef enum logic [2:0] {E_IDLE, E_BADSYNC, E_SYNC, E_FETCH, E_WORDS, E_END} emit_state_t;
+  typedef enum logic [2:0] {E_IDLE, E_DECIDE, E_BADSYNC, E_SYNC, E_FETCH, E_WORDS, E_END} emit_state_t;
 
   emit_state_t        emit_state;
   record_descriptor_t current;
@@ -203,19 +203,23 @@ module lm_record_crossing
         next_read <= next_read + 8'd1;
 
       case (emit_state)
+        // the descriptor is decoded from a register, because the fifo's block ram drives head late
         E_IDLE:
           if (head_take) begin
-            next_read <= '0;
-            current   <= head;
-            if (head.words)
-              emit_state <= E_FETCH;
-            else if (head.closing)
-              emit_state <= E_END;
-            else if (head.badsync)
-              emit_state <= E_BADSYNC;
-            else
-              emit_state <= E_SYNC;
+            next_read  <= '0;
+            current    <= head;
+            emit_state <= E_DECIDE;
           end
+
+        E_DECIDE:
+          if (current.words)
+            emit_state <= E_FETCH;
+          else if (current.closing)
+            emit_state <= E_END;
+          else if (current.badsync)
+            emit_state <= E_BADSYNC;
+          else
+            emit_state <= E_SYNC;
 
         E_BADSYNC:
           if (ready) begin

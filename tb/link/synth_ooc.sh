@@ -27,9 +27,16 @@ for unit in ${UNITS:-lm_rx_lane:200 lm_rx_tap_control:200 lm_rx_deskew:200 lm_rx
     continue
   fi
 
+  # the record fifo's read side runs on the mem clock, whose target is that of the mem units
+  clocks=()
+  case $top in
+    lm_rx_link) echo 'ctx.addClock("mem_clk", 167)' > "$out/$top.clocks.py"; clocks=(--pre-pack "$out/$top.clocks.py") ;;
+    lm_rx_framer) echo 'ctx.addClock("record_clk", 167)' > "$out/$top.clocks.py"; clocks=(--pre-pack "$out/$top.clocks.py") ;;
+  esac
+
   # nextpnr exits non-zero on a missed target, so a run counts as placed when it reports a frequency
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-    --json "$out/$top.json" --freq "$megahertz" --seed "$seed" \
+    --json "$out/$top.json" --freq "$megahertz" "${clocks[@]}" --seed "$seed" \
     --report "$out/$top.report.json" > "$out/$top.pnr.log" 2>&1 || true
   if ! grep -q "Max frequency for clock" "$out/$top.pnr.log"; then
     echo "$top: place and route failed, see $out/$top.pnr.log"
@@ -42,10 +49,13 @@ for unit in ${UNITS:-lm_rx_lane:200 lm_rx_tap_control:200 lm_rx_deskew:200 lm_rx
   flops=$(count TRELLIS_FF)
   rams=$(count DP16KD)
   lutram=$(count TRELLIS_RAMW)
-  fmax=$(grep -E "Max frequency for clock" "$out/$top.pnr.log" | tail -1 | sed -E 's/.*: ([0-9.]+) MHz.*/\1/')
-  verdict=$(grep -E "Max frequency for clock" "$out/$top.pnr.log" | tail -1 | grep -q PASS && echo PASS || echo FAIL)
+  # the final report lists every clock once, after the placer's estimates
+  final=$(awk '/Max frequency for clock/ { last[$6] = $0 } END { for (c in last) print last[c] }' "$out/$top.pnr.log")
+  verdict=PASS
+  grep -q FAIL <<<"$final" && verdict=FAIL
   [ "$verdict" = PASS ] || status=1
-  printf "%-22s comb %6s  ff %6s  ebr %3s  lutram %3s  fmax %7s MHz  target %s MHz  %s\n" \
-    "$top" "$luts" "$flops" "$rams" "$lutram" "$fmax" "$megahertz" "$verdict"
+  fmax=$(sed -E "s/.*clock +'([^']+)': ([0-9.]+) MHz.*\(([A-Z]+) at ([0-9.]+) MHz\).*/\1 \2 (\4)/" <<<"$final" | sort | tr '\n' ' ')
+  printf "%-22s comb %6s  ff %6s  ebr %3s  lutram %3s  fmax %s MHz  %s\n" \
+    "$top" "$luts" "$flops" "$rams" "$lutram" "$fmax" "$verdict"
 done
 exit $status
