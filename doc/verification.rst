@@ -496,7 +496,7 @@ domain's reset, and the tx pins also on every change.
    * - Domain
      - Control lines
    * - mem
-     - SDRAM ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``, ``ba``, ``addr`` and ``dq`` of both devices, ``led``, ``rx_eclk_stop``, ``rx_div_rst``, ``tx_eclk_stop``, ``tx_div_rst``, ``rx_arst_n``, ``rx_enable``, ``rx_track_enable``, ``rx_full_search``, ``link_fault``, ``record_fifo_flush``, ``record_drained``, ``record_valid``, ``record_ready``, ``store_cmd_valid``, ``store_cmd_ready``, ``store_cmd_write``, ``store_wr_ready``, ``store_rd_valid``, ``replay_write``, ``replay_write_flush``, supervisor and mem trace register ``request``, ``write`` and ``ack``
+     - SDRAM ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``, ``ba``, ``addr`` and ``dq`` of both devices, ``led``, ``rx_eclk_stop``, ``rx_div_rst``, ``tx_eclk_stop``, ``tx_div_rst``, ``rx_arst_n``, ``rx_enable``, ``rx_track_enable``, ``rx_full_search``, ``link_fault``, ``record_fifo_flush``, ``record_drained``, ``record_valid``, ``record_ready``, ``record_pending``, ``store_cmd_valid``, ``store_cmd_ready``, ``store_cmd_write``, ``store_wr_ready``, ``store_rd_valid``, ``replay_write``, ``replay_write_flush``, supervisor and mem trace register ``request``, ``write`` and ``ack``
    * - core
      - ``replay_valid``, ``replay_ready``, ``replay_flush``, ``probe0_valid`` to ``probe3_valid``, ``weight_valid``, core trace register ``request``, ``write`` and ``ack``
    * - tx
@@ -504,7 +504,7 @@ domain's reset, and the tx pins also on every change.
    * - usb
      - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``, ``usb_siwu_n``, ``usb_data``
    * - rx (from ``rx_arst_n`` high)
-     - ``record_write``, ``record_full``, DELAYF ``loadn``, ``move`` and ``direction``
+     - the record FIFO's ``write_valid`` and ``write_ready``, DELAYF ``loadn``, ``move`` and ``direction``
 
 Results
 ~~~~~~~

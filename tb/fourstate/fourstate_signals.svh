@@ -36,6 +36,7 @@ always @(negedge dut.mem_clk) begin
   look("record_drained", dut.\core.record_drained , up);
   look("record_valid", dut.\core.record_valid , up);
   look("record_ready", dut.\core.record_ready , up);
+  look("record_pending", dut.\core.record_pending , up);
   look("store_cmd_valid", dut.\core.store_cmd_valid , up);
   look("store_cmd_ready", dut.\core.store_cmd_ready , up);
   look("store_cmd_write", dut.\core.store_cmd_write , up);
@@ -92,12 +93,12 @@ always @(negedge usb_clk) begin
   look("usb_data", usb_data, up);
 end
 
-// rx: the record writes and the input delay controls, once the supervisor releases rx
+// rx: the record fifo writes and the input delay controls, once the supervisor releases rx
 always @(negedge dut.rx_sclk) begin
   bit up;
   up = dut.\core.rx_arst_n === 1'b1;
-  look("record_write", dut.\core.record_write , up);
-  look("record_full", dut.\core.record_full , up);
+  look("descriptor_write", dut.\core.rx_link.framer.push_q , up);
+  look("descriptor_ready", dut.\core.rx_link.framer.descriptor_ready , up);
   look("rx_delay_loadn", dut.rx_delay_loadn, up);
   look("rx_delay_move", dut.rx_delay_move, up);
   look("rx_delay_direction", dut.rx_delay_direction, up);
