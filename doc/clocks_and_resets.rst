@@ -203,10 +203,12 @@ Crossings
 ---------
 
 Every signal that passes from one clock domain to another passes one of the
-wrappers of ``rtl/wrap``, or the rx status word, which the rx link and the
-supervisor hand over with a toggle. Each wrapper is tested on its own in
-``tb/wrap`` with drifting clocks and resets of each side in mid-traffic. The
-table lists every crossing of ``lm_fpga_top`` by its flattened instance name.
+wrappers of ``rtl/wrap``, with two exceptions. The rx link and the
+supervisor hand over the rx status word with a toggle, and the flush reset
+of the record crossing also clears the rx side's count of slots claimed in
+``lm_record_crossing``. Each wrapper is tested on its own in ``tb/wrap``
+with drifting clocks and resets of each side in mid-traffic. The table
+lists every crossing of ``lm_fpga_top`` by its flattened instance name.
 ``fpga/flow/crossings.py`` reads this table and the bound table below.
 
 .. list-table::
@@ -217,11 +219,11 @@ table lists every crossing of ``lm_fpga_top`` by its flattened instance name.
      - From
      - To
      - Carries
-   * - ``core.record_fifo``
+   * - ``core.rx_link.framer.crossing.descriptor_fifo``
      - asynchronous FIFO
      - rx_sclk
      - mem
-     - record entries, 72 bits, 512 deep
+     - record descriptors, 19 bits, 32 deep
    * - ``core.replay_fifo``
      - asynchronous FIFO
      - mem
@@ -242,6 +244,13 @@ table lists every crossing of ``lm_fpga_top`` by its flattened instance name.
      - mem
      - usb
      - trace readout words with their block tag, 68 bits, 512 deep
+   * - ``core.rx_link.framer.crossing.release_sync``,
+       ``core.rx_link.framer.crossing.claimed``
+     - Gray count
+     - mem
+     - rx_sclk
+     - record buffer slots read out, 3 bits, and the flush reset of the
+       count of slots claimed
    * - ``core.host.crossing[0].access``
      - request and acknowledge
      - usb
@@ -361,6 +370,14 @@ to the write side, and the AND of both side resets to the flops of both
 sides. A request and acknowledge crossing carries the request level and the
 request word with its tag to the target, and the target's acknowledge,
 disarmed and ready levels with the response word and the echoed tag back.
+The record crossing counts the record buffer slots read out on mem in Gray
+code, and ``release_sync`` takes that count on rx_sclk. The AND of the two
+record resets clears the count, the synchronizer and the rx side's count of
+slots claimed, together with the descriptor FIFO's pointers. A Gray count
+steps at most once per source cycle like a FIFO pointer, so it has the
+pointer's bound. As a two-flop synchronizer it would be bounded by T_to
+alone, which is too loose whenever the source clock is the faster one, and
+its flush reset would be in no row.
 The rx link synchronizes each bit of ``level_sync`` on its own, so two bits
 that the supervisor changes in one cycle can be seen one rx_sclk cycle
 apart.
@@ -373,8 +390,12 @@ ODDRX2F cells pass between the edge clock and its divided clock inside the
 I/O cell, and their phase is set by the restart order. The storage of a FIFO
 is written on one clock and read on the other, but a word is read no earlier
 than two read-clock edges after the pointer step that made it visible was
-launched. The DELAYF controls come from rx_sclk logic, the clock of their
-IDDRX2F. The LEDs leave the device from flops of several domains and have no
+launched. The record buffer is likewise written on rx_sclk and read on mem,
+but a slot is read only after its descriptor has crossed, and that
+descriptor is written at least one rx_sclk cycle after the slot's last
+write. The slot is written again only after its release has crossed back.
+The DELAYF controls come from rx_sclk logic, the clock of their IDDRX2F.
+The LEDs leave the device from flops of several domains and have no
 receiver inside it.
 
 Bounds
@@ -395,10 +416,10 @@ launching and capturing clocks.
      - Reason
    * - gray
      - min(T_from, T_to)
-     - A pointer moves at most one step per source cycle. Bits that all
-       arrive within a source period never show two steps at once, and
-       within a destination period the step is seen on the edges that the
-       FIFO's flags count on.
+     - A pointer or Gray count moves at most one step per source cycle.
+       Bits that all arrive within a source period never show two steps at
+       once, and within a destination period the step is seen on the edges
+       that the FIFO's flags and the free-slot check count on.
    * - level
      - T_to
      - The level is taken on the first or second destination edge, as the
@@ -412,17 +433,19 @@ launching and capturing clocks.
    * - reset
      - none
      - Asserted asynchronously. A synchronizer releases it through a chain
-       whose first stage has a constant input, and a FIFO flush releases
-       only flops whose input then equals their reset value.
+       whose first stage has a constant input, and the flush of a FIFO or of
+       the slot counts releases only flops whose input then equals their
+       reset value.
    * - restart control
      - 121 ns
      - STOP and the divider reset must settle within one 16-cycle step of
        the restart sequencer (128 ns) less the two edge-clock periods
        (6.7 ns) that ECLKSYNCB takes to act on STOP.
 
-The tightest bounds are 6.67 ns on the Gray pointers and levels into
-rx_sclk and tx_sclk, the Gray pointers of the record FIFO out of rx_sclk
-and of the weight FIFO out of tx_sclk, and 13.3 ns on the tx request word.
+The tightest bounds are 6.67 ns on the Gray pointers, the slot count and the
+levels into rx_sclk and tx_sclk, on the Gray pointers of the descriptor FIFO
+out of rx_sclk and of the weight FIFO out of tx_sclk, and 13.3 ns on the tx
+request word.
 
 Checking
 ~~~~~~~~
@@ -444,13 +467,23 @@ No routed netlist of the full device has been checked yet. On the
 placement estimate of commit 8992ffd, seed 1, every row of the table is found,
 no crossing is left over and every bound holds, the largest share being
 3.37 ns of the 6.67 ns of the rx link's levels (run record of the release
-documents, 2026-12-21).
+documents, 2026-12-21). The rows of the record crossing came after that run
+and have been checked out of context only, as below.
 
 ``tests/cases/crossing/run.sh`` routes a small design with one crossing of
 each wrapper and checks it, and shows that a tightened bound, a faster
 clock, a row left out, a row that names nothing, a turned direction, a
 counter read across unsynchronized, a gate in front of a synchronizer and an
 unrouted netlist each fail.
+
+``tests/cases/crossing/record_path.sh`` routes the rx framer out of context,
+with its two record resets formed from mem flops as ``lm_top`` forms them,
+and checks it against a list of its own. It shows that the list fails
+without the slot count row, and also with the slot count listed as a
+two-flop synchronizer, which leaves the flush reset of the claimed count in
+no row. On the RTL of commit 173b749, seed 1, every bound holds, the largest
+delays being 1.17 ns on the descriptor FIFO's open level, 1.16 ns on its
+Gray pointers and 1.06 ns on the slot count, each against 6.67 ns.
 
 Asynchronous FIFO
 ~~~~~~~~~~~~~~~~~

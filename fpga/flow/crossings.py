@@ -440,6 +440,9 @@ WRAPPER_FILES = {
     "asynchronous FIFO": {"lm_async_fifo.sv", "lm_sync2.sv", "lm_reset_sync.sv", "lm_sram_dp.sv"},
     "request and acknowledge": {"lm_req_ack.sv", "lm_sync2.sv"},
     "two-flop synchronizer": {"lm_sync2.sv"},
+    # a Gray count has no wrapper of its own, and the flush reset also reaches the counting flops of
+    # the module that holds it
+    "Gray count": {"lm_sync2.sv", "lm_record_crossing.sv"},
     "reset synchronizer": {"lm_reset_sync.sv"},
 }
 
@@ -505,7 +508,7 @@ def classify(design, crossing, endpoint):
     backward = (endpoint["to"], endpoint["from"]) == sides
     direction = (endpoint["from"], endpoint["to"])
     if endpoint["role"] == "async" and kind != "restart control":
-        if kind == "asynchronous FIFO" and (forward or backward):
+        if kind in ("asynchronous FIFO", "Gray count") and (forward or backward):
             return ("reset", *direction)
         if kind in ("reset synchronizer", "reset register") and endpoint["to"] == crossing["to"]:
             return ("reset", *direction)
@@ -524,6 +527,8 @@ def classify(design, crossing, endpoint):
             return ("handshake data", *direction)
     elif kind == "two-flop synchronizer" and cell_file == "lm_sync2.sv" and forward:
         return ("level", *direction)
+    elif kind == "Gray count" and cell_file == "lm_sync2.sv" and forward:
+        return ("gray", *direction)
     elif kind == "toggle handshake data" and forward:
         return ("handshake data", *direction)
     return None
