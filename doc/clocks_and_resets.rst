@@ -467,8 +467,10 @@ No routed netlist of the full device has been checked yet. On the
 placement estimate of commit 8992ffd, seed 1, every row of the table is found,
 no crossing is left over and every bound holds, the largest share being
 3.37 ns of the 6.67 ns of the rx link's levels (run record of the release
-documents, 2026-12-21). The rows of the record crossing came after that run
-and have been checked out of context only, as below.
+documents, 2026-12-21). The rows of the record crossing came after that run.
+On the packed netlist of the RTL of commit 173b749, ``--structure-only``
+finds every row of the table and no crossing left over, and the record
+crossing's delays have been checked out of context only, as below.
 
 ``tests/cases/crossing/run.sh`` routes a small design with one crossing of
 each wrapper and checks it, and shows that a tightened bound, a faster
