@@ -145,11 +145,16 @@ weight lane's multiplier design (Weights chapter).
      - high
      - On a link fault the rx side stops writing, the record writer drains
        every entry already written and commits or aborts by the normal
-       rules, and only then is the FIFO flushed and its pointers reset.
+       rules, and only then is the FIFO flushed and its pointers reset. The
+       record FIFO carries descriptors, and the record buffer is read on
+       mem, so a packet's last record and the next SYNC leave without
+       rx_sclk once the next sync slot is judged.
      - Store models, the case ``drain_commits_complete_packet`` in the
        store bench, the supervisor smoke bench with a slow writer drain,
-       and the top-level ``following-sync`` run, which stops the forwarded
-       clock in the next packet's header record after its sync word.
+       the framer bench's stop of rx_sclk two edges after a sync slot, and
+       the top-level ``following-sync`` run, which stops the forwarded
+       clock in the next packet's header record from 100 ns after its sync
+       word has ended on the last lane.
    * - R13
      - No step produces weights for data symbols 1 and 2, whose decisions
        arrive too late, so the shortest packet returns no usable frame.

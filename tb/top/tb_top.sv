@@ -211,6 +211,8 @@ module tb_top;
       wait (start_packets);
       while (tb_frame_seen(core_reset_packet, core_reset_tag) == 0)
         #100000;
+      // off the core edge that the poll may share, as in assert_reset
+      #1000;
       $display("%10.3f us  core reset for %0d ns after the frame tagged %0d of packet %0d", $time / 1.0e6,
                core_reset_ns, core_reset_tag, core_reset_packet);
       tb_core_reset();
