@@ -6,6 +6,7 @@ module lvds_source (
   input  logic       start,
   output logic       file_done,
   output longint     periods,
+  output longint     period_ps,
   output longint     clock_lost_ps,
   output longint     clock_back_ps,
   output int         faults,
@@ -14,7 +15,7 @@ module lvds_source (
 
   import "DPI-C" function int tb_source_next(input int from_file);
   import "DPI-C" function int tb_source_word(input int lane, input int index);
-  import "DPI-C" function int tb_source_fault(input int word, output int value);
+  import "DPI-C" function int tb_source_fault(input int word, input int bit_index, output int value);
 
   localparam real NOMINAL_UI_PS = 1.0e6 / 600.0;
   localparam int  PERIOD_BITS = 150 * 16;
@@ -64,6 +65,7 @@ module lvds_source (
     lane_p = '0;
     file_done = 1'b0;
     periods = 0;
+    period_ps = -1;
     from_file = 1'b0;
     bit_start = 1000.0;
     hold_until_ps = 0;
@@ -87,24 +89,24 @@ module lvds_source (
         for (int w = 0; w < 150; w++)
           words[l][w] = 16'(tb_source_word(l, w));
       periods++;
+      period_ps = longint'(bit_start);
 
       for (int i = 0; i < PERIOD_BITS; i++) begin
-        if (i % 16 == 0) begin
+        if (i % 16 == 0)
           ui_ps = ui_at(bit_start);
 
-          // forwarded clock lost for a while with the data still coming, or one lane a bit late from here on
-          fault = from_file ? tb_source_fault(i / 16, fault_value) : 0;
-          if (fault == 1) begin
-            clock_lost_ps = longint'(bit_start);
-            hold_until_ps = clock_lost_ps + longint'(fault_value) * 1000;
-            holding = 1'b1;
-          end
-          if (fault == 2)
-            late[fault_value] = 1'b1;
-          if (fault != 0) begin
-            fault_ps = longint'(bit_start);
-            faults++;
-          end
+        // forwarded clock lost for a while with the data still coming, or one lane a bit late from here on
+        fault = from_file ? tb_source_fault(i / 16, i % 16, fault_value) : 0;
+        if (fault == 1) begin
+          clock_lost_ps = longint'(bit_start);
+          hold_until_ps = clock_lost_ps + longint'(fault_value) * 1000;
+          holding = 1'b1;
+        end
+        if (fault == 2)
+          late[fault_value] = 1'b1;
+        if (fault != 0) begin
+          fault_ps = longint'(bit_start);
+          faults++;
         end
 
         for (int l = 0; l < 9; l++)

@@ -164,31 +164,59 @@ class Source {
   std::array<std::array<uint16_t, period_words>, rx_lanes> words_{};
 };
 
-// a fault on the rx lanes at a word of a record, or of the first idle period after a packet (record -1)
+// a fault on the rx lanes at a bit of a record, or of the first idle period after a packet (record -1)
 struct Fault {
-  int kind;
-  int packet;
-  int record;
-  int word;
-  int value;
-  int covered;
-  bool done;
+  std::string text;
+  int kind = 0;
+  int packet = 0;
+  int record = 0;
+  int word = 0;
+  int bit = 0;
+  int value = 0;
+  int covered = 1;
+  bool done = false;
 };
 
+bool parse_number(const std::string& text, int& value) {
+  const size_t sign = !text.empty() && text[0] == '-' ? 1 : 0;
+  if (text.size() == sign || text.size() > sign + 9) return false;
+  for (size_t i = sign; i < text.size(); ++i) {
+    if (text[i] < '0' || text[i] > '9') return false;
+  }
+  value = std::stoi(text);
+  return true;
+}
+
+// P,R,W,V[,C] with W also written W:B for a clock loss, bit B of word W in sending order
 std::vector<Fault> parse_faults(int kind, const std::string& text) {
   std::vector<Fault> list;
   size_t start = 0;
   while (start < text.size()) {
     size_t end = text.find('/', start);
     if (end == std::string::npos) end = text.size();
-    Fault f{kind, 0, 0, 0, 0, 1, false};
-    const std::string item = text.substr(start, end - start);
-    char extra = 0;
-    const int fields = std::sscanf(item.c_str(), "%d,%d,%d,%d,%d%c", &f.packet, &f.record, &f.word, &f.value,
-                                   &f.covered, &extra);
-    if ((fields != 4 && !(fields == 5 && kind == 1 && f.covered >= 1)) || f.word < 0 || f.word >= period_words ||
-        (kind == 2 && (f.value < 0 || f.value >= rx_lanes))) {
-      throw std::runtime_error("bad fault " + item);
+    Fault f;
+    f.kind = kind;
+    f.text = text.substr(start, end - start);
+    std::vector<std::string> fields;
+    for (size_t from = 0;;) {
+      const size_t comma = f.text.find(',', from);
+      fields.push_back(f.text.substr(from, comma == std::string::npos ? std::string::npos : comma - from));
+      if (comma == std::string::npos) break;
+      from = comma + 1;
+    }
+    std::string word = fields.size() > 2 ? fields[2] : "";
+    std::string bit = "0";
+    const size_t colon = word.find(':');
+    if (colon != std::string::npos && kind == 1) {
+      bit = word.substr(colon + 1);
+      word = word.substr(0, colon);
+    }
+    const bool good = (fields.size() == 4 || (fields.size() == 5 && kind == 1)) && parse_number(fields[0], f.packet) &&
+                      parse_number(fields[1], f.record) && parse_number(word, f.word) && parse_number(bit, f.bit) &&
+                      parse_number(fields[3], f.value) && (fields.size() == 4 || parse_number(fields[4], f.covered));
+    if (!good || f.packet < 0 || f.record < -1 || f.word < 0 || f.word >= period_words || f.bit < 0 || f.bit > 15 ||
+        f.covered < 1 || (kind == 1 && f.value < 1) || (kind == 2 && (f.value < 0 || f.value >= rx_lanes))) {
+      throw std::runtime_error(std::string("bad ") + (kind == 1 ? "clock_loss" : "slip") + " fault '" + f.text + "'");
     }
     list.push_back(f);
     start = end + 1;
@@ -829,17 +857,21 @@ void tb_tone_issue(int tag, int index, long long time_ps, long long cycle) {
 }
 
 // 1 the forwarded clock stops for value ns, 2 lane value slips one bit late
-int tb_source_fault(int word, int* value) {
+int tb_source_fault(int word, int bit, int* value) {
   const Source& source = bench->source;
   for (Fault& f : bench->faults) {
-    if (f.done || f.packet != source.packet() || f.record != source.record() || f.word != word) continue;
+    if (f.done || f.packet != source.packet() || f.record != source.record() || f.word != word || f.bit != bit) {
+      continue;
+    }
     f.done = true;
     *value = f.value;
     const bool in_packet = f.record >= 0;
     const std::string where = in_packet ? "record " + std::to_string(f.record) + " of packet " + std::to_string(f.packet)
                                         : "the idle period after packet " + std::to_string(f.packet);
     if (f.kind == 1) {
-      std::printf("link fault: forwarded clock stopped for %d ns at word %d of %s", f.value, f.word, where.c_str());
+      std::printf("link fault: forwarded clock stopped for %d ns at ", f.value);
+      if (f.bit != 0) std::printf("bit %d of ", f.bit);
+      std::printf("word %d of %s", f.word, where.c_str());
       if (f.covered > 1) std::printf(", packets %d to %d in the outage", f.packet, f.packet + f.covered - 1);
       std::printf("\n");
     } else {
@@ -939,6 +971,11 @@ void tb_close(int timed_out) {
     }
   }
   if (!bench->source.finished()) fail(status_check, "the packet file was not sent to its end");
+  for (const Fault& f : bench->faults) {
+    if (!f.done) {
+      fail(status_check, "%s fault %s never reached the lanes", f.kind == 1 ? "clock_loss" : "slip", f.text.c_str());
+    }
+  }
   if (c.elements() == 0) fail(frames_check, "no weight element was compared");
   if (c.tones_checked() == 0) fail(deadline_check, "no tone was checked against the n+2 deadline");
   if (c.slots_measured() == 0) fail(slot_check, "no data slot was measured");

@@ -88,11 +88,11 @@ module tb_top;
   // companion board
   logic   start_packets = 1'b0;
   logic   file_done;
-  longint periods_sent, clock_lost_ps, clock_back_ps, fault_ps;
+  longint periods_sent, period_ps, clock_lost_ps, clock_back_ps, fault_ps;
   int     faults;
 
   lvds_source source (
-    .clk_p(rx_clk_p), .lane_p(rx_lane_p), .start(start_packets), .file_done, .periods(periods_sent),
+    .clk_p(rx_clk_p), .lane_p(rx_lane_p), .start(start_packets), .file_done, .periods(periods_sent), .period_ps,
     .clock_lost_ps, .clock_back_ps, .faults, .fault_ps
   );
 
@@ -188,6 +188,8 @@ module tb_top;
       @(faults);
       start = fault_ps;
       back = -1;
+      $display("%10.3f us  link fault %0.3f ns after the first bit of its record period", start / 1.0e6,
+               (start - period_ps) / 1.0e3);
       wait (!`TB_LINK_UP);
       wait (`TB_LINK_UP);
       up = $time;
@@ -807,10 +809,14 @@ module tb_top;
     rx_poll = $test$plusargs("rx_poll");
     if (rx_poll) begin
       scenarios++;
-      wait (faults != 0);
-      while (`TB_LINK_UP && $time - fault_ps < 5 * 1000000)
+
+      // a fault that never comes must end the run, not hang it
+      wait (faults != 0 || file_done);
+      if (faults == 0)
+        tb_fail("usb: no link fault came for the rx status reads");
+      while (faults != 0 && `TB_LINK_UP && $time - fault_ps < 5 * 1000000)
         #100000;
-      while (!(`TB_LINK_UP) || rx_polls < 4) begin
+      while (faults != 0 && (!(`TB_LINK_UP) || rx_polls < 4)) begin
         logic [31:0] value;
         int status;
         host.read_register(RX, 8'h00, value, status);
@@ -824,7 +830,7 @@ module tb_top;
       tb_note("rx status reads during the retrain", rx_polls);
       tb_note("rx status reads with the link fault set", rx_fault_seen);
       tb_note("rx status reads with rx in reset", rx_reset_seen);
-      if (rx_fault_seen == 0 || rx_reset_seen == 0 || (plant && rx_fault_seen <= rx_polls))
+      if (faults != 0 && (rx_fault_seen == 0 || rx_reset_seen == 0 || (plant && rx_fault_seen <= rx_polls)))
         tb_fail("usb: the rx status never showed the link fault and rx in reset during the retrain");
       scenarios--;
     end
