@@ -312,23 +312,45 @@ clean:
 	rm -rf $(BUILD)
 
 # Four packets back to back, A (packet 2) and B (packet 3) of one to three data records, then two
-# more after a long idle stretch. The forwarded clock stops in B's header record at word W, that is
-# W x 26.7 ns after the first bit of B's sync word, for NS ns, one run per stop W,NS. A must be
-# replayed whole and B alone counted as a link drop.
+# more after a long idle stretch. The forwarded clock stops in B's header record at bit B of word W,
+# that is (16 W + B) x 1.667 ns after the first bit of B's sync word, for NS ns, one run per stop
+# W:B,NS (W alone for bit 0). A must be replayed whole and B alone counted as a link drop.
 following_sync_packets := --packet "mode=2,3 symbols=4 snr=30" --packet "mode=4,5 symbols=1 snr=32" \
 	--packet "mode=3,5 symbols=2 snr=32" --packet "mode=1,3 symbols=3 snr=30" \
 	--packet "mode=4,8 symbols=2 snr=35" --packet "mode=2,4 symbols=1 snr=30"
 following_sync_gaps := 1,0,0,0,14,0,3
-following_sync_stops := 23,42000 45,10000 68,2000 90,30000 112,20000
 
+# The sync word ends on lane 8, the latest at 200 ps skew, 16 x 1.667 + 0.2 = 26.87 ns after its
+# first bit on the clock, so A must survive stops from 126.87 ns on. That is bit 76.12, and the first
+# whole bit is 77 (4:13, 128.3 ns). Then 0.2, 0.3, 0.4, 0.45, 0.47, 0.49, 0.51, 0.52, 0.55 and 0.6 us,
+# and words 23 to 112 (0.61 to 2.99 us).
+following_sync_stops := 4:13,6000 7:8,42000 11:4,3000 15,24000 16:14,2000 17:10,15000 18:6,36000 \
+	19:2,8000 19:8,2000 20:10,28000 22:8,12000 23,42000 45,10000 68,2000 90,30000 112,20000
+following_sync_bad_stops := 4:16,2000 4:,2000 4:1:2,2000 150,2000 4,0 4,2000,0 4:13,+2000 4,2000,1,1
+FOLLOWING_SYNC_JOBS ?= 4
+following_sync_run = $(sim) +packets=$(BUILD)/following_sync/packets.txt +dump=$(BUILD)/following_sync/model.dump \
+	+clock_loss=3,0,$$1 +rx_poll
+
+# every malformed stop must be refused at set-up; then the stops run, at most FOLLOWING_SYNC_JOBS at
+# once and each cut at 600 s, and every log must hold PASS top and a zero exit status
 .PHONY: following-sync
 following-sync: $(sim) $(BUILD)/following_sync/packets.txt
-	set -e; cd $(ROOT); for stop in $(following_sync_stops); do \
-		word=$${stop%,*}; log=$(BUILD)/following_sync/run_$$word.log; \
-		$(sim) +packets=$(BUILD)/following_sync/packets.txt +dump=$(BUILD)/following_sync/model.dump \
-			+clock_loss=3,0,$$stop +rx_poll $(coverage_run) > $$log || true; \
-		grep -E "^(link fault|frames:|packets dropped)" $$log || true; \
-		if grep -q "^PASS top" $$log; then echo "PASS stop at word $$word"; \
-		else grep "^ERROR" $$log | head -5; echo "FAIL stop at word $$word (log in $$log)"; exit 1; fi; \
+	set -e; cd $(ROOT); for stop in $(following_sync_bad_stops); do \
+		log=$(BUILD)/following_sync/bad.log; \
+		if $(sim) +packets=$(BUILD)/following_sync/packets.txt +dump=$(BUILD)/following_sync/model.dump \
+			+clock_loss=3,0,$$stop > $$log 2>&1 || ! grep -q "^ERROR bench set-up: bad clock_loss fault" $$log; then \
+			cat $$log; echo "FAIL following-sync: +clock_loss=3,0,$$stop was not refused"; exit 1; fi; \
+		echo "refused +clock_loss=3,0,$$stop"; \
 	done
+	rm -f $(BUILD)/following_sync/run_*.log
+	cd $(ROOT) && printf '%s\n' $(following_sync_stops) | xargs -P $(FOLLOWING_SYNC_JOBS) -n 1 sh -c \
+		'log=$(BUILD)/following_sync/run_$$(echo $${1%,*} | tr : _).log; \
+		timeout 600 $(following_sync_run) $(coverage_run) > $$log 2>&1; echo "exit status $$?" >> $$log' stop
+	@failed=0; for stop in $(following_sync_stops); do \
+		place=$${stop%,*}; log=$(BUILD)/following_sync/run_$$(echo $$place | tr : _).log; \
+		grep -E "^(link fault|frames:|packets dropped)|link fault [0-9.]* ns after" $$log || true; \
+		if grep -q "^PASS top" $$log && grep -q "^exit status 0$$" $$log; then echo "PASS stop at $$place"; \
+		else grep "^ERROR" $$log | head -5 || true; echo "FAIL stop at $$place (log in $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL following-sync: $$failed of $(words $(following_sync_stops)) stops failed"; exit 1; fi
 	@echo "PASS following-sync: packet 2 replayed whole and packet 3 alone counted at every stop"
