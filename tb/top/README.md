@@ -67,7 +67,7 @@ A run fails on any of these, on an assertion in the design, on a time-out, and w
 | `make -C tb/top outage` | a packet, five shortest packets and a last packet, the first six back to back | forwarded clock stopped for 61 us from 4 us into packet 1, so that packets 1 to 4 overlap the outage |
 | `make -C tb/top store-flags` | packets 0 and 1 back to back, packet 1 cut after its second HT-LTF record, packets 2 to 19 left out, packets 20 and 21 | ring size 3, 65,535 and, with packet 0 in the ring, 20,000 written over USB |
 | `make -C tb/top window-sequence` | a packet of one data symbol, then two of three and one of two back to back | none; trace windows on probes 2 and 3 closed by the next packet's first record |
-| `make -C tb/top following-sync` | six packets, the first four back to back, the last two after 14 idle periods | forwarded clock stopped in the header record of packet 3 at words 23, 45, 68, 90 and 112 (0.61 to 2.99 us after the first bit of its sync word) for 2 to 42 us, one run each; packet 2 must arrive whole and packet 3 alone be counted as a link drop |
+| `make -C tb/top following-sync` | six packets, the first four back to back, the last two after 14 idle periods | forwarded clock stopped in the header record of packet 3 for 2 to 42 us at 16 points, from the first bit that starts 100 ns after its sync word has ended on lane 8 (bit 13 of word 4, 128.3 ns after the first bit of the sync word) through 0.2 to 0.6 us to words 23, 45, 68, 90 and 112 (0.61 to 2.99 us), one run each and four at a time; packet 2 must arrive whole and packet 3 alone be counted as a link drop in every run, and eight malformed stops must be refused at set-up |
 | `make -C tb/top planted-cases` | the `resets`, `reset-mem`, `outage` and `store-flags` runs with `+plant` | every check of these runs and of the ring size given a wrong expectation or a bench fault; each listed message must appear |
 | `make -C tb/top rates` | release runs outside CI (`rates.py`): two packets of 4,095 data records at half air rate with the whole ring, and 32 packets of 7 to 35 records at six offered loads with a ring of 64 records | two planted misses: the half load with a ring of 40 records, and one word read from SDRAM A with a flipped bit |
 
@@ -75,7 +75,7 @@ A run fails on any of these, on an assertion in the design, on a time-out, and w
 
 A packet hit by a link fault must be dropped whole and counted, and a fault in the idle period after a packet must leave that packet committed. After a core reset the packets from the one in process on may be cut short, they must be consecutive and their number must equal the store's count. With the short ring, packets may be missing only whole, their number must equal the store-full count, and at least one must be missing.
 
-Plusargs select the faults: `+clock_loss=P,R,W,NS[,C]` stops the forwarded clock for NS ns at word W of record R (0 the header) of packet P, C the number of packets from P on that the outage covers (1 by default), `+slip=P,R,W,L` delays lane L by one bit from there on, record -1 meaning the first idle period after packet P, several faults separated by `/`. `+core_reset=P,T,NS` holds the core domain's reset for NS ns once frame T of packet P has left. `+domain_reset=D,P,T,NS` resets domain D (core, mem, tx or usb) for at least NS ns with the register accesses above, once frame T of packet P has left, or for T below 0 in the cycle after the core took the first beat of data record -T of packet P; several separated by `/`. `+replay_reset=S,C,NS` resets the core once the header beat of packet S has waited C core cycles at the replay port. `+ring_register=N` writes the ring size over USB. `+trace_windows=P:S:L/...` arms trace windows, `+trace_out=FILE` reads the region back into FILE and the probe counters into FILE.counts. `+rx_poll` reads the rx status during a retrain. `+store_flags` runs the store status case, `+cut_packet=S` expects packet S cut short by the board and counted as a link drop, `+ring_fill_unchecked` lets a run with the ring size written end without a full store, and `+corrupt_read=N` flips bit 14 of the N-th word read from SDRAM A. `+plant` plants the faults of `planted-cases`. `+progress_us=N` and `+trace_link` print progress and link events.
+Plusargs select the faults: `+clock_loss=P,R,W[:B],NS[,C]` stops the forwarded clock for NS ns from bit B (0 to 15 in sending order, 0 by default) of word W of record R (0 the header) of packet P, C the number of packets from P on that the outage covers (1 by default), `+slip=P,R,W,L` delays lane L by one bit from word W on, record -1 meaning the first idle period after packet P, several faults separated by `/`. The clock stops at the start of the bit named, so the edge in the middle of that bit is the first one left out. Every field must be a whole decimal number, with W from 0 to 149, NS and C at least 1 and L from 0 to 8, or the run stops at set-up with `ERROR bench set-up: bad clock_loss fault` (or `bad slip fault`). A fault that never reaches the lanes fails the run, and each fault prints its offset from the first bit of its record period. `+core_reset=P,T,NS` holds the core domain's reset for NS ns once frame T of packet P has left. `+domain_reset=D,P,T,NS` resets domain D (core, mem, tx or usb) for at least NS ns with the register accesses above, once frame T of packet P has left, or for T below 0 in the cycle after the core took the first beat of data record -T of packet P; several separated by `/`. `+replay_reset=S,C,NS` resets the core once the header beat of packet S has waited C core cycles at the replay port. `+ring_register=N` writes the ring size over USB. `+trace_windows=P:S:L/...` arms trace windows, `+trace_out=FILE` reads the region back into FILE and the probe counters into FILE.counts. `+rx_poll` reads the rx status during a retrain. `+store_flags` runs the store status case, `+cut_packet=S` expects packet S cut short by the board and counted as a link drop, `+ring_fill_unchecked` lets a run with the ring size written end without a full store, and `+corrupt_read=N` flips bit 14 of the N-th word read from SDRAM A. `+plant` plants the faults of `planted-cases`. `+progress_us=N` and `+trace_link` print progress and link events.
 
 ## Results
 
@@ -143,6 +143,41 @@ The rate runs of `make -C tb/top rates` are recorded in `runs/2026-12-21-rates` 
 
 The other checks failed once as follows. The store-flags run failed on the register file of commit 05994da's parent, whose 0x02 read the written value and whose 0x09 had no store flags, with `ring size in use after a write of 3 reads 3, expected 6`, `ring size in use with packet 0 in the ring reads 20000, expected 39321` and `store status 0x01 after the cut packet` (run on a clone of 6646be5 with that register file). The format error count, judged 0 in every run, failed in the resets run on the tx framer before commit 05994da, which counted the elements left over from the tx reset: `tx frame format errors: 588, expected 0` (a clone of 2442eeb with that framer). The trace run feeds its counter check the counts of the last window alone, as counters cleared by a repeat window would read, and it fails with `FAIL probe 0: 56 records captured and 0 dropped, 224 and 0 expected`. The rates script's two planted misses are in the run record. The trace comparison failed on the design before probe records carried their packet sequence (all 908 records read back under packet 0, `record 224 expected remod_x packet 1`), and a flipped bit in the words read back is caught in every `trace` run. The probe counters check failed on a wrong expectation that counted dump lines instead of records. The ring size run failed on the design before the register reached the store (`the store never ran full`), and the replay reset run before the replay FIFO counted a beat as read only when the core took it (packet 2 dropped, `core reset drops: 1, expected 0`). Two changes to `lm_host_usb_fifo`, made in a copy and undone, were caught on the pins: OE# never lowered gave `RD# low without OE#`, and the bus enable never raised gave `WR# low with the bus not driven by the fpga`. In the planted reset-mem run the reset, 2 us later, cut a write burst (7 words on each SDRAM), and a limit of zero undriven words caught it; the runs of the suite cut none, so the limit of 8 words per mem reset is not reached there.
 
+
+## Results of the following-sync case
+
+The case was run at commit 6f51480 with `make -C tb/top following-sync AREA=tb_top_host`, four simulations at a time. The target took 1 min 24 s, and each simulation 17.4 to 28.4 s. The offset is the one the bench printed for the fault.
+
+| Stop (word:bit) | Offset (ns) | Outage (us) | Frames | Link drops | Result |
+|---|---|---|---|---|---|
+| 4:13 | 128.3 | 6 | 12 of 19 | 2 | fail |
+| 7:8 | 200.0 | 42 | 12 of 19 | 2 | fail |
+| 11:4 | 300.0 | 3 | 12 of 19 | 2 | fail |
+| 15 | 400.0 | 24 | 12 of 19 | 2 | fail |
+| 16:14 | 450.0 | 2 | 12 of 19 | 2 | fail |
+| 17:10 | 470.0 | 15 | 12 of 19 | 2 | fail |
+| 18:6 | 490.0 | 36 | 12 of 19 | 2 | fail |
+| 19:2 | 510.0 | 8 | 12 of 19 | 2 | fail |
+| 19:8 | 520.0 | 2 | 15 of 19 | 1 | pass |
+| 20:10 | 550.0 | 28 | 15 of 19 | 1 | pass |
+| 22:8 | 600.0 | 12 | 15 of 19 | 1 | pass |
+| 23 | 613.3 | 42 | 15 of 19 | 1 | pass |
+| 45 | 1,200.0 | 10 | 15 of 19 | 1 | pass |
+| 68 | 1,813.3 | 2 | 15 of 19 | 1 | pass |
+| 90 | 2,399.9 | 30 | 15 of 19 | 1 | pass |
+| 112 | 2,986.6 | 20 | 15 of 19 | 1 | pass |
+
+Every failing stop lost packet 2 with packet 3 and ended with the same lines:
+
+    ERROR frame tagged 1 of packet 2 never arrived
+    ERROR frame tagged 2 of packet 2 never arrived
+    ERROR frame tagged 3 of packet 2 never arrived
+    ERROR link drops: 2, expected 1
+    FAIL top: 4 failures
+
+The stops up to 0.51 us are therefore a known failure of this revision of the design, and the target fails on them. The link was back within 27.4 to 64.0 us of every stop.
+
+The checks of the case were seen to fail as follows. The eight malformed stops of the target (a bit of 16, an empty or second bit field, word 150, an outage of 0, a cover of 0, a signed outage and a sixth field) are each refused at set-up in every run. With the bench replaced by a wrapper that cuts it after 3 s, every log lacked a verdict, and with one that then printed `PASS top` and exited with 1, every log had a non-zero exit status; both times all 16 stops and the target failed. A clock loss in packet 9, which the file does not have (`+clock_loss=9,0,4:13,2000 +rx_poll`), failed with `clock_loss fault 9,0,4:13,2000 never reached the lanes` and `usb: no link fault came for the rx status reads`. Before that change the same run waited for the fault without end and was stopped after 31 min. A slip given a bit (`+slip=3,8,70:3,3`) is refused. The `test`, `faults`, `outage` and `planted-cases` runs passed on the same tree with the new parser.
 
 ## Failed search, tx reset skew and assertions under coverage
 
