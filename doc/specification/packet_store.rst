@@ -224,7 +224,9 @@ after the sync slot is judged, right behind the descriptor of the packet's
 last record, and the entries of both then leave on mem (Link chapter,
 Record framing). A packet that has arrived whole therefore commits when the
 forwarded clock stops 100 ns or more after the following sync word has
-ended on the last lane (FOLLOWING_SYNC_FIGURES).
+ended on the last lane (``make -C tb/top following-sync`` at commit f70a750,
+16 stops from 128.3 ns to 2.99 us after the first bit of the sync word,
+which ends on the last lane 26.9 ns after that bit).
 
 Abort
 ~~~~~
