@@ -89,10 +89,10 @@ row's line by its text, `runs/2026-12-21-planted-faults`).
 | packet store model-checked before its RTL | met | 13.0 M and 1.6 M states, no error, eight planted faults caught (`make -C formal/murphi` at b0dbbb8, Packet store chapter, `runs/2026-12-21-link-fault-commit`); the models leave out the store's edge registers of bd54742 and the time from a sync word on the pins to its SYNC entry (known issue 13) |
 | every unit at full size, bit-exact with the model at its boundary | met | unit benches `tb/reenc`, `tb/lms`, `tb/pilot`, `tb/qr` (weight lane on multipliers, every output cycle checked), `tb/core_smoke`, `tb/host_smoke`, CI run faae501 |
 | weight lane at most 11,000 LUT4 and 67 MHz out of context | met | 8,632 LUT4, 53 MULT18X18D, 34 DP16KD, 89.8, 92.8, 86.5, 87.4 MHz on seeds 1 to 4 (attempt 15 of `runs/2026-12-20-qr-lane-ooc`, commit 1d138d5; 15,652 LUT4 and 73.8 to 75.8 MHz in attempt 12 with CORDIC) |
-| every unit a third above its clock out of context | met but for one seed | weight lane 86.5 to 92.8 MHz against 67 (attempt 15, 1d138d5); links rx 209.56 to 219.06 against 200 (`runs/2026-12-21-link-fault-commit`, c018710), tx 210.17 to 224.52 against 200 (`runs/2026-12-21-link-ooc`, ec2f532), supervisor 166.06 to 176.99 against 166 (`runs/2026-12-21-status-faults`, c53723e); core without the weight lanes 74.63 to 85.80 against 67 (`runs/2026-12-21-core-ooc`, 69c3ea0); host bridge usb 131.79 to 137.29 against 80, mem 179.95 to 195.08 against 167, tx 265.04 to 291.80 against 200, trace capture core 105.66 to 108.37 and mem 178.06 to 181.88 (`runs/2026-12-21-host-paths`, fc048b4 and 82b5e5b), after the register mends core 102.87 and 106.24, mem 181.55 and 171.44 on seeds 1 and 2 (`runs/2026-12-21-register-faults`, 5927552); packet store 166.1 to 176.6 against 167 (`runs/2026-12-21-paths-ooc`, seed 1 misses, known issue 5) |
+| every unit a third above its clock out of context | met but for one seed | weight lane 86.5 to 92.8 MHz against 67 (attempt 15, 1d138d5); links rx 201.82 to 214.04 against 200 with the record path's mem side at 197.36 to 202.88 against 167 (`runs/2026-12-22-record-crossing`, 173b749), tx 210.17 to 224.52 against 200 (`runs/2026-12-21-link-ooc`, ec2f532), supervisor 166.06 to 176.99 against 166 (`runs/2026-12-21-status-faults`, c53723e); core without the weight lanes 74.63 to 85.80 against 67 (`runs/2026-12-21-core-ooc`, 69c3ea0); host bridge usb 131.79 to 137.29 against 80, mem 179.95 to 195.08 against 167, tx 265.04 to 291.80 against 200, trace capture core 105.66 to 108.37 and mem 178.06 to 181.88 (`runs/2026-12-21-host-paths`, fc048b4 and 82b5e5b), after the register mends core 102.87 and 106.24, mem 181.55 and 171.44 on seeds 1 and 2 (`runs/2026-12-21-register-faults`, 5927552); packet store 166.1 to 176.6 against 167 (`runs/2026-12-21-paths-ooc`, seed 1 misses, known issue 5) |
 | top-level testbench on the pins, bit-exact weights, n+2 loop | met | `tb/top`, CI run faae501: 139 of 139 frames bit-exact in the long run (95 back-to-back data slots of 336 to 341 core cycles), smallest n+2 margin 131.67 core cycles against 368, largest latency 236.33 |
 | full-length runs sustain 8 M tone updates a second, drops only above half load | met in simulation | `runs/2026-12-21-rates` (commit 425054e): two packets of 4,095 data records back to back at half air rate, 8,192 frames bit-exact, 8.0003 M tone positions a second over the packet period and 9.38 M while records wait, slots 336 to 341 core cycles, smallest n+2 margin 131.33 cycles, no drop; sweep at loads 0.25, 0.488 and 0.5 without a drop, at 0.6, 0.75 and 1.0 with 4, 4 and 8 whole packets dropped and counted and every other packet bit-exact |
-| retrain within 100 us, only the packet in flight dropped | met in simulation | CI run faae501: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four (`top-level-outage`); a complete packet is kept and only the next one dropped when the forwarded clock stops 0.6 to 3.0 us after the next packet's sync word (`top-level-following-sync`; 21 stop points from 0.53 to 3.01 us in `runs/2026-12-21-link-fault-commit`, b0dbbb8), but not within about 0.52 us of it (known issue 12); 63.3 us computed worst case (Link chapter) |
+| retrain within 100 us, only the packet in flight dropped | met in simulation | CI run faae501: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four (`top-level-outage`); a complete packet is kept and only the next one dropped when the forwarded clock stops from 100 ns after the next packet's sync word has ended on the last lane (`top-level-following-sync` at f70a750: 16 stops from 128.3 ns to 2.99 us after its first bit, which ends 26.9 ns later; by hand, stops from 100.0 ns keep it and 96.7 ns loses it, `runs/2026-12-22-record-crossing`); 63.3 us computed worst case (Link chapter) |
 | each domain reset alone in mid-traffic, first access after it | met | core, tx, usb and mem resets alone, a mem reset inside a replay record, a core reset with the next header waiting, CI run faae501 |
 | SDRAM efficiency at least 70% at full offered load | met | 96.1% (`sdram-efficiency`, SDRAM chapter) |
 | traces through trace capture and the host bridge match the model | met | CI run faae501: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit, 10 tags, 0 differences (`top-level-trace-readout`), with a flipped bit and counters cleared by a repeat window caught |
@@ -101,7 +101,7 @@ row's line by its text, `runs/2026-12-21-planted-faults`).
 | line coverage at least 90% | met | 96.76% of 5,838 lines with the design's assertions on (`python3 scripts/coverage.py --jobs 2` on a clean clone of faae501, 19 min 26 s, 43 suite entries, no run failed; a threshold of 96.77% and a left-out counts file each fail it, `--planted`; Verification document) |
 | smoke test on the synthesized netlist | met | `make netlist` on a clean clone of faae501, with the netlist probe's placeholders for the new runs' names added: 14 of 14 frames, 25,088 weight elements bit-exact, 784 tones within the n+2 bound, a planted inverted LUT caught (Verification document) |
 | four-state run of the whole top, no unknown control output after reset | met | 250 us after reset, 67 control signals and pin groups, 0 unknown (`make fourstate` on a clean clone of 0d694de, whose RTL is that of faae501, 35 min, the planted unknown weight entry caught; Verification document) |
-| every clock crossing listed and bounded in the routed delays | listed; checked on placement estimates | 27 crossings (Clocks and resets), `fpga/flow/crossings.py` on the placement of 8992ffd: every row found, every bound held, largest share 3.37 of 6.67 ns; no routed full-device netlist to check |
+| every clock crossing listed and bounded in the routed delays | listed; checked on placement estimates | 28 crossings (Clocks and resets), `fpga/flow/crossings.py` on the placement of 8992ffd: every row found, every bound held, largest share 3.37 of 6.67 ns; the record crossing's rows came later and were checked on the packed design of 173b749 for structure only and on the rx framer routed out of context (`crossings-record-path`: largest 1.17 of 6.67 ns); no routed full-device netlist to check |
 | timing budget of every external interface | written | Pins and banks, Interface timing; smallest margin 0.49 ns (USB strobe setup), assumed figures marked |
 | bitstream packs | met on run A | `make bitstream` packs only a routed configuration; run A's packs to 1,744,727 bytes (`runs/2026-12-21-release-docs`) |
 | 1024-QAM | not built | a later change; four multipliers are reserved for it |
@@ -135,12 +135,14 @@ row's line by its text, `runs/2026-12-21-planted-faults`).
    The format is the Formats chapter's and the tx link's, and is not changed.
 3. **Multipliers are nearly used up:** 151 of 156, of which four of the five
    left are reserved for the 1024-QAM growth of the re-modulator and tracker.
-4. **The link is 7,543 LUT4 in synthesis against the estimate of 4,800**
-   (rx lanes 1,931, tap control 992, tx framer 1,600, supervisor 1,789 in
-   `runs/2026-12-21-link-ooc`; the rx framer grew from 537 to 637 LUT4 with
-   its early SYNC and WORD entries, `runs/2026-12-21-link-fault-commit`).
+4. **The link is 7,606 LUT4 in synthesis against the estimate of 4,800**
+   (rx link 4,000 of which the framer with its record crossing 625, tap
+   control 992, tx link 1,703, supervisor 1,860, `bash
+   tb/link/lut_breakdown.sh` at 782290e, `runs/2026-12-22-record-crossing`;
+   rx lanes 1,931 and tx framer 1,600 in `runs/2026-12-21-link-ooc`).
    Nothing cheaper was found without removing a counter, a check or a
-   register. rx keeps 9.56 MHz of margin at worst (c018710) and the
+   register. rx keeps 1.82 MHz of margin at worst (seed 4, a path in lane
+   8's lock logic, 173b749) and the
    supervisor 0.06 MHz on seed 1 (c53723e, `runs/2026-12-21-status-faults`). Trace capture (3,291 LUT4) and the host
    bridge (2,055 LUT4) are 18% and 14% above their estimates
    (`runs/2026-12-21-host-paths`).
@@ -204,14 +206,12 @@ row's line by its text, `runs/2026-12-21-planted-faults`).
     and state registers that synthesis re-encodes by name only. Verilator
     5.046 drops a saturation written inside an assignment pattern; the one
     such place in the weight lane was rewritten, and no other was found in
-    `rtl/`. A complete packet is still lost when the forwarded clock stops
-    within about 0.52 us after the first bit of the next packet's sync word,
-    or in the idle end of its own last record, because its 160 words leave
-    the rx domain one entry per cycle from word 124 of that record on (its
-    END is written 0.504 us and the next SYNC 0.517 us after that bit; stops
-    at 0.45 to 0.51 us lose it, 0.53 us keeps it;
-    `runs/2026-12-21-link-fault-commit`). A shorter time needs the words to
-    leave as they arrive, which the buffer's fill order does not allow. The
+    `rtl/`. A complete packet is lost when the forwarded clock stops before
+    the next packet's sync slot has been judged and its SYNC descriptor
+    written, which the commit rule needs: in the idle end of its own last
+    record, or up to 73 ns after the next sync word has ended on the last
+    lane (96.7 ns after its first bit in `top-level-following-sync`'s bench,
+    `runs/2026-12-22-record-crossing`). The
     planted-fault runner counts any failing check as a catch and never
     builds the unchanged tree itself, so a fault that does not build is
     counted as caught; CI runs the suite on the unchanged tree first, and the
@@ -223,13 +223,17 @@ row's line by its text, `runs/2026-12-21-planted-faults`).
     decided from registers and the reader registers its read word. The Packet
     store chapter states these latencies at the ports. The Murphi models do
     not contain them, nor the time from a sync word on the pins to its SYNC
-    entry; they were run again, unchanged, at b0dbbb8. No case covers a core reset in
+    entry, nor the record buffer (their record FIFO carries entries, the
+    design's descriptors that are expanded on mem in the same order); they
+    were run again, unchanged, at b0dbbb8. No case covers a core reset in
     the same cycle as a ring-size restart; the chapter argues that it is
     harmless.
 14. **Test-bench weaknesses.** The link's lockstep bench no longer matches
     commit 7086281, because of intended latency changes (the supervisor's
     registered reads, the framer's output register, and since b0dbbb8 the
-    framer's early SYNC and WORD entries), and is not in the suite. The core smoke reset target compares only `weight_w`, although all
+    framer's early SYNC and WORD entries), and since 9f2def6 the rx link's
+    record port is on mem, so it does not build against an older revision;
+    it is not in the suite. The core smoke reset target compares only `weight_w`, although all
     nine tags match. `top-level-planted-cases` missed its planted mem reset
     once when three top-level groups ran side by side, and passed when run
     again; the cause is not known. The weight overflow count is judged zero
