@@ -197,9 +197,14 @@ module tb_rx_framer;
     records_checked++;
   endfunction
 
-  always @(posedge clk)
+  int most_held;
+
+  always @(posedge clk) begin
     if (overflow)
       overflows++;
+    if (int'(framer.crossing.held) > most_held)
+      most_held = int'(framer.crossing.held);
+  end
 
   always @(posedge mem_clk) begin
     if (record_take) begin
@@ -328,6 +333,20 @@ module tb_rx_framer;
              syncs, records_checked, word_mismatches, overflows);
     check(syncs >= 13 && word_mismatches == 0 && overflows == 0 && order_errors == 0,
           "full flag stalls without loss at 60 percent");
+
+    // a writer that takes nothing for five periods: four records fill the four slots, the fifth
+    // finds none and gives zero words and a bad END, and all of it leaves once the writer takes again
+    clear_counts();
+    most_held = 0;
+    full_percent = 100;
+    repeat (5 * 600) @(posedge clk);
+    full_percent = 0;
+    repeat (6 * 600) @(posedge clk);
+    $display("full slots: at most %0d slots held, %0d overflows, %0d bad END, %0d records compared, %0d mismatched",
+             most_held, overflows, bad_ends, records_checked, word_mismatches);
+    check(most_held == 4 && overflows >= 1 && bad_ends >= 1, "a record that finds all four slots held is refused");
+    check(records_checked >= 6 && word_mismatches == 0 && order_errors == 0,
+          "every stored record whole after the writer resumes");
 
     // crc error on lane 5 and a bad sync word on lane 2
     clear_counts();

@@ -233,7 +233,11 @@ row's line by its text, `runs/2026-12-21-planted-faults`).
     registered reads, the framer's output register, and since b0dbbb8 the
     framer's early SYNC and WORD entries), and since 9f2def6 the rx link's
     record port is on mem, so it does not build against an older revision;
-    it is not in the suite. The core smoke reset target compares only `weight_w`, although all
+    it is not in the suite. The store bench and the store smoke test still
+    model the record path as a 512-entry record FIFO, with its drain bound of
+    3,130 mem cycles; the design's four slots and 32 descriptors, and their
+    bound of 3,760 cycles, are run only by the link and top-level benches,
+    and only the framer bench fills all four slots. The core smoke reset target compares only `weight_w`, although all
     nine tags match. `top-level-planted-cases` missed its planted mem reset
     once when three top-level groups ran side by side, and passed when run
     again; the cause is not known. The weight overflow count is judged zero

@@ -48,6 +48,7 @@ Framer testbench, `bash tb/link/run_smoke.sh tb_rx_framer` at `173b749`:
     clean run: SYNC in the record fifo at most 1 cycles after its sync slot, 0 of 12 slots with a record not yet ended
     clock stop: 14 SYNC and 13 END of 14 sync slots while the rx clock was stopped, pending 0
     stalled run: 14 sync, 14 records compared, 0 mismatched, 0 overflows
+    full slots: at most 4 slots held, 3 overflows, 3 bad END, 8 records compared, 0 mismatched
 
 The bench measures from the cycle in which the slot's verdict is visible to
 the descriptor write (the bound was 80 cycles and the figure 64 at
@@ -57,7 +58,12 @@ of `tb/link/plant_faults.sh` now run on this bench, each caught: the sample
 word order, the spill register's word, the buffer's output enable, a SYNC
 descriptor one column late (SYNC 5 cycles after its slot, 11 of 12 slots
 with a record not yet ended, 0 SYNC while the clock was stopped), and a
-slot check that finds the buffer full with one slot held (7 overflows).
+slot check that finds the buffer full with one slot held (7 overflows). The
+"full slots" phase, added after this record's first runs at `fc6bfaf`, holds
+the writer for five periods, so that four records fill the slots and the
+next ones are refused. A slot check that never finds the buffer full, tried
+by hand, stops the bench on the crossing's assertion that a slot is written
+while the mem side may read it.
 
 Top-level, `make -C tb/top following-sync AREA=tb_top_host`: 16 stops, each
 in its own run, with 2 to 42 us outages. The sync word of B ends on the
