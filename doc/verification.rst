@@ -90,8 +90,8 @@ The four packages (``lm_fixed_pkg``, ``lm_reenc_tables_pkg``, ``lm_link_pkg``,
 instrument functions in packages. They are listed by the script and not
 counted.
 
-The simulation-only blocks of commit faae501, with the lines that the
-merged counts held in each, 109 in all:
+The simulation-only blocks of the RTL of commit 173b749, with the lines
+that the merged counts held in each, 119 in all:
 
 .. list-table::
    :header-rows: 1
@@ -147,9 +147,12 @@ merged counts held in each, 109 in all:
    * - ``rtl/link/lm_link_supervisor.sv``
      - 593 to 597
      - 2
+   * - ``rtl/link/lm_record_crossing.sv``
+     - 281 to 305
+     - 11
    * - ``rtl/link/lm_rx_framer.sv``
-     - 642 to 650
-     - 4
+     - 415 to 421
+     - 3
    * - ``rtl/link/lm_rx_lane.sv``
      - 116 to 120
      - 2
@@ -157,10 +160,10 @@ merged counts held in each, 109 in all:
      - 127 to 131
      - 0
    * - ``rtl/mem/lm_packet_store.sv``
-     - 138 to 191
+     - 140 to 193
      - 9
    * - ``rtl/mem/lm_record_writer.sv``
-     - 682 to 701
+     - 684 to 703
      - 2
    * - ``rtl/mem/lm_replay_reader.sv``
      - 492 to 519
@@ -173,9 +176,10 @@ merged counts held in each, 109 in all:
 Results
 ~~~~~~~
 
-The counts were made by ``python3 scripts/coverage.py --jobs 2`` on a clean
-clone of commit faae501 (seed 1 in every bench, the design's assertions on,
-19 minutes 26 seconds with two suite groups side by side). No run failed.
+The counts were made by ``python3 scripts/coverage.py --jobs 3`` on the
+committed tree of commit b3344cf, whose RTL is that of 173b749 (seed 1 in
+every bench, the design's assertions on, 8 minutes 4 seconds with three
+suite groups side by side). No run failed.
 The per-file table is written to ``build/coverage/table.txt``.
 
 .. list-table::
@@ -218,9 +222,9 @@ The per-file table is written to ``build/coverage/table.txt``.
      - 466
      - 97.1
    * - ``rtl/link/``
-     - 1,730
-     - 1,658
-     - 95.8
+     - 1,712
+     - 1,644
+     - 96.0
    * - ``rtl/mem/``
      - 880
      - 858
@@ -238,11 +242,11 @@ The per-file table is written to ``build/coverage/table.txt``.
      - 164
      - 100.0
    * - total
-     - 5,838
-     - 5,649
+     - 5,820
+     - 5,635
      - 96.8
 
-The total is 96.76%, above the 90% threshold. Four files stay below 90%:
+The total is 96.82%, above the 90% threshold. Four files stay below 90%:
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +268,7 @@ The total is 96.76%, above the 90% threshold. Four files stay below 90%:
      - the SDRAM lockstep fault
 
 Showing the check fail: ``python3 scripts/coverage.py --planted`` judged the
-same counts against a threshold of 96.77% (``total 96.76% below 96.77%``)
+same counts against a threshold of 96.83% (``total 96.82% below 96.83%``)
 and without one counts file of ``store-smoke`` (``9 of 10 counts files from
 Vstore_smoke_top``), and both failed.
 
