@@ -517,7 +517,11 @@ Results
 unchanged up to commit 069672b that added the testbench. The last domain left
 reset 2.857 us after time zero and the run went on for 250 us beyond it.
 ``make fourstate`` on a clean clone of commit 0d694de, whose RTL is that of
-faae501, gave the same samples, unknowns and USB bytes for both runs.
+faae501, gave the same samples, unknowns and USB bytes for both runs. On the
+committed tree of commit 782290e, whose RTL is that of bb38f63 and whose rx
+row probes the record FIFO's ``write_valid`` and ``write_ready`` in place of
+the former record port, both runs gave 2,145,906 samples and the same USB
+bytes, with 0 unknowns and 75,600 unknowns from 2.860 us respectively.
 
 .. list-table::
    :header-rows: 1

@@ -65,22 +65,20 @@ planted-fault table `tests/mutants.tsv`. The suite ends with a line
 
 ## Status
 
-The figures below name the run that made them. "CI run faae501" is `bash
-.ci/run` on a clean clone of commit faae501 with an empty HOME: 25 min 20 s
-on a machine that also ran the coverage measurement, `suite: 80 passed, 0
-failed`, and all twelve open planted faults of `tests/mutants.tsv` caught
-(17 rows, five listed as equivalent). The same run on commit 5c4d6a6, which
-adds documents, run records and the netlist probe's placeholders, passed
-with the same counts in 28 min 14 s on an otherwise idle machine; the
-longest suite group (`top-host`) takes 14.6 min of it. "CI run a83e1e7"
-is the same run on commit a83e1e7, in which trace capture's reads are gated
-by the writes' range decode and two testbench checks go through shared
-tasks: 32 min 9 s, the same counts, and 57,032 LUT4 (68.2%) in the pack
-against 56,916 at faae501. Coverage, the netlist and four-state runs were
-not repeated on it. Later commits change only run records and this file. "CI run 5c8ac9f" is the same run on an earlier commit (16 min
-47 s, 74 passed, eight planted faults caught of a table of 13 rows, in which
-four rows whose lines had moved had been removed; the runner now finds a
-row's line by its text, `runs/2026-12-21-planted-faults`).
+The figures below name the run that made them. "CI run bb38f63" is `bash
+.ci/run` on a clean clone of commit bb38f63 with an empty HOME: 16 min 20 s,
+`suite: 81 passed, 0 failed`, and all twelve open planted faults of
+`tests/mutants.tsv` caught (17 rows, five listed as equivalent). In that
+commit the record words cross to mem in a four-slot record buffer and the
+record FIFO carries descriptors (`runs/2026-12-22-record-crossing`). Later
+commits change only documents and run records. "CI run faae501" is the same
+run on commit faae501 (25 min 20 s, `suite: 80 passed, 0 failed`, the same
+planted faults caught), and "CI run a83e1e7" on commit a83e1e7 (32 min 9 s,
+the same counts, 57,032 LUT4 in the pack). "CI run 5c8ac9f" is the same run
+on an earlier commit (16 min 47 s, 74 passed, eight planted faults caught of
+a table of 13 rows, in which four rows whose lines had moved had been
+removed; the runner now finds a row's line by its text,
+`runs/2026-12-21-planted-faults`).
 
 | Requirement | Status | Figure, run |
 |---|---|---|
@@ -90,17 +88,17 @@ row's line by its text, `runs/2026-12-21-planted-faults`).
 | every unit at full size, bit-exact with the model at its boundary | met | unit benches `tb/reenc`, `tb/lms`, `tb/pilot`, `tb/qr` (weight lane on multipliers, every output cycle checked), `tb/core_smoke`, `tb/host_smoke`, CI run faae501 |
 | weight lane at most 11,000 LUT4 and 67 MHz out of context | met | 8,632 LUT4, 53 MULT18X18D, 34 DP16KD, 89.8, 92.8, 86.5, 87.4 MHz on seeds 1 to 4 (attempt 15 of `runs/2026-12-20-qr-lane-ooc`, commit 1d138d5; 15,652 LUT4 and 73.8 to 75.8 MHz in attempt 12 with CORDIC) |
 | every unit a third above its clock out of context | met but for one seed | weight lane 86.5 to 92.8 MHz against 67 (attempt 15, 1d138d5); links rx 201.82 to 214.04 against 200 with the record path's mem side at 197.36 to 202.88 against 167 (`runs/2026-12-22-record-crossing`, 173b749), tx 210.17 to 224.52 against 200 (`runs/2026-12-21-link-ooc`, ec2f532), supervisor 166.06 to 176.99 against 166 (`runs/2026-12-21-status-faults`, c53723e); core without the weight lanes 74.63 to 85.80 against 67 (`runs/2026-12-21-core-ooc`, 69c3ea0); host bridge usb 131.79 to 137.29 against 80, mem 179.95 to 195.08 against 167, tx 265.04 to 291.80 against 200, trace capture core 105.66 to 108.37 and mem 178.06 to 181.88 (`runs/2026-12-21-host-paths`, fc048b4 and 82b5e5b), after the register mends core 102.87 and 106.24, mem 181.55 and 171.44 on seeds 1 and 2 (`runs/2026-12-21-register-faults`, 5927552); packet store 166.1 to 176.6 against 167 (`runs/2026-12-21-paths-ooc`, seed 1 misses, known issue 5) |
-| top-level testbench on the pins, bit-exact weights, n+2 loop | met | `tb/top`, CI run faae501: 139 of 139 frames bit-exact in the long run (95 back-to-back data slots of 336 to 341 core cycles), smallest n+2 margin 131.67 core cycles against 368, largest latency 236.33 |
+| top-level testbench on the pins, bit-exact weights, n+2 loop | met | `tb/top`, CI runs faae501 and bb38f63: 139 of 139 frames bit-exact in the long run (95 back-to-back data slots of 336 to 341 core cycles), smallest n+2 margin 131.67 core cycles against 368, largest latency 236.33 |
 | full-length runs sustain 8 M tone updates a second, drops only above half load | met in simulation | `runs/2026-12-21-rates` (commit 425054e): two packets of 4,095 data records back to back at half air rate, 8,192 frames bit-exact, 8.0003 M tone positions a second over the packet period and 9.38 M while records wait, slots 336 to 341 core cycles, smallest n+2 margin 131.33 cycles, no drop; sweep at loads 0.25, 0.488 and 0.5 without a drop, at 0.6, 0.75 and 1.0 with 4, 4 and 8 whole packets dropped and counted and every other packet bit-exact |
-| retrain within 100 us, only the packet in flight dropped | met in simulation | CI run faae501: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four (`top-level-outage`); a complete packet is kept and only the next one dropped when the forwarded clock stops from 100 ns after the next packet's sync word has ended on the last lane (`top-level-following-sync` at f70a750: 16 stops from 128.3 ns to 2.99 us after its first bit, which ends 26.9 ns later; by hand, stops from 100.0 ns keep it and 96.7 ns loses it, `runs/2026-12-22-record-crossing`); 63.3 us computed worst case (Link chapter) |
+| retrain within 100 us, only the packet in flight dropped | met in simulation | CI runs faae501 and bb38f63: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four (`top-level-outage`); a complete packet is kept and only the next one dropped when the forwarded clock stops from 100 ns after the next packet's sync word has ended on the last lane (`top-level-following-sync` at f70a750: 16 stops from 128.3 ns to 2.99 us after its first bit, which ends 26.9 ns later; by hand, stops from 100.0 ns keep it and 96.7 ns loses it, `runs/2026-12-22-record-crossing`); 63.3 us computed worst case (Link chapter) |
 | each domain reset alone in mid-traffic, first access after it | met | core, tx, usb and mem resets alone, a mem reset inside a replay record, a core reset with the next header waiting, CI run faae501 |
 | SDRAM efficiency at least 70% at full offered load | met | 96.1% (`sdram-efficiency`, SDRAM chapter) |
-| traces through trace capture and the host bridge match the model | met | CI run faae501: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit, 10 tags, 0 differences (`top-level-trace-readout`), with a flipped bit and counters cleared by a repeat window caught |
-| whole design synthesized and packed in CI, every pin registered at the I/O | met | CI run faae501: 56,916 LUT4 (68.0%), 59,927 registers, 154 DP16KD, 151 of 156 MULT18X18D, 142 I/O cells for 161 pins; every one of the 116 SDRAM and USB pins on an I/O register of its own clock, four planted faults caught (`fpga/flow/io_registers.py`) |
+| traces through trace capture and the host bridge match the model | met | CI runs faae501 and bb38f63: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit, 10 tags, 0 differences (`top-level-trace-readout`), with a flipped bit and counters cleared by a repeat window caught |
+| whole design synthesized and packed in CI, every pin registered at the I/O | met | CI run bb38f63: 56,812 LUT4 (67.9%), 59,805 registers, 153 DP16KD, 151 of 156 MULT18X18D, 142 I/O cells for 161 pins; every one of the 116 SDRAM and USB pins on an I/O register of its own clock, four planted faults caught (`fpga/flow/io_registers.py`) |
 | full-device place and route meeting every clock, setup and hold, on the committed seed and one of three others | not met | no route of the present design has finished (known issue 1, `runs/2026-12-21-full-device`); placement estimates of 5eb3cae with the floorplan, seed 1: core 47.18, mem 84.45, rx 127.29, tx 109.87, usb 62.42 MHz; of f595fc0, heap, seed 1: core 40.30, mem 88.72, rx 158.45, tx 105.49, usb 71.46 MHz; the last routed run (run A of `runs/2026-12-20-full-device-4`, dbec2fa) reached core 47.99, mem 80.85, rx 103.49, tx 133.23, usb 87.00 MHz with 0 hold violations |
 | line coverage at least 90% | met | 96.82% of 5,820 lines with the design's assertions on (`python3 scripts/coverage.py --jobs 3` on the committed tree of b3344cf, whose RTL is 173b749's, 8 min 4 s, 42 suite entries, no run failed; a threshold of 96.83% and a left-out counts file each fail it, `--planted`; Verification document) |
 | smoke test on the synthesized netlist | met | `make netlist` on a clean clone of faae501, with the netlist probe's placeholders for the new runs' names added: 14 of 14 frames, 25,088 weight elements bit-exact, 784 tones within the n+2 bound, a planted inverted LUT caught (Verification document) |
-| four-state run of the whole top, no unknown control output after reset | met | 250 us after reset, 67 control signals and pin groups, 0 unknown (`make fourstate` on a clean clone of 0d694de, whose RTL is that of faae501, 35 min, the planted unknown weight entry caught; Verification document) |
+| four-state run of the whole top, no unknown control output after reset | met | 250 us after reset, 68 control signals and pin groups, 0 unknown (`make fourstate` on the committed tree of 782290e, whose RTL is that of bb38f63, 23 min, the planted unknown weight entry caught; Verification document; 67 signals on a clean clone of 0d694de before the record FIFO's probes changed) |
 | every clock crossing listed and bounded in the routed delays | listed; checked on placement estimates | 28 crossings (Clocks and resets), `fpga/flow/crossings.py` on the placement of 8992ffd: every row found, every bound held, largest share 3.37 of 6.67 ns; the record crossing's rows came later and were checked on the packed design of 173b749 for structure only and on the rx framer routed out of context (`crossings-record-path`: largest 1.17 of 6.67 ns); no routed full-device netlist to check |
 | timing budget of every external interface | written | Pins and banks, Interface timing; smallest margin 0.49 ns (USB strobe setup), assumed figures marked |
 | bitstream packs | met on run A | `make bitstream` packs only a routed configuration; run A's packs to 1,744,727 bytes (`runs/2026-12-21-release-docs`) |
