@@ -124,6 +124,12 @@ on that edge. With the reset a nanosecond off the edge, as the bench's other
 resets already are (`808d4f2`), the case passes with 0 misses and 32 tones
 voided instead of 31.
 
+`bash .ci/run` on a clean clone of `bb38f63` passed in 16 min 20 s with
+`suite: 81 passed, 0 failed` and 12 planted faults caught. Its pack has
+56,812 LUT4, 59,805 registers and 153 DP16KD against 57,032, 59,927 and 154
+at `a83e1e7`: the record FIFO's two block RAMs are gone and the descriptor
+FIFO has one.
+
 `make fourstate` at `782290e`, with the record FIFO's write and ready and
 `record_pending` among the probed signals: 250 us, 0 unknown, and the
 planted unknown weight entry caught. The crossing checks of the record path
