@@ -146,38 +146,30 @@ The other checks failed once as follows. The store-flags run failed on the regis
 
 ## Results of the following-sync case
 
-The case was run at commit 6f51480 with `make -C tb/top following-sync AREA=tb_top_host`, four simulations at a time. The target took 1 min 24 s, and each simulation 17.4 to 28.4 s. The offset is the one the bench printed for the fault.
+The case was run in CI run bb38f63 (`make -C tb/top following-sync AREA=tb_top_host`, four simulations at a time, 85.9 s for the target). Every stop kept packet 2 whole and counted packet 3 alone: 15 of 19 frames, link drops 1 and one retrain in each run. The offset is the one the bench printed for the fault, and the link was back within 27.4 to 64.0 us of every stop.
 
-| Stop (word:bit) | Offset (ns) | Outage (us) | Frames | Link drops | Result |
-|---|---|---|---|---|---|
-| 4:13 | 128.3 | 6 | 12 of 19 | 2 | fail |
-| 7:8 | 200.0 | 42 | 12 of 19 | 2 | fail |
-| 11:4 | 300.0 | 3 | 12 of 19 | 2 | fail |
-| 15 | 400.0 | 24 | 12 of 19 | 2 | fail |
-| 16:14 | 450.0 | 2 | 12 of 19 | 2 | fail |
-| 17:10 | 470.0 | 15 | 12 of 19 | 2 | fail |
-| 18:6 | 490.0 | 36 | 12 of 19 | 2 | fail |
-| 19:2 | 510.0 | 8 | 12 of 19 | 2 | fail |
-| 19:8 | 520.0 | 2 | 15 of 19 | 1 | pass |
-| 20:10 | 550.0 | 28 | 15 of 19 | 1 | pass |
-| 22:8 | 600.0 | 12 | 15 of 19 | 1 | pass |
-| 23 | 613.3 | 42 | 15 of 19 | 1 | pass |
-| 45 | 1,200.0 | 10 | 15 of 19 | 1 | pass |
-| 68 | 1,813.3 | 2 | 15 of 19 | 1 | pass |
-| 90 | 2,399.9 | 30 | 15 of 19 | 1 | pass |
-| 112 | 2,986.6 | 20 | 15 of 19 | 1 | pass |
+| Stop (word:bit) | Offset (ns) | Outage (us) | Link up after the fault (us) |
+|---|---|---|---|
+| 4:13 | 128.3 | 6 | 31.4 |
+| 7:8 | 200.0 | 42 | 64.0 |
+| 11:4 | 300.0 | 3 | 31.4 |
+| 15 | 400.0 | 24 | 48.2 |
+| 16:14 | 450.0 | 2 | 27.4 |
+| 17:10 | 470.0 | 15 | 40.0 |
+| 18:6 | 490.0 | 36 | 59.7 |
+| 19:2 | 510.0 | 8 | 31.7 |
+| 19:8 | 520.0 | 2 | 27.4 |
+| 20:10 | 550.0 | 28 | 51.7 |
+| 22:8 | 600.0 | 12 | 35.7 |
+| 23 | 613.3 | 42 | 63.6 |
+| 45 | 1,200.0 | 10 | 35.0 |
+| 68 | 1,813.3 | 2 | 30.0 |
+| 90 | 2,399.9 | 30 | 54.2 |
+| 112 | 2,986.6 | 20 | 41.2 |
 
-Every failing stop lost packet 2 with packet 3 and ended with the same lines:
+A failing stop loses packet 2 with packet 3 and ends with `ERROR frame tagged 1 of packet 2 never arrived` for each of its frames and `ERROR link drops: 2, expected 1`. The stops up to 510.0 ns failed so on the design before the record buffer was read on mem (`runs/2026-12-22-record-crossing`).
 
-    ERROR frame tagged 1 of packet 2 never arrived
-    ERROR frame tagged 2 of packet 2 never arrived
-    ERROR frame tagged 3 of packet 2 never arrived
-    ERROR link drops: 2, expected 1
-    FAIL top: 4 failures
-
-The stops up to 0.51 us are therefore a known failure of this revision of the design, and the target fails on them. The link was back within 27.4 to 64.0 us of every stop.
-
-The checks of the case were seen to fail as follows. The eight malformed stops of the target (a bit of 16, an empty or second bit field, word 150, an outage of 0, a cover of 0, a signed outage and a sixth field) are each refused at set-up in every run. With the bench replaced by a wrapper that cuts it after 3 s, every log lacked a verdict, and with one that then printed `PASS top` and exited with 1, every log had a non-zero exit status; both times all 16 stops and the target failed. A clock loss in packet 9, which the file does not have (`+clock_loss=9,0,4:13,2000 +rx_poll`), failed with `clock_loss fault 9,0,4:13,2000 never reached the lanes` and `usb: no link fault came for the rx status reads`. Before that change the same run waited for the fault without end and was stopped after 31 min. A slip given a bit (`+slip=3,8,70:3,3`) is refused. The `test`, `faults`, `outage` and `planted-cases` runs passed on the same tree with the new parser.
+The checks of the case were seen to fail as follows. The eight malformed stops of the target (a bit of 16, an empty or second bit field, word 150, an outage of 0, a cover of 0, a signed outage and a sixth field) are each refused at set-up in every run. With the bench replaced by a wrapper that cuts it after 3 s, every log lacked a verdict, and with one that then printed `PASS top` and exited with 1, every log had a non-zero exit status; both times all 16 stops and the target failed. A clock loss in packet 9, which the file does not have (`+clock_loss=9,0,4:13,2000 +rx_poll`), failed with `clock_loss fault 9,0,4:13,2000 never reached the lanes` and `usb: no link fault came for the rx status reads`. Before that change the same run waited for the fault without end and was stopped after 31 min. A slip given a bit (`+slip=3,8,70:3,3`) is refused. The `test`, `faults`, `outage` and `planted-cases` runs passed with the new parser.
 
 ## Failed search, tx reset skew and assertions under coverage
 
