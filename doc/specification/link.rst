@@ -153,11 +153,11 @@ entries (``lm_record_crossing``). The framer writes the descriptor of a
 SYNC or BADSYNC two rx_sclk edges after the sync slot is judged, and the
 descriptor of a record's WORD entries and END once its last CRC word has
 arrived, which is word 129 of the decision lane, or word 1 for an idle
-record. The record's slot passes to the mem side with that descriptor, which
-is written at least one cycle after the slot's last write. On mem, the emitter takes the
-descriptors in order and gives their entries to the record writer, reading
-a record's words from its slot, and a slot is free again once its last word
-has been read.
+record. The record's slot passes to the mem side with that descriptor,
+which is written at least one cycle after the slot's last write. On mem, the
+emitter takes the descriptors in order and gives their entries to the
+record writer, reading a record's words from its slot, and a slot is free
+again once its last word has been read.
 
 .. list-table:: Record FIFO descriptor
    :header-rows: 1
@@ -174,8 +174,9 @@ has been read.
      - an END follows, with data bit 0 = ``good``
    * - ``badsync``, ``record_type``, ``lanes``
      - BADSYNC with the failed lanes, or SYNC with the record type, when
-       neither ``words`` nor ``closing`` is set; ``lanes`` names the lanes
-       without a good CRC word in an END
+       neither ``words`` nor ``closing`` is set; in a record's descriptor
+       ``lanes`` holds the lanes without a good CRC word, which no entry
+       carries
    * - ``slot``
      - record buffer slot of the words
 
@@ -199,8 +200,8 @@ stops taking, and ``record_ready`` reaches only the two registers.
 ``record_pending`` is high while the FIFO, the emitter or either register
 still holds anything, and the writer's drain waits for it to fall.
 
-The framer counts the slots that it has passed on, and the emitter those
-that it has read out, each in three bits. The emitter's count crosses in
+The rx side counts the slots that the framer has passed on, and the mem
+side those that the emitter has read out, each in three bits. The emitter's count crosses in
 Gray code, and a record finds a free slot when the two differ by less than
 four. Both counts are cleared with the FIFO's pointers. The framer raises
 ``overflow``, which the supervisor treats as lost framing, when a header,
