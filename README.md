@@ -207,9 +207,10 @@ removed; the runner now finds a row's line by its text,
     `rtl/`. A complete packet is lost when the forwarded clock stops before
     the next packet's sync slot has been judged and its SYNC descriptor
     written, which the commit rule needs: in the idle end of its own last
-    record, or up to 73 ns after the next sync word has ended on the last
-    lane (96.7 ns after its first bit in `top-level-following-sync`'s bench,
-    `runs/2026-12-22-record-crossing`). The
+    record, or within about 70 ns of the next sync word's end on the last
+    lane (a stop 96.7 ns after its first bit loses the packet and one at
+    100.0 ns keeps it in `top-level-following-sync`'s bench, whose sync word
+    ends 26.9 ns after its first bit; `runs/2026-12-22-record-crossing`). The
     planted-fault runner counts any failing check as a catch and never
     builds the unchanged tree itself, so a fault that does not build is
     counted as caught; CI runs the suite on the unchanged tree first, and the
