@@ -437,7 +437,9 @@ The short run on the netlist gave:
 The same run on a clean clone of commit faae501, with the placeholders of
 commit 5ecd204 in the probe for the names that the dead-lane and tx-skew
 runs read, gave the same figures, the smallest margin on packet 0, and its
-planted copy failed in the same way.
+planted copy failed in the same way. So did ``make netlist`` on a clean
+clone of commit bb38f63, whose record words cross to mem in the record
+buffer (26 min 3 s).
 
 The planted copy inverts the LUT that drives bit 28 of the tx framer's
 output word (``INIT 16'hf3c0 now 16'h0c3f``). Lane 6 then never frames, no

@@ -70,8 +70,9 @@ The figures below name the run that made them. "CI run bb38f63" is `bash
 `suite: 81 passed, 0 failed`, and all twelve open planted faults of
 `tests/mutants.tsv` caught (17 rows, five listed as equivalent). In that
 commit the record words cross to mem in a four-slot record buffer and the
-record FIFO carries descriptors (`runs/2026-12-22-record-crossing`). Later
-commits change only documents and run records. "CI run faae501" is the same
+record FIFO carries descriptors (`runs/2026-12-22-record-crossing`). The
+same run on commit c95d6c1, which adds only documents, passed with the same
+counts in 14 min 22 s, and later commits change only documents. "CI run faae501" is the same
 run on commit faae501 (25 min 20 s, `suite: 80 passed, 0 failed`, the same
 planted faults caught), and "CI run a83e1e7" on commit a83e1e7 (32 min 9 s,
 the same counts, 57,032 LUT4 in the pack). "CI run 5c8ac9f" is the same run
@@ -97,7 +98,7 @@ removed; the runner now finds a row's line by its text,
 | whole design synthesized and packed in CI, every pin registered at the I/O | met | CI run bb38f63: 56,812 LUT4 (67.9%), 59,805 registers, 153 DP16KD, 151 of 156 MULT18X18D, 142 I/O cells for 161 pins; every one of the 116 SDRAM and USB pins on an I/O register of its own clock, four planted faults caught (`fpga/flow/io_registers.py`) |
 | full-device place and route meeting every clock, setup and hold, on the committed seed and one of three others | not met | no route of the present design has finished (known issue 1, `runs/2026-12-21-full-device`); placement estimates of 5eb3cae with the floorplan, seed 1: core 47.18, mem 84.45, rx 127.29, tx 109.87, usb 62.42 MHz; of f595fc0, heap, seed 1: core 40.30, mem 88.72, rx 158.45, tx 105.49, usb 71.46 MHz; the last routed run (run A of `runs/2026-12-20-full-device-4`, dbec2fa) reached core 47.99, mem 80.85, rx 103.49, tx 133.23, usb 87.00 MHz with 0 hold violations |
 | line coverage at least 90% | met | 96.82% of 5,820 lines with the design's assertions on (`python3 scripts/coverage.py --jobs 3` on the committed tree of b3344cf, whose RTL is 173b749's, 8 min 4 s, 42 suite entries, no run failed; a threshold of 96.83% and a left-out counts file each fail it, `--planted`; Verification document) |
-| smoke test on the synthesized netlist | met | `make netlist` on a clean clone of faae501, with the netlist probe's placeholders for the new runs' names added: 14 of 14 frames, 25,088 weight elements bit-exact, 784 tones within the n+2 bound, a planted inverted LUT caught (Verification document) |
+| smoke test on the synthesized netlist | met | `make netlist` on a clean clone of bb38f63 (26 min 3 s): 14 of 14 frames, 25,088 weight elements bit-exact, 784 tones within the n+2 bound, a planted inverted LUT caught (Verification document) |
 | four-state run of the whole top, no unknown control output after reset | met | 250 us after reset, 68 control signals and pin groups, 0 unknown (`make fourstate` on the committed tree of 782290e, whose RTL is that of bb38f63, 23 min, the planted unknown weight entry caught; Verification document; 67 signals on a clean clone of 0d694de before the record FIFO's probes changed) |
 | every clock crossing listed and bounded in the routed delays | listed; checked on placement estimates | 28 crossings (Clocks and resets), `fpga/flow/crossings.py` on the placement of 8992ffd: every row found, every bound held, largest share 3.37 of 6.67 ns; the record crossing's rows came later and were checked on the packed design of 173b749 for structure only and on the rx framer routed out of context (`crossings-record-path`: largest 1.17 of 6.67 ns); no routed full-device netlist to check |
 | timing budget of every external interface | written | Pins and banks, Interface timing; smallest margin 0.49 ns (USB strobe setup), assumed figures marked |
