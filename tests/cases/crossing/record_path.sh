@@ -29,28 +29,17 @@ python3 fpga/flow/crossings.py "$out/routed.json" --sdf "$out/routed.sdf" --list
   > "$out/clean.txt" || status=1
 grep -v '^    ' "$out/clean.txt"
 
-expect_fail() {
-  local name=$1 pattern=$2 planted=$3
-  if python3 fpga/flow/crossings.py "$out/routed.json" --sdf "$out/routed.sdf" --list "$planted" \
-       > "$out/$name.txt" 2>&1; then
-    echo "FAIL planted list '$name' passed"
-    status=1
-  elif grep -q -- "$pattern" "$out/$name.txt"; then
-    echo "PASS planted list '$name' caught: $(grep -m1 -- "$pattern" "$out/$name.txt" | sed 's/  */ /g')"
-  else
-    echo "FAIL planted list '$name' failed without '$pattern'"
-    cat "$out/$name.txt"
-    status=1
-  fi
-}
+source $case_dir/expect_fail.sh
 
 sed '/``framer.crossing.release_sync``/,+3d' $list > "$out/no_release.rst"
-expect_fail no_release "FAIL crossing not in the list: .* -> framer.crossing.release_sync.capture" "$out/no_release.rst"
+expect_fail no_release "FAIL crossing not in the list: .* -> framer.crossing.release_sync.capture" \
+  "$out/routed.json" --sdf "$out/routed.sdf" --list "$out/no_release.rst"
 
 sed '/``framer.crossing.release_sync``/,+1s/     - Gray count$/     - two-flop synchronizer/' $list \
   > "$out/release_level.rst"
 grep -q "two-flop synchronizer" "$out/release_level.rst" || { echo "FAIL level variant not made"; exit 1; }
-expect_fail release_level "FAIL crossing not in the list: .* -> framer.crossing.claimed.*async)" "$out/release_level.rst"
+expect_fail release_level "FAIL crossing not in the list: .* -> framer.crossing.claimed.*async)" \
+  "$out/routed.json" --sdf "$out/routed.sdf" --list "$out/release_level.rst"
 
 [ $status -eq 0 ] && echo "record path crossings: PASS" || echo "record path crossings: FAIL"
 exit $status

@@ -34,20 +34,7 @@ python3 fpga/flow/crossings.py "$out/clean.routed.json" --list $case_dir/crossin
 python3 fpga/flow/crossings.py "$out/clean.routed.json" --sdf "$out/clean.sdf" --list $case_dir/crossings.rst \
   > "$out/clean_sdf.txt" || { echo "FAIL with the run's own delay file"; status=1; }
 
-expect_fail() {
-  local name=$1 pattern=$2
-  shift 2
-  if python3 fpga/flow/crossings.py "$@" > "$out/$name.txt" 2>&1; then
-    echo "FAIL planted fault '$name' passed"
-    status=1
-  elif grep -q -- "$pattern" "$out/$name.txt"; then
-    echo "PASS planted fault '$name' caught: $(grep -m1 -- "$pattern" "$out/$name.txt" | sed 's/  */ /g')"
-  else
-    echo "FAIL planted fault '$name' failed without '$pattern'"
-    cat "$out/$name.txt"
-    status=1
-  fi
-}
+source $case_dir/expect_fail.sh
 
 sed 's/^     - T_to$/     - 0.1 T_to/' $case_dir/crossings.rst > "$out/tight.rst"
 expect_fail "level bound tightened" "FAIL too slow" "$out/clean.routed.json" --sdf "$out/clean.sdf" --list "$out/tight.rst"
