@@ -106,9 +106,9 @@ a sync word naming the record type, the payload, a CRC word and idle words,
 with an idle record in every period that carries no packet record. The link
 locks after a full search of the input delay taps at start-up (about 0.7 ms
 in simulation) and keeps the chosen taps. After a lost forwarded clock or
-lost framing it retrains without a new search, within the budget of the
-Link chapter (63.3 us worst case for lost framing, measured 26.6 to 30.6 us
-in the top-level testbench). Only packets that overlap the outage are
+lost framing it retrains without a new search, within the worst case that
+the Link chapter (Retrain budget) computes for lost framing and for a lost
+clock. Only packets that overlap the outage are
 dropped, and each is counted as a link drop. The packet store's rules decide
 what is committed: the Packet store chapter.
 

@@ -383,8 +383,9 @@ Retrain budget
 
 The retrain time is counted on mem from the first BADSYNC of the run that
 caused it, or from the last heartbeat edge before a clock loss, to the
-first good END of an enabled period. Retrains over 12,500 mem cycles
-(100 us) are counted as budget misses. The worst case of each step is:
+cycle in which the record writer takes the first good END of an enabled
+period. Retrains over 12,500 mem cycles (100 us) are counted as
+budget misses. The worst case of each step is:
 
 .. list-table:: Retrain budget, lost framing
    :header-rows: 1
@@ -394,18 +395,19 @@ first good END of an enabled period. Retrains over 12,500 mem cycles
    * - slip to the second BADSYNC seen on mem (two periods and the status
        path)
      - 8.5 us
-   * - framer stop
+   * - framer stop (16 mem cycles)
+     - 0.2 us
+   * - drain (the Packet store chapter's bound of 3,760 mem cycles)
+     - 30.1 us
+   * - flush (8 mem cycles)
      - 0.1 us
-   * - drain (the record writer's bound of 3,130 mem cycles)
-     - 25.0 us
-   * - flush
-     - 0.1 us
-   * - heartbeat check before the restart
+   * - heartbeat check before the restart (16 heartbeat edges, 64 rx_sclk
+       cycles, and the synchronizer)
      - 0.5 us
-   * - edge clock stop, divider reset and release
-     - 0.5 us
-   * - heartbeat check after the restart
-     - 0.5 us
+   * - edge clock stop, divider reset and release (4 x 16 mem cycles)
+     - 0.6 us
+   * - heartbeat check after the restart (64 mem cycles)
+     - 0.6 us
    * - reset release and tap reload
      - 3.6 us
    * - word lock, candidate and two confirmations
@@ -414,16 +416,54 @@ first good END of an enabled period. Retrains over 12,500 mem cycles
      - 4.0 us
    * - aligned status to mem, enable back to rx
      - 0.5 us
-   * - first enabled period, its last CRC word and its END on mem
-     - 8.0 us
+   * - wait for the first enabled sync slot (600 rx_sclk cycles)
+     - 4.0 us
+   * - from that slot to the descriptor of its record (518 rx_sclk cycles)
+     - 3.5 us
+   * - the descriptor across the record FIFO, its entries, and the END
+       taken by the record writer (169 mem cycles)
+     - 1.4 us
    * - total
-     - 63.3 us
+     - 69.6 us
 
-After a clock loss the detection takes 0.5 us and the drain runs while the
-clock is away. From the return of the forwarded clock the retrain takes at
-most 0.5 + 29.1 = 29.6 us (the heartbeat check and the steps from the
-restart on), so an outage of up to 70 us retrains within 100 us of the
-loss. A longer outage retrains within 29.6 us of the clock's return.
+The rows given in cycles are rounded up to 0.1 us, and the rows are added
+although some overlap: the framer stop lies inside the drain, which the writer counts
+from the rise of ``link_fault``, and the enable returns to rx before the
+next sync slot. The lock and alignment rows are whole record periods and
+leave out a few rx_sclk cycles of pipeline, which the first row more than
+covers: the count starts at the first BADSYNC seen on mem, one period and
+the status path before the second, while the row allows two periods.
+
+The last three rows are the record path of the present design. The worst
+first record is a header, HT-LTF or data record, whose last CRC word is
+word 129 of the decision lane. Its column arrives 516 rx_sclk cycles after
+the sync slot, and the framer writes the record's descriptor two cycles
+after that column's step (Record framing). On mem, counted in edges from
+the first mem edge after that write, the FIFO's write pointer passes its
+two-flop synchronizer (up to three edges), the FIFO fetches the descriptor
+into its output latch (one), and the emitter takes it, decodes it and
+fetches the first word (three). It gives the 160 WORD entries and the END
+(161), and the writer takes the END at the next edge (one): 169 edges in
+all. The writer takes every entry of this record without a stall, because
+both runs of its write buffer are free: any run left from before the fault
+was written during the retrain, long before the record arrives. An idle
+record's CRC word is word 1, so its END comes about 3.4 us sooner.
+
+The supervisor's LAST_RETRAIN and MAX_RETRAIN registers and its
+BUDGET_MISS_COUNT stop earlier, at the status word that reports the same
+END (or the END of an idle record). That word reaches mem at most 65
+rx_sclk cycles and three mem cycles after the step of the CRC word's
+column, 0.9 to 1.4 us before the record writer takes a packet record's END, so the
+registers read up to 1.4 us less than the time counted here.
+
+After a clock loss the detection takes 0.5 us, and the framer stop, the
+drain and the flush, 30.4 us in all, run while the clock is away. From the
+return of the forwarded clock the retrain takes at most 0.5 + 30.2 =
+30.7 us (the heartbeat check and the steps from the restart on), so an
+outage of up to 69.3 us retrains within 100 us of the loss. A longer outage
+retrains within 30.7 us of the clock's return. An outage shorter than the
+detection, stop, drain and flush, 30.9 us, retrains within 30.9 + 30.7 =
+61.6 us of the loss.
 
 Resets and crossings
 --------------------

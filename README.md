@@ -91,7 +91,7 @@ removed; the runner now finds a row's line by its text,
 | every unit a third above its clock out of context | met but for one seed | weight lane 86.5 to 92.8 MHz against 67 (attempt 15, 1d138d5); links rx 201.82 to 214.04 against 200 with the record path's mem side at 197.36 to 202.88 against 167 (`runs/2026-12-22-record-crossing`, 173b749), tx 210.17 to 224.52 against 200 (`runs/2026-12-21-link-ooc`, ec2f532), supervisor 166.06 to 176.99 against 166 (`runs/2026-12-21-status-faults`, c53723e); core without the weight lanes 74.63 to 85.80 against 67 (`runs/2026-12-21-core-ooc`, 69c3ea0); host bridge usb 131.79 to 137.29 against 80, mem 179.95 to 195.08 against 167, tx 265.04 to 291.80 against 200, trace capture core 105.66 to 108.37 and mem 178.06 to 181.88 (`runs/2026-12-21-host-paths`, fc048b4 and 82b5e5b), after the register mends core 102.87 and 106.24, mem 181.55 and 171.44 on seeds 1 and 2 (`runs/2026-12-21-register-faults`, 5927552); packet store 166.1 to 176.6 against 167 (`runs/2026-12-21-paths-ooc`, seed 1 misses, known issue 5) |
 | top-level testbench on the pins, bit-exact weights, n+2 loop | met | `tb/top`, CI runs faae501 and bb38f63: 139 of 139 frames bit-exact in the long run (95 back-to-back data slots of 336 to 341 core cycles), smallest n+2 margin 131.67 core cycles against 368, largest latency 236.33 |
 | full-length runs sustain 8 M tone updates a second, drops only above half load | met in simulation | `runs/2026-12-21-rates` (commit 425054e): two packets of 4,095 data records back to back at half air rate, 8,192 frames bit-exact, 8.0003 M tone positions a second over the packet period and 9.38 M while records wait, slots 336 to 341 core cycles, smallest n+2 margin 131.33 cycles, no drop; sweep at loads 0.25, 0.488 and 0.5 without a drop, at 0.6, 0.75 and 1.0 with 4, 4 and 8 whole packets dropped and counted and every other packet bit-exact |
-| retrain within 100 us, only the packet in flight dropped | met in simulation | CI runs faae501 and bb38f63: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four (`top-level-outage`); a complete packet is kept and only the next one dropped when the forwarded clock stops from 100 ns after the next packet's sync word has ended on the last lane (`top-level-following-sync` at f70a750: 16 stops from 128.3 ns to 2.99 us after its first bit, which ends 26.9 ns later; by hand, stops from 100.0 ns keep it and 96.7 ns loses it, `runs/2026-12-22-record-crossing`); 63.3 us computed worst case (Link chapter) |
+| retrain within 100 us, only the packet in flight dropped | met in simulation | CI runs faae501 and bb38f63: longest of three retrains 31 us in the `tb/top` faults run, the packets hit dropped and counted, a packet before an idle-gap fault kept; a 61 us outage over four packets drops exactly those four (`top-level-outage`); a complete packet is kept and only the next one dropped when the forwarded clock stops from 100 ns after the next packet's sync word has ended on the last lane (`top-level-following-sync` at f70a750: 16 stops from 128.3 ns to 2.99 us after its first bit, which ends 26.9 ns later; by hand, stops from 100.0 ns keep it and 96.7 ns loses it, `runs/2026-12-22-record-crossing`); the computed worst case is in the Link chapter (Retrain budget) |
 | each domain reset alone in mid-traffic, first access after it | met | core, tx, usb and mem resets alone, a mem reset inside a replay record, a core reset with the next header waiting, CI run faae501 |
 | SDRAM efficiency at least 70% at full offered load | met | 96.1% (`sdram-efficiency`, SDRAM chapter) |
 | traces through trace capture and the host bridge match the model | met | CI runs faae501 and bb38f63: 908 probe records of all four probes over four packets read over USB at the top level match the model bit for bit, 10 tags, 0 differences (`top-level-trace-readout`), with a flipped bit and counters cleared by a repeat window caught |
@@ -216,6 +216,12 @@ removed; the runner now finds a row's line by its text,
     builds the unchanged tree itself, so a fault that does not build is
     counted as caught; CI runs the suite on the unchanged tree first, and the
     failures of M1, M4, M9 and M13 were read (`runs/2026-12-21-planted-faults`).
+    The supervisor's LAST_RETRAIN, MAX_RETRAIN and BUDGET_MISS_COUNT stop at
+    the status word that reports the first good END after a retrain, which
+    reaches mem 0.9 to 1.4 us before the record writer takes a packet
+    record's END, the end point of the Link chapter's Retrain budget; they
+    can read up to 1.4 us less than that budget counts (derived from the RTL
+    in that chapter, not measured).
 13. **Packet store latencies.** The store acts on an entry one cycle after
     taking it, sees the replay FIFO's space seven cycles late, lets admission
     see a free one cycle late and puts a new ring size in use from the third
