@@ -427,12 +427,13 @@ budget misses. The worst case of each step is:
      - 69.6 us
 
 The rows given in cycles are rounded up to 0.1 us, and the rows are added
-although some overlap: the framer stop lies inside the drain, which the writer counts
-from the rise of ``link_fault``, and the enable returns to rx before the
-next sync slot. The lock and alignment rows are whole record periods and
-leave out a few rx_sclk cycles of pipeline, which the first row more than
-covers: the count starts at the first BADSYNC seen on mem, one period and
-the status path before the second, while the row allows two periods.
+although some overlap: the framer stop lies inside the drain, which the
+writer counts from the rise of ``link_fault``, and the enable returns to rx
+before the next sync slot. The lock and alignment rows are whole record
+periods and leave out a few rx_sclk cycles of pipeline, which the first row
+more than covers: the count starts at the first BADSYNC seen on mem, one
+period and the status path before the second, while the row allows two
+periods.
 
 The last three rows are the record path of the present design. The worst
 first record is a header, HT-LTF or data record, whose last CRC word is
@@ -450,11 +451,12 @@ was written during the retrain, long before the record arrives. An idle
 record's CRC word is word 1, so its END comes about 3.4 us sooner.
 
 The supervisor's LAST_RETRAIN and MAX_RETRAIN registers and its
-BUDGET_MISS_COUNT stop earlier, at the status word that reports the same
-END (or the END of an idle record). That word reaches mem at most 65
+BUDGET_MISS_COUNT stop instead at the status word that reports the first
+good END, which may be an idle record's. That word reaches mem at most 65
 rx_sclk cycles and three mem cycles after the step of the CRC word's
-column, 0.9 to 1.4 us before the record writer takes a packet record's END, so the
-registers read up to 1.4 us less than the time counted here.
+column. For a packet record this is 0.9 to 1.4 us before the record writer
+takes the END, so the registers can read up to 1.4 us less than the time
+counted here. For an idle record the writer can take the END first.
 
 After a clock loss the detection takes 0.5 us, and the framer stop, the
 drain and the flush, 30.4 us in all, run while the clock is away. From the
