@@ -71,8 +71,9 @@ The figures below name the run that made them. "CI run bb38f63" is `bash
 `tests/mutants.tsv` caught (17 rows, five listed as equivalent). In that
 commit the record words cross to mem in a four-slot record buffer and the
 record FIFO carries descriptors (`runs/2026-12-22-record-crossing`). The
-same run on commit c95d6c1, which adds only documents, passed with the same
-counts in 14 min 22 s, and later commits change only documents. "CI run faae501" is the same
+same runs on commits c95d6c1 and c9a3468, which add only documents, passed
+with the same counts in 14 min 22 s and 16 min 1 s, and later commits change
+only documents. "CI run faae501" is the same
 run on commit faae501 (25 min 20 s, `suite: 80 passed, 0 failed`, the same
 planted faults caught), and "CI run a83e1e7" on commit a83e1e7 (32 min 9 s,
 the same counts, 57,032 LUT4 in the pack). "CI run 5c8ac9f" is the same run
